@@ -1,0 +1,66 @@
+.. ============================================================================
+.. design_review.rst  Review findings against the plan and their cover
+.. ============================================================================
+
+==========================================
+Calidris-DF switch core: design review
+==========================================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. The accepted findings are listed in the following table, with the
+fix that the specification now carries and the test or run that must show it.
+The status column says what has been run so far; the runs are named as in the
+testbench (``+test=`` names) or by their flow stage.
+
+======  ==========================================================  ========  =====================================================  ==============================================  ===========
+Item    Failing case                                                Severity  Fix                                                    Test or run                                     Status
+======  ==========================================================  ========  =====================================================  ==============================================  ===========
+DR-1    A word-wide transmit FIFO moves 0.26 words per core          High      Rows of four words; both pointers count rows and       ``tower`` run, ``tower_out_per_kcycle``;        Open
+        cycle, and reading it four at a time steps its Gray                   move one code per edge                                 one-bit-per-edge assertions in the RTL
+        pointer by two bits
+DR-2    A reset of one side of an asynchronous FIFO leaves the      High      FIFO reset as a unit through a synchronizer on the     ``reset`` run: each reset alone in mid-         Open
+        other pointer standing, so blocks are replayed or lost                other side; the live side holds transfers off          traffic, access right after release
+DR-3    A clock gate that is closed through reset leaves its        High      Synchronized reset ORed into every gate enable         Four-state Icarus run after reset; random-      Open
+        registers unknown                                                                                                            start reset run
+DR-4    Trailers dropped in overload, and trailers taking tower      High      Separate trailer queues, never dropped, on a trailer   ``overload`` run; ``tower`` run                 Open
+        input slots                                                           bus beside the crossbar with descriptor credits
+DR-5    Sizing ``EB_DEPTH`` breaks the Gray wrap or the planned      Medium    Depth 16 to 24 only; pointer codes from the middle     Formal proof at every depth 16 to 24;          Open
+        skew                                                                  of the reflected Gray sequence                         ``skew`` run
+DR-6    The receive and transmit floor alone passes 15% of full      High      Entries clocked on their own write, idle blocks not    Idle and workload power on the placed and      Open
+        load                                                                  written, configuration gated by strobe, no SLVT in     routed netlists
+                                                                              link logic
+DR-7    The partition outline was 49.6% utilized, not 58%           Medium    Outline derived from the area at 58% and 1:1.5         Floorplan check in CI; final utilization        Open
+DR-8    The throughput figures could pass a design that loses       Medium    Full line rate on every lane, towers below full load,  ``workload`` run with scoreboard and drop        Open
+        words                                                                 fail on any loss or drop; tower figure at the egress   counters; ``tower`` run
+======  ==========================================================  ========  =====================================================  ==============================================  ===========
+
+2. Second review
+================
+
+A second reading of the plan against the requirements gave the cases listed
+in the following table. Each is entered briefly, with the rule that the
+specification now carries.
+
+======  ==========================================================  ========  =====================================================  ==============================================  ===========
+Item    Failing case                                                Severity  Fix                                                    Test or run                                     Status
+======  ==========================================================  ========  =====================================================  ==============================================  ===========
+R2-1    An event of more than 32 clusters from one source to one    High      Copies beyond the 32nd of one event to one tower are   ``review`` run, 33-cluster event                Open
+        tower waits for region space that only its own trailer                discarded, counted and flagged in the trailer
+        can free, and all towers stall
+R2-2    A cluster of event N+1 granted while trailer N waits for    High      No cluster behind a trailer requests until the cycle   ``review`` run, full descriptor queue           Open
+        descriptor room is counted into event N                              after the trailer has left; towers count writes
+                                                                              between trailers
+R2-3    During a long timeout the four trailer entries fill and     High      A header reserves a trailer entry; with none free the  ``review`` run, silent enabled port             Open
+        a trailer must be dropped                                            event is discarded, counted and flagged; absent
+                                                                              sources are not waited for again
+R2-4    A reset of one domain changes live core logic               High      The far side's reset is synchronized and used          ``reset`` run, reset in each cycle of a         Open
+        asynchronously and leaves its counts inconsistent                     synchronously, clearing every derived count            transfer
+R2-5    Closing a row at each event's end limits a tower to 780     High      A row holds the end of one event and the start of      ``tower`` run with 9-word events                Open
+        words per 1,000 cycles with 9-word events                            the next; partial rows close only with no word
+                                                                              waiting
+R2-6    A bit error in one lane's block misaligns the lanes until   Medium    Idle and error blocks are never written; each entry    ``errors`` run, bit errors in an idle block     Open
+        the next marker                                                       carries its slot number and deskew pairs equal slots   and in a data block's sync header
+======  ==========================================================  ========  =====================================================  ==============================================  ===========
