@@ -1,0 +1,158 @@
+# ==============================================================================
+# Makefile  Calidris-DF build, flow and check targets
+# ==============================================================================
+SHELL       := /bin/bash
+.SHELLFLAGS := -e -o pipefail -c
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+FLOW_HOME  ?= /opt/orfs/flow
+THREADS    ?= 8
+FLOW_BUILD ?= build/flow
+CI_BUILD   ?= build/ci
+
+.PHONY: help
+help:
+	@echo "Flow: port-synth port-floorplan port-place port-views"
+	@echo "      top-synth top-floorplan top-place ci-flow flow-check"
+
+# ==============================================================================
+# Physical flow
+# ==============================================================================
+# Each stage reruns when the content of its inputs changes. Its hash file is
+# rewritten only then, and the stage's outputs depend on that file alone.
+
+# ------------------------------------------------------------------------------
+# Settings of both levels
+# ------------------------------------------------------------------------------
+# The platform's list is repeated because a command-line value replaces it.
+# DFFHQx4 has no scan twin, so synthesis must map to DFFHQN.
+DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+RTL        ?= $(sort $(wildcard rtl/*.sv))
+PORT_RTL   ?= $(RTL)
+TOP_RTL    ?= $(RTL)
+PLACE_STOP ?= detail
+
+COMMON_TCL := flow/common/libraries.tcl flow/common/scan.tcl
+
+ORFS = FLOW_DIR=$(CURDIR)/flow STAGE_DIR=$(CURDIR)/$(FLOW_BUILD)/$(1) \
+       PLACE_STOP=$(PLACE_STOP) PORT_VIEWS=$(CURDIR)/$(FLOW_BUILD)/cdf_port/views \
+       $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+       WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1)/orfs \
+       NUM_CORES=$(THREADS) "DONT_USE_CELLS=$(DONT_USE)" \
+       "VERILOG_FILES=$(abspath $(if $(filter cdf_top,$(1)),$(TOP_RTL),$(PORT_RTL)))"
+
+# $(call input_hash,files,settings)
+define input_hash
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+# $(call synthesize,level)
+define synthesize
+	rm -rf $(FLOW_BUILD)/$(1)/orfs
+	$(call ORFS,$(1)) $(CURDIR)/$(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v
+	mkdir -p $(FLOW_BUILD)/$(1)/reports
+	cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $@
+	cp $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/reports/1_synth_stat.txt
+endef
+
+# $(call stage,level,script,log)
+define stage
+	mkdir -p $(FLOW_BUILD)/$(1)/reports
+	$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3)
+endef
+
+FORCE:
+.PHONY: FORCE
+
+# ------------------------------------------------------------------------------
+# Port partition
+# ------------------------------------------------------------------------------
+PORT     := $(FLOW_BUILD)/cdf_port
+PORT_SDC := constraints/cdf_port/func.sdc constraints/cdf_port/shift.sdc
+
+.PHONY: port-synth port-floorplan port-place port-views
+port-synth:     $(PORT)/1_synth.v
+port-floorplan: $(PORT)/2_floorplan.odb
+port-place:     $(PORT)/3_place.odb
+port-views:     $(PORT)/views/cdf_port.lef
+
+$(PORT)/1_synth.hash: FORCE
+	$(call input_hash,$(PORT_RTL) flow/cdf_port/config.mk,$(DONT_USE))
+$(PORT)/1_synth.v: $(PORT)/1_synth.hash
+	$(call synthesize,cdf_port)
+
+$(PORT)/2_floorplan.hash: $(PORT)/1_synth.v FORCE
+	$(call input_hash,$< flow/cdf_port/config.mk flow/cdf_port/floorplan.tcl flow/cdf_port/pins.tcl flow/cdf_port/pdn.tcl $(COMMON_TCL) $(PORT_SDC),)
+$(PORT)/2_floorplan.odb: $(PORT)/2_floorplan.hash
+	$(call stage,cdf_port,flow/cdf_port/floorplan.tcl,2_floorplan)
+
+$(PORT)/3_place.hash: $(PORT)/2_floorplan.odb FORCE
+	$(call input_hash,$< flow/common/place.tcl flow/common/timing_report.tcl $(COMMON_TCL) $(PORT_SDC),$(PLACE_STOP))
+$(PORT)/3_place.odb: $(PORT)/3_place.hash
+	$(call stage,cdf_port,flow/common/place.tcl,3_place)
+
+$(PORT)/views.hash: $(PORT)/3_place.odb FORCE
+	$(call input_hash,$< flow/common/views.tcl $(COMMON_TCL) $(PORT_SDC),)
+$(PORT)/views/cdf_port.lef: $(PORT)/views.hash
+	mkdir -p $(PORT)/views
+	for corner in slow typical fast; do \
+	    VIEW_CORNER=$$corner $(call ORFS,cdf_port) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner; \
+	done
+
+# ------------------------------------------------------------------------------
+# Top level
+# ------------------------------------------------------------------------------
+TOP     := $(FLOW_BUILD)/cdf_top
+TOP_SDC := constraints/cdf_top/func.sdc constraints/cdf_top/shift.sdc
+
+.PHONY: top-synth top-floorplan top-place
+top-synth:     $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-place:     $(TOP)/3_place.odb
+
+$(TOP)/1_synth.hash: FORCE
+	$(call input_hash,$(TOP_RTL) flow/cdf_top/config.mk flow/cdf_top/synth_canonicalize.tcl,$(DONT_USE))
+$(TOP)/1_synth.v: $(TOP)/1_synth.hash
+	$(call synthesize,cdf_top)
+
+$(TOP)/2_floorplan.hash: $(TOP)/1_synth.v $(PORT)/views/cdf_port.lef FORCE
+	$(call input_hash,$(TOP)/1_synth.v $(wildcard $(PORT)/views/*) flow/cdf_top/config.mk flow/cdf_top/floorplan.tcl flow/cdf_top/pins.tcl flow/cdf_top/pdn.tcl $(COMMON_TCL) $(TOP_SDC),)
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.hash
+	$(call stage,cdf_top,flow/cdf_top/floorplan.tcl,2_floorplan)
+
+$(TOP)/3_place.hash: $(TOP)/2_floorplan.odb FORCE
+	$(call input_hash,$< flow/common/place.tcl flow/common/timing_report.tcl $(COMMON_TCL) $(TOP_SDC),$(PLACE_STOP))
+$(TOP)/3_place.odb: $(TOP)/3_place.hash
+	$(call stage,cdf_top,flow/common/place.tcl,3_place)
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+# CI places the partition through global placement in its own folder, then
+# holds it to its constraints and to the floorplan and scan targets.
+.PHONY: ci-flow flow-check
+ci-flow:
+	$(MAKE) --no-print-directory port-place FLOW_BUILD=$(CI_BUILD) PLACE_STOP=global
+	$(MAKE) --no-print-directory flow-check FLOW_BUILD=$(CI_BUILD) PLACE_STOP=global CHECK_LEVELS=cdf_port
+
+CHECK_LEVELS ?= cdf_port cdf_top
+flow-check:
+	for level in $(CHECK_LEVELS); do \
+	    reports=$(CURDIR)/$(FLOW_BUILD)/$$level/reports; \
+	    mkdir -p $$reports; \
+	    for mode in func shift; do \
+	        CHECK_DB=$(CURDIR)/$(FLOW_BUILD)/$$level/3_place.odb \
+	        CHECK_SDC=$(CURDIR)/constraints/$$level/$$mode.sdc \
+	        CHECK_FACTS=$$reports/check_constraints_$$mode.txt \
+	        $(call ORFS,$$level) run RUN_SCRIPT=$(CURDIR)/scripts/flow/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints_$$mode; \
+	    done; \
+	    CHECK_FACTS="$$reports/check_constraints_func.txt $$reports/check_constraints_shift.txt" \
+	    $(call ORFS,$$level) run RUN_SCRIPT=$(CURDIR)/scripts/flow/check_summary.tcl RUN_LOG_NAME_STEM=check_summary; \
+	    CHECK_DB=$(CURDIR)/$(FLOW_BUILD)/$$level/3_place.odb \
+	    CHECK_REPORT=$$reports/check_floorplan.txt \
+	    $(call ORFS,$$level) run RUN_SCRIPT=$(CURDIR)/scripts/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan; \
+	done

@@ -1,0 +1,131 @@
+# ==============================================================================
+# func.sdc  Port partition constraints, functional mode
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+create_clock -name core_clk -period  831.7 [get_ports core_clk]
+create_clock -name rx0_clk  -period 6399.3 [get_ports rx0_clk]
+create_clock -name rx1_clk  -period 6399.3 [get_ports rx1_clk]
+create_clock -name tx_clk   -period 3200.0 [get_ports tx_clk]
+
+set_clock_uncertainty -setup  25.0 [get_clocks core_clk]
+set_clock_uncertainty -setup 192.0 [get_clocks {rx0_clk rx1_clk}]
+set_clock_uncertainty -setup  96.0 [get_clocks tx_clk]
+set_clock_uncertainty -hold   10.0 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+# Functional mode holds scan_mode low, so every clock comes from its own port.
+set_case_analysis 0 [get_ports scan_mode]
+# Functional mode holds scan_en low, so every scan flop captures D.
+set_case_analysis 0 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Variation
+# ------------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ------------------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------------------
+# The views for the top are written without the driver, because
+# write_timing_model would count it into every arc of the block.
+if {![info exists ::block_views] || !$::block_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ------------------------------------------------------------------------------
+# SerDes receive, one lane a clock
+# ------------------------------------------------------------------------------
+# 2.6 ns at the chip's pin and 0.1 ns on the top's route to the outer edge.
+set outside [at_mean_arrival rx0_clk]
+set_input_delay {*}$outside -max 2700.0 [get_ports rx0_data*]
+set_input_delay {*}$outside -min    0.0 [get_ports rx0_data*]
+
+set outside [at_mean_arrival rx1_clk]
+set_input_delay {*}$outside -max 2700.0 [get_ports rx1_data*]
+set_input_delay {*}$outside -min    0.0 [get_ports rx1_data*]
+
+# ------------------------------------------------------------------------------
+# SerDes transmit
+# ------------------------------------------------------------------------------
+# 1.3 ns at the chip's pin and 0.1 ns on the top's route from the outer edge.
+set outside [at_mean_arrival tx_clk]
+set_output_delay {*}$outside -max 1400.0 [get_ports {tx0_data* tx1_data*}]
+set_output_delay {*}$outside -min    0.0 [get_ports {tx0_data* tx1_data*}]
+
+# ------------------------------------------------------------------------------
+# Core clock interfaces toward the top
+# ------------------------------------------------------------------------------
+# A path between a partition register and a top register has 806.7 ps, the
+# period less the setup uncertainty. Registered outputs keep 256.7 ps for
+# clock to output and the route to the inner edge, and give the top 550 ps.
+# Inputs come from top registers up to half the die away, so the top takes
+# 400 ps and the partition keeps 406.7 ps to its first register.
+set outside [at_mean_arrival core_clk]
+set core_outputs [get_ports {ing_valid ing_kind* ing_data* egr_ready cfg_ack cfg_rdata*}]
+set core_inputs  [get_ports {egr_valid egr_kind* egr_data* cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set_output_delay {*}$outside -max 550.0 $core_outputs
+set_output_delay {*}$outside -min   0.0 $core_outputs
+set_input_delay  {*}$outside -max 400.0 $core_inputs
+set_input_delay  {*}$outside -min   0.0 $core_inputs
+
+# ------------------------------------------------------------------------------
+# Scan ports
+# ------------------------------------------------------------------------------
+# The views for the top keep the scan arcs, which its shift mode times.
+if {![info exists ::block_views] || !$::block_views} {
+    # Scan inputs only carry chain data in shift mode, whose constraints time
+    # them, and scan_en holds every flop on D here.
+    set_false_path -from [get_ports scan_in*]
+    # Scan outputs only carry chain data in shift mode, whose constraints time them.
+    set_false_path -to [get_ports scan_out*]
+}
+
+# ------------------------------------------------------------------------------
+# Asynchronous inputs
+# ------------------------------------------------------------------------------
+# Resets are asserted asynchronously and released through a reset
+# synchronizer, so the raw port only needs a bounded delay.
+set_max_delay 800.0 -ignore_clock_latency -from [get_ports *_rst_n]
+# The bound above replaces the removal check, which a synchronizer absorbs.
+set_false_path -hold -from [get_ports *_rst_n]
+
+# ------------------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------------------
+# Gray pointers change one bit an edge and are sampled by a synchronizer,
+# so only their datapath is bounded.
+set_max_delay 800.0 -ignore_clock_latency -from [get_cells *_gray_q*] -to [get_cells *meta_q*]
+# Hold across a Gray pointer crossing is meaningless between unrelated clocks.
+set_false_path -hold -from [get_cells *_gray_q*] -to [get_cells *meta_q*]
+
+# The remaining crossings are synchronized status and resets, FIFO words read
+# behind a synchronized pointer and quasi-static configuration, so each
+# direction between two clocks gets the same bound without a hold check.
+foreach {launch capture} {
+    rx0_clk  core_clk
+    core_clk rx0_clk
+    rx1_clk  core_clk
+    core_clk rx1_clk
+    tx_clk   core_clk
+    core_clk tx_clk
+} {
+    # Bounded crossing between unrelated clocks
+    set_max_delay 800.0 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+    # No hold check between unrelated clocks
+    set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+}

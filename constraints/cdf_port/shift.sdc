@@ -1,0 +1,78 @@
+# ==============================================================================
+# shift.sdc  Port partition constraints, scan shift mode
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------------------------
+# The top's clock muxes send scan_clk to all four clock pins in this mode,
+# so one clock is created on the four ports together.
+create_clock -name scan_clk -period 10000.0 [get_ports {core_clk rx0_clk rx1_clk tx_clk}]
+
+set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
+set_clock_uncertainty -hold   10.0 [get_clocks scan_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+# Shift mode holds scan_mode high, which keeps the reset synchronizers released.
+set_case_analysis 1 [get_ports scan_mode]
+# Shift mode holds scan_en high, so every scan flop captures SI.
+set_case_analysis 1 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Variation
+# ------------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ------------------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------------------
+# The views for the top are written without the driver, because
+# write_timing_model would count it into every arc of the block.
+if {![info exists ::block_views] || !$::block_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+# The chains run from and to other partitions' chains and the top's scan
+# pins, which take up to 3 ns of the 10 ns shift cycle on each side.
+set outside [at_mean_arrival scan_clk]
+set_input_delay  {*}$outside -max 3000.0 [get_ports scan_in*]
+set_input_delay  {*}$outside -min    0.0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 3000.0 [get_ports scan_out*]
+set_output_delay {*}$outside -min    0.0 [get_ports scan_out*]
+
+# ------------------------------------------------------------------------------
+# Functional ports
+# ------------------------------------------------------------------------------
+# Functional inputs reach only D pins, which shift does not capture, and
+# functional outputs change with every shift. Both are timed against
+# scan_clk with no budget taken, so that no port is left unclocked.
+set data_inputs  [get_ports {rx0_data* rx1_data* egr_valid egr_kind* egr_data* cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set data_outputs [get_ports {tx0_data* tx1_data* ing_valid ing_kind* ing_data* egr_ready cfg_ack cfg_rdata*}]
+set_input_delay  {*}$outside -max 0.0 $data_inputs
+set_input_delay  {*}$outside -min 0.0 $data_inputs
+set_output_delay {*}$outside -max 0.0 $data_outputs
+set_output_delay {*}$outside -min 0.0 $data_outputs
+
+# ------------------------------------------------------------------------------
+# Asynchronous inputs
+# ------------------------------------------------------------------------------
+# Resets still reach the synchronizers' asynchronous pins in this mode,
+# so the raw port only needs a bounded delay.
+set_max_delay 800.0 -ignore_clock_latency -from [get_ports *_rst_n]
+# The bound above replaces the removal check, which a synchronizer absorbs.
+set_false_path -hold -from [get_ports *_rst_n]

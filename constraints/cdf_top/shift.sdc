@@ -1,0 +1,81 @@
+# ==============================================================================
+# shift.sdc  Top level constraints, scan shift mode
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------------------------
+# The clock muxes at every functional clock root pass scan_clk in this mode.
+create_clock -name scan_clk -period 10000.0 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
+set_clock_uncertainty -hold   10.0 [get_clocks scan_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+# Shift mode holds scan_mode high, so every clock mux selects scan_clk and
+# the reset synchronizers stay released.
+set_case_analysis 1 [get_ports scan_mode]
+# Shift mode holds scan_en high, so every scan flop captures SI.
+set_case_analysis 1 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Variation
+# ------------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The RAMs have a typical view only, so they take twice the derate.
+set ram_cells [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
+set_timing_derate -early 0.90 -cell_delay $ram_cells
+set_timing_derate -late  1.10 -cell_delay $ram_cells
+
+# ------------------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+# The tester takes 3 ns of the 10 ns shift cycle on each side.
+set outside [at_mean_arrival scan_clk]
+set_input_delay  {*}$outside -max 3000.0 [get_ports scan_in*]
+set_input_delay  {*}$outside -min    0.0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 3000.0 [get_ports scan_out*]
+set_output_delay {*}$outside -min    0.0 [get_ports scan_out*]
+
+# ------------------------------------------------------------------------------
+# Functional ports
+# ------------------------------------------------------------------------------
+# Functional inputs reach only D pins, which shift does not capture, and
+# functional outputs change with every shift. Both are timed against
+# scan_clk with no budget taken, so that no port is left unclocked.
+set data_inputs  [get_ports {p*_rx*_data* bcast_data* reg_req reg_we reg_addr* reg_wdata*}]
+set data_outputs [get_ports {p*_tx*_data* mon_data* reg_ack reg_rdata*}]
+set_input_delay  {*}$outside -max 0.0 $data_inputs
+set_input_delay  {*}$outside -min 0.0 $data_inputs
+set_output_delay {*}$outside -max 0.0 $data_outputs
+set_output_delay {*}$outside -min 0.0 $data_outputs
+
+# ------------------------------------------------------------------------------
+# Asynchronous inputs
+# ------------------------------------------------------------------------------
+# Resets still reach the synchronizers' asynchronous pins in this mode,
+# so the raw port only needs a bounded delay.
+set_max_delay 800.0 -ignore_clock_latency -from [get_ports *_rst_n]
+# The bound above replaces the removal check, which a synchronizer absorbs.
+set_false_path -hold -from [get_ports *_rst_n]
+# Each partition releases its resets through its own synchronizers, which
+# its timing view leaves out, so the route to its reset pins is bounded.
+set_max_delay 800.0 -ignore_clock_latency -from [get_ports *_rst_n] -to [get_pins u_port*/*_rst_n]

@@ -1,0 +1,164 @@
+# ==============================================================================
+# floorplan.tcl  Top level die, partitions, RAM rows, pins and power grid
+# ==============================================================================
+source $::env(FLOW_DIR)/common/scan.tcl
+
+set stage_dir $::env(STAGE_DIR)
+
+# ------------------------------------------------------------------------------
+# Netlist
+# ------------------------------------------------------------------------------
+source $::env(FLOW_DIR)/common/libraries.tcl
+read_verilog $stage_dir/1_synth.v
+link_design cdf_top
+read_sdc $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Scan flops
+# ------------------------------------------------------------------------------
+scan_swap_flops $::env(SCAN_CHAINS)
+
+# ------------------------------------------------------------------------------
+# Die
+# ------------------------------------------------------------------------------
+# Two rows of four partitions with the band of the top's logic between them.
+# The band holds a row of RAMs under each partition row, 42 um tall with
+# 2 um of clearance, and the switch strip of 22 um between the RAM rows.
+# A strip of ten rows along the north and south edges holds the SerDes port
+# buffers next to their pins.
+proc snap {value pitch} {
+    return [expr {ceil($value / $pitch - 1e-9) * $pitch}]
+}
+proc um {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+set site_width  0.054
+set row_height  0.270
+set port        [$db findMaster cdf_port]
+set port_width  [expr {[$port getWidth] / double($dbu)}]
+set port_height [expr {[$port getHeight] / double($dbu)}]
+set channel     10.0
+set edge_x      5.4
+set edge_y      2.7
+set band        110.0
+set clearance   2.0
+set ram_gap     1.08
+set margin      0.54
+
+set pitch       [snap [expr {$port_width + $channel}] $site_width]
+set die_width   [snap [expr {2 * $edge_x + 3 * $pitch + $port_width}] $site_width]
+set die_height  [snap [expr {2 * $edge_y + 2 * $port_height + $band}] $row_height]
+utl::report [format "Die: partition %.3f x %.3f um, die %.3f x %.3f um, band %.1f um" \
+    $port_width $port_height $die_width $die_height $band]
+
+initialize_floorplan \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
+    -site      $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)
+
+# ------------------------------------------------------------------------------
+# Partitions
+# ------------------------------------------------------------------------------
+# Ports 0 to 3 face north in R0 and ports 4 to 7 face south in MX, west to
+# east, so that every outer edge faces its SerDes bank.
+set north_y [snap [expr {$die_height - $edge_y - $port_height}] $row_height]
+set south_y [snap $edge_y $row_height]
+for {set column 0} {$column < 4} {incr column} {
+    set x [snap [expr {$edge_x + $column * $pitch}] $site_width]
+    foreach index [list $column [expr {$column + 4}]] orient {R0 MX} y [list $north_y $south_y] {
+        set inst [$block findInst u_port$index]
+        if {$inst eq "NULL"} { error "floorplan: no instance u_port$index" }
+        $inst setOrient $orient
+        $inst setLocation [um $x] [um $y]
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# ------------------------------------------------------------------------------
+# RAM rows
+# ------------------------------------------------------------------------------
+# In each column the port's table RAM and its tower's merge RAM stand back to
+# back at the column's centre, against the partition's inner edge. Their pins
+# are on the macro's west edge in R0, so the table RAM faces west toward the
+# lookup under the ingress pins and the merge RAM faces east toward the merge
+# logic under the egress pins.
+proc find_ram {pattern} {
+    set found [list]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} { error "floorplan: [llength $found] RAMs match $pattern" }
+    return [lindex $found 0]
+}
+
+set band_top    [expr {$north_y}]
+set band_bottom [expr {$south_y + $port_height}]
+for {set index 0} {$index < 8} {incr index} {
+    set partition [[$block findInst u_port$index] getBBox]
+    set centre    [expr {([$partition xMin] + [$partition xMax]) / 2.0 / $dbu}]
+    set table     [find_ram "g_port*\[$index\]*.u_lookup.u_table_ram.u_macro"]
+    set merge     [find_ram "g_tower*\[$index\]*.u_merge_buffer.u_merge_ram.u_macro"]
+    set north     [expr {$index < 4}]
+    foreach ram [list $table $merge] side {west east} {
+        set master [$ram getMaster]
+        set width  [expr {[$master getWidth] / double($dbu)}]
+        set height [expr {[$master getHeight] / double($dbu)}]
+        if {$side eq "west"} {
+            set x [expr {$centre - $ram_gap / 2 - $width}]
+            set orient [expr {$north ? "R0" : "MX"}]
+        } else {
+            set x [expr {$centre + $ram_gap / 2}]
+            set orient [expr {$north ? "MY" : "R180"}]
+        }
+        set y [expr {$north ? $band_top - $clearance - $height : $band_bottom + $clearance}]
+        $ram setOrient $orient
+        $ram setLocation [um [snap $x $site_width]] [um [expr {round($y / 0.001) * 0.001}]]
+        $ram setPlacementStatus FIRM
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Keep-outs
+# ------------------------------------------------------------------------------
+# 2 um around every RAM keeps its M4 pin edge open to the router, and
+# 1.08 um around every partition keeps cells off its pins' edge.
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set halo [expr {[$master getName] eq "cdf_port" ? 1.08 : $clearance}]
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block \
+        [expr {[$box xMin] - [um $halo]}] [expr {[$box yMin] - [um $halo]}] \
+        [expr {[$box xMax] + [um $halo]}] [expr {[$box yMax] + [um $halo]}]
+}
+cut_rows -halo_width_x 1.08 -halo_width_y 1.08
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+tapcell \
+    -distance       25 \
+    -tapcell_master $::env(TAP_CELL_NAME) \
+    -endcap_master  $::env(TAP_CELL_NAME)
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+source $::env(FLOW_DIR)/cdf_top/pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+source $::env(FLOW_DIR)/cdf_top/pins.tcl
+
+# ------------------------------------------------------------------------------
+# Outputs
+# ------------------------------------------------------------------------------
+write_db $stage_dir/2_floorplan.odb
+file copy -force $::env(SDC_FILE) $stage_dir/2_floorplan.sdc
