@@ -164,14 +164,17 @@ word 1, lane 1 word 0, lane 1 word 1. Words of kind fill (2'b00 in bits
 
 Block lock follows the sync headers. A lane gains block lock after 64
 consecutive blocks with valid sync headers, and loses it when 16 blocks with
-invalid headers are seen within one window of 64 blocks. While locked, each
-invalid header increments ``RXL_HEADER_ERRORS``.
+invalid headers are seen within one window of 64 blocks. The windows are fixed
+and start when lock is gained. While locked, each invalid header increments
+``RXL_HEADER_ERRORS``, the one that ends the lock included.
 
 Marker lock follows the markers. A lane gains marker lock when two valid
 markers are received exactly ``AM_INTERVAL`` blocks apart, and loses it after
 four consecutive expected marker positions without a valid marker. While
 locked, each expected position without a valid marker increments
-``RXL_MARKER_ERRORS``.
+``RXL_MARKER_ERRORS``. A valid marker at another position is written and
+restarts the slot count, but does not move the expected position. Loss of
+block lock also ends marker lock.
 
 Each lane counts its blocks since the last valid marker, modulo 256. This slot
 number is 0 for the marker itself. While the lane has block lock it writes
@@ -201,15 +204,16 @@ synchronizers, the deskew pipeline and the clock offset.
 ----------
 
 Deskew reads the two elastic buffers in step. Until it is aligned it discards
-entries from each lane until the head of each is a marker. If the two markers
-have the same sequence number it discards both and is aligned. Otherwise it
-discards the marker that is older (modulo 256) and keeps searching on that
-lane.
+entries from each lane until the head of each is a marker, and every entry of
+a lane without block lock. If the two markers have the same sequence number it
+discards both and is aligned. If they differ by one (modulo 256) it discards
+the older one and keeps searching on that lane. Any other difference means
+that the far transmitter restarted its sequence, and both are discarded.
 
 While aligned, it takes the two heads as one row when both are data blocks
 with the same slot number. If the slot numbers differ, the block with the
-older slot number has lost its partner: it is discarded and
-``DESKEW_ERRORS`` increments. A data block facing a marker is discarded in the
+older slot number (modulo 256, lane 1 taken as older at a difference of 128)
+has lost its partner: it is discarded and ``DESKEW_ERRORS`` increments. A data block facing a marker is discarded in the
 same way. Two markers with equal sequence numbers are discarded together.
 Two markers with different sequence numbers, or loss of block lock on either
 lane, end the alignment and increment ``DESKEW_ERRORS``.
@@ -225,22 +229,25 @@ closes it. A cluster or trailer with no open event is discarded and increments
 while an event is open, first closes the open event with a trailer that
 carries the open event's ID and the truncated flag, and increments
 ``FRAMING_ERRORS``. A trailer whose event ID differs from its header's is
-passed with the header's ID and the truncated flag. Every event that leaves
-the partition is therefore framed.
+passed with the header's ID and the truncated flag, without a count. Every
+event that leaves the partition is therefore framed. Unpack takes four cycles
+for a row, so fill words leave empty cycles.
 
 3.7 Transmit
 ------------
 
 ``cdf_tx_gather`` collects the egress words of tower N into rows of four. A
 row holds the end of one event and the start of the next where they meet. A
-partial row is closed, padded with fill words, only in a cycle in which no
-egress word is offered. Rows pass through ``cdf_tx_fifo``, an asynchronous
+partial row is closed, padded with fill words, in the cycle after one in which
+no egress word is offered. ``egr_ready`` is 1 while the FIFO has at least two
+free rows, and falls in the cycle after a transmit reset is seen. Rows pass through ``cdf_tx_fifo``, an asynchronous
 FIFO of 8 rows with Gray pointers that count rows, so that each pointer moves
 by at most one code per edge of its clock.
 
 ``cdf_tx_pack`` sends one row per transmit cycle as a data block pair, an idle
 pair when the FIFO is empty, and a marker pair in place of either every
-``AM_INTERVAL`` blocks. The lanes take 312.5 M rows a second, less one in 256
+``AM_INTERVAL`` blocks. The first blocks after a transmit reset are the marker
+pair with sequence number 0. The lanes take 312.5 M rows a second, less one in 256
 for markers, which is 1.035 words per core cycle against the tower's one.
 
 4. Words
@@ -290,8 +297,9 @@ read with the same latency. ``SOURCE_WORDS[p]`` counts every word accepted.
 
 A register access to the table uses the RAM in a cycle in which no cluster
 reads it. A lookup in the same cycle goes first, and a lookup after the write
-sees the new value. Since the ingress stream carries at most four words in any
-eight core cycles, an access waits at most five cycles.
+sees the new value. A row gives at most four words in consecutive cycles, or
+five with a truncated trailer, and rows are at least six core cycles apart, so
+an access waits at most five cycles.
 
 5.2 Source queue
 ----------------
@@ -383,6 +391,13 @@ Empty queue        Source s has not delivered yet.
 
 Event N is emitted when no late descriptor is pending and every enabled source
 that is not absent has delivered or skipped it, or when the timeout expires.
+An event is emitted as complete in this way only if it has been announced or
+some descriptor queue holds an entry, so that a tower whose sources are all
+absent emits nothing until the broadcast announces more. Event N counts as
+announced when it is not newer than the last broadcast ID, so the broadcast
+must stay within 2047 events of the events that the sources deliver.
+Descriptors of sources that are not enabled are classified in the same way,
+but those sources are never waited for.
 The timeout counts core cycles from the moment N became the current event or
 was announced by the broadcast, whichever is later, up to ``TIMEOUT``. An
 event that has not been announced never times out, so idle towers emit
@@ -390,7 +405,9 @@ nothing.
 
 A source that has neither delivered nor skipped event N when its timeout
 expires becomes absent, and is not waited for until a descriptor from it
-arrives. Clusters of event N that arrive after N was emitted are late data,
+arrives. The tower trailer's timeout bit is set only when such a source was
+still awaited. Late descriptors are taken one at a time, ahead of the current
+event's decision, so that discards keep the ring order of each region. Clusters of event N that arrive after N was emitted are late data,
 and are discarded through their descriptor as above.
 
 6.3 Emission
@@ -404,7 +421,8 @@ The next event's header follows the trailer in the next cycle. Each tower
 emits at most one word per core cycle and stalls while ``egr_ready`` is 0.
 
 ``TOWER_EVENTS[t]``, ``TOWER_TIMEOUTS[t]`` and ``TOWER_WORDS[t]`` count the
-events, the timeouts and the words emitted.
+events, the timeouts and the words accepted at the egress, one cycle after
+the word. ``TOWER_LATE[t]`` counts late clusters as they are discarded.
 
 7. Cycle budget
 ===============
