@@ -206,9 +206,10 @@ synchronizers, the deskew pipeline and the clock offset.
 Deskew reads the two elastic buffers in step. Until it is aligned it discards
 entries from each lane until the head of each is a marker, and every entry of
 a lane without block lock. If the two markers have the same sequence number it
-discards both and is aligned. If they differ by one (modulo 256) it discards
-the older one and keeps searching on that lane. Any other difference means
-that the far transmitter restarted its sequence, and both are discarded.
+discards both and is aligned. Otherwise it discards the marker that is older
+(modulo 256) and keeps searching on that lane. The lane that is behind then
+drains its stale entries, so the search ends once both lanes carry current
+markers, also after a reset of one lane.
 
 While aligned, it takes the two heads as one row when both are data blocks
 with the same slot number. If the slot numbers differ, the block with the
