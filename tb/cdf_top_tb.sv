@@ -1,0 +1,1881 @@
+// ============================================================================
+// cdf_top_tb.sv  Self-checking top-level testbench of cdf_top
+// ============================================================================
+
+module cdf_top_tb;
+  import cdf_model_pkg::*;
+  import cdf_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Run options
+  // ==========================================================================
+  string test_name;
+  real   core_period_ns;
+  int    skew_blocks;
+  int    late_lane;
+  int    ppm;
+  real   watchdog_ns;
+  bit    configured = 0;
+
+  // Minimum reset lengths (ns)
+  localparam real CORE_RESET_NS = 100.0;
+  localparam real RX_RESET_NS   = 40.0;
+  localparam real TX_RESET_NS   = 20.0;
+  localparam real REG_RESET_NS  = 100.0;
+
+  // Register map
+  localparam logic [15:0] REG_ID               = 16'h0000;
+  localparam logic [15:0] REG_SOURCE_ENABLE    = 16'h0001;
+  localparam logic [15:0] REG_TOWER_ENABLE     = 16'h0002;
+  localparam logic [15:0] REG_TIMEOUT          = 16'h0003;
+  localparam logic [15:0] REG_MON_SELECT       = 16'h0004;
+  localparam logic [15:0] REG_BCAST_STATUS     = 16'h0005;
+  localparam logic [15:0] REG_SOURCE_WORDS     = 16'h0010;
+  localparam logic [15:0] REG_SOURCE_DROPS     = 16'h0018;
+  localparam logic [15:0] REG_SOURCE_SKIPPED   = 16'h0020;
+  localparam logic [15:0] REG_SOURCE_UNROUTED  = 16'h0028;
+  localparam logic [15:0] REG_SOURCE_OVERFLOWS = 16'h0030;
+  localparam logic [15:0] REG_TOWER_EVENTS     = 16'h0040;
+  localparam logic [15:0] REG_TOWER_TIMEOUTS   = 16'h0048;
+  localparam logic [15:0] REG_TOWER_LATE       = 16'h0050;
+  localparam logic [15:0] REG_TOWER_WORDS      = 16'h0058;
+
+  localparam int LANE_STATUS       = 0;
+  localparam int AM_INTERVAL       = 1;
+  localparam int RX0_HEADER_ERRORS = 2;
+  localparam int RX1_HEADER_ERRORS = 3;
+  localparam int RX0_MARKER_ERRORS = 4;
+  localparam int RX1_MARKER_ERRORS = 5;
+  localparam int RX0_OVERFLOWS     = 6;
+  localparam int RX1_OVERFLOWS     = 7;
+  localparam int DESKEW_ERRORS     = 8;
+  localparam int FRAMING_ERRORS    = 9;
+
+  localparam logic [31:0] DESIGN_ID = 32'hCDF0_0001;
+
+  function automatic logic [15:0] port_register(int port, int index);
+    return 16'h1000 + 16'(port * 'h40) + 16'(index);
+  endfunction
+
+  function automatic logic [15:0] table_address(int port, int index);
+    return 16'h8000 + 16'(port * 'h100) + 16'(index);
+  endfunction
+
+  // ==========================================================================
+  // Clocks, resets and design ports
+  // ==========================================================================
+  logic        core_clk;
+  logic        core_rst_n = 1'b1;
+  logic        rx_clk   [NUM_LANES];
+  logic        rx_rst_n [NUM_LANES];
+  logic [65:0] rx_data  [NUM_LANES];
+  logic        tx_clk   [NUM_PORTS];
+  logic        tx_rst_n [NUM_PORTS];
+  logic [65:0] tx_data  [NUM_LANES];
+  logic [15:0] bcast_data = 16'h0000;
+  logic [31:0] mon_data;
+  logic        reg_clk;
+  logic        reg_rst_n = 1'b1;
+  logic        reg_req   = 1'b0;
+  logic        reg_we    = 1'b0;
+  logic [15:0] reg_addr  = 16'h0000;
+  logic [31:0] reg_wdata = 32'h0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        scan_clk  = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic        scan_en   = 1'b0;
+  logic [43:0] scan_in   = 44'h0;
+  logic [43:0] scan_out;
+
+  longint rx_period_fs [NUM_LANES];
+  real    rx_phase_ns  [NUM_LANES];
+  real    tx_phase_ns  [NUM_PORTS];
+  real    reg_phase_ns;
+
+  // Every reset falls at time 0, ahead of the first clock edge, so that the
+  // reset synchronizers see an asserting edge from any start state
+  initial begin
+    for (int i = 0; i < NUM_LANES; i++)
+      rx_rst_n[i] = 1'b1;
+    for (int i = 0; i < NUM_PORTS; i++)
+      tx_rst_n[i] = 1'b1;
+    #0.001;
+    core_rst_n = 1'b0;
+    reg_rst_n  = 1'b0;
+    for (int i = 0; i < NUM_LANES; i++)
+      rx_rst_n[i] = 1'b0;
+    for (int i = 0; i < NUM_PORTS; i++)
+      tx_rst_n[i] = 1'b0;
+  end
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+  cdf_top dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .p0_rx0_clk   (rx_clk[0]),
+    .p0_rx0_rst_n (rx_rst_n[0]),
+    .p0_rx0_data  (rx_data[0]),
+    .p0_rx1_clk   (rx_clk[1]),
+    .p0_rx1_rst_n (rx_rst_n[1]),
+    .p0_rx1_data  (rx_data[1]),
+    .p0_tx_clk    (tx_clk[0]),
+    .p0_tx_rst_n  (tx_rst_n[0]),
+    .p0_tx0_data  (tx_data[0]),
+    .p0_tx1_data  (tx_data[1]),
+    .p1_rx0_clk   (rx_clk[2]),
+    .p1_rx0_rst_n (rx_rst_n[2]),
+    .p1_rx0_data  (rx_data[2]),
+    .p1_rx1_clk   (rx_clk[3]),
+    .p1_rx1_rst_n (rx_rst_n[3]),
+    .p1_rx1_data  (rx_data[3]),
+    .p1_tx_clk    (tx_clk[1]),
+    .p1_tx_rst_n  (tx_rst_n[1]),
+    .p1_tx0_data  (tx_data[2]),
+    .p1_tx1_data  (tx_data[3]),
+    .p2_rx0_clk   (rx_clk[4]),
+    .p2_rx0_rst_n (rx_rst_n[4]),
+    .p2_rx0_data  (rx_data[4]),
+    .p2_rx1_clk   (rx_clk[5]),
+    .p2_rx1_rst_n (rx_rst_n[5]),
+    .p2_rx1_data  (rx_data[5]),
+    .p2_tx_clk    (tx_clk[2]),
+    .p2_tx_rst_n  (tx_rst_n[2]),
+    .p2_tx0_data  (tx_data[4]),
+    .p2_tx1_data  (tx_data[5]),
+    .p3_rx0_clk   (rx_clk[6]),
+    .p3_rx0_rst_n (rx_rst_n[6]),
+    .p3_rx0_data  (rx_data[6]),
+    .p3_rx1_clk   (rx_clk[7]),
+    .p3_rx1_rst_n (rx_rst_n[7]),
+    .p3_rx1_data  (rx_data[7]),
+    .p3_tx_clk    (tx_clk[3]),
+    .p3_tx_rst_n  (tx_rst_n[3]),
+    .p3_tx0_data  (tx_data[6]),
+    .p3_tx1_data  (tx_data[7]),
+    .p4_rx0_clk   (rx_clk[8]),
+    .p4_rx0_rst_n (rx_rst_n[8]),
+    .p4_rx0_data  (rx_data[8]),
+    .p4_rx1_clk   (rx_clk[9]),
+    .p4_rx1_rst_n (rx_rst_n[9]),
+    .p4_rx1_data  (rx_data[9]),
+    .p4_tx_clk    (tx_clk[4]),
+    .p4_tx_rst_n  (tx_rst_n[4]),
+    .p4_tx0_data  (tx_data[8]),
+    .p4_tx1_data  (tx_data[9]),
+    .p5_rx0_clk   (rx_clk[10]),
+    .p5_rx0_rst_n (rx_rst_n[10]),
+    .p5_rx0_data  (rx_data[10]),
+    .p5_rx1_clk   (rx_clk[11]),
+    .p5_rx1_rst_n (rx_rst_n[11]),
+    .p5_rx1_data  (rx_data[11]),
+    .p5_tx_clk    (tx_clk[5]),
+    .p5_tx_rst_n  (tx_rst_n[5]),
+    .p5_tx0_data  (tx_data[10]),
+    .p5_tx1_data  (tx_data[11]),
+    .p6_rx0_clk   (rx_clk[12]),
+    .p6_rx0_rst_n (rx_rst_n[12]),
+    .p6_rx0_data  (rx_data[12]),
+    .p6_rx1_clk   (rx_clk[13]),
+    .p6_rx1_rst_n (rx_rst_n[13]),
+    .p6_rx1_data  (rx_data[13]),
+    .p6_tx_clk    (tx_clk[6]),
+    .p6_tx_rst_n  (tx_rst_n[6]),
+    .p6_tx0_data  (tx_data[12]),
+    .p6_tx1_data  (tx_data[13]),
+    .p7_rx0_clk   (rx_clk[14]),
+    .p7_rx0_rst_n (rx_rst_n[14]),
+    .p7_rx0_data  (rx_data[14]),
+    .p7_rx1_clk   (rx_clk[15]),
+    .p7_rx1_rst_n (rx_rst_n[15]),
+    .p7_rx1_data  (rx_data[15]),
+    .p7_tx_clk    (tx_clk[7]),
+    .p7_tx_rst_n  (tx_rst_n[7]),
+    .p7_tx0_data  (tx_data[14]),
+    .p7_tx1_data  (tx_data[15]),
+    .bcast_data   (bcast_data),
+    .mon_data     (mon_data),
+    .reg_clk      (reg_clk),
+    .reg_rst_n    (reg_rst_n),
+    .reg_req      (reg_req),
+    .reg_we       (reg_we),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .scan_clk     (scan_clk),
+    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // ==========================================================================
+  // Clock generators
+  // ==========================================================================
+  // Edges are computed on an exact femtosecond time line and rounded to the
+  // picosecond, so that a 100 ppm offset is kept on average. Every lane 0
+  // shares one phase, every lane 1 another and every transmit clock a third,
+  // because each distinct edge time costs a full evaluation of the design;
+  // the phases still drift against the core clock. +free_phases gives every
+  // clock its own phase, at about a third of the speed.
+  function automatic longint edge_ps(input longint edge_fs);
+    return (edge_fs + 500) / 1000;
+  endfunction
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_rx_clock
+    logic clock = 1'b0;
+    assign rx_clk[lane] = clock;
+    initial begin
+      longint edge_fs;
+      longint now_ps;
+      longint target_ps;
+      wait (configured);
+      now_ps  = 0;
+      edge_fs = longint'(rx_phase_ns[lane] * 1.0e6);
+      forever begin
+        target_ps = edge_ps(edge_fs);
+        #(real'(target_ps - now_ps) / 1000.0);
+        now_ps = target_ps;
+        clock  = ~clock;
+        edge_fs += rx_period_fs[lane] / 2;
+      end
+    end
+  end
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_tx_clock
+    logic clock = 1'b0;
+    assign tx_clk[port] = clock;
+    initial begin
+      longint edge_fs;
+      longint now_ps;
+      longint target_ps;
+      wait (configured);
+      now_ps  = 0;
+      edge_fs = longint'(tx_phase_ns[port] * 1.0e6);
+      forever begin
+        target_ps = edge_ps(edge_fs);
+        #(real'(target_ps - now_ps) / 1000.0);
+        now_ps = target_ps;
+        clock  = ~clock;
+        edge_fs += 1_600_000;
+      end
+    end
+  end
+
+  logic core_clock = 1'b0;
+  assign core_clk = core_clock;
+  initial begin
+    longint edge_fs;
+    longint now_ps;
+    longint target_ps;
+    wait (configured);
+    now_ps  = 0;
+    edge_fs = 0;
+    forever begin
+      target_ps = edge_ps(edge_fs);
+      #(real'(target_ps - now_ps) / 1000.0);
+      now_ps = target_ps;
+      core_clock = ~core_clock;
+      edge_fs += longint'(core_period_ns * 1.0e6) / 2;
+    end
+  end
+
+  logic reg_clock = 1'b0;
+  assign reg_clk = reg_clock;
+  initial begin
+    longint edge_fs;
+    longint now_ps;
+    longint target_ps;
+    wait (configured);
+    now_ps  = 0;
+    edge_fs = longint'(reg_phase_ns * 1.0e6);
+    forever begin
+      target_ps = edge_ps(edge_fs);
+      #(real'(target_ps - now_ps) / 1000.0);
+      now_ps = target_ps;
+      reg_clock = ~reg_clock;
+      edge_fs += 12_500_000;
+    end
+  end
+
+  // ==========================================================================
+  // Bench objects
+  // ==========================================================================
+  switch_model   model;
+  event_plan     plan;
+  scoreboard     board;
+  port_source    sources[NUM_PORTS];
+  tower_receiver receivers[NUM_PORTS];
+
+  // ==========================================================================
+  // Receive lanes
+  // ==========================================================================
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_rx_drive
+    always @(posedge rx_clk[lane])
+      rx_data[lane] <= sources[lane / 2].next_block(lane % 2, $realtime);
+  end
+
+  // ==========================================================================
+  // Transmit lanes
+  // ==========================================================================
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_tx_monitor
+    always @(posedge tx_clk[port]) begin
+      logic [65:0] block[2];
+      block[0] = tx_data[2 * port];
+      block[1] = tx_data[2 * port + 1];
+      receivers[port].sample(block, !tx_rst_n[port]);
+    end
+  end
+
+  // ==========================================================================
+  // Core clock: broadcast and monitoring bus
+  // ==========================================================================
+  longint      core_cycle = 0;
+  bit          quiet_broadcast = 0;
+  int          broadcasts = 0;
+  bit          bcast_seen = 0;
+  logic [11:0] bcast_last = 12'd0;
+  bit          mon_counting = 0;
+  longint      mon_words = 0;
+  longint      mon_cycles = 0;
+  longint      mon_gaps = 0;
+  int          mon_events = 0;
+  int          mon_short_events = 0;
+  int          mon_event_words = 0;
+  bit          mon_logging = 0;
+  logic [31:0] mon_log[$];
+  longint      mon_log_cycle[$];
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+
+    if (core_rst_n && plan.announce_queue.size() > 0) begin
+      logic [11:0] id;
+      id = plan.announce_queue.pop_front();
+      bcast_data  <= {1'b1, 3'($urandom), id};
+      broadcasts++;
+      bcast_seen  = 1;
+      bcast_last  = id;
+    end else
+      bcast_data <= quiet_broadcast ? 16'h0000 : {1'b0, 15'($urandom)};
+
+    if (mon_logging && mon_data != 32'd0) begin
+      mon_log.push_back(mon_data);
+      mon_log_cycle.push_back(core_cycle);
+    end
+    if (mon_counting) begin
+      mon_cycles++;
+      if (mon_data != 32'd0)
+        mon_words++;
+      else
+        mon_gaps++;
+      if (mon_data[31:30] == KIND_HEADER)
+        mon_event_words = 0;
+      if (mon_data != 32'd0)
+        mon_event_words++;
+      if (mon_data[31:30] == KIND_TRAILER) begin
+        mon_events++;
+        if (mon_event_words == 9)
+          mon_short_events++;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Register port host
+  // ==========================================================================
+  bit reg_busy = 0;
+  int reg_accesses = 0;
+  int reg_idle_cycles = 0;
+  bit reg_ack_check = 0;
+
+  always @(posedge reg_clk) begin
+    reg_idle_cycles <= reg_req ? 0 : reg_idle_cycles + 1;
+    if (reg_ack_check && reg_rst_n && reg_ack && !reg_req && reg_idle_cycles > 4)
+      fail("reg_ack high without a request");
+  end
+
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit done);
+    int waited;
+    wait (!reg_busy);
+    reg_busy = 1;
+    done = 0;
+    read_data = 32'h0;
+    @(posedge reg_clk);
+    while (!reg_rst_n || reg_ack)
+      @(posedge reg_clk);
+    reg_addr  <= address;
+    reg_we    <= write;
+    reg_wdata <= data;
+    reg_req   <= 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (!reg_rst_n)
+        break;
+      if (reg_ack) begin
+        done = 1;
+        break;
+      end
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("register access to %h not acknowledged", address));
+        break;
+      end
+    end
+    read_data = reg_rdata;
+    reg_req <= 1'b0;
+    if (done) begin
+      if (write && read_data != 32'h0)
+        fail($sformatf("reg_rdata %h during a write to %h", read_data, address));
+      for (int k = 0; k < 4 && reg_ack && reg_rst_n; k++)
+        @(posedge reg_clk);
+      if (reg_ack && reg_rst_n)
+        fail($sformatf("reg_ack did not fall within three cycles (address %h)", address));
+    end
+    reg_accesses++;
+    reg_busy = 0;
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit          done;
+    reg_access(1'b1, address, data, unused, done);
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    bit done;
+    reg_access(1'b0, address, 32'h0, data, done);
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s (%h) reads %h, expected %h", name, address, value, expected));
+  endtask
+
+  task automatic reg_expect_range(input logic [15:0] address, input int low, input int high,
+                                  input string name);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (int'(value) < low || int'(value) > high)
+      fail($sformatf("%s (%h) reads %0d, expected %0d to %0d", name, address, value, low, high));
+  endtask
+
+  // ==========================================================================
+  // Waits
+  // ==========================================================================
+  task automatic wait_core(input int cycles);
+    repeat (cycles)
+      @(posedge core_clk);
+  endtask
+
+  // Poll LANE_STATUS until every selected port is locked and aligned
+  task automatic wait_aligned(input logic [7:0] ports, input int limit_ns);
+    logic [7:0]  pending;
+    logic [31:0] status;
+    real         give_up;
+    pending = ports;
+    give_up = $realtime + limit_ns;
+    while (pending != 8'h00) begin
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (pending[p]) begin
+          reg_read(port_register(p, LANE_STATUS), status);
+          if (status[7:0] == 8'h1F)
+            pending[p] = 0;
+        end
+      if (pending != 8'h00 && $realtime > give_up) begin
+        fail($sformatf("ports %b not aligned after %0d ns", pending, limit_ns));
+        break;
+      end
+    end
+  endtask
+
+  // Wait until every checked tower has emitted every event up to the last one
+  task automatic wait_drain(input int last_event, input int limit_cycles);
+    int waited;
+    bit done;
+    waited = 0;
+    forever begin
+      done = 1;
+      for (int t = 0; t < NUM_TOWERS; t++)
+        if (board.checked[t] && model.tower_enable[t]) begin
+          if (!board.next_valid[t])
+            done = 0;
+          else if (board.next_event[t] != 12'(last_event + 1))
+            done = 0;
+        end
+      if (done)
+        break;
+      wait_core(16);
+      waited += 16;
+      if (waited > limit_cycles) begin
+        string state;
+        state = "";
+        for (int t = 0; t < NUM_TOWERS; t++)
+          state = {state, $sformatf(" %0d", board.next_event[t])};
+        fail($sformatf("towers not drained to event %0d after %0d cycles, next events%s",
+                       12'(last_event), limit_cycles, state));
+        break;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  task automatic core_reset_effects();
+    model.source_enable = 8'hFF;
+    model.tower_enable  = 8'hFF;
+    bcast_seen = 0;
+    bcast_last = 12'd0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      receivers[p].resync();
+      receivers[p].am_interval = 256;
+      receivers[p].interval_free = 1;
+    end
+  endtask
+
+  task automatic pulse_core_reset(input real length_ns);
+    core_rst_n = 1'b0;
+    core_reset_effects();
+    #(length_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_reg_reset(input real length_ns);
+    reg_rst_n = 1'b0;
+    #(length_ns);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_rx_reset(input int lane, input real length_ns);
+    rx_rst_n[lane] = 1'b0;
+    #(length_ns);
+    rx_rst_n[lane] = 1'b1;
+  endtask
+
+  task automatic pulse_tx_reset(input int port, input real length_ns);
+    tx_rst_n[port] = 1'b0;
+    #(length_ns);
+    tx_rst_n[port] = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Bring-up
+  // ==========================================================================
+  logic [47:0] table_entries[0:63];
+  int          table_count;
+
+  task automatic load_table_file();
+    for (int i = 0; i < 64; i++)
+      table_entries[i] = 48'hFFFF_FFFF_FFFF;
+    $readmemh("tests/cases/module_tables.memh", table_entries);
+    table_count = 0;
+    while (table_count < 64 && table_entries[table_count] != 48'hFFFF_FFFF_FFFF)
+      table_count++;
+    if (table_count == 0)
+      fail("no table entries read from tests/cases/module_tables.memh");
+  endtask
+
+  task automatic load_tables();
+    for (int i = 0; i < table_count; i++) begin
+      int          port;
+      int          index;
+      logic [31:0] value;
+      port  = table_entries[i][47:40];
+      index = table_entries[i][39:32];
+      value = table_entries[i][31:0];
+      reg_write(table_address(port, index), value);
+      model.write_table_word(port, index, value);
+      for (int b = 0; b < 4; b++)
+        plan.port_modules[port].push_back(10'(index * 4 + b));
+    end
+  endtask
+
+  // Every reset is asserted from time 0 and released at its minimum length.
+  // Receive lanes stay in reset while AM_INTERVAL is written. Traffic may
+  // start once the first marker pair has passed, because the lanes write
+  // data from block lock and deskew aligns on that pair.
+  longint marker_base[NUM_PORTS];
+
+  task automatic release_rx_resets();
+    for (int p = 0; p < NUM_PORTS; p++)
+      marker_base[p] = sources[p].marker_pairs;
+    for (int i = 0; i < NUM_LANES; i++)
+      rx_rst_n[i] = 1'b1;
+  endtask
+
+  task automatic bring_up(input bit tables, input int am_interval[NUM_PORTS]);
+    bit set_interval;
+    set_interval = 0;
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (am_interval[p] != 256)
+        set_interval = 1;
+
+    fork
+      begin
+        #(TX_RESET_NS);
+        for (int p = 0; p < NUM_PORTS; p++)
+          tx_rst_n[p] = 1'b1;
+      end
+      begin
+        #(RX_RESET_NS);
+        if (!set_interval)
+          release_rx_resets();
+      end
+      begin
+        #(CORE_RESET_NS);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(REG_RESET_NS);
+        reg_rst_n = 1'b1;
+      end
+    join
+    reg_ack_check = 1;
+
+    if (set_interval) begin
+      // The transmit side may change its marker spacing before the write is
+      // acknowledged, so spacing is not checked until the writes are done
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        receivers[p].interval_changing = 1;
+        reg_write(port_register(p, AM_INTERVAL), 32'(am_interval[p]));
+        sources[p].am_interval = am_interval[p] < 16 ? 16 : am_interval[p];
+        receivers[p].am_interval = sources[p].am_interval;
+      end
+      wait_core(64);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        receivers[p].interval_free = 1;
+        receivers[p].interval_changing = 0;
+      end
+      for (int p = 0; p < NUM_PORTS; p++)
+        sources[p].marker_countdown = 80 + $urandom_range(3);
+      release_rx_resets();
+    end
+
+    if (tables)
+      load_tables();
+    wait_first_markers();
+    note($sformatf("links up, core cycle %0d", core_cycle));
+  endtask
+
+  // Wait until every port has sent a marker pair since its lanes left reset,
+  // and 8 more block pairs
+  task automatic wait_first_markers();
+    bit done;
+    do begin
+      wait_core(16);
+      done = 1;
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (sources[p].marker_pairs == marker_base[p] || sources[p].pair_count - sources[p].last_marker_pair < 8)
+          done = 0;
+    end while (!done);
+  endtask
+
+  function automatic void default_intervals(output int am_interval[NUM_PORTS]);
+    for (int p = 0; p < NUM_PORTS; p++)
+      am_interval[p] = 256;
+  endfunction
+
+  // ==========================================================================
+  // Traffic
+  // ==========================================================================
+  int first_event;
+
+  task automatic start_pull(input profile_t profile, input int first);
+    plan.profile = profile;
+    plan.start_at(first);
+    plan.announce_on_header = 1;
+    plan.pull_last = -1;
+    plan.pull_enabled = 1;
+  endtask
+
+  // Let every port finish the events already started, and return the last one
+  task automatic stop_pull(output int last);
+    last = plan.next_generated - 1;
+    plan.pull_last = last;
+    foreach (plan.next_pull[p])
+      if (!plan.silent[p])
+        while (plan.next_pull[p] <= last)
+          void'(plan.pull(p, sources[p].stream));
+    plan.pull_enabled = 0;
+  endtask
+
+  // One paced event: built, handed to every port at once and announced
+  function automatic event_entry paced_event(input int id);
+    event_entry entry;
+    entry = plan.create_event(id);
+    return entry;
+  endfunction
+
+  task automatic release_event(input event_entry entry);
+    for (int p = 0; p < NUM_PORTS; p++)
+      foreach (entry.items[p][i])
+        sources[p].push(entry.items[p][i]);
+    plan.announce(entry.event_id);
+  endtask
+
+  // Paced traffic runs in the background until paced_on falls
+  bit paced_on = 0;
+  int paced_next = 0;
+  int paced_period = 300;
+
+  bit paced_running = 0;
+
+  task automatic paced_traffic();
+    paced_running = 1;
+    while (paced_on) begin
+      event_entry entry;
+      entry = paced_event(paced_next);
+      release_event(entry);
+      paced_next++;
+      wait_core(paced_period);
+    end
+    paced_running = 0;
+  endtask
+
+  task automatic start_paced(input int next, input int period);
+    wait (!paced_running);
+    plan.profile = PROFILE_PACED;
+    plan.announce_on_header = 0;
+    plan.pull_enabled = 0;
+    paced_next = next;
+    paced_period = period;
+    paced_on = 1;
+    fork
+      paced_traffic();
+    join_none
+    #0;
+  endtask
+
+  // Stop paced traffic, let the ports send what they hold, and drain
+  task automatic stop_paced(input int limit_cycles);
+    paced_on = 0;
+    wait (!paced_running);
+    wait_ports_idle();
+    wait_drain(paced_next - 1, limit_cycles);
+  endtask
+
+  // Wait until every port has sent a marker pair after now, and 8 pairs more
+  task automatic wait_next_markers();
+    longint seen[NUM_PORTS];
+    bit     done;
+    for (int p = 0; p < NUM_PORTS; p++)
+      seen[p] = sources[p].marker_pairs;
+    do begin
+      wait_core(8);
+      done = 1;
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (sources[p].marker_pairs == seen[p] || sources[p].pair_count - sources[p].last_marker_pair < 8)
+          done = 0;
+    end while (!done);
+  endtask
+
+  task automatic all_towers_expect(input int id);
+    for (int t = 0; t < NUM_TOWERS; t++)
+      board.expect_next(t, id);
+  endtask
+
+  function automatic bit ports_idle();
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (!sources[p].stream_empty())
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_ports_idle();
+    while (!ports_idle())
+      wait_core(8);
+  endtask
+
+  // ==========================================================================
+  // Checks common to every run
+  // ==========================================================================
+  task automatic check_source_counters(input logic [7:0] ports, input bit drops, input bit words);
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (ports[p]) begin
+        if (drops)
+          reg_expect(REG_SOURCE_DROPS + 16'(p), 32'd0, $sformatf("SOURCE_DROPS[%0d]", p));
+        if (words)
+          reg_expect(REG_SOURCE_WORDS + 16'(p), 32'(sources[p].words_sent), $sformatf("SOURCE_WORDS[%0d]", p));
+      end
+  endtask
+
+  task automatic check_accounting(input logic [7:0] ports);
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (ports[p]) begin
+        int skipped;
+        int dropped;
+        board.account(p, skipped, dropped, 1);
+        note($sformatf("source %0d: %0d events skipped, %0d clusters dropped", p, skipped, dropped));
+        reg_expect(REG_SOURCE_SKIPPED + 16'(p), 32'(skipped), $sformatf("SOURCE_SKIPPED[%0d]", p));
+        reg_expect(REG_SOURCE_DROPS + 16'(p), 32'(dropped), $sformatf("SOURCE_DROPS[%0d]", p));
+      end
+  endtask
+
+  task automatic report_towers();
+    for (int t = 0; t < NUM_TOWERS; t++)
+      note($sformatf("tower %0d: %0d events, %0d words, %0d timeouts, %0d events lost at the egress",
+                     t, board.events_checked[t], board.words_checked[t], board.timeouts_seen[t],
+                     board.events_lost[t]));
+    note($sformatf("%0d strict and %0d lossy tower events checked", board.strict_events, board.lossy_events));
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+  task automatic test_workload();
+    int          intervals[NUM_PORTS];
+    logic [31:0] first_words[NUM_PORTS];
+    longint      first_cycle[NUM_PORTS];
+    real         rate;
+    real         least;
+    int          last;
+    default_intervals(intervals);
+    bring_up(1, intervals);
+
+    first_event = 4000 + $urandom_range(90);
+    all_towers_expect(first_event);
+    start_pull(PROFILE_WORKLOAD, first_event);
+    wait_core(1200);
+
+    // Words taken in by each port over the window
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      reg_read(REG_SOURCE_WORDS + 16'(p), first_words[p]);
+      first_cycle[p] = core_cycle;
+    end
+    wait_core(6000);
+    least = 1.0e9;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      logic [31:0] words;
+      reg_read(REG_SOURCE_WORDS + 16'(p), words);
+      rate = 1000.0 * real'(words - first_words[p]) / real'(core_cycle - first_cycle[p]);
+      note($sformatf("port %0d: %0d words in %0d core cycles, %0.2f per 1,000", p,
+                     words - first_words[p], core_cycle - first_cycle[p], rate));
+      if (rate < least)
+        least = rate;
+    end
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    $display("FIGURE port_in_per_kcycle %0.2f", least);
+
+    stop_pull(last);
+    wait_drain(last, 4000);
+    check_source_counters(8'hFF, 1, 1);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      reg_expect(REG_SOURCE_SKIPPED + 16'(p), 32'd0, $sformatf("SOURCE_SKIPPED[%0d]", p));
+      reg_expect(port_register(p, RX0_OVERFLOWS), 32'd0, $sformatf("RX0_OVERFLOWS of port %0d", p));
+      reg_expect(port_register(p, RX1_OVERFLOWS), 32'd0, $sformatf("RX1_OVERFLOWS of port %0d", p));
+    end
+    if (board.lossy_events != 0)
+      fail("workload events checked as lossy");
+  endtask
+
+  // ==========================================================================
+  // Run: idle links
+  // ==========================================================================
+  task automatic test_idle();
+    int intervals[NUM_PORTS];
+    default_intervals(intervals);
+    quiet_broadcast = 1;
+    bring_up(0, intervals);
+
+    // The window opens once every lane has seen two marker pairs and holds
+    // marker lock
+    for (int p = 0; p < NUM_PORTS; p++)
+      while (sources[p].marker_pairs < 2 || sources[p].pair_count - sources[p].last_marker_pair < 16)
+        wait_core(16);
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    wait_core(4000);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (receivers[p].data_pairs != 0)
+        fail($sformatf("port %0d sent %0d data blocks with no events", p, receivers[p].data_pairs));
+      if (receivers[p].marker_pairs < 2 || receivers[p].idle_pairs < 1000)
+        fail($sformatf("port %0d sent %0d marker pairs and %0d idle pairs", p, receivers[p].marker_pairs,
+                       receivers[p].idle_pairs));
+      reg_expect(port_register(p, LANE_STATUS), 32'h1F, $sformatf("LANE_STATUS of port %0d", p));
+    end
+    reg_expect(REG_BCAST_STATUS, 32'h0, "BCAST_STATUS");
+    reg_expect(REG_TOWER_EVENTS, 32'h0, "TOWER_EVENTS[0]");
+  endtask
+
+  // ==========================================================================
+  // Run: lane skew and clock offset
+  // ==========================================================================
+  task automatic test_skew();
+    int intervals[NUM_PORTS];
+    int last;
+    default_intervals(intervals);
+    bring_up(1, intervals);
+
+    first_event = $urandom_range(4095);
+    all_towers_expect(first_event);
+    start_pull(PROFILE_WORKLOAD, first_event);
+    wait_core(7000);
+    stop_pull(last);
+    wait_drain(last, 4000);
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      reg_expect(port_register(p, RX0_OVERFLOWS), 32'd0, $sformatf("RX0_OVERFLOWS of port %0d", p));
+      reg_expect(port_register(p, RX1_OVERFLOWS), 32'd0, $sformatf("RX1_OVERFLOWS of port %0d", p));
+      reg_expect(port_register(p, DESKEW_ERRORS), 32'd0, $sformatf("DESKEW_ERRORS of port %0d", p));
+    end
+    check_source_counters(8'hFF, 1, 1);
+    if (board.lossy_events != 0)
+      fail("skew events checked as lossy");
+  endtask
+
+  // ==========================================================================
+  // Run: saturated tower and overload
+  // ==========================================================================
+  task automatic test_tower();
+    int     intervals[NUM_PORTS];
+    int     last;
+    int     tail;
+    default_intervals(intervals);
+    bring_up(1, intervals);
+    reg_write(REG_MON_SELECT, 32'd9);
+
+    // Nine-word events on tower 0, faster than it can emit them
+    first_event = $urandom_range(4095);
+    all_towers_expect(first_event);
+    plan.set_default_check(CHECK_LOSSY);
+    start_pull(PROFILE_SATURATE_SHORT, first_event);
+    wait_core(800);
+    mon_counting = 1;
+    wait_core(3000);
+    mon_counting = 0;
+    $display("FIGURE tower_out_per_kcycle %0.2f", 1000.0 * real'(mon_words) / real'(mon_cycles));
+    note($sformatf("tower 0: %0d words in %0d core cycles, %0d cycles without a word, %0d events, %0d of 9 words",
+                   mon_words, mon_cycles, mon_gaps, mon_events, mon_short_events));
+    if (mon_short_events < mon_events / 2)
+      fail($sformatf("only %0d of %0d events in the window have 9 words", mon_short_events, mon_events));
+
+    // Three ports send every cluster to tower 0
+    plan.profile = PROFILE_OVERLOAD;
+    wait_core(2500);
+    stop_pull(last);
+    wait_drain(last, 30000);
+
+    // Clean events to show that every tower keeps going
+    plan.set_default_check(CHECK_STRICT);
+    plan.profile = PROFILE_PACED;
+    plan.announce_on_header = 0;
+    tail = last + 1;
+    for (int k = 0; k < 6; k++) begin
+      event_entry entry;
+      entry = paced_event(tail + k);
+      if (k < 2)
+        for (int p = 0; p < NUM_PORTS; p++)
+          entry.check[p] = CHECK_LOSSY;
+      release_event(entry);
+      wait_core(250);
+    end
+    wait_drain(tail + 5, 4000);
+    check_accounting(8'hFF);
+    reg_expect(REG_TOWER_TIMEOUTS, 32'd0, "TOWER_TIMEOUTS[0]");
+  endtask
+
+  // ==========================================================================
+  // Run: missing trailer, timeout, late data, long timeout with a silent port
+  // ==========================================================================
+  task automatic test_review();
+    int          intervals[NUM_PORTS];
+    int          id;
+    int          last;
+    int          silent_first;
+    int          tail;
+    event_entry  entry;
+    default_intervals(intervals);
+    bring_up(1, intervals);
+    reg_write(REG_TIMEOUT, 32'd250);
+
+    plan.profile = PROFILE_PACED;
+    plan.paced_clusters = 10;
+    plan.announce_on_header = 0;
+    first_event = $urandom_range(4095);
+    id = first_event;
+    all_towers_expect(id);
+
+    for (int step = 0; step < 14; step++) begin
+      entry = plan.create_event(id);
+      case (step)
+        2: begin
+          // Every port loses its trailer, and its next header follows at once
+          event_entry following;
+          following = plan.create_event(id + 1);
+          for (int p = 0; p < NUM_PORTS; p++) begin
+            void'(entry.items[p].pop_back());
+            entry.sources[p].truncated = 1;
+            foreach (following.items[p][i])
+              entry.items[p].push_back(following.items[p][i]);
+            following.items[p].delete();
+          end
+          release_event(entry);
+          wait_core(500);
+          release_event(following);
+          wait_core(500);
+          id += 2;
+          continue;
+        end
+        4: begin
+          // Ports 0 to 3 close with another event's ID, and ports 4 to 7 send a
+          // cluster after their trailer, which has no event
+          for (int p = 0; p < 4; p++) begin
+            entry.items[p][entry.items[p].size() - 1].value = trailer_word(12'(id + 100 + p));
+            entry.sources[p].truncated = 1;
+          end
+          for (int p = 4; p < NUM_PORTS; p++)
+            entry.items[p].push_back('{ITEM_WORD, 12'(id), cluster_word(plan.module_any(p), 1'b0, 19'h7FFFF)});
+        end
+        6: begin
+          // Port 5 sends the next event in this one's place
+          event_entry following;
+          following = plan.create_event(id + 1);
+          entry.items[5] = following.items[5];
+          following.items[5].delete();
+          entry.check[5] = CHECK_EXCLUDED;
+          entry.sources[5].sent = 0;
+          release_event(entry);
+          wait_core(500);
+          release_event(following);
+          wait_core(500);
+          id += 2;
+          continue;
+        end
+        9: begin
+          // Port 6 holds its trailer back past the timeout
+          stream_item_t trailer;
+          trailer = entry.items[6].pop_back();
+          entry.items[6].push_back('{ITEM_PAUSE, 12'(id), 32'd39});
+          entry.items[6].push_back(trailer);
+          entry.check[6] = CHECK_EXCLUDED;
+          entry.timeout = TIMEOUT_YES;
+          for (int t = 0; t < NUM_TOWERS; t++) begin
+            cluster_t kept[$];
+            bit       overflow;
+            model.tower_copies(entry.sources[6], t, kept, overflow);
+            board.late_expected[t] += kept.size();
+          end
+        end
+        11: begin
+          // 40 clusters of port 0 to tower 0, and exactly 32 of port 2 to tower 2
+          entry.sources[0].clusters.delete();
+          entry.sources[2].clusters.delete();
+          for (int c = 0; c < 40; c++)
+            plan.add_cluster(entry, 0, plan.module_for_tower(0, 0));
+          for (int c = 0; c < 32; c++)
+            plan.add_cluster(entry, 2, plan.module_for_tower(2, 2));
+          plan.build_items(entry, 0);
+          plan.build_items(entry, 2);
+        end
+        default: ;
+      endcase
+      release_event(entry);
+      wait_core(500);
+      id++;
+    end
+    wait_drain(id - 1, 3000);
+
+    // Port 7 silent through a long timeout while the others run at line rate.
+    // Traffic goes on well past the timeout, so that the sources have stopped
+    // skipping before their last events.
+    reg_write(REG_TIMEOUT, 32'd2000);
+    silent_first = id;
+    plan.silent[7] = 1;
+    plan.paced_clusters = 40;
+    plan.set_default_check(CHECK_LOSSY);
+    plan.default_check[7] = CHECK_EXCLUDED;
+    plan.profile = PROFILE_SILENT_7;
+    plan.start_at(silent_first);
+    entry = plan.precreate(silent_first);
+    entry.timeout = TIMEOUT_YES;
+    start_pull(PROFILE_SILENT_7, silent_first);
+    plan.next_generated = silent_first + 1;
+    wait_core(4500);
+    stop_pull(last);
+    note($sformatf("silent port phase: events %0d to %0d", silent_first, last));
+    wait_drain(last, 20000);
+    plan.set_default_check(CHECK_STRICT);
+    plan.paced_clusters = 10;
+
+    // Port 7 comes back. Its first event goes ahead of the others, so that its
+    // descriptor ends the absence before the tower can emit that event.
+    plan.profile = PROFILE_PACED;
+    plan.announce_on_header = 0;
+    plan.silent[7] = 0;
+    tail = last + 1;
+    for (int k = 0; k < 5; k++) begin
+      entry = plan.create_event(tail + k);
+      if (k == 0) begin
+        for (int p = 0; p < 7; p++)
+          entry.check[p] = CHECK_LOSSY;
+        foreach (entry.items[7][i])
+          sources[7].push(entry.items[7][i]);
+        entry.items[7].delete();
+        wait_core(400);
+      end
+      release_event(entry);
+      wait_core(400);
+    end
+    wait_drain(tail + 4, 4000);
+
+    // Counters. A trailer with another event's ID may or may not count as a
+    // framing error, so ports 0 to 3 read 1 or 2.
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (p < 4)
+        reg_expect_range(port_register(p, FRAMING_ERRORS), 1, 2, $sformatf("FRAMING_ERRORS of port %0d", p));
+      else
+        reg_expect(port_register(p, FRAMING_ERRORS), 32'd2, $sformatf("FRAMING_ERRORS of port %0d", p));
+    for (int p = 0; p < 3; p++) begin
+      int copies;
+      copies = 0;
+      foreach (plan.order[k])
+        copies += model.overflow_copies(plan.get(plan.order[k]).sources[p]);
+      reg_expect(REG_SOURCE_OVERFLOWS + 16'(p), 32'(copies), $sformatf("SOURCE_OVERFLOWS[%0d]", p));
+    end
+    for (int t = 0; t < NUM_TOWERS; t++) begin
+      reg_expect(REG_TOWER_TIMEOUTS + 16'(t), 32'd2, $sformatf("TOWER_TIMEOUTS[%0d]", t));
+      reg_expect(REG_TOWER_LATE + 16'(t), 32'(board.late_expected[t]), $sformatf("TOWER_LATE[%0d]", t));
+    end
+    check_accounting(8'h7F);
+  endtask
+
+  // ==========================================================================
+  // Run: link errors
+  // ==========================================================================
+  // Lane a of port p is lane p mod 2 and lane b the other one
+  function automatic bit injections_pending();
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (sources[p].injections.size() > 0)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic test_errors();
+    int          intervals[NUM_PORTS];
+    logic [31:0] status;
+    real         give_up;
+    int          marker_runs[NUM_PORTS];
+    // Markers every 16 blocks, so that lock is lost and regained quickly.
+    // Ports 6 and 7 are set to 10, which acts as 16.
+    for (int p = 0; p < NUM_PORTS; p++)
+      intervals[p] = p >= 6 ? 10 : 16;
+    bring_up(1, intervals);
+
+    first_event = $urandom_range(4095);
+    all_towers_expect(first_event);
+    plan.paced_clusters = 12;
+    start_paced(first_event, 300);
+
+    // Under traffic: bad headers on idle blocks of lane a, a bad header on a
+    // block of four clusters on lane b, and bit errors in idle blocks of lane a
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      sources[p].inject(INJECT_SYNC_ON_IDLE, p % 2, 3, 0);
+      sources[p].inject(INJECT_SYNC_ON_IDLE, p % 2, 2, 1);
+      sources[p].inject(INJECT_SYNC_ON_CLUSTER_ROW, 1 - p % 2, 1, 0);
+      sources[p].inject(INJECT_BIT_ON_IDLE, p % 2, 1, 20);
+      sources[p].inject(INJECT_BIT_ON_IDLE, p % 2, 1, 2);
+    end
+    give_up = $realtime + 8000.0;
+    while (injections_pending() && $realtime < give_up)
+      wait_core(32);
+    if (injections_pending())
+      fail("link errors under traffic were not all injected");
+    wait_core(600);
+    stop_paced(3000);
+
+    // On quiet links, in two halves: four ports lose block lock on lane a
+    // (40 bad headers, so that a fixed 64-block window as in IEEE 802.3 also
+    // counts 16), while the other four see one bad marker or four in a row
+    // on lane b
+    for (int half = 0; half < 2; half++) begin
+      int first_lock_port;
+      first_lock_port = half == 0 ? 0 : 4;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (p / 4 == half)
+          sources[p].inject(INJECT_SYNC_ON_IDLE, p % 2, 40, 0);
+        else begin
+          marker_runs[p] = p % 4 < 2 ? 1 : 4;
+          sources[p].inject(p % 2 == 0 ? INJECT_MARKER_LANE : INJECT_MARKER_PATTERN, 1 - p % 2, marker_runs[p], 0);
+        end
+      end
+      while (sources[first_lock_port].injections.size() > 0 &&
+             sources[first_lock_port].injections[0].count > 8)
+        wait_core(4);
+      reg_read(port_register(first_lock_port, LANE_STATUS), status);
+      if (status[2 * (first_lock_port % 2)] || status[4])
+        fail($sformatf("port %0d LANE_STATUS %h while lane %0d has lost block lock", first_lock_port, status,
+                       first_lock_port % 2));
+      while (injections_pending())
+        wait_core(16);
+      wait_aligned(8'hFF, 4000);
+      wait_next_markers();
+    end
+
+    // Traffic again, every event whole
+    start_paced(paced_next, 300);
+    wait_core(1800);
+    stop_paced(3000);
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      int lane_a;
+      int lane_b;
+      lane_a = p % 2;
+      lane_b = 1 - p % 2;
+      reg_expect_range(port_register(p, RX0_HEADER_ERRORS + lane_a), 20, 36,
+                       $sformatf("RX%0d_HEADER_ERRORS of port %0d", lane_a, p));
+      reg_expect(port_register(p, RX0_HEADER_ERRORS + lane_b), 32'd1,
+                 $sformatf("RX%0d_HEADER_ERRORS of port %0d", lane_b, p));
+      if (marker_runs[p] == 1)
+        reg_expect(port_register(p, RX0_MARKER_ERRORS + lane_b), 32'd1,
+                   $sformatf("RX%0d_MARKER_ERRORS of port %0d", lane_b, p));
+      else
+        reg_expect_range(port_register(p, RX0_MARKER_ERRORS + lane_b), 3, 4,
+                         $sformatf("RX%0d_MARKER_ERRORS of port %0d", lane_b, p));
+      reg_expect(port_register(p, DESKEW_ERRORS), 32'd3, $sformatf("DESKEW_ERRORS of port %0d", p));
+    end
+    reg_expect(port_register(3, FRAMING_ERRORS), 32'd0, "FRAMING_ERRORS of port 3");
+    reg_expect(port_register(6, AM_INTERVAL), 32'd10, "AM_INTERVAL of port 6");
+    reg_write(port_register(0, DESKEW_ERRORS), 32'hFFFF_FFFF);
+    reg_expect(port_register(0, DESKEW_ERRORS), 32'd0, "DESKEW_ERRORS of port 0 after a write");
+    if (board.lossy_events != 0)
+      fail("link error events checked as lossy");
+  endtask
+
+  // ==========================================================================
+  // Run: registers, monitoring bus and contention
+  // ==========================================================================
+  // Compare a logged stretch of the monitoring bus with a word stream
+  task automatic check_mon_log(input string name, input logic [31:0] stream[$]);
+    int start;
+    start = -1;
+    if (mon_log.size() < 8) begin
+      fail($sformatf("monitoring bus showed %0d words of %s", mon_log.size(), name));
+      return;
+    end
+    foreach (stream[i])
+      if (stream[i] == mon_log[0] && (i + mon_log.size() <= stream.size())) begin
+        start = i;
+        break;
+      end
+    if (start < 0) begin
+      fail($sformatf("monitoring bus word %h is not in %s", mon_log[0], name));
+      return;
+    end
+    foreach (mon_log[i])
+      if (mon_log[i] != stream[start + i]) begin
+        fail($sformatf("monitoring bus word %0d of %s is %h, expected %h", i, name, mon_log[i], stream[start + i]));
+        return;
+      end
+    note($sformatf("monitoring bus: %0d words of %s match", mon_log.size(), name));
+  endtask
+
+  task automatic mon_select(input int select);
+    reg_write(REG_MON_SELECT, 32'(select));
+    wait_core(8);
+    mon_log.delete();
+    mon_log_cycle.delete();
+  endtask
+
+  task automatic test_registers();
+    int          intervals[NUM_PORTS];
+    logic [31:0] value;
+    logic [31:0] ingress[$];
+    int          id;
+    longint      clear_request;
+    longint      clear_done;
+    longint      mon_before;
+    longint      mon_after;
+    int          table_port;
+    int          table_index;
+    logic [15:0] unmapped[14];
+    int          quiet[5];
+    int          ingress_selects[2];
+    int          egress_selects[3];
+    int          unrouted_ports[4];
+    logic [15:0] clears[9];
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    default_intervals(intervals);
+    for (int p = 0; p < NUM_PORTS; p++)
+      sources[p].log_words = 1;
+    board.log_egress = 1;
+
+    // Reset values, before anything is written
+    fork
+      bring_up(0, intervals);
+      begin
+        wait (reg_rst_n);
+        reg_expect(REG_ID, DESIGN_ID, "ID");
+        reg_expect(REG_SOURCE_ENABLE, 32'hFF, "SOURCE_ENABLE");
+        reg_expect(REG_TOWER_ENABLE, 32'hFF, "TOWER_ENABLE");
+        reg_expect(REG_TIMEOUT, 32'd1024, "TIMEOUT");
+        reg_expect(REG_MON_SELECT, 32'd0, "MON_SELECT");
+        reg_expect(REG_BCAST_STATUS, 32'd0, "BCAST_STATUS");
+        reg_expect(port_register(5, AM_INTERVAL), 32'd256, "AM_INTERVAL of port 5");
+        for (int a = RX0_HEADER_ERRORS; a <= FRAMING_ERRORS; a++)
+          reg_expect(port_register(5, a), 32'd0, $sformatf("register %0d of port 5", a));
+      end
+    join
+    load_tables();
+
+    // Fields, read-only registers and unmapped addresses
+    reg_write(REG_TIMEOUT, 32'hABCD_0123);
+    reg_expect(REG_TIMEOUT, 32'h0000_0123, "TIMEOUT after writing ABCD0123");
+    reg_write(REG_MON_SELECT, 32'hFFFF_FFE5);
+    reg_expect(REG_MON_SELECT, 32'h0000_0005, "MON_SELECT after writing FFFFFFE5");
+    reg_write(REG_MON_SELECT, 32'd0);
+    reg_write(port_register(3, AM_INTERVAL), 32'hFFFF_0100);
+    reg_expect(port_register(3, AM_INTERVAL), 32'h0000_0100, "AM_INTERVAL of port 3 after writing FFFF0100");
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, DESIGN_ID, "ID after a write");
+    reg_write(REG_BCAST_STATUS, 32'hFFFF_FFFF);
+    reg_write(port_register(2, LANE_STATUS), 32'hFFFF_FFFF);
+    reg_write(16'h0006, 32'hFFFF_FFFF);
+    reg_write(port_register(1, 10), 32'hFFFF_FFFF);
+    reg_write(16'h1200, 32'hFFFF_FFFF);
+    reg_write(16'h8800, 32'hFFFF_FFFF);
+    unmapped = '{16'h0006, 16'h000F, 16'h0038, 16'h0060, 16'h00FF, 16'h0100, 16'h0FFF, 16'h100A,
+                 16'h11FF, 16'h1200, 16'h4000, 16'h7FFF, 16'h8800, 16'hFFFF};
+    foreach (unmapped[i])
+      reg_expect(unmapped[i], 32'h0, $sformatf("unmapped address %h", unmapped[i]));
+    reg_expect(REG_BCAST_STATUS, 32'd0, "BCAST_STATUS after a write");
+    reg_expect(REG_TIMEOUT, 32'h0000_0123, "TIMEOUT after writes to unmapped addresses");
+    reg_expect(port_register(1, AM_INTERVAL), 32'd256, "AM_INTERVAL of port 1 after writes to unmapped addresses");
+    reg_write(REG_TIMEOUT, 32'd1024);
+    reg_expect(table_address(0, table_entries[0][39:32]), table_entries[0][31:0], "table word of port 0");
+    reg_expect(table_address(7, table_entries[7][39:32]), table_entries[7][31:0], "table word of port 7");
+    reg_write(table_address(4, 8'h00), 32'h1234_5678);
+    reg_expect(table_address(4, 8'h00), 32'h1234_5678, "table word 0 of port 4");
+    reg_expect(port_register(0, LANE_STATUS), 32'h1F, "LANE_STATUS of port 0");
+
+    // Monitoring bus under traffic
+    first_event = $urandom_range(4095);
+    all_towers_expect(first_event);
+    start_paced(first_event, 250);
+    ingress_selects = '{1, 8};
+    foreach (ingress_selects[i]) begin
+      mon_select(ingress_selects[i]);
+      mon_logging = 1;
+      wait_core(700);
+      mon_logging = 0;
+      check_mon_log($sformatf("port %0d ingress", ingress_selects[i] - 1), sources[ingress_selects[i] - 1].word_log);
+    end
+    egress_selects = '{9, 12, 16};
+    foreach (egress_selects[i]) begin
+      mon_select(egress_selects[i]);
+      mon_logging = 1;
+      wait_core(700);
+      mon_logging = 0;
+      wait_core(300);
+      check_mon_log($sformatf("tower %0d egress", egress_selects[i] - 9), board.egress_log[egress_selects[i] - 9]);
+    end
+    mon_select(17);
+    mon_logging = 1;
+    wait_core(600);
+    mon_logging = 0;
+    foreach (mon_log[i])
+      if (mon_log[i][31:17] != 0 || mon_log[i][15:12] != 0 || !mon_log[i][16] ||
+          !plan.has(mon_log[i][11:0]) || !plan.get(mon_log[i][11:0]).announced)
+        fail($sformatf("monitoring bus shows broadcast status %h", mon_log[i]));
+    if (mon_log.size() < 100)
+      fail($sformatf("monitoring bus showed the broadcast status in %0d cycles", mon_log.size()));
+    quiet = '{0, 18, 24, 25, 31};
+    foreach (quiet[i]) begin
+      mon_select(quiet[i]);
+      mon_logging = 1;
+      wait_core(250);
+      mon_logging = 0;
+      if (mon_log.size() != 0)
+        fail($sformatf("monitoring bus not 0 with MON_SELECT %0d (%h)", quiet[i], mon_log[0]));
+    end
+
+    // Counter clear against the increments of port 1 ingress, seen on the bus
+    mon_select(2);
+    mon_logging = 1;
+    wait_core(40 + $urandom_range(200));
+    clear_request = core_cycle;
+    reg_write(REG_SOURCE_WORDS + 16'd1, 32'h0);
+    clear_done = core_cycle;
+    stop_paced(3000);
+    mon_logging = 0;
+    mon_before = 0;
+    mon_after = 0;
+    foreach (mon_log_cycle[i]) begin
+      if (mon_log_cycle[i] >= clear_request)
+        mon_before++;
+      if (mon_log_cycle[i] > clear_done + 4)
+        mon_after++;
+    end
+    reg_expect_range(REG_SOURCE_WORDS + 16'd1, int'(mon_after), int'(mon_before), "SOURCE_WORDS[1] cleared under traffic");
+
+    // Exact counts
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (p != 1)
+        reg_expect(REG_SOURCE_WORDS + 16'(p), 32'(sources[p].words_sent), $sformatf("SOURCE_WORDS[%0d]", p));
+    for (int t = 0; t < NUM_TOWERS; t++) begin
+      reg_expect(REG_TOWER_EVENTS + 16'(t), 32'(receivers[t].events), $sformatf("TOWER_EVENTS[%0d]", t));
+      reg_expect(REG_TOWER_WORDS + 16'(t), 32'(receivers[t].words), $sformatf("TOWER_WORDS[%0d]", t));
+    end
+
+    // Table write against lookups: port 3 sends a burst in which every other
+    // cluster has one module, whose mask moves between towers 3 and 5 and
+    // back while the burst is looked up
+    table_port  = 3;
+    table_index = table_entries[3][39:32];
+    old_word = table_entries[3][31:0];
+    new_word = {old_word[31:8], 8'h20};
+    id = paced_next;
+    for (int round = 0; round < 2; round++) begin
+      event_entry  entry;
+      logic [31:0] written;
+      logic [7:0]  old_mask;
+      logic [7:0]  new_mask;
+      written  = round == 0 ? new_word : old_word;
+      old_mask = round == 0 ? old_word[7:0] : new_word[7:0];
+      new_mask = written[7:0];
+      entry = plan.create_event(id);
+      entry.sources[table_port].clusters.delete();
+      for (int c = 0; c < 60; c++) begin
+        plan.add_cluster(entry, table_port, 10'(table_index * 4 + (c % 2 == 0 ? 0 : 2)));
+        if (c % 2 == 0) begin
+          entry.sources[table_port].clusters[c].mask = old_mask;
+          entry.sources[table_port].clusters[c].other_mask = new_mask;
+        end
+      end
+      entry.has_alternatives = 1;
+      plan.build_items(entry, table_port);
+      release_event(entry);
+      reg_write(table_address(table_port, table_index), written);
+      model.write_table_word(table_port, table_index, written);
+      wait_core(400);
+      id++;
+    end
+    paced_next = id;
+    wait_drain(id - 1, 3000);
+    check_table_switch(table_port, id - 2);
+    check_table_switch(table_port, id - 1);
+
+    // Port 6 and tower 7 disabled while the links are quiet
+    reg_write(REG_SOURCE_ENABLE, 32'hBF);
+    reg_write(REG_TOWER_ENABLE, 32'h7F);
+    model.source_enable = 8'hBF;
+    model.tower_enable  = 8'h7F;
+    board.checked[7] = 0;
+    reg_read(REG_SOURCE_WORDS + 16'd6, value);
+    begin
+      int unrouted[NUM_PORTS];
+      int words6;
+      words6 = sources[6].words_sent;
+      for (int p = 0; p < NUM_PORTS; p++)
+        unrouted[p] = 0;
+      start_paced(paced_next, 250);
+      wait_core(1000);
+      stop_paced(3000);
+      for (int k = id; k < paced_next; k++) begin
+        event_entry entry;
+        entry = plan.get(k);
+        for (int p = 0; p < NUM_PORTS; p++)
+          foreach (entry.sources[p].clusters[c])
+            if (entry.sources[p].clusters[c].mask == 8'h00)
+              unrouted[p]++;
+      end
+      reg_expect(REG_SOURCE_WORDS + 16'd6, value, "SOURCE_WORDS[6] while port 6 is disabled");
+      unrouted_ports = '{3, 5, 7, 0};
+      foreach (unrouted_ports[i])
+        reg_expect(REG_SOURCE_UNROUTED + 16'(unrouted_ports[i]), 32'(unrouted[unrouted_ports[i]]),
+                   $sformatf("SOURCE_UNROUTED[%0d]", unrouted_ports[i]));
+    end
+    reg_expect(REG_BCAST_STATUS, {15'd0, 1'b1, 4'd0, bcast_last}, "BCAST_STATUS");
+
+    // Any write clears a counter
+    clears[0] = REG_SOURCE_DROPS + 16'd2;
+    clears[1] = REG_SOURCE_SKIPPED + 16'd3;
+    clears[2] = REG_SOURCE_UNROUTED + 16'd5;
+    clears[3] = REG_SOURCE_OVERFLOWS + 16'd1;
+    clears[4] = REG_TOWER_EVENTS + 16'd4;
+    clears[5] = REG_TOWER_TIMEOUTS + 16'd6;
+    clears[6] = REG_TOWER_LATE + 16'd2;
+    clears[7] = REG_TOWER_WORDS + 16'd0;
+    clears[8] = port_register(4, FRAMING_ERRORS);
+    foreach (clears[i]) begin
+      reg_write(clears[i], 32'h5A5A_5A5A);
+      reg_expect(clears[i], 32'd0, $sformatf("counter %h after a write", clears[i]));
+    end
+  endtask
+
+  // Clusters of one event sent while their table word changed: each went to
+  // the old or the new mask whole, and no old one after a new one
+  task automatic check_table_switch(input int port, input int id);
+    event_entry entry;
+    bit         switched;
+    int         old_count;
+    int         new_count;
+    entry = plan.get(id);
+    switched = 0;
+    old_count = 0;
+    new_count = 0;
+    foreach (entry.sources[port].clusters[c]) begin
+      cluster_t cluster;
+      cluster = entry.sources[port].clusters[c];
+      if (cluster.mask == cluster.other_mask)
+        continue;
+      if (cluster.seen == cluster.mask && !switched)
+        old_count++;
+      else if (cluster.seen == cluster.other_mask) begin
+        switched = 1;
+        new_count++;
+      end else
+        fail($sformatf("event %0d cluster %h of port %0d seen by towers %b, masks %b and %b%s", id,
+                       cluster.word, port, cluster.seen, cluster.mask, cluster.other_mask,
+                       switched ? " after the switch" : ""));
+    end
+    note($sformatf("table write under lookups: %0d clusters with the old mask, %0d with the new", old_count, new_count));
+  endtask
+
+  // ==========================================================================
+  // Run: receive and transmit resets
+  // ==========================================================================
+  // Assert one lane's reset a given number of core periods after its clock edge
+  task automatic rx_reset_at(input int lane, input int offset);
+    @(posedge rx_clk[lane]);
+    #(real'(offset) * core_period_ns / 2.0);
+    plan.open_lossy(lane / 2, $realtime - 150.0);
+    pulse_rx_reset(lane, RX_RESET_NS);
+  endtask
+
+  task automatic tx_reset_at(input int port, input int offset);
+    @(posedge tx_clk[port]);
+    #(real'(offset) * core_period_ns / 2.0);
+    pulse_tx_reset(port, TX_RESET_NS);
+  endtask
+
+  task automatic test_reset_link();
+    int intervals[NUM_PORTS];
+    for (int p = 0; p < NUM_PORTS; p++)
+      intervals[p] = 16;
+    bring_up(1, intervals);
+    reg_write(REG_TIMEOUT, 32'd400);
+
+    first_event = $urandom_range(4095);
+    all_towers_expect(first_event);
+    plan.paced_clusters = 12;
+    start_paced(first_event, 200);
+    wait_core(600);
+
+    // One lane reset on four ports at a time, each while its port sends,
+    // at sixteen offsets of half a core period from the lane's clock edge
+    for (int round = 0; round < 4; round++) begin
+      int         lanes[4];
+      logic [7:0] ports;
+      ports = 8'h00;
+      for (int k = 0; k < 4; k++) begin
+        int port;
+        port = round % 2 == 0 ? k : k + 4;
+        lanes[k] = 2 * port + (round == 1 || round == 2 ? 1 : 0);
+        ports[port] = 1;
+      end
+      while (sources[lanes[0] / 2].stream_empty())
+        wait_core(2);
+      wait_core(6);
+      plan.open_timeout_window($realtime - 600.0);
+      fork
+        rx_reset_at(lanes[0], round * 4 + 0);
+        rx_reset_at(lanes[1], round * 4 + 1);
+        rx_reset_at(lanes[2], round * 4 + 2);
+        rx_reset_at(lanes[3], round * 4 + 3);
+      join
+      wait_aligned(ports, 4000);
+      for (int k = 0; k < 4; k++)
+        plan.close_lossy(lanes[k] / 2, $realtime);
+      wait_core(800);
+      plan.close_timeout_window($realtime);
+    end
+
+    // Each port's transmit reset alone, four times, at 32 offsets of half a
+    // core period from the transmit clock edge (five transmit cycles), under
+    // traffic at line rate so that the towers are emitting when it hits
+    stop_paced(4000);
+    start_pull(PROFILE_WORKLOAD, paced_next);
+    wait_core(400);
+    for (int k = 0; k < 32; k++) begin
+      tx_reset_at(k % 8, k);
+      wait_core(100);
+    end
+    wait_core(300);
+    begin
+      int last;
+      stop_pull(last);
+      wait_drain(last, 4000);
+    end
+    for (int p = 0; p < NUM_PORTS; p++)
+      reg_expect(port_register(p, LANE_STATUS), 32'h1F, $sformatf("LANE_STATUS of port %0d", p));
+    report_lost();
+  endtask
+
+  task automatic report_lost();
+    int lost;
+    lost = 0;
+    for (int t = 0; t < NUM_TOWERS; t++)
+      lost += board.events_lost[t];
+    note($sformatf("%0d events lost at the egress over all towers", lost));
+  endtask
+
+  // ==========================================================================
+  // Run: core and register resets
+  // ==========================================================================
+  // Reset the core in mid-traffic so that it is released some 24 blocks
+  // before a marker pair, announce the next event in the first cycle after
+  // the release, and read a register from the first register cycle after it.
+  // The event's data follows the marker pair, where deskew aligns again.
+  task automatic core_reset_mid_traffic();
+    int next;
+    while (sources[0].marker_countdown != 40)
+      #0.5;
+    paced_on = 0;
+    plan.open_timeout_window($realtime);
+    pulse_core_reset(CORE_RESET_NS);
+    next = paced_next;
+    announce_after_reset(next);
+    fork
+      reg_expect(REG_TIMEOUT, 32'd1024, "TIMEOUT in the first access after a core reset");
+    join_none
+    wait_next_markers();
+    release_event(plan.get(next));
+    plan.close_timeout_window($realtime);
+    paced_next = next + 1;
+    wait_core(paced_period);
+    start_paced(paced_next, paced_period);
+  endtask
+
+  // The first event after a core reset is announced in the first core cycle
+  // after the release, and every tower must start from it
+  task automatic announce_after_reset(input int next);
+    plan.announce_queue.delete();
+    void'(paced_event(next));
+    plan.announce(next);
+    for (int t = 0; t < NUM_TOWERS; t++)
+      board.expect_after_reset(t, next);
+  endtask
+
+  task automatic test_reset_core();
+    int          intervals[NUM_PORTS];
+    logic [31:0] value;
+    default_intervals(intervals);
+    bring_up(1, intervals);
+
+    first_event = $urandom_range(4095);
+    all_towers_expect(first_event);
+    plan.paced_clusters = 12;
+    start_paced(first_event, 250);
+    wait_core(1000);
+
+    // Core reset alone in mid-traffic
+    reg_write(REG_TIMEOUT, 32'd1000);
+    core_reset_mid_traffic();
+    wait_core(1200);
+
+    // Register reset alone in mid-traffic, swept across an access. The
+    // abandoned read must leave no answer behind.
+    for (int k = 0; k < 6; k++) begin
+      fork
+        begin
+          logic [31:0] unused;
+          bit          done;
+          reg_access(1'b0, REG_ID, 32'h0, unused, done);
+        end
+        begin
+          @(posedge reg_clk);
+          #(real'(k) * 27.0 + 3.0);
+          pulse_reg_reset(REG_RESET_NS);
+        end
+      join
+      reg_expect(REG_TIMEOUT, 32'd1024, "TIMEOUT in the first access after a register reset");
+    end
+    begin
+      logic [31:0] unused;
+      bit          done;
+      fork
+        reg_access(1'b1, REG_TIMEOUT, 32'd900, unused, done);
+        begin
+          @(posedge reg_clk);
+          #40.0;
+          pulse_reg_reset(REG_RESET_NS);
+        end
+      join
+      reg_read(REG_TIMEOUT, value);
+      if (value != 32'd900 && value != 32'd1024)
+        fail($sformatf("TIMEOUT reads %h after an abandoned write of 900", value));
+      reg_write(REG_TIMEOUT, 32'd1024);
+    end
+    stop_paced(3000);
+
+    // Core reset swept across a register read, on quiet links
+    for (int k = 0; k < 6; k++) begin
+      logic [31:0] read_value;
+      reg_write(REG_TIMEOUT, 32'(700 + k));
+      fork
+        begin
+          bit done;
+          reg_access(1'b0, REG_TIMEOUT, 32'h0, read_value, done);
+          if (!done)
+            fail("register read not answered across a core reset");
+        end
+        begin
+          @(posedge reg_clk);
+          #(real'(k) * 27.0 + 3.0);
+          pulse_core_reset(CORE_RESET_NS);
+        end
+      join
+      if (read_value != 32'(700 + k) && read_value != 32'd0 && read_value != 32'd1024)
+        fail($sformatf("register read across a core reset returned %h", read_value));
+      reg_expect(REG_ID, DESIGN_ID, "ID after a core reset");
+    end
+    reg_expect(REG_TIMEOUT, 32'd1024, "TIMEOUT after the core resets");
+
+    // Traffic again after the sweep
+    wait_next_markers();
+    for (int t = 0; t < NUM_TOWERS; t++)
+      board.expect_after_reset(t, paced_next);
+    start_paced(paced_next, 250);
+    wait_core(1000);
+
+    // Every reset together, each at its minimum length, from a random point
+    // in the traffic, some 84 blocks before a marker pair so that the lanes
+    // regain block lock first
+    wait_core($urandom_range(200));
+    while (sources[0].marker_countdown != 90)
+      #0.5;
+    paced_on = 0;
+    plan.open_timeout_window($realtime);
+    fork
+      pulse_core_reset(CORE_RESET_NS);
+      pulse_reg_reset(REG_RESET_NS);
+      for (int p = 0; p < NUM_PORTS; p++)
+        fork
+          automatic int port = p;
+          pulse_tx_reset(port, TX_RESET_NS);
+          pulse_rx_reset(2 * port, RX_RESET_NS);
+          pulse_rx_reset(2 * port + 1, RX_RESET_NS);
+        join_none
+    join
+    begin
+      int next;
+      next = paced_next;
+      announce_after_reset(next);
+      fork
+        reg_expect(REG_ID, DESIGN_ID, "ID in the first access after every reset");
+      join_none
+      wait_next_markers();
+      release_event(plan.get(next));
+      plan.close_timeout_window($realtime);
+      paced_next = next + 1;
+    end
+    wait_core(250);
+    start_paced(paced_next, 250);
+    wait_core(1500);
+    stop_paced(3000);
+    report_lost();
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 0.8317;
+    if (!$value$plusargs("skew=%d", skew_blocks))
+      skew_blocks = 0;
+    if (!$value$plusargs("late_lane=%d", late_lane))
+      late_lane = 0;
+    if (!$value$plusargs("ppm=%d", ppm))
+      ppm = 0;
+    watchdog_ns = 40000.0;
+
+    model = new();
+    plan  = new(model);
+    board = new(model, plan);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      sources[p]   = new(p, plan);
+      receivers[p] = new(p, board);
+      sources[p].marker_countdown = 80 + $urandom_range(3);
+    end
+    load_table_file();
+
+    // Receive clocks: every lane of a port at the same frequency
+    begin
+      real lane_phase[2];
+      real transmit_phase;
+      lane_phase[0] = real'($urandom_range(6000)) / 1000.0;
+      lane_phase[1] = real'($urandom_range(6000)) / 1000.0;
+      transmit_phase = real'($urandom_range(3000)) / 1000.0;
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        int lane_ppm;
+        lane_ppm = (lane / 2) < 4 ? ppm : -ppm;
+        rx_period_fs[lane] = longint'(6.4e6 / (1.0 + real'(lane_ppm) * 1.0e-6));
+        rx_phase_ns[lane]  = $test$plusargs("free_phases") ? real'($urandom_range(6000)) / 1000.0 : lane_phase[lane % 2];
+      end
+      for (int p = 0; p < NUM_PORTS; p++)
+        tx_phase_ns[p] = $test$plusargs("free_phases") ? real'($urandom_range(3000)) / 1000.0 : transmit_phase;
+    end
+    reg_phase_ns  = real'($urandom_range(12000)) / 1000.0;
+
+    // Lane skew: the late lane of every port starts this many blocks behind
+    if (skew_blocks > 0)
+      for (int p = 0; p < NUM_PORTS; p++)
+        sources[p].skew_lane(late_lane, skew_blocks);
+
+    note($sformatf("test %s, core period %0.4f ns, skew %0d blocks on lane %0d, clock offset %0d ppm",
+                   test_name, core_period_ns, skew_blocks, late_lane, ppm));
+    #0.01;
+    configured = 1;
+
+    case (test_name)
+      "workload":   test_workload();
+      "idle":       test_idle();
+      "skew":       test_skew();
+      "tower":      test_tower();
+      "review":     test_review();
+      "errors":     test_errors();
+      "registers":  test_registers();
+      "reset_link": test_reset_link();
+      "reset_core": test_reset_core();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
+  end
+
+  initial begin
+    wait (configured);
+    #(watchdog_ns);
+    fail($sformatf("watchdog expired at %0.1f ns", $realtime));
+    finish_run();
+  end
+
+  task automatic finish_run();
+    report_towers();
+    $display("FIGURE cycles %0d", core_cycle);
+    note($sformatf("%0d register accesses, %0d broadcasts", reg_accesses, broadcasts));
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endtask
+
+endmodule
