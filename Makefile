@@ -156,3 +156,18 @@ flow-check:
 	    CHECK_REPORT=$$reports/check_floorplan.txt \
 	    $(call ORFS,$$level) run RUN_SCRIPT=$(CURDIR)/scripts/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan; \
 	done
+
+# ==============================================================================
+# Verification
+# ==============================================================================
+.PHONY: ci formal model bench
+# The landing checks: function of both levels, the partition placed through
+# global placement with its checks, and early sign-off of both levels.
+ci:
+	scripts/ci_steps.sh
+
+formal:
+	sby -f -j 2 --prefix build/formal/cdf_elastic_buffer formal/cdf_elastic_buffer.sby
+
+bench:
+	signoff run signoff/cdf_top.toml --only lock,design,bench --out build/bench/cdf_top

@@ -110,9 +110,13 @@ Register             The register side of the bridge is cleared. An access in fl
                      is abandoned; the core side completes it and discards the answer.
 ===================  ==================================================================
 
-No port accepts a transfer while the logic behind it is in reset. An access
-started in the first cycle after a reset has been released is served
-normally.
+No port accepts a transfer while the logic behind it is in reset. The logic
+of a domain leaves reset on the third edge of its clock after the reset pin
+rises: two synchronizer stages and the register that distributes the
+synchronized reset. The reset is released from then on, so the first cycle
+after release is the fourth clock cycle after the pin rises. A broadcast, an
+ingress block or a register access in that cycle is served normally, and one
+in the three cycles before it is ignored, as during the reset.
 
 3. Link protocol
 ================
