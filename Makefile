@@ -29,7 +29,9 @@ help:
 # DFFHQx4 has no scan twin, so synthesis must map to DFFHQN.
 DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 RTL        ?= $(sort $(wildcard rtl/*.sv))
-PORT_RTL   ?= $(RTL)
+PORT_RTL   ?= $(addprefix rtl/,cdf_sync.sv cdf_reset_sync.sv cdf_clock_gate.sv cdf_clock_mux.sv \
+                cdf_rx_lane.sv cdf_elastic_buffer.sv cdf_deskew.sv cdf_rx_unpack.sv cdf_tx_gather.sv \
+                cdf_tx_fifo.sv cdf_tx_pack.sv cdf_tx_lane.sv cdf_port_regs.sv cdf_port.sv)
 TOP_RTL    ?= $(RTL)
 PLACE_STOP ?= detail
 

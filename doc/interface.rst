@@ -83,7 +83,7 @@ Port                   Dir    Width  Clock         Function
 ``cfg_we``             in     1      ``core_clk``  Write when 1
 ``cfg_addr``           in     6      ``core_clk``  Register index
 ``cfg_wdata``          in     32     ``core_clk``  Write data
-``cfg_ack``            out    1      ``core_clk``  Access done, one cycle after ``cfg_req``
+``cfg_ack``            out    1      ``core_clk``  Access done, two cycles after ``cfg_req``
 ``cfg_rdata``          out    32     ``core_clk``  Read data, valid while ``cfg_ack`` is 1, else 0
 ``scan_mode``          in     1      static        Scan mode
 ``scan_en``            in     1      scan          Shift enable
@@ -180,11 +180,14 @@ cycle that announces the event ID in bits [11:0]; bits [14:12] are ignored.
 ===========================
 
 Each partition holds the registers listed in the following table, reached from
-the top over its ``cfg_`` bus. ``cfg_req`` is a one-cycle strobe and ``cfg_ack``
-follows it in the next cycle. Error counters are 16 bits wide, stop at 0xFFFF
-and are cleared by any write, with the same rule as the global counters.
-Events in a receive domain reach their counter through a toggle synchronizer
-and are counted within four core cycles.
+the top over its ``cfg_`` bus. ``cfg_req`` is a one-cycle strobe, and
+``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` are sampled with it. The partition
+registers the request at its edge and performs it in the next cycle, in which
+a write takes effect and a read takes its value. ``cfg_ack`` is 1 for one
+cycle, two cycles after ``cfg_req``. Error counters are 16 bits wide, stop at
+0xFFFF and are cleared by any write, with the same rule as the global
+counters. Events in a receive domain reach their counter through a toggle
+synchronizer and are counted within four core cycles.
 
 ====  =======================  ====  =======  ============================================================
 a     Name                     Type  Reset    Function

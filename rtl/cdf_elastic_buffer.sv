@@ -261,10 +261,18 @@ module cdf_elastic_buffer #(
     end
   end
 
-  always_ff @(posedge read_gated_clk) begin
-    if (read_load) begin
-      head_q <= read_word;
-    end
+  // The head has its own gate, so the load does not fan out to 73 flops
+  logic head_clk;
+
+  cdf_clock_gate u_head_gate (
+    .clk_in  (read_gated_clk),
+    .enable  (read_load || read_rst),
+    .scan_en (scan_en),
+    .clk_out (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_q <= read_word;
   end
 
   assign read_active = write_reset_seen || read_hold_q != 2'd0 || read_load;

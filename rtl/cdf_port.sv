@@ -2,7 +2,7 @@
 // cdf_port.sv  Port partition: two receive lanes and transmit
 // ============================================================================
 module cdf_port #(
-  parameter int EB_DEPTH = 16
+  parameter int EB_DEPTH = 24
 ) (
   input  logic        rx0_clk,
   input  logic        rx0_rst_n,

@@ -108,35 +108,40 @@ module cdf_port_regs (
   // --------------------------------------------------------------------------
   // Access
   // --------------------------------------------------------------------------
-  // A write takes effect at the end of the acknowledge cycle, so that the
-  // partition inputs reach only registers and the read multiplexer. An
-  // access during reset is still acknowledged, with read data 0, so that a
-  // requester released a cycle earlier never waits for cfg_ack.
+  // The cfg_ inputs are registered at the partition edge and decoded in the
+  // next cycle, in which a write takes effect and a read selects its word.
+  // cfg_ack follows two cycles after cfg_req. A request during reset is
+  // still acknowledged, with read data 0 and no write, so that a requester
+  // released a cycle earlier never waits for cfg_ack.
+  logic        request_q;
+  logic        accepted_q;
   logic        ack_q;
-  logic        access_enable;
-  logic        access_clk;
-  logic        write_q;
-  logic [5:0]  write_addr_q;
-  logic [15:0] write_data_q;
-
-  assign access_enable = cfg_req || ack_q || rst;
-
-  cdf_clock_gate u_access_gate (
-    .clk_in  (clk),
-    .enable  (access_enable),
-    .scan_en (scan_en),
-    .clk_out (access_clk)
-  );
+  logic        capture_clk;
+  logic        we_q;
+  logic [5:0]  addr_q;
+  logic [15:0] wdata_q;
+  logic        write;
 
   always_ff @(posedge clk) begin
-    ack_q <= cfg_req;
+    request_q  <= cfg_req;
+    accepted_q <= cfg_req && !rst;
+    ack_q      <= request_q;
   end
 
-  always_ff @(posedge access_clk) begin
-    write_q      <= cfg_req && cfg_we && !rst;
-    write_addr_q <= cfg_addr;
-    write_data_q <= cfg_wdata[15:0];
+  cdf_clock_gate u_capture_gate (
+    .clk_in  (clk),
+    .enable  (cfg_req || rst),
+    .scan_en (scan_en),
+    .clk_out (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    we_q    <= cfg_we;
+    addr_q  <= cfg_addr;
+    wdata_q <= cfg_wdata[15:0];
   end
+
+  assign write = accepted_q && we_q && !rst;
 
   // --------------------------------------------------------------------------
   // AM_INTERVAL
@@ -145,7 +150,7 @@ module cdf_port_regs (
   logic        am_clk;
   logic [15:0] am_interval_q;
 
-  assign am_enable = (write_q && write_addr_q == ADDR_AM_INTERVAL) || rst;
+  assign am_enable = (write && addr_q == ADDR_AM_INTERVAL) || rst;
 
   cdf_clock_gate u_am_gate (
     .clk_in  (clk),
@@ -155,7 +160,7 @@ module cdf_port_regs (
   );
 
   always_ff @(posedge am_clk) begin
-    am_interval_q <= rst ? AM_DEFAULT : write_data_q;
+    am_interval_q <= rst ? AM_DEFAULT : wdata_q;
   end
 
   // Read by the receive and transmit domains as a static value
@@ -172,7 +177,7 @@ module cdf_port_regs (
     logic        count_clk;
     logic [15:0] count_q;
 
-    assign clear        = write_q && write_addr_q == ADDR_COUNTERS + 6'(e);
+    assign clear        = write && addr_q == ADDR_COUNTERS + 6'(e);
     assign count_enable = increment[e] || clear || rst;
 
     cdf_clock_gate u_gate (
@@ -199,22 +204,34 @@ module cdf_port_regs (
   // --------------------------------------------------------------------------
   // Read data
   // --------------------------------------------------------------------------
+  // The read register loads the word in the cycle after the capture and 0
+  // in the acknowledge cycle, so cfg_rdata is 0 outside cfg_ack.
   logic        read;
+  logic        read_enable;
+  logic        read_clk;
   logic [15:0] read_word;
   logic [15:0] read_data_q;
 
-  assign read = cfg_req && !cfg_we && !rst;
+  assign read        = accepted_q && !we_q && !rst;
+  assign read_enable = request_q || ack_q || rst;
+
+  cdf_clock_gate u_read_gate (
+    .clk_in  (clk),
+    .enable  (read_enable),
+    .scan_en (scan_en),
+    .clk_out (read_clk)
+  );
 
   // The addresses are exclusive, so the selected words are simply ORed
   always_comb begin
-    read_word = {16{read && cfg_addr == ADDR_LANE_STATUS}} & {8'd0, lane_status};
-    read_word = read_word | ({16{read && cfg_addr == ADDR_AM_INTERVAL}} & am_interval_q);
+    read_word = {16{read && addr_q == ADDR_LANE_STATUS}} & {8'd0, lane_status};
+    read_word = read_word | ({16{read && addr_q == ADDR_AM_INTERVAL}} & am_interval_q);
     for (int e = 0; e < COUNTERS; e++) begin
-      read_word = read_word | ({16{read && cfg_addr == ADDR_COUNTERS + 6'(e)}} & count[e]);
+      read_word = read_word | ({16{read && addr_q == ADDR_COUNTERS + 6'(e)}} & count[e]);
     end
   end
 
-  always_ff @(posedge access_clk) begin
+  always_ff @(posedge read_clk) begin
     read_data_q <= read_word;
   end
 

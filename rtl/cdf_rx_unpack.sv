@@ -25,14 +25,33 @@ module cdf_rx_unpack (
   // --------------------------------------------------------------------------
   // Row position
   // --------------------------------------------------------------------------
+  // The word of the coming cycle is selected one cycle ahead and held in
+  // word_q, so that the framing decision starts from a register. A row is
+  // stable from take_row to row_done, and word 0 is loaded in the take_row
+  // cycle.
   logic        row_active_q;
-  logic [1:0]  word_index_q;
+  logic [3:0]  word_select_q;
+  logic [3:0]  select_next;
+  logic [31:0] word_next;
+  logic [31:0] word_q;
   logic        close_pending_q;
-  logic [31:0] word;
   logic [1:0]  kind;
+  logic        advance;
 
-  assign word = row_data[32 * word_index_q +: 32];
-  assign kind = word[31:30];
+  assign select_next = advance ? {word_select_q[2:0], word_select_q[3]} : word_select_q;
+
+  always_comb begin
+    word_next = '0;
+    for (int k = 0; k < 4; k++) begin
+      word_next = word_next | ({32{select_next[k]}} & row_data[32 * k +: 32]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_q <= word_next;
+  end
+
+  assign kind = word_q[31:30];
 
   // --------------------------------------------------------------------------
   // Framing
@@ -45,7 +64,6 @@ module cdf_rx_unpack (
   logic [31:0] truncated_trailer;
   logic        emit;
   logic [31:0] emit_word;
-  logic        advance;
   logic        error;
   logic        close_event;
   logic        open_event;
@@ -54,7 +72,7 @@ module cdf_rx_unpack (
 
   always_comb begin
     emit        = 1'b0;
-    emit_word   = word;
+    emit_word   = word_q;
     advance     = 1'b0;
     error       = 1'b0;
     close_event = 1'b0;
@@ -84,8 +102,8 @@ module cdf_rx_unpack (
           emit        = event_open_q;
           error       = !event_open_q;
           close_event = 1'b1;
-          if (word[11:0] != open_event_q) begin
-            emit_word = {word[31:13], 1'b1, open_event_q};
+          if (word_q[11:0] != open_event_q) begin
+            emit_word = {word_q[31:13], 1'b1, open_event_q};
           end
         end
       endcase
@@ -97,12 +115,12 @@ module cdf_rx_unpack (
     end
   end
 
-  assign row_done = advance && word_index_q == 2'd3;
+  assign row_done = advance && word_select_q[3];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       row_active_q    <= 1'b0;
-      word_index_q    <= '0;
+      word_select_q   <= 4'b0001;
       close_pending_q <= 1'b0;
       event_open_q    <= 1'b0;
     end else begin
@@ -112,9 +130,7 @@ module cdf_rx_unpack (
         row_active_q <= 1'b0;
       end
 
-      if (advance) begin
-        word_index_q <= word_index_q + 2'd1;
-      end
+      word_select_q <= select_next;
 
       if (alignment_lost) begin
         close_pending_q <= 1'b1;
@@ -132,7 +148,7 @@ module cdf_rx_unpack (
 
   always_ff @(posedge clk) begin
     if (open_event) begin
-      open_event_q <= word[11:0];
+      open_event_q <= word_q[11:0];
     end
   end
 
@@ -143,6 +159,8 @@ module cdf_rx_unpack (
   logic [31:0] ing_data_q;
   logic        error_q;
 
+  // ing_data is 0 in cycles without a word. Loaded without a hold term, the
+  // output flops drive only their ports.
   always_ff @(posedge clk) begin
     if (rst) begin
       ing_valid_q <= 1'b0;
@@ -150,10 +168,8 @@ module cdf_rx_unpack (
       error_q     <= 1'b0;
     end else begin
       ing_valid_q <= emit;
+      ing_data_q  <= emit ? emit_word : 32'd0;
       error_q     <= error;
-      if (emit) begin
-        ing_data_q <= emit_word;
-      end
     end
   end
 

@@ -107,6 +107,7 @@ module cdf_tx_fifo (
     end
   end
 
+  // Every pointer step changes one bit of the code that crosses
   always_ff @(posedge core_gated_clk) begin
     if (!write_clear && write_commit) begin
       assert ($countones(to_gray(write_binary_q + 4'd1) ^ write_gray_q) == 1);
@@ -212,6 +213,7 @@ module cdf_tx_fifo (
     end
   end
 
+  // Every pointer step changes one bit of the code that crosses
   always_ff @(posedge tx_clk) begin
     if (!read_clear && read_pop) begin
       assert ($countones(to_gray(read_binary_q + 4'd1) ^ read_gray_q) == 1);

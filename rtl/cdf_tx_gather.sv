@@ -19,10 +19,11 @@ module cdf_tx_gather (
   // --------------------------------------------------------------------------
   // Input register
   // --------------------------------------------------------------------------
-  // The word is taken in one cycle and placed in the next, so the partition
-  // inputs see only an AND and a multiplexer. offered_q records that a word
-  // was offered in the last cycle, taken or refused, and a partial row
-  // closes only after a cycle without one.
+  // The word is taken in one cycle and placed in the next. word_q loads on
+  // every edge of the branch clock and is read only behind word_valid_q, so
+  // egr_valid drives no load enable across the 32 input flops. offered_q
+  // records that a word was offered in the last cycle, taken or refused, and
+  // a partial row closes only after a cycle without one.
   logic        offered_q;
   logic        word_valid_q;
   logic [31:0] word_q;
@@ -38,9 +39,7 @@ module cdf_tx_gather (
   end
 
   always_ff @(posedge clk) begin
-    if (egr_valid && egr_ready) begin
-      word_q <= egr_data;
-    end
+    word_q <= egr_data;
   end
 
   // --------------------------------------------------------------------------

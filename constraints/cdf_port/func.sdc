@@ -86,6 +86,14 @@ set_input_delay  {*}$outside -min   0.0 $core_inputs
 # ------------------------------------------------------------------------------
 # Scan ports
 # ------------------------------------------------------------------------------
+# Each chain port keeps its shift budget, against the clock of its own chain.
+foreach chain {0 1 2 3} clock {core_clk rx0_clk rx1_clk tx_clk} {
+    set outside [at_mean_arrival $clock]
+    set_input_delay  {*}$outside -max 3000.0 [get_ports scan_in[$chain]]
+    set_input_delay  {*}$outside -min    0.0 [get_ports scan_in[$chain]]
+    set_output_delay {*}$outside -max 3000.0 [get_ports scan_out[$chain]]
+    set_output_delay {*}$outside -min    0.0 [get_ports scan_out[$chain]]
+}
 # The views for the top keep the scan arcs, which its shift mode times.
 if {![info exists ::block_views] || !$::block_views} {
     # Scan inputs only carry chain data in shift mode, whose constraints time

@@ -59,14 +59,19 @@ set_output_delay {*}$outside -min    0.0 [get_ports scan_out*]
 # Functional ports
 # ------------------------------------------------------------------------------
 # Functional inputs reach only D pins, which shift does not capture, and
-# functional outputs change with every shift. Both are timed against
-# scan_clk with no budget taken, so that no port is left unclocked.
-set data_inputs  [get_ports {rx0_data* rx1_data* egr_valid egr_kind* egr_data* cfg_req cfg_we cfg_addr* cfg_wdata*}]
-set data_outputs [get_ports {tx0_data* tx1_data* ing_valid ing_kind* ing_data* egr_ready cfg_ack cfg_rdata*}]
-set_input_delay  {*}$outside -max 0.0 $data_inputs
-set_input_delay  {*}$outside -min 0.0 $data_inputs
-set_output_delay {*}$outside -max 0.0 $data_outputs
-set_output_delay {*}$outside -min 0.0 $data_outputs
+# functional outputs change with every shift. Each keeps its functional
+# budget, now against scan_clk, so that no port is left unclocked.
+set_input_delay  {*}$outside -max 2700.0 [get_ports {rx0_data* rx1_data*}]
+set_input_delay  {*}$outside -min    0.0 [get_ports {rx0_data* rx1_data*}]
+set_output_delay {*}$outside -max 1400.0 [get_ports {tx0_data* tx1_data*}]
+set_output_delay {*}$outside -min    0.0 [get_ports {tx0_data* tx1_data*}]
+
+set core_inputs  [get_ports {egr_valid egr_kind* egr_data* cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set core_outputs [get_ports {ing_valid ing_kind* ing_data* egr_ready cfg_ack cfg_rdata*}]
+set_input_delay  {*}$outside -max  400.0 $core_inputs
+set_input_delay  {*}$outside -min    0.0 $core_inputs
+set_output_delay {*}$outside -max  550.0 $core_outputs
+set_output_delay {*}$outside -min    0.0 $core_outputs
 
 # ------------------------------------------------------------------------------
 # Asynchronous inputs

@@ -88,7 +88,13 @@ place_group north 0.52 0.98 [concat [port_bits tx0_data] tx_clk tx_rst_n [port_b
 # ------------------------------------------------------------------------------
 # Inner edge
 # ------------------------------------------------------------------------------
-place_group south 0.03 0.35 [concat ing_valid [port_bits ing_kind] [port_bits ing_data]]
+# ing_valid stands in the middle of its word, the timing-critical pin of
+# the group. ing_kind repeats ing_data[31:30] from the same flops, so each
+# kind pin stands beside its data pin.
+set ing_data [port_bits ing_data]
+set ing_kind [port_bits ing_kind]
+place_group south 0.03 0.35 [concat [lrange $ing_data 0 15] ing_valid [lrange $ing_data 16 29] \
+    [lindex $ing_data 30] [lindex $ing_kind 0] [lindex $ing_data 31] [lindex $ing_kind 1]]
 set scan_pins [list scan_mode scan_en]
 foreach scan_in [port_bits scan_in] scan_out [port_bits scan_out] { lappend scan_pins $scan_in $scan_out }
 place_group south 0.36 0.46 $scan_pins

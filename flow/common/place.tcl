@@ -40,7 +40,9 @@ foreach port [get_ports -filter "direction == input"] {
 # ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
-global_placement -density 0.70 -skip_io -pad_left 1 -pad_right 1
+# The pins stand where the floorplan put them, so the placer counts their
+# wires and draws the port logic to its edge.
+global_placement -density 0.70 -pad_left 1 -pad_right 1
 
 # ------------------------------------------------------------------------------
 # Scan chains
