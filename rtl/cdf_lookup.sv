@@ -1,0 +1,196 @@
+// ============================================================================
+// cdf_lookup.sv  Ingress capture and module-to-tower table read
+// ============================================================================
+
+module cdf_lookup (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  input  logic        source_enable,
+  input  logic [7:0]  tower_enable,
+
+  // Ingress stream of the partition, edge 0
+  input  logic        ing_valid,
+  input  logic [1:0]  ing_kind,
+  input  logic [29:0] ing_data,
+
+  // Word to the source queue, sampled there at edge 3
+  output logic        valid,
+  output logic [1:0]  kind,
+  output logic [29:0] data,
+  output logic [7:0]  mask,
+
+  // Table access from the register bridge
+  input  logic        table_request,
+  input  logic        table_write,
+  input  logic [7:0]  table_address,
+  input  logic [31:0] table_write_data,
+  output logic        table_ack,
+  output logic [31:0] table_read_data,
+
+  input  logic        words_clear,
+  output logic [31:0] words_count
+);
+
+  localparam logic [1:0] KIND_CLUSTER = 2'b10;
+
+  // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+
+  logic gated_clk;
+  logic reset_q;
+  logic clock_enable;
+  logic capture_valid_q;
+  logic lookup_valid_q;
+  logic table_pending_q;
+  logic table_served_q;
+
+  assign clock_enable = rst
+                      | reset_q
+                      | (ing_valid & source_enable)
+                      | capture_valid_q
+                      | lookup_valid_q
+                      | table_request
+                      | table_pending_q
+                      | table_served_q
+                      | words_clear;
+
+  cdf_clock_gate u_clock_gate (
+    .clk_in  (clk),
+    .enable  (clock_enable),
+    .scan_en (scan_en),
+    .clk_out (gated_clk)
+  );
+
+  // Local copy of the core reset on the unit's own gated clock, which
+  // synthesis cannot merge with the copies of other units. The top's reset
+  // net then reaches only these registers and the gate enables.
+  always_ff @(posedge gated_clk) begin
+    reset_q <= rst;
+  end
+
+  // ==========================================================================
+  // Ingress capture, edge 1
+  // ==========================================================================
+
+  logic [1:0]  capture_kind_q;
+  logic [29:0] capture_data_q;
+  logic        capture_cluster;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset_q) begin
+      capture_valid_q <= 1'b0;
+    end else begin
+      capture_valid_q <= ing_valid & source_enable;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    capture_kind_q <= ing_kind;
+    capture_data_q <= ing_data;
+  end
+
+  assign capture_cluster = capture_valid_q && capture_kind_q == KIND_CLUSTER;
+
+  // ==========================================================================
+  // Table RAM, address sampled at edge 2
+  // ==========================================================================
+
+  // A register access takes the RAM only in a cycle without a cluster read,
+  // so the lookup goes first and the access waits in table_pending_q.
+  logic        table_serve;
+  logic        ram_enable;
+  logic        ram_write;
+  logic [7:0]  ram_address;
+  logic [31:0] ram_read_data;
+
+  assign table_serve = table_pending_q & !capture_cluster;
+  assign ram_enable  = capture_cluster | table_serve;
+  assign ram_write   = table_serve & table_write;
+  assign ram_address = capture_cluster ? capture_data_q[29:22] : table_address;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset_q) begin
+      table_pending_q <= 1'b0;
+      table_served_q  <= 1'b0;
+    end else begin
+      table_pending_q <= (table_pending_q | table_request) & !table_serve;
+      table_served_q  <= table_serve;
+    end
+  end
+
+  cdf_table_ram u_table_ram (
+    .clk          (gated_clk),
+    .enable       (ram_enable),
+    .write_enable (ram_write),
+    .address      (ram_address),
+    .write_data   (table_write_data),
+    .read_data    (ram_read_data)
+  );
+
+  // The RAM output is valid only in the cycle after an enabled edge, which
+  // is the cycle of table_ack for a register access.
+  assign table_ack       = table_served_q;
+  assign table_read_data = ram_read_data;
+
+  // ==========================================================================
+  // Lookup stage, edge 2
+  // ==========================================================================
+
+  logic [1:0]  lookup_kind_q;
+  logic [29:0] lookup_data_q;
+  logic [7:0]  mask_enable_q;
+  logic [7:0]  table_mask;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset_q) begin
+      lookup_valid_q <= 1'b0;
+      mask_enable_q  <= '0;
+    end else begin
+      lookup_valid_q <= capture_valid_q;
+      mask_enable_q  <= capture_cluster ? tower_enable : 8'd0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    lookup_kind_q <= capture_kind_q;
+    lookup_data_q <= capture_data_q;
+  end
+
+  // Byte module_id[1:0] of the word holds the module's tower mask
+  assign table_mask = ram_read_data[8 * lookup_data_q[21:20] +: 8];
+
+  assign valid = lookup_valid_q;
+  assign kind  = lookup_kind_q;
+  assign data  = lookup_data_q;
+  assign mask  = table_mask & mask_enable_q;
+
+  // ==========================================================================
+  // SOURCE_WORDS
+  // ==========================================================================
+
+  logic [31:0] words_q;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset_q) begin
+      words_q <= '0;
+    end else begin
+      if (words_clear) begin
+        words_q <= {31'd0, capture_valid_q};
+      end else if (capture_valid_q) begin
+        words_q <= words_q + 32'd1;
+      end
+    end
+  end
+
+  assign words_count = words_q;
+
+  // ==========================================================================
+  // Invariants
+  // ==========================================================================
+
+  assert property (@(posedge gated_clk) disable iff (reset_q) !(table_request && (table_pending_q || table_served_q)));
+
+endmodule

@@ -1,0 +1,529 @@
+// ============================================================================
+// cdf_reg_bridge.sv  Register port crossing, decode and global registers
+// ============================================================================
+
+module cdf_reg_bridge (
+  input  logic             reg_clk,
+  input  logic             reg_rst,
+  input  logic             core_clk,
+  input  logic             core_rst,
+
+  // Register port, reg_clk
+  input  logic             reg_req,
+  input  logic             reg_we,
+  input  logic [15:0]      reg_addr,
+  input  logic [31:0]      reg_wdata,
+  output logic             reg_ack,
+  output logic [31:0]      reg_rdata,
+
+  // Broadcast, bits 14 to 12 ignored
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]      bcast_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic             bcast_valid,
+  output logic [11:0]      bcast_event,
+
+  // Global registers
+  output logic [7:0]       source_enable,
+  output logic [7:0]       tower_enable,
+  output logic [15:0]      timeout,
+  output logic [4:0]       mon_select,
+  output logic [31:0]      bcast_status,
+
+  // Partition configuration buses
+  output logic [7:0]       cfg_req,
+  output logic             cfg_we,
+  output logic [5:0]       cfg_addr,
+  output logic [31:0]      cfg_wdata,
+  input  logic [7:0]       cfg_ack,
+  input  logic [7:0][31:0] cfg_rdata,
+
+  // Table accesses
+  output logic [7:0]       table_request,
+  output logic             table_write,
+  output logic [7:0]       table_address,
+  output logic [31:0]      table_write_data,
+  input  logic [7:0]       table_ack,
+  input  logic [7:0][31:0] table_read_data,
+
+  // Counters
+  input  logic [7:0][31:0] source_words,
+  input  logic [7:0][15:0] source_drops,
+  input  logic [7:0][15:0] source_skipped,
+  input  logic [7:0][15:0] source_unrouted,
+  input  logic [7:0][15:0] source_overflows,
+  input  logic [7:0][31:0] tower_events,
+  input  logic [7:0][15:0] tower_timeouts,
+  input  logic [7:0][15:0] tower_late,
+  input  logic [7:0][31:0] tower_words,
+
+  output logic [7:0]       source_words_clear,
+  output logic [7:0]       source_drops_clear,
+  output logic [7:0]       source_skipped_clear,
+  output logic [7:0]       source_unrouted_clear,
+  output logic [7:0]       source_overflows_clear,
+  output logic [7:0]       tower_events_clear,
+  output logic [7:0]       tower_timeouts_clear,
+  output logic [7:0]       tower_late_clear,
+  output logic [7:0]       tower_words_clear
+);
+
+  localparam logic [31:0] DESIGN_ID = 32'hCDF0_0001;
+
+  // Local copy of the core reset. It keeps the top's reset net short and
+  // gives the register side's synchronizer a single register as source.
+  logic core_reset_q;
+
+  always_ff @(posedge core_clk) begin
+    core_reset_q <= core_rst;
+  end
+
+  // ==========================================================================
+  // Register side, reg_clk
+  // ==========================================================================
+
+  localparam logic [1:0] HOST_IDLE = 2'd0;
+  localparam logic [1:0] HOST_BUSY = 2'd1;
+  localparam logic [1:0] HOST_DONE = 2'd2;
+
+  logic [1:0]  host_state_q;
+  logic [1:0]  host_holdoff_q;
+  logic        request_toggle_q;
+  logic        acknowledge_seen_q;
+  logic        acknowledge_sync;
+  logic        acknowledge_event;
+  logic        core_held;
+  logic        reg_ack_q;
+  logic [31:0] reg_rdata_q;
+  logic        host_we_q;
+  logic [15:0] host_addr_q;
+  logic [31:0] host_wdata_q;
+
+  logic        acknowledge_toggle_q;
+  logic [31:0] answer_q;
+
+  cdf_sync u_acknowledge_sync (
+    .clk (reg_clk),
+    .d   (acknowledge_toggle_q),
+    .q   (acknowledge_sync)
+  );
+
+  cdf_sync u_core_held_sync (
+    .clk (reg_clk),
+    .d   (core_reset_q),
+    .q   (core_held)
+  );
+
+  assign acknowledge_event = acknowledge_sync ^ acknowledge_seen_q;
+
+  // The edge detector follows the core's toggle through a reset, so a
+  // toggle that lands during reset is absorbed. An access that is waiting
+  // when the core enters reset is answered with 0.
+  always_ff @(posedge reg_clk) begin
+    acknowledge_seen_q <= acknowledge_sync;
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst) begin
+      host_state_q     <= HOST_IDLE;
+      host_holdoff_q   <= '0;
+      request_toggle_q <= 1'b0;
+      reg_ack_q        <= 1'b0;
+      reg_rdata_q      <= '0;
+    end else begin
+      if (core_held) begin
+        host_holdoff_q <= 2'd2;
+      end else if (host_holdoff_q != 2'd0) begin
+        host_holdoff_q <= host_holdoff_q - 2'd1;
+      end
+      case (host_state_q)
+        HOST_IDLE: begin
+          if (reg_req && !core_held && host_holdoff_q == 2'd0) begin
+            request_toggle_q <= !request_toggle_q;
+            host_state_q     <= HOST_BUSY;
+          end
+        end
+        HOST_BUSY: begin
+          if (core_held) begin
+            reg_ack_q    <= 1'b1;
+            reg_rdata_q  <= '0;
+            host_state_q <= HOST_DONE;
+          end else if (acknowledge_event) begin
+            reg_ack_q    <= 1'b1;
+            reg_rdata_q  <= answer_q;
+            host_state_q <= HOST_DONE;
+          end
+        end
+        default: begin
+          if (!reg_req) begin
+            reg_ack_q    <= 1'b0;
+            reg_rdata_q  <= '0;
+            host_state_q <= HOST_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (host_state_q == HOST_IDLE) begin
+      host_we_q    <= reg_we;
+      host_addr_q  <= reg_addr;
+      host_wdata_q <= reg_wdata;
+    end
+  end
+
+  assign reg_ack   = reg_ack_q;
+  assign reg_rdata = reg_rdata_q;
+
+  // ==========================================================================
+  // Core side, request crossing
+  // ==========================================================================
+
+  logic       request_sync;
+  logic       request_seen_q;
+  logic       request_event;
+  logic       reg_held;
+  logic       pending_q;
+  logic [1:0] core_holdoff_q;
+  logic       start;
+
+  cdf_sync u_request_sync (
+    .clk (core_clk),
+    .d   (request_toggle_q),
+    .q   (request_sync)
+  );
+
+  cdf_sync u_reg_held_sync (
+    .clk (core_clk),
+    .d   (reg_rst),
+    .q   (reg_held)
+  );
+
+  assign request_event = request_sync ^ request_seen_q;
+
+  always_ff @(posedge core_clk) begin
+    request_seen_q <= request_sync;
+  end
+
+  // A reset of the register side clears its toggle, and that change can
+  // arrive a cycle before reg_held. The event therefore waits a cycle in
+  // pending_q, where reg_held can still cancel it.
+  always_ff @(posedge core_clk) begin
+    if (core_reset_q || reg_held) begin
+      pending_q <= 1'b0;
+    end else if (request_event) begin
+      pending_q <= 1'b1;
+    end else if (start) begin
+      pending_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset_q) begin
+      core_holdoff_q <= '0;
+    end else if (reg_held) begin
+      core_holdoff_q <= 2'd2;
+    end else if (core_holdoff_q != 2'd0) begin
+      core_holdoff_q <= core_holdoff_q - 2'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Core side, access
+  // ==========================================================================
+
+  localparam logic [2:0] ACCESS_IDLE   = 3'd0;
+  localparam logic [2:0] ACCESS_ISSUE  = 3'd1;
+  localparam logic [2:0] ACCESS_GLOBAL = 3'd2;
+  localparam logic [2:0] ACCESS_CONFIG = 3'd3;
+  localparam logic [2:0] ACCESS_TABLE  = 3'd4;
+
+  logic [2:0]  access_state_q;
+  logic        access_we_q;
+  logic [15:0] access_addr_q;
+  logic [31:0] access_wdata_q;
+  logic [9:0]  group_q;
+  logic [7:0]  index_q;
+  logic [7:0]  port_q;
+  logic [7:0]  cfg_req_q;
+  logic [7:0]  table_request_q;
+
+  logic        in_global;
+  logic        in_config;
+  logic        in_table;
+  logic [7:0]  port;
+  logic [9:0]  group;
+  logic [7:0]  index;
+  logic        finish;
+  logic [31:0] answer;
+  logic [31:0] global_word;
+
+  assign start = pending_q && access_state_q == ACCESS_IDLE && !reg_held && core_holdoff_q == 2'd0;
+
+  assign in_global = access_addr_q[15:8] == 8'h00;
+  assign in_config = access_addr_q[15:9] == 7'b0001_000;
+  assign in_table  = access_addr_q[15:11] == 5'b1000_0;
+
+  always_comb begin
+    port  = '0;
+    index = '0;
+    port[in_config ? access_addr_q[8:6] : access_addr_q[10:8]] = 1'b1;
+    index[access_addr_q[2:0]] = 1'b1;
+  end
+
+  // Global groups of eight: registers, then the counters in address order
+  always_comb begin
+    group = '0;
+    if (in_global) begin
+      case (access_addr_q[7:3])
+        5'h00:   group[0] = 1'b1;
+        5'h02:   group[1] = 1'b1;
+        5'h03:   group[2] = 1'b1;
+        5'h04:   group[3] = 1'b1;
+        5'h05:   group[4] = 1'b1;
+        5'h06:   group[5] = 1'b1;
+        5'h08:   group[6] = 1'b1;
+        5'h09:   group[7] = 1'b1;
+        5'h0A:   group[8] = 1'b1;
+        5'h0B:   group[9] = 1'b1;
+        default: group    = '0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (start) begin
+      access_we_q    <= host_we_q;
+      access_addr_q  <= host_addr_q;
+      access_wdata_q <= host_wdata_q;
+    end
+  end
+
+  always_comb begin
+    finish = 1'b0;
+    answer = '0;
+    case (access_state_q)
+      ACCESS_ISSUE: begin
+        finish = !in_global && !in_config && !in_table;
+      end
+      ACCESS_GLOBAL: begin
+        finish = 1'b1;
+        answer = access_we_q ? 32'd0 : global_word;
+      end
+      ACCESS_CONFIG: begin
+        finish = (port_q & cfg_ack) != 8'd0;
+        for (int p = 0; p < 8; p++) begin
+          answer = answer | (port_q[p] && !access_we_q ? cfg_rdata[p] : 32'd0);
+        end
+      end
+      ACCESS_TABLE: begin
+        finish = (port_q & table_ack) != 8'd0;
+        for (int p = 0; p < 8; p++) begin
+          answer = answer | (port_q[p] && !access_we_q ? table_read_data[p] : 32'd0);
+        end
+      end
+      default: begin
+        finish = 1'b0;
+      end
+    endcase
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset_q) begin
+      access_state_q       <= ACCESS_IDLE;
+      acknowledge_toggle_q <= 1'b0;
+      answer_q             <= '0;
+      group_q              <= '0;
+      index_q              <= '0;
+      port_q               <= '0;
+      cfg_req_q            <= '0;
+      table_request_q      <= '0;
+    end else begin
+      cfg_req_q       <= '0;
+      table_request_q <= '0;
+      if (start) begin
+        access_state_q <= ACCESS_ISSUE;
+      end
+      if (access_state_q == ACCESS_ISSUE) begin
+        group_q <= group;
+        index_q <= index;
+        port_q  <= port;
+        if (in_global) begin
+          access_state_q <= ACCESS_GLOBAL;
+        end else if (in_config) begin
+          cfg_req_q      <= port;
+          access_state_q <= ACCESS_CONFIG;
+        end else if (in_table) begin
+          table_request_q <= port;
+          access_state_q  <= ACCESS_TABLE;
+        end
+      end
+      if (finish) begin
+        acknowledge_toggle_q <= !acknowledge_toggle_q;
+        answer_q             <= answer;
+        access_state_q       <= ACCESS_IDLE;
+      end
+    end
+  end
+
+  assign cfg_req          = cfg_req_q;
+  assign cfg_we           = access_we_q;
+  assign cfg_addr         = access_addr_q[5:0];
+  assign cfg_wdata        = access_wdata_q;
+  assign table_request    = table_request_q;
+  assign table_write      = access_we_q;
+  assign table_address    = access_addr_q[7:0];
+  assign table_write_data = access_wdata_q;
+
+  // ==========================================================================
+  // Global registers
+  // ==========================================================================
+
+  logic        global_write;
+  logic [7:0]  source_enable_q;
+  logic [7:0]  tower_enable_q;
+  logic [15:0] timeout_q;
+  logic [4:0]  mon_select_q;
+
+  assign global_write = access_state_q == ACCESS_GLOBAL && access_we_q;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset_q) begin
+      source_enable_q <= 8'hFF;
+      tower_enable_q  <= 8'hFF;
+      timeout_q       <= 16'd1024;
+      mon_select_q    <= '0;
+    end else if (global_write && group_q[0]) begin
+      if (index_q[1]) begin
+        source_enable_q <= access_wdata_q[7:0];
+      end
+      if (index_q[2]) begin
+        tower_enable_q <= access_wdata_q[7:0];
+      end
+      if (index_q[3]) begin
+        timeout_q <= access_wdata_q[15:0];
+      end
+      if (index_q[4]) begin
+        mon_select_q <= access_wdata_q[4:0];
+      end
+    end
+  end
+
+  assign source_enable = source_enable_q;
+  assign tower_enable  = tower_enable_q;
+  assign timeout       = timeout_q;
+  assign mon_select    = mon_select_q;
+
+  // Counter clears, registered so that each leaves the bridge from a flop
+  logic [8:0][7:0] clear_q;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset_q) begin
+      clear_q <= '0;
+    end else begin
+      for (int g = 0; g < 9; g++) begin
+        clear_q[g] <= access_state_q == ACCESS_ISSUE && access_we_q && group[g + 1] ? index : 8'd0;
+      end
+    end
+  end
+
+  assign source_words_clear     = clear_q[0];
+  assign source_drops_clear     = clear_q[1];
+  assign source_skipped_clear   = clear_q[2];
+  assign source_unrouted_clear  = clear_q[3];
+  assign source_overflows_clear = clear_q[4];
+  assign tower_events_clear     = clear_q[5];
+  assign tower_timeouts_clear   = clear_q[6];
+  assign tower_late_clear       = clear_q[7];
+  assign tower_words_clear      = clear_q[8];
+
+  // ==========================================================================
+  // Global read
+  // ==========================================================================
+
+  logic [7:0][31:0] register_word;
+
+  always_comb begin
+    register_word    = '0;
+    register_word[0] = DESIGN_ID;
+    register_word[1] = {24'd0, source_enable_q};
+    register_word[2] = {24'd0, tower_enable_q};
+    register_word[3] = {16'd0, timeout_q};
+    register_word[4] = {27'd0, mon_select_q};
+    register_word[5] = bcast_status;
+  end
+
+  always_comb begin
+    global_word = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (index_q[i]) begin
+        global_word = global_word
+                    | (group_q[0] ? register_word[i] : 32'd0)
+                    | (group_q[1] ? source_words[i] : 32'd0)
+                    | (group_q[2] ? {16'd0, source_drops[i]} : 32'd0)
+                    | (group_q[3] ? {16'd0, source_skipped[i]} : 32'd0)
+                    | (group_q[4] ? {16'd0, source_unrouted[i]} : 32'd0)
+                    | (group_q[5] ? {16'd0, source_overflows[i]} : 32'd0)
+                    | (group_q[6] ? tower_events[i] : 32'd0)
+                    | (group_q[7] ? {16'd0, tower_timeouts[i]} : 32'd0)
+                    | (group_q[8] ? {16'd0, tower_late[i]} : 32'd0)
+                    | (group_q[9] ? tower_words[i] : 32'd0);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Broadcast input, west edge
+  // ==========================================================================
+
+  logic        bcast_valid_q;
+  logic [11:0] bcast_event_q;
+  logic        status_valid_q;
+  logic [11:0] status_event_q;
+  logic        bcast_seen_q;
+  logic [11:0] bcast_last_q;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset_q) begin
+      bcast_valid_q <= 1'b0;
+    end else begin
+      bcast_valid_q <= bcast_data[15];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    bcast_event_q <= bcast_data[11:0];
+  end
+
+  // BCAST_STATUS follows a cycle later from its own copy, which keeps the
+  // broadcast register's load to the sequencers.
+  always_ff @(posedge core_clk) begin
+    if (core_reset_q) begin
+      status_valid_q <= 1'b0;
+      bcast_seen_q   <= 1'b0;
+      bcast_last_q   <= '0;
+    end else begin
+      status_valid_q <= bcast_valid_q;
+      if (status_valid_q) begin
+        bcast_seen_q <= 1'b1;
+        bcast_last_q <= status_event_q;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    status_event_q <= bcast_event_q;
+  end
+
+  assign bcast_valid  = bcast_valid_q;
+  assign bcast_event  = bcast_event_q;
+  assign bcast_status = {15'd0, bcast_seen_q, 4'd0, bcast_last_q};
+
+  // ==========================================================================
+  // Invariants
+  // ==========================================================================
+
+  assert property (@(posedge core_clk) disable iff (core_reset_q) access_state_q <= ACCESS_TABLE);
+
+endmodule
