@@ -91,3 +91,13 @@ input_ns = [0.0, 3.0]
 [[timing.port]]
 name      = "scan_out*"
 output_ns = [0.0, 3.0]
+
+# ------------------------------------------------------------------------------
+# Macros of the top, for the bench that tests the partition where it stands
+# ------------------------------------------------------------------------------
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
