@@ -49,7 +49,7 @@ module cdf_lookup (
 
   assign clock_enable = rst
                       | reset_q
-                      | (ing_valid & source_enable)
+                      | ing_valid
                       | capture_valid_q
                       | lookup_valid_q
                       | table_request
