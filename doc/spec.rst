@@ -355,6 +355,11 @@ cycle. The grant, the credit decrement and the head's mask update happen in
 the same cycle. The priority pointer moves to the source after the granted
 one.
 
+A trailer leaves at most once in three cycles per source, so that the
+allocators' registered descriptor credits have counted the previous one. A
+cluster is dropped when 16 are queued at the start of its cycle, even if the
+head leaves in that cycle.
+
 Region credits start at 32 per tower and source. A credit is taken at a grant
 and returned when the tower reads or discards that cluster. Descriptor credits
 start at the descriptor queue depth, 4, and are returned when the tower takes
@@ -487,12 +492,16 @@ Source queue s to            ``request[7:0]``             Head cluster's remaini
 allocators                                                blocked; registered
 Allocator t to source        ``grant[7:0]``               One-hot over sources, combinational
 queues
-Source queue s to crossbar   ``head_data[29:0]``          Head cluster, registered
-Allocator t to crossbar      ``grant[7:0]``               Selects the source of tower t's copy
+Source queue s to crossbar   ``head_data[29:0]``          The cluster that requested in the previous
+                                                          cycle, from its slot by a registered one-hot
+                                                          select, in step with the registered grant
+Allocator t to crossbar      ``crossbar_grant[7:0]``      The grant of edge 4, registered, selecting
+                                                          the source of tower t's copy
 Source queue s to trailer    ``trailer_valid``,           Trailer leaving, with event ID, flags and
 bus and allocators           ``trailer_event[11:0]``,     overflow mask
-                             ``trailer_flags[2:0]``,
-                             ``trailer_overflow[7:0]``
+                             ``trailer_flags[2:0]``,      ([2] truncated, [1] dropped, [0] skipped),
+                             ``trailer_overflow[7:0]``,   and the towers it goes to, taken from
+                             ``trailer_towers[7:0]``      ``TOWER_ENABLE`` with the departure
 Allocator t to source        ``desc_room[7:0]``           Descriptor credit of each source non-zero
 queues
 Crossbar to tower t          ``write_valid``,             Edge 5 copy, and each source's trailer bus
