@@ -1,0 +1,5 @@
+# ============================================================================
+# write_def.tcl  Database to DEF for the layout picture
+# ============================================================================
+read_db $::env(PICTURE_DB)
+write_def $::env(PICTURE_DEF)
