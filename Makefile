@@ -34,11 +34,13 @@ PORT_RTL   ?= $(addprefix rtl/,cdf_sync.sv cdf_reset_sync.sv cdf_clock_gate.sv c
                 cdf_tx_fifo.sv cdf_tx_pack.sv cdf_tx_lane.sv cdf_port_regs.sv cdf_port.sv)
 TOP_RTL    ?= $(RTL)
 PLACE_STOP ?= detail
+# The top reads the partition's views from its own build unless pointed elsewhere
+PORT_VIEW_DIR ?= $(FLOW_BUILD)/cdf_port/views
 
 COMMON_TCL := flow/common/libraries.tcl flow/common/scan.tcl
 
 ORFS = FLOW_DIR=$(CURDIR)/flow STAGE_DIR=$(CURDIR)/$(FLOW_BUILD)/$(1) \
-       PLACE_STOP=$(PLACE_STOP) PORT_VIEWS=$(CURDIR)/$(FLOW_BUILD)/cdf_port/views \
+       PLACE_STOP=$(PLACE_STOP) PORT_VIEWS=$(abspath $(PORT_VIEW_DIR)) \
        $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
        WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1)/orfs \
@@ -121,8 +123,8 @@ $(TOP)/1_synth.hash: FORCE
 $(TOP)/1_synth.v: $(TOP)/1_synth.hash
 	$(call synthesize,cdf_top)
 
-$(TOP)/2_floorplan.hash: $(TOP)/1_synth.v $(PORT)/views/cdf_port.lef FORCE
-	$(call input_hash,$(TOP)/1_synth.v $(wildcard $(PORT)/views/*) flow/cdf_top/config.mk flow/cdf_top/floorplan.tcl flow/cdf_top/pins.tcl flow/cdf_top/pdn.tcl $(COMMON_TCL) $(TOP_SDC),)
+$(TOP)/2_floorplan.hash: $(TOP)/1_synth.v $(PORT_VIEW_DIR)/cdf_port.lef FORCE
+	$(call input_hash,$(TOP)/1_synth.v $(wildcard $(PORT_VIEW_DIR)/*) flow/cdf_top/config.mk flow/cdf_top/floorplan.tcl flow/cdf_top/pins.tcl flow/cdf_top/pdn.tcl $(COMMON_TCL) $(TOP_SDC),)
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.hash
 	$(call stage,cdf_top,flow/cdf_top/floorplan.tcl,2_floorplan)
 

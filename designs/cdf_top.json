@@ -310,7 +310,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=skew +skew=16 +late_lane=0 +ppm=100",
+      "+test=skew +skew=16 +late_lane=1 +ppm=-100",
+      "+test=tower",
+      "+test=review",
+      "+test=errors",
+      "+test=registers",
+      "+test=reset_link",
+      "+test=reset_core",
+      "+test=counters"
     ]
   },
   "spec": "doc/spec.rst",

@@ -29,7 +29,7 @@ module cdf_crossbar (
 );
 
   // ==========================================================================
-  // Clock gate
+  // Clock gate and local reset
   // ==========================================================================
 
   logic gated_clk;
@@ -39,7 +39,7 @@ module cdf_crossbar (
   logic active_q;
 
   assign offered      = grant != '0 || trailer_valid != 8'd0;
-  assign clock_enable = rst | reset_q | offered | active_q;
+  assign clock_enable = reset_q | offered | active_q;
 
   cdf_clock_gate u_clock_gate (
     .clk_in  (clk),
@@ -48,10 +48,11 @@ module cdf_crossbar (
     .clk_out (gated_clk)
   );
 
-  // Local copy of the core reset on the unit's own gated clock, which
-  // synthesis cannot merge with the copies of other units. The top's reset
-  // net then reaches only these registers and the gate enables.
-  always_ff @(posedge gated_clk) begin
+  // Local copy of the core reset on the free-running branch, so that the
+  // top's reset net reaches only these registers. Keep stops synthesis from
+  // merging the copies of all units into one.
+  (* keep *)
+  always_ff @(posedge clk) begin
     reset_q <= rst;
   end
 
@@ -109,8 +110,11 @@ module cdf_crossbar (
   // Trailer buses
   // ==========================================================================
 
+  // The kit's flip-flops have only an inverted output, so a register that
+  // only copies another one is kept inverted where that removes the
+  // inverters on both sides of it (the _n registers).
   logic [7:0][7:0]  trailer_valid_q;
-  logic [7:0][11:0] trailer_event_q;
+  logic [7:0][11:0] trailer_event_n_q;
   logic [7:0][2:0]  trailer_flags_q;
   logic [7:0][7:0]  trailer_overflow_q;
 
@@ -134,13 +138,13 @@ module cdf_crossbar (
   end
 
   always_ff @(posedge gated_clk) begin
-    trailer_event_q    <= trailer_event;
+    trailer_event_n_q  <= ~trailer_event;
     trailer_flags_q    <= trailer_flags;
     trailer_overflow_q <= trailer_overflow;
   end
 
   assign trailer_bus_valid = trailer_valid_q;
-  assign trailer_bus_event = trailer_event_q;
+  assign trailer_bus_event = ~trailer_event_n_q;
   assign trailer_bus_flags = trailer_flags_q;
 
 endmodule

@@ -7,15 +7,17 @@ module cdf_lookup (
   input  logic        rst,
   input  logic        scan_en,
 
+  // SOURCE_ENABLE bit of this port, from the register bridge
+  input  logic        config_write,
   input  logic        source_enable,
-  input  logic [7:0]  tower_enable,
 
   // Ingress stream of the partition, edge 0
   input  logic        ing_valid,
   input  logic [1:0]  ing_kind,
   input  logic [29:0] ing_data,
 
-  // Word to the source queue, sampled there at edge 3
+  // Word to the source queue, sampled there at edge 3. The mask is the
+  // table's byte for the module, before TOWER_ENABLE.
   output logic        valid,
   output logic [1:0]  kind,
   output logic [29:0] data,
@@ -27,16 +29,17 @@ module cdf_lookup (
   input  logic [7:0]  table_address,
   input  logic [31:0] table_write_data,
   output logic        table_ack,
-  output logic [31:0] table_read_data,
 
-  input  logic        words_clear,
-  output logic [31:0] words_count
+  // SOURCE_WORDS and the table data of an access, to the register bridge
+  input  logic        read_select,
+  input  logic        counter_clear,
+  output logic [31:0] read_word
 );
 
   localparam logic [1:0] KIND_CLUSTER = 2'b10;
 
   // ==========================================================================
-  // Clock gate
+  // Clock gate and local reset
   // ==========================================================================
 
   logic gated_clk;
@@ -47,15 +50,15 @@ module cdf_lookup (
   logic table_pending_q;
   logic table_served_q;
 
-  assign clock_enable = rst
-                      | reset_q
+  assign clock_enable = reset_q
+                      | config_write
                       | ing_valid
                       | capture_valid_q
                       | lookup_valid_q
                       | table_request
                       | table_pending_q
                       | table_served_q
-                      | words_clear;
+                      | read_select;
 
   cdf_clock_gate u_clock_gate (
     .clk_in  (clk),
@@ -64,11 +67,19 @@ module cdf_lookup (
     .clk_out (gated_clk)
   );
 
-  // Local copy of the core reset on the unit's own gated clock, which
-  // synthesis cannot merge with the copies of other units. The top's reset
-  // net then reaches only these registers and the gate enables.
-  always_ff @(posedge gated_clk) begin
+  // Local copy of the core reset on the free-running branch, so that the
+  // top's reset net reaches only these registers. Keep stops synthesis from
+  // merging the copies of all units into one.
+  (* keep *)
+  always_ff @(posedge clk) begin
     reset_q <= rst;
+  end
+
+  // Static copy of the enable, loaded while the reset holds the gate open
+  logic source_enable_q;
+
+  always_ff @(posedge gated_clk) begin
+    source_enable_q <= source_enable;
   end
 
   // ==========================================================================
@@ -83,7 +94,7 @@ module cdf_lookup (
     if (reset_q) begin
       capture_valid_q <= 1'b0;
     end else begin
-      capture_valid_q <= ing_valid & source_enable;
+      capture_valid_q <= ing_valid & source_enable_q;
     end
   end
 
@@ -99,7 +110,9 @@ module cdf_lookup (
   // ==========================================================================
 
   // A register access takes the RAM only in a cycle without a cluster read,
-  // so the lookup goes first and the access waits in table_pending_q.
+  // so the lookup goes first and the access waits in table_pending_q. Its
+  // direction is held here, since the bridge's copy is across the die.
+  logic        table_write_q;
   logic        table_serve;
   logic        ram_enable;
   logic        ram_write;
@@ -108,16 +121,20 @@ module cdf_lookup (
 
   assign table_serve = table_pending_q & !capture_cluster;
   assign ram_enable  = capture_cluster | table_serve;
-  assign ram_write   = table_serve & table_write;
+  assign ram_write   = table_serve & table_write_q;
   assign ram_address = capture_cluster ? capture_data_q[29:22] : table_address;
 
   always_ff @(posedge gated_clk) begin
     if (reset_q) begin
       table_pending_q <= 1'b0;
       table_served_q  <= 1'b0;
+      table_write_q   <= 1'b0;
     end else begin
       table_pending_q <= (table_pending_q | table_request) & !table_serve;
       table_served_q  <= table_serve;
+      if (table_request) begin
+        table_write_q <= table_write;
+      end
     end
   end
 
@@ -130,67 +147,63 @@ module cdf_lookup (
     .read_data    (ram_read_data)
   );
 
-  // The RAM output is valid only in the cycle after an enabled edge, which
-  // is the cycle of table_ack for a register access.
-  assign table_ack       = table_served_q;
-  assign table_read_data = ram_read_data;
+  assign table_ack = table_served_q;
 
   // ==========================================================================
   // Lookup stage, edge 2
   // ==========================================================================
 
+  // The kit's flip-flops have only an inverted output, so a register that
+  // only copies another one is kept inverted where that removes the
+  // inverters on both sides of it (the _n registers).
   logic [1:0]  lookup_kind_q;
-  logic [29:0] lookup_data_q;
-  logic [7:0]  mask_enable_q;
-  logic [7:0]  table_mask;
+  logic [29:0] lookup_data_n_q;
 
   always_ff @(posedge gated_clk) begin
     if (reset_q) begin
       lookup_valid_q <= 1'b0;
-      mask_enable_q  <= '0;
     end else begin
       lookup_valid_q <= capture_valid_q;
-      mask_enable_q  <= capture_cluster ? tower_enable : 8'd0;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     lookup_kind_q <= capture_kind_q;
-    lookup_data_q <= capture_data_q;
+    lookup_data_n_q <= ~capture_data_q;
   end
 
   // Byte module_id[1:0] of the word holds the module's tower mask
-  assign table_mask = ram_read_data[8 * lookup_data_q[21:20] +: 8];
-
   assign valid = lookup_valid_q;
   assign kind  = lookup_kind_q;
-  assign data  = lookup_data_q;
-  assign mask  = table_mask & mask_enable_q;
+  assign data  = ~lookup_data_n_q;
+  assign mask  = ram_read_data[8 * data[21:20] +: 8];
 
   // ==========================================================================
   // SOURCE_WORDS
   // ==========================================================================
 
+  // A clear selects the increment alone, so that the bridge's strobes only
+  // drive the last multiplexer.
   logic [31:0] words_q;
 
   always_ff @(posedge gated_clk) begin
     if (reset_q) begin
       words_q <= '0;
+    end else if (read_select && counter_clear) begin
+      words_q <= {31'd0, capture_valid_q};
     end else begin
-      if (words_clear) begin
-        words_q <= {31'd0, capture_valid_q};
-      end else if (capture_valid_q) begin
-        words_q <= words_q + 32'd1;
-      end
+      words_q <= words_q + {31'd0, capture_valid_q};
     end
   end
 
-  assign words_count = words_q;
+  // The RAM output is valid only in the cycle after an enabled edge, which
+  // is the cycle of table_ack for a register access.
+  assign read_word = (read_select ? words_q : 32'd0) | (table_served_q ? ram_read_data : 32'd0);
 
   // ==========================================================================
   // Invariants
   // ==========================================================================
 
-  assert property (@(posedge gated_clk) disable iff (reset_q) !(table_request && (table_pending_q || table_served_q)));
+  assert property (@(posedge gated_clk) disable iff (rst || reset_q) !(table_request && (table_pending_q || table_served_q)));
 
 endmodule

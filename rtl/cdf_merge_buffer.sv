@@ -30,18 +30,19 @@ module cdf_merge_buffer (
 );
 
   // ==========================================================================
-  // Clock gate
+  // Clock gate and local reset
   // ==========================================================================
 
   // A pop needs a queued descriptor, so the queue flags stand for the pops
   // and keep the decision path off this enable.
   logic       gated_clk;
+  logic       reset_q;
   logic       clock_enable;
   logic       copy_valid_q;
   logic [7:0] trailer_valid_q;
   logic [7:0] queue_valid_q;
 
-  assign clock_enable = rst
+  assign clock_enable = reset_q
                       | write_valid
                       | (trailer_valid != 8'd0)
                       | copy_valid_q
@@ -56,17 +57,55 @@ module cdf_merge_buffer (
     .clk_out (gated_clk)
   );
 
+  // Local copy of the core reset on the free-running branch, so that the
+  // top's reset net reaches only these registers. Keep stops synthesis from
+  // merging the copies of all units into one.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_q <= rst;
+  end
+
+  // ==========================================================================
+  // Region write pointers, edge 6
+  // ==========================================================================
+
+  // The pointers advance as a copy enters the repeater stage, so that its
+  // RAM address and half are registered with it.
+  logic [7:0]      source_hit;
+  logic [7:0][4:0] write_pointer_q;
+  logic [4:0]      write_slot;
+
+  always_comb begin
+    write_slot = '0;
+    for (int s = 0; s < 8; s++) begin
+      source_hit[s] = write_valid && write_source == 3'(s);
+      write_slot    = write_slot | (source_hit[s] ? write_pointer_q[s] : 5'd0);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset_q) begin
+      write_pointer_q <= '0;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        write_pointer_q[s] <= write_pointer_q[s] + {4'd0, source_hit[s]};
+      end
+    end
+  end
+
   // ==========================================================================
   // Repeater registers, edge 6
   // ==========================================================================
 
-  logic [2:0]       copy_source_q;
-  logic [29:0]      copy_data_q;
+  logic [6:0]       write_address_q;
+  logic [29:0]      write_data_n_q;
+  logic [3:0]       lower_q;
+  logic [3:0]       upper_q;
   logic [7:0][11:0] trailer_event_q;
   logic [7:0]       trailer_error_q;
 
   always_ff @(posedge gated_clk) begin
-    if (rst) begin
+    if (reset_q) begin
       copy_valid_q    <= 1'b0;
       trailer_valid_q <= '0;
     end else begin
@@ -77,66 +116,51 @@ module cdf_merge_buffer (
 
   // Only the OR of the flags and the tower's own overflow bit reach the
   // error mask, so they are reduced ahead of the repeater.
+  // The kit's flip-flops have only an inverted output, so a register that
+  // only copies another one is kept inverted where that removes the
+  // inverters on both sides of it (the _n registers).
   always_ff @(posedge gated_clk) begin
-    copy_source_q   <= write_source;
-    copy_data_q     <= write_data;
+    write_address_q <= {write_source, write_slot[4:1]};
+    write_data_n_q  <= ~write_data;
     trailer_event_q <= trailer_event;
     for (int s = 0; s < 8; s++) begin
       trailer_error_q[s] <= (trailer_flags[s] != 3'd0) | trailer_overflow[s];
     end
   end
 
-  // ==========================================================================
-  // Region write pointers and counts since the last descriptor
-  // ==========================================================================
+  // Each half of the write mask comes from four copies of its register, one
+  // for each byte of pins. Keep stops synthesis from merging the copies back
+  // into a single driver along the RAM's pin edge.
+  for (genvar b = 0; b < 4; b++) begin : g_mask
+    logic half_lower_q;
+    logic half_upper_q;
 
-  logic [7:0]      copy_hit;
-  logic [7:0][4:0] write_pointer_q;
-  logic [7:0][5:0] write_count_q;
-
-  always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      copy_hit[s] = copy_valid_q && copy_source_q == 3'(s);
+    (* keep *)
+    always_ff @(posedge gated_clk) begin
+      half_lower_q <= !write_slot[0];
+      half_upper_q <= write_slot[0];
     end
-  end
 
-  always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      write_pointer_q <= '0;
-      write_count_q   <= '0;
-    end else begin
-      for (int s = 0; s < 8; s++) begin
-        if (copy_hit[s]) begin
-          write_pointer_q[s] <= write_pointer_q[s] + 5'd1;
-        end
-        if (trailer_valid_q[s]) begin
-          write_count_q[s] <= '0;
-        end else if (copy_hit[s]) begin
-          write_count_q[s] <= write_count_q[s] + 6'd1;
-        end
-      end
-    end
+    assign lower_q[b] = half_lower_q;
+    assign upper_q[b] = half_upper_q;
   end
 
   // ==========================================================================
   // Merge RAM, write sampled at edge 7
   // ==========================================================================
 
-  logic [4:0]  write_slot;
-  logic [6:0]  write_address;
-  logic [63:0] write_word;
   logic [63:0] write_mask;
 
-  assign write_slot    = write_pointer_q[copy_source_q];
-  assign write_address = {copy_source_q, write_slot[4:1]};
-  assign write_word    = {2'b10, copy_data_q, 2'b10, copy_data_q};
-  assign write_mask    = write_slot[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+  for (genvar b = 0; b < 4; b++) begin : g_mask_pins
+    assign write_mask[8 * b +: 8]      = {8{lower_q[b]}};
+    assign write_mask[32 + 8 * b +: 8] = {8{upper_q[b]}};
+  end
 
   cdf_merge_ram u_merge_ram (
     .clk           (gated_clk),
     .write_enable  (copy_valid_q),
-    .write_address (write_address),
-    .write_data    (write_word),
+    .write_address (write_address_q),
+    .write_data    ({2'b10, ~write_data_n_q, 2'b10, ~write_data_n_q}),
     .write_mask    (write_mask),
     .read_enable   (read_enable),
     .read_address  (read_address),
@@ -144,36 +168,50 @@ module cdf_merge_buffer (
   );
 
   // ==========================================================================
-  // Descriptor queues, four entries per source
+  // Clusters written since each source's last descriptor
   // ==========================================================================
 
-  // The non-empty flag is kept in a register of its own, because it heads
-  // the decision path of the sequencer.
-  logic [7:0][2:0] queue_write_q;
-  logic [7:0][2:0] queue_read_q;
-  logic [7:0]      queue_single;
+  // A trailer at the repeater and the next event's first copy at the
+  // crossbar stage can meet in one cycle, so the count restarts from that
+  // copy.
+  logic [7:0][5:0] write_count_q;
 
-  always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      queue_single[s] = queue_write_q[s] - queue_read_q[s] == 3'd1;
+  always_ff @(posedge gated_clk) begin
+    if (reset_q) begin
+      write_count_q <= '0;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        write_count_q[s] <= (trailer_valid_q[s] ? 6'd0 : write_count_q[s]) + {5'd0, source_hit[s]};
+      end
     end
   end
 
+  // ==========================================================================
+  // Descriptor queues, four entries per source
+  // ==========================================================================
+
+  // Both pointers are one-hot. The non-empty flag is a register of its own,
+  // because it heads the decision path of the sequencer.
+  logic [7:0][3:0] queue_write_q;
+  logic [7:0][3:0] queue_read_q;
+
   always_ff @(posedge gated_clk) begin
-    if (rst) begin
+    if (reset_q) begin
       queue_valid_q <= '0;
-      queue_write_q <= '0;
-      queue_read_q  <= '0;
+      for (int s = 0; s < 8; s++) begin
+        queue_write_q[s] <= 4'b0001;
+        queue_read_q[s]  <= 4'b0001;
+      end
     end else begin
       for (int s = 0; s < 8; s++) begin
         if (trailer_valid_q[s]) begin
-          queue_write_q[s] <= queue_write_q[s] + 3'd1;
+          queue_write_q[s] <= {queue_write_q[s][2:0], queue_write_q[s][3]};
           queue_valid_q[s] <= 1'b1;
-        end else if (desc_pop[s] && queue_single[s]) begin
+        end else if (desc_pop[s] && {queue_read_q[s][2:0], queue_read_q[s][3]} == queue_write_q[s]) begin
           queue_valid_q[s] <= 1'b0;
         end
         if (desc_pop[s]) begin
-          queue_read_q[s] <= queue_read_q[s] + 3'd1;
+          queue_read_q[s] <= {queue_read_q[s][2:0], queue_read_q[s][3]};
         end
       end
     end
@@ -183,37 +221,44 @@ module cdf_merge_buffer (
 
   // Each entry is clocked only on its own write
   for (genvar s = 0; s < 8; s++) begin : g_queue
-    logic [11:0] entry_event [4];
-    logic [5:0]  entry_count [4];
-    logic        entry_error [4];
+    logic [3:0][11:0] entry_event;
+    logic [3:0][5:0]  entry_count;
+    logic [3:0]       entry_error;
 
     for (genvar e = 0; e < 4; e++) begin : g_entry
       logic        entry_clk;
-      logic [11:0] event_q;
-      logic [5:0]  count_q;
-      logic        error_q;
+      logic [11:0] event_n_q;
+      logic [5:0]  count_n_q;
+      logic        error_n_q;
 
       cdf_clock_gate u_clock_gate (
         .clk_in  (gated_clk),
-        .enable  (rst | (trailer_valid_q[s] && queue_write_q[s][1:0] == 2'(e))),
+        .enable  (reset_q | (trailer_valid_q[s] & queue_write_q[s][e])),
         .scan_en (scan_en),
         .clk_out (entry_clk)
       );
 
       always_ff @(posedge entry_clk) begin
-        event_q <= trailer_event_q[s];
-        count_q <= write_count_q[s];
-        error_q <= trailer_error_q[s];
+        event_n_q <= ~trailer_event_q[s];
+        count_n_q <= ~write_count_q[s];
+        error_n_q <= ~trailer_error_q[s];
       end
 
-      assign entry_event[e] = event_q;
-      assign entry_count[e] = count_q;
-      assign entry_error[e] = error_q;
+      assign entry_event[e] = ~event_n_q;
+      assign entry_count[e] = ~count_n_q;
+      assign entry_error[e] = ~error_n_q;
     end
 
-    assign desc_event[s] = entry_event[queue_read_q[s][1:0]];
-    assign desc_count[s] = entry_count[queue_read_q[s][1:0]];
-    assign desc_error[s] = entry_error[queue_read_q[s][1:0]];
+    always_comb begin
+      desc_event[s] = '0;
+      desc_count[s] = '0;
+      desc_error[s] = 1'b0;
+      for (int e = 0; e < 4; e++) begin
+        desc_event[s] = desc_event[s] | (queue_read_q[s][e] ? entry_event[e] : 12'd0);
+        desc_count[s] = desc_count[s] | (queue_read_q[s][e] ? entry_count[e] : 6'd0);
+        desc_error[s] = desc_error[s] | (queue_read_q[s][e] & entry_error[e]);
+      end
+    end
   end
 
   // ==========================================================================
@@ -221,15 +266,11 @@ module cdf_merge_buffer (
   // ==========================================================================
 
   for (genvar s = 0; s < 8; s++) begin : g_check
-    logic queue_full;
-
-    assign queue_full = (queue_write_q[s] ^ queue_read_q[s]) == 3'b100;
-
-    assert property (@(posedge clk) disable iff (rst) !(trailer_valid_q[s] && copy_hit[s]));
-    assert property (@(posedge clk) disable iff (rst) !(trailer_valid_q[s] && queue_full));
-    assert property (@(posedge clk) disable iff (rst) !(desc_pop[s] && !desc_valid[s]));
-    assert property (@(posedge clk) disable iff (rst) write_count_q[s] <= 6'd32);
-    assert property (@(posedge clk) disable iff (rst) queue_valid_q[s] == (queue_write_q[s] != queue_read_q[s]));
+    assert property (@(posedge gated_clk) disable iff (rst || reset_q) !(trailer_valid_q[s] && queue_valid_q[s] && queue_write_q[s] == queue_read_q[s]));
+    assert property (@(posedge gated_clk) disable iff (rst || reset_q) !(desc_pop[s] && !desc_valid[s]));
+    assert property (@(posedge gated_clk) disable iff (rst || reset_q) write_count_q[s] <= 6'd32);
+    assert property (@(posedge gated_clk) disable iff (rst || reset_q) queue_valid_q[s] || queue_write_q[s] == queue_read_q[s]);
+    assert property (@(posedge gated_clk) disable iff (rst || reset_q) $onehot(queue_write_q[s]) && $onehot(queue_read_q[s]));
   end
 
 endmodule

@@ -20,7 +20,7 @@ module cdf_monitor (
 );
 
   // ==========================================================================
-  // Clock gate
+  // Clock gate and local reset
   // ==========================================================================
 
   // Held open for three cycles after the select returns to 0, so that the
@@ -31,8 +31,7 @@ module cdf_monitor (
   logic [16:0] source_q;
   logic [1:0]  live_q;
 
-  assign clock_enable = rst
-                      | reset_q
+  assign clock_enable = reset_q
                       | (select != 5'd0)
                       | (source_q != 17'd0)
                       | (live_q != 2'd0);
@@ -44,10 +43,11 @@ module cdf_monitor (
     .clk_out (gated_clk)
   );
 
-  // Local copy of the core reset on the unit's own gated clock, which
-  // synthesis cannot merge with the copies of other units. The top's reset
-  // net then reaches only these registers and the gate enables.
-  always_ff @(posedge gated_clk) begin
+  // Local copy of the core reset on the free-running branch, so that the
+  // top's reset net reaches only these registers. Keep stops synthesis from
+  // merging the copies of all units into one.
+  (* keep *)
+  always_ff @(posedge clk) begin
     reset_q <= rst;
   end
 
@@ -82,46 +82,47 @@ module cdf_monitor (
 
   // The first stage is split between the west columns (0, 1, 4, 5) and the
   // east columns (2, 3, 6, 7), so that no path crosses the die through the
-  // whole multiplexer.
-  logic [7:0]  ingress_taken;
-  logic [7:0]  egress_taken;
-  logic [31:0] status_word;
+  // whole multiplexer. The words are selected there without their valid
+  // and ready, which meet in one bit and clear the word at the output.
+  logic        taken;
   logic [31:0] west_word;
   logic [31:0] east_word;
+  logic        taken_q;
   logic [31:0] west_q;
   logic [31:0] east_q;
   logic [31:0] mon_data_q;
 
-  assign ingress_taken = source_q[7:0] & ing_valid;
-  assign egress_taken  = source_q[15:8] & egr_valid & egr_ready;
-  assign status_word   = source_q[16] ? bcast_status : 32'd0;
+  assign taken = source_q[16] || ((source_q[7:0] & ing_valid) | (source_q[15:8] & egr_valid & egr_ready)) != 8'd0;
 
   always_comb begin
-    west_word = status_word;
+    west_word = source_q[16] ? bcast_status : 32'd0;
     east_word = '0;
     for (int p = 0; p < 8; p++) begin
       if (p % 4 < 2) begin
         west_word = west_word
-                  | (ingress_taken[p] ? ing_data[p] : 32'd0)
-                  | (egress_taken[p] ? egr_data[p] : 32'd0);
+                  | (source_q[p] ? ing_data[p] : 32'd0)
+                  | (source_q[8 + p] ? egr_data[p] : 32'd0);
       end else begin
         east_word = east_word
-                  | (ingress_taken[p] ? ing_data[p] : 32'd0)
-                  | (egress_taken[p] ? egr_data[p] : 32'd0);
+                  | (source_q[p] ? ing_data[p] : 32'd0)
+                  | (source_q[8 + p] ? egr_data[p] : 32'd0);
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (reset_q) begin
-      west_q     <= '0;
-      east_q     <= '0;
+      taken_q    <= 1'b0;
       mon_data_q <= '0;
     end else begin
-      west_q     <= west_word;
-      east_q     <= east_word;
-      mon_data_q <= west_q | east_q;
+      taken_q    <= taken;
+      mon_data_q <= taken_q ? west_q | east_q : 32'd0;
     end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    west_q <= west_word;
+    east_q <= east_word;
   end
 
   assign mon_data = mon_data_q;

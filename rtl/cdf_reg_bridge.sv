@@ -23,7 +23,8 @@ module cdf_reg_bridge (
   output logic             bcast_valid,
   output logic [11:0]      bcast_event,
 
-  // Global registers
+  // Global registers, with a strobe after each write of one of them
+  output logic             config_write,
   output logic [7:0]       source_enable,
   output logic [7:0]       tower_enable,
   output logic [15:0]      timeout,
@@ -38,34 +39,24 @@ module cdf_reg_bridge (
   input  logic [7:0]       cfg_ack,
   input  logic [7:0][31:0] cfg_rdata,
 
-  // Table accesses
+  // Table accesses, answered through the lookup's read word
   output logic [7:0]       table_request,
   output logic             table_write,
   output logic [7:0]       table_address,
   output logic [31:0]      table_write_data,
   input  logic [7:0]       table_ack,
-  input  logic [7:0][31:0] table_read_data,
 
-  // Counters
-  input  logic [7:0][31:0] source_words,
-  input  logic [7:0][15:0] source_drops,
-  input  logic [7:0][15:0] source_skipped,
-  input  logic [7:0][15:0] source_unrouted,
-  input  logic [7:0][15:0] source_overflows,
-  input  logic [7:0][31:0] tower_events,
-  input  logic [7:0][15:0] tower_timeouts,
-  input  logic [7:0][15:0] tower_late,
-  input  logic [7:0][31:0] tower_words,
-
-  output logic [7:0]       source_words_clear,
-  output logic [7:0]       source_drops_clear,
-  output logic [7:0]       source_skipped_clear,
-  output logic [7:0]       source_unrouted_clear,
-  output logic [7:0]       source_overflows_clear,
-  output logic [7:0]       tower_events_clear,
-  output logic [7:0]       tower_timeouts_clear,
-  output logic [7:0]       tower_late_clear,
-  output logic [7:0]       tower_words_clear
+  // Counters. Each unit returns the counter that its select bit names, and
+  // the RAM data of a table access, in its read word, which is 0 otherwise.
+  // Bit order of a queue select: drops, skipped, unrouted, overflows. Of a
+  // tower select: events, timeouts, late, words.
+  output logic [7:0]       lookup_select,
+  output logic [7:0][3:0]  queue_select,
+  output logic [7:0][3:0]  tower_select,
+  output logic             counter_clear,
+  input  logic [7:0][31:0] lookup_word,
+  input  logic [7:0][15:0] queue_word,
+  input  logic [7:0][31:0] tower_word
 );
 
   localparam logic [31:0] DESIGN_ID = 32'hCDF0_0001;
@@ -150,7 +141,7 @@ module cdf_reg_bridge (
             host_state_q <= HOST_DONE;
           end else if (acknowledge_event) begin
             reg_ack_q    <= 1'b1;
-            reg_rdata_q  <= answer_q;
+            reg_rdata_q  <= host_we_q ? 32'd0 : answer_q;
             host_state_q <= HOST_DONE;
           end
         end
@@ -243,11 +234,13 @@ module cdf_reg_bridge (
   logic        access_we_q;
   logic [15:0] access_addr_q;
   logic [31:0] access_wdata_q;
-  logic [9:0]  group_q;
-  logic [7:0]  index_q;
-  logic [7:0]  port_q;
+  logic [5:0]  register_select_q;
   logic [7:0]  cfg_req_q;
   logic [7:0]  table_request_q;
+  logic [7:0]  lookup_select_q;
+  logic [7:0][3:0] queue_select_q;
+  logic [7:0][3:0] tower_select_q;
+  logic        counter_clear_q;
 
   logic        in_global;
   logic        in_config;
@@ -257,7 +250,7 @@ module cdf_reg_bridge (
   logic [7:0]  index;
   logic        finish;
   logic [31:0] answer;
-  logic [31:0] global_word;
+  logic [31:0] register_word;
 
   assign start = pending_q && access_state_q == ACCESS_IDLE && !reg_held && core_holdoff_q == 2'd0;
 
@@ -300,57 +293,60 @@ module cdf_reg_bridge (
     end
   end
 
+  // Every source of read data is 0 unless it is selected or acknowledging,
+  // so the answer is the OR of all of them in every kind of access.
   always_comb begin
-    finish = 1'b0;
-    answer = '0;
+    answer = register_word;
+    for (int p = 0; p < 8; p++) begin
+      answer = answer | cfg_rdata[p] | lookup_word[p] | {16'd0, queue_word[p]} | tower_word[p];
+    end
+  end
+
+  always_comb begin
     case (access_state_q)
-      ACCESS_ISSUE: begin
-        finish = !in_global && !in_config && !in_table;
-      end
-      ACCESS_GLOBAL: begin
-        finish = 1'b1;
-        answer = access_we_q ? 32'd0 : global_word;
-      end
-      ACCESS_CONFIG: begin
-        finish = (port_q & cfg_ack) != 8'd0;
-        for (int p = 0; p < 8; p++) begin
-          answer = answer | (port_q[p] && !access_we_q ? cfg_rdata[p] : 32'd0);
-        end
-      end
-      ACCESS_TABLE: begin
-        finish = (port_q & table_ack) != 8'd0;
-        for (int p = 0; p < 8; p++) begin
-          answer = answer | (port_q[p] && !access_we_q ? table_read_data[p] : 32'd0);
-        end
-      end
-      default: begin
-        finish = 1'b0;
-      end
+      ACCESS_ISSUE:  finish = !in_global && !in_config && !in_table;
+      ACCESS_GLOBAL: finish = 1'b1;
+      ACCESS_CONFIG: finish = cfg_ack != 8'd0;
+      ACCESS_TABLE:  finish = table_ack != 8'd0;
+      default:       finish = 1'b0;
     endcase
   end
 
+  // The selects are set for the one cycle of a global access. A counter
+  // clears in that cycle when the access is a write.
   always_ff @(posedge core_clk) begin
     if (core_reset_q) begin
       access_state_q       <= ACCESS_IDLE;
       acknowledge_toggle_q <= 1'b0;
       answer_q             <= '0;
-      group_q              <= '0;
-      index_q              <= '0;
-      port_q               <= '0;
+      register_select_q    <= '0;
+      lookup_select_q      <= '0;
+      queue_select_q       <= '0;
+      tower_select_q       <= '0;
+      counter_clear_q      <= 1'b0;
       cfg_req_q            <= '0;
       table_request_q      <= '0;
     end else begin
-      cfg_req_q       <= '0;
-      table_request_q <= '0;
+      cfg_req_q         <= '0;
+      table_request_q   <= '0;
+      register_select_q <= '0;
+      lookup_select_q   <= '0;
+      queue_select_q    <= '0;
+      tower_select_q    <= '0;
+      counter_clear_q   <= 1'b0;
       if (start) begin
         access_state_q <= ACCESS_ISSUE;
       end
       if (access_state_q == ACCESS_ISSUE) begin
-        group_q <= group;
-        index_q <= index;
-        port_q  <= port;
         if (in_global) begin
-          access_state_q <= ACCESS_GLOBAL;
+          register_select_q <= group[0] ? index[5:0] : 6'd0;
+          lookup_select_q   <= group[1] ? index : 8'd0;
+          for (int i = 0; i < 8; i++) begin
+            queue_select_q[i] <= index[i] ? group[5:2] : 4'd0;
+            tower_select_q[i] <= index[i] ? group[9:6] : 4'd0;
+          end
+          counter_clear_q <= access_we_q;
+          access_state_q  <= ACCESS_GLOBAL;
         end else if (in_config) begin
           cfg_req_q      <= port;
           access_state_q <= ACCESS_CONFIG;
@@ -375,12 +371,17 @@ module cdf_reg_bridge (
   assign table_write      = access_we_q;
   assign table_address    = access_addr_q[7:0];
   assign table_write_data = access_wdata_q;
+  assign lookup_select    = lookup_select_q;
+  assign queue_select     = queue_select_q;
+  assign tower_select     = tower_select_q;
+  assign counter_clear    = counter_clear_q;
 
   // ==========================================================================
   // Global registers
   // ==========================================================================
 
   logic        global_write;
+  logic        config_write_q;
   logic [7:0]  source_enable_q;
   logic [7:0]  tower_enable_q;
   logic [15:0] timeout_q;
@@ -394,84 +395,48 @@ module cdf_reg_bridge (
       tower_enable_q  <= 8'hFF;
       timeout_q       <= 16'd1024;
       mon_select_q    <= '0;
-    end else if (global_write && group_q[0]) begin
-      if (index_q[1]) begin
+    end else if (global_write) begin
+      if (register_select_q[1]) begin
         source_enable_q <= access_wdata_q[7:0];
       end
-      if (index_q[2]) begin
+      if (register_select_q[2]) begin
         tower_enable_q <= access_wdata_q[7:0];
       end
-      if (index_q[3]) begin
+      if (register_select_q[3]) begin
         timeout_q <= access_wdata_q[15:0];
       end
-      if (index_q[4]) begin
+      if (register_select_q[4]) begin
         mon_select_q <= access_wdata_q[4:0];
       end
     end
   end
 
+  // The units keep local copies of the enables and the timeout, and open
+  // their clock gates for this strobe to load them.
+  always_ff @(posedge core_clk) begin
+    if (core_reset_q) begin
+      config_write_q <= 1'b0;
+    end else begin
+      config_write_q <= global_write && register_select_q[3:1] != 3'd0;
+    end
+  end
+
+  assign config_write  = config_write_q;
   assign source_enable = source_enable_q;
   assign tower_enable  = tower_enable_q;
   assign timeout       = timeout_q;
   assign mon_select    = mon_select_q;
 
-  // Counter clears, registered so that each leaves the bridge from a flop
-  logic [8:0][7:0] clear_q;
-
-  always_ff @(posedge core_clk) begin
-    if (core_reset_q) begin
-      clear_q <= '0;
-    end else begin
-      for (int g = 0; g < 9; g++) begin
-        clear_q[g] <= access_state_q == ACCESS_ISSUE && access_we_q && group[g + 1] ? index : 8'd0;
-      end
-    end
-  end
-
-  assign source_words_clear     = clear_q[0];
-  assign source_drops_clear     = clear_q[1];
-  assign source_skipped_clear   = clear_q[2];
-  assign source_unrouted_clear  = clear_q[3];
-  assign source_overflows_clear = clear_q[4];
-  assign tower_events_clear     = clear_q[5];
-  assign tower_timeouts_clear   = clear_q[6];
-  assign tower_late_clear       = clear_q[7];
-  assign tower_words_clear      = clear_q[8];
-
   // ==========================================================================
-  // Global read
+  // Global register read
   // ==========================================================================
 
-  logic [7:0][31:0] register_word;
-
-  always_comb begin
-    register_word    = '0;
-    register_word[0] = DESIGN_ID;
-    register_word[1] = {24'd0, source_enable_q};
-    register_word[2] = {24'd0, tower_enable_q};
-    register_word[3] = {16'd0, timeout_q};
-    register_word[4] = {27'd0, mon_select_q};
-    register_word[5] = bcast_status;
-  end
-
-  always_comb begin
-    global_word = '0;
-    for (int i = 0; i < 8; i++) begin
-      if (index_q[i]) begin
-        global_word = global_word
-                    | (group_q[0] ? register_word[i] : 32'd0)
-                    | (group_q[1] ? source_words[i] : 32'd0)
-                    | (group_q[2] ? {16'd0, source_drops[i]} : 32'd0)
-                    | (group_q[3] ? {16'd0, source_skipped[i]} : 32'd0)
-                    | (group_q[4] ? {16'd0, source_unrouted[i]} : 32'd0)
-                    | (group_q[5] ? {16'd0, source_overflows[i]} : 32'd0)
-                    | (group_q[6] ? tower_events[i] : 32'd0)
-                    | (group_q[7] ? {16'd0, tower_timeouts[i]} : 32'd0)
-                    | (group_q[8] ? {16'd0, tower_late[i]} : 32'd0)
-                    | (group_q[9] ? tower_words[i] : 32'd0);
-      end
-    end
-  end
+  assign register_word = (register_select_q[0] ? DESIGN_ID : 32'd0)
+                       | (register_select_q[1] ? {24'd0, source_enable_q} : 32'd0)
+                       | (register_select_q[2] ? {24'd0, tower_enable_q} : 32'd0)
+                       | (register_select_q[3] ? {16'd0, timeout_q} : 32'd0)
+                       | (register_select_q[4] ? {27'd0, mon_select_q} : 32'd0)
+                       | (register_select_q[5] ? bcast_status : 32'd0);
 
   // ==========================================================================
   // Broadcast input, west edge

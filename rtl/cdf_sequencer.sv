@@ -7,9 +7,10 @@ module cdf_sequencer (
   input  logic             rst,
   input  logic             scan_en,
 
-  // Broadcast and configuration
+  // Broadcast and configuration, from the register bridge
   input  logic             bcast_valid,
   input  logic [11:0]      bcast_event,
+  input  logic             config_write,
   input  logic [7:0]       source_enable,
   input  logic [15:0]      timeout,
 
@@ -35,15 +36,10 @@ module cdf_sequencer (
   output logic [5:0]       region_return_count,
   output logic [7:0]       desc_return,
 
-  // Counters
-  input  logic             events_clear,
-  input  logic             timeouts_clear,
-  input  logic             late_clear,
-  input  logic             words_clear,
-  output logic [31:0]      events_count,
-  output logic [15:0]      timeouts_count,
-  output logic [15:0]      late_count,
-  output logic [31:0]      words_count
+  // Counters to the register bridge: events, timeouts, late, words
+  input  logic [3:0]       read_select,
+  input  logic             counter_clear,
+  output logic [31:0]      read_word
 );
 
   localparam logic [1:0] KIND_HEADER  = 2'b01;
@@ -54,10 +50,11 @@ module cdf_sequencer (
   localparam logic [1:0] PHASE_TRAILER = 2'd2;
 
   // ==========================================================================
-  // Clock gate
+  // Clock gate and local reset
   // ==========================================================================
 
   logic gated_clk;
+  logic reset_q;
   logic clock_enable;
 
   cdf_clock_gate u_clock_gate (
@@ -67,13 +64,59 @@ module cdf_sequencer (
     .clk_out (gated_clk)
   );
 
+  // Local copy of the core reset on the free-running branch, so that the
+  // top's reset net reaches only these registers. Keep stops synthesis from
+  // merging the copies of all units into one.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_q <= rst;
+  end
+
+  // ==========================================================================
+  // Local copies of the broadcast and configuration
+  // ==========================================================================
+
+  // The bridge's registers are across the die, so each tower takes its own
+  // copy. The copies load while the reset holds the gate open, which gives
+  // them the reset values of the global registers.
+  logic        bcast_valid_q;
+  logic [11:0] announced_event_q;
+  logic        announce_clk;
+  logic [7:0]  source_enable_q;
+  logic [15:0] timeout_q;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset_q) begin
+      bcast_valid_q <= 1'b0;
+    end else begin
+      bcast_valid_q <= bcast_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    source_enable_q <= source_enable;
+    timeout_q       <= timeout;
+  end
+
+  // The announced event is only read once the first broadcast has started
+  // the sequencer, so it has no reset.
+  cdf_clock_gate u_announce_gate (
+    .clk_in  (gated_clk),
+    .enable  (reset_q | bcast_valid),
+    .scan_en (scan_en),
+    .clk_out (announce_clk)
+  );
+
+  always_ff @(posedge announce_clk) begin
+    announced_event_q <= bcast_event;
+  end
+
   // ==========================================================================
   // Current event, announcement and timeout
   // ==========================================================================
 
   logic        started_q;
   logic [11:0] current_q;
-  logic [11:0] announced_event_q;
   logic        announced_q;
   logic [15:0] timer_q;
   logic        expired_q;
@@ -91,22 +134,20 @@ module cdf_sequencer (
 
   assign announce_gap    = current_q - announced_event_q;
   assign announce_behind = announce_gap != 12'd0 && !announce_gap[11];
-  assign timer_reached   = timer_q >= timeout;
+  assign timer_reached   = timer_q >= timeout_q;
 
-  // The first announcement sets the current event. Every later one only
-  // moves the announced limit, and the current event advances by emission.
+  // The first broadcast sets the current event. Every later one only moves
+  // the announced limit, and the current event advances by emission.
   always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      started_q         <= 1'b0;
-      current_q         <= '0;
-      announced_event_q <= '0;
+    if (reset_q) begin
+      started_q <= 1'b0;
+      current_q <= '0;
     end else begin
-      if (bcast_valid) begin
-        started_q         <= 1'b1;
-        announced_event_q <= bcast_event;
+      if (bcast_valid_q) begin
+        started_q <= 1'b1;
       end
-      if (bcast_valid && !started_q) begin
-        current_q <= bcast_event;
+      if (bcast_valid_q && !started_q) begin
+        current_q <= announced_event_q;
       end else if (take_event) begin
         current_q <= current_q + 12'd1;
       end
@@ -116,7 +157,7 @@ module cdf_sequencer (
   // Announcement and expiry lag by one cycle, and are forced low in the cycle
   // after an emission so that they never describe the previous event.
   always_ff @(posedge gated_clk) begin
-    if (rst) begin
+    if (reset_q) begin
       announced_q <= 1'b0;
       timer_q     <= '0;
       expired_q   <= 1'b0;
@@ -134,9 +175,9 @@ module cdf_sequencer (
   // A source becomes absent when it holds back a timed-out event, and is
   // waited for again once a descriptor of its own is queued.
   always_ff @(posedge gated_clk) begin
-    if (rst) begin
+    if (reset_q) begin
       absent_q <= '0;
-    end else if (take_event && !complete) begin
+    end else if (take_event && !complete_q) begin
       absent_q <= (absent_q & ~desc_valid) | waiting;
     end else begin
       absent_q <= absent_q & ~desc_valid;
@@ -147,19 +188,20 @@ module cdf_sequencer (
   // Descriptor heads against the current event
   // ==========================================================================
 
-  logic [7:0]       known_q;
-  logic [7:0]       late_q;
-  logic [7:0]       equal_q;
-  logic [7:0]       nonzero_q;
-  logic [7:0][11:0] head_gap;
-  logic [7:0]       head_late;
-  logic [7:0]       head_equal;
-  logic [7:0]       head_nonzero;
+  logic [7:0] known_q;
+  logic [7:0] late_q;
+  logic [7:0] equal_q;
+  logic [7:0] nonzero_q;
+  logic [7:0] head_late;
+  logic [7:0] head_equal;
+  logic [7:0] head_nonzero;
 
   for (genvar s = 0; s < 8; s++) begin : g_head
-    assign head_gap[s]     = current_q - desc_event[s];
-    assign head_equal[s]   = desc_valid[s] && desc_event[s] == current_q;
-    assign head_late[s]    = desc_valid[s] && desc_event[s] != current_q && !head_gap[s][11];
+    logic [11:0] gap;
+
+    assign gap             = current_q - desc_event[s];
+    assign head_equal[s]   = gap == 12'd0;
+    assign head_late[s]    = gap != 12'd0 && !gap[11];
     assign head_nonzero[s] = desc_count[s] != 6'd0;
   end
 
@@ -167,57 +209,62 @@ module cdf_sequencer (
   // every broadcast marks the classes and the announcement stale for a cycle,
   // and a head that has just arrived is known only in the cycle after.
   always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      known_q   <= '0;
-      late_q    <= '0;
-      equal_q   <= '0;
-      nonzero_q <= '0;
-      stale_q   <= 1'b0;
+    if (reset_q) begin
+      known_q <= '0;
+      stale_q <= 1'b0;
     end else begin
-      known_q   <= desc_valid;
-      late_q    <= head_late;
-      equal_q   <= head_equal;
-      nonzero_q <= head_nonzero;
-      stale_q <= take_late || take_event || bcast_valid;
+      known_q <= desc_valid;
+      stale_q <= take_late || take_event || bcast_valid_q;
     end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    late_q    <= head_late & desc_valid;
+    equal_q   <= head_equal & desc_valid;
+    nonzero_q <= head_nonzero;
   end
 
   // ==========================================================================
   // Decision
   // ==========================================================================
 
+  // Completeness is registered, a cycle behind. Outside the decision's own
+  // actions, which mark the cycle after them stale, it only rises, and a
+  // head that arrives meanwhile holds the decision through unknown.
   logic       job_room;
   logic       deciding;
   logic [7:0] unknown;
   logic [7:0] late_first;
   logic       late_discard;
-  logic       closing;
+  logic       complete_q;
+  logic       closing_q;
 
-  assign deciding     = started_q && !stale_q;
+  assign deciding     = started_q && !stale_q && unknown == 8'd0;
   assign unknown      = desc_valid & ~known_q;
-  assign waiting      = source_enable & ~absent_q & ~desc_valid;
+  assign waiting      = source_enable_q & ~absent_q & ~desc_valid;
   assign late_first   = late_q & (~late_q + 8'd1);
-  assign late_discard = |(late_first & nonzero_q);
+  assign late_discard = (late_first & nonzero_q) != 8'd0;
+  assign complete     = waiting == 8'd0 && (announced_q || desc_valid != 8'd0);
 
-  assign complete = waiting == 8'd0 && unknown == 8'd0 && (announced_q || desc_valid != 8'd0);
-  assign closing  = complete || (expired_q && unknown == 8'd0);
-
-  assign take_late  = deciding && late_q != 8'd0 && (job_room || !late_discard);
-  assign take_event = deciding && late_q == 8'd0 && closing && job_room;
-
-  always_comb begin
-    desc_pop = '0;
-    if (take_late) begin
-      desc_pop = late_first;
-    end else if (take_event) begin
-      desc_pop = equal_q;
+  always_ff @(posedge gated_clk) begin
+    if (reset_q) begin
+      complete_q <= 1'b0;
+      closing_q  <= 1'b0;
+    end else begin
+      complete_q <= complete;
+      closing_q  <= complete || expired_q;
     end
   end
+
+  assign take_late  = deciding && late_q != 8'd0 && (job_room || !late_discard);
+  assign take_event = deciding && late_q == 8'd0 && closing_q && job_room;
+
+  assign desc_pop = take_late ? late_first : take_event ? equal_q : 8'd0;
 
   logic [7:0] desc_return_q;
 
   always_ff @(posedge gated_clk) begin
-    if (rst) begin
+    if (reset_q) begin
       desc_return_q <= '0;
     end else begin
       desc_return_q <= desc_pop;
@@ -230,46 +277,10 @@ module cdf_sequencer (
   // Job queue
   // ==========================================================================
 
-  // An event job holds everything its emission needs, so that the next
-  // decision can be taken while it is emitted. The first source to read and
-  // its count are found at the decision, and a discard job uses them alone.
-  // Entry 0 is the head, so the emission reads registers directly.
-  logic [1:0]      job_fill_q;
-  logic            job_push;
-  logic            job_pop;
-  logic            job_valid;
-
-  logic [7:0]      emit_mask;
-  logic [7:0]      emit_first;
-  logic [2:0]      first_source;
-  logic [5:0]      first_count;
-
-  assign job_push  = take_event || (take_late && late_discard);
-  assign job_room  = job_fill_q != 2'd2;
-  assign job_valid = job_fill_q != 2'd0;
-
-  always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      job_fill_q <= '0;
-    end else begin
-      job_fill_q <= job_fill_q + {1'b0, job_push} - {1'b0, job_pop};
-    end
-  end
-
-  assign emit_mask  = late_q != 8'd0 ? late_first : equal_q & nonzero_q;
-  assign emit_first = emit_mask & (~emit_mask + 8'd1);
-
-  always_comb begin
-    first_source = '0;
-    first_count  = '0;
-    for (int s = 0; s < 8; s++) begin
-      if (emit_first[s]) begin
-        first_source = first_source | 3'(s);
-        first_count  = first_count | desc_count[s];
-      end
-    end
-  end
-
+  // A job holds everything its emission needs, so that the next decision
+  // can be taken while it is emitted. The first source to read and its
+  // count are found at the decision, and a discard job uses them alone. The
+  // two entries form a ring, each clocked only on its own write.
   typedef struct packed {
     logic            discard;
     logic [11:0]     event_id;
@@ -282,48 +293,74 @@ module cdf_sequencer (
     logic [7:0][5:0] count;
   } job_t;
 
-  job_t job_new;
-  job_t job_head;
-  job_t job_next;
-  logic job_head_clk;
-  logic job_next_clk;
-  logic job_head_load;
-  logic job_shift;
+  logic       job_push;
+  logic       job_pop;
+  logic       job_valid;
+  logic [1:0] job_fill_q;
+  logic       job_write_q;
+  logic       job_read_q;
+  job_t       job_new;
+  job_t       job_entry [2];
+  job_t       job_head;
 
-  assign job_new.discard      = late_q != 8'd0;
-  assign job_new.event_id     = current_q;
-  assign job_new.included     = equal_q;
-  assign job_new.error        = (source_enable & ~equal_q) | (equal_q & desc_error);
-  assign job_new.timeout      = !complete;
-  assign job_new.first_source = first_source;
-  assign job_new.first_count  = first_count;
-  assign job_new.rest         = emit_mask & ~emit_first;
-  assign job_new.count        = desc_count;
+  assign job_push  = take_event || (take_late && late_discard);
+  assign job_room  = job_fill_q != 2'd2;
+  assign job_valid = job_fill_q != 2'd0;
 
-  assign job_head_load = job_push && (job_fill_q == 2'd0 || job_pop);
-  assign job_shift     = job_pop && job_fill_q == 2'd2;
-
-  cdf_clock_gate u_job_head_gate (
-    .clk_in  (gated_clk),
-    .enable  (rst | job_head_load | job_shift),
-    .scan_en (scan_en),
-    .clk_out (job_head_clk)
-  );
-
-  cdf_clock_gate u_job_next_gate (
-    .clk_in  (gated_clk),
-    .enable  (rst | (job_push && !job_head_load)),
-    .scan_en (scan_en),
-    .clk_out (job_next_clk)
-  );
-
-  always_ff @(posedge job_head_clk) begin
-    job_head <= job_shift ? job_next : job_new;
+  always_ff @(posedge gated_clk) begin
+    if (reset_q) begin
+      job_fill_q  <= '0;
+      job_write_q <= 1'b0;
+      job_read_q  <= 1'b0;
+    end else begin
+      job_fill_q  <= job_fill_q + {1'b0, job_push} - {1'b0, job_pop};
+      job_write_q <= job_write_q ^ job_push;
+      job_read_q  <= job_read_q ^ job_pop;
+    end
   end
 
-  always_ff @(posedge job_next_clk) begin
-    job_next <= job_new;
+  logic [7:0] emit_mask;
+  logic [7:0] emit_first;
+
+  assign emit_mask  = late_q != 8'd0 ? late_first : equal_q & nonzero_q;
+  assign emit_first = emit_mask & (~emit_mask + 8'd1);
+
+  always_comb begin
+    job_new.first_source = '0;
+    job_new.first_count  = '0;
+    for (int s = 0; s < 8; s++) begin
+      job_new.first_source = job_new.first_source | (emit_first[s] ? 3'(s) : 3'd0);
+      job_new.first_count  = job_new.first_count | (emit_first[s] ? desc_count[s] : 6'd0);
+    end
   end
+
+  assign job_new.discard  = late_q != 8'd0;
+  assign job_new.event_id = current_q;
+  assign job_new.included = equal_q;
+  assign job_new.error    = (source_enable_q & ~equal_q) | (equal_q & desc_error);
+  assign job_new.timeout  = !complete_q;
+  assign job_new.rest     = emit_mask & ~emit_first;
+  assign job_new.count    = desc_count;
+
+  for (genvar j = 0; j < 2; j++) begin : g_job
+    logic job_clk;
+    job_t job_q;
+
+    cdf_clock_gate u_clock_gate (
+      .clk_in  (gated_clk),
+      .enable  (reset_q | (job_push && job_write_q == 1'(j))),
+      .scan_en (scan_en),
+      .clk_out (job_clk)
+    );
+
+    always_ff @(posedge job_clk) begin
+      job_q <= job_new;
+    end
+
+    assign job_entry[j] = job_q;
+  end
+
+  assign job_head = job_read_q ? job_entry[1] : job_entry[0];
 
   // ==========================================================================
   // Emission
@@ -343,10 +380,21 @@ module cdf_sequencer (
   logic            discard_now;
 
   logic [7:0]      pending_first;
-  logic [7:0][5:0] head_count;
   logic [2:0]      next_source;
   logic [5:0]      next_count;
   logic [4:0]      read_slot;
+
+  // Next source to read, in source order
+  assign pending_first = pending_q & (~pending_q + 8'd1);
+
+  always_comb begin
+    next_source = '0;
+    next_count  = '0;
+    for (int s = 0; s < 8; s++) begin
+      next_source = next_source | (pending_first[s] ? 3'(s) : 3'd0);
+      next_count  = next_count | (pending_first[s] ? job_head.count[s] : 6'd0);
+    end
+  end
 
   assign header_now  = job_valid && phase_q == PHASE_HEADER && !job_head.discard && credit;
   assign discard_now = job_valid && phase_q == PHASE_HEADER && job_head.discard;
@@ -354,63 +402,73 @@ module cdf_sequencer (
   assign trailer_now = phase_q == PHASE_TRAILER && credit;
   assign job_pop     = discard_now || trailer_now;
 
-  // Next source to read, in source order
-  assign pending_first = pending_q & (~pending_q + 8'd1);
-  assign head_count    = job_head.count;
-
-  always_comb begin
-    next_source = '0;
-    next_count  = '0;
-    for (int s = 0; s < 8; s++) begin
-      if (pending_first[s]) begin
-        next_source = next_source | 3'(s);
-        next_count  = next_count | head_count[s];
-      end
-    end
-  end
-
   always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      phase_q        <= PHASE_HEADER;
-      read_pointer_q <= '0;
+    if (reset_q) begin
+      phase_q <= PHASE_HEADER;
     end else begin
       if (header_now) begin
         phase_q <= job_head.first_count == 6'd0 ? PHASE_TRAILER : PHASE_BODY;
       end
-      if (cluster_now) begin
-        read_pointer_q[source_q] <= read_slot + 5'd1;
-        if (remaining_q == 6'd1 && pending_q == 8'd0) begin
-          phase_q <= PHASE_TRAILER;
-        end
+      if (cluster_now && remaining_q == 6'd1 && pending_q == 8'd0) begin
+        phase_q <= PHASE_TRAILER;
       end
       if (trailer_now) begin
         phase_q <= PHASE_HEADER;
-      end
-      if (discard_now) begin
-        read_pointer_q[job_head.first_source] <= read_pointer_q[job_head.first_source] + job_head.first_count[4:0];
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (header_now) begin
+      clusters_q <= '0;
+    end else if (cluster_now) begin
+      clusters_q <= clusters_q + 9'd1;
+    end
+    if (header_now) begin
       source_q    <= job_head.first_source;
       remaining_q <= job_head.first_count;
       pending_q   <= job_head.rest;
-      clusters_q  <= '0;
+    end else if (cluster_now && remaining_q == 6'd1) begin
+      source_q    <= next_source;
+      remaining_q <= next_count;
+      pending_q   <= pending_q & ~pending_first;
     end else if (cluster_now) begin
-      clusters_q <= clusters_q + 9'd1;
-      if (remaining_q != 6'd1) begin
-        remaining_q <= remaining_q - 6'd1;
-      end else begin
-        source_q    <= next_source;
-        remaining_q <= next_count;
-        pending_q   <= pending_q & ~pending_first;
-      end
+      remaining_q <= remaining_q - 6'd1;
     end
   end
 
-  assign read_slot    = read_pointer_q[source_q];
+  // Region read pointers. A cluster read moves its source's pointer by one,
+  // and a discard job moves the late source's pointer past all its
+  // clusters, so one adder serves both.
+  logic [2:0] advance_source;
+  logic [4:0] advance_slot;
+  logic [4:0] advance_next;
+  logic       advance;
+
+  assign advance        = cluster_now || discard_now;
+  assign advance_source = discard_now ? job_head.first_source : source_q;
+  assign read_slot      = read_pointer_q[source_q];
+  assign advance_slot   = read_pointer_q[advance_source];
+  assign advance_next   = advance_slot + (discard_now ? job_head.first_count[4:0] : 5'd1);
+
+  for (genvar s = 0; s < 8; s++) begin : g_pointer
+    logic       pointer_clk;
+    logic [4:0] pointer_q;
+
+    cdf_clock_gate u_clock_gate (
+      .clk_in  (gated_clk),
+      .enable  (reset_q | (advance && advance_source == 3'(s))),
+      .scan_en (scan_en),
+      .clk_out (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk) begin
+      pointer_q <= reset_q ? 5'd0 : advance_next;
+    end
+
+    assign read_pointer_q[s] = pointer_q;
+  end
+
   assign read_enable  = cluster_now;
   assign read_address = {source_q, read_slot[4:1]};
 
@@ -418,20 +476,24 @@ module cdf_sequencer (
   // Region credits
   // ==========================================================================
 
+  // A discard's return also carries the late count, one cycle behind.
   logic       region_return_valid_q;
+  logic       region_return_late_q;
   logic [2:0] region_return_source_q;
   logic [5:0] region_return_count_q;
 
   always_ff @(posedge gated_clk) begin
-    if (rst) begin
+    if (reset_q) begin
       region_return_valid_q <= 1'b0;
+      region_return_late_q  <= 1'b0;
     end else begin
-      region_return_valid_q <= cluster_now || discard_now;
+      region_return_valid_q <= advance;
+      region_return_late_q  <= discard_now;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    region_return_source_q <= discard_now ? job_head.first_source : source_q;
+    region_return_source_q <= advance_source;
     region_return_count_q  <= discard_now ? job_head.first_count : 6'd1;
   end
 
@@ -443,9 +505,10 @@ module cdf_sequencer (
   // Read stage and output buffer
   // ==========================================================================
 
-  // Every word is issued against a credit of the three-entry output buffer,
-  // counting the word in the read stage, so a fall of egr_ready never loses
-  // the word that the RAM is returning.
+  // Every word is issued against a credit of the two-entry output buffer,
+  // counting the word in the read stage and the word accepted in this
+  // cycle, so a fall of egr_ready never loses the word that the RAM is
+  // returning.
   logic        issue_valid_q;
   logic        issue_cluster_q;
   logic        issue_upper_q;
@@ -458,12 +521,12 @@ module cdf_sequencer (
   logic        accept;
   logic [1:0]  buffer_kept;
   logic [1:0]  buffer_next;
-  logic [31:0] buffer_word [3];
+  logic [31:0] buffer_word [2];
 
-  assign credit = ({1'b0, buffer_fill_q} + {2'b0, issue_valid_q}) < 3'd3;
+  assign credit = buffer_kept + {1'b0, issue_valid_q} < 2'd2;
 
   always_ff @(posedge gated_clk) begin
-    if (rst) begin
+    if (reset_q) begin
       issue_valid_q <= 1'b0;
     end else begin
       issue_valid_q <= header_now || cluster_now || trailer_now;
@@ -478,7 +541,7 @@ module cdf_sequencer (
   // Header and trailer words
   cdf_clock_gate u_frame_gate (
     .clk_in  (gated_clk),
-    .enable  (rst | header_now | trailer_now),
+    .enable  (reset_q | header_now | trailer_now),
     .scan_en (scan_en),
     .clk_out (frame_clk)
   );
@@ -498,7 +561,7 @@ module cdf_sequencer (
   assign buffer_next = buffer_kept + {1'b0, issue_valid_q};
 
   always_ff @(posedge gated_clk) begin
-    if (rst) begin
+    if (reset_q) begin
       buffer_fill_q <= '0;
       egr_valid_q   <= 1'b0;
     end else begin
@@ -507,35 +570,37 @@ module cdf_sequencer (
     end
   end
 
-  // Entry 0 is the egress register. Entries shift down on an accepted word,
-  // and the returning word fills the first free entry.
-  for (genvar i = 0; i < 3; i++) begin : g_buffer
+  // Entry 0 is the egress register. Entry 1 moves down on an accepted
+  // word, and the returning word fills the first free entry. Both hold the
+  // complement, because the kit's flip-flops have only an inverted output
+  // and the egress pins then need no inverter.
+  for (genvar i = 0; i < 2; i++) begin : g_buffer
     logic        entry_clk;
     logic        fill;
     logic        load;
-    logic [31:0] word_q;
+    logic [31:0] word_n_q;
 
     assign fill = issue_valid_q && buffer_kept == 2'(i);
-    assign load = fill || (accept && i < 2);
+    assign load = fill || (accept && i == 0);
 
     cdf_clock_gate u_clock_gate (
       .clk_in  (gated_clk),
-      .enable  (rst | load),
+      .enable  (reset_q | load),
       .scan_en (scan_en),
       .clk_out (entry_clk)
     );
 
-    if (i < 2) begin : g_shift
+    if (i == 0) begin : g_egress
       always_ff @(posedge entry_clk) begin
-        word_q <= fill ? issue_word : buffer_word[i + 1];
+        word_n_q <= fill ? ~issue_word : ~buffer_word[1];
       end
-    end else begin : g_last
+    end else begin : g_spare
       always_ff @(posedge entry_clk) begin
-        word_q <= issue_word;
+        word_n_q <= ~issue_word;
       end
     end
 
-    assign buffer_word[i] = word_q;
+    assign buffer_word[i] = ~word_n_q;
   end
 
   assign egr_valid = egr_valid_q;
@@ -547,78 +612,57 @@ module cdf_sequencer (
   // ==========================================================================
 
   // Egress increments are counted one cycle late, to keep egr_ready off the
-  // 32-bit carry chains. A clear selects the increment alone, so the clear
+  // carry chains. A clear selects the increment alone, so that the bridge's
   // strobes only drive the last multiplexer.
   logic        word_step_q;
   logic        event_step_q;
   logic        timeout_step_q;
+  logic [3:0]  clear;
   logic [5:0]  late_step;
   logic [16:0] late_sum;
-  logic [31:0] events_count_q;
-  logic [15:0] timeouts_count_q;
+  logic [31:0] events_q;
+  logic [15:0] timeouts_q;
   logic [15:0] late_count_q;
-  logic [31:0] words_count_q;
+  logic [31:0] words_q;
 
-  assign late_step = discard_now ? job_head.first_count : 6'd0;
+  assign clear     = read_select & {4{counter_clear}};
+  assign late_step = region_return_late_q ? region_return_count_q : 6'd0;
   assign late_sum  = {1'b0, late_count_q} + {11'd0, late_step};
 
   always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      word_step_q      <= 1'b0;
-      event_step_q     <= 1'b0;
-      timeout_step_q   <= 1'b0;
-      events_count_q   <= '0;
-      timeouts_count_q <= '0;
-      late_count_q     <= '0;
-      words_count_q    <= '0;
+    if (reset_q) begin
+      word_step_q    <= 1'b0;
+      event_step_q   <= 1'b0;
+      timeout_step_q <= 1'b0;
+      events_q       <= '0;
+      timeouts_q     <= '0;
+      late_count_q   <= '0;
+      words_q        <= '0;
     end else begin
       word_step_q    <= accept;
       event_step_q   <= accept && egr_data[31:30] == KIND_TRAILER;
       timeout_step_q <= accept && egr_data[31:29] == {KIND_TRAILER, 1'b1};
-
-      if (events_clear) begin
-        events_count_q <= {31'd0, event_step_q};
-      end else begin
-        events_count_q <= events_count_q + {31'd0, event_step_q};
-      end
-
-      if (words_clear) begin
-        words_count_q <= {31'd0, word_step_q};
-      end else begin
-        words_count_q <= words_count_q + {31'd0, word_step_q};
-      end
-
-      if (timeouts_clear) begin
-        timeouts_count_q <= {15'd0, timeout_step_q};
-      end else if (timeout_step_q && timeouts_count_q != 16'hFFFF) begin
-        timeouts_count_q <= timeouts_count_q + 16'd1;
-      end
-
-      if (late_clear) begin
-        late_count_q <= {10'd0, late_step};
-      end else if (late_sum[16]) begin
-        late_count_q <= 16'hFFFF;
-      end else begin
-        late_count_q <= late_sum[15:0];
-      end
+      events_q       <= clear[0] ? {31'd0, event_step_q} : events_q + {31'd0, event_step_q};
+      timeouts_q     <= clear[1] ? {15'd0, timeout_step_q} : timeouts_q + {15'd0, timeout_step_q && timeouts_q != 16'hFFFF};
+      late_count_q   <= clear[2] ? {10'd0, late_step} : late_sum[16] ? 16'hFFFF : late_sum[15:0];
+      words_q        <= clear[3] ? {31'd0, word_step_q} : words_q + {31'd0, word_step_q};
     end
   end
 
-  assign events_count   = events_count_q;
-  assign timeouts_count = timeouts_count_q;
-  assign late_count     = late_count_q;
-  assign words_count    = words_count_q;
+  assign read_word = (read_select[0] ? events_q : 32'd0)
+                   | (read_select[1] ? {16'd0, timeouts_q} : 32'd0)
+                   | (read_select[2] ? {16'd0, late_count_q} : 32'd0)
+                   | (read_select[3] ? words_q : 32'd0);
 
   // ==========================================================================
   // Clock gate enable
   // ==========================================================================
 
-  assign clock_enable = rst
+  assign clock_enable = reset_q
                       | bcast_valid
-                      | events_clear
-                      | timeouts_clear
-                      | late_clear
-                      | words_clear
+                      | bcast_valid_q
+                      | config_write
+                      | (read_select != 4'd0)
                       | stale_q
                       | announced_q
                       | (desc_valid != 8'd0)
@@ -631,15 +675,16 @@ module cdf_sequencer (
   // Invariants
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (rst) !(job_push && !job_room));
-  assert property (@(posedge clk) disable iff (rst) job_fill_q != 2'd3);
-  assert property (@(posedge clk) disable iff (rst) phase_q != 2'd3);
-  assert property (@(posedge clk) disable iff (rst) !(phase_q != PHASE_HEADER && !job_valid));
-  assert property (@(posedge clk) disable iff (rst) {1'b0, buffer_fill_q} + {2'b0, issue_valid_q} <= 3'd3);
-  assert property (@(posedge clk) disable iff (rst) egr_valid_q == (buffer_fill_q != 2'd0));
+  assert property (@(posedge gated_clk) disable iff (rst || reset_q) !(job_push && !job_room));
+  assert property (@(posedge gated_clk) disable iff (rst || reset_q) job_fill_q != 2'd3);
+  assert property (@(posedge gated_clk) disable iff (rst || reset_q) phase_q != 2'd3);
+  assert property (@(posedge gated_clk) disable iff (rst || reset_q) !(phase_q != PHASE_HEADER && !job_valid));
+  assert property (@(posedge gated_clk) disable iff (rst || reset_q) {1'b0, buffer_fill_q} + {2'b0, issue_valid_q} <= 3'd2);
+  assert property (@(posedge gated_clk) disable iff (rst || reset_q) egr_valid_q == (buffer_fill_q != 2'd0));
+  assert property (@(posedge gated_clk) disable iff (rst || reset_q) !(discard_now && job_head.first_count == 6'd0));
 
   // A word in the read stage always has its job, its credit return or a word
   // ahead of it in the buffer, which keeps the clock running for it.
-  assert property (@(posedge clk) disable iff (rst) !issue_valid_q || job_valid || buffer_fill_q != 2'd0 || region_return_valid_q);
+  assert property (@(posedge gated_clk) disable iff (rst || reset_q) !issue_valid_q || job_valid || buffer_fill_q != 2'd0 || region_return_valid_q);
 
 endmodule

@@ -7,9 +7,11 @@ module cdf_source_queue (
   input  logic        rst,
   input  logic        scan_en,
 
+  // TOWER_ENABLE, from the register bridge
+  input  logic        config_write,
   input  logic [7:0]  tower_enable,
 
-  // Word from the lookup, edge 3
+  // Word from the lookup, edge 3, with the table's mask for a cluster
   input  logic        in_valid,
   input  logic [1:0]  in_kind,
   input  logic [29:0] in_data,
@@ -18,6 +20,7 @@ module cdf_source_queue (
   // Allocation, edge 4
   output logic [7:0]  request,
   input  logic [7:0]  grant,
+  input  logic [7:0]  grant_q,
   output logic [29:0] head_data,
 
   // Trailer bus, edge 4
@@ -28,15 +31,10 @@ module cdf_source_queue (
   output logic [7:0]  trailer_towers,
   input  logic [7:0]  desc_room,
 
-  // Counters
-  input  logic        drops_clear,
-  input  logic        skipped_clear,
-  input  logic        unrouted_clear,
-  input  logic        overflows_clear,
-  output logic [15:0] drops_count,
-  output logic [15:0] skipped_count,
-  output logic [15:0] unrouted_count,
-  output logic [15:0] overflows_count
+  // Counters to the register bridge: drops, skipped, unrouted, overflows
+  input  logic [3:0]  read_select,
+  input  logic        counter_clear,
+  output logic [15:0] read_word
 );
 
   localparam logic [1:0] KIND_HEADER  = 2'b01;
@@ -44,32 +42,36 @@ module cdf_source_queue (
   localparam logic [1:0] KIND_TRAILER = 2'b11;
 
   // ==========================================================================
-  // Clock gate
+  // Clock gate and local reset
   // ==========================================================================
 
   logic       gated_clk;
   logic       reset_q;
   logic       clock_enable;
   logic [4:0] fill_q;
+  logic       arrival_q;
+  logic       drop_candidate_q;
+  logic       skip_q;
   logic [3:0] entry_filled_q;
   logic       trailer_valid_q;
   logic       departed_q;
   logic [7:0] discard_q;
-  logic       event_pending;
+  logic [3:0] copies_q;
 
-  assign clock_enable = rst
-                      | reset_q
+  assign clock_enable = reset_q
+                      | config_write
                       | in_valid
                       | (fill_q != 5'd0)
+                      | arrival_q
+                      | drop_candidate_q
+                      | skip_q
                       | (entry_filled_q != 4'd0)
                       | trailer_valid_q
                       | departed_q
                       | (discard_q != 8'd0)
-                      | event_pending
-                      | drops_clear
-                      | skipped_clear
-                      | unrouted_clear
-                      | overflows_clear;
+                      | (copies_q != 4'd0)
+                      | (grant_q != 8'd0)
+                      | (read_select != 4'd0);
 
   cdf_clock_gate u_clock_gate (
     .clk_in  (clk),
@@ -78,11 +80,19 @@ module cdf_source_queue (
     .clk_out (gated_clk)
   );
 
-  // Local copy of the core reset on the unit's own gated clock, which
-  // synthesis cannot merge with the copies of other units. The top's reset
-  // net then reaches only these registers and the gate enables.
-  always_ff @(posedge gated_clk) begin
+  // Local copy of the core reset on the free-running branch, so that the
+  // top's reset net reaches only these registers. Keep stops synthesis from
+  // merging the copies of all units into one.
+  (* keep *)
+  always_ff @(posedge clk) begin
     reset_q <= rst;
+  end
+
+  // Static copy of TOWER_ENABLE, loaded while the reset holds the gate open
+  logic [7:0] tower_enable_q;
+
+  always_ff @(posedge gated_clk) begin
+    tower_enable_q <= tower_enable;
   end
 
   // ==========================================================================
@@ -92,35 +102,22 @@ module cdf_source_queue (
   logic is_header;
   logic is_cluster;
   logic is_trailer;
-  logic mask_empty;
   logic open_q;
   logic dropped_q;
   logic skip_pending_q;
-  logic full;
 
+  logic full;
   logic slot_write;
-  logic push;
-  logic drop;
-  logic unrouted;
   logic reserve;
   logic skip_event;
   logic fill_entry;
   logic entry_free;
   logic depart;
+  logic drop;
 
   assign is_header  = in_valid && in_kind == KIND_HEADER;
   assign is_cluster = in_valid && in_kind == KIND_CLUSTER;
   assign is_trailer = in_valid && in_kind == KIND_TRAILER;
-  assign mask_empty = in_mask == 8'd0;
-  assign full       = fill_q[4];
-
-  // A slot is written for every cluster that may be kept, and the write
-  // pointer moves only for a non-empty mask. This keeps the table RAM path
-  // out of the slot clock gates.
-  assign slot_write = is_cluster && open_q && !full;
-  assign push       = slot_write && !mask_empty;
-  assign drop       = is_cluster && open_q && !mask_empty && full;
-  assign unrouted   = is_cluster && open_q && mask_empty;
 
   // A header while an event is open keeps the open reservation, and words
   // outside an event are discarded. Both only follow a SOURCE_ENABLE change
@@ -134,6 +131,7 @@ module cdf_source_queue (
       open_q         <= 1'b0;
       dropped_q      <= 1'b0;
       skip_pending_q <= 1'b0;
+      skip_q         <= 1'b0;
     end else begin
       if (reserve) begin
         open_q <= 1'b1;
@@ -150,8 +148,45 @@ module cdf_source_queue (
       end else if (fill_entry) begin
         skip_pending_q <= 1'b0;
       end
+      skip_q <= skip_event;
     end
   end
+
+  // ==========================================================================
+  // Arrival, edge 3
+  // ==========================================================================
+
+  // The table RAM's data passes only the TOWER_ENABLE AND before a
+  // register. Every cluster that may be kept is written at the tail, and
+  // whether its mask routes it, which decides the push, the drop and the
+  // unrouted count, is taken from the registered mask in the next cycle.
+  logic [7:0] arrival_mask;
+  logic [7:0] arrival_mask_q;
+  logic       routed;
+  logic       push;
+  logic       unrouted;
+
+  assign arrival_mask = in_mask & tower_enable_q;
+  assign slot_write   = is_cluster && open_q && !full;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset_q) begin
+      arrival_q        <= 1'b0;
+      drop_candidate_q <= 1'b0;
+    end else begin
+      arrival_q        <= slot_write;
+      drop_candidate_q <= is_cluster && open_q && full;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    arrival_mask_q <= arrival_mask;
+  end
+
+  assign routed   = arrival_mask_q != 8'd0;
+  assign push     = arrival_q && routed;
+  assign drop     = drop_candidate_q && routed;
+  assign unrouted = (arrival_q || drop_candidate_q) && !routed;
 
   // ==========================================================================
   // Trailer queue
@@ -166,6 +201,7 @@ module cdf_source_queue (
 
   logic [1:0]       entry_next;
   logic [1:0]       open_entry;
+  logic [3:0][4:0]  entry_count;
   logic [4:0]       head_count;
   logic [4:0]       next_count;
   logic             room;
@@ -173,24 +209,32 @@ module cdf_source_queue (
 
   assign entry_next = entry_head_q + 2'd1;
   assign open_entry = entry_tail_q - 2'd1;
-  assign head_count = entry_count_q[entry_head_q];
-  assign next_count = entry_count_q[entry_next];
   assign entry_free = entry_used_q != 3'd4 || depart;
 
-  // The descriptor credit flags and TOWER_ENABLE come from across the die,
-  // so the departure decision reads local copies of them. A flag reflects a
-  // departure two cycles after it, so a trailer leaves at most once in three
-  // cycles.
+  // Counts with the pending push, which always goes to the open entry, and
+  // the same less the head for a pop, which only selects between them
+  logic [3:0][4:0] entry_less;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      entry_count[e] = entry_count_q[e] + {4'd0, push && open_entry == 2'(e)};
+      entry_less[e]  = entry_count[e] - 5'd1;
+    end
+  end
+
+  assign head_count = entry_count[entry_head_q];
+  assign next_count = entry_count[entry_next];
+
+  // The descriptor credit flags come from across the switch strip, so the
+  // departure reads local copies of them. A flag reflects a departure two
+  // cycles after it, so a trailer leaves at most once in three cycles.
   logic [7:0] room_q;
-  logic [7:0] tower_enable_q;
 
   always_ff @(posedge gated_clk) begin
     if (reset_q) begin
-      room_q         <= '0;
-      tower_enable_q <= '0;
+      room_q <= '0;
     end else begin
-      room_q         <= desc_room;
-      tower_enable_q <= tower_enable;
+      room_q <= desc_room;
     end
   end
 
@@ -208,9 +252,7 @@ module cdf_source_queue (
       entry_tail_q   <= '0;
       entry_used_q   <= '0;
       entry_filled_q <= '0;
-      for (int e = 0; e < 4; e++) begin
-        entry_count_q[e] <= '0;
-      end
+      entry_count_q  <= '0;
     end else begin
       if (depart) begin
         entry_head_q <= entry_next;
@@ -229,19 +271,19 @@ module cdf_source_queue (
           end else if (fill_entry && open_entry == 2'(e)) begin
             entry_filled_q[e] <= 1'b1;
           end
-          entry_count_q[e] <= entry_count_q[e]
-                            + {4'd0, push && open_entry == 2'(e)}
-                            - {4'd0, pop && entry_head_q == 2'(e)};
+          entry_count_q[e] <= pop && entry_head_q == 2'(e) ? entry_less[e] : entry_count[e];
         end
       end
     end
   end
 
+  // A drop in the cycle before the trailer is only known in the trailer's
+  // cycle, so it joins the flag here.
   always_ff @(posedge gated_clk) begin
     for (int e = 0; e < 4; e++) begin
       if (fill_entry && open_entry == 2'(e)) begin
         entry_event_q[e] <= in_data[11:0];
-        entry_flags_q[e] <= {in_data[12], dropped_q, skip_pending_q};
+        entry_flags_q[e] <= {in_data[12], dropped_q | drop, skip_pending_q};
       end
     end
   end
@@ -250,15 +292,31 @@ module cdf_source_queue (
   // Cluster slots
   // ==========================================================================
 
-  // Each slot is clocked only on its own write. The head mask pointer moves
-  // at the grant edge, and the data pointer follows it one cycle later, so
-  // head_data is the cluster that the allocators' registered grants select.
-  logic [15:0]       write_slot_q;
-  logic [15:0]       head_slot_q;
-  logic [15:0]       data_slot_q;
+  // Each slot is clocked only on its own write. write_index_q is the tail
+  // without the pending push. The head pointer moves at the grant edge, and
+  // the one-hot data pointer follows it one cycle later, so head_data is the
+  // cluster that the allocators' registered grants select.
+  logic [3:0]        write_index_q;
+  logic [3:0]        tail_index;
+  logic [3:0]        head_index_q;
+  logic [3:0]        next_index;
+  logic [15:0]       tail_slot;
+  logic [15:0]       head_slot;
   logic [15:0]       next_slot;
+  logic [15:0]       data_slot_q;
   logic [15:0][29:0] slot_data;
   logic [15:0][7:0]  slot_mask;
+
+  assign tail_index = write_index_q + {3'd0, push};
+  assign next_index = head_index_q + 4'd1;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      tail_slot[i] = tail_index == 4'(i);
+      head_slot[i] = head_index_q == 4'(i);
+      next_slot[i] = next_index == 4'(i);
+    end
+  end
 
   for (genvar i = 0; i < 16; i++) begin : g_slot
     logic        slot_clk;
@@ -267,21 +325,19 @@ module cdf_source_queue (
 
     cdf_clock_gate u_clock_gate (
       .clk_in  (gated_clk),
-      .enable  (reset_q | (slot_write & write_slot_q[i])),
+      .enable  (reset_q | (slot_write & tail_slot[i])),
       .scan_en (scan_en),
       .clk_out (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
       data_q <= in_data;
-      mask_q <= in_mask;
+      mask_q <= arrival_mask;
     end
 
     assign slot_data[i] = data_q;
     assign slot_mask[i] = mask_q;
   end
-
-  assign next_slot = {head_slot_q[14:0], head_slot_q[15]};
 
   logic [7:0]  next_mask;
   logic [29:0] data_word;
@@ -301,17 +357,25 @@ module cdf_source_queue (
   // Copies granted per tower in the head event
   // ==========================================================================
 
+  // The count takes each grant a cycle late, from the allocators' registered
+  // grants, so the count is off the allocation loop. full_if_grant and
+  // full_if_not give a new head's overflow towers for both outcomes of this
+  // cycle's grant, formed from registers, so the grant only selects.
   logic [7:0][5:0] copy_count_q;
+  logic [7:0]      full_if_grant;
+  logic [7:0]      full_if_not;
   logic [7:0]      copies_full;
 
   for (genvar t = 0; t < 8; t++) begin : g_copies
-    assign copies_full[t] = copy_count_q[t][5] || (copy_count_q[t] == 6'd31 && grant[t]);
+    assign full_if_not[t]   = copy_count_q[t][5] || (copy_count_q[t] == 6'd31 && grant_q[t]);
+    assign full_if_grant[t] = copy_count_q[t][5] || copy_count_q[t] == 6'd31 || (copy_count_q[t] == 6'd30 && grant_q[t]);
+    assign copies_full[t]   = grant[t] ? full_if_grant[t] : full_if_not[t];
 
     always_ff @(posedge gated_clk) begin
       if (reset_q || depart) begin
         copy_count_q[t] <= '0;
-      end else if (grant[t]) begin
-        copy_count_q[t] <= copy_count_q[t] + 6'd1;
+      end else begin
+        copy_count_q[t] <= copy_count_q[t] + {5'd0, grant_q[t]};
       end
     end
   end
@@ -320,13 +384,17 @@ module cdf_source_queue (
   // Head request, the allocation loop
   // ==========================================================================
 
-  // The head requests while it belongs to the head trailer entry. Both the
-  // outcome after a pop and the outcome without one are formed from
-  // registers and the incoming word, so the grant only selects between them.
+  // The head requests while it belongs to the head trailer entry. The
+  // outcomes with and without a pop are formed from registers and the
+  // arriving word, so the grants only select between them. A head taken
+  // from the arriving word whose mask turns out empty was never pushed,
+  // and the next cycle finds the queue empty.
   logic [7:0] request_q;
   logic       eligible_q;
   logic [7:0] head_mask_q;
-  logic [7:0] remaining;
+  logic [4:0] fill;
+  logic       head_present;
+  logic       more_present;
 
   logic       pop_eligible;
   logic [7:0] pop_mask;
@@ -334,40 +402,57 @@ module cdf_source_queue (
   logic [7:0] pop_discard;
 
   logic       keep_eligible;
+  logic [7:0] keep_mask;
   logic [7:0] keep_request;
   logic [7:0] keep_discard;
-  logic       enter_eligible;
   logic [7:0] enter_full;
 
-  assign remaining = request_q & ~grant;
-  assign pop       = eligible_q && remaining == 8'd0;
+  assign fill         = fill_q + {4'd0, push};
+  assign head_present = fill != 5'd0;
+  assign more_present = fill[4:1] != 4'd0;
+  assign full         = fill[4];
 
-  // After a pop: the next slot, or the incoming cluster if the queue held one
-  assign pop_mask     = fill_q >= 5'd2 ? next_mask : in_mask;
-  assign pop_eligible = head_count >= 5'd2 || (push && open_entry == entry_head_q);
-  assign pop_request  = pop_eligible ? pop_mask & ~copies_full : 8'd0;
-  assign pop_discard  = pop_eligible ? pop_mask & copies_full : 8'd0;
+  assign pop = eligible_q && head_present && (request_q & ~grant) == 8'd0;
 
-  // Without a pop: the same head, or the incoming cluster into an empty queue
-  assign enter_eligible = push && open_entry == (depart ? entry_next : entry_head_q);
-  assign enter_full     = depart ? 8'd0 : copies_full;
+  // After a pop: the next slot, or the arriving cluster if the queue held
+  // only the head
+  always_comb begin
+    if (more_present) begin
+      pop_eligible = head_count >= 5'd2;
+      pop_mask     = next_mask;
+    end else begin
+      pop_eligible = slot_write && open_entry == entry_head_q;
+      pop_mask     = slot_write ? arrival_mask : 8'd0;
+    end
+  end
+
+  assign pop_request = pop_eligible ? pop_mask & ~copies_full : 8'd0;
+  assign pop_discard = pop_eligible ? pop_mask & copies_full : 8'd0;
+
+  // Without a pop: the same head, which a departure may make eligible, or
+  // the arriving cluster into an empty queue
+  assign enter_full = depart ? 8'd0 : full_if_not;
 
   always_comb begin
     keep_eligible = 1'b0;
+    keep_mask     = head_mask_q;
     keep_request  = '0;
     keep_discard  = '0;
-    if (fill_q != 5'd0) begin
+    if (head_present) begin
       if (depart) begin
         keep_eligible = next_count != 5'd0;
         keep_request  = keep_eligible ? head_mask_q : 8'd0;
       end else begin
         keep_eligible = eligible_q;
-        keep_request  = remaining;
+        keep_request  = request_q & ~grant;
       end
-    end else if (enter_eligible) begin
-      keep_eligible = 1'b1;
-      keep_request  = in_mask & ~enter_full;
-      keep_discard  = in_mask & enter_full;
+    end else begin
+      keep_mask = slot_write ? arrival_mask : 8'd0;
+      if (slot_write && open_entry == (depart ? entry_next : entry_head_q)) begin
+        keep_eligible = 1'b1;
+        keep_request  = arrival_mask & ~enter_full;
+        keep_discard  = arrival_mask & enter_full;
+      end
     end
   end
 
@@ -378,25 +463,19 @@ module cdf_source_queue (
       discard_q    <= '0;
       fill_q       <= '0;
       head_mask_q  <= '0;
-      write_slot_q <= 16'd1;
-      head_slot_q  <= 16'd1;
-      data_slot_q  <= 16'd1;
+      write_index_q <= '0;
+      head_index_q  <= '0;
+      data_slot_q   <= 16'd1;
     end else begin
       request_q    <= pop ? pop_request : keep_request;
       eligible_q   <= pop ? pop_eligible : keep_eligible;
       discard_q    <= pop ? pop_discard : keep_discard;
-      fill_q       <= fill_q + {4'd0, push} - {4'd0, pop};
-      data_slot_q  <= head_slot_q;
+      head_mask_q  <= pop ? pop_mask : keep_mask;
+      fill_q       <= fill - {4'd0, pop};
+      write_index_q <= tail_index;
+      data_slot_q   <= head_slot;
       if (pop) begin
-        head_mask_q <= pop_mask;
-      end else if (fill_q == 5'd0) begin
-        head_mask_q <= in_mask;
-      end
-      if (push) begin
-        write_slot_q <= {write_slot_q[14:0], write_slot_q[15]};
-      end
-      if (pop) begin
-        head_slot_q <= next_slot;
+        head_index_q <= next_index;
       end
     end
   end
@@ -443,17 +522,16 @@ module cdf_source_queue (
   // Counters
   // ==========================================================================
 
-  // The events are registered before they are counted, which keeps the
-  // table RAM path out of the counters.
-  logic        drop_q;
-  logic        skip_q;
-  logic        unrouted_q;
-  logic [15:0] drops_count_q;
-  logic [15:0] skipped_count_q;
-  logic [15:0] unrouted_count_q;
-  logic [15:0] overflows_count_q;
+  // The overflow copies are counted a cycle after their discard. A clear
+  // selects the increment alone, so that the bridge's strobes only drive the
+  // last multiplexer.
   logic [3:0]  discard_copies;
+  logic [3:0]  clear;
   logic [16:0] overflows_sum;
+  logic [15:0] drops_q;
+  logic [15:0] skipped_q;
+  logic [15:0] unrouted_q;
+  logic [15:0] overflows_q;
 
   always_comb begin
     discard_copies = '0;
@@ -462,59 +540,40 @@ module cdf_source_queue (
     end
   end
 
-  assign overflows_sum = {1'b0, overflows_count_q} + {13'd0, discard_copies};
-  assign event_pending = drop_q | skip_q | unrouted_q;
+  assign clear         = read_select & {4{counter_clear}};
+  assign overflows_sum = {1'b0, overflows_q} + {13'd0, copies_q};
 
   always_ff @(posedge gated_clk) begin
     if (reset_q) begin
-      drop_q            <= 1'b0;
-      skip_q            <= 1'b0;
-      unrouted_q        <= 1'b0;
-      drops_count_q     <= '0;
-      skipped_count_q   <= '0;
-      unrouted_count_q  <= '0;
-      overflows_count_q <= '0;
+      copies_q    <= '0;
+      drops_q     <= '0;
+      skipped_q   <= '0;
+      unrouted_q  <= '0;
+      overflows_q <= '0;
     end else begin
-      drop_q     <= drop;
-      skip_q     <= skip_event;
-      unrouted_q <= unrouted;
-      if (drops_clear) begin
-        drops_count_q <= {15'd0, drop_q};
-      end else if (drop_q && drops_count_q != 16'hFFFF) begin
-        drops_count_q <= drops_count_q + 16'd1;
-      end
-      if (skipped_clear) begin
-        skipped_count_q <= {15'd0, skip_q};
-      end else if (skip_q && skipped_count_q != 16'hFFFF) begin
-        skipped_count_q <= skipped_count_q + 16'd1;
-      end
-      if (unrouted_clear) begin
-        unrouted_count_q <= {15'd0, unrouted_q};
-      end else if (unrouted_q && unrouted_count_q != 16'hFFFF) begin
-        unrouted_count_q <= unrouted_count_q + 16'd1;
-      end
-      if (overflows_clear) begin
-        overflows_count_q <= {12'd0, discard_copies};
-      end else begin
-        overflows_count_q <= overflows_sum[16] ? 16'hFFFF : overflows_sum[15:0];
-      end
+      copies_q    <= discard_copies;
+      drops_q     <= clear[0] ? {15'd0, drop} : drops_q + {15'd0, drop && drops_q != 16'hFFFF};
+      skipped_q   <= clear[1] ? {15'd0, skip_q} : skipped_q + {15'd0, skip_q && skipped_q != 16'hFFFF};
+      unrouted_q  <= clear[2] ? {15'd0, unrouted} : unrouted_q + {15'd0, unrouted && unrouted_q != 16'hFFFF};
+      overflows_q <= clear[3] ? {12'd0, copies_q} : overflows_sum[16] ? 16'hFFFF : overflows_sum[15:0];
     end
   end
 
-  assign drops_count     = drops_count_q;
-  assign skipped_count   = skipped_count_q;
-  assign unrouted_count  = unrouted_count_q;
-  assign overflows_count = overflows_count_q;
+  assign read_word = (read_select[0] ? drops_q : 16'd0)
+                   | (read_select[1] ? skipped_q : 16'd0)
+                   | (read_select[2] ? unrouted_q : 16'd0)
+                   | (read_select[3] ? overflows_q : 16'd0);
 
   // ==========================================================================
   // Invariants
   // ==========================================================================
 
-  assert property (@(posedge gated_clk) disable iff (reset_q) (grant & ~request_q) == 8'd0);
-  assert property (@(posedge gated_clk) disable iff (reset_q) fill_q <= 5'd16);
-  assert property (@(posedge gated_clk) disable iff (reset_q) entry_used_q <= 3'd4);
-  assert property (@(posedge gated_clk) disable iff (reset_q) !(depart && discard_q != 8'd0));
-  assert property (@(posedge gated_clk) disable iff (reset_q) eligible_q == (head_count != 5'd0));
-  assert property (@(posedge gated_clk) disable iff (reset_q) !(request_q != 8'd0 && !eligible_q));
+  assert property (@(posedge gated_clk) disable iff (rst || reset_q) (grant & ~request_q) == 8'd0);
+  assert property (@(posedge gated_clk) disable iff (rst || reset_q) fill <= 5'd16);
+  assert property (@(posedge gated_clk) disable iff (rst || reset_q) entry_used_q <= 3'd4);
+  assert property (@(posedge gated_clk) disable iff (rst || reset_q) !(depart && discard_q != 8'd0));
+  assert property (@(posedge gated_clk) disable iff (rst || reset_q) !(depart && pop));
+  assert property (@(posedge gated_clk) disable iff (rst || reset_q) !head_present || eligible_q == (head_count != 5'd0));
+  assert property (@(posedge gated_clk) disable iff (rst || reset_q) !(request_q != 8'd0 && !eligible_q));
 
 endmodule

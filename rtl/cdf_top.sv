@@ -642,6 +642,7 @@ module cdf_top (
   // Register bridge and broadcast
   // ==========================================================================
 
+  logic             config_write;
   logic [7:0]       source_enable;
   logic [7:0]       tower_enable;
   logic [15:0]      timeout;
@@ -655,26 +656,14 @@ module cdf_top (
   logic [7:0]       table_address;
   logic [31:0]      table_write_data;
   logic [7:0]       table_ack;
-  logic [7:0][31:0] table_read_data;
 
-  logic [7:0][31:0] source_words;
-  logic [7:0][15:0] source_drops;
-  logic [7:0][15:0] source_skipped;
-  logic [7:0][15:0] source_unrouted;
-  logic [7:0][15:0] source_overflows;
-  logic [7:0][31:0] tower_events;
-  logic [7:0][15:0] tower_timeouts;
-  logic [7:0][15:0] tower_late;
-  logic [7:0][31:0] tower_words;
-  logic [7:0]       source_words_clear;
-  logic [7:0]       source_drops_clear;
-  logic [7:0]       source_skipped_clear;
-  logic [7:0]       source_unrouted_clear;
-  logic [7:0]       source_overflows_clear;
-  logic [7:0]       tower_events_clear;
-  logic [7:0]       tower_timeouts_clear;
-  logic [7:0]       tower_late_clear;
-  logic [7:0]       tower_words_clear;
+  logic [7:0]       lookup_select;
+  logic [7:0][3:0]  queue_select;
+  logic [7:0][3:0]  tower_select;
+  logic             counter_clear;
+  logic [7:0][31:0] lookup_word;
+  logic [7:0][15:0] queue_word;
+  logic [7:0][31:0] tower_word;
 
   cdf_reg_bridge u_reg_bridge (
     .reg_clk                (reg_root_clk),
@@ -690,6 +679,7 @@ module cdf_top (
     .bcast_data             (bcast_data),
     .bcast_valid            (bcast_valid),
     .bcast_event            (bcast_event),
+    .config_write           (config_write),
     .source_enable          (source_enable),
     .tower_enable           (tower_enable),
     .timeout                (timeout),
@@ -706,25 +696,13 @@ module cdf_top (
     .table_address          (table_address),
     .table_write_data       (table_write_data),
     .table_ack              (table_ack),
-    .table_read_data        (table_read_data),
-    .source_words           (source_words),
-    .source_drops           (source_drops),
-    .source_skipped         (source_skipped),
-    .source_unrouted        (source_unrouted),
-    .source_overflows       (source_overflows),
-    .tower_events           (tower_events),
-    .tower_timeouts         (tower_timeouts),
-    .tower_late             (tower_late),
-    .tower_words            (tower_words),
-    .source_words_clear     (source_words_clear),
-    .source_drops_clear     (source_drops_clear),
-    .source_skipped_clear   (source_skipped_clear),
-    .source_unrouted_clear  (source_unrouted_clear),
-    .source_overflows_clear (source_overflows_clear),
-    .tower_events_clear     (tower_events_clear),
-    .tower_timeouts_clear   (tower_timeouts_clear),
-    .tower_late_clear       (tower_late_clear),
-    .tower_words_clear      (tower_words_clear)
+    .lookup_select          (lookup_select),
+    .queue_select           (queue_select),
+    .tower_select           (tower_select),
+    .counter_clear          (counter_clear),
+    .lookup_word            (lookup_word),
+    .queue_word             (queue_word),
+    .tower_word             (tower_word)
   );
 
   // ==========================================================================
@@ -747,6 +725,7 @@ module cdf_top (
 
   logic [7:0][7:0]  request_by_tower;
   logic [7:0][7:0]  grant_by_source;
+  logic [7:0][7:0]  granted_by_source;
   logic [7:0][7:0]  room_by_source;
   logic [7:0][7:0]  towers_by_tower;
 
@@ -754,6 +733,7 @@ module cdf_top (
     for (genvar t = 0; t < 8; t++) begin : g_pair
       assign request_by_tower[t][s] = request[s][t];
       assign grant_by_source[s][t]  = grant[t][s];
+      assign granted_by_source[s][t] = crossbar_grant[t][s];
       assign room_by_source[s][t]   = desc_room[t][s];
       assign towers_by_tower[t][s]  = trailer_towers[s][t];
     end
@@ -773,8 +753,8 @@ module cdf_top (
       .clk              (core_root_clk),
       .rst              (core_rst),
       .scan_en          (scan_en),
+      .config_write     (config_write),
       .source_enable    (source_enable[p]),
-      .tower_enable     (tower_enable),
       .ing_valid        (ing_valid[p]),
       .ing_kind         (ing_kind[p]),
       .ing_data         (ing_data[p][29:0]),
@@ -787,15 +767,16 @@ module cdf_top (
       .table_address    (table_address),
       .table_write_data (table_write_data),
       .table_ack        (table_ack[p]),
-      .table_read_data  (table_read_data[p]),
-      .words_clear      (source_words_clear[p]),
-      .words_count      (source_words[p])
+      .read_select      (lookup_select[p]),
+      .counter_clear    (counter_clear),
+      .read_word        (lookup_word[p])
     );
 
     cdf_source_queue u_source_queue (
       .clk              (core_root_clk),
       .rst              (core_rst),
       .scan_en          (scan_en),
+      .config_write     (config_write),
       .tower_enable     (tower_enable),
       .in_valid         (lookup_valid),
       .in_kind          (lookup_kind),
@@ -803,6 +784,7 @@ module cdf_top (
       .in_mask          (lookup_mask),
       .request          (request[p]),
       .grant            (grant_by_source[p]),
+      .grant_q          (granted_by_source[p]),
       .head_data        (head_data[p]),
       .trailer_valid    (trailer_valid[p]),
       .trailer_event    (trailer_event[p]),
@@ -810,14 +792,9 @@ module cdf_top (
       .trailer_overflow (trailer_overflow[p]),
       .trailer_towers   (trailer_towers[p]),
       .desc_room        (room_by_source[p]),
-      .drops_clear      (source_drops_clear[p]),
-      .skipped_clear    (source_skipped_clear[p]),
-      .unrouted_clear   (source_unrouted_clear[p]),
-      .overflows_clear  (source_overflows_clear[p]),
-      .drops_count      (source_drops[p]),
-      .skipped_count    (source_skipped[p]),
-      .unrouted_count   (source_unrouted[p]),
-      .overflows_count  (source_overflows[p])
+      .read_select      (queue_select[p]),
+      .counter_clear    (counter_clear),
+      .read_word        (queue_word[p])
     );
   end
 
@@ -870,7 +847,6 @@ module cdf_top (
     logic [2:0]       region_return_source;
     logic [5:0]       region_return_count;
     logic [7:0]       desc_return;
-    logic             tower_rst;
 
     cdf_allocator u_allocator (
       .clk                  (core_root_clk),
@@ -885,13 +861,12 @@ module cdf_top (
       .region_return_valid  (region_return_valid),
       .region_return_source (region_return_source),
       .region_return_count  (region_return_count),
-      .desc_return          (desc_return),
-      .tower_rst            (tower_rst)
+      .desc_return          (desc_return)
     );
 
     cdf_merge_buffer u_merge_buffer (
       .clk              (core_root_clk),
-      .rst              (tower_rst),
+      .rst              (core_rst),
       .scan_en          (scan_en),
       .write_valid      (write_valid[t]),
       .write_source     (write_source[t]),
@@ -912,10 +887,11 @@ module cdf_top (
 
     cdf_sequencer u_sequencer (
       .clk                  (core_root_clk),
-      .rst                  (tower_rst),
+      .rst                  (core_rst),
       .scan_en              (scan_en),
       .bcast_valid          (bcast_valid),
       .bcast_event          (bcast_event),
+      .config_write         (config_write),
       .source_enable        (source_enable),
       .timeout              (timeout),
       .desc_valid           (desc_valid),
@@ -934,14 +910,9 @@ module cdf_top (
       .region_return_source (region_return_source),
       .region_return_count  (region_return_count),
       .desc_return          (desc_return),
-      .events_clear         (tower_events_clear[t]),
-      .timeouts_clear       (tower_timeouts_clear[t]),
-      .late_clear           (tower_late_clear[t]),
-      .words_clear          (tower_words_clear[t]),
-      .events_count         (tower_events[t]),
-      .timeouts_count       (tower_timeouts[t]),
-      .late_count           (tower_late[t]),
-      .words_count          (tower_words[t])
+      .read_select          (tower_select[t]),
+      .counter_clear        (counter_clear),
+      .read_word            (tower_word[t])
     );
   end
 

@@ -47,7 +47,8 @@ package cdf_tb_pkg;
     PROFILE_PACED,
     PROFILE_SATURATE_SHORT,
     PROFILE_OVERLOAD,
-    PROFILE_SILENT_7
+    PROFILE_SILENT_7,
+    PROFILE_ALL_TOWERS
   } profile_t;
 
   class event_entry;
@@ -116,6 +117,14 @@ package cdf_tb_pkg;
     bit          silent[NUM_PORTS];
     check_t      default_check[NUM_PORTS];
 
+    // Modules of the spread table words, written by the runs that use them:
+    // one for each tower alone, one for every tower and one with no tower
+    logic [9:0]  single_module[NUM_TOWERS];
+    logic [9:0]  all_tower_module;
+    logic [9:0]  unrouted_module;
+    int          burst_clusters;
+    int          burst_unrouted;
+
     function new(switch_model m);
       model = m;
       profile = PROFILE_WORKLOAD;
@@ -124,6 +133,8 @@ package cdf_tb_pkg;
       next_generated = 0;
       announce_on_header = 1;
       paced_clusters = 12;
+      burst_clusters = 24;
+      burst_unrouted = 0;
       for (int p = 0; p < NUM_PORTS; p++) begin
         next_pull[p] = 0;
         silent[p] = 0;
@@ -243,6 +254,13 @@ package cdf_tb_pkg;
                 add_cluster(entry, p, module_for_tower(p, 0));
               else
                 add_cluster(entry, p, module_avoiding(p, 0));
+        end
+        PROFILE_ALL_TOWERS: begin
+          // Every port sends every cluster to every tower, with a few
+          // unrouted ones among the first
+          for (int p = 0; p < NUM_PORTS; p++)
+            for (int c = 0; c < burst_clusters + burst_unrouted; c++)
+              add_cluster(entry, p, c % 4 == 1 && c / 4 < burst_unrouted ? unrouted_module : all_tower_module);
         end
         default: ;
       endcase
@@ -379,7 +397,8 @@ package cdf_tb_pkg;
     INJECT_SYNC_ON_CLUSTER_ROW,
     INJECT_BIT_ON_IDLE,
     INJECT_MARKER_LANE,
-    INJECT_MARKER_PATTERN
+    INJECT_MARKER_PATTERN,
+    INJECT_MARKER_AS_DATA
   } inject_t;
 
   typedef struct {
@@ -397,11 +416,20 @@ package cdf_tb_pkg;
     logic [7:0]   marker_sequence;
     logic [57:0]  scrambler[2];
     logic [65:0]  lane_queue[2][$];
+    longint       lane_pair[2][$];
+    bit           lane_marker[2][$];
+    longint       popped_pair[2];
+    bit           popped_marker[2];
     stream_item_t stream[$];
+    stream_item_t held[$];
+    longint       held_pair;
+    longint       watch_pair;
+    real          watch_time;
     int           pause_slots;
     longint       pair_count;
     longint       marker_pairs;
     longint       last_marker_pair;
+    real          marker_made[$];
     longint       data_pairs;
     longint       words_sent;
     bit           log_words;
@@ -426,20 +454,48 @@ package cdf_tb_pkg;
       words_sent = 0;
       log_words = 0;
       idle_run = 0;
-      for (int l = 0; l < 2; l++)
+      held_pair = -1;
+      watch_pair = -1;
+      watch_time = 0.0;
+      for (int l = 0; l < 2; l++) begin
         injected_header_errors[l] = 0;
+        popped_pair[l] = -1;
+        popped_marker[l] = 0;
+      end
     endfunction
 
     // Delay one lane by whole blocks
     function void skew_lane(int lane, int blocks);
-      for (int i = 0; i < blocks; i++)
+      for (int i = 0; i < blocks; i++) begin
         lane_queue[lane].push_back({scramble(idle_payload(), scrambler[lane]), SYNC_CONTROL});
+        lane_pair[lane].push_back(-1);
+        lane_marker[lane].push_back(0);
+      end
     endfunction
 
     function logic [65:0] next_block(int lane, real now);
       while (lane_queue[lane].size() == 0)
         make_pair(now);
+      popped_pair[lane]   = lane_pair[lane].pop_front();
+      popped_marker[lane] = lane_marker[lane].pop_front();
       return lane_queue[lane].pop_front();
+    endfunction
+
+    // The block that a lane sends this many blocks from now, with the
+    // marker spacing as it stands
+    function bit marker_ahead(int lane, int ahead);
+      int queued;
+      queued = lane_queue[lane].size();
+      if (ahead <= queued)
+        return lane_marker[lane][ahead - 1];
+      return marker_countdown == ahead - queued - 1;
+    endfunction
+
+    // Items held back until a given block pair
+    function void hold(stream_item_t items[$], longint pair);
+      foreach (items[i])
+        held.push_back(items[i]);
+      held_pair = pair;
     endfunction
 
     function void push(stream_item_t item);
@@ -463,6 +519,13 @@ package cdf_tb_pkg;
       pair_count++;
       is_marker = 0;
       is_data   = 0;
+      if (pair_count == watch_pair)
+        watch_time = now;
+      if (held.size() > 0 && pair_count >= held_pair) begin
+        foreach (held[i])
+          stream.push_back(held[i]);
+        held.delete();
+      end
 
       if (marker_countdown == 0) begin
         is_marker = 1;
@@ -474,6 +537,7 @@ package cdf_tb_pkg;
         marker_countdown = am_interval - 1;
         marker_pairs++;
         last_marker_pair = pair_count;
+        marker_made.push_back(now);
       end else begin
         marker_countdown--;
         if (pause_slots > 0)
@@ -502,7 +566,8 @@ package cdf_tb_pkg;
           sync[1] = SYNC_DATA;
           data_pairs++;
           foreach (row[i]) begin
-            words_sent++;
+            if (row[i].value[31:30] != KIND_FILL)
+              words_sent++;
             if (log_words)
               word_log.push_back(row[i].value);
             plan.word_sent(port, row[i], now);
@@ -572,6 +637,15 @@ package cdf_tb_pkg;
               payload[job.lane][40] = ~payload[job.lane][40];
               applied = 1;
             end
+          INJECT_MARKER_AS_DATA:
+            if (is_marker) begin
+              // Two clusters with no event, which would count as framing
+              // errors if the block were ever taken into a row
+              payload[job.lane] = data_payload(cluster_word(10'd0, 1'b0, 19'h5A5A5),
+                                               cluster_word(10'd1, 1'b1, 19'h2A2A2));
+              sync[job.lane] = SYNC_DATA;
+              applied = 1;
+            end
           default: ;
         endcase
         if (applied) begin
@@ -588,8 +662,11 @@ package cdf_tb_pkg;
         for (int l = 0; l < 2; l++)
           block[l] = {scramble(payload[l], scrambler[l]), sync[l]};
 
-      lane_queue[0].push_back(block[0]);
-      lane_queue[1].push_back(block[1]);
+      for (int l = 0; l < 2; l++) begin
+        lane_queue[l].push_back(block[l]);
+        lane_pair[l].push_back(pair_count);
+        lane_marker[l].push_back(is_marker);
+      end
     endfunction
   endclass
 
@@ -982,6 +1059,7 @@ package cdf_tb_pkg;
     scoreboard    board;
     logic [57:0]  descrambler[2];
     bit           started;
+    bit           expect_start_marker;
     int           reset_cycles;
     int           am_interval;
     bit           interval_free;
@@ -997,11 +1075,13 @@ package cdf_tb_pkg;
     longint       marker_pairs;
     longint       words;
     int           events;
+    logic [11:0]  last_event;
 
     function new(int index, scoreboard b);
       port = index;
       board = b;
       started = 0;
+      expect_start_marker = 0;
       reset_cycles = 0;
       am_interval = 256;
       interval_free = 1;
@@ -1039,6 +1119,7 @@ package cdf_tb_pkg;
         if (started)
           resync();
         started = 0;
+        expect_start_marker = 1;
         marker_seen = 0;
         descrambler[0] = SCRAMBLER_SEED;
         descrambler[1] = SCRAMBLER_SEED;
@@ -1061,6 +1142,13 @@ package cdf_tb_pkg;
       end
       if (kind[0] != kind[1])
         fail($sformatf("%s: lanes out of step (%s, %s)", where, kind[0].name(), kind[1].name()));
+      if (expect_start_marker) begin
+        if (kind[0] != BLOCK_MARKER || kind[1] != BLOCK_MARKER || payload[0][23:16] != 8'd0 ||
+            payload[1][23:16] != 8'd0)
+          fail($sformatf("%s: first blocks after the reset are %s and %s, not the marker pair 0", where,
+                         kind[0].name(), kind[1].name()));
+        expect_start_marker = 0;
+      end
 
       since_marker++;
       if (kind[0] == BLOCK_MARKER && kind[1] == BLOCK_MARKER) begin
@@ -1127,6 +1215,7 @@ package cdf_tb_pkg;
           else begin
             event_words.push_back(word);
             events++;
+            last_event = word[11:0];
             board.tower_event(port, event_words);
           end
           in_event = 0;

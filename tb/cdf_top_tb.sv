@@ -56,6 +56,10 @@ module cdf_top_tb;
 
   localparam logic [31:0] DESIGN_ID = 32'hCDF0_0001;
 
+  // Elastic buffer depth of the partition, for the default lane skew and the
+  // buffer overflow count
+  localparam int EB_DEPTH = 24;
+
   function automatic logic [15:0] port_register(int port, int index);
     return 16'h1000 + 16'(port * 'h40) + 16'(index);
   endfunction
@@ -324,12 +328,18 @@ module cdf_top_tb;
   // ==========================================================================
   // Transmit lanes
   // ==========================================================================
+  // The partition's transmit domain leaves reset on the second edge after
+  // its pin rises, so the lanes carry reset values up to the third sample
+  localparam int TX_RESET_SAMPLES = 3;
+  int tx_high_edges [NUM_PORTS];
+
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_tx_monitor
     always @(posedge tx_clk[port]) begin
       logic [65:0] block[2];
       block[0] = tx_data[2 * port];
       block[1] = tx_data[2 * port + 1];
-      receivers[port].sample(block, !tx_rst_n[port]);
+      receivers[port].sample(block, !tx_rst_n[port] || tx_high_edges[port] < TX_RESET_SAMPLES);
+      tx_high_edges[port] = tx_rst_n[port] ? tx_high_edges[port] + 1 : 0;
     end
   end
 
@@ -352,17 +362,36 @@ module cdf_top_tb;
   logic [31:0] mon_log[$];
   longint      mon_log_cycle[$];
 
+  // A broadcast driven at the third edge after core_rst_n rises is sampled in
+  // the first cycle after release. Until then every cycle carries a decoy
+  // announcement, which the design must ignore.
+  int          core_high_edges = 0;
+  logic [11:0] decoy_event = 12'($urandom);
+  bit          release_announce = 0;
+  int          release_broadcasts = 0;
+  longint      announce_cycle[int];
+
   always @(posedge core_clk) begin
     core_cycle <= core_cycle + 1;
+    core_high_edges = core_rst_n ? core_high_edges + 1 : 0;
 
-    if (core_rst_n && plan.announce_queue.size() > 0) begin
+    if (core_high_edges >= 3 && plan.announce_queue.size() > 0) begin
       logic [11:0] id;
       id = plan.announce_queue.pop_front();
       bcast_data  <= {1'b1, 3'($urandom), id};
+      announce_cycle[int'(id)] = core_cycle;
       broadcasts++;
       bcast_seen  = 1;
       bcast_last  = id;
-    end else
+      if (release_announce) begin
+        if (core_high_edges != 3)
+          fail($sformatf("bench: broadcast after the core reset driven at edge %0d", core_high_edges));
+        release_announce = 0;
+        release_broadcasts++;
+      end
+    end else if (core_high_edges < 3)
+      bcast_data <= {1'b1, 3'($urandom), decoy_event};
+    else
       bcast_data <= quiet_broadcast ? 16'h0000 : {1'b0, 15'($urandom)};
 
     if (mon_logging && mon_data != 32'd0) begin
@@ -390,12 +419,17 @@ module cdf_top_tb;
   // ==========================================================================
   // Register port host
   // ==========================================================================
+  // reg_high_edges counts the edges since reg_rst_n rose. A request raised at
+  // the third of them is sampled in the first cycle after release.
   bit reg_busy = 0;
   int reg_accesses = 0;
   int reg_idle_cycles = 0;
   bit reg_ack_check = 0;
+  int reg_high_edges = 0;
+  int reg_release_accesses = 0;
 
   always @(posedge reg_clk) begin
+    reg_high_edges  <= reg_rst_n ? reg_high_edges + 1 : 0;
     reg_idle_cycles <= reg_req ? 0 : reg_idle_cycles + 1;
     if (reg_ack_check && reg_rst_n && reg_ack && !reg_req && reg_idle_cycles > 4)
       fail("reg_ack high without a request");
@@ -409,8 +443,10 @@ module cdf_top_tb;
     done = 0;
     read_data = 32'h0;
     @(posedge reg_clk);
-    while (!reg_rst_n || reg_ack)
+    while (!reg_rst_n || reg_ack || reg_high_edges < 2)
       @(posedge reg_clk);
+    if (reg_high_edges == 2)
+      reg_release_accesses++;
     reg_addr  <= address;
     reg_we    <= write;
     reg_wdata <= data;
@@ -533,6 +569,7 @@ module cdf_top_tb;
   // Resets
   // ==========================================================================
   task automatic core_reset_effects();
+    decoy_event = 12'(paced_next + 1000);
     model.source_enable = 8'hFF;
     model.tower_enable  = 8'hFF;
     bcast_seen = 0;
@@ -544,29 +581,130 @@ module cdf_top_tb;
     end
   endtask
 
+  // Every reset pin rises a quarter period after an edge of its clock, so
+  // that the edges after it are counted without a race
+  task automatic release_core();
+    @(posedge core_clk);
+    #(core_period_ns / 4.0);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic release_reg();
+    @(posedge reg_clk);
+    #6.25;
+    reg_rst_n = 1'b1;
+  endtask
+
   task automatic pulse_core_reset(input real length_ns);
     core_rst_n = 1'b0;
     core_reset_effects();
     #(length_ns);
-    core_rst_n = 1'b1;
+    release_core();
   endtask
 
   task automatic pulse_reg_reset(input real length_ns);
     reg_rst_n = 1'b0;
     #(length_ns);
-    reg_rst_n = 1'b1;
+    release_reg();
+  endtask
+
+  // Lane and transmit resets are driven by one process for each clock, and
+  // the tasks below only post an order to it and poll for its end. An event
+  // control on an indexed clock inside a task is shared between concurrent
+  // calls in Verilator, which lost pulses that overlapped.
+  typedef enum int {PULSE_NONE, PULSE_PLAIN, PULSE_ON_MARKER} pulse_t;
+
+  pulse_t rx_order       [NUM_LANES];
+  bit     rx_after_edge  [NUM_LANES];
+  real    rx_offset_ns   [NUM_LANES];
+  real    rx_length_ns   [NUM_LANES];
+  longint rx_first_pair  [NUM_LANES];
+  pulse_t tx_order       [NUM_PORTS];
+  bit     tx_after_edge  [NUM_PORTS];
+  real    tx_offset_ns   [NUM_PORTS];
+  real    tx_length_ns   [NUM_PORTS];
+
+  // A lane released on a marker rises so that the block sampled in the first
+  // cycle after release is a marker. With markers every 16 blocks, the first
+  // block written after the 64 blocks that gain block lock is then a marker
+  // too. rx_first_pair returns the pair number of that first block.
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_rx_reset
+    initial begin
+      rx_order[lane] = PULSE_NONE;
+      forever begin
+        wait (rx_order[lane] != PULSE_NONE);
+        if (rx_after_edge[lane]) begin
+          @(posedge rx_clk[lane]);
+          #(rx_offset_ns[lane]);
+        end
+        rx_rst_n[lane] = 1'b0;
+        #(rx_length_ns[lane]);
+        if (rx_order[lane] == PULSE_ON_MARKER) begin
+          forever begin
+            @(posedge rx_clk[lane]);
+            #0.05;
+            if (sources[lane / 2].marker_ahead(lane % 2, 3))
+              break;
+          end
+          #(real'(rx_period_fs[lane]) / 2.0e6 - 0.05);
+          rx_rst_n[lane] = 1'b1;
+          repeat (3)
+            @(posedge rx_clk[lane]);
+          #0.05;
+          rx_first_pair[lane] = sources[lane / 2].popped_pair[lane % 2];
+          if (!sources[lane / 2].popped_marker[lane % 2])
+            fail($sformatf("bench: lane %0d released on block pair %0d, not a marker", lane, rx_first_pair[lane]));
+        end else begin
+          @(posedge rx_clk[lane]);
+          #1.6;
+          rx_rst_n[lane] = 1'b1;
+        end
+        rx_order[lane] = PULSE_NONE;
+      end
+    end
+  end
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_tx_reset
+    initial begin
+      tx_order[port] = PULSE_NONE;
+      forever begin
+        wait (tx_order[port] != PULSE_NONE);
+        if (tx_after_edge[port]) begin
+          @(posedge tx_clk[port]);
+          #(tx_offset_ns[port]);
+        end
+        tx_rst_n[port] = 1'b0;
+        #(tx_length_ns[port]);
+        @(posedge tx_clk[port]);
+        #0.8;
+        tx_rst_n[port] = 1'b1;
+        tx_order[port] = PULSE_NONE;
+      end
+    end
+  end
+
+  task automatic rx_pulse(input int lane, input pulse_t order, input bit after_edge, input real offset_ns,
+                          input real length_ns);
+    rx_after_edge[lane] = after_edge;
+    rx_offset_ns[lane]  = offset_ns;
+    rx_length_ns[lane]  = length_ns;
+    rx_order[lane]      = order;
+    while (rx_order[lane] != PULSE_NONE)
+      #0.5;
   endtask
 
   task automatic pulse_rx_reset(input int lane, input real length_ns);
-    rx_rst_n[lane] = 1'b0;
-    #(length_ns);
-    rx_rst_n[lane] = 1'b1;
+    rx_pulse(lane, PULSE_PLAIN, 1'b0, 0.0, length_ns);
   endtask
 
-  task automatic pulse_tx_reset(input int port, input real length_ns);
-    tx_rst_n[port] = 1'b0;
-    #(length_ns);
-    tx_rst_n[port] = 1'b1;
+  task automatic pulse_tx_reset(input int port, input bit after_edge, input real offset_ns,
+                                input real length_ns);
+    tx_after_edge[port] = after_edge;
+    tx_offset_ns[port] = offset_ns;
+    tx_length_ns[port] = length_ns;
+    tx_order[port]     = PULSE_PLAIN;
+    while (tx_order[port] != PULSE_NONE)
+      #0.5;
   endtask
 
   // ==========================================================================
@@ -601,6 +739,41 @@ module cdf_top_tb;
     end
   endtask
 
+  // Words 0x30 and 0x31 of every port send modules 192 to 199 to one tower
+  // each, and word 0x32 sends module 200 to every tower and 201 to none. The
+  // first two differ only in address bit 0.
+  localparam int SPREAD_WORD = 'h30;
+
+  task automatic load_spread_words(input bit single_towers);
+    logic [31:0] words[3];
+    words = '{32'h0804_0201, 32'h8040_2010, 32'h0000_00FF};
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int w = single_towers ? 0 : 2; w < 3; w++) begin
+        reg_write(table_address(p, SPREAD_WORD + w), words[w]);
+        model.write_table_word(p, SPREAD_WORD + w, words[w]);
+      end
+    for (int t = 0; t < NUM_TOWERS; t++)
+      plan.single_module[t] = 10'(4 * SPREAD_WORD + t);
+    plan.all_tower_module = 10'(4 * SPREAD_WORD + 8);
+    plan.unrouted_module  = 10'(4 * SPREAD_WORD + 9);
+  endtask
+
+  // One event in which every port sends a cluster to each tower alone, one
+  // to every tower and one to none
+  function automatic event_entry spread_event(input int id);
+    event_entry entry;
+    entry = plan.create_event(id);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      entry.sources[p].clusters.delete();
+      for (int t = 0; t < NUM_TOWERS; t++)
+        plan.add_cluster(entry, p, plan.single_module[t]);
+      plan.add_cluster(entry, p, plan.all_tower_module);
+      plan.add_cluster(entry, p, plan.unrouted_module);
+      plan.build_items(entry, p);
+    end
+    return entry;
+  endfunction
+
   // Every reset is asserted from time 0 and released at its minimum length.
   // Receive lanes stay in reset while AM_INTERVAL is written. Traffic may
   // start once the first marker pair has passed, because the lanes write
@@ -624,6 +797,8 @@ module cdf_top_tb;
     fork
       begin
         #(TX_RESET_NS);
+        @(posedge tx_clk[0]);
+        #0.8;
         for (int p = 0; p < NUM_PORTS; p++)
           tx_rst_n[p] = 1'b1;
       end
@@ -634,11 +809,11 @@ module cdf_top_tb;
       end
       begin
         #(CORE_RESET_NS);
-        core_rst_n = 1'b1;
+        release_core();
       end
       begin
         #(REG_RESET_NS);
-        reg_rst_n = 1'b1;
+        release_reg();
       end
     join
     reg_ack_check = 1;
@@ -908,6 +1083,36 @@ module cdf_top_tb;
     end
     reg_expect(REG_BCAST_STATUS, 32'h0, "BCAST_STATUS");
     reg_expect(REG_TOWER_EVENTS, 32'h0, "TOWER_EVENTS[0]");
+
+    // After the window, lane p mod 2 of every port loses block lock just
+    // after a marker pair. Nothing else arrives before the next marker pair,
+    // so the loss of alignment must be counted without any entry to read.
+    begin
+      int waiting;
+      waiting = NUM_PORTS;
+      for (int p = 0; p < NUM_PORTS; p++)
+        fork
+          automatic int port = p;
+          begin
+            while (sources[port].marker_countdown < 230)
+              wait_core(8);
+            sources[port].inject(INJECT_SYNC_ON_IDLE, port % 2, 40, 0);
+            waiting--;
+          end
+        join_none
+      while (waiting > 0 || injections_pending())
+        wait_core(16);
+    end
+    wait_next_markers();
+    wait_aligned(8'hFF, 6000);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      reg_expect(port_register(p, DESKEW_ERRORS), 32'd1, $sformatf("DESKEW_ERRORS of port %0d", p));
+      reg_expect_range(port_register(p, RX0_HEADER_ERRORS + p % 2), 16, 31,
+                       $sformatf("RX%0d_HEADER_ERRORS of port %0d", p % 2, p));
+    end
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (receivers[p].data_pairs != 0)
+        fail($sformatf("port %0d sent %0d data blocks with no events", p, receivers[p].data_pairs));
   endtask
 
   // ==========================================================================
@@ -983,6 +1188,46 @@ module cdf_top_tb;
       wait_core(250);
     end
     wait_drain(tail + 5, 4000);
+
+    // Spread words, looked up in one strict event
+    load_spread_words(1'b1);
+    release_event(spread_event(tail + 6));
+    wait_core(300);
+    wait_drain(tail + 6, 3000);
+
+    // Every port sends every cluster to every tower at line rate, so that
+    // each allocator always sees all eight sources. Round robin gives every
+    // source the same share, and the ports, sending alike, must drop alike.
+    begin
+      logic [31:0] drops_before[NUM_PORTS];
+      logic [31:0] after;
+      int          least;
+      int          most;
+      for (int p = 0; p < NUM_PORTS; p++)
+        reg_read(REG_SOURCE_DROPS + 16'(p), drops_before[p]);
+      plan.set_default_check(CHECK_LOSSY);
+      plan.burst_clusters = 24;
+      start_pull(PROFILE_ALL_TOWERS, tail + 7);
+      wait_core(1600);
+      stop_pull(last);
+      wait_drain(last, 20000);
+      plan.set_default_check(CHECK_STRICT);
+      least = 1 << 30;
+      most  = 0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        int dropped;
+        reg_read(REG_SOURCE_DROPS + 16'(p), after);
+        dropped = int'(after - drops_before[p]);
+        note($sformatf("source %0d: %0d clusters dropped under load on every tower", p, dropped));
+        if (dropped < least)
+          least = dropped;
+        if (dropped > most)
+          most = dropped;
+      end
+      if (least == 0 || most - least > most / 5)
+        fail($sformatf("drops under equal load on every tower range from %0d to %0d", least, most));
+    end
+
     check_accounting(8'hFF);
     reg_expect(REG_TOWER_TIMEOUTS, 32'd0, "TOWER_TIMEOUTS[0]");
   endtask
@@ -1224,6 +1469,16 @@ module cdf_top_tb;
       wait_next_markers();
     end
 
+    // A data block in place of a marker on lane a faces the marker of lane b
+    // and is discarded. The next marker pair then differs in its sequence
+    // numbers and ends the alignment.
+    for (int p = 0; p < NUM_PORTS; p++)
+      sources[p].inject(INJECT_MARKER_AS_DATA, p % 2, 1, 0);
+    while (injections_pending())
+      wait_core(16);
+    wait_aligned(8'hFF, 4000);
+    wait_next_markers();
+
     // Traffic again, every event whole
     start_paced(paced_next, 300);
     wait_core(1800);
@@ -1244,7 +1499,7 @@ module cdf_top_tb;
       else
         reg_expect_range(port_register(p, RX0_MARKER_ERRORS + lane_b), 3, 4,
                          $sformatf("RX%0d_MARKER_ERRORS of port %0d", lane_b, p));
-      reg_expect(port_register(p, DESKEW_ERRORS), 32'd3, $sformatf("DESKEW_ERRORS of port %0d", p));
+      reg_expect(port_register(p, DESKEW_ERRORS), 32'd5, $sformatf("DESKEW_ERRORS of port %0d", p));
     end
     reg_expect(port_register(3, FRAMING_ERRORS), 32'd0, "FRAMING_ERRORS of port 3");
     reg_expect(port_register(6, AM_INTERVAL), 32'd10, "AM_INTERVAL of port 6");
@@ -1282,6 +1537,11 @@ module cdf_top_tb;
     note($sformatf("monitoring bus: %0d words of %s match", mon_log.size(), name));
   endtask
 
+  // A broadcast driven at edge k is sampled at k + 1 and reaches BCAST_STATUS
+  // at k + 3. The bus shows the status two cycles later, and the bench reads
+  // the bus one edge after that.
+  localparam int MON_BROADCAST_CYCLES = 6;
+
   task automatic mon_select(input int select);
     reg_write(REG_MON_SELECT, 32'(select));
     wait_core(8);
@@ -1301,9 +1561,7 @@ module cdf_top_tb;
     int          table_port;
     int          table_index;
     logic [15:0] unmapped[14];
-    int          quiet[5];
-    int          ingress_selects[2];
-    int          egress_selects[3];
+    int          latency;
     int          unrouted_ports[4];
     logic [15:0] clears[9];
     logic [31:0] old_word;
@@ -1330,6 +1588,23 @@ module cdf_top_tb;
       end
     join
     load_tables();
+
+    // Table words whose indices differ in one bit, so that a stuck address
+    // bit makes two of them share a word: words 0 and 1 of every port, and
+    // word 0 and each power of two on port 3
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int k = 0; k < (p == 3 ? 9 : 2); k++) begin
+        logic [7:0] index;
+        index = k == 0 ? 8'h00 : 8'(1 << (k - 1));
+        reg_write(table_address(p, index), {8'(p), index, 8'(k), ~index});
+        model.write_table_word(p, index, {8'(p), index, 8'(k), ~index});
+      end
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int k = 0; k < (p == 3 ? 9 : 2); k++) begin
+        logic [7:0] index;
+        index = k == 0 ? 8'h00 : 8'(1 << (k - 1));
+        reg_expect(table_address(p, index), {8'(p), index, 8'(k), ~index}, $sformatf("table word %h of port %0d", index, p));
+      end
 
     // Fields, read-only registers and unmapped addresses
     reg_write(REG_TIMEOUT, 32'hABCD_0123);
@@ -1361,45 +1636,72 @@ module cdf_top_tb;
     reg_expect(table_address(4, 8'h00), 32'h1234_5678, "table word 0 of port 4");
     reg_expect(port_register(0, LANE_STATUS), 32'h1F, "LANE_STATUS of port 0");
 
-    // Monitoring bus under traffic
+    // Monitoring bus, with every port sending at line rate
     first_event = $urandom_range(4095);
     all_towers_expect(first_event);
-    start_paced(first_event, 250);
-    ingress_selects = '{1, 8};
-    foreach (ingress_selects[i]) begin
-      mon_select(ingress_selects[i]);
+    start_pull(PROFILE_WORKLOAD, first_event);
+    wait_core(300);
+    for (int select = 1; select <= 8; select++) begin
+      mon_select(select);
       mon_logging = 1;
-      wait_core(700);
+      wait_core(100);
       mon_logging = 0;
-      check_mon_log($sformatf("port %0d ingress", ingress_selects[i] - 1), sources[ingress_selects[i] - 1].word_log);
+      check_mon_log($sformatf("port %0d ingress", select - 1), sources[select - 1].word_log);
     end
-    egress_selects = '{9, 12, 16};
-    foreach (egress_selects[i]) begin
-      mon_select(egress_selects[i]);
+    for (int select = 9; select <= 16; select++) begin
+      mon_select(select);
       mon_logging = 1;
-      wait_core(700);
+      wait_core(100);
       mon_logging = 0;
       wait_core(300);
-      check_mon_log($sformatf("tower %0d egress", egress_selects[i] - 9), board.egress_log[egress_selects[i] - 9]);
+      check_mon_log($sformatf("tower %0d egress", select - 9), board.egress_log[select - 9]);
     end
+
+    // Broadcast status, which follows each announcement a fixed number of
+    // cycles after the bench drives it
     mon_select(17);
     mon_logging = 1;
-    wait_core(600);
+    wait_core(300);
     mon_logging = 0;
-    foreach (mon_log[i])
+    latency = -1;
+    foreach (mon_log[i]) begin
+      int id;
+      id = int'(mon_log[i][11:0]);
       if (mon_log[i][31:17] != 0 || mon_log[i][15:12] != 0 || !mon_log[i][16] ||
-          !plan.has(mon_log[i][11:0]) || !plan.get(mon_log[i][11:0]).announced)
+          !plan.has(id) || !plan.get(id).announced)
         fail($sformatf("monitoring bus shows broadcast status %h", mon_log[i]));
-    if (mon_log.size() < 100)
+      else if (i > 0 && mon_log[i] != mon_log[i - 1]) begin
+        if (!announce_cycle.exists(id))
+          fail($sformatf("monitoring bus shows event %0d, which was not broadcast", id));
+        else if (latency < 0)
+          latency = int'(mon_log_cycle[i] - announce_cycle[id]);
+        else if (mon_log_cycle[i] - announce_cycle[id] != longint'(latency))
+          fail($sformatf("broadcast of event %0d on the monitoring bus after %0d cycles, earlier after %0d", id,
+                         mon_log_cycle[i] - announce_cycle[id], latency));
+      end
+    end
+    note($sformatf("monitoring bus shows a broadcast %0d cycles after it is driven", latency));
+    if (latency != MON_BROADCAST_CYCLES)
+      fail($sformatf("broadcast status on the monitoring bus after %0d cycles, expected %0d", latency,
+                     MON_BROADCAST_CYCLES));
+    if (mon_log.size() < 250)
       fail($sformatf("monitoring bus showed the broadcast status in %0d cycles", mon_log.size()));
-    quiet = '{0, 18, 24, 25, 31};
-    foreach (quiet[i]) begin
-      mon_select(quiet[i]);
-      mon_logging = 1;
-      wait_core(250);
-      mon_logging = 0;
-      if (mon_log.size() != 0)
-        fail($sformatf("monitoring bus not 0 with MON_SELECT %0d (%h)", quiet[i], mon_log[0]));
+
+    // Every other select value shows 0, while every port and tower is busy
+    for (int select = 0; select < 32; select++)
+      if (select == 0 || select > 17) begin
+        mon_select(select);
+        mon_logging = 1;
+        wait_core(40);
+        mon_logging = 0;
+        if (mon_log.size() != 0)
+          fail($sformatf("monitoring bus not 0 with MON_SELECT %0d (%h)", select, mon_log[0]));
+      end
+    begin
+      int last;
+      stop_pull(last);
+      wait_drain(last, 4000);
+      start_paced(last + 1, 250);
     end
 
     // Counter clear against the increments of port 1 ingress, seen on the bus
@@ -1548,18 +1850,38 @@ module cdf_top_tb;
   // ==========================================================================
   // Run: receive and transmit resets
   // ==========================================================================
-  // Assert one lane's reset a given number of core periods after its clock edge
+  // Assert one lane's reset a given number of core periods after its clock
+  // edge. The port is absent at the towers after the timeouts that the reset
+  // causes, so its first event behind the first marker written after the
+  // new block lock may still be left out, and every later one must arrive
+  // whole.
   task automatic rx_reset_at(input int lane, input int offset);
-    @(posedge rx_clk[lane]);
-    #(real'(offset) * core_period_ns / 2.0);
-    plan.open_lossy(lane / 2, $realtime - 150.0);
-    pulse_rx_reset(lane, RX_RESET_NS);
+    int     port;
+    longint first_pair;
+    real    first_header;
+    port = lane / 2;
+    plan.open_lossy(port, $realtime - 150.0);
+    rx_pulse(lane, PULSE_ON_MARKER, 1'b1, real'(offset) * core_period_ns / 2.0, RX_RESET_NS);
+    first_pair = rx_first_pair[lane];
+    sources[port].watch_pair = first_pair + 64;
+    while (sources[port].pair_count <= first_pair + 64)
+      wait_core(4);
+    first_header = -1.0;
+    while (first_header < 0.0) begin
+      foreach (plan.order[k]) begin
+        real sent;
+        sent = plan.get(plan.order[k]).header_time[port];
+        if (sent > sources[port].watch_time && (first_header < 0.0 || sent < first_header))
+          first_header = sent;
+      end
+      if (first_header < 0.0)
+        wait_core(8);
+    end
+    plan.close_lossy(port, first_header);
   endtask
 
   task automatic tx_reset_at(input int port, input int offset);
-    @(posedge tx_clk[port]);
-    #(real'(offset) * core_period_ns / 2.0);
-    pulse_tx_reset(port, TX_RESET_NS);
+    pulse_tx_reset(port, 1'b1, real'(offset) * core_period_ns / 2.0, TX_RESET_NS);
   endtask
 
   task automatic test_reset_link();
@@ -1598,16 +1920,101 @@ module cdf_top_tb;
         rx_reset_at(lanes[3], round * 4 + 3);
       join
       wait_aligned(ports, 4000);
-      for (int k = 0; k < 4; k++)
-        plan.close_lossy(lanes[k] / 2, $realtime);
       wait_core(800);
       plan.close_timeout_window($realtime);
+    end
+
+    // One lane of every port reset on quiet links. The next event is held
+    // back to the block after the first marker written behind the new block
+    // lock, and must arrive whole.
+    stop_paced(4000);
+    begin
+      event_entry entry;
+      int         resetting;
+      entry = paced_event(paced_next);
+      resetting = NUM_PORTS;
+      for (int p = 0; p < NUM_PORTS; p++)
+        fork
+          automatic int port = p;
+          begin
+            int     lane;
+            longint first_pair;
+            lane = 2 * port + 1 - port % 2;
+            #(real'($urandom_range(6400)) / 1000.0);
+            rx_pulse(lane, PULSE_ON_MARKER, 1'b0, 0.0, RX_RESET_NS);
+            first_pair = rx_first_pair[lane];
+            sources[port].hold(entry.items[port], first_pair + 65);
+            resetting--;
+          end
+        join_none
+      while (resetting > 0)
+        wait_core(4);
+      for (int p = 0; p < NUM_PORTS; p++)
+        while (sources[p].held.size() > 0)
+          wait_core(4);
+      plan.announce(entry.event_id);
+      paced_next++;
+      wait_drain(entry.event_id, 3000);
+      wait_aligned(8'hFF, 4000);
+    end
+
+    // Every transmit reset held while one event reaches every tower whole,
+    // then released on one edge. The towers hold equal events, so all ports
+    // must send the same blocks from then on.
+    load_spread_words(1'b0);
+    for (int p = 0; p < NUM_PORTS; p++)
+      tx_rst_n[p] = 1'b0;
+    wait_core(24);
+    for (int p = 0; p < NUM_PORTS; p++)
+      reg_expect(port_register(p, LANE_STATUS), 32'h9F, $sformatf("LANE_STATUS of port %0d in a transmit reset", p));
+    begin
+      event_entry entry;
+      int         differing;
+      plan.profile = PROFILE_ALL_TOWERS;
+      plan.burst_clusters = 5;
+      entry = paced_event(paced_next);
+      release_event(entry);
+      paced_next++;
+      wait_core(600);
+      @(posedge tx_clk[0]);
+      #0.8;
+      for (int p = 0; p < NUM_PORTS; p++)
+        tx_rst_n[p] = 1'b1;
+      differing = 0;
+      if (!$test$plusargs("free_phases"))
+        repeat (100) begin
+          @(posedge tx_clk[0]);
+          for (int p = 1; p < NUM_PORTS; p++)
+            if ({tx_data[2 * p + 1], tx_data[2 * p]} != {tx_data[1], tx_data[0]}) begin
+              if (differing == 0)
+                fail($sformatf("port %0d transmits %h %h where port 0 transmits %h %h", p, tx_data[2 * p + 1],
+                               tx_data[2 * p], tx_data[1], tx_data[0]));
+              differing++;
+            end
+        end
+      wait_drain(entry.event_id, 3000);
+    end
+
+    // Every tower saturated, against lanes that take fewer words than a tower
+    // emits because they send a marker pair every 16 blocks, so that
+    // egr_ready holds every tower back
+    begin
+      int last;
+      reg_write(REG_TIMEOUT, 32'd8000);
+      plan.set_default_check(CHECK_LOSSY);
+      plan.burst_clusters = 24;
+      start_pull(PROFILE_ALL_TOWERS, paced_next);
+      wait_core(1200);
+      stop_pull(last);
+      wait_drain(last, 20000);
+      plan.set_default_check(CHECK_STRICT);
+      reg_write(REG_TIMEOUT, 32'd400);
+      paced_next = last + 1;
     end
 
     // Each port's transmit reset alone, four times, at 32 offsets of half a
     // core period from the transmit clock edge (five transmit cycles), under
     // traffic at line rate so that the towers are emitting when it hits
-    stop_paced(4000);
     start_pull(PROFILE_WORKLOAD, paced_next);
     wait_core(400);
     for (int k = 0; k < 32; k++) begin
@@ -1653,6 +2060,7 @@ module cdf_top_tb;
       reg_expect(REG_TIMEOUT, 32'd1024, "TIMEOUT in the first access after a core reset");
     join_none
     wait_next_markers();
+    reg_expect(REG_BCAST_STATUS, {15'd0, 1'b1, 4'd0, 12'(next)}, "BCAST_STATUS after the core reset");
     release_event(plan.get(next));
     plan.close_timeout_window($realtime);
     paced_next = next + 1;
@@ -1666,6 +2074,7 @@ module cdf_top_tb;
     plan.announce_queue.delete();
     void'(paced_event(next));
     plan.announce(next);
+    release_announce = 1;
     for (int t = 0; t < NUM_TOWERS; t++)
       board.expect_after_reset(t, next);
   endtask
@@ -1761,12 +2170,15 @@ module cdf_top_tb;
     paced_on = 0;
     plan.open_timeout_window($realtime);
     fork
-      pulse_core_reset(CORE_RESET_NS);
+      begin
+        pulse_core_reset(CORE_RESET_NS);
+        announce_after_reset(paced_next);
+      end
       pulse_reg_reset(REG_RESET_NS);
       for (int p = 0; p < NUM_PORTS; p++)
         fork
           automatic int port = p;
-          pulse_tx_reset(port, TX_RESET_NS);
+          pulse_tx_reset(port, 1'b0, 0.0, TX_RESET_NS);
           pulse_rx_reset(2 * port, RX_RESET_NS);
           pulse_rx_reset(2 * port + 1, RX_RESET_NS);
         join_none
@@ -1774,7 +2186,6 @@ module cdf_top_tb;
     begin
       int next;
       next = paced_next;
-      announce_after_reset(next);
       fork
         reg_expect(REG_ID, DESIGN_ID, "ID in the first access after every reset");
       join_none
@@ -1788,6 +2199,352 @@ module cdf_top_tb;
     wait_core(1500);
     stop_paced(3000);
     report_lost();
+    if (release_broadcasts != 2 || reg_release_accesses < 8)
+      fail($sformatf("bench: %0d broadcasts and %0d register requests in the first cycle after a reset",
+                     release_broadcasts, reg_release_accesses));
+  endtask
+
+  // ==========================================================================
+  // Run: counters, receive buffer overflow, timeout and enable changes
+  // ==========================================================================
+  localparam int OVERFLOW_ROWS = 33;
+
+  // Rows of fill words, which the partition drops after deskew
+  function automatic void fill_rows(input int rows, ref stream_item_t items[$]);
+    items.delete();
+    for (int i = 0; i < 4 * rows; i++)
+      items.push_back('{ITEM_WORD, 12'hFFF, 32'd0});
+  endfunction
+
+  // A paced event whose one silent port never sends it, so that the towers
+  // wait for that port until the timeout
+  function automatic event_entry silent_event(input int id, input int port);
+    event_entry entry;
+    entry = plan.create_event(id);
+    entry.items[port].delete();
+    entry.sources[port].sent = 0;
+    entry.check[port] = CHECK_EXCLUDED;
+    entry.timeout = TIMEOUT_YES;
+    return entry;
+  endfunction
+
+  // Core cycle of the first tower header of an event in the monitoring log
+  function automatic longint mon_header_cycle(input int id);
+    foreach (mon_log[i])
+      if (mon_log[i][31:30] == KIND_HEADER && mon_log[i][11:0] == 12'(id))
+        return mon_log_cycle[i];
+    fail($sformatf("tower header of event %0d not seen on the monitoring bus", id));
+    return 0;
+  endfunction
+
+  task automatic wait_announced(input int id);
+    while (!announce_cycle.exists(id & 'hFFF))
+      wait_core(1);
+  endtask
+
+  task automatic test_counters();
+    int          intervals[NUM_PORTS];
+    int          id;
+    int          last;
+    longint      latency;
+    event_entry  entry;
+    logic [31:0] value;
+    default_intervals(intervals);
+    bring_up(1, intervals);
+    load_spread_words(1'b0);
+    first_event = $urandom_range(4095);
+    id = first_event;
+    all_towers_expect(id);
+
+    // Receive buffer overflow. Lane p mod 2 of every port is held in reset
+    // just after a marker pair, so the other lane keeps its next marker at
+    // the head of its buffer, and the rows of fill words behind that marker
+    // overflow the buffer.
+    begin
+      int     waiting;
+      longint base_markers[NUM_PORTS];
+      waiting = NUM_PORTS;
+      for (int p = 0; p < NUM_PORTS; p++)
+        fork
+          automatic int port = p;
+          begin
+            stream_item_t rows[$];
+            longint       first_marker;
+            while (sources[port].marker_countdown < 200)
+              wait_core(8);
+            rx_rst_n[2 * port + port % 2] = 1'b0;
+            first_marker = sources[port].pair_count + sources[port].marker_countdown + 1;
+            fill_rows(OVERFLOW_ROWS, rows);
+            sources[port].hold(rows, first_marker + 1);
+            while (sources[port].held.size() > 0)
+              wait_core(4);
+            base_markers[port] = sources[port].marker_pairs;
+            waiting--;
+          end
+        join_none
+      while (waiting > 0 || !ports_idle())
+        wait_core(8);
+      wait_core(60);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        int  lane;
+        int  low;
+        int  high;
+        real start;
+        lane  = 1 - p % 2;
+        start = $realtime;
+        reg_read(port_register(p, RX0_OVERFLOWS + lane), value);
+        low  = OVERFLOW_ROWS + 1 - EB_DEPTH;
+        high = low;
+        foreach (sources[p].marker_made[i])
+          if (i >= base_markers[p]) begin
+            if (sources[p].marker_made[i] < start - 30.0)
+              low++;
+            high++;
+          end
+        if (int'(value) < low || int'(value) > high)
+          fail($sformatf("RX%0d_OVERFLOWS of port %0d reads %0d, expected %0d to %0d", lane, p, value, low, high));
+      end
+      for (int p = 0; p < NUM_PORTS; p++)
+        reg_expect(port_register(p, LANE_STATUS), p % 2 == 0 ? 32'h2C : 32'h43,
+                   $sformatf("LANE_STATUS of port %0d with lane %0d in reset", p, p % 2));
+      waiting = NUM_PORTS;
+      for (int p = 0; p < NUM_PORTS; p++)
+        fork
+          automatic int port = p;
+          begin
+            rx_pulse(2 * port + port % 2, PULSE_PLAIN, 1'b0, 0.0, 0.0);
+            waiting--;
+          end
+        join_none
+      while (waiting > 0)
+        wait_core(8);
+      wait_aligned(8'hFF, 8000);
+    end
+
+    // Bursts that fill a buffer exactly. From a marker pair on, one lane of
+    // every port runs 30 blocks behind the other, whose buffer then holds that
+    // marker and the 23 rows of one event behind it until their partners
+    // arrive. The lanes change roles at the next marker pair and are back in
+    // step from the one after.
+    begin
+      event_entry bursts[2];
+      int         waiting;
+      for (int k = 0; k < 2; k++) begin
+        bursts[k] = plan.create_event(id + k);
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          bursts[k].sources[p].clusters.delete();
+          for (int c = 0; c < 4 * (EB_DEPTH - 1) - 2; c++)
+            plan.add_cluster(bursts[k], p, plan.module_any(p));
+          plan.build_items(bursts[k], p);
+        end
+      end
+      waiting = NUM_PORTS;
+      for (int p = 0; p < NUM_PORTS; p++)
+        fork
+          automatic int port = p;
+          begin
+            for (int k = 0; k < 3; k++) begin
+              while (sources[port].held.size() > 0 || sources[port].marker_countdown == 0 ||
+                     sources[port].marker_countdown > 3)
+                wait_core(2);
+              sources[port].skew_lane((port + k) % 2, k == 1 ? 60 : 30);
+              if (k < 2)
+                sources[port].hold(bursts[k].items[port],
+                                   sources[port].pair_count + sources[port].marker_countdown + 2);
+              else
+                waiting--;
+            end
+          end
+        join_none
+      while (waiting > 0)
+        wait_core(8);
+      wait_drain(id + 1, 3000);
+      id += 2;
+    end
+
+    // Saturation. Every port sends events of 600 clusters to every tower, and
+    // each cluster beyond the 32nd of its event that is not dropped discards
+    // eight copies. SOURCE_OVERFLOWS passes 0xFFFF and must stay there.
+    begin
+      longint clusters_before[NUM_PORTS];
+      int     events;
+      bit     sending;
+      reg_write(REG_TIMEOUT, 32'd40000);
+      for (int p = 0; p < NUM_PORTS; p++)
+        clusters_before[p] = sources[p].words_sent;
+      plan.set_default_check(CHECK_LOSSY);
+      plan.burst_clusters = 600;
+      plan.burst_unrouted = 2;
+      start_pull(PROFILE_ALL_TOWERS, id);
+      sending = 1;
+      while (sending) begin
+        wait_core(256);
+        sending = 0;
+        for (int p = 0; p < NUM_PORTS; p++)
+          if (sources[p].words_sent - clusters_before[p] < 11000)
+            sending = 1;
+      end
+      stop_pull(last);
+      wait_drain(last, 30000);
+      plan.set_default_check(CHECK_STRICT);
+      events = last - id + 1;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        longint floor_copies;
+        logic [31:0] dropped;
+        reg_read(REG_SOURCE_DROPS + 16'(p), dropped);
+        floor_copies = 8 * (longint'(events) * (plan.burst_clusters - 32) - longint'(dropped));
+        if (floor_copies < 65536)
+          fail($sformatf("bench: port %0d discarded at least %0d copies, too few to saturate", p, floor_copies));
+        reg_expect(REG_SOURCE_OVERFLOWS + 16'(p), 32'h0000_FFFF, $sformatf("SOURCE_OVERFLOWS[%0d] saturated", p));
+      end
+      reg_write(REG_SOURCE_OVERFLOWS + 16'd7, 32'd1);
+      reg_expect(REG_SOURCE_OVERFLOWS + 16'd7, 32'd0, "SOURCE_OVERFLOWS[7] after a write");
+      id = last + 1;
+    end
+
+    // TIMEOUT changed while a count runs, seen at tower 0's egress on the
+    // monitoring bus. Each event has one silent port, which the towers wait
+    // for until the timeout.
+    plan.profile = PROFILE_PACED;
+    plan.paced_clusters = 8;
+    plan.announce_on_header = 0;
+    mon_select(9);
+    mon_logging = 1;
+    reg_write(REG_TIMEOUT, 32'd600);
+    entry = silent_event(id, 7);
+    release_event(entry);
+    wait_drain(id, 3000);
+    wait_core(10);
+    latency = mon_header_cycle(id) - announce_cycle[id & 'hFFF] - 600;
+    note($sformatf("tower 0 starts a timed-out event %0d cycles after its timeout", latency));
+
+    // A count of 300 raised to 900 by a write from 3000
+    reg_write(REG_TIMEOUT, 32'd3000);
+    id++;
+    entry = silent_event(id, 6);
+    release_event(entry);
+    wait_announced(id);
+    while (core_cycle < announce_cycle[id & 'hFFF] + 300)
+      wait_core(1);
+    reg_write(REG_TIMEOUT, 32'd900);
+    wait_drain(id, 4000);
+    wait_core(10);
+    if (mon_header_cycle(id) - announce_cycle[id & 'hFFF] != 900 + latency)
+      fail($sformatf("event %0d timed out after %0d cycles with TIMEOUT raised to 900 during the count", id,
+                     mon_header_cycle(id) - announce_cycle[id & 'hFFF] - latency));
+
+    // A count of 1000 cut to 400, which ends it in the cycle after the write
+    reg_write(REG_TIMEOUT, 32'd3000);
+    id++;
+    entry = silent_event(id, 5);
+    release_event(entry);
+    wait_announced(id);
+    while (core_cycle < announce_cycle[id & 'hFFF] + 1000)
+      wait_core(1);
+    begin
+      longint request;
+      longint done;
+      longint expired;
+      request = core_cycle;
+      reg_write(REG_TIMEOUT, 32'd400);
+      done = core_cycle;
+      wait_drain(id, 4000);
+      wait_core(10);
+      expired = mon_header_cycle(id) - latency;
+      if (expired < request || expired > done)
+        fail($sformatf("event %0d timed out at cycle %0d, TIMEOUT cut from cycle %0d to %0d", id, expired, request, done));
+    end
+    mon_logging = 0;
+    reg_write(REG_TIMEOUT, 32'd1024);
+
+    // Port 5 is absent after its timeout, so its next event goes ahead of the
+    // others and ends the absence before the towers decide
+    id++;
+    entry = plan.create_event(id);
+    foreach (entry.items[5][i])
+      sources[5].push(entry.items[5][i]);
+    entry.items[5].delete();
+    wait_core(300);
+    release_event(entry);
+    wait_drain(id, 3000);
+
+    // Enable changes between events, on quiet links. In the first event port
+    // 7 also sends 36 clusters to every tower, four beyond a region.
+    id++;
+    entry = plan.create_event(id);
+    for (int c = 0; c < 36; c++)
+      plan.add_cluster(entry, 7, plan.all_tower_module);
+    plan.build_items(entry, 7);
+    release_event(entry);
+    wait_drain(id, 4000);
+    reg_expect(REG_SOURCE_OVERFLOWS + 16'd7, 32'(model.overflow_copies(entry.sources[7])),
+               "SOURCE_OVERFLOWS[7] after a write and one event");
+
+    // Port 3 disabled: not taken in, not waited for, no error bit
+    reg_write(REG_SOURCE_ENABLE, 32'hF7);
+    model.source_enable = 8'hF7;
+    reg_read(REG_SOURCE_WORDS + 16'd3, value);
+    id++;
+    release_event(paced_event(id));
+    wait_drain(id, 3000);
+    reg_expect(REG_SOURCE_WORDS + 16'd3, value, "SOURCE_WORDS[3] while port 3 is disabled");
+
+    // Port 3 back, tower 2 disabled. Tower 2 times its events out while its
+    // sources send it nothing, so they are absent there when it returns and
+    // it emits its first event at once, taking the clusters that follow as
+    // late data.
+    reg_write(REG_SOURCE_ENABLE, 32'hFF);
+    model.source_enable = 8'hFF;
+    reg_write(REG_TOWER_ENABLE, 32'hFB);
+    model.tower_enable = 8'hFB;
+    reg_write(REG_TIMEOUT, 32'd300);
+    board.checked[2] = 0;
+    id++;
+    release_event(paced_event(id));
+    wait_drain(id, 3000);
+    while (receivers[2].last_event != 12'(id))
+      wait_core(8);
+    reg_write(REG_TOWER_ENABLE, 32'hFF);
+    model.tower_enable = 8'hFF;
+    id++;
+    entry = paced_event(id);
+    release_event(entry);
+    wait_drain(id, 3000);
+    while (receivers[2].last_event != 12'(id))
+      wait_core(8);
+    begin
+      int late;
+      late = 0;
+      for (int p = 0; p < NUM_PORTS; p++)
+        foreach (entry.sources[p].clusters[c])
+          if (entry.sources[p].clusters[c].mask[2])
+            late++;
+      wait_core(200);
+      reg_expect(REG_TOWER_LATE + 16'd2, 32'(late), "TOWER_LATE[2] after tower 2 returns");
+    end
+    board.checked[2] = 1;
+    board.expect_next(2, id + 1);
+    reg_write(REG_TIMEOUT, 32'd1024);
+    id++;
+    release_event(paced_event(id));
+    wait_drain(id, 3000);
+
+    // A core reset returns every counter that this run has moved to 0
+    wait_core(200);
+    pulse_core_reset(CORE_RESET_NS);
+    wait_core(20);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      reg_expect(REG_SOURCE_WORDS + 16'(p), 32'd0, $sformatf("SOURCE_WORDS[%0d] after a core reset", p));
+      reg_expect(REG_SOURCE_DROPS + 16'(p), 32'd0, $sformatf("SOURCE_DROPS[%0d] after a core reset", p));
+      reg_expect(REG_SOURCE_UNROUTED + 16'(p), 32'd0, $sformatf("SOURCE_UNROUTED[%0d] after a core reset", p));
+      reg_expect(REG_SOURCE_OVERFLOWS + 16'(p), 32'd0, $sformatf("SOURCE_OVERFLOWS[%0d] after a core reset", p));
+      reg_expect(REG_TOWER_EVENTS + 16'(p), 32'd0, $sformatf("TOWER_EVENTS[%0d] after a core reset", p));
+      reg_expect(REG_TOWER_TIMEOUTS + 16'(p), 32'd0, $sformatf("TOWER_TIMEOUTS[%0d] after a core reset", p));
+      reg_expect(REG_TOWER_WORDS + 16'(p), 32'd0, $sformatf("TOWER_WORDS[%0d] after a core reset", p));
+      reg_expect(port_register(p, RX0_OVERFLOWS + 1 - p % 2), 32'd0,
+                 $sformatf("RX%0d_OVERFLOWS of port %0d after a core reset", 1 - p % 2, p));
+    end
+    reg_expect(REG_TOWER_LATE + 16'd2, 32'd0, "TOWER_LATE[2] after a core reset");
   endtask
 
   // ==========================================================================
@@ -1799,12 +2556,12 @@ module cdf_top_tb;
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 0.8317;
     if (!$value$plusargs("skew=%d", skew_blocks))
-      skew_blocks = 0;
+      skew_blocks = test_name == "skew" ? EB_DEPTH - 8 : 0;
     if (!$value$plusargs("late_lane=%d", late_lane))
       late_lane = 0;
     if (!$value$plusargs("ppm=%d", ppm))
       ppm = 0;
-    watchdog_ns = 40000.0;
+    watchdog_ns = test_name == "registers" || test_name == "counters" ? 90000.0 : 40000.0;
 
     model = new();
     plan  = new(model);
@@ -1854,6 +2611,7 @@ module cdf_top_tb;
       "registers":  test_registers();
       "reset_link": test_reset_link();
       "reset_core": test_reset_core();
+      "counters":   test_counters();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 

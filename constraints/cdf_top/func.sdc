@@ -87,6 +87,28 @@ set_output_delay {*}$outside -min     0.0 [get_ports {reg_ack reg_rdata*}]
 # ------------------------------------------------------------------------------
 # Scan ports
 # ------------------------------------------------------------------------------
+# Each chain port keeps its shift budget, against the clock of its own chain.
+# Partition N carries chains 4N to 4N + 3 on its core, lane and transmit
+# clocks, and the top's own registers chains 32 to 43.
+set chain_clocks [dict create]
+foreach port {0 1 2 3 4 5 6 7} {
+    foreach offset {0 1 2 3} clock [list core_clk p${port}_rx0_clk p${port}_rx1_clk p${port}_tx_clk] {
+        dict set chain_clocks [expr {4 * $port + $offset}] $clock
+    }
+}
+for {set chain 32} {$chain < 43} {incr chain} {
+    dict set chain_clocks $chain core_clk
+}
+dict set chain_clocks 43 reg_clk
+
+dict for {chain clock} $chain_clocks {
+    set outside [at_mean_arrival $clock]
+    set_input_delay  {*}$outside -max 3000.0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay  {*}$outside -min    0.0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$outside -max 3000.0 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside -min    0.0 [get_ports "scan_out\[$chain\]"]
+}
+
 # Scan inputs only carry chain data in shift mode, whose constraints time
 # them, and scan_en holds every flop on D here.
 set_false_path -from [get_ports scan_in*]

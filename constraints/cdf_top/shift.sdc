@@ -59,14 +59,24 @@ set_output_delay {*}$outside -min    0.0 [get_ports scan_out*]
 # Functional ports
 # ------------------------------------------------------------------------------
 # Functional inputs reach only D pins, which shift does not capture, and
-# functional outputs change with every shift. Both are timed against
-# scan_clk with no budget taken, so that no port is left unclocked.
-set data_inputs  [get_ports {p*_rx*_data* bcast_data* reg_req reg_we reg_addr* reg_wdata*}]
-set data_outputs [get_ports {p*_tx*_data* mon_data* reg_ack reg_rdata*}]
-set_input_delay  {*}$outside -max 0.0 $data_inputs
-set_input_delay  {*}$outside -min 0.0 $data_inputs
-set_output_delay {*}$outside -max 0.0 $data_outputs
-set_output_delay {*}$outside -min 0.0 $data_outputs
+# functional outputs change with every shift. Each keeps its functional
+# budget, now against scan_clk, so that no port is left unclocked. The
+# register port's 12 ns do not fit the shift cycle, so it takes the tester's
+# 3 ns like the chain ports.
+set_input_delay  {*}$outside -max 2600.0 [get_ports p*_rx*_data*]
+set_input_delay  {*}$outside -min    0.0 [get_ports p*_rx*_data*]
+set_output_delay {*}$outside -max 1300.0 [get_ports p*_tx*_data*]
+set_output_delay {*}$outside -min    0.0 [get_ports p*_tx*_data*]
+
+set_input_delay  {*}$outside -max  420.0 [get_ports bcast_data*]
+set_input_delay  {*}$outside -min    0.0 [get_ports bcast_data*]
+set_output_delay {*}$outside -max  450.0 [get_ports mon_data*]
+set_output_delay {*}$outside -min    0.0 [get_ports mon_data*]
+
+set_input_delay  {*}$outside -max 3000.0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_input_delay  {*}$outside -min    0.0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_output_delay {*}$outside -max 3000.0 [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$outside -min    0.0 [get_ports {reg_ack reg_rdata*}]
 
 # ------------------------------------------------------------------------------
 # Asynchronous inputs
