@@ -165,6 +165,9 @@ flow-check:
 # Verification
 # ==============================================================================
 .PHONY: ci formal model bench
+
+# make model, outside CI
+include model/murphi/model.mk
 # The landing checks: function of both levels, the partition placed through
 # global placement with its checks, and early sign-off of both levels.
 ci:

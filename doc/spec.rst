@@ -399,8 +399,13 @@ Newer than N       Source s skipped event N.
 Empty queue        Source s has not delivered yet.
 =================  =========================================================
 
-Event N is emitted when no late descriptor is pending and every enabled source
-that is not absent has delivered or skipped it, or when the timeout expires.
+Once no late descriptor is pending, event N is emitted when every enabled
+source that is not absent has delivered or skipped it, or when the timeout has
+expired. After N the current event is N+1, so every ID is emitted, empty if
+need be. The sources included are fixed when the decision is taken; a
+descriptor for N that arrives later is late. A descriptor written in the cycle
+in which the timeout expires counts as arrived, and its source does not become
+absent.
 An event is emitted as complete in this way only if it has been announced or
 some descriptor queue holds an entry, so that a tower whose sources are all
 absent emits nothing until the broadcast announces more. Event N counts as
@@ -417,7 +422,10 @@ A source that has neither delivered nor skipped event N when its timeout
 expires becomes absent, and is not waited for until a descriptor from it
 arrives. The tower trailer's timeout bit is set only when such a source was
 still awaited. Late descriptors are taken one at a time, ahead of the current
-event's decision, so that discards keep the ring order of each region. Clusters of event N that arrive after N was emitted are late data,
+event's decision, so that discards keep the ring order of each region. An
+included source's descriptor may leave its queue at the decision, but the
+region credits of its clusters return only as they are read, and a later
+discard of the same region waits behind those reads in the tower's job queue. Clusters of event N that arrive after N was emitted are late data,
 and are discarded through their descriptor as above.
 
 6.3 Emission
