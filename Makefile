@@ -178,3 +178,26 @@ formal:
 
 bench:
 	signoff run signoff/cdf_top.toml --only lock,design,bench --out build/bench/cdf_top
+
+# ==============================================================================
+# Power
+# ==============================================================================
+POWER_BUILD     ?= build/power
+POWER_PORT_ODB  ?= $(PORT)/3_place.odb
+POWER_TOP_ODB   ?= $(TOP)/3_place.odb
+POWER_PORT_ARGS ?=
+POWER_TOP_ARGS  ?=
+
+.PHONY: power power-selftest
+# Both levels run and the worse status is returned: 1 over the limit, 2 no estimate.
+power:
+	status=0; \
+	for level in cdf_port cdf_top; do \
+	    if [[ $$level == cdf_port ]]; then args="--odb $(POWER_PORT_ODB) $(POWER_PORT_ARGS)"; \
+	    else args="--odb $(POWER_TOP_ODB) --port-views $(PORT)/views $(POWER_TOP_ARGS)"; fi; \
+	    scripts/power/power.py --level $$level --out $(POWER_BUILD) $$args || { code=$$?; (( code > status )) && status=$$code; }; \
+	done; \
+	exit $$status
+
+power-selftest:
+	PORT_ODB=$(POWER_PORT_ODB) scripts/power/selftest.sh

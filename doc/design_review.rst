@@ -14,7 +14,8 @@ through it. The accepted findings are listed in the following table, with the
 fix that the specification now carries and the test or run that must show it.
 The status column says what has been run so far, on commit 9dc502f: Passed
 means that the named test or run was run and passed, Part that only part of it
-was run, and Open that it has not been run. The runs are named as in the
+was run, Missed that it was run and did not meet its target, and Open that it
+has not been run. The runs are named as in the
 testbench (``+test=`` names) or by their flow stage.
 
 ======  ==========================================================  ========  =====================================================  ==============================================  ===========
@@ -31,7 +32,7 @@ DR-4    Trailers dropped in overload, and trailers taking tower      High      S
         input slots                                                           bus beside the crossbar with descriptor credits
 DR-5    Sizing ``EB_DEPTH`` breaks the Gray wrap or the planned      Medium    Depth 16 to 24 only; pointer codes from the middle     Formal proof at every depth 16 to 24;          Passed
         skew                                                                  of the reflected Gray sequence                         ``skew`` run
-DR-6    The receive and transmit floor alone passes 15% of full      High      Entries clocked on their own write, idle blocks not    Idle and workload power on the placed and      Open
+DR-6    The receive and transmit floor alone passes 15% of full      High      Entries clocked on their own write, idle blocks not    Idle and workload power on the placed and      Missed
         load                                                                  written, configuration gated by strobe, no SLVT in     routed netlists
                                                                               link logic
 DR-7    The partition outline was 49.6% utilized, not 58%           Medium    Outline derived from the area at 58% and 1:1.5         Floorplan check in CI; final utilization        Part
@@ -80,7 +81,9 @@ The notes below give what each status in the tables above rests on.
   ``cdf_tx_fifo`` as they stand.
 * DR-5: the SBY proof (abc pdr) passes at every depth from 16 to 24, and the
   ``skew`` runs absorb 16 blocks, ``EB_DEPTH`` 24 minus 8, in both directions.
-* DR-6: the power estimate on the placed netlists has not been completed.
+* DR-6: the estimate on the placed netlists (``runs/power_placed.rst``) gives
+  31.8% in the partition and 15.7% for eight partitions and the top, so the
+  item is run and not met.
 * DR-7: the floorplan check in CI holds the placed partition to the outline
   rule and 1:1.5; the final utilization waits for a routed run.
 * R2-4: the ``reset_link`` run asserts every receive and transmit reset across

@@ -34,7 +34,7 @@ placement, the first placement run recorded in `runs/first_placement.rst`.
 | SLVT share | at most 32% | partition 0%, top 10.7% (placed) | as above |
 | Insertion delay and skew | core 600 / 100 ps, link 350 / 80 ps | not measured: no clock tree yet | |
 | Gray bus datapath and spread | 800 ps, 250 ps | not measured: no clock tree yet | |
-| Idle power over full load | at most 15% | not measured | |
+| Idle power over full load | at most 15% | partition 31.8%, top 4.9%, together 15.7% (placed estimate): **missed** | `runs/power_placed.rst`, a0b91e9 |
 | Static IR drop | 1% partition, 2% top | not measured | |
 | Sign-off | SIGNOFF PASS at every level | not run beyond function and early checks | |
 
@@ -46,7 +46,7 @@ and placement of both levels, and placed timing of the partition.
 Open: placed timing of the top and its size (the storage that the
 architecture fixes, 16-entry cluster queues and 4-entry descriptor queues
 per tower and source, is about 22,000 flip-flops by itself); the surviving
-mutants listed in `signoff/pending`; the power estimate; clock trees,
+idle power, which the placed estimate puts at 31.8% in the partition; clock trees,
 routing, GDS, views and sign-off (the next pass); the bench tests of the
 model findings M-2 to M-4 in `doc/design_review.rst`.
 
@@ -64,7 +64,7 @@ The specification is `doc/spec.rst`, the ports and registers are in
 | `make flow-check` | Floorplan, scan and constraint checks of both placed levels |
 | `make formal` | Proof that the elastic buffer pointers change one bit a step |
 | `make model` | The Murphi models of the tower protocol (outside CI) |
-| `make power` | Idle and full-load power estimate on the placed netlists |
+| `make power` | Idle and full-load power estimate on the placed netlists (`POWER_PORT_ODB` and `POWER_TOP_ODB` choose them) |
 
 The project needs the installed `signoff` command, which is its sign-off:
 only its SIGNOFF PASS verdict counts as signed off. It also needs
