@@ -82,24 +82,18 @@ module cdf_allocator (
   logic [7:0]      upper_after;
   logic [7:0]      eligible_after;
 
-  always_comb begin
-    for (int a = 0; a < 8; a++) begin
-      for (int b = 0; b < 8; b++) begin
-        if (a == b) begin
-          blocked_by[a][b] = 1'b0;
-        end else if (b < a) begin
-          blocked_by[a][b] = credit_q[b] && (after_q[b] || !after_q[a]);
-        end else begin
-          blocked_by[a][b] = credit_q[b] && after_q[b] && !after_q[a];
-        end
+  for (genvar a = 0; a < 8; a++) begin : g_grant
+    for (genvar b = 0; b < 8; b++) begin : g_order
+      if (a == b) begin : g_self
+        assign blocked_by[a][b] = 1'b0;
+      end else if (b < a) begin : g_lower
+        assign blocked_by[a][b] = credit_q[b] && (after_q[b] || !after_q[a]);
+      end else begin : g_higher
+        assign blocked_by[a][b] = credit_q[b] && after_q[b] && !after_q[a];
       end
     end
-  end
 
-  always_comb begin
-    for (int a = 0; a < 8; a++) begin
-      grant[a] = request[a] && credit_q[a] && (request & blocked_by[a]) == 8'd0;
-    end
+    assign grant[a] = request[a] && credit_q[a] && (request & blocked_by[a]) == 8'd0;
   end
 
   // The sources behind the grant are the prefix OR below it, formed beside

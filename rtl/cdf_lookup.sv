@@ -58,6 +58,7 @@ module cdf_lookup (
                       | table_request
                       | table_pending_q
                       | table_served_q
+                      | table_data_valid_q
                       | read_select;
 
   cdf_clock_gate u_clock_gate (
@@ -113,6 +114,8 @@ module cdf_lookup (
   // so the lookup goes first and the access waits in table_pending_q. Its
   // direction is held here, since the bridge's copy is across the die.
   logic        table_write_q;
+  logic        table_data_valid_q;
+  logic [31:0] table_data_q;
   logic        table_serve;
   logic        ram_enable;
   logic        ram_write;
@@ -126,12 +129,14 @@ module cdf_lookup (
 
   always_ff @(posedge gated_clk) begin
     if (reset_q) begin
-      table_pending_q <= 1'b0;
-      table_served_q  <= 1'b0;
-      table_write_q   <= 1'b0;
+      table_pending_q    <= 1'b0;
+      table_served_q     <= 1'b0;
+      table_data_valid_q <= 1'b0;
+      table_write_q      <= 1'b0;
     end else begin
-      table_pending_q <= (table_pending_q | table_request) & !table_serve;
-      table_served_q  <= table_serve;
+      table_pending_q    <= (table_pending_q | table_request) & !table_serve;
+      table_served_q     <= table_serve;
+      table_data_valid_q <= table_served_q;
       if (table_request) begin
         table_write_q <= table_write;
       end
@@ -147,7 +152,14 @@ module cdf_lookup (
     .read_data    (ram_read_data)
   );
 
-  assign table_ack = table_served_q;
+  // The RAM output is valid only in the cycle after an enabled edge. For a
+  // register access it is registered here, beside the RAM, and answered a
+  // cycle later, since the bridge is across the die. A write returns 0.
+  always_ff @(posedge gated_clk) begin
+    table_data_q <= table_write_q ? 32'd0 : ram_read_data;
+  end
+
+  assign table_ack = table_data_valid_q;
 
   // ==========================================================================
   // Lookup stage, edge 2
@@ -196,14 +208,12 @@ module cdf_lookup (
     end
   end
 
-  // The RAM output is valid only in the cycle after an enabled edge, which
-  // is the cycle of table_ack for a register access.
-  assign read_word = (read_select ? words_q : 32'd0) | (table_served_q ? ram_read_data : 32'd0);
+  assign read_word = (read_select ? words_q : 32'd0) | (table_data_valid_q ? table_data_q : 32'd0);
 
   // ==========================================================================
   // Invariants
   // ==========================================================================
 
-  assert property (@(posedge gated_clk) disable iff (rst || reset_q) !(table_request && (table_pending_q || table_served_q)));
+  assert property (@(posedge gated_clk) disable iff (rst || reset_q) !(table_request && (table_pending_q || table_served_q || table_data_valid_q)));
 
 endmodule

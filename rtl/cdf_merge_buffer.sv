@@ -195,23 +195,27 @@ module cdf_merge_buffer (
   logic [7:0][3:0] queue_write_q;
   logic [7:0][3:0] queue_read_q;
 
-  always_ff @(posedge gated_clk) begin
-    if (reset_q) begin
-      queue_valid_q <= '0;
-      for (int s = 0; s < 8; s++) begin
+  for (genvar s = 0; s < 8; s++) begin : g_pointers
+    logic [3:0] write_next;
+    logic [3:0] read_next;
+
+    assign write_next = {queue_write_q[s][2:0], queue_write_q[s][3]};
+    assign read_next  = {queue_read_q[s][2:0], queue_read_q[s][3]};
+
+    always_ff @(posedge gated_clk) begin
+      if (reset_q) begin
+        queue_valid_q[s] <= 1'b0;
         queue_write_q[s] <= 4'b0001;
         queue_read_q[s]  <= 4'b0001;
-      end
-    end else begin
-      for (int s = 0; s < 8; s++) begin
+      end else begin
         if (trailer_valid_q[s]) begin
-          queue_write_q[s] <= {queue_write_q[s][2:0], queue_write_q[s][3]};
+          queue_write_q[s] <= write_next;
           queue_valid_q[s] <= 1'b1;
-        end else if (desc_pop[s] && {queue_read_q[s][2:0], queue_read_q[s][3]} == queue_write_q[s]) begin
+        end else if (desc_pop[s] && read_next == queue_write_q[s]) begin
           queue_valid_q[s] <= 1'b0;
         end
         if (desc_pop[s]) begin
-          queue_read_q[s] <= {queue_read_q[s][2:0], queue_read_q[s][3]};
+          queue_read_q[s] <= read_next;
         end
       end
     end

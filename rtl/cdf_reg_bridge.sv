@@ -53,7 +53,9 @@ module cdf_reg_bridge (
   output logic [7:0]       lookup_select,
   output logic [7:0][3:0]  queue_select,
   output logic [7:0][3:0]  tower_select,
-  output logic             counter_clear,
+  output logic [7:0]       lookup_clear,
+  output logic [7:0]       queue_clear,
+  output logic [7:0]       tower_clear,
   input  logic [7:0][31:0] lookup_word,
   input  logic [7:0][15:0] queue_word,
   input  logic [7:0][31:0] tower_word
@@ -240,7 +242,9 @@ module cdf_reg_bridge (
   logic [7:0]  lookup_select_q;
   logic [7:0][3:0] queue_select_q;
   logic [7:0][3:0] tower_select_q;
-  logic        counter_clear_q;
+  logic [7:0]  lookup_clear_q;
+  logic [7:0]  queue_clear_q;
+  logic [7:0]  tower_clear_q;
 
   logic        in_global;
   logic        in_config;
@@ -312,8 +316,8 @@ module cdf_reg_bridge (
     endcase
   end
 
-  // The selects are set for the one cycle of a global access. A counter
-  // clears in that cycle when the access is a write.
+  // The selects are set for the one cycle of a global access. A unit's clear
+  // strobe comes with them for a write, and clears the selected counter.
   always_ff @(posedge core_clk) begin
     if (core_reset_q) begin
       access_state_q       <= ACCESS_IDLE;
@@ -323,7 +327,9 @@ module cdf_reg_bridge (
       lookup_select_q      <= '0;
       queue_select_q       <= '0;
       tower_select_q       <= '0;
-      counter_clear_q      <= 1'b0;
+      lookup_clear_q       <= '0;
+      queue_clear_q        <= '0;
+      tower_clear_q        <= '0;
       cfg_req_q            <= '0;
       table_request_q      <= '0;
     end else begin
@@ -333,7 +339,9 @@ module cdf_reg_bridge (
       lookup_select_q   <= '0;
       queue_select_q    <= '0;
       tower_select_q    <= '0;
-      counter_clear_q   <= 1'b0;
+      lookup_clear_q    <= '0;
+      queue_clear_q     <= '0;
+      tower_clear_q     <= '0;
       if (start) begin
         access_state_q <= ACCESS_ISSUE;
       end
@@ -345,7 +353,9 @@ module cdf_reg_bridge (
             queue_select_q[i] <= index[i] ? group[5:2] : 4'd0;
             tower_select_q[i] <= index[i] ? group[9:6] : 4'd0;
           end
-          counter_clear_q <= access_we_q;
+          lookup_clear_q <= access_we_q && group[1] ? index : 8'd0;
+          queue_clear_q  <= access_we_q && group[5:2] != 4'd0 ? index : 8'd0;
+          tower_clear_q  <= access_we_q && group[9:6] != 4'd0 ? index : 8'd0;
           access_state_q  <= ACCESS_GLOBAL;
         end else if (in_config) begin
           cfg_req_q      <= port;
@@ -374,7 +384,9 @@ module cdf_reg_bridge (
   assign lookup_select    = lookup_select_q;
   assign queue_select     = queue_select_q;
   assign tower_select     = tower_select_q;
-  assign counter_clear    = counter_clear_q;
+  assign lookup_clear     = lookup_clear_q;
+  assign queue_clear      = queue_clear_q;
+  assign tower_clear      = tower_clear_q;
 
   // ==========================================================================
   // Global registers

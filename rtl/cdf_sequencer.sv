@@ -130,6 +130,8 @@ module cdf_sequencer (
   logic        take_late;
   logic        take_event;
   logic        complete;
+  logic        complete_q;
+  logic        taken_q;
   logic [7:0]  waiting;
 
   assign announce_gap    = current_q - announced_event_q;
@@ -154,17 +156,18 @@ module cdf_sequencer (
     end
   end
 
-  // Announcement and expiry lag by one cycle, and are forced low in the cycle
-  // after an emission so that they never describe the previous event.
+  // Announcement and expiry lag by one cycle, and are forced low in the
+  // second cycle after an emission so that they never describe the previous
+  // event.
   always_ff @(posedge gated_clk) begin
     if (reset_q) begin
       announced_q <= 1'b0;
       timer_q     <= '0;
       expired_q   <= 1'b0;
     end else begin
-      announced_q <= started_q && !take_event && !announce_behind;
-      expired_q   <= announced_q && !take_event && timer_reached;
-      if (!announced_q || take_event) begin
+      announced_q <= started_q && !taken_q && !announce_behind;
+      expired_q   <= announced_q && !taken_q && timer_reached;
+      if (!announced_q || taken_q) begin
         timer_q <= '0;
       end else if (!timer_reached) begin
         timer_q <= timer_q + 16'd1;
@@ -230,13 +233,15 @@ module cdf_sequencer (
 
   // Completeness is registered, a cycle behind. Outside the decision's own
   // actions, which mark the cycle after them stale, it only rises, and a
-  // head that arrives meanwhile holds the decision through unknown.
+  // head that arrives meanwhile holds the decision through unknown. The
+  // announcement, the expiry and the timer follow an emission from a
+  // registered copy of it, so that the decision's fan-out stays local, and
+  // are masked in the cycle in which they still describe the previous event.
   logic       job_room;
   logic       deciding;
   logic [7:0] unknown;
   logic [7:0] late_first;
   logic       late_discard;
-  logic       complete_q;
   logic       closing_q;
 
   assign deciding     = started_q && !stale_q && unknown == 8'd0;
@@ -244,7 +249,7 @@ module cdf_sequencer (
   assign waiting      = source_enable_q & ~absent_q & ~desc_valid;
   assign late_first   = late_q & (~late_q + 8'd1);
   assign late_discard = (late_first & nonzero_q) != 8'd0;
-  assign complete     = waiting == 8'd0 && (announced_q || desc_valid != 8'd0);
+  assign complete     = waiting == 8'd0 && ((announced_q && !taken_q) || desc_valid != 8'd0);
 
   always_ff @(posedge gated_clk) begin
     if (reset_q) begin
@@ -252,12 +257,20 @@ module cdf_sequencer (
       closing_q  <= 1'b0;
     end else begin
       complete_q <= complete;
-      closing_q  <= complete || expired_q;
+      closing_q  <= complete || (expired_q && !taken_q);
     end
   end
 
   assign take_late  = deciding && late_q != 8'd0 && (job_room || !late_discard);
   assign take_event = deciding && late_q == 8'd0 && closing_q && job_room;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset_q) begin
+      taken_q <= 1'b0;
+    end else begin
+      taken_q <= take_event;
+    end
+  end
 
   assign desc_pop = take_late ? late_first : take_event ? equal_q : 8'd0;
 
@@ -325,14 +338,20 @@ module cdf_sequencer (
   assign emit_mask  = late_q != 8'd0 ? late_first : equal_q & nonzero_q;
   assign emit_first = emit_mask & (~emit_mask + 8'd1);
 
+  logic [2:0] first_source;
+  logic [5:0] first_count;
+
   always_comb begin
-    job_new.first_source = '0;
-    job_new.first_count  = '0;
+    first_source = '0;
+    first_count  = '0;
     for (int s = 0; s < 8; s++) begin
-      job_new.first_source = job_new.first_source | (emit_first[s] ? 3'(s) : 3'd0);
-      job_new.first_count  = job_new.first_count | (emit_first[s] ? desc_count[s] : 6'd0);
+      first_source = first_source | (emit_first[s] ? 3'(s) : 3'd0);
+      first_count  = first_count | (emit_first[s] ? desc_count[s] : 6'd0);
     end
   end
+
+  assign job_new.first_source = first_source;
+  assign job_new.first_count  = first_count;
 
   assign job_new.discard  = late_q != 8'd0;
   assign job_new.event_id = current_q;
@@ -385,14 +404,17 @@ module cdf_sequencer (
   logic [4:0]      read_slot;
 
   // Next source to read, in source order
+  logic [7:0][5:0] head_count;
+
   assign pending_first = pending_q & (~pending_q + 8'd1);
+  assign head_count    = job_head.count;
 
   always_comb begin
     next_source = '0;
     next_count  = '0;
     for (int s = 0; s < 8; s++) begin
       next_source = next_source | (pending_first[s] ? 3'(s) : 3'd0);
-      next_count  = next_count | (pending_first[s] ? job_head.count[s] : 6'd0);
+      next_count  = next_count | (pending_first[s] ? head_count[s] : 6'd0);
     end
   end
 
@@ -523,7 +545,13 @@ module cdf_sequencer (
   logic [1:0]  buffer_next;
   logic [31:0] buffer_word [2];
 
-  assign credit = buffer_kept + {1'b0, issue_valid_q} < 2'd2;
+  // Both outcomes of egr_ready are formed from registers
+  logic credit_free;
+  logic credit_on_accept;
+
+  assign credit_free      = {1'b0, buffer_fill_q} + {2'b0, issue_valid_q} < 3'd2;
+  assign credit_on_accept = {1'b0, buffer_fill_q} + {2'b0, issue_valid_q} == 3'd2;
+  assign credit           = credit_free || (credit_on_accept && accept);
 
   always_ff @(posedge gated_clk) begin
     if (reset_q) begin
@@ -664,6 +692,7 @@ module cdf_sequencer (
                       | config_write
                       | (read_select != 4'd0)
                       | stale_q
+                      | taken_q
                       | announced_q
                       | (desc_valid != 8'd0)
                       | job_valid

@@ -660,7 +660,9 @@ module cdf_top (
   logic [7:0]       lookup_select;
   logic [7:0][3:0]  queue_select;
   logic [7:0][3:0]  tower_select;
-  logic             counter_clear;
+  logic [7:0]       lookup_clear;
+  logic [7:0]       queue_clear;
+  logic [7:0]       tower_clear;
   logic [7:0][31:0] lookup_word;
   logic [7:0][15:0] queue_word;
   logic [7:0][31:0] tower_word;
@@ -699,7 +701,9 @@ module cdf_top (
     .lookup_select          (lookup_select),
     .queue_select           (queue_select),
     .tower_select           (tower_select),
-    .counter_clear          (counter_clear),
+    .lookup_clear           (lookup_clear),
+    .queue_clear            (queue_clear),
+    .tower_clear            (tower_clear),
     .lookup_word            (lookup_word),
     .queue_word             (queue_word),
     .tower_word             (tower_word)
@@ -768,7 +772,7 @@ module cdf_top (
       .table_write_data (table_write_data),
       .table_ack        (table_ack[p]),
       .read_select      (lookup_select[p]),
-      .counter_clear    (counter_clear),
+      .counter_clear    (lookup_clear[p]),
       .read_word        (lookup_word[p])
     );
 
@@ -793,7 +797,7 @@ module cdf_top (
       .trailer_towers   (trailer_towers[p]),
       .desc_room        (room_by_source[p]),
       .read_select      (queue_select[p]),
-      .counter_clear    (counter_clear),
+      .counter_clear    (queue_clear[p]),
       .read_word        (queue_word[p])
     );
   end
@@ -911,7 +915,7 @@ module cdf_top (
       .region_return_count  (region_return_count),
       .desc_return          (desc_return),
       .read_select          (tower_select[t]),
-      .counter_clear        (counter_clear),
+      .counter_clear        (tower_clear[t]),
       .read_word            (tower_word[t])
     );
   end
