@@ -1,0 +1,79 @@
+.. ============================================================================
+.. top_timing.rst  Top placed timing after the first RTL timing round
+.. ============================================================================
+
+====================================================
+Run record: top placement after the RTL timing round
+====================================================
+
+1. What was run
+===============
+
+The top of commit 6327866 was synthesized and placed with the committed flow
+(``make top-synth top-floorplan top-place``, 4 threads) against the placed
+partition views of commit cba2e7e. The die is derived by the floorplan from
+the partition's 63.342 um by 94.5 um outline and comes to 294.300 um by
+304.560 um with a 110 um band. Timing is at the slow corner with ideal
+clocks, placement parasitics, 5% derates and the SDC's uncertainty, after
+``repair_design`` and without ``repair_timing``.
+
+2. Changes
+==========
+
+The RTL changes of commits 9dc502f and 6327866 answered the paths of the
+first placement (``first_placement.rst``), as listed in the following table.
+
+=====================================  ==============================================================
+Path of the first placement            Change
+=====================================  ==============================================================
+Edge 7, merge RAM write mask (-723)    Mask, address and data from registers replicated by bit group
+Edge 3, table RAM to request (-278)    Only the byte select and tower enable stay after the RAM
+Region credit count (-179)             Registered non-zero flag, counter off the loop
+SOURCE_ENABLE to capture (-120)        Local configuration copy in each column
+Bridge read-back (-108)                Read word registered beside the table RAM, answered later
+Die-wide counter clear (-62)           One clear strobe per lookup, source queue and tower
+Sequencer expiry from the decision     Announcement, expiry and timer follow a registered copy
+=====================================  ==============================================================
+
+3. Results
+==========
+
+The figures before and after are listed in the following table (times in ps).
+
+=========================  ===================  ===================
+Figure                     Run 2                Run 4
+=========================  ===================  ===================
+Area after synthesis       17,432 um2           17,141 um2
+Placed area before repair  n/a                  17,743 um2
+Cells after synthesis      85,739               78,269
+core_clk WNS / TNS         -722.8 / -679,045    -191.8 / -28,066
+Failing endpoints          n/a                  382
+Other clocks, worst        +424                 +361.6
+Hold WNS, ideal clocks     +37.6                +14.1
+Placed cells               n/a                  82,775
+=========================  ===================  ===================
+
+Every path that still fails starts at a source queue's ``request`` register
+and closes the allocation loop, as listed in the following table, except
+one from the sequencer's local reset to its expiry flag.
+
+=========================================================  ========  =========
+Group                                                      WNS       Endpoints
+=========================================================  ========  =========
+``u_source_queue.request`` to ``request``                  -191.8    64
+``u_source_queue.request`` to ``discard_q``                -178.0    64
+``u_source_queue.request`` to ``eligible_q``               -148.7    8
+``u_sequencer.reset_q`` to ``expired_q``                   -148.4    1
+``u_source_queue.request`` to ``entry_count_q``            -141.2    159
+``u_source_queue.request`` to ``fill_q``                   -134.7    38
+``u_source_queue.request`` to ``head_mask_q``              -105.6    59
+``u_source_queue.request`` to ``u_allocator.credit_q``     -94.1     8
+=========================================================  ========  =========
+
+4. What followed
+================
+
+The allocation loop still carries the source queue's update logic after the
+grant. The next round computes each source's next request for both outcomes
+of its grant ahead of the grant, so that the loop holds a 2:1 select, and
+moves the entry and fill counts a cycle behind the grant.
