@@ -73,10 +73,13 @@ module cdf_allocator (
   // a goes before source b when a is behind the last grant and b is not, or
   // when both are on the same side and a is lower. These orders and the
   // credit flags come from registers, so a request passes one AND-OR level
-  // to its grant.
-  logic [7:0]      credit_q;
-  logic [7:0]      after_q;
-  logic [7:0][7:0] blocked_by;
+  // to its grant. Keep holds the orders and the blocked flags as
+  // boundaries of the technology mapping, which sees no wires and would
+  // otherwise merge them into a deeper path from the requests.
+  logic [7:0]                 credit_q;
+  logic [7:0]                 after_q;
+  (* keep *) logic [7:0][7:0] blocked_by;
+  (* keep *) logic [7:0]      blocked;
   logic [7:0]      eligible;
   logic [7:0]      upper;
   logic [7:0]      upper_after;
@@ -93,7 +96,8 @@ module cdf_allocator (
       end
     end
 
-    assign grant[a] = request[a] && credit_q[a] && (request & blocked_by[a]) == 8'd0;
+    assign blocked[a] = (request & blocked_by[a]) != 8'd0;
+    assign grant[a]   = request[a] && credit_q[a] && !blocked[a];
   end
 
   // The sources behind the grant are the prefix OR below it, formed beside
@@ -151,9 +155,16 @@ module cdf_allocator (
 
   assign returned_sum = region_count_q[return_source_q] + return_count_q;
 
+  // The flags for both outcomes of the grant are kept apart for the same
+  // reason, so that the grant only selects between them.
   for (genvar s = 0; s < 8; s++) begin : g_region
-    logic [5:0] kept;
-    logic [5:0] available;
+    logic [5:0]            kept;
+    logic [5:0]            available;
+    (* keep *) logic       credit_if_grant;
+    (* keep *) logic       credit_if_not;
+
+    assign credit_if_grant = available[5:1] != 5'd0;
+    assign credit_if_not   = available != 6'd0;
 
     assign kept      = return_valid_q && return_source_q == 3'(s) ? returned_sum : region_count_q[s];
     assign available = kept - {5'd0, grant_q[s]};
@@ -164,7 +175,7 @@ module cdf_allocator (
         credit_q[s]       <= 1'b1;
       end else begin
         region_count_q[s] <= available;
-        credit_q[s]       <= grant[s] ? available[5:1] != 5'd0 : available != 6'd0;
+        credit_q[s]       <= grant[s] ? credit_if_grant : credit_if_not;
       end
     end
 

@@ -154,9 +154,11 @@ module cdf_lookup (
 
   // The RAM output is valid only in the cycle after an enabled edge. For a
   // register access it is registered here, beside the RAM, and answered a
-  // cycle later, since the bridge is across the die. A write returns 0.
+  // cycle later, since the bridge is across the die. The register holds 0
+  // outside the answer and for a write, so that the acknowledge does not
+  // have to gate the data.
   always_ff @(posedge gated_clk) begin
-    table_data_q <= table_write_q ? 32'd0 : ram_read_data;
+    table_data_q <= table_served_q && !table_write_q ? ram_read_data : 32'd0;
   end
 
   assign table_ack = table_data_valid_q;
@@ -170,6 +172,7 @@ module cdf_lookup (
   // inverters on both sides of it (the _n registers).
   logic [1:0]  lookup_kind_q;
   logic [29:0] lookup_data_n_q;
+  logic [3:0]  lookup_byte_q;
 
   always_ff @(posedge gated_clk) begin
     if (reset_q) begin
@@ -180,15 +183,26 @@ module cdf_lookup (
   end
 
   always_ff @(posedge gated_clk) begin
-    lookup_kind_q <= capture_kind_q;
+    lookup_kind_q   <= capture_kind_q;
     lookup_data_n_q <= ~capture_data_q;
+    for (int b = 0; b < 4; b++) begin
+      lookup_byte_q[b] <= capture_data_q[21:20] == 2'(b);
+    end
   end
 
-  // Byte module_id[1:0] of the word holds the module's tower mask
+  // Byte module_id[1:0] of the word holds the module's tower mask. Its
+  // select is decoded a stage early, since the RAM output and the mask
+  // reach the source queue's head logic in this cycle.
   assign valid = lookup_valid_q;
   assign kind  = lookup_kind_q;
   assign data  = ~lookup_data_n_q;
-  assign mask  = ram_read_data[8 * data[21:20] +: 8];
+
+  always_comb begin
+    mask = '0;
+    for (int b = 0; b < 4; b++) begin
+      mask = mask | (lookup_byte_q[b] ? ram_read_data[8 * b +: 8] : 8'd0);
+    end
+  end
 
   // ==========================================================================
   // SOURCE_WORDS
@@ -208,7 +222,7 @@ module cdf_lookup (
     end
   end
 
-  assign read_word = (read_select ? words_q : 32'd0) | (table_data_valid_q ? table_data_q : 32'd0);
+  assign read_word = (read_select ? words_q : 32'd0) | table_data_q;
 
   // ==========================================================================
   // Invariants

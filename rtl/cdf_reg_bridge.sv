@@ -236,7 +236,7 @@ module cdf_reg_bridge (
   logic        access_we_q;
   logic [15:0] access_addr_q;
   logic [31:0] access_wdata_q;
-  logic [5:0]  register_select_q;
+  logic [4:1]  register_select_q;
   logic [7:0]  cfg_req_q;
   logic [7:0]  table_request_q;
   logic [7:0]  lookup_select_q;
@@ -253,8 +253,10 @@ module cdf_reg_bridge (
   logic [9:0]  group;
   logic [7:0]  index;
   logic        finish;
+  logic        finish_q;
+  logic [31:0] answer_hold_q;
   logic [31:0] answer;
-  logic [31:0] register_word;
+  logic [31:0] register_word_q;
 
   assign start = pending_q && access_state_q == ACCESS_IDLE && !reg_held && core_holdoff_q == 2'd0;
 
@@ -298,12 +300,19 @@ module cdf_reg_bridge (
   end
 
   // Every source of read data is 0 unless it is selected or acknowledging,
-  // so the answer is the OR of all of them in every kind of access.
+  // so the answer is the OR of all of them in every kind of access. The OR
+  // across the die and the finish each end at a register, answer_hold_q and
+  // finish_q, and the answer is taken and acknowledged a cycle later. No new
+  // access can start before that acknowledge.
   always_comb begin
-    answer = register_word;
+    answer = register_word_q;
     for (int p = 0; p < 8; p++) begin
       answer = answer | cfg_rdata[p] | lookup_word[p] | {16'd0, queue_word[p]} | tower_word[p];
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    answer_hold_q <= answer;
   end
 
   always_comb begin
@@ -323,6 +332,7 @@ module cdf_reg_bridge (
       access_state_q       <= ACCESS_IDLE;
       acknowledge_toggle_q <= 1'b0;
       answer_q             <= '0;
+      finish_q             <= 1'b0;
       register_select_q    <= '0;
       lookup_select_q      <= '0;
       queue_select_q       <= '0;
@@ -347,7 +357,7 @@ module cdf_reg_bridge (
       end
       if (access_state_q == ACCESS_ISSUE) begin
         if (in_global) begin
-          register_select_q <= group[0] ? index[5:0] : 6'd0;
+          register_select_q <= group[0] ? index[4:1] : 4'd0;
           lookup_select_q   <= group[1] ? index : 8'd0;
           for (int i = 0; i < 8; i++) begin
             queue_select_q[i] <= index[i] ? group[5:2] : 4'd0;
@@ -365,22 +375,39 @@ module cdf_reg_bridge (
           access_state_q  <= ACCESS_TABLE;
         end
       end
+      finish_q <= finish;
       if (finish) begin
+        access_state_q <= ACCESS_IDLE;
+      end
+      if (finish_q) begin
         acknowledge_toggle_q <= !acknowledge_toggle_q;
-        answer_q             <= answer;
-        access_state_q       <= ACCESS_IDLE;
+        answer_q             <= answer_hold_q;
       end
     end
   end
 
+  // Copies of the access for the partitions and lookups across the die.
+  // They follow a cycle later, before any request reaches those units, and
+  // keep the die-wide nets off the hold multiplexers of the access
+  // registers.
+  logic        unit_we_q;
+  logic [7:0]  unit_addr_q;
+  logic [31:0] unit_wdata_q;
+
+  always_ff @(posedge core_clk) begin
+    unit_we_q    <= access_we_q;
+    unit_addr_q  <= access_addr_q[7:0];
+    unit_wdata_q <= access_wdata_q;
+  end
+
   assign cfg_req          = cfg_req_q;
-  assign cfg_we           = access_we_q;
-  assign cfg_addr         = access_addr_q[5:0];
-  assign cfg_wdata        = access_wdata_q;
+  assign cfg_we           = unit_we_q;
+  assign cfg_addr         = unit_addr_q[5:0];
+  assign cfg_wdata        = unit_wdata_q;
   assign table_request    = table_request_q;
-  assign table_write      = access_we_q;
-  assign table_address    = access_addr_q[7:0];
-  assign table_write_data = access_wdata_q;
+  assign table_write      = unit_we_q;
+  assign table_address    = unit_addr_q;
+  assign table_write_data = unit_wdata_q;
   assign lookup_select    = lookup_select_q;
   assign queue_select     = queue_select_q;
   assign tower_select     = tower_select_q;
@@ -407,17 +434,17 @@ module cdf_reg_bridge (
       tower_enable_q  <= 8'hFF;
       timeout_q       <= 16'd1024;
       mon_select_q    <= '0;
-    end else if (global_write) begin
-      if (register_select_q[1]) begin
+    end else begin
+      if (global_write && register_select_q[1]) begin
         source_enable_q <= access_wdata_q[7:0];
       end
-      if (register_select_q[2]) begin
+      if (global_write && register_select_q[2]) begin
         tower_enable_q <= access_wdata_q[7:0];
       end
-      if (register_select_q[3]) begin
+      if (global_write && register_select_q[3]) begin
         timeout_q <= access_wdata_q[15:0];
       end
-      if (register_select_q[4]) begin
+      if (global_write && register_select_q[4]) begin
         mon_select_q <= access_wdata_q[4:0];
       end
     end
@@ -443,12 +470,25 @@ module cdf_reg_bridge (
   // Global register read
   // ==========================================================================
 
-  assign register_word = (register_select_q[0] ? DESIGN_ID : 32'd0)
-                       | (register_select_q[1] ? {24'd0, source_enable_q} : 32'd0)
-                       | (register_select_q[2] ? {24'd0, tower_enable_q} : 32'd0)
-                       | (register_select_q[3] ? {16'd0, timeout_q} : 32'd0)
-                       | (register_select_q[4] ? {27'd0, mon_select_q} : 32'd0)
-                       | (register_select_q[5] ? bcast_status : 32'd0);
+  // The word is read at the edge that sets the selects, because
+  // BCAST_STATUS stands at the west edge and the answer at the east. It is
+  // 0 outside the cycle of the answer.
+  logic [5:0] register_read;
+
+  assign register_read = access_state_q == ACCESS_ISSUE && in_global && group[0] ? index[5:0] : 6'd0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset_q) begin
+      register_word_q <= '0;
+    end else begin
+      register_word_q <= (register_read[0] ? DESIGN_ID : 32'd0)
+                       | (register_read[1] ? {24'd0, source_enable_q} : 32'd0)
+                       | (register_read[2] ? {24'd0, tower_enable_q} : 32'd0)
+                       | (register_read[3] ? {16'd0, timeout_q} : 32'd0)
+                       | (register_read[4] ? {27'd0, mon_select_q} : 32'd0)
+                       | (register_read[5] ? bcast_status : 32'd0);
+    end
+  end
 
   // ==========================================================================
   // Broadcast input, west edge

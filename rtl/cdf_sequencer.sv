@@ -119,6 +119,7 @@ module cdf_sequencer (
   logic [11:0] current_q;
   logic        announced_q;
   logic [15:0] timer_q;
+  logic        timer_clear_q;
   logic        expired_q;
   logic        stale_q;
   logic [7:0]  absent_q;
@@ -162,12 +163,25 @@ module cdf_sequencer (
   always_ff @(posedge gated_clk) begin
     if (reset_q) begin
       announced_q <= 1'b0;
-      timer_q     <= '0;
       expired_q   <= 1'b0;
     end else begin
       announced_q <= started_q && !taken_q && !announce_behind;
       expired_q   <= announced_q && !taken_q && timer_reached;
-      if (!announced_q || taken_q) begin
+    end
+  end
+
+  // The timer stands near the TIMEOUT copy, away from the decision. Its
+  // clear is a register of its own, the complement of announced_q formed
+  // from the same terms, so that the expiry shares no gate with the timer
+  // and reaches it over one wire. The cycle after an emission, which
+  // taken_q masks from the expiry, only clears the timer a cycle later.
+  always_ff @(posedge gated_clk) begin
+    if (reset_q) begin
+      timer_clear_q <= 1'b1;
+      timer_q       <= '0;
+    end else begin
+      timer_clear_q <= !started_q || taken_q || announce_behind;
+      if (timer_clear_q) begin
         timer_q <= '0;
       end else if (!timer_reached) begin
         timer_q <= timer_q + 16'd1;
@@ -238,14 +252,14 @@ module cdf_sequencer (
   // registered copy of it, so that the decision's fan-out stays local, and
   // are masked in the cycle in which they still describe the previous event.
   logic       job_room;
-  logic       deciding;
   logic [7:0] unknown;
+  logic       settled;
   logic [7:0] late_first;
   logic       late_discard;
   logic       closing_q;
 
-  assign deciding     = started_q && !stale_q && unknown == 8'd0;
   assign unknown      = desc_valid & ~known_q;
+  assign settled      = unknown == 8'd0;
   assign waiting      = source_enable_q & ~absent_q & ~desc_valid;
   assign late_first   = late_q & (~late_q + 8'd1);
   assign late_discard = (late_first & nonzero_q) != 8'd0;
@@ -261,8 +275,22 @@ module cdf_sequencer (
     end
   end
 
-  assign take_late  = deciding && late_q != 8'd0 && (job_room || !late_discard);
-  assign take_event = deciding && late_q == 8'd0 && closing_q && job_room;
+  // Everything but the arrival check comes from this unit's registers.
+  // Keep holds those terms apart in the technology mapping, so that a
+  // descriptor that has just become valid in the merge buffer reaches the
+  // pops through the fewest gates.
+  logic                  decision_open;
+  (* keep *) logic       late_ready;
+  (* keep *) logic       event_ready;
+  (* keep *) logic [7:0] pop_select;
+
+  assign decision_open = started_q && !stale_q;
+  assign late_ready    = decision_open && late_q != 8'd0 && (job_room || !late_discard);
+  assign event_ready   = decision_open && late_q == 8'd0 && closing_q && job_room;
+  assign pop_select    = late_ready ? late_first : event_ready ? equal_q : 8'd0;
+
+  assign take_late  = late_ready && settled;
+  assign take_event = event_ready && settled;
 
   always_ff @(posedge gated_clk) begin
     if (reset_q) begin
@@ -272,7 +300,7 @@ module cdf_sequencer (
     end
   end
 
-  assign desc_pop = take_late ? late_first : take_event ? equal_q : 8'd0;
+  assign desc_pop = settled ? pop_select : 8'd0;
 
   logic [7:0] desc_return_q;
 
@@ -641,7 +669,9 @@ module cdf_sequencer (
 
   // Egress increments are counted one cycle late, to keep egr_ready off the
   // carry chains. A clear selects the increment alone, so that the bridge's
-  // strobes only drive the last multiplexer.
+  // strobes only drive the last multiplexer. words_carry_q is set while the
+  // lower half of words_q is all ones, so that its upper half does not wait
+  // for the lower carry chain.
   logic        word_step_q;
   logic        event_step_q;
   logic        timeout_step_q;
@@ -652,10 +682,14 @@ module cdf_sequencer (
   logic [15:0] timeouts_q;
   logic [15:0] late_count_q;
   logic [31:0] words_q;
+  logic        words_carry_q;
+  logic        words_carry_step;
 
   assign clear     = read_select & {4{counter_clear}};
   assign late_step = region_return_late_q ? region_return_count_q : 6'd0;
   assign late_sum  = {1'b0, late_count_q} + {11'd0, late_step};
+
+  assign words_carry_step = word_step_q && words_carry_q;
 
   always_ff @(posedge gated_clk) begin
     if (reset_q) begin
@@ -666,6 +700,7 @@ module cdf_sequencer (
       timeouts_q     <= '0;
       late_count_q   <= '0;
       words_q        <= '0;
+      words_carry_q  <= 1'b0;
     end else begin
       word_step_q    <= accept;
       event_step_q   <= accept && egr_data[31:30] == KIND_TRAILER;
@@ -673,7 +708,9 @@ module cdf_sequencer (
       events_q       <= clear[0] ? {31'd0, event_step_q} : events_q + {31'd0, event_step_q};
       timeouts_q     <= clear[1] ? {15'd0, timeout_step_q} : timeouts_q + {15'd0, timeout_step_q && timeouts_q != 16'hFFFF};
       late_count_q   <= clear[2] ? {10'd0, late_step} : late_sum[16] ? 16'hFFFF : late_sum[15:0];
-      words_q        <= clear[3] ? {31'd0, word_step_q} : words_q + {31'd0, word_step_q};
+      words_q[15:0]  <= clear[3] ? {15'd0, word_step_q} : words_q[15:0] + {15'd0, word_step_q};
+      words_q[31:16] <= clear[3] ? 16'd0 : words_q[31:16] + {15'd0, words_carry_step};
+      words_carry_q  <= clear[3] ? 1'b0 : word_step_q ? words_q[15:0] == 16'hFFFE : words_carry_q;
     end
   end
 
@@ -705,6 +742,8 @@ module cdf_sequencer (
   // ==========================================================================
 
   assert property (@(posedge gated_clk) disable iff (rst || reset_q) !(job_push && !job_room));
+  assert property (@(posedge gated_clk) disable iff (rst || reset_q) timer_clear_q == !announced_q);
+  assert property (@(posedge gated_clk) disable iff (rst || reset_q) words_carry_q == (words_q[15:0] == 16'hFFFF));
   assert property (@(posedge gated_clk) disable iff (rst || reset_q) job_fill_q != 2'd3);
   assert property (@(posedge gated_clk) disable iff (rst || reset_q) phase_q != 2'd3);
   assert property (@(posedge gated_clk) disable iff (rst || reset_q) !(phase_q != PHASE_HEADER && !job_valid));

@@ -55,7 +55,7 @@ module cdf_source_queue (
   logic [3:0] entry_filled_q;
   logic       trailer_valid_q;
   logic       departed_q;
-  logic [7:0] discard_q;
+  logic [7:0] discard;
   logic [3:0] copies_q;
 
   assign clock_enable = reset_q
@@ -68,7 +68,7 @@ module cdf_source_queue (
                       | (entry_filled_q != 4'd0)
                       | trailer_valid_q
                       | departed_q
-                      | (discard_q != 8'd0)
+                      | (discard != 8'd0)
                       | (copies_q != 4'd0)
                       | (grant_q != 8'd0)
                       | (read_select != 4'd0);
@@ -205,20 +205,20 @@ module cdf_source_queue (
   logic [4:0]       head_count;
   logic [4:0]       next_count;
   logic             room;
-  logic             pop;
+  logic             pop_q;
 
   assign entry_next = entry_head_q + 2'd1;
   assign open_entry = entry_tail_q - 2'd1;
   assign entry_free = entry_used_q != 3'd4 || depart;
 
   // Counts with the pending push, which always goes to the open entry, and
-  // the same less the head for a pop, which only selects between them
-  logic [3:0][4:0] entry_less;
-
+  // the previous cycle's pop, which always comes from the head entry. The
+  // pop is taken a cycle late so that it drives only the head registers.
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      entry_count[e] = entry_count_q[e] + {4'd0, push && open_entry == 2'(e)};
-      entry_less[e]  = entry_count[e] - 5'd1;
+      entry_count[e] = entry_count_q[e]
+                     + {4'd0, push && open_entry == 2'(e)}
+                     - {4'd0, pop_q && entry_head_q == 2'(e)};
     end
   end
 
@@ -271,7 +271,7 @@ module cdf_source_queue (
           end else if (fill_entry && open_entry == 2'(e)) begin
             entry_filled_q[e] <= 1'b1;
           end
-          entry_count_q[e] <= pop && entry_head_q == 2'(e) ? entry_less[e] : entry_count[e];
+          entry_count_q[e] <= entry_count[e];
         end
       end
     end
@@ -293,13 +293,11 @@ module cdf_source_queue (
   // ==========================================================================
 
   // Each slot is clocked only on its own write. write_index_q is the tail
-  // without the pending push. The head pointer moves at the grant edge, and
-  // the one-hot data pointer follows it one cycle later, so head_data is the
-  // cluster that the allocators' registered grants select.
+  // without the pending push. data_slot_q is the head of the previous cycle,
+  // whose cluster the allocators' registered grants select, and the head
+  // itself is that slot, moved on by a pop in the previous cycle.
   logic [3:0]        write_index_q;
   logic [3:0]        tail_index;
-  logic [3:0]        head_index_q;
-  logic [3:0]        next_index;
   logic [15:0]       tail_slot;
   logic [15:0]       head_slot;
   logic [15:0]       next_slot;
@@ -308,13 +306,12 @@ module cdf_source_queue (
   logic [15:0][7:0]  slot_mask;
 
   assign tail_index = write_index_q + {3'd0, push};
-  assign next_index = head_index_q + 4'd1;
+  assign head_slot  = pop_q ? {data_slot_q[14:0], data_slot_q[15]} : data_slot_q;
+  assign next_slot  = {head_slot[14:0], head_slot[15]};
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       tail_slot[i] = tail_index == 4'(i);
-      head_slot[i] = head_index_q == 4'(i);
-      next_slot[i] = next_index == 4'(i);
     end
   end
 
@@ -339,13 +336,16 @@ module cdf_source_queue (
     assign slot_mask[i] = mask_q;
   end
 
+  logic [7:0]  head_mask;
   logic [7:0]  next_mask;
   logic [29:0] data_word;
 
   always_comb begin
+    head_mask = '0;
     next_mask = '0;
     data_word = '0;
     for (int i = 0; i < 16; i++) begin
+      head_mask = head_mask | (head_slot[i] ? slot_mask[i] : 8'd0);
       next_mask = next_mask | (next_slot[i] ? slot_mask[i] : 8'd0);
       data_word = data_word | (data_slot_q[i] ? slot_data[i] : 30'd0);
     end
@@ -360,19 +360,20 @@ module cdf_source_queue (
   // The count takes each grant a cycle late, from the allocators' registered
   // grants, so the count is off the allocation loop. full_if_grant and
   // full_if_not give a new head's overflow towers for both outcomes of this
-  // cycle's grant, formed from registers, so the grant only selects.
+  // cycle's grant, formed from registers, so the grant only selects. The
+  // count restarts a cycle after a departure, from trailer_valid_q, to keep
+  // it off the departure's fan-out. No copy of the new event is granted in
+  // that cycle, and the flags read as for a zero count.
   logic [7:0][5:0] copy_count_q;
   logic [7:0]      full_if_grant;
   logic [7:0]      full_if_not;
-  logic [7:0]      copies_full;
 
   for (genvar t = 0; t < 8; t++) begin : g_copies
-    assign full_if_not[t]   = copy_count_q[t][5] || (copy_count_q[t] == 6'd31 && grant_q[t]);
-    assign full_if_grant[t] = copy_count_q[t][5] || copy_count_q[t] == 6'd31 || (copy_count_q[t] == 6'd30 && grant_q[t]);
-    assign copies_full[t]   = grant[t] ? full_if_grant[t] : full_if_not[t];
+    assign full_if_not[t]   = !trailer_valid_q && (copy_count_q[t][5] || (copy_count_q[t] == 6'd31 && grant_q[t]));
+    assign full_if_grant[t] = !trailer_valid_q && (copy_count_q[t][5] || copy_count_q[t] == 6'd31 || (copy_count_q[t] == 6'd30 && grant_q[t]));
 
     always_ff @(posedge gated_clk) begin
-      if (reset_q || depart) begin
+      if (reset_q || trailer_valid_q) begin
         copy_count_q[t] <= '0;
       end else begin
         copy_count_q[t] <= copy_count_q[t] + {5'd0, grant_q[t]};
@@ -386,33 +387,50 @@ module cdf_source_queue (
 
   // The head requests while it belongs to the head trailer entry. The
   // outcomes with and without a pop are formed from registers and the
-  // arriving word, so the grants only select between them. A head taken
-  // from the arriving word whose mask turns out empty was never pushed,
-  // and the next cycle finds the queue empty.
+  // arriving word, so the grants only select between them. A pop drives
+  // only the request and eligibility, and the discards, counts and pointers
+  // follow it from pop_q. A head taken from the arriving word whose mask
+  // turns out empty was never pushed, and the next cycle finds the queue
+  // empty.
   logic [7:0] request_q;
   logic       eligible_q;
-  logic [7:0] head_mask_q;
+  logic [7:0] pop_discard_q;
+  logic [7:0] keep_discard_q;
   logic [4:0] fill;
   logic       head_present;
   logic       more_present;
 
-  logic       pop_eligible;
-  logic [7:0] pop_mask;
-  logic [7:0] pop_request;
-  logic [7:0] pop_discard;
+  logic [7:0] request_if_grant;
+  logic [7:0] request_if_not;
+  logic [7:0] discard_if_grant;
+  logic [7:0] discard_if_not;
 
-  logic       keep_eligible;
-  logic [7:0] keep_mask;
-  logic [7:0] keep_request;
-  logic [7:0] keep_discard;
   logic [7:0] enter_full;
 
-  assign fill         = fill_q + {4'd0, push};
+  // Terms formed from registers and the arriving word. Keep makes each of
+  // them a boundary of the technology mapping, which cannot see the wires
+  // of the grants. The grants then reach the head registers through the
+  // shallowest logic instead of logic balanced against these terms.
+  (* keep *) logic       pop_ready;
+  (* keep *) logic       pop_eligible;
+  (* keep *) logic       keep_eligible;
+  (* keep *) logic       pop;
+  (* keep *) logic [7:0] left;
+  (* keep *) logic [7:0] pop_mask;
+  (* keep *) logic [7:0] pop_request;
+  (* keep *) logic [7:0] pop_discard;
+  (* keep *) logic [7:0] keep_start;
+  (* keep *) logic [7:0] keep_discard;
+
+  assign fill         = fill_q + {4'd0, push} - {4'd0, pop_q};
   assign head_present = fill != 5'd0;
   assign more_present = fill[4:1] != 4'd0;
   assign full         = fill[4];
 
-  assign pop = eligible_q && head_present && (request_q & ~grant) == 8'd0;
+  // A pop needs every request of the head granted in this cycle.
+  assign pop_ready = eligible_q && head_present;
+  assign left      = request_q & ~grant;
+  assign pop       = pop_ready && left == 8'd0;
 
   // After a pop: the next slot, or the arriving cluster if the queue held
   // only the head
@@ -426,31 +444,34 @@ module cdf_source_queue (
     end
   end
 
-  assign pop_request = pop_eligible ? pop_mask & ~copies_full : 8'd0;
-  assign pop_discard = pop_eligible ? pop_mask & copies_full : 8'd0;
+  // A pop means that every requested tower granted and no other did, so
+  // the request itself tells which outcome of the copy count applies.
+  assign request_if_grant = pop_eligible ? pop_mask & ~full_if_grant : 8'd0;
+  assign request_if_not   = pop_eligible ? pop_mask & ~full_if_not : 8'd0;
+  assign discard_if_grant = pop_eligible ? pop_mask & full_if_grant : 8'd0;
+  assign discard_if_not   = pop_eligible ? pop_mask & full_if_not : 8'd0;
+  assign pop_request      = (request_q & request_if_grant) | (~request_q & request_if_not);
+  assign pop_discard      = (request_q & discard_if_grant) | (~request_q & discard_if_not);
 
-  // Without a pop: the same head, which a departure may make eligible, or
-  // the arriving cluster into an empty queue
+  // Without a pop: the same head with its ungranted requests, a waiting
+  // head that a departure makes eligible, or the arriving cluster into an
+  // empty queue. The last two start only while no request is left.
   assign enter_full = depart ? 8'd0 : full_if_not;
 
   always_comb begin
-    keep_eligible = 1'b0;
-    keep_mask     = head_mask_q;
-    keep_request  = '0;
+    keep_eligible = eligible_q;
+    keep_start    = '0;
     keep_discard  = '0;
     if (head_present) begin
       if (depart) begin
         keep_eligible = next_count != 5'd0;
-        keep_request  = keep_eligible ? head_mask_q : 8'd0;
-      end else begin
-        keep_eligible = eligible_q;
-        keep_request  = request_q & ~grant;
+        keep_start    = keep_eligible ? head_mask : 8'd0;
       end
     end else begin
-      keep_mask = slot_write ? arrival_mask : 8'd0;
+      keep_eligible = 1'b0;
       if (slot_write && open_entry == (depart ? entry_next : entry_head_q)) begin
         keep_eligible = 1'b1;
-        keep_request  = arrival_mask & ~enter_full;
+        keep_start    = arrival_mask & ~enter_full;
         keep_discard  = arrival_mask & enter_full;
       end
     end
@@ -458,27 +479,27 @@ module cdf_source_queue (
 
   always_ff @(posedge gated_clk) begin
     if (reset_q) begin
-      request_q    <= '0;
-      eligible_q   <= 1'b0;
-      discard_q    <= '0;
-      fill_q       <= '0;
-      head_mask_q  <= '0;
-      write_index_q <= '0;
-      head_index_q  <= '0;
-      data_slot_q   <= 16'd1;
+      request_q      <= '0;
+      eligible_q     <= 1'b0;
+      pop_discard_q  <= '0;
+      keep_discard_q <= '0;
+      pop_q          <= 1'b0;
+      fill_q         <= '0;
+      write_index_q  <= '0;
+      data_slot_q    <= 16'd1;
     end else begin
-      request_q    <= pop ? pop_request : keep_request;
-      eligible_q   <= pop ? pop_eligible : keep_eligible;
-      discard_q    <= pop ? pop_discard : keep_discard;
-      head_mask_q  <= pop ? pop_mask : keep_mask;
-      fill_q       <= fill - {4'd0, pop};
-      write_index_q <= tail_index;
-      data_slot_q   <= head_slot;
-      if (pop) begin
-        head_index_q <= next_index;
-      end
+      request_q      <= left | (pop ? pop_request : keep_start);
+      eligible_q     <= pop ? pop_eligible : keep_eligible;
+      pop_discard_q  <= pop_discard;
+      keep_discard_q <= keep_discard;
+      pop_q          <= pop;
+      fill_q         <= fill;
+      write_index_q  <= tail_index;
+      data_slot_q    <= head_slot;
     end
   end
+
+  assign discard = pop_q ? pop_discard_q : keep_discard_q;
 
   assign request = request_q;
 
@@ -502,7 +523,7 @@ module cdf_source_queue (
     end else begin
       trailer_valid_q <= depart;
       departed_q      <= trailer_valid_q;
-      overflow_q      <= depart ? 8'd0 : overflow_q | discard_q;
+      overflow_q      <= depart ? 8'd0 : overflow_q | discard;
     end
   end
 
@@ -536,7 +557,7 @@ module cdf_source_queue (
   always_comb begin
     discard_copies = '0;
     for (int t = 0; t < 8; t++) begin
-      discard_copies = discard_copies + {3'd0, discard_q[t]};
+      discard_copies = discard_copies + {3'd0, discard[t]};
     end
   end
 
@@ -571,7 +592,7 @@ module cdf_source_queue (
   assert property (@(posedge gated_clk) disable iff (rst || reset_q) (grant & ~request_q) == 8'd0);
   assert property (@(posedge gated_clk) disable iff (rst || reset_q) fill <= 5'd16);
   assert property (@(posedge gated_clk) disable iff (rst || reset_q) entry_used_q <= 3'd4);
-  assert property (@(posedge gated_clk) disable iff (rst || reset_q) !(depart && discard_q != 8'd0));
+  assert property (@(posedge gated_clk) disable iff (rst || reset_q) !(depart && discard != 8'd0));
   assert property (@(posedge gated_clk) disable iff (rst || reset_q) !(depart && pop));
   assert property (@(posedge gated_clk) disable iff (rst || reset_q) !head_present || eligible_q == (head_count != 5'd0));
   assert property (@(posedge gated_clk) disable iff (rst || reset_q) !(request_q != 8'd0 && !eligible_q));
