@@ -20,6 +20,7 @@ Run    Level         Commit      Stage        WNS       TNS          Hold     Ov
 2      cdf_top       4081cb8+    Placement    -722.8    -679,045     +37.6    n/a       n/a  17,432       first_placement.rst
 3      cdf_port      cba2e7e     Placement    +62.6     0            +16.1    n/a       n/a  3,011        partition_timing.rst
 4      cdf_top       6327866     Placement    -191.8    -28,066      +14.1    n/a       n/a  17,743       top_timing.rst
+5      cdf_top       ccd5a6a     Placement    -54.9     -499.1       +14.1    n/a       n/a  18,139       top_timing.rst
 =====  ============  ==========  ===========  ========  ===========  =======  ========  ===  ===========  ====================================
 
 Run 2 used the top RTL as it stood before its first commit (08b51df).

@@ -77,3 +77,54 @@ The allocation loop still carries the source queue's update logic after the
 grant. The next round computes each source's next request for both outcomes
 of its grant ahead of the grant, so that the loop holds a 2:1 select, and
 moves the entry and fill counts a cycle behind the grant.
+
+5. Allocation loop round
+========================
+
+In run 4 the source queue's pop drove about 55 loads, fill through a borrow
+chain, the head index incrementer and four entry counts among them, so two
+buffer levels and a count update stood inside the loop. The worst path of
+run 4 is listed in the following table (times in ps).
+
+===========================================  =======  ========
+Step                                         Delay    Arrival
+===========================================  =======  ========
+Source queue 4 ``request[2]``, 23 fF         165      165
+Allocator 2 grant (OA33, AND5, OA21)         262      427
+Grant wire back to the source queue (NOR2)   58       485
+``pop`` (OR5, OR3)                           152      637
+Update into source queue 1 ``request[0]``    333      970
+Required                                              778
+===========================================  =======  ========
+
+Commit ccd5a6a has the pop drive only the head request and its eligibility.
+Fill, the entry counts and the head pointer follow a cycle later from a
+registered ``pop_q``, the head pointer is the one-hot data slot, and the
+discard flags are registered for both outcomes. Terms formed from registers
+only stand behind keep boundaries, so the grant passes the last few gates.
+The sequencer's expiry no longer shares a gate with its timer clear. No
+pipeline stage was added, so the cycle budget stays at 7 of 8. Run 5 placed
+it with the committed flow (the input hashes of its synthesis and floorplan
+match the committed configuration).
+
+=========================  ===================  ===================
+Figure                     Run 4                Run 5
+=========================  ===================  ===================
+Cells after synthesis      78,269               80,457
+core_clk WNS / TNS         -191.8 / -28,066     -54.9 / -499.1
+Failing endpoints          382                  29
+reg_clk WNS                +361.6               +313.1
+Hold WNS, ideal clocks     +14.1                +14.1
+=========================  ===================  ===================
+
+The worst groups of run 5 are ``tower_enable_q`` to ``request`` through the
+descriptor room and the departure (-54.9 ps, 7 endpoints), the loop itself
+(-50.0 ps, 33 endpoints) and ``tower_enable_q`` to ``entry_count_q``
+(-21.9 ps). Twelve placements of nearly the same loop logic gave core_clk WNS
+from -54 to -183 ps, and an equivalent rewrite moved the result by up to
+50 ps, so placement spread is larger than the remaining gap. Half of the
+loop's delay is its two crossings of the switch strip, driven by x1 cells,
+and placement runs no timing repair. The target of -42 ps at placement is
+therefore missed by 12.9 ps; the clock tree stage repairs setup after the
+tree is built.
+
