@@ -320,7 +320,8 @@
       "+test=registers",
       "+test=reset_link",
       "+test=reset_core",
-      "+test=counters"
+      "+test=counters",
+      "+test=decisions"
     ]
   },
   "spec": "doc/spec.rst",

@@ -105,7 +105,8 @@ four until ``reg_ack`` rises. ``reg_ack`` rises once the access is complete, wit
 and ``reg_ack`` falls within three ``reg_clk`` cycles. A new request may start
 once ``reg_ack`` is 0. The bridge samples the request on ``reg_clk``, carries it
 to ``core_clk`` by a toggle through ``cdf_sync``, performs it there and returns a
-toggle. An access takes about six ``reg_clk`` cycles.
+toggle. An access takes about six ``reg_clk`` cycles. A read ignores
+``reg_wdata`` and changes no register.
 
 The address map is listed in the following table. Addresses are word
 addresses. A read of an unmapped address returns 0, and a write to it or to a
@@ -157,7 +158,8 @@ Changes of ``SOURCE_ENABLE`` and ``TOWER_ENABLE`` take effect on the next word
 boundary of each stream. They are meant to be set while the links are idle;
 an event that is in flight when its source or tower is disabled may be emitted
 incomplete. ``TIMEOUT`` may be changed at any time and applies to the running
-count from the next cycle.
+count from the next cycle. With ``TIMEOUT`` 0 an announced event that still
+awaits a source times out at once.
 
 The monitoring bus shows the source that ``MON_SELECT`` chooses, from a
 register, two cycles after the word is seen. The sources are listed in the

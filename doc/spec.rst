@@ -404,8 +404,9 @@ source that is not absent has delivered or skipped it, or when the timeout has
 expired. After N the current event is N+1, so every ID is emitted, empty if
 need be. The sources included are fixed when the decision is taken; a
 descriptor for N that arrives later is late. A descriptor written in the cycle
-in which the timeout expires counts as arrived, and its source does not become
-absent.
+in which the timeout expires, or in the cycle in which the timeout's decision
+would be taken, counts as arrived. Its source does not become absent, and the
+event has no timeout flag unless another source is still awaited.
 An event is emitted as complete in this way only if it has been announced or
 some descriptor queue holds an entry, so that a tower whose sources are all
 absent emits nothing until the broadcast announces more. Event N counts as
@@ -642,3 +643,20 @@ is replaced by ``scan_clk`` at its root mux, every reset synchronizer is held
 released, and every clock gate is opened by ``scan_en`` on its test enable. No
 chain ends on the first stage of a synchronizer. Lockup latches (``DLLx1``)
 stand where a chain crosses from one clock tree to another.
+
+The chains of each level are listed in the following table, as stitched in
+the placements of commit 6327866 (partition RTL of commit cba2e7e). Chains of
+SDFH flip-flops invert at each stage, so a chain returns its input inverted
+when its length is odd. The top's chain 43 takes the ``reg_clk`` registers.
+
+=========  ===========  ============  ==========================
+Level      Chain        Clock         Flip-flops
+=========  ===========  ============  ==========================
+cdf_port   0            core          1,697
+cdf_port   1            lane 0        1,878
+cdf_port   2            lane 1        1,878
+cdf_port   3            transmit      170
+cdf_top    32 to 41     core          2,043 each
+cdf_top    42           core          2,041
+cdf_top    43           register      91
+=========  ===========  ============  ==========================

@@ -31,22 +31,29 @@ package cdf_model_pkg;
     BLOCK_BAD_CONTROL
   } block_kind_t;
 
-  // Self-synchronizing scrambler 1 + x^39 + x^58, payload bit 0 first
+  // Self-synchronizing scrambler 1 + x^39 + x^58, payload bit 0 first.
+  // state[k] is the line bit k + 1 places back. Line bit i takes bits i - 39
+  // and i - 58 of the line, so a block is formed in three slices, each
+  // reaching back only into the state or into slices already formed.
   function automatic logic [63:0] scramble(input logic [63:0] payload, inout logic [57:0] state);
     logic [63:0] line;
-    for (int i = 0; i < 64; i++) begin
-      line[i] = payload[i] ^ state[38] ^ state[57];
-      state   = {state[56:0], line[i]};
-    end
+    logic [57:0] past;
+    past = {<<{state}};
+    line[38:0]  = payload[38:0] ^ past[57:19] ^ past[38:0];
+    line[57:39] = payload[57:39] ^ line[18:0] ^ past[57:39];
+    line[63:58] = payload[63:58] ^ line[24:19] ^ line[5:0];
+    state = {<<{line[63:6]}};
     return line;
   endfunction
 
   function automatic logic [63:0] descramble(input logic [63:0] line, inout logic [57:0] state);
     logic [63:0] payload;
-    for (int i = 0; i < 64; i++) begin
-      payload[i] = line[i] ^ state[38] ^ state[57];
-      state      = {state[56:0], line[i]};
-    end
+    logic [57:0] past;
+    past = {<<{state}};
+    payload[38:0]  = line[38:0] ^ past[57:19] ^ past[38:0];
+    payload[57:39] = line[57:39] ^ line[18:0] ^ past[57:39];
+    payload[63:58] = line[63:58] ^ line[24:19] ^ line[5:0];
+    state = {<<{line[63:6]}};
     return payload;
   endfunction
 

@@ -64,6 +64,7 @@ package cdf_tb_pkg;
     bit          has_alternatives;
     logic [7:0]  checked_towers;
     logic [7:0]  lost_towers;
+    logic [7:0]  timeout_towers;
     bit          announced;
     real         announce_time;
 
@@ -74,6 +75,7 @@ package cdf_tb_pkg;
       announce_time = -1.0;
       checked_towers = 8'h00;
       lost_towers = 8'h00;
+      timeout_towers = 8'h00;
       for (int p = 0; p < NUM_PORTS; p++) begin
         sources[p]         = new(p, id);
         check[p]           = CHECK_STRICT;
@@ -818,6 +820,7 @@ package cdf_tb_pkg;
       if (entry.checked_towers[tower])
         fail($sformatf("%s: emitted twice", where));
       entry.checked_towers[tower] = 1;
+      entry.timeout_towers[tower] = trailer[29];
 
       if (count != words.size() - 2)
         fail($sformatf("%s: trailer counts %0d clusters, %0d emitted", where, count, words.size() - 2));
@@ -1075,6 +1078,7 @@ package cdf_tb_pkg;
     longint       marker_pairs;
     longint       words;
     int           events;
+    int           timeouts;
     logic [11:0]  last_event;
 
     function new(int index, scoreboard b);
@@ -1096,6 +1100,8 @@ package cdf_tb_pkg;
       marker_pairs = 0;
       words = 0;
       events = 0;
+      timeouts = 0;
+      last_event = 12'd0;
     endfunction
 
     // Words after a reset of this port or of the core are dropped up to the next header
@@ -1215,6 +1221,8 @@ package cdf_tb_pkg;
           else begin
             event_words.push_back(word);
             events++;
+            if (word[29])
+              timeouts++;
             last_event = word[11:0];
             board.tower_event(port, event_words);
           end

@@ -361,6 +361,8 @@ module cdf_top_tb;
   bit          mon_logging = 0;
   logic [31:0] mon_log[$];
   longint      mon_log_cycle[$];
+  bit          mon_trailer_watch = 0;
+  logic [11:0] mon_trailers[$];
 
   // A broadcast driven at the third edge after core_rst_n rises is sampled in
   // the first cycle after release. Until then every cycle carries a decoy
@@ -394,6 +396,8 @@ module cdf_top_tb;
     else
       bcast_data <= quiet_broadcast ? 16'h0000 : {1'b0, 15'($urandom)};
 
+    if (mon_trailer_watch && mon_data[31:30] == KIND_TRAILER)
+      mon_trailers.push_back(mon_data[11:0]);
     if (mon_logging && mon_data != 32'd0) begin
       mon_log.push_back(mon_data);
       mon_log_cycle.push_back(core_cycle);
@@ -425,14 +429,19 @@ module cdf_top_tb;
   int reg_accesses = 0;
   int reg_idle_cycles = 0;
   bit reg_ack_check = 0;
+  int reg_hold_cycles = 0;
   int reg_high_edges = 0;
+  int reg_low_edges = 0;
   int reg_release_accesses = 0;
 
   always @(posedge reg_clk) begin
     reg_high_edges  <= reg_rst_n ? reg_high_edges + 1 : 0;
+    reg_low_edges   <= reg_rst_n ? 0 : reg_low_edges + 1;
     reg_idle_cycles <= reg_req ? 0 : reg_idle_cycles + 1;
     if (reg_ack_check && reg_rst_n && reg_ack && !reg_req && reg_idle_cycles > 4)
       fail("reg_ack high without a request");
+    if (reg_ack_check && !reg_rst_n && reg_low_edges >= 2 && reg_ack)
+      fail("reg_ack high during a register reset");
   end
 
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
@@ -467,6 +476,14 @@ module cdf_top_tb;
       end
     end
     read_data = reg_rdata;
+
+    // A slow host keeps the request up after the acknowledge, which must
+    // hold with its data until the request falls
+    for (int k = 0; k < reg_hold_cycles && done && reg_rst_n; k++) begin
+      @(posedge reg_clk);
+      if (reg_rst_n && (!reg_ack || reg_rdata !== read_data))
+        fail($sformatf("reg_ack %b, reg_rdata %h while the request to %h is held", reg_ack, reg_rdata, address));
+    end
     reg_req <= 1'b0;
     if (done) begin
       if (write && read_data != 32'h0)
@@ -486,9 +503,10 @@ module cdf_top_tb;
     reg_access(1'b1, address, data, unused, done);
   endtask
 
+  // A read carries random write data, which must change nothing
   task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
     bit done;
-    reg_access(1'b0, address, 32'h0, data, done);
+    reg_access(1'b0, address, $urandom, data, done);
   endtask
 
   task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected, input string name);
@@ -1590,19 +1608,19 @@ module cdf_top_tb;
     load_tables();
 
     // Table words whose indices differ in one bit, so that a stuck address
-    // bit makes two of them share a word: words 0 and 1 of every port, and
-    // word 0 and each power of two on port 3
+    // bit makes two of them share a word: words 0, 1 and 128 of every port,
+    // and word 0 and each power of two on port 3
     for (int p = 0; p < NUM_PORTS; p++)
-      for (int k = 0; k < (p == 3 ? 9 : 2); k++) begin
+      for (int k = 0; k < (p == 3 ? 9 : 3); k++) begin
         logic [7:0] index;
-        index = k == 0 ? 8'h00 : 8'(1 << (k - 1));
+        index = k == 0 ? 8'h00 : p != 3 && k == 2 ? 8'h80 : 8'(1 << (k - 1));
         reg_write(table_address(p, index), {8'(p), index, 8'(k), ~index});
         model.write_table_word(p, index, {8'(p), index, 8'(k), ~index});
       end
     for (int p = 0; p < NUM_PORTS; p++)
-      for (int k = 0; k < (p == 3 ? 9 : 2); k++) begin
+      for (int k = 0; k < (p == 3 ? 9 : 3); k++) begin
         logic [7:0] index;
-        index = k == 0 ? 8'h00 : 8'(1 << (k - 1));
+        index = k == 0 ? 8'h00 : p != 3 && k == 2 ? 8'h80 : 8'(1 << (k - 1));
         reg_expect(table_address(p, index), {8'(p), index, 8'(k), ~index}, $sformatf("table word %h of port %0d", index, p));
       end
 
@@ -1611,6 +1629,20 @@ module cdf_top_tb;
     reg_expect(REG_TIMEOUT, 32'h0000_0123, "TIMEOUT after writing ABCD0123");
     reg_write(REG_MON_SELECT, 32'hFFFF_FFE5);
     reg_expect(REG_MON_SELECT, 32'h0000_0005, "MON_SELECT after writing FFFFFFE5");
+    begin
+      bit done;
+      reg_access(1'b0, REG_MON_SELECT, 32'h0000_001A, value, done);
+      reg_access(1'b0, REG_TIMEOUT, 32'h0000_0013, value, done);
+      reg_write(table_address(1, 8'h00), 32'h0000_0011);
+      model.write_table_word(1, 8'h00, 32'h0000_0011);
+      reg_write(port_register(1, FRAMING_ERRORS), 32'h0000_0011);
+    end
+    reg_expect(REG_MON_SELECT, 32'h0000_0005, "MON_SELECT after reads and writes of other registers");
+    reg_hold_cycles = 3;
+    reg_write(REG_TIMEOUT, 32'd777);
+    reg_expect(REG_TIMEOUT, 32'd777, "TIMEOUT read by a host that holds its request");
+    reg_hold_cycles = 0;
+    reg_write(REG_TIMEOUT, 32'h0000_0123);
     reg_write(REG_MON_SELECT, 32'd0);
     reg_write(port_register(3, AM_INTERVAL), 32'hFFFF_0100);
     reg_expect(port_register(3, AM_INTERVAL), 32'h0000_0100, "AM_INTERVAL of port 3 after writing FFFF0100");
@@ -2082,6 +2114,7 @@ module cdf_top_tb;
   task automatic test_reset_core();
     int          intervals[NUM_PORTS];
     logic [31:0] value;
+    longint      quiet_pairs[NUM_PORTS];
     default_intervals(intervals);
     bring_up(1, intervals);
 
@@ -2131,7 +2164,10 @@ module cdf_top_tb;
     end
     stop_paced(3000);
 
-    // Core reset swept across a register read, on quiet links
+    // Core reset swept across a register read, on quiet links. No tower has
+    // anything to send, so no lane may carry a data block meanwhile.
+    for (int p = 0; p < NUM_PORTS; p++)
+      quiet_pairs[p] = receivers[p].data_pairs;
     for (int k = 0; k < 6; k++) begin
       logic [31:0] read_value;
       reg_write(REG_TIMEOUT, 32'(700 + k));
@@ -2153,6 +2189,10 @@ module cdf_top_tb;
       reg_expect(REG_ID, DESIGN_ID, "ID after a core reset");
     end
     reg_expect(REG_TIMEOUT, 32'd1024, "TIMEOUT after the core resets");
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (receivers[p].data_pairs != quiet_pairs[p])
+        fail($sformatf("port %0d sent %0d data blocks across core resets on quiet links", p,
+                       receivers[p].data_pairs - quiet_pairs[p]));
 
     // Traffic again after the sweep
     wait_next_markers();
@@ -2322,10 +2362,11 @@ module cdf_top_tb;
     end
 
     // Bursts that fill a buffer exactly. From a marker pair on, one lane of
-    // every port runs 30 blocks behind the other, whose buffer then holds that
-    // marker and the 23 rows of one event behind it until their partners
-    // arrive. The lanes change roles at the next marker pair and are back in
-    // step from the one after.
+    // every port runs 30 blocks behind the other. Its partner holds that
+    // marker at deskew's head and the 24 rows of one event behind it in its
+    // EB_DEPTH entries, and keeps receiving idle blocks while it is full,
+    // which must not reach an entry. The lanes change roles at the next
+    // marker pair and are back in step from the one after.
     begin
       event_entry bursts[2];
       int         waiting;
@@ -2333,7 +2374,7 @@ module cdf_top_tb;
         bursts[k] = plan.create_event(id + k);
         for (int p = 0; p < NUM_PORTS; p++) begin
           bursts[k].sources[p].clusters.delete();
-          for (int c = 0; c < 4 * (EB_DEPTH - 1) - 2; c++)
+          for (int c = 0; c < 4 * EB_DEPTH - 2; c++)
             plan.add_cluster(bursts[k], p, plan.module_any(p));
           plan.build_items(bursts[k], p);
         end
@@ -2548,6 +2589,341 @@ module cdf_top_tb;
   endtask
 
   // ==========================================================================
+  // Run: tower decisions in the cases that the protocol models found
+  // ==========================================================================
+  // Every transmit reset held, so that no tower can emit and its job queue
+  // and regions fill, or released on one edge
+  task automatic hold_transmit(input bit hold);
+    if (!hold) begin
+      @(posedge tx_clk[0]);
+      #0.8;
+    end
+    for (int p = 0; p < NUM_PORTS; p++)
+      tx_rst_n[p] = !hold;
+  endtask
+
+  // Count the copies of one source's event as late at every tower
+  function automatic void expect_late(source_event record);
+    for (int t = 0; t < NUM_TOWERS; t++) begin
+      cluster_t kept[$];
+      bit       overflow;
+      model.tower_copies(record, t, kept, overflow);
+      board.late_expected[t] += kept.size();
+    end
+  endfunction
+
+  // An event whose items of one port are taken out to be sent later
+  function automatic event_entry event_without(input int id, input int port, ref stream_item_t items[$]);
+    event_entry entry;
+    entry = plan.create_event(id);
+    items = entry.items[port];
+    entry.items[port].delete();
+    return entry;
+  endfunction
+
+  task automatic push_items(input int port, input stream_item_t items[$]);
+    foreach (items[i])
+      sources[port].push(items[i]);
+  endtask
+
+  task automatic push_empty_event(input int port, input logic [11:0] id);
+    sources[port].push('{ITEM_WORD, id, header_word(id, 12'($urandom))});
+    sources[port].push('{ITEM_WORD, id, trailer_word(id)});
+  endtask
+
+  task automatic expect_whole(input int first, input int last, input string name);
+    for (int id = first; id <= last; id++)
+      if (plan.get(id).checked_towers != 8'hFF)
+        fail($sformatf("%s: event %0d emitted by towers %b only", name, id & 'hFFF, plan.get(id).checked_towers));
+  endtask
+
+  // Expiry sweep: the trailer leaves SWEEP_EDGES lane edges after the sweep
+  // starts and reaches the ingress about SWEEP_LINK_CYCLES later
+  localparam int SWEEP_TRIALS      = 16;
+  localparam int SWEEP_TIMEOUT     = 120;
+  localparam int SWEEP_PORT        = 4;
+  localparam int SWEEP_LINK_CYCLES = 17;
+  localparam int SWEEP_EDGES       = 16;
+
+  task automatic test_decisions();
+    int           intervals[NUM_PORTS];
+    int           id;
+    event_entry   entry;
+    stream_item_t held[$];
+    default_intervals(intervals);
+    bring_up(1, intervals);
+    load_spread_words(1'b0);
+    plan.profile = PROFILE_PACED;
+    plan.paced_clusters = 8;
+    plan.announce_on_header = 0;
+    first_event = $urandom_range(4095);
+    id = first_event;
+    all_towers_expect(id);
+
+    // Late descriptor at the head while the timeout decides. With the
+    // egress held, the job queue fills with one whole event and the
+    // timed-out event N - 1, so the late descriptor of port 3 for N - 1
+    // still waits at the head, with port 3's descriptor for N behind it,
+    // when N times out for want of port 6. Port 3 must be included in N.
+    reg_write(REG_TIMEOUT, 32'd300);
+    hold_transmit(1);
+    release_event(paced_event(id));
+    entry = event_without(id + 1, 3, held);
+    entry.check[3] = CHECK_EXCLUDED;
+    entry.timeout = TIMEOUT_YES;
+    expect_late(entry.sources[3]);
+    release_event(entry);
+    wait_core(500);
+    push_items(3, held);
+    entry = event_without(id + 2, 6, held);
+    entry.sources[6].sent = 0;
+    entry.check[6] = CHECK_EXCLUDED;
+    entry.timeout = TIMEOUT_YES;
+    release_event(entry);
+    wait_core(500);
+    hold_transmit(0);
+    wait_drain(id + 2, 4000);
+    expect_whole(id, id + 2, "late descriptor at the timeout");
+
+    // Port 6 ends its absence ahead of the others
+    id += 3;
+    entry = event_without(id, 6, held);
+    push_items(6, held);
+    wait_core(200);
+    release_event(entry);
+    wait_drain(id, 3000);
+    id++;
+
+    // Region credits return only as clusters are read. With the egress held,
+    // port 2 fills its region in every tower with event K, and the 12
+    // clusters of K + 1 that follow must wait in its queue. Port 5 then
+    // sends an old event, whose discard must wait behind the reads of K.
+    reg_write(REG_TIMEOUT, 32'd1000);
+    hold_transmit(1);
+    entry = paced_event(id);
+    entry.sources[2].clusters.delete();
+    for (int c = 0; c < REGION_CLUSTERS; c++)
+      plan.add_cluster(entry, 2, plan.all_tower_module);
+    plan.build_items(entry, 2);
+    release_event(entry);
+    wait_core(400);
+    begin
+      event_entry old;
+      plan.set_default_check(CHECK_EXCLUDED);
+      old = plan.create_event(id - 1000);
+      plan.set_default_check(CHECK_STRICT);
+      old.sources[5].clusters.delete();
+      for (int c = 0; c < 4; c++)
+        plan.add_cluster(old, 5, plan.all_tower_module);
+      plan.build_items(old, 5);
+      expect_late(old.sources[5]);
+      push_items(5, old.items[5]);
+    end
+    entry = paced_event(id + 1);
+    entry.sources[2].clusters.delete();
+    for (int c = 0; c < 12; c++)
+      plan.add_cluster(entry, 2, plan.all_tower_module);
+    plan.build_items(entry, 2);
+    release_event(entry);
+    wait_core(300);
+    hold_transmit(0);
+    wait_drain(id + 1, 4000);
+    expect_whole(id, id + 1, "region credits");
+    id += 2;
+
+    // Descriptor written in the expiry cycle. Port 4 sends its part of
+    // event E as one row, so that its trailer reaches the ingress near the
+    // timeout, swept one core cycle at a time across it. E must either include it
+    // whole without the timeout flag, or leave it out with the flag and
+    // count its clusters late. Its part of E + 1 follows 60 cycles behind
+    // the others, and E + 1 must include it: port 4 never stays absent.
+    reg_write(REG_TIMEOUT, 32'(SWEEP_TIMEOUT));
+    plan.paced_clusters = 4;
+    mon_select(1 + SWEEP_PORT);
+    begin
+      int arrival[SWEEP_TRIALS];
+      bit included[SWEEP_TRIALS];
+      int latest_in;
+      int earliest_out;
+      int hits;
+      int timeouts;
+      string trace;
+      latest_in = -1;
+      earliest_out = 1 << 30;
+      timeouts = 0;
+      for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
+        event_entry   race;
+        event_entry   next;
+        stream_item_t race_items[$];
+        stream_item_t next_items[$];
+        logic [31:0]  trailer;
+        longint       announced;
+        real          send_at;
+        race = event_without(id, SWEEP_PORT, race_items);
+        race.sources[SWEEP_PORT].clusters.delete();
+        for (int c = 0; c < 2; c++)
+          plan.add_cluster(race, SWEEP_PORT, plan.module_any(SWEEP_PORT));
+        plan.build_items(race, SWEEP_PORT);
+        race_items = race.items[SWEEP_PORT];
+        race.items[SWEEP_PORT].delete();
+        race.check[SWEEP_PORT] = CHECK_LOSSY;
+        race.timeout = TIMEOUT_ANY;
+        next = event_without(id + 1, SWEEP_PORT, next_items);
+        trailer = race_items[race_items.size() - 1].value;
+        mon_log.delete();
+        mon_log_cycle.delete();
+        mon_logging = 1;
+        // The trailer is pushed just after a lane 0 edge, so that it leaves in
+        // the next block pair, and the broadcast is placed against that edge
+        @(posedge rx_clk[2 * SWEEP_PORT]);
+        send_at = $realtime + real'(SWEEP_EDGES) * real'(rx_period_fs[2 * SWEEP_PORT]) / 1.0e6;
+        while ($realtime < send_at - real'(SWEEP_TIMEOUT + trial % 8 - 4 - SWEEP_LINK_CYCLES) * core_period_ns)
+          wait_core(1);
+        release_event(race);
+        wait_announced(id);
+        announced = announce_cycle[id & 'hFFF];
+        while ($realtime < send_at - 1.0)
+          wait_core(1);
+        @(posedge rx_clk[2 * SWEEP_PORT]);
+        push_items(SWEEP_PORT, race_items);
+        wait_core(40);
+        release_event(next);
+        wait_core(20);
+        push_items(SWEEP_PORT, next_items);
+        wait_drain(id + 1, 2000);
+        mon_logging = 0;
+
+        arrival[trial] = -1;
+        foreach (mon_log[i])
+          if (mon_log[i] == trailer)
+            arrival[trial] = int'(mon_log_cycle[i] - announced);
+        if (arrival[trial] < 0)
+          fail($sformatf("trailer of port %0d for event %0d not seen on the monitoring bus", SWEEP_PORT, id));
+        included[trial] = race.included_towers[SWEEP_PORT][0];
+        for (int t = 0; t < NUM_TOWERS; t++) begin
+          cluster_t kept[$];
+          bit       overflow;
+          bit       in_event;
+          in_event = race.included_towers[SWEEP_PORT][t];
+          model.tower_copies(race.sources[SWEEP_PORT], t, kept, overflow);
+          if (in_event == race.timeout_towers[t])
+            fail($sformatf("tower %0d event %0d: port %0d %s with the timeout flag %0d", t, id & 'hFFF, SWEEP_PORT,
+                           in_event ? "included" : "left out", race.timeout_towers[t]));
+          if (in_event) begin
+            foreach (kept[i])
+              if (!kept[i].seen[t])
+                fail($sformatf("tower %0d event %0d: cluster %h of port %0d missing", t, id & 'hFFF, kept[i].word,
+                               SWEEP_PORT));
+          end else begin
+            board.late_expected[t] += kept.size();
+            timeouts++;
+          end
+          if (in_event != included[trial])
+            fail($sformatf("event %0d: towers 0 and %0d differ on port %0d", id & 'hFFF, t, SWEEP_PORT));
+        end
+        if (included[trial] && arrival[trial] > latest_in)
+          latest_in = arrival[trial];
+        if (!included[trial] && arrival[trial] < earliest_out)
+          earliest_out = arrival[trial];
+        id += 2;
+      end
+      if (latest_in < 0 || earliest_out == 1 << 30)
+        fail($sformatf("expiry sweep did not cross the timeout: latest arrival kept %0d, earliest left out %0d",
+                       latest_in, earliest_out));
+      else if (latest_in >= earliest_out)
+        fail($sformatf("expiry sweep: a trailer %0d cycles after the broadcast was kept, one at %0d left out",
+                       latest_in, earliest_out));
+      hits = 0;
+      trace = "";
+      foreach (arrival[i]) begin
+        if (arrival[i] == latest_in)
+          hits++;
+        trace = {trace, $sformatf(" %0d%s", arrival[i], included[i] ? "" : "x")};
+      end
+      note($sformatf("expiry sweep: trailers kept up to %0d cycles after the broadcast, left out from %0d, %0d of %0d trials at %0d (arrivals%s)",
+                     latest_in, earliest_out, hits, SWEEP_TRIALS, latest_in, trace));
+      mon_select(0);
+    end
+    for (int t = 0; t < NUM_TOWERS; t++)
+      reg_expect(REG_TOWER_LATE + 16'(t), 32'(board.late_expected[t]), $sformatf("TOWER_LATE[%0d]", t));
+
+    // TOWER_TIMEOUTS past 8192. With TIMEOUT 0 an announced event times out
+    // whenever an enabled source is awaited. Port s sends empty events whose
+    // IDs equal s modulo 8, each one as soon as tower 0 has emitted the one
+    // eight before it. Event N then includes port N mod 8 and times out
+    // waiting for port N - 1, whose next descriptor is still on its way.
+    for (int t = 0; t < NUM_TOWERS; t++)
+      board.checked[t] = 0;
+    reg_write(REG_TIMEOUT, 32'd0);
+    for (int t = 0; t < NUM_TOWERS; t++)
+      reg_write(REG_TOWER_TIMEOUTS + 16'(t), 32'd0);
+    mon_select(9);
+    begin
+      int          base[NUM_TOWERS];
+      logic [11:0] announced;
+      for (int t = 0; t < NUM_TOWERS; t++)
+        base[t] = receivers[t].timeouts;
+      mon_trailers.delete();
+      mon_trailer_watch = 1;
+      for (int p = 0; p < NUM_PORTS; p++)
+        push_empty_event(p, 12'(id + p));
+      announced = 12'(id + 16);
+      plan.announce_queue.push_back(announced);
+      while (receivers[0].timeouts - base[0] < 8300) begin
+        while (mon_trailers.size() > 0) begin
+          logic [11:0] emitted;
+          emitted = mon_trailers.pop_front();
+          push_empty_event(int'(3'(emitted - 12'(id))), emitted + 12'd8);
+          if (12'(announced - emitted) < 12'd8) begin
+            announced = emitted + 12'd16;
+            plan.announce_queue.push_back(announced);
+          end
+        end
+        wait_core(1);
+      end
+      mon_trailer_watch = 0;
+      wait_ports_idle();
+      for (int t = 0; t < NUM_TOWERS; t++)
+        while (receivers[t].last_event != announced)
+          wait_core(8);
+      for (int t = 0; t < NUM_TOWERS; t++) begin
+        int seen;
+        seen = receivers[t].timeouts - base[t];
+        note($sformatf("tower %0d: %0d events closed by the timeout", t, seen));
+        reg_expect(REG_TOWER_TIMEOUTS + 16'(t), 32'(seen > 65535 ? 65535 : seen), $sformatf("TOWER_TIMEOUTS[%0d]", t));
+      end
+      id = announced + 1;
+    end
+    mon_select(0);
+
+    // After a core reset every tower waits for the first broadcast, even
+    // with a whole event from every port queued ahead of it
+    pulse_core_reset(CORE_RESET_NS);
+    for (int t = 0; t < NUM_TOWERS; t++) begin
+      board.checked[t] = 1;
+      board.expect_after_reset(t, id);
+    end
+    wait_next_markers();
+    begin
+      int events_before[NUM_TOWERS];
+      entry = paced_event(id);
+      for (int p = 0; p < NUM_PORTS; p++)
+        push_items(p, entry.items[p]);
+      for (int t = 0; t < NUM_TOWERS; t++)
+        events_before[t] = receivers[t].events;
+      wait_ports_idle();
+      wait_core(300);
+      for (int t = 0; t < NUM_TOWERS; t++)
+        if (receivers[t].events != events_before[t])
+          fail($sformatf("tower %0d emitted %0d events after the core reset before the first broadcast", t,
+                         receivers[t].events - events_before[t]));
+      plan.announce(id);
+      wait_drain(id, 2000);
+      expect_whole(id, id, "first broadcast after a core reset");
+    end
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
   initial begin
@@ -2561,7 +2937,7 @@ module cdf_top_tb;
       late_lane = 0;
     if (!$value$plusargs("ppm=%d", ppm))
       ppm = 0;
-    watchdog_ns = test_name == "registers" || test_name == "counters" ? 90000.0 : 40000.0;
+    watchdog_ns = test_name == "registers" || test_name == "counters" || test_name == "decisions" ? 90000.0 : 40000.0;
 
     model = new();
     plan  = new(model);
@@ -2612,6 +2988,7 @@ module cdf_top_tb;
       "reset_link": test_reset_link();
       "reset_core": test_reset_core();
       "counters":   test_counters();
+      "decisions":  test_decisions();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
