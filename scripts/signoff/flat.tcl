@@ -1,0 +1,100 @@
+# ==============================================================================
+# flat.tcl  Flat timing session of the top and its partitions
+# ==============================================================================
+# One corner and one mode a session. The design's own figures go to
+# CHECK_RESULT, then each measurement script of CHECK_TASKS is sourced in
+# turn and writes its figures to CHECK_RESULT with its name appended.
+
+set corner $::env(CHECK_CORNER)
+set mode   $::env(CHECK_MODE)
+set result [open $::env(CHECK_RESULT).partial w]
+
+proc record {args} {
+    puts $::result [join $args "\t"]
+}
+
+proc ps {seconds} {
+    return [format "%.1f" [sta::time_sta_ui $seconds]]
+}
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+foreach library $::env(CHECK_LIBERTY) { read_liberty $library }
+read_verilog $::env(CHECK_PORT_NETLIST)
+read_verilog $::env(CHECK_TOP_NETLIST)
+link_design cdf_top
+
+set partitions [lsort -dictionary [lmap cell [get_cells -filter "ref_name == cdf_port" *] {get_full_name $cell}]]
+if {![llength $partitions]} { error "flat: the top holds no cdf_port instance" }
+record partitions {*}$partitions
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+read_spef $::env(CHECK_TOP_SPEF)
+foreach partition $partitions {
+    read_spef -path $partition $::env(CHECK_PORT_SPEF)
+}
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+
+# The top's constraints see a partition as a block, so its own crossings
+# are repeated here for every copy, with the top's clock names.
+if {$mode eq "func"} {
+    foreach partition $partitions {
+        if {![regexp {^u_port([0-7])$} $partition -> port]} { error "flat: unexpected partition name $partition" }
+        set gray [get_cells -quiet $partition/*_gray_q*]
+        set meta [get_cells -quiet $partition/*meta_q*]
+        if {[llength $gray] && [llength $meta]} {
+            # Gray pointer datapath bound, as inside the partition
+            set_max_delay 800.0 -ignore_clock_latency -from $gray -to $meta
+            # No hold check across a Gray pointer crossing
+            set_false_path -hold -from $gray -to $meta
+        }
+        foreach {launch capture} [list \
+            p${port}_rx0_clk core_clk   core_clk p${port}_rx0_clk \
+            p${port}_rx1_clk core_clk   core_clk p${port}_rx1_clk \
+            p${port}_tx_clk  core_clk   core_clk p${port}_tx_clk] {
+            # Bounded crossing between unrelated clocks
+            set_max_delay 800.0 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+            # No hold check between unrelated clocks
+            set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+        }
+    }
+}
+
+# Every driven net must carry parasitics, or the figures rest on none.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "flat: no parasitic annotation report"
+}
+record unannotated $unannotated
+foreach line [lrange [split [string trim $annotation] "\n"] 1 10] { record unannotated_driver [string trim $line] }
+
+set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+if {![llength $clocks]} { error "flat: the constraints create no clock" }
+record clocks {*}$clocks
+
+record done
+close $result
+file rename -force $::env(CHECK_RESULT).partial $::env(CHECK_RESULT)
+
+# ------------------------------------------------------------------------------
+# Measurements
+# ------------------------------------------------------------------------------
+# The measurement scripts run at this level and may reuse common names.
+foreach measurement $::env(CHECK_TASKS) {
+    set ::measurement_file $::env(CHECK_RESULT).[file rootname [file tail $measurement]]
+    set result [open $::measurement_file.partial w]
+    source $measurement
+    record done
+    close $result
+    file rename -force $::measurement_file.partial $::measurement_file
+}
