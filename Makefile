@@ -13,8 +13,8 @@ CI_BUILD   ?= build/ci
 
 .PHONY: help
 help:
-	@echo "Flow: port-synth port-floorplan port-place port-views"
-	@echo "      top-synth top-floorplan top-place ci-flow flow-check"
+	@echo "Flow: port-synth port-floorplan port-place port-cts port-grt port-route port-final port-views"
+	@echo "      top-synth top-floorplan top-place top-place-repair top-cts top-grt top-route top-final ci-flow flow-check"
 
 # ==============================================================================
 # Physical flow
@@ -69,6 +69,37 @@ define stage
 	$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3)
 endef
 
+# ------------------------------------------------------------------------------
+# Stages after placement, for either level
+# ------------------------------------------------------------------------------
+# They read flow/LEVEL/backend.mk, which includes config.mk, and a hook file
+# flow/LEVEL/SCRIPT_hooks.tcl where one exists.
+ORFS_BACKEND = $(subst /flow/$(1)/config.mk,/flow/$(1)/backend.mk,$(call ORFS,$(1)))
+BACKEND_TCL := flow/common/stage.tcl
+
+# $(call backend_stage,level,stage,previous stage,script,sdc files)
+define backend_stage
+$(FLOW_BUILD)/$(1)/$(2).hash: $(FLOW_BUILD)/$(1)/$(3).odb FORCE
+	$$(call input_hash,$$< flow/common/$(4).tcl $(BACKEND_TCL) $(wildcard flow/$(1)/$(4)_hooks.tcl) flow/$(1)/backend.mk $(5),)
+$(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).hash
+	mkdir -p $(FLOW_BUILD)/$(1)/reports
+	$$(call ORFS_BACKEND,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/$(4).tcl RUN_LOG_NAME_STEM=$(2)
+endef
+
+# $(call backend_rules,level,sdc files): clock tree to GDS. The GDS is the
+# flow's KLayout merge of the final DEF, which final.tcl leaves in the
+# flow's results folder.
+define backend_rules
+$(call backend_stage,$(1),4_cts,3_place,cts,$(2))
+$(call backend_stage,$(1),5_1_grt,4_cts,global_route,$(2))
+$(call backend_stage,$(1),5_2_route,5_1_grt,detail_route,$(2))
+$(call backend_stage,$(1),6_final,5_2_route,final,$(2))
+$(FLOW_BUILD)/$(1)/6_final.gds: $(FLOW_BUILD)/$(1)/6_final.odb
+	rm -f $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_*.gds
+	$$(call ORFS_BACKEND,$(1)) do-gds
+	cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_final.gds $$@
+endef
+
 FORCE:
 .PHONY: FORCE
 
@@ -78,10 +109,14 @@ FORCE:
 PORT     := $(FLOW_BUILD)/cdf_port
 PORT_SDC := constraints/cdf_port/func.sdc constraints/cdf_port/shift.sdc
 
-.PHONY: port-synth port-floorplan port-place port-views
+.PHONY: port-synth port-floorplan port-place port-cts port-grt port-route port-final port-views
 port-synth:     $(PORT)/1_synth.v
 port-floorplan: $(PORT)/2_floorplan.odb
 port-place:     $(PORT)/3_place.odb
+port-cts:       $(PORT)/4_cts.odb
+port-grt:       $(PORT)/5_1_grt.odb
+port-route:     $(PORT)/5_2_route.odb
+port-final:     $(PORT)/6_final.gds
 port-views:     $(PORT)/views/cdf_port.lef
 
 $(PORT)/1_synth.hash: FORCE
@@ -99,12 +134,14 @@ $(PORT)/3_place.hash: $(PORT)/2_floorplan.odb FORCE
 $(PORT)/3_place.odb: $(PORT)/3_place.hash
 	$(call stage,cdf_port,flow/common/place.tcl,3_place)
 
-$(PORT)/views.hash: $(PORT)/3_place.odb FORCE
-	$(call input_hash,$< flow/common/views.tcl $(COMMON_TCL) $(PORT_SDC),)
+$(eval $(call backend_rules,cdf_port,$(PORT_SDC)))
+
+$(PORT)/views.hash: $(PORT)/6_final.gds FORCE
+	$(call input_hash,$(PORT)/6_final.odb $(PORT)/6_final.spef flow/common/views.tcl $(COMMON_TCL) $(PORT_SDC),)
 $(PORT)/views/cdf_port.lef: $(PORT)/views.hash
 	mkdir -p $(PORT)/views
 	for corner in slow typical fast; do \
-	    VIEW_CORNER=$$corner $(call ORFS,cdf_port) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner; \
+	    VIEW_CORNER=$$corner $(call ORFS_BACKEND,cdf_port) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner; \
 	done
 
 # ------------------------------------------------------------------------------
@@ -113,10 +150,14 @@ $(PORT)/views/cdf_port.lef: $(PORT)/views.hash
 TOP     := $(FLOW_BUILD)/cdf_top
 TOP_SDC := constraints/cdf_top/func.sdc constraints/cdf_top/shift.sdc
 
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place top-place-repair top-cts top-grt top-route top-final
 top-synth:     $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place:     $(TOP)/3_place.odb
+top-cts:       $(TOP)/4_cts.odb
+top-grt:       $(TOP)/5_1_grt.odb
+top-route:     $(TOP)/5_2_route.odb
+top-final:     $(TOP)/6_final.gds
 
 $(TOP)/1_synth.hash: FORCE
 	$(call input_hash,$(TOP_RTL) flow/cdf_top/config.mk flow/cdf_top/synth_canonicalize.tcl,$(DONT_USE))
@@ -132,6 +173,16 @@ $(TOP)/3_place.hash: $(TOP)/2_floorplan.odb FORCE
 	$(call input_hash,$< flow/common/place.tcl flow/common/timing_report.tcl $(COMMON_TCL) $(TOP_SDC),$(PLACE_STOP))
 $(TOP)/3_place.odb: $(TOP)/3_place.hash
 	$(call stage,cdf_top,flow/common/place.tcl,3_place)
+
+# Setup repair on the placed top, as a measurement beside the flow
+top-place-repair: $(TOP)/3_place.odb
+	$(call stage,cdf_top,flow/cdf_top/place_repair.tcl,3_place_repair)
+
+# The partition's views come from PORT_VIEW_DIR and its GDS from beside it.
+# A snapshot of both, kept in the partition's folder layout, lets a new
+# partition run restart the top only when it is taken over.
+$(eval $(call backend_rules,cdf_top,$(TOP_SDC) $(wildcard $(PORT_VIEW_DIR)/*)))
+$(TOP)/6_final.gds: $(wildcard $(PORT_VIEW_DIR)/../6_final.gds)
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -179,6 +230,20 @@ formal:
 bench:
 	signoff run signoff/cdf_top.toml --only lock,design,bench --out build/bench/cdf_top
 
+# Four-state reset run of both synthesized netlists in Icarus; the self-test
+# runs it on a partition copy whose egr_ready register holds its own value
+FOURSTATE_TOP   ?= $(TOP)/1_synth.v
+FOURSTATE_PORT  ?= $(PORT)/1_synth.v
+FOURSTATE_BUILD ?= build/fourstate
+FOURSTATE_ENV    = FOURSTATE_TOP=$(FOURSTATE_TOP) FOURSTATE_PORT=$(FOURSTATE_PORT) FOURSTATE_BUILD=$(FOURSTATE_BUILD)
+
+.PHONY: fourstate fourstate-selftest
+fourstate:
+	$(FOURSTATE_ENV) scripts/sim/fourstate.sh
+
+fourstate-selftest:
+	$(FOURSTATE_ENV) scripts/sim/fourstate.sh --selftest
+
 # ==============================================================================
 # Power
 # ==============================================================================
@@ -201,3 +266,71 @@ power:
 
 power-selftest:
 	PORT_ODB=$(POWER_PORT_ODB) scripts/power/selftest.sh
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+# The project's own checks of what the signoff command does not measure. Each
+# target runs one script on the final databases unless pointed elsewhere, and
+# without extracted SPEF each level's placement parasitics are used.
+CHK_BUILD         ?= build/chk
+CHK_THREADS       ?= 3
+CHK_PORT_ODB      ?= $(PORT)/6_final.odb
+CHK_TOP_ODB       ?= $(TOP)/6_final.odb
+CHK_PORT_NETLIST  ?=
+CHK_TOP_NETLIST   ?=
+CHK_PORT_SPEF_DIR ?=
+CHK_TOP_SPEF_DIR  ?=
+
+CHK_LEVELS = --port-odb $(CHK_PORT_ODB) --top-odb $(CHK_TOP_ODB) --out $(CHK_BUILD)
+CHK_FLAT   = $(CHK_LEVELS) --port-views $(PORT_VIEW_DIR) --jobs $(CHK_THREADS) \
+             $(if $(CHK_PORT_NETLIST),--port-netlist $(CHK_PORT_NETLIST)) \
+             $(if $(CHK_TOP_NETLIST),--top-netlist $(CHK_TOP_NETLIST)) \
+             $(if $(CHK_PORT_SPEF_DIR),--port-spef-dir $(CHK_PORT_SPEF_DIR)) \
+             $(if $(CHK_TOP_SPEF_DIR),--top-spef-dir $(CHK_TOP_SPEF_DIR))
+
+SIGNOFF_CHECKS := flat-timing clock-tree gray-bus slvt-share floorplan-final clock-slew scan-shift
+SIGNOFF_BUILDS ?= port-final port-views top-final
+SIGNOFF_OUT    := build/signoff
+
+.PHONY: signoff signoff-selftest $(SIGNOFF_CHECKS)
+flat-timing:
+	scripts/signoff/flat.py timing $(CHK_FLAT)
+clock-tree:
+	scripts/signoff/flat.py clocks $(CHK_FLAT)
+gray-bus:
+	scripts/signoff/flat.py gray $(CHK_FLAT)
+clock-slew:
+	scripts/signoff/flat.py slew $(CHK_FLAT)
+slvt-share:
+	scripts/signoff/slvt_share.py $(CHK_LEVELS)
+floorplan-final:
+	scripts/signoff/floorplan.py $(CHK_LEVELS)
+scan-shift:
+	scripts/signoff/scan_shift.py $(CHK_LEVELS) --port-views $(PORT_VIEW_DIR) --threads $(CHK_THREADS)
+
+# Rebuilds every level, runs the signoff command on each and then every
+# check above and the power estimate on the final layouts. The flat checks
+# read the netlists and SPEF that the signoff runs extract.
+signoff:
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILDS)
+	mkdir -p $(SIGNOFF_OUT)
+	rm -f $(SIGNOFF_OUT)/summary.txt
+	scripts/signoff/step.sh signoff_cdf_port $(SIGNOFF_OUT)/summary.txt signoff run signoff/cdf_port.toml
+	scripts/signoff/step.sh signoff_cdf_top $(SIGNOFF_OUT)/summary.txt signoff run signoff/cdf_top.toml
+	for check in $(SIGNOFF_CHECKS); do \
+	    scripts/signoff/step.sh $$check $(SIGNOFF_OUT)/summary.txt \
+	        $(MAKE) --no-print-directory $$check \
+	        CHK_PORT_NETLIST=$(SIGNOFF_OUT)/cdf_port/layout/final.v CHK_TOP_NETLIST=$(SIGNOFF_OUT)/cdf_top/layout/final.v \
+	        CHK_PORT_SPEF_DIR=$(SIGNOFF_OUT)/cdf_port/parasitics CHK_TOP_SPEF_DIR=$(SIGNOFF_OUT)/cdf_top/parasitics; \
+	done
+	scripts/signoff/step.sh power $(SIGNOFF_OUT)/summary.txt \
+	    $(MAKE) --no-print-directory power POWER_PORT_ODB=$(PORT)/6_final.odb POWER_TOP_ODB=$(TOP)/6_final.odb
+	@echo "Summary in $(SIGNOFF_OUT)/summary.txt:"
+	@cat $(SIGNOFF_OUT)/summary.txt
+	! grep -q '^FAIL' $(SIGNOFF_OUT)/summary.txt
+
+# The floorplan case puts a wire above M6 into a copy of the placed partition.
+CHK_SELFTEST_ODB ?= $(PORT)/3_place.odb
+signoff-selftest:
+	scripts/signoff/selftest.py --port-odb $(CHK_SELFTEST_ODB) --out $(CHK_BUILD)/selftest

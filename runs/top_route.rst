@@ -36,13 +36,13 @@ clock gate as a register, so each gate level below the root adds its own
 delay. The slow-corner arrivals by the number of gates above a register
 are listed in the following table (ps).
 
-=======================  =========  ======  ======  ======
-Gates above the register Registers  Min     Mean    Max
-=======================  =========  ======  ======  ======
-None                     342        350     386     504
-One                      9,845      474     ~580    751
-Two                      12,312     596     ~700    860
-=======================  =========  ======  ======  ======
+=========================  =========  ======  ======  ======
+Gates above the register   Registers  Min     Mean    Max
+=========================  =========  ======  ======  ======
+None                       342        350     386     504
+One                        9,845      474     576     751
+Two                        12,312     596     699     860
+=========================  =========  ======  ======  ======
 
 The partition pins were reached at 433 to 504 ps (mean 470), the RAM clock
 pins at 542 to 743 ps and the registers at 350 to 864 ps (mean 644), a
@@ -75,7 +75,30 @@ At the fast corner the balanced registers arrive at 410 to 611 ps (mean
 belongs to the sequencers' job registers: their gates hang behind a buffer
 that placement's repair put on the gated clock net (``wire4523``), which the
 first walk of the tree did not count as a tree buffer, so they were never
-levelled. The walk now counts every buffer on a clock net.
+levelled. The walk now counts every buffer on a clock net, and the first
+pass of each level takes 25 ps a stage and the second 20 ps. The third run
+then inserted 4,141 buffers, with the results in the following table
+(core_clk, after balancing and before repair, ps).
+
+==========================  ==================  ==================
+Sinks                       Slow                Fast
+==========================  ==================  ==================
+Registers, min to max       714 to 801          420 to 488
+Registers, mean             776                 447
+Registers, spread           87                  69
+Partition pins              767 to 781          441 to 464
+RAM clock pins              745 to 795          413 to 477
+==========================  ==================  ==================
+
+The skew at the registers is now within the 100 ps of the hierarchy, but
+the insertion is not. The top alone reaches its partition pins at 774 ps
+(slow), against the 300 ps of the plan for the mux and trunk. The levelling
+can only add delay, so the latest gate level sets the insertion of all.
+Before the root buffer the clock took 206 ps at slow (plan: 30 ps),
+because the tree stage had moved the core clock mux from its pin at the
+west edge to x = 138.8 um, and the port's ``BUFx2`` driver then takes
+121 ps into 24.7 fF of wire. The hook now fixes every clock mux in place
+before the tree, which the fourth run confirms (section 4).
 
 The reg_clk tree reaches its 95 registers at 140 to 147 ps (slow) and 73 to
 78 ps (fast). Each receive and transmit clock has one sink, the partition
@@ -83,7 +106,13 @@ pin, reached at 291 to 325 ps (receive) and 367 to 373 ps (transmit) at
 slow, 144 to 189 ps at fast. Most of that is the clock mux (``AO22x2``)
 driving the placed view's pin capacitance of 62.5 fF (receive) and 79.3 fF
 (transmit), which stands for the partition's unbuffered clock net and
-falls once the views are routed.
+falls once the views are routed. The builder leaves these one-sink nets
+unbuffered, so in the fourth run the receive mux drove 65.7 fF with a slew of
+524 ps and the transmit mux 83.7 fF with 698 ps (slow). The hook now puts a
+``BUFx12f`` in front of each of the 24 partition clock pins after the tree.
+In the restarted fourth run the receive clocks then reached their pins at
+137 to 170 ps and the transmit clocks at 160 to 166 ps (slow), 72 to 89 ps
+at fast, still above the top's share of 100 ps.
 
 2.3 Timing after the tree
 -------------------------
@@ -108,8 +137,8 @@ Hold repair inserted 19,211 buffers and still stopped short::
     [WARNING RSZ-0064] Unable to repair all hold checks within margin.
 
 The worst hold path is a scan link (``QN`` to ``SI``) from a merge buffer
-register at 365 ps to a sequencer job register at 607 ps (fast), which the
-walk fix above addresses. Every receive data input misses hold at the
+register at 365 ps to a sequencer job register at 607 ps (fast), one of
+the unlevelled job registers of section 2.2. Every receive data input misses hold at the
 partition pin by 90 to 102 ps at fast, because its data arrives at about
 55 ps while the partition's clock pin is reached at 146 ps through the mux.
 
@@ -124,7 +153,12 @@ The worst setup path before repair was the enable of a branch gate::
 
 A branch gate's clock pin stands about 400 ps above the registers it
 clocks, and the registers that compute its enable arrive with the others,
-so every branch gate enable has one period less about 400 ps.
+so every branch gate enable has about 400 ps less than a period.
+
+With the levelled tree of the third run, hold at fast before repair was
+-94.4 ps (7,933 endpoints, TNS -115,733 ps) against -222.8 ps in the second,
+and setup -501.0 ps on the same branch gate enable. The third run was
+stopped in repair to give its threads to the new RTL (section 4).
 
 The clock tree stage took 57 minutes: 15 for the balancing, about 10 for
 reading the SDC with the tree built, and the rest for repair. The SDC read
@@ -137,8 +171,9 @@ each of its 70 calls.
 3.1 Pin access at the partitions
 --------------------------------
 
-Global routing of the second run could not start, because pin access finds
-no access point for the first signal pin of the partition's abstract::
+Global routing cannot start on the placed database, because pin access
+finds no access point for the first signal pin of the partition's
+abstract::
 
     [ERROR DRT-0073] No access point for u_port0/cfg_ack (cdf_port).
     [ERROR DRT-0073] No access point for u_port1/cfg_ack (cdf_port).
@@ -149,9 +184,86 @@ the cause: pin access failed the same with every special wire removed and
 with the RAMs removed. With the pins of the abstract reordered so that
 ``cfg_addr[0]`` came first, ``cfg_addr[0]`` failed instead. An abstract of
 the same placed partition written without the option passed pin access for
-every pin. The third run uses such an abstract (``build/pdb/port_views_2``),
-with the placed top database rebuilt from its DEF against it, and the
-change of the view writer is noted for the common scripts.
+every pin. The third run uses such an abstract ,
+with the placed top database rebuilt from its DEF against it. The view
+writer now writes the abstract without the option.
 
-4. Not run or not met
+4. New RTL
+==========
+
+The allocation loop round (commit ccd5a6a, placed at -54.9 ps as run 5 of
+the top's timing record) was taken into the fourth run the same way: its
+placed database rebuilt from DEF against the abstract without obstruction
+bloat, and ``make top-route`` from the clock tree on, with the clock muxes
+now fixed in place. The core clock arrivals of that run are listed in the
+following table (ps).
+
+==========================  ===========  ===========  ===========  ===========
+Sinks                       Slow, tree   Slow, level  Fast, tree   Fast, level
+==========================  ===========  ===========  ===========  ===========
+Registers, min to max       316 to 1195  739 to 788   172 to 619   413 to 486
+Registers, mean             636          767          355          434
+Partition pins              392 to 447   757 to 773   249 to 303   427 to 464
+RAM clock pins              480 to 927   741 to 789   275 to 508   414 to 466
+==========================  ===========  ===========  ===========  ===========
+
+With the mux left at its pin the partition pins are reached about 45 ps
+earlier than in the second run before levelling. The levelling inserted
+4,401 buffers. The skew at the registers is 49 ps at slow and 74 ps at
+fast. The latest registers after the tree (1,195 ps) came out earlier after
+levelling, which only adds delay in front of sinks; the cause was not
+traced. reg_clk reaches its registers at 132 to 136 ps (slow).
+
+Before repair, core_clk setup was -324.6 ps (TNS -20,584 ps, 329 endpoints),
+again at a branch gate enable (``g_tower[4].u_sequencer``), and hold at fast
+-111.0 ps (8,919 endpoints). Setup repair then reached -65.1 ps with 3
+endpoints left, all of them branch gate enables::
+
+    final |  14 |  455 |  189 |  0 |  19 |  +0.0% |  -65.143 |  -3620.3 |  -78.3 |  3 | g_port\[4\].u_lookup.u_clock_gate.u_icg/ENA
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 21721 endpoints with hold violations.
+
+Hold repair started from -257.5 ps at a receive data input
+(``u_port2/rx1_data[9]``) and stopped the stage on its buffer limit::
+
+    final |  0 |  20970 |  0 |  +2.2% | -203.718 | -201477.609 | u_port2/rx1_data[9]
+    [INFO RSZ-0032] Inserted 20970 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The receive inputs need delay equal to the clock's arrival at the partition
+pin, which the unbuffered mux made 130 to 270 ps at fast. The fourth run was
+restarted with the buffer after each mux (section 2.2), to bring the clock
+to those pins earlier, and was stopped in its clock tree stage when the
+working session ended, so no figure of it is recorded.
+
+5. Not run or not met
 =====================
+
+The items below were not run or are not met when this record was written.
+
+* No run has reached a routed top. Pin access stops routing on the
+  placed views' abstract, the third run was stopped in repair, and the
+  fourth, restarted after its hold repair ran out of buffers, was stopped
+  in its clock tree stage.
+* A global route of the second run's database (placed abstract with the
+  bloated obstruction, no timing, 2 threads, layer adjustment 0.25 on M2 to
+  M7) was still removing overflow after 26 of its 50 extra iterations and
+  50 minutes, so no overflow figure or congestion map was read.
+* The top's GDS needs the partition's GDS, which did not exist yet.
+* ``signoff run signoff/cdf_top.toml`` was not run, for want of a final
+  database, so no item of it was read and no pending row was written.
+* core_clk insertion: the top reaches its partition pins at about 765 ps
+  (slow) against the 300 ps of the plan for mux and trunk, so the hierarchy
+  total cannot meet 600 ps with any partition tree.
+* Every branch gate's enable has about 400 ps less than a period (section
+  2.3); three of them still missed setup by up to 65.1 ps after repair in
+  the fourth run.
+* The receive data inputs miss hold at the partition pins by 90 to 102 ps
+  at fast with the placed views (second run) and by 204 ps after 20,970
+  hold buffers (fourth run, first attempt).
+* ``scan_en`` reaches 23,109 scan flop pins on one net without a buffer.
+  Both modes hold it constant, so no timing check sees it, but global
+  routing warns (GRT-0281) and must carry it.
+* The receive and transmit clocks reach their partition pins at 137 to 170
+  ps (slow) with the new buffers, against the top's share of 100 ps of the
+  350 ps target.

@@ -125,6 +125,22 @@ from -54 to -183 ps, and an equivalent rewrite moved the result by up to
 50 ps, so placement spread is larger than the remaining gap. Half of the
 loop's delay is its two crossings of the switch strip, driven by x1 cells,
 and placement runs no timing repair. The target of -42 ps at placement is
-therefore missed by 12.9 ps; the clock tree stage repairs setup after the
-tree is built.
+therefore missed by 12.9 ps without repair.
+
+6. Setup repair at placement
+============================
+
+Run 6 took run 5's placed database through ``make top-place-repair``
+(``flow/cdf_top/place_repair.tcl``), which runs ``repair_timing -setup``
+with a 10 ps margin after legalization, legalizes again and reports as the
+placement does. It inserted 18 buffers and changed the threshold voltage of
+2 cells::
+
+    [INFO RSZ-0040] Inserted 18 buffers.
+    [INFO RSZ-0051] Resized 2 instances: 0 up, 0 up match, 0 down, 2 VT
+
+core_clk then meets setup at +9.6 ps with no failing endpoint, reg_clk at
++293.5 ps, and hold with ideal clocks stays at +14.1 ps. The repair is a
+measurement beside the flow: the clock tree stage starts from the
+unrepaired placement and repairs setup once the tree is built.
 

@@ -10,6 +10,30 @@ odb   = "build/flow/cdf_port/6_final.odb"
 gds   = "build/flow/cdf_port/6_final.gds"
 
 # ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+# The floorplan swaps every flop but the synchronizer first stages for a scan
+# flop and the placement stitches the chains, so the final netlist has SE and
+# SI pins and scan port wiring that the RTL lacks.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added after synthesis"
+
+# ------------------------------------------------------------------------------
+# Unread inputs
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["egr_kind",
+          "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]",
+          "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]",
+          "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
+          "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "egr_kind repeats egr_data[31:30], and no register is wider than 16 bits"
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 [[mode]]

@@ -1,0 +1,36 @@
+# ==============================================================================
+# backend.mk  Port partition settings after placement
+# ==============================================================================
+# The stages from the clock tree on read this file in place of config.mk, so
+# that their settings leave synthesis and placement as they are.
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+# LVT buffers up to x12. Against RVT they took the slow core_clk arrivals
+# from 417-556 to 344-459 ps, which the gate enables from ports need.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -root_buf BUFx12_ASAP7_75t_L \
+                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+# The hold margin covers the extraction after routing and the few ps that
+# flat timing at the top reads worse than the block alone.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 8
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+export MIN_CLK_ROUTING_LAYER    = M4
+export ROUTING_LAYER_ADJUSTMENT = 0.25

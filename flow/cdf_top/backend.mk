@@ -1,0 +1,57 @@
+# ==============================================================================
+# backend.mk  Top level settings after placement
+# ==============================================================================
+# The stages from the clock tree on read this file in place of config.mk, so
+# that their settings leave synthesis and placement as they are.
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+# The RAMs have one view, which both corners read.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+# LVT buffers, like the flops, with strong leaves for the 60 ps clock slew
+# limit. The partitions' placed views carry a nonsensical clock tree path
+# (810 ps), so the builder ignores macro insertion delay and the hooks level
+# the sinks instead. Dummy loads are left out because the builder picks them
+# from the fast libraries, whose cells it cannot map to a layout (CTS-0118).
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
+                  -balance_levels -repair_clock_nets -no_insertion_delay -dont_use_dummy_load \
+                  -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L
+
+# Sink balancing: a strong buffer at the sinks and a chain of small ones.
+export CTS_LEAF_BUFFER  = BUFx12f_ASAP7_75t_L
+export CTS_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+
+# Latency from a partition's clock pin to its registers. The placed views are
+# timed with ideal clocks, so it is 0 until the routed views carry the tree.
+export PORT_CORE_CLOCK_LATENCY = 0
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+export MIN_CLK_ROUTING_LAYER    = M4
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+# The partition's layout goes in as a macro, next to the platform's cells.
+# It stands beside the views folder, as in the partition's own build, and
+# KLayout reads the DEF with the partition's abstract among the LEFs.
+export ADDITIONAL_GDS = $(abspath $(PORT_VIEWS)/../6_final.gds)
+ifneq ($(filter do-gds do-klayout do-gds-merged,$(MAKECMDGOALS)),)
+export ADDITIONAL_LEFS += $(PORT_VIEWS)/cdf_port.lef
+endif

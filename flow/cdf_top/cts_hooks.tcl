@@ -1,0 +1,315 @@
+# ==============================================================================
+# cts_hooks.tcl  Top level RAM clock pins, sink balancing, clock report
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Tree walk
+# ------------------------------------------------------------------------------
+# Placement's repair also buffers long gated clock nets, so any buffer on a
+# clock net counts as part of the tree.
+proc clock_tree_buffer {cell} {
+    return [string match BUF* [get_property $cell ref_name]]
+}
+
+proc clock_gate {cell} {
+    return [string match ICG* [get_property $cell ref_name]]
+}
+
+proc clock_loads {net} {
+    return [get_pins -quiet -of_objects $net -filter "direction == input"]
+}
+
+proc output_net {cell} {
+    return [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+}
+
+# Nets of the tree below a net, its own included, down to the next gates
+proc tree_nets {net} {
+    set nets [list]
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        lappend nets $current
+        foreach pin [clock_loads $current] {
+            set cell [get_cells -of_objects $pin]
+            if {[clock_tree_buffer $cell]} { lappend pending [output_net $cell] }
+        }
+    }
+    return $nets
+}
+
+# Sinks of those nets: registers, RAMs, partition pins and further gates
+proc tree_sinks {net} {
+    set sinks [list]
+    foreach current [tree_nets $net] {
+        foreach pin [clock_loads $current] {
+            if {![clock_tree_buffer [get_cells -of_objects $pin]]} { lappend sinks [list $current $pin] }
+        }
+    }
+    return $sinks
+}
+
+# Register and RAM clock pins below a gate, through further gates
+proc gated_sinks {gate} {
+    set found [list]
+    foreach entry [tree_sinks [output_net $gate]] {
+        set pin [lindex $entry 1]
+        set cell [get_cells -of_objects $pin]
+        if {[clock_gate $cell]} {
+            set found [concat $found [gated_sinks $cell]]
+        } else {
+            lappend found $pin
+        }
+    }
+    return $found
+}
+
+# Gates below a net, each with its depth, deepest first
+proc clock_gates_by_depth {net} {
+    set found [list]
+    set pending [list [list $net 0]]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        lassign $current current depth
+        foreach entry [tree_sinks $current] {
+            set cell [get_cells -of_objects [lindex $entry 1]]
+            if {![clock_gate $cell]} continue
+            lappend found [list $cell [expr {$depth + 1}]]
+            lappend pending [list [output_net $cell] [expr {$depth + 1}]]
+        }
+    }
+    return [lsort -integer -decreasing -index 1 $found]
+}
+
+# ------------------------------------------------------------------------------
+# Arrivals
+# ------------------------------------------------------------------------------
+# {corner {clock seconds}} of the late rising arrivals at a clock pin
+proc clock_arrivals {pin} {
+    set found [dict create]
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner clock]} continue
+        dict set found $corner $clock [$path arrival]
+    }
+    $paths finish
+    return $found
+}
+
+proc sink_arrival {pin corner} {
+    set arrivals [clock_arrivals $pin]
+    if {![dict exists $arrivals $corner]} { return "" }
+    return [lindex [dict values [dict get $arrivals $corner]] 0]
+}
+
+# The mean register arrival that a sink stands for. A partition adds its own
+# tree's latency to its pin, and a gate stands for the registers below it.
+proc sink_demand {pin corner} {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq "cdf_port"} {
+        set time [sink_arrival $pin $corner]
+        return [expr {$time eq "" ? "" : $time + $::env(PORT_CORE_CLOCK_LATENCY) * 1e-12}]
+    }
+    if {![clock_gate $cell]} { return [sink_arrival $pin $corner] }
+    set times [list]
+    foreach sink [gated_sinks $cell] {
+        set time [sink_arrival $sink $corner]
+        if {$time ne ""} { lappend times $time }
+    }
+    if {![llength $times]} { return "" }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# ------------------------------------------------------------------------------
+# Sink balancing
+# ------------------------------------------------------------------------------
+# The builder clocks each gate like a register, so every gate level adds its
+# own delay (about 390, 580 and 700 ps at the slow corner below none, one
+# and two gates). Below each gate, deepest first, and then below the root,
+# every sink that arrives early is given a chain of buffers until it meets
+# the latest sink of its net. Sinks of one leaf net that need the same
+# number of stages share a chain.
+proc balance_sinks {nets corner stage} {
+    # Every demand is measured before the first chain goes in, since each
+    # insertion makes the next arrival query time the tree again.
+    set groups [dict create]
+    foreach net $nets {
+        set demands [list]
+        foreach entry [tree_sinks $net] {
+            lassign $entry leaf pin
+            set demand [sink_demand $pin $corner]
+            if {$demand ne ""} { lappend demands [list $leaf $pin $demand] }
+        }
+        if {![llength $demands]} continue
+        set target [tcl::mathfunc::max {*}[lmap entry $demands { lindex $entry 2 }]]
+        foreach entry $demands {
+            lassign $entry leaf pin demand
+            set stages [expr {int(floor(($target - $demand) / $stage))}]
+            if {$stages < 1} continue
+            dict lappend groups [list [get_full_name $leaf] $stages] $pin
+        }
+    }
+
+    set count 0
+    dict for {key pins} $groups {
+        set stages [lindex $key 1]
+        set head [insert_buffer -buffer_cell $::env(CTS_LEAF_BUFFER) -load_pins $pins -buffer_name clkdly]
+        incr count
+        for {set index 1} {$index < $stages} {incr index} {
+            set input [get_pins -of_objects $head -filter "direction == input"]
+            set head [insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins $input -buffer_name clkdly]
+            incr count
+        }
+    }
+    return $count
+}
+
+# Each level gets two passes: the first builds the chains from a stage delay
+# a little above the real one (a BUFx2 stage takes about 19 ps at the slow
+# corner), so that no chain overshoots, and the second measures again and
+# lengthens those still short.
+proc balance_clock_tree {root corner} {
+    set root [get_nets $root]
+    set levels [dict create]
+    foreach entry [clock_gates_by_depth $root] {
+        lassign $entry gate depth
+        dict lappend levels $depth [output_net $gate]
+    }
+    dict set levels 0 [list $root]
+
+    set total 0
+    foreach depth [lsort -integer -decreasing [dict keys $levels]] {
+        set nets [dict get $levels $depth]
+        foreach pass {1 2} stage {25e-12 20e-12} {
+            estimate_parasitics -placement
+            sta::worst_slack_cmd max
+            set count [balance_sinks $nets $corner $stage]
+            utl::report "Clock balance: gate depth $depth, [llength $nets] nets, pass $pass, $count buffers"
+            incr total $count
+        }
+    }
+    estimate_parasitics -placement
+    utl::report "Clock balance: $total buffers in all"
+}
+
+# ------------------------------------------------------------------------------
+# Clock report
+# ------------------------------------------------------------------------------
+proc sink_group {pin} {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master eq "cdf_port"} { return partitions }
+    if {$master in {fakeram7_256x32 fakeregfile_128x64}} { return rams }
+    return registers
+}
+
+# Rising arrival at every register, RAM and partition clock pin, from the
+# late paths at each corner, by clock and sink group
+proc report_clock_arrivals {file title} {
+    sta::worst_slack_cmd max
+    set pins [sta::all_registers -clock_pins]
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == cdf_port"] -filter "direction == input"] {
+        if {[get_property $pin is_clock]} { lappend pins $pin }
+    }
+
+    set times [dict create]
+    foreach pin $pins {
+        set group [sink_group $pin]
+        dict for {corner clocks} [clock_arrivals $pin] {
+            dict for {clock time} $clocks { dict lappend times [list $clock $corner $group] $time }
+        }
+    }
+
+    set out [open $file a]
+    puts $out "\n$title\n[string repeat - [string length $title]]"
+    puts $out [format "%-12s %-6s %-11s %7s %9s %9s %9s %9s" Clock Corner Sinks Count Min Mean Max Spread]
+    foreach key [lsort [dict keys $times]] {
+        lassign $key clock corner group
+        set values [dict get $times $key]
+        set low  [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        puts $out [format "%-12s %-6s %-11s %7d %9.1f %9.1f %9.1f %9.1f" $clock $corner $group [llength $values] \
+            [sta::time_sta_ui $low] [sta::time_sta_ui $mean] [sta::time_sta_ui $high] [sta::time_sta_ui [expr {$high - $low}]]]
+    }
+    close $out
+}
+
+# ------------------------------------------------------------------------------
+# Hooks
+# ------------------------------------------------------------------------------
+# The builder puts RAMs and partitions on one macro tree, which clocks the
+# RAMs well ahead of their registers. Each RAM clock pin is taken off before
+# the tree and hung after it on the leaf of its own net's tree that is
+# nearest to the pin.
+proc cts_before_tree {} {
+    # The tree stage once moved the core clock mux from its pin to the die's
+    # centre, and the 139 um of wire from the pin cost 120 ps at the slow
+    # corner, so the muxes are fixed where placement put them.
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match "u_*_clock_mux.*" [$inst getName]]} { $inst setPlacementStatus FIRM }
+    }
+
+    set ::ram_clocks [list]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni {fakeram7_256x32 fakeregfile_128x64}} continue
+        foreach pin [$inst getITerms] {
+            if {![regexp {^[rw]?clk$} [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+            lappend ::ram_clocks [list $pin [[$pin getNet] getName]]
+            $pin disconnect
+        }
+    }
+    utl::report "Clock tree: [llength $::ram_clocks] RAM clock pins taken off"
+}
+
+proc cts_after_tree {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach entry $::ram_clocks {
+        lassign $entry pin name
+        lassign [$pin getAvgXY] found x y
+        set best [$block findNet $name]
+        set best_distance ""
+        foreach net [tree_nets [get_nets $name]] {
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] driver_x driver_y
+                set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best [sta::sta_to_db_net $net]
+                    set best_distance $distance
+                }
+            }
+        }
+        $pin connect $best
+        utl::report [format "Clock tree: %s/%s on %s, %.1f um from its driver" \
+            [[$pin getInst] getName] [[$pin getMTerm] getName] [$best getName] \
+            [expr {$best_distance eq "" ? 0.0 : $best_distance / double($dbu)}]]
+    }
+
+    # The builder leaves a net with one sink alone, so each receive and
+    # transmit mux drove its partition's clock pin (65 to 84 fF in the placed
+    # views) with slews of 520 to 700 ps at the slow corner.
+    foreach mux [get_cells -quiet u_p*_clock_mux.u_mux] {
+        set loads [clock_loads [output_net $mux]]
+        if {[llength $loads] == 1} {
+            insert_buffer -buffer_cell $::env(CTS_LEAF_BUFFER) -load_pins $loads -buffer_name clkbuf_port
+        }
+    }
+
+    set_propagated_clock [all_clocks]
+    set ::clock_report $::env(STAGE_DIR)/reports/4_cts_clocks.txt
+    file delete $::clock_report
+    estimate_parasitics -placement
+    report_clock_arrivals $::clock_report "Clock arrival after the tree (ps)"
+    balance_clock_tree core_root_clk slow
+    report_clock_arrivals $::clock_report "Clock arrival after sink balancing (ps)"
+}
+
+proc cts_after_repair {} {
+    estimate_parasitics -placement
+    report_clock_arrivals $::clock_report "Clock arrival after repair (ps)"
+    foreach corner {slow fast} {
+        stage_append $::clock_report "Clock skew at $corner" report_clock_skew -setup -scenes $corner -digits 1
+    }
+}

@@ -1,0 +1,34 @@
+# ==============================================================================
+# detail_route.tcl  Detailed routing and antenna check
+# ==============================================================================
+# Hook points (flow/<level>/detail_route_hooks.tcl): detail_route_before,
+# detail_route_after.
+source $::env(FLOW_DIR)/common/stage.tcl
+stage_hooks detail_route
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+stage_load 5_1_grt.odb 1
+set reports $::env(STAGE_DIR)/reports
+if {![grt::have_routes]} { error "detail_route: 5_1_grt.odb holds no global routes" }
+stage_hook detail_route_before
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route \
+    -output_drc      $reports/5_2_route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose         1
+
+check_antennas -report_file $reports/5_2_antennas.txt
+stage_hook detail_route_after
+if {![design_is_routed]} { error "detail_route: nets are left unrouted" }
+
+# ------------------------------------------------------------------------------
+# Outputs
+# ------------------------------------------------------------------------------
+stage_write 5_2_route
