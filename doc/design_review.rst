@@ -12,7 +12,7 @@ Calidris-DF switch core: design review
 The plan was reviewed against the requirements by working concrete cases
 through it. The accepted findings are listed in the following table, with the
 fix that the specification now carries and the test or run that must show it.
-The status column says what has been run so far, on commit 9dc502f: Passed
+The status column says what has been run so far, on commit 3f1ac54: Passed
 means that the named test or run was run and passed, Part that only part of it
 was run, Missed that it was run and did not meet its target, and Open that it
 has not been run. The runs are named as in the
@@ -21,22 +21,22 @@ testbench (``+test=`` names) or by their flow stage.
 ======  ==========================================================  ========  =====================================================  ==============================================  ===========
 Item    Failing case                                                Severity  Fix                                                    Test or run                                     Status
 ======  ==========================================================  ========  =====================================================  ==============================================  ===========
-DR-1    A word-wide transmit FIFO moves 0.26 words per core          High      Rows of four words; both pointers count rows and       ``tower`` run, ``tower_out_per_kcycle``;        Passed
+DR-1    A word-wide transmit FIFO moves 0.26 words per core         High      Rows of four words; both pointers count rows and       ``tower`` run, ``tower_out_per_kcycle``;        Passed
         cycle, and reading it four at a time steps its Gray                   move one code per edge                                 one-bit-per-edge assertions in the RTL
         pointer by two bits
 DR-2    A reset of one side of an asynchronous FIFO leaves the      High      FIFO reset as a unit through a synchronizer on the     ``reset`` run: each reset alone in mid-         Passed
         other pointer standing, so blocks are replayed or lost                other side; the live side holds transfers off          traffic, access right after release
 DR-3    A clock gate that is closed through reset leaves its        High      Synchronized reset ORed into every gate enable         Four-state Icarus run after reset; random-      Part
         registers unknown                                                                                                            start reset run
-DR-4    Trailers dropped in overload, and trailers taking tower      High      Separate trailer queues, never dropped, on a trailer   ``overload`` run; ``tower`` run                 Passed
+DR-4    Trailers dropped in overload, and trailers taking tower     High      Separate trailer queues, never dropped, on a trailer   ``overload`` run; ``tower`` run                 Passed
         input slots                                                           bus beside the crossbar with descriptor credits
-DR-5    Sizing ``EB_DEPTH`` breaks the Gray wrap or the planned      Medium    Depth 16 to 24 only; pointer codes from the middle     Formal proof at every depth 16 to 24;          Passed
+DR-5    Sizing ``EB_DEPTH`` breaks the Gray wrap or the planned     Medium    Depth 16 to 24 only; pointer codes from the middle     Formal proof at every depth 16 to 24;           Passed
         skew                                                                  of the reflected Gray sequence                         ``skew`` run
-DR-6    The receive and transmit floor alone passes 15% of full      High      Entries clocked on their own write, idle blocks not    Idle and workload power on the placed and      Missed
+DR-6    The receive and transmit floor alone passes 15% of full     High      Entries clocked on their own write, idle blocks not    Idle and workload power on the placed and       Missed
         load                                                                  written, configuration gated by strobe, no SLVT in     routed netlists
                                                                               link logic
 DR-7    The partition outline was 49.6% utilized, not 58%           Medium    Outline derived from the area at 58% and 1:1.5         Floorplan check in CI; final utilization        Part
-DR-8    The throughput figures could pass a design that loses       Medium    Full line rate on every lane, towers below full load,  ``workload`` run with scoreboard and drop        Passed
+DR-8    The throughput figures could pass a design that loses       Medium    Full line rate on every lane, towers below full load,  ``workload`` run with scoreboard and drop       Passed
         words                                                                 fail on any loss or drop; tower figure at the egress   counters; ``tower`` run
 ======  ==========================================================  ========  =====================================================  ==============================================  ===========
 
@@ -54,15 +54,15 @@ R2-1    An event of more than 32 clusters from one source to one    High      Co
         tower waits for region space that only its own trailer                discarded, counted and flagged in the trailer
         can free, and all towers stall
 R2-2    A cluster of event N+1 granted while trailer N waits for    High      No cluster behind a trailer requests until the cycle   ``review`` run, full descriptor queue           Passed
-        descriptor room is counted into event N                              after the trailer has left; towers count writes
+        descriptor room is counted into event N                               after the trailer has left; towers count writes
                                                                               between trailers
 R2-3    During a long timeout the four trailer entries fill and     High      A header reserves a trailer entry; with none free the  ``review`` run, silent enabled port             Passed
-        a trailer must be dropped                                            event is discarded, counted and flagged; absent
+        a trailer must be dropped                                             event is discarded, counted and flagged; absent
                                                                               sources are not waited for again
 R2-4    A reset of one domain changes live core logic               High      The far side's reset is synchronized and used          ``reset`` run, reset in each cycle of a         Passed
         asynchronously and leaves its counts inconsistent                     synchronously, clearing every derived count            transfer
 R2-5    Closing a row at each event's end limits a tower to 780     High      A row holds the end of one event and the start of      ``tower`` run with 9-word events                Passed
-        words per 1,000 cycles with 9-word events                            the next; partial rows close only with no word
+        words per 1,000 cycles with 9-word events                             the next; partial rows close only with no word
                                                                               waiting
 R2-6    A bit error in one lane's block misaligns the lanes until   Medium    Idle and error blocks are never written; each entry    ``errors`` run, bit errors in an idle block     Passed
         the next marker                                                       carries its slot number and deskew pairs equal slots   and in a data block's sync header
@@ -76,16 +76,29 @@ The notes below give what each status in the tables above rests on.
 * DR-1: the ``tower`` run gave ``tower_out_per_kcycle`` 1000.00; the
   one-bit-per-edge assertions are in the elastic buffer and transmit FIFO RTL
   and were active in every bench run.
-* DR-3: the random-start reset run passes. The four-state Icarus run is not
-  written yet, because Icarus does not compile ``cdf_elastic_buffer`` and
-  ``cdf_tx_fifo`` as they stand.
+* DR-3: the random-start reset run passes. The four-state Icarus run
+  (``make fourstate``) simulates the synthesized netlists of commit 6327866,
+  since Icarus does not compile ``cdf_elastic_buffer`` and ``cdf_tx_fifo`` as
+  RTL. No control output was unknown in any of its 3,639 samples after power-up
+  and after each reset alone, which is the test of this item. The run still
+  fails, because 7,227 of 68,010 registers, all data and qualifier registers
+  without a reset (descriptor and source queue entries, crossbar trailer
+  registers, egress and configuration data), stay unknown after power-up. The
+  architecture gives every register outside the synchronizers a synchronous
+  reset, so the RTL departs from it there, and that stays open.
 * DR-5: the SBY proof (abc pdr) passes at every depth from 16 to 24, and the
   ``skew`` runs absorb 16 blocks, ``EB_DEPTH`` 24 minus 8, in both directions.
 * DR-6: the estimate on the placed netlists (``runs/power_placed.rst``) gives
   31.8% in the partition and 15.7% for eight partitions and the top, so the
   item is run and not met.
 * DR-7: the floorplan check in CI holds the placed partition to the outline
-  rule and 1:1.5; the final utilization waits for a routed run.
+  rule and 1:1.5. After the clock tree and global route the standard cells
+  with taps fill 58.9% of the core (``runs/port_route.rst``); the final
+  utilization waits for a routed run.
+* M-2 to M-4: the ``decisions`` run drives each counterexample at the ports.
+  M-2 and M-3 are hit by construction at every tower. M-4 sweeps the
+  trailer's arrival over 16 offsets around the expiry and hits the expiry
+  cycle 3 times and the decision cycle twice.
 * R2-4: the ``reset_link`` run asserts every receive and transmit reset across
   16 clock offsets of a transfer under traffic, and ``reset_core`` does the
   same for the core and register resets.
@@ -100,12 +113,12 @@ as a model variant that must fail.
 ======  ==========================================================  ========  =====================================================  ==============================================  ===========
 Item    Failing case                                                Severity  Fix                                                    Test or run                                     Status
 ======  ==========================================================  ========  =====================================================  ==============================================  ===========
-M-1     With every source absent, a tower emits unannounced events  High      Complete only if announced or some descriptor queue    ``make model``, ``messages_unannounced``         Passed
-        every few cycles and discards late data                              holds an entry
-M-2     A timeout decides while a late descriptor is at the head,   Medium    Late descriptors are taken before any decision,        ``make model``, ``messages_timeout_late``;      Part
-        so a delivered source is left out                                     the timeout's included                                 bench test not written
-M-3     Returning region credits when a descriptor is taken frees   High      Credits return as clusters are read; discards wait     ``make model``, ``messages_take_early``;        Part
-        slots that are still unread                                           behind reads                                           bench test not written
-M-4     A descriptor written in the expiry cycle leaves its source  Medium    Such a descriptor counts as arrived                    ``make model``, ``sequencer_absent_race``;      Part
-        absent                                                                                                                       bench test not written
+M-1     With every source absent, a tower emits unannounced events  High      Complete only if announced or some descriptor queue    ``make model``, ``messages_unannounced``        Passed
+        every few cycles and discards late data                               holds an entry
+M-2     A timeout decides while a late descriptor is at the head,   Medium    Late descriptors are taken before any decision,        ``make model``, ``messages_timeout_late``;      Passed
+        so a delivered source is left out                                     the timeout's included                                 ``decisions`` run
+M-3     Returning region credits when a descriptor is taken frees   High      Credits return as clusters are read; discards wait     ``make model``, ``messages_take_early``;        Passed
+        slots that are still unread                                           behind reads                                           ``decisions`` run
+M-4     A descriptor written in the expiry cycle leaves its source  Medium    Such a descriptor counts as arrived                    ``make model``, ``sequencer_absent_race``;      Passed
+        absent                                                                                                                       ``decisions`` run, 16 offsets
 ======  ==========================================================  ========  =====================================================  ==============================================  ===========

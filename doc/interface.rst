@@ -112,14 +112,14 @@ The address map is listed in the following table. Addresses are word
 addresses. A read of an unmapped address returns 0, and a write to it or to a
 read-only register is ignored, with ``reg_ack`` as usual.
 
-===================  ==========================================================
-Address              Contents
-===================  ==========================================================
-0x0000 to 0x00FF     Global registers and top-level counters (section 4)
-0x1000 + 0x40 p + a  Register a (0 to 63) of port partition p, over its ``cfg_``
-                     bus (section 5)
-0x8000 + 0x100 p + i Word i (0 to 255) of port p's module-to-tower table
-===================  ==========================================================
+====================  ==========================================================
+Address               Contents
+====================  ==========================================================
+0x0000 to 0x00FF      Global registers and top-level counters (section 4)
+0x1000 + 0x40 p + a   Register a (0 to 63) of port partition p, over its ``cfg_``
+                      bus (section 5)
+0x8000 + 0x100 p + i  Word i (0 to 255) of port p's module-to-tower table
+====================  ==========================================================
 
 A table word holds the masks of modules 4i to 4i + 3, module 4i in bits [7:0].
 A table access waits for a cycle in which no cluster reads the table (see the
@@ -134,25 +134,25 @@ are 16 bits wide and stop at 0xFFFF; those marked wrap are 32 bits wide and
 wrap to 0. Any write to a counter clears it. A hardware increment in the same
 cycle as the clearing write is kept, so the counter then reads 1.
 
-=========  ======================  ====  =======  =================================================
-Address    Name                    Type  Reset    Function
-=========  ======================  ====  =======  =================================================
-0x0000     ``ID``                  RO    0xCDF00001  Design identifier
-0x0001     ``SOURCE_ENABLE``       RW    0xFF     [7:0] ports whose ingress is taken in and waited for
-0x0002     ``TOWER_ENABLE``        RW    0xFF     [7:0] towers that receive copies and trailers
-0x0003     ``TIMEOUT``             RW    1024     [15:0] event timeout in core cycles
-0x0004     ``MON_SELECT``          RW    0        [4:0] monitoring bus source
-0x0005     ``BCAST_STATUS``        RO    0        [16] a broadcast was seen, [11:0] last event ID
-0x0010+p   ``SOURCE_WORDS[p]``     wrap  0        Words taken in from port p
-0x0018+p   ``SOURCE_DROPS[p]``     sat   0        Clusters dropped, cluster queue full
-0x0020+p   ``SOURCE_SKIPPED[p]``   sat   0        Events discarded, no trailer entry free
-0x0028+p   ``SOURCE_UNROUTED[p]``  sat   0        Clusters discarded with an empty tower mask
-0x0030+p   ``SOURCE_OVERFLOWS[p]`` sat   0        Copies discarded beyond 32 of one event to one tower
-0x0040+t   ``TOWER_EVENTS[t]``     wrap  0        Events emitted by tower t
-0x0048+t   ``TOWER_TIMEOUTS[t]``   sat   0        Events closed by the timeout
-0x0050+t   ``TOWER_LATE[t]``       sat   0        Late clusters discarded
-0x0058+t   ``TOWER_WORDS[t]``      wrap  0        Words emitted by tower t
-=========  ======================  ====  =======  =================================================
+=========  =======================  ====  ==========  =================================================
+Address    Name                     Type  Reset       Function
+=========  =======================  ====  ==========  =================================================
+0x0000     ``ID``                   RO    0xCDF00001  Design identifier
+0x0001     ``SOURCE_ENABLE``        RW    0xFF        [7:0] ports whose ingress is taken in and waited for
+0x0002     ``TOWER_ENABLE``         RW    0xFF        [7:0] towers that receive copies and trailers
+0x0003     ``TIMEOUT``              RW    1024        [15:0] event timeout in core cycles
+0x0004     ``MON_SELECT``           RW    0           [4:0] monitoring bus source
+0x0005     ``BCAST_STATUS``         RO    0           [16] a broadcast was seen, [11:0] last event ID
+0x0010+p   ``SOURCE_WORDS[p]``      wrap  0           Words taken in from port p
+0x0018+p   ``SOURCE_DROPS[p]``      sat   0           Clusters dropped, cluster queue full
+0x0020+p   ``SOURCE_SKIPPED[p]``    sat   0           Events discarded, no trailer entry free
+0x0028+p   ``SOURCE_UNROUTED[p]``   sat   0           Clusters discarded with an empty tower mask
+0x0030+p   ``SOURCE_OVERFLOWS[p]``  sat   0           Copies discarded beyond 32 of one event to one tower
+0x0040+t   ``TOWER_EVENTS[t]``      wrap  0           Events emitted by tower t
+0x0048+t   ``TOWER_TIMEOUTS[t]``    sat   0           Events closed by the timeout
+0x0050+t   ``TOWER_LATE[t]``        sat   0           Late clusters discarded
+0x0058+t   ``TOWER_WORDS[t]``       wrap  0           Words emitted by tower t
+=========  =======================  ====  ==========  =================================================
 
 Changes of ``SOURCE_ENABLE`` and ``TOWER_ENABLE`` take effect on the next word
 boundary of each stream. They are meant to be set while the links are idle;

@@ -79,14 +79,14 @@ own synchronizer (two cycles), the clock gate enable latency (one cycle), the
 synchronizer of every far side that it must reach (three far cycles) and three
 cycles of the slowest clock of every FIFO that it clears, rounded up.
 
-===============  ==============  ==========================================
-Reset            Minimum (ns)    Slowest far side
-===============  ==============  ==========================================
-``core_rst_n``   100             ``reg_clk``, 3 cycles (75 ns)
-``pN_rxL_rst_n`` 40              ``pN_rxL_clk`` itself, 6 cycles (38.4 ns)
-``pN_tx_rst_n``  20              ``pN_tx_clk`` itself, 6 cycles (19.2 ns)
-``reg_rst_n``    100             ``reg_clk`` itself, 4 cycles
-===============  ==============  ==========================================
+================  ==============  ==========================================
+Reset             Minimum (ns)    Slowest far side
+================  ==============  ==========================================
+``core_rst_n``    100             ``reg_clk``, 3 cycles (75 ns)
+``pN_rxL_rst_n``  40              ``pN_rxL_clk`` itself, 6 cycles (38.4 ns)
+``pN_tx_rst_n``   20              ``pN_tx_clk`` itself, 6 cycles (19.2 ns)
+``reg_rst_n``     100             ``reg_clk`` itself, 4 cycles
+================  ==============  ==========================================
 
 What the rest of the design sees while one domain alone is in reset is listed
 in the following table.
@@ -492,38 +492,38 @@ macro as ``u_macro``.
 The signals between the top's units are listed in the following table. All
 are registered at their source unless the table says otherwise.
 
-===========================  ===========================  ============================================
-From, to                     Signals                      Meaning
-===========================  ===========================  ============================================
-Lookup p to source queue p   ``valid``, ``kind``,         Word at edge 3, with the tower mask for a
+===========================  =============================  ============================================
+From, to                     Signals                        Meaning
+===========================  =============================  ============================================
+Lookup p to source queue p   ``valid``, ``kind``,           Word at edge 3, with the tower mask for a
                              ``data[29:0]``, ``mask[7:0]``  cluster (combinational from the table RAM)
-Source queue s to            ``request[7:0]``             Head cluster's remaining mask, 0 while
-allocators                                                blocked; registered
-Allocator t to source        ``grant[7:0]``               One-hot over sources, combinational
+Source queue s to            ``request[7:0]``               Head cluster's remaining mask, 0 while
+allocators                                                  blocked; registered
+Allocator t to source        ``grant[7:0]``                 One-hot over sources, combinational
 queues
-Source queue s to crossbar   ``head_data[29:0]``          The cluster that requested in the previous
-                                                          cycle, from its slot by a registered one-hot
-                                                          select, in step with the registered grant
-Allocator t to crossbar      ``crossbar_grant[7:0]``      The grant of edge 4, registered, selecting
-                                                          the source of tower t's copy
-Source queue s to trailer    ``trailer_valid``,           Trailer leaving, with event ID, flags and
-bus and allocators           ``trailer_event[11:0]``,     overflow mask
-                             ``trailer_flags[2:0]``,      ([2] truncated, [1] dropped, [0] skipped),
-                             ``trailer_overflow[7:0]``,   and the towers it goes to, taken from
-                             ``trailer_towers[7:0]``      ``TOWER_ENABLE`` with the departure
-Allocator t to source        ``desc_room[7:0]``           Descriptor credit of each source non-zero
+Source queue s to crossbar   ``head_data[29:0]``            The cluster that requested in the previous
+                                                            cycle, from its slot by a registered one-hot
+                                                            select, in step with the registered grant
+Allocator t to crossbar      ``crossbar_grant[7:0]``        The grant of edge 4, registered, selecting
+                                                            the source of tower t's copy
+Source queue s to trailer    ``trailer_valid``,             Trailer leaving, with event ID, flags and
+bus and allocators           ``trailer_event[11:0]``,       overflow mask
+                             ``trailer_flags[2:0]``,        ([2] truncated, [1] dropped, [0] skipped),
+                             ``trailer_overflow[7:0]``,     and the towers it goes to, taken from
+                             ``trailer_towers[7:0]``        ``TOWER_ENABLE`` with the departure
+Allocator t to source        ``desc_room[7:0]``             Descriptor credit of each source non-zero
 queues
-Crossbar to tower t          ``write_valid``,             Edge 5 copy, and each source's trailer bus
-                             ``write_source[2:0]``,       at edge 5
+Crossbar to tower t          ``write_valid``,               Edge 5 copy, and each source's trailer bus
+                             ``write_source[2:0]``,         at edge 5
                              ``write_data[29:0]``,
                              trailer bus of each source
-Sequencer t to allocator t   ``region_return_valid``,     Region credits returned for one source
+Sequencer t to allocator t   ``region_return_valid``,       Region credits returned for one source
                              ``region_return_source``,
                              ``region_return_count[5:0]``
-Sequencer t to allocator t   ``desc_return[7:0]``         One descriptor credit for each set bit
-Sequencer t to partition t   ``egr_valid``, ``egr_kind``, Egress stream
+Sequencer t to allocator t   ``desc_return[7:0]``           One descriptor credit for each set bit
+Sequencer t to partition t   ``egr_valid``, ``egr_kind``,   Egress stream
                              ``egr_data``
-===========================  ===========================  ============================================
+===========================  =============================  ============================================
 
 9.3 Clock gating
 ----------------
