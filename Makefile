@@ -144,6 +144,15 @@ $(PORT)/views/cdf_port.lef: $(PORT)/views.hash
 	    VIEW_CORNER=$$corner $(call ORFS_BACKEND,cdf_port) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner; \
 	done
 
+# Early views from the global route, so that the top can start before the
+# partition is routed
+.PHONY: port-views-early
+port-views-early: $(PORT)/5_1_grt.odb
+	mkdir -p $(PORT)/views_5_1_grt
+	for corner in slow typical fast; do \
+	    VIEW_SOURCE=5_1_grt VIEW_CORNER=$$corner $(call ORFS_BACKEND,cdf_port) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_early_$$corner; \
+	done
+
 # ------------------------------------------------------------------------------
 # Top level
 # ------------------------------------------------------------------------------
@@ -183,6 +192,19 @@ top-place-repair: $(TOP)/3_place.odb
 # partition run restart the top only when it is taken over.
 $(eval $(call backend_rules,cdf_top,$(TOP_SDC) $(wildcard $(PORT_VIEW_DIR)/*)))
 $(TOP)/6_final.gds: $(wildcard $(PORT_VIEW_DIR)/../6_final.gds)
+
+# ------------------------------------------------------------------------------
+# Layout pictures
+# ------------------------------------------------------------------------------
+# The small pictures in runs/ are drawn from each level's final DEF.
+PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+               asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+
+.PHONY: pictures
+pictures: runs/cdf_port_routed.png
+
+runs/cdf_port_routed.png: $(PORT)/6_final.odb
+	$(PYTHON_EXE) scripts/flow/layout_picture.py $(PORT)/orfs/results/asap7/cdf_port/base/6_final.def $@ $(PICTURE_LEFS)
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -632,6 +632,35 @@ send idle and marker blocks, and the core clock runs only in the trunk and
 each unit's free-running branch (section 9.3). The static IR drop is shared
 out as 1% of the supply in the partition and 2% in the top.
 
+11.5 Partition port budgets
+---------------------------
+
+A core-clock path between a partition register and a top register has
+806.7 ps, the period less the setup uncertainty. The path is shared between
+the two levels as listed in the following table. Each share is counted from
+the mean clock arrival at the registers of its own level, and the
+partition's constraints give the top's share as the input or output delay.
+
+========================================  ==========  ================  ==================================
+Partition ports                           Top (ps)    Partition (ps)    Reason for the share
+========================================  ==========  ================  ==================================
+``ing_``, ``egr_ready``, ``cfg_ack``,     550         256.7             Registered outputs, top capture
+``cfg_rdata``                                                           up to half the die away
+``cfg_req``, ``cfg_we``,                  400         406.7             The register bridge is on the
+``cfg_addr``, ``cfg_wdata``                                             east edge
+``egr_valid``, ``egr_kind``,              250         556.7             The tower's output register
+``egr_data``                                                            stands beside the inner edge, and
+                                                                        the gather gate's enable is timed
+                                                                        to its early clock
+========================================  ==========  ================  ==================================
+
+The SerDes ports carry the chip's budgets plus 100 ps for the top's route to
+the outer edge. The top has no register on a receive clock, so its timing
+counts the receive inputs from the clock pin. The partition's flow therefore
+repairs hold on the receive inputs from its clock pin, with 30 ps for the
+top's input buffer, so that the delay of its own receive tree is matched
+inside it.
+
 12. Scan
 ========
 

@@ -65,16 +65,16 @@ name      = "tx*_data*"                # 1.3 ns at the chip pin, 0.1 ns on the t
 output_ns = [0.0, 1.4]
 
 [[timing.port]]
-name     = "egr_valid"                 # from top registers up to half the die away
-input_ns = [0.0, 0.4]
+name     = "egr_valid"                 # from the tower's output register beside the inner edge
+input_ns = [0.0, 0.25]
 
 [[timing.port]]
 name     = "egr_kind*"
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.25]
 
 [[timing.port]]
 name     = "egr_data*"
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.25]
 
 [[timing.port]]
 name     = "cfg_req"

@@ -24,8 +24,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ------------------------------------------------------------------------------
 # Functional mode holds scan_mode low, so every clock comes from its own port.
 set_case_analysis 0 [get_ports scan_mode]
-# Functional mode holds scan_en low, so every scan flop captures D.
-set_case_analysis 0 [get_ports scan_en]
+# Functional mode holds scan_en low, so every scan flop captures D. The flow
+# leaves it free instead, so that its net is buffered and the chain links get
+# hold repair at the functional clocks, which share the scan clock's tree.
+if {[info exists ::flow_constraints] && $::flow_constraints} {
+    # scan_en is static in functional mode, and the shift constraints time it.
+    set_false_path -from [get_ports scan_en]
+} else {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # ------------------------------------------------------------------------------
 # Variation
@@ -51,13 +58,21 @@ source /opt/signoff/sdc.tcl
 # SerDes receive, one lane a clock
 # ------------------------------------------------------------------------------
 # 2.6 ns at the chip's pin and 0.1 ns on the top's route to the outer edge.
-set outside [at_mean_arrival rx0_clk]
-set_input_delay {*}$outside -max 2700.0 [get_ports rx0_data*]
-set_input_delay {*}$outside -min    0.0 [get_ports rx0_data*]
+foreach lane {0 1} {
+    set outside [at_mean_arrival rx${lane}_clk]
+    set_input_delay {*}$outside -max 2700.0 [get_ports rx${lane}_data*]
+    set_input_delay {*}$outside -min    0.0 [get_ports rx${lane}_data*]
+}
 
-set outside [at_mean_arrival rx1_clk]
-set_input_delay {*}$outside -max 2700.0 [get_ports rx1_data*]
-set_input_delay {*}$outside -min    0.0 [get_ports rx1_data*]
+# The top has no register on a receive clock, so its own timing counts these
+# inputs from the clock pin. The flow therefore holds them from the pin too,
+# 30 ps early for the top's input buffer, and the delay that this tree adds
+# is matched inside the partition.
+if {[info exists ::flow_constraints] && $::flow_constraints} {
+    foreach lane {0 1} {
+        set_input_delay -clock rx${lane}_clk -min -30.0 -add_delay [get_ports rx${lane}_data*]
+    }
+}
 
 # ------------------------------------------------------------------------------
 # SerDes transmit
@@ -73,15 +88,21 @@ set_output_delay {*}$outside -min    0.0 [get_ports {tx0_data* tx1_data*}]
 # A path between a partition register and a top register has 806.7 ps, the
 # period less the setup uncertainty. Registered outputs keep 256.7 ps for
 # clock to output and the route to the inner edge, and give the top 550 ps.
-# Inputs come from top registers up to half the die away, so the top takes
-# 400 ps and the partition keeps 406.7 ps to its first register.
+# Configuration inputs come from the register bridge up to half the die away,
+# so the top takes 400 ps and the partition keeps 406.7 ps. Egress inputs
+# come from the tower's output register in the band beside the inner edge, so
+# the top takes 250 ps and the partition keeps 556.7 ps, which the gather
+# branch's gate enable needs from its early clock.
 set outside [at_mean_arrival core_clk]
-set core_outputs [get_ports {ing_valid ing_kind* ing_data* egr_ready cfg_ack cfg_rdata*}]
-set core_inputs  [get_ports {egr_valid egr_kind* egr_data* cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set core_outputs   [get_ports {ing_valid ing_kind* ing_data* egr_ready cfg_ack cfg_rdata*}]
+set config_inputs  [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set egress_inputs  [get_ports {egr_valid egr_kind* egr_data*}]
 set_output_delay {*}$outside -max 550.0 $core_outputs
 set_output_delay {*}$outside -min   0.0 $core_outputs
-set_input_delay  {*}$outside -max 400.0 $core_inputs
-set_input_delay  {*}$outside -min   0.0 $core_inputs
+set_input_delay  {*}$outside -max 400.0 $config_inputs
+set_input_delay  {*}$outside -min   0.0 $config_inputs
+set_input_delay  {*}$outside -max 250.0 $egress_inputs
+set_input_delay  {*}$outside -min   0.0 $egress_inputs
 
 # ------------------------------------------------------------------------------
 # Scan ports

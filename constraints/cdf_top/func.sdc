@@ -28,8 +28,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ------------------------------------------------------------------------------
 # Functional mode holds scan_mode low, so every clock mux passes its port.
 set_case_analysis 0 [get_ports scan_mode]
-# Functional mode holds scan_en low, so every scan flop captures D.
-set_case_analysis 0 [get_ports scan_en]
+# Functional mode holds scan_en low, so every scan flop captures D. The flow
+# leaves it free instead, so that its net is buffered and the chain links get
+# hold repair at the functional clocks.
+if {[info exists ::flow_constraints] && $::flow_constraints} {
+    # scan_en is static in functional mode, and the shift constraints time it.
+    set_false_path -from [get_ports scan_en]
+} else {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # ------------------------------------------------------------------------------
 # Variation

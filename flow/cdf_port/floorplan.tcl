@@ -11,6 +11,8 @@ set stage_dir $::env(STAGE_DIR)
 source $::env(FLOW_DIR)/common/libraries.tcl
 read_verilog $stage_dir/1_synth.v
 link_design cdf_port
+# The constraints' flow branch frees scan_en and holds receive inputs from the pin
+set ::flow_constraints 1
 read_sdc $::env(SDC_FILE)
 
 set block [ord::get_db_block]

@@ -11,6 +11,8 @@ set stage_dir $::env(STAGE_DIR)
 source $::env(FLOW_DIR)/common/libraries.tcl
 read_verilog $stage_dir/1_synth.v
 link_design cdf_top
+# The constraints' flow branch frees scan_en and holds receive inputs from the pin
+set ::flow_constraints 1
 read_sdc $::env(SDC_FILE)
 
 set block [ord::get_db_block]
@@ -156,6 +158,22 @@ source $::env(FLOW_DIR)/cdf_top/pdn.tcl
 # Pins
 # ------------------------------------------------------------------------------
 source $::env(FLOW_DIR)/cdf_top/pins.tcl
+
+# ------------------------------------------------------------------------------
+# Routing over the partitions
+# ------------------------------------------------------------------------------
+# The partitions route up to M6, so the top crosses them on M7 only. M5 stays
+# open for 1 um inside their edges, where the top reaches their pins.
+set tech [ord::get_db_tech]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "cdf_port"} continue
+    set box [$inst getBBox]
+    foreach name {M1 M2 M3 M4 M5 M6} {
+        set inset [expr {$name eq "M5" ? [um 1.0] : 0}]
+        odb::dbObstruction_create $block [$tech findLayer $name] \
+            [$box xMin] [expr {[$box yMin] + $inset}] [$box xMax] [expr {[$box yMax] - $inset}]
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Outputs

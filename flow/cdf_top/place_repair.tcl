@@ -13,6 +13,8 @@ set reports   $stage_dir/reports
 # ------------------------------------------------------------------------------
 source $::env(FLOW_DIR)/common/libraries.tcl
 read_db $stage_dir/3_place.odb
+# The constraints' flow branch frees scan_en and holds receive inputs from the pin
+set ::flow_constraints 1
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)

@@ -36,7 +36,7 @@ stage_report 4_1_tree
 # Timing repair
 # ------------------------------------------------------------------------------
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+stage_repair_hold
 stage_hook cts_after_repair
 
 # ------------------------------------------------------------------------------

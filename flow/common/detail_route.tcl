@@ -9,7 +9,8 @@ stage_hooks detail_route
 # ------------------------------------------------------------------------------
 # Design
 # ------------------------------------------------------------------------------
-stage_load 5_1_grt.odb 1
+# The router needs no propagated timing, whose SDC read takes minutes at the top.
+stage_load 5_1_grt.odb 0
 set reports $::env(STAGE_DIR)/reports
 if {![grt::have_routes]} { error "detail_route: 5_1_grt.odb holds no global routes" }
 stage_hook detail_route_before

@@ -39,7 +39,7 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_de
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+stage_repair_hold
 stage_hook global_route_after_repair
 global_route -start_incremental
 detailed_placement

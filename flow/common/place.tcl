@@ -10,6 +10,8 @@ set stage_dir $::env(STAGE_DIR)
 # ------------------------------------------------------------------------------
 source $::env(FLOW_DIR)/common/libraries.tcl
 read_db $stage_dir/2_floorplan.odb
+# The constraints' flow branch frees scan_en and holds receive inputs from the pin
+set ::flow_constraints 1
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -62,6 +64,12 @@ repair_design
 if {$::env(PLACE_STOP) ne "global"} {
     detailed_placement
     optimize_mirroring
+    check_placement -verbose
+
+    # Setup repair on the legal placement, with a margin for the tree
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 10
+    detailed_placement
     check_placement -verbose
 }
 

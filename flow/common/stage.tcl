@@ -59,10 +59,14 @@ proc stage_load {database tree_built} {
     stage_read_libraries
     read_db $::env(STAGE_DIR)/$database
     set ::clock_tree_built $tree_built
+    set ::flow_constraints 1
     read_sdc $::env(SDC_FILE)
     source $::env(SET_RC_TCL)
     stage_wire_rc
     set_dont_use $::env(DONT_USE_CELLS)
+    # The platform's xp pattern also bars the HB delay cells, which hold
+    # repair needs on the receive inputs.
+    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
     set_thread_count $::env(NUM_CORES)
 }
 
@@ -84,6 +88,16 @@ proc stage_hook {point} {
     if {[llength [info procs ::$point]]} {
         utl::report "Hook $point"
         ::$point
+    }
+}
+
+# Hold repair that reaches its buffer limit (RSZ-0060) ends in an error that
+# would stop the stage without a database, so the stage keeps what was
+# inserted and its report shows the rest.
+proc stage_repair_hold {} {
+    if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+            -setup_margin $::env(SETUP_SLACK_MARGIN)} message]} {
+        utl::report "WARNING hold repair stopped: $message"
     }
 }
 

@@ -7,7 +7,8 @@
 set stage_dir $::env(STAGE_DIR)
 set design    $::env(DESIGN_NAME)
 set corner    $::env(VIEW_CORNER)
-set views     $stage_dir/views
+set source    [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "6_final"}]
+set views     [expr {$source eq "6_final" ? "$stage_dir/views" : "$stage_dir/views_$source"}]
 set libraries [dict get [list \
     slow    $::env(WC_NLDM_LIB_FILES) \
     typical $::env(TC_NLDM_LIB_FILES) \
@@ -17,7 +18,7 @@ set libraries [dict get [list \
 # Design
 # ------------------------------------------------------------------------------
 source $::env(FLOW_DIR)/common/libraries.tcl
-read_db $stage_dir/6_final.odb
+read_db $stage_dir/$source.odb
 
 # Without the driving cell, which write_timing_model would add to every arc
 set ::block_views 1
@@ -25,20 +26,29 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 # The platform's extraction rules hold one RC corner, so every view reads the
-# final SPEF.
-read_spef $stage_dir/6_final.spef
+# final SPEF. Early views, which let the top start before the partition is
+# routed, take the global route's estimate instead.
+if {$source eq "6_final"} {
+    read_spef $stage_dir/6_final.spef
+} else {
+    source $::env(SET_RC_TCL)
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -global_routing
+}
 
 # ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
 file mkdir $views
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
-file copy -force $stage_dir/6_final.spef $views/${design}_$corner.spef
+if {$source eq "6_final"} {
+    file copy -force $stage_dir/6_final.spef $views/${design}_$corner.spef
+}
 if {$corner eq "slow"} {
     # The block's own shapes are its obstructions, because with one rectangle
     # over each occupied layer the top's router found no access to its pins.
     write_abstract_lef $views/$design.lef
-    file copy -force $stage_dir/6_final.v $views/$design.v
+    if {$source eq "6_final"} { file copy -force $stage_dir/6_final.v $views/$design.v }
     foreach mode {func shift} {
         file copy -force [file dirname $::env(SDC_FILE)]/$mode.sdc $views/${design}_$mode.sdc
     }
