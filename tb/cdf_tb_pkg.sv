@@ -759,6 +759,11 @@ package cdf_tb_pkg;
       if (log_egress)
         foreach (words[i])
           egress_log[tower].push_back(words[i]);
+
+      // A disabled tower receives no trailers, so it includes no source
+      if (!model.tower_enable[tower] && words[0][19:12] != 8'h00)
+        fail($sformatf("tower %0d, disabled, emits event %0d with sources %b included", tower, words[0][11:0],
+                       words[0][19:12]));
       if (!checked[tower])
         return;
       if (trace)

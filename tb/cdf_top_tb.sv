@@ -1131,6 +1131,15 @@ module cdf_top_tb;
     for (int p = 0; p < NUM_PORTS; p++)
       if (receivers[p].data_pairs != 0)
         fail($sformatf("port %0d sent %0d data blocks with no events", p, receivers[p].data_pairs));
+
+    // Lane 1 - p mod 2 of every port held in reset. The counters run holds
+    // the other lane, so every lane's reset is seen in LANE_STATUS.
+    for (int p = 0; p < NUM_PORTS; p++)
+      rx_rst_n[2 * p + 1 - p % 2] = 1'b0;
+    #(2.0 * RX_RESET_NS);
+    for (int p = 0; p < NUM_PORTS; p++)
+      reg_expect(port_register(p, LANE_STATUS), p % 2 == 0 ? 32'h43 : 32'h2C,
+                 $sformatf("LANE_STATUS of port %0d with lane %0d in reset", p, 1 - p % 2));
   endtask
 
   // ==========================================================================
@@ -1145,7 +1154,7 @@ module cdf_top_tb;
     first_event = $urandom_range(4095);
     all_towers_expect(first_event);
     start_pull(PROFILE_WORKLOAD, first_event);
-    wait_core(7000);
+    wait_core(2800);
     stop_pull(last);
     wait_drain(last, 4000);
 
@@ -1261,6 +1270,11 @@ module cdf_top_tb;
     int          tail;
     event_entry  entry;
     default_intervals(intervals);
+
+    // Markers at the same place on every port, so that ports sending the
+    // same words deliver them in the same core cycles
+    for (int p = 1; p < NUM_PORTS; p++)
+      sources[p].marker_countdown = sources[0].marker_countdown;
     bring_up(1, intervals);
     reg_write(REG_TIMEOUT, 32'd250);
 
@@ -1413,6 +1427,49 @@ module cdf_top_tb;
       reg_expect(REG_TOWER_LATE + 16'(t), 32'(board.late_expected[t]), $sformatf("TOWER_LATE[%0d]", t));
     end
     check_accounting(8'h7F);
+
+    // Every port sends the same empty events at line rate and in step, and
+    // the egress is held three times, so the trailer queues fill and the
+    // sources skip events until the towers drain them again. Every source
+    // sees the same words in the same cycles and the towers return their
+    // descriptor credits together, so each event must include every source
+    // or none.
+    begin
+      int first;
+      int skipped;
+      first = tail + 5;
+      reg_write(REG_TIMEOUT, 32'd300);
+      plan.paced_clusters = 0;
+      plan.set_default_check(CHECK_LOSSY);
+      plan.open_timeout_window($realtime);
+      start_pull(PROFILE_PACED, first);
+      for (int k = 0; k < 3; k++) begin
+        wait_core(150);
+        hold_transmit(1);
+        wait_core(150);
+        hold_transmit(0);
+      end
+      wait_core(150);
+      stop_pull(last);
+      wait_drain(last, 8000);
+      plan.close_timeout_window($realtime);
+      plan.set_default_check(CHECK_STRICT);
+      skipped = 0;
+      for (int k = first; k <= last; k++)
+        for (int t = 0; t < NUM_TOWERS; t++) begin
+          logic [7:0] included;
+          for (int p = 0; p < NUM_PORTS; p++)
+            included[p] = plan.get(k).included_towers[p][t];
+          if (included != 8'h00 && included != 8'hFF)
+            fail($sformatf("tower %0d event %0d: sources %b included of eight sending in step", t, k & 'hFFF,
+                           included));
+          if (t == 0 && included == 8'h00)
+            skipped++;
+        end
+      note($sformatf("empty events in step: %0d of %0d skipped by every source", skipped, last - first + 1));
+      if (skipped == 0)
+        fail("bench: no event skipped by the sources sending in step");
+    end
   endtask
 
   // ==========================================================================
@@ -1759,8 +1816,11 @@ module cdf_top_tb;
     for (int p = 0; p < NUM_PORTS; p++)
       if (p != 1)
         reg_expect(REG_SOURCE_WORDS + 16'(p), 32'(sources[p].words_sent), $sformatf("SOURCE_WORDS[%0d]", p));
+    // Each read clocks the tower's counters once, so two reads in a row must
+    // agree while the tower is quiet
     for (int t = 0; t < NUM_TOWERS; t++) begin
       reg_expect(REG_TOWER_EVENTS + 16'(t), 32'(receivers[t].events), $sformatf("TOWER_EVENTS[%0d]", t));
+      reg_expect(REG_TOWER_EVENTS + 16'(t), 32'(receivers[t].events), $sformatf("TOWER_EVENTS[%0d] read again", t));
       reg_expect(REG_TOWER_WORDS + 16'(t), 32'(receivers[t].words), $sformatf("TOWER_WORDS[%0d]", t));
     end
 
@@ -2062,6 +2122,50 @@ module cdf_top_tb;
     for (int p = 0; p < NUM_PORTS; p++)
       reg_expect(port_register(p, LANE_STATUS), 32'h1F, $sformatf("LANE_STATUS of port %0d", p));
     report_lost();
+    core_reset_full_fifos();
+  endtask
+
+  // Core reset with every transmit FIFO backed up. Events of two clusters
+  // to every tower keep each tower emitting a word in every cycle, which is
+  // 2.6% more than lanes with a marker pair every 16 blocks take. The
+  // transmit side sees the reset through its two synchronizer stages, and
+  // the rows already read still leave, so data blocks are allowed for
+  // TX_CORE_RESET_CYCLES transmit cycles and none after them.
+  localparam int TX_CORE_RESET_CYCLES = 4;
+
+  task automatic core_reset_full_fifos();
+    longint data_pairs[NUM_PORTS];
+    plan.set_default_check(CHECK_LOSSY);
+    plan.burst_clusters = 2;
+    start_pull(PROFILE_ALL_TOWERS, plan.next_generated);
+    wait_core(1400);
+    plan.pull_enabled = 0;
+
+    // The core reset returns AM_INTERVAL to 256 under the running lanes
+    for (int p = 0; p < NUM_PORTS; p++)
+      receivers[p].interval_changing = 1;
+    fork
+      pulse_core_reset(CORE_RESET_NS);
+      begin
+        string trace;
+        longint start_pairs;
+        trace = "";
+        start_pairs = receivers[0].data_pairs;
+        for (int k = 0; k < 16; k++) begin
+          @(posedge tx_clk[0]);
+          #0.1;
+          trace = {trace, $sformatf(" %0d", receivers[0].data_pairs - start_pairs)};
+          if (k == TX_CORE_RESET_CYCLES)
+            for (int p = 0; p < NUM_PORTS; p++)
+              data_pairs[p] = receivers[p].data_pairs;
+        end
+        note($sformatf("port 0 data blocks by transmit cycle into the core reset:%s", trace));
+      end
+    join
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (receivers[p].data_pairs != data_pairs[p])
+        fail($sformatf("port %0d sent %0d data blocks more than %0d transmit cycles into a core reset", p,
+                       receivers[p].data_pairs - data_pairs[p], TX_CORE_RESET_CYCLES));
   endtask
 
   task automatic report_lost();
@@ -2109,6 +2213,65 @@ module cdf_top_tb;
     release_announce = 1;
     for (int t = 0; t < NUM_TOWERS; t++)
       board.expect_after_reset(t, next);
+  endtask
+
+  // A write requested early in a register reset and held through it, three
+  // times the minimum length. The bridge must not acknowledge it during the
+  // reset (checked on every reg_clk edge), and takes it once released.
+  task automatic request_through_reg_reset();
+    int          waited;
+    logic [31:0] value;
+    wait (!reg_busy);
+    reg_busy = 1;
+    @(posedge reg_clk);
+    #6.25;
+    reg_rst_n = 1'b0;
+    repeat (2)
+      @(posedge reg_clk);
+    reg_addr  <= REG_TIMEOUT;
+    reg_we    <= 1'b1;
+    reg_wdata <= 32'd850;
+    reg_req   <= 1'b1;
+    #(3.0 * REG_RESET_NS);
+    release_reg();
+    waited = 0;
+    while (!reg_ack && waited < 400) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+    if (!reg_ack)
+      fail("write held through a register reset not acknowledged after the release");
+    else if (reg_high_edges < 3)
+      fail($sformatf("write held through a register reset acknowledged %0d cycles after the release",
+                     reg_high_edges));
+    reg_req <= 1'b0;
+    while (reg_ack)
+      @(posedge reg_clk);
+    reg_busy = 0;
+    reg_read(REG_TIMEOUT, value);
+    if (value != 32'd850)
+      fail($sformatf("TIMEOUT reads %0d after a write held through a register reset, expected 850", value));
+    reg_write(REG_TIMEOUT, 32'd1024);
+  endtask
+
+  // Write data on the pins without a request, through a register reset at
+  // its minimum length, twice. The reset clears the bridge's request toggle,
+  // and the second time that toggle is set by the read in between, so the
+  // core side must not take its fall for a request.
+  task automatic pins_through_reg_reset();
+    for (int k = 0; k < 2; k++) begin
+      wait (!reg_busy);
+      reg_busy = 1;
+      @(posedge reg_clk);
+      reg_addr  <= REG_TIMEOUT;
+      reg_we    <= 1'b1;
+      reg_wdata <= 32'(555 + k);
+      @(posedge reg_clk);
+      #6.25;
+      pulse_reg_reset(REG_RESET_NS);
+      reg_busy = 0;
+      reg_expect(REG_TIMEOUT, 32'd1024, "TIMEOUT after a register reset with write data but no request");
+    end
   endtask
 
   task automatic test_reset_core();
@@ -2162,6 +2325,8 @@ module cdf_top_tb;
         fail($sformatf("TIMEOUT reads %h after an abandoned write of 900", value));
       reg_write(REG_TIMEOUT, 32'd1024);
     end
+    request_through_reg_reset();
+    pins_through_reg_reset();
     stop_paced(3000);
 
     // Core reset swept across a register read, on quiet links. No tower has
@@ -2434,6 +2599,8 @@ module cdf_top_tb;
         logic [31:0] dropped;
         reg_read(REG_SOURCE_DROPS + 16'(p), dropped);
         floor_copies = 8 * (longint'(events) * (plan.burst_clusters - 32) - longint'(dropped));
+        note($sformatf("port %0d: %0d events of %0d clusters, %0d dropped, at least %0d copies discarded", p, events,
+                       plan.burst_clusters, dropped, floor_copies));
         if (floor_copies < 65536)
           fail($sformatf("bench: port %0d discarded at least %0d copies, too few to saturate", p, floor_copies));
         reg_expect(REG_SOURCE_OVERFLOWS + 16'(p), 32'h0000_FFFF, $sformatf("SOURCE_OVERFLOWS[%0d] saturated", p));
@@ -2631,6 +2798,20 @@ module cdf_top_tb;
     sources[port].push('{ITEM_WORD, id, trailer_word(id)});
   endtask
 
+  // An event in which every port sends the same number of clusters, each to
+  // every tower
+  function automatic event_entry uniform_event(input int id, input int clusters);
+    event_entry entry;
+    entry = plan.create_event(id);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      entry.sources[p].clusters.delete();
+      for (int c = 0; c < clusters; c++)
+        plan.add_cluster(entry, p, plan.all_tower_module);
+      plan.build_items(entry, p);
+    end
+    return entry;
+  endfunction
+
   task automatic expect_whole(input int first, input int last, input string name);
     for (int id = first; id <= last; id++)
       if (plan.get(id).checked_towers != 8'hFF)
@@ -2730,6 +2911,51 @@ module cdf_top_tb;
     wait_drain(id + 1, 4000);
     expect_whole(id, id + 1, "region credits");
     id += 2;
+
+    // A late descriptor without clusters takes no job. With the egress held,
+    // the job queue holds events E and E + 1 when port 3 sends an old empty
+    // event, and E + 2 times out for want of port 5. Port 5's part follows
+    // once E's trailer is seen, while E + 1, 114 words, is still emitted.
+    // Every tower holds the same clusters and emits in step, so all must
+    // decide alike on port 5.
+    reg_write(REG_TIMEOUT, 32'd200);
+    mon_select(9);
+    hold_transmit(1);
+    release_event(uniform_event(id, 1));
+    release_event(uniform_event(id + 1, 14));
+    wait_core(400);
+    push_empty_event(3, 12'(id - 700));
+    entry = uniform_event(id + 2, 1);
+    held = entry.items[5];
+    entry.items[5].delete();
+    entry.check[5] = CHECK_LOSSY;
+    entry.timeout = TIMEOUT_ANY;
+    release_event(entry);
+    wait_core(500);
+    mon_trailers.delete();
+    mon_trailer_watch = 1;
+    hold_transmit(0);
+    while (mon_trailers.size() == 0)
+      wait_core(1);
+    mon_trailer_watch = 0;
+    push_items(5, held);
+    wait_drain(id + 2, 4000);
+    for (int t = 0; t < NUM_TOWERS; t++) begin
+      cluster_t kept[$];
+      bit       overflow;
+      bit       in_event;
+      in_event = entry.included_towers[5][t];
+      if (in_event != entry.included_towers[5][0])
+        fail($sformatf("event %0d: towers 0 and %0d differ on port 5 after a late empty event", id + 2 & 'hFFF, t));
+      if (in_event == entry.timeout_towers[t])
+        fail($sformatf("tower %0d event %0d: port 5 %s with the timeout flag %0d", t, id + 2 & 'hFFF,
+                       in_event ? "included" : "left out", entry.timeout_towers[t]));
+      model.tower_copies(entry.sources[5], t, kept, overflow);
+      if (!in_event)
+        board.late_expected[t] += kept.size();
+    end
+    mon_select(0);
+    id += 3;
 
     // Descriptor written in the expiry cycle. Port 4 sends its part of
     // event E as one row, so that its trailer reaches the ingress near the
