@@ -57,8 +57,9 @@ The receive period of 6.3993 ns is 156.25 MHz plus 100 ppm. In the
 
 Each clock domain has its own active-low reset input. It is asserted
 asynchronously and released through a two-stage reset synchronizer
-(``cdf_reset_sync``) in its domain. All other registers use synchronous
-resets, since no ASAP7 scan flip-flop has an asynchronous reset. In scan
+(``cdf_reset_sync``) in its domain. All other registers that hold control
+state use synchronous resets, since no ASAP7 scan flip-flop has an
+asynchronous reset, and payload registers have no reset (section 2.3). In scan
 mode the synchronizer outputs are held released by ``scan_mode``. The
 synchronized reset of a domain is ORed into the enable of every clock gate in
 that domain, so that gated registers are clocked while the reset is asserted.
@@ -117,6 +118,69 @@ synchronized reset. The reset is released from then on, so the first cycle
 after release is the fourth clock cycle after the pin rises. A broadcast, an
 ingress block or a register access in that cycle is served normally, and one
 in the three cycles before it is ignored, as during the reset.
+
+2.3 Registers without a reset
+-----------------------------
+
+A register is payload when it holds a field of a word, request or message
+that it carries unchanged (data, event ID, flags, tower mask, address or
+source index), is loaded with that word, and is read only while a register
+with a reset (a valid bit, a fill count or a pointer) marks the word present.
+Payload registers have no reset. A register that a unit updates from its own
+value (a state, a count, a pointer, a valid bit or a progress mask), or that
+is read when no word is present, has a reset. The payload registers are
+listed in the following table with the registers that qualify their reads.
+Bits are counted in the synthesized netlists of the whole core, eight
+partitions included.
+
+======================  ===========================================================================  ======  =======================================
+Unit                    Registers                                                                      Bits  Read only while
+======================  ===========================================================================  ======  =======================================
+``cdf_rx_lane``         ``scrambled_q``                                                                 928  ``block_lock_q``
+``cdf_elastic_buffer``  ``entry_q``                                                                  28,032  ``read_select_q``, ``read_gray_q``
+``cdf_elastic_buffer``  ``head_q``                                                                    1,168  ``head_valid_q``
+``cdf_rx_unpack``       ``word_q``                                                                      256  ``row_active_q``
+``cdf_rx_unpack``       ``open_event_q``                                                                 96  ``event_open_q``
+``cdf_tx_gather``       ``word_q``                                                                      256  ``word_valid_q``
+``cdf_tx_gather``       ``slot_q``                                                                      768  ``count_q``
+``cdf_tx_fifo``         ``row_q``                                                                     8,192  ``write_binary_q``, ``read_binary_q``
+``cdf_port_regs``       ``we_q``, ``addr_q``, ``wdata_q``                                               184  ``accepted_q``
+``cdf_reg_bridge``      ``host_we_q``, ``host_addr_q``, ``host_wdata_q``                                 49  ``host_state_q``
+``cdf_reg_bridge``      ``access_we_q``, ``access_addr_q``, ``access_wdata_q``                           49  ``access_state_q``
+``cdf_reg_bridge``      ``unit_we_q``, ``unit_addr_q``, ``unit_wdata_q``                                 41  ``cfg_req_q``, ``table_request_q``
+``cdf_reg_bridge``      ``answer_hold_q``                                                                32  ``finish_q``
+``cdf_reg_bridge``      ``bcast_event_q``                                                                12  ``bcast_valid_q``
+``cdf_reg_bridge``      ``status_event_q``                                                               12  ``status_valid_q``
+``cdf_lookup``          ``capture_kind_q``, ``capture_data_q``                                          256  ``capture_valid_q``
+``cdf_lookup``          ``table_data_q``                                                                256  ``table_served_q``
+``cdf_lookup``          ``lookup_kind_q``, ``lookup_data_n_q``, ``lookup_byte_q``                       288  ``lookup_valid_q``
+``cdf_source_queue``    ``arrival_mask_q``                                                               64  ``arrival_q``, ``drop_candidate_q``
+``cdf_source_queue``    ``data_q``, ``mask_q``                                                        4,864  ``fill_q``, ``data_slot_q``
+``cdf_source_queue``    ``entry_event_q``, ``entry_flags_q``                                            480  ``entry_filled_q``, ``trailer_valid_q``
+``cdf_source_queue``    ``departed_entry_q``, ``trailer_overflow_q``, ``trailer_towers_q``              144  ``trailer_valid_q``
+``cdf_crossbar``        ``write_source_q``, ``write_data_q``                                            264  ``write_valid_q``
+``cdf_crossbar``        ``trailer_event_n_q``, ``trailer_flags_q``, ``trailer_overflow_q``              184  ``trailer_valid_q``
+``cdf_allocator``       ``return_source_q``, ``return_count_q``                                          72  ``return_valid_q``
+``cdf_merge_buffer``    ``write_address_q``, ``write_data_n_q``, ``half_lower_q``, ``half_upper_q``     360  ``copy_valid_q``
+``cdf_merge_buffer``    ``trailer_event_q``, ``trailer_error_q``                                        832  ``trailer_valid_q``
+``cdf_merge_buffer``    ``event_n_q``, ``count_n_q``, ``error_n_q``                                   4,864  ``queue_valid_q``, ``queue_read_q``
+``cdf_sequencer``       ``announced_event_q``                                                            96  ``started_q``
+``cdf_sequencer``       ``job_q``                                                                     1,408  ``job_fill_q``, ``job_read_q``
+``cdf_sequencer``       ``issue_cluster_q``, ``issue_upper_q``, ``frame_word_q``                        264  ``issue_valid_q``
+``cdf_sequencer``       ``word_n_q``                                                                    512  ``buffer_fill_q``, ``egr_valid_q``
+``cdf_sequencer``       ``region_return_source_q``, ``region_return_count_q``                            72  ``region_return_valid_q``
+``cdf_monitor``         ``west_q``, ``east_q``                                                           64  ``taken_q``
+======================  ===========================================================================  ======  =======================================
+
+The four-state reset run simulates both synthesized netlists with every
+flip-flop unknown and every clock gate closed, on idle links. It applies a
+power-up and then each reset alone at its minimum length, and samples every
+control output on its own clock from its domain's release on: ``reg_ack``,
+``reg_rdata`` while ``reg_ack`` is 1, ``scan_out`` and ``pN_txL_data``, and
+at each partition ``ing_valid``, ``egr_valid``, ``egr_ready``, ``cfg_ack``,
+and ``cfg_rdata`` while ``cfg_ack`` is 1. It fails if any of them is unknown,
+or if any register outside the table is unknown after a reset. The run's list
+of these groups is ``tb/fourstate/registers_without_reset.txt``.
 
 3. Link protocol
 ================

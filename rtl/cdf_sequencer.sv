@@ -236,9 +236,15 @@ module cdf_sequencer (
   end
 
   always_ff @(posedge gated_clk) begin
-    late_q    <= head_late & desc_valid;
-    equal_q   <= head_equal & desc_valid;
-    nonzero_q <= head_nonzero;
+    if (reset_q) begin
+      late_q    <= '0;
+      equal_q   <= '0;
+      nonzero_q <= '0;
+    end else begin
+      late_q    <= head_late & desc_valid;
+      equal_q   <= head_equal & desc_valid;
+      nonzero_q <= head_nonzero;
+    end
   end
 
   // ==========================================================================
@@ -469,12 +475,16 @@ module cdf_sequencer (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (header_now) begin
+    if (reset_q || header_now) begin
       clusters_q <= '0;
     end else if (cluster_now) begin
       clusters_q <= clusters_q + 9'd1;
     end
-    if (header_now) begin
+    if (reset_q) begin
+      source_q    <= '0;
+      remaining_q <= '0;
+      pending_q   <= '0;
+    end else if (header_now) begin
       source_q    <= job_head.first_source;
       remaining_q <= job_head.first_count;
       pending_q   <= job_head.rest;

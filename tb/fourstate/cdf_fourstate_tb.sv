@@ -126,7 +126,7 @@ module cdf_fourstate_tb;
   // ==========================================================================
   // Unknown counts
   // ==========================================================================
-  // Every flip-flop model counts itself and its unknown output at
+  // Every flip-flop model counts itself and reports its unknown output at
   // check_registers, and the output checks below count unknown ports.
   event   check_registers;
   integer checked_registers = 0;
@@ -152,7 +152,7 @@ module cdf_fourstate_tb;
                checked_registers - before_checked, unknown_registers - before_unknown);
       if (checked_registers == before_checked) begin
         $display("ERROR %0s: no register answered the check", phase);
-        unknown_registers = unknown_registers + 1;
+        unknown_outputs = unknown_outputs + 1;
       end
       check_rounds = check_rounds + 1;
     end
@@ -161,13 +161,15 @@ module cdf_fourstate_tb;
   // ==========================================================================
   // Control outputs
   // ==========================================================================
-  // Top: reg_ack, scan_out and, once each transmit domain has left reset,
-  // its lanes, which carry markers and idle blocks. mon_data is 0 while
-  // MON_SELECT keeps its reset value. Each partition: ing_valid, egr_ready
-  // and cfg_ack. A port is checked from its domain's release on.
+  // Top: reg_ack, reg_rdata while reg_ack is high, scan_out and, once each
+  // transmit domain has left reset, its lanes, which have no qualifier.
+  // Each partition: ing_valid, egr_valid, egr_ready, cfg_ack and cfg_rdata
+  // while cfg_ack is high. mon_data is a data bus and is only counted. Each
+  // output is sampled on its own clock from its domain's release on.
   reg core_live = 1'b0;
   reg reg_live  = 1'b0;
   reg [7:0] tx_live = 8'h0;
+  integer unknown_monitor = 0;
 
   task report_output(input string name, input [65:0] value);
     begin
@@ -177,14 +179,19 @@ module cdf_fourstate_tb;
     end
   endtask
 
-  task check_partition(input string name, input ing_valid, input egr_ready, input cfg_ack);
+  task check_partition(input string name, input ing_valid, input egr_valid, input egr_ready,
+                       input cfg_ack, input [31:0] cfg_rdata);
     begin
       if ($isunknown(ing_valid))
         report_output({name, ".ing_valid"}, ing_valid);
+      if ($isunknown(egr_valid))
+        report_output({name, ".egr_valid"}, egr_valid);
       if ($isunknown(egr_ready))
         report_output({name, ".egr_ready"}, egr_ready);
       if ($isunknown(cfg_ack))
         report_output({name, ".cfg_ack"}, cfg_ack);
+      if (cfg_ack === 1'b1 && $isunknown(cfg_rdata))
+        report_output({name, ".cfg_rdata"}, cfg_rdata);
     end
   endtask
 
@@ -193,6 +200,8 @@ module cdf_fourstate_tb;
       output_checks = output_checks + 1;
       if ($isunknown(reg_ack))
         report_output("reg_ack", reg_ack);
+      if (reg_ack === 1'b1 && $isunknown(reg_rdata))
+        report_output("reg_rdata", reg_rdata);
       if ($isunknown(scan_out))
         report_output("scan_out", scan_out);
     end
@@ -202,15 +211,23 @@ module cdf_fourstate_tb;
     if (core_live) begin
       output_checks = output_checks + 1;
       if ($isunknown(mon_data))
-        report_output("mon_data", mon_data);
-      check_partition("u_port0", dut.u_port0.ing_valid, dut.u_port0.egr_ready, dut.u_port0.cfg_ack);
-      check_partition("u_port1", dut.u_port1.ing_valid, dut.u_port1.egr_ready, dut.u_port1.cfg_ack);
-      check_partition("u_port2", dut.u_port2.ing_valid, dut.u_port2.egr_ready, dut.u_port2.cfg_ack);
-      check_partition("u_port3", dut.u_port3.ing_valid, dut.u_port3.egr_ready, dut.u_port3.cfg_ack);
-      check_partition("u_port4", dut.u_port4.ing_valid, dut.u_port4.egr_ready, dut.u_port4.cfg_ack);
-      check_partition("u_port5", dut.u_port5.ing_valid, dut.u_port5.egr_ready, dut.u_port5.cfg_ack);
-      check_partition("u_port6", dut.u_port6.ing_valid, dut.u_port6.egr_ready, dut.u_port6.cfg_ack);
-      check_partition("u_port7", dut.u_port7.ing_valid, dut.u_port7.egr_ready, dut.u_port7.cfg_ack);
+        unknown_monitor = unknown_monitor + 1;
+      check_partition("u_port0", dut.u_port0.ing_valid, dut.u_port0.egr_valid, dut.u_port0.egr_ready,
+                      dut.u_port0.cfg_ack, dut.u_port0.cfg_rdata);
+      check_partition("u_port1", dut.u_port1.ing_valid, dut.u_port1.egr_valid, dut.u_port1.egr_ready,
+                      dut.u_port1.cfg_ack, dut.u_port1.cfg_rdata);
+      check_partition("u_port2", dut.u_port2.ing_valid, dut.u_port2.egr_valid, dut.u_port2.egr_ready,
+                      dut.u_port2.cfg_ack, dut.u_port2.cfg_rdata);
+      check_partition("u_port3", dut.u_port3.ing_valid, dut.u_port3.egr_valid, dut.u_port3.egr_ready,
+                      dut.u_port3.cfg_ack, dut.u_port3.cfg_rdata);
+      check_partition("u_port4", dut.u_port4.ing_valid, dut.u_port4.egr_valid, dut.u_port4.egr_ready,
+                      dut.u_port4.cfg_ack, dut.u_port4.cfg_rdata);
+      check_partition("u_port5", dut.u_port5.ing_valid, dut.u_port5.egr_valid, dut.u_port5.egr_ready,
+                      dut.u_port5.cfg_ack, dut.u_port5.cfg_rdata);
+      check_partition("u_port6", dut.u_port6.ing_valid, dut.u_port6.egr_valid, dut.u_port6.egr_ready,
+                      dut.u_port6.cfg_ack, dut.u_port6.cfg_rdata);
+      check_partition("u_port7", dut.u_port7.ing_valid, dut.u_port7.egr_valid, dut.u_port7.egr_ready,
+                      dut.u_port7.cfg_ack, dut.u_port7.cfg_rdata);
     end
   end
 
@@ -346,12 +363,15 @@ module cdf_fourstate_tb;
     check_all_registers("transmit resets");
     read_id("after every reset alone");
 
-    $display("%0d register checks in %0d rounds, %0d unknown; %0d output samples, %0d unknown",
-             checked_registers, check_rounds, unknown_registers, output_checks, unknown_outputs);
-    if (unknown_registers == 0 && unknown_outputs == 0 && output_checks > 0)
-      $display("FOURSTATE PASS");
+    // Unknown registers are judged against the reset-less list afterwards
+    $display("%0d register checks in %0d rounds, %0d unknown", checked_registers, check_rounds,
+             unknown_registers);
+    $display("%0d output samples, %0d unknown; mon_data unknown in %0d core samples (data, not judged)",
+             output_checks, unknown_outputs, unknown_monitor);
+    if (unknown_outputs == 0 && output_checks > 0)
+      $display("OUTPUTS PASS");
     else
-      $display("FOURSTATE FAIL");
+      $display("OUTPUTS FAIL");
     $finish;
   end
 
@@ -359,7 +379,7 @@ module cdf_fourstate_tb;
   initial begin
     #5000.0;
     $display("ERROR watchdog expired");
-    $display("FOURSTATE FAIL");
+    $display("OUTPUTS FAIL");
     $finish;
   end
 
