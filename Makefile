@@ -179,7 +179,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.hash
 	$(call stage,cdf_top,flow/cdf_top/floorplan.tcl,2_floorplan)
 
 $(TOP)/3_place.hash: $(TOP)/2_floorplan.odb FORCE
-	$(call input_hash,$< flow/common/place.tcl flow/common/timing_report.tcl $(COMMON_TCL) $(TOP_SDC),$(PLACE_STOP))
+	$(call input_hash,$< flow/common/place.tcl flow/cdf_top/place_hooks.tcl flow/common/timing_report.tcl $(COMMON_TCL) $(TOP_SDC),$(PLACE_STOP))
 $(TOP)/3_place.odb: $(TOP)/3_place.hash
 	$(call stage,cdf_top,flow/common/place.tcl,3_place)
 

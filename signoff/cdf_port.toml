@@ -33,6 +33,71 @@ names  = ["egr_kind",
           "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "egr_kind repeats egr_data[31:30], and no register is wider than 16 bits"
 
+[[allow]]
+what   = "constant_output"
+names  = ["cfg_rdata[16]", "cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]",
+          "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]",
+          "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]",
+          "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "no partition register is wider than 16 bits, so the upper half of the read data is 0"
+
+# ------------------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------------------
+# The top bit of each Gray pointer equals the binary pointer's, so synthesis
+# keeps one register for both and the crossing starts at the binary name.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_lane[*].u_buffer.read_binary_q", "g_lane[*].u_buffer.read_gray_q",
+          "g_lane[*].u_buffer.write_gray_q", "u_tx_fifo.read_binary_q[3]",
+          "u_tx_fifo.read_gray_q", "u_tx_fifo.write_gray_q",
+          "g_lane[*].u_lane.block_lock", "g_lane[*].u_lane.marker_lock",
+          "g_lane[*].u_lane.header_error_toggle", "g_lane[*].u_lane.marker_error_toggle",
+          "g_lane[*].u_lane.overflow_toggle"]
+reason = "Gray pointers of the elastic buffers and the transmit FIFO, lock levels and error toggles, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.meta_q", "u_core_reset.sync_q"]
+reason = "core reset, released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rx0_rst_n", "rx1_rst_n"]
+to     = ["g_lane[*].u_reset.meta_q", "g_lane[*].u_reset.sync_q"]
+reason = "lane resets, released through their synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["tx_rst_n"]
+to     = ["u_tx_reset.meta_q", "u_tx_reset.sync_q"]
+reason = "transmit reset, released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["g_lane[*].u_reset.sync_q", "u_core_reset.sync_q", "u_tx_fifo.u_core_reset_sync.q",
+          "u_tx_reset.sync_q"]
+reason = "each FIFO is reset as one unit, so a side's synchronized reset is synchronized again on the other side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_lane[*].u_buffer.g_entry[*].entry_q"]
+to     = ["g_lane[*].u_buffer.head_data"]
+reason = "elastic buffer entries, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tx_fifo.g_row[*].row_q"]
+to     = ["u_tx_lane0.tx_data", "u_tx_lane1.tx_data"]
+reason = "transmit FIFO rows, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_regs.am_interval_q"]
+to     = ["g_lane[*].u_lane.marker_count_q", "u_tx_pack.marker_count_q"]
+reason = "AM_INTERVAL may change only while the lanes are in reset or unlocked, as the interface specifies"
+
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------

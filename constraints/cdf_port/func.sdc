@@ -82,6 +82,13 @@ set outside [at_mean_arrival tx_clk]
 set_output_delay {*}$outside -max 1400.0 [get_ports {tx0_data* tx1_data*}]
 set_output_delay {*}$outside -min    0.0 [get_ports {tx0_data* tx1_data*}]
 
+# In shift mode these outputs count from the mean arrival of all four trees,
+# which lies about 180 ps (slow) after the transmit tree's. The flow has only
+# this mode, so it holds them 320 ps after the transmit clock pin instead.
+if {[info exists ::flow_constraints] && $::flow_constraints} {
+    set_output_delay -clock tx_clk -min -320.0 -add_delay [get_ports {tx0_data* tx1_data*}]
+}
+
 # ------------------------------------------------------------------------------
 # Core clock interfaces toward the top
 # ------------------------------------------------------------------------------
@@ -104,6 +111,14 @@ set_input_delay  {*}$outside -min   0.0 $config_inputs
 set_input_delay  {*}$outside -max 250.0 $egress_inputs
 set_input_delay  {*}$outside -min   0.0 $egress_inputs
 
+# In shift mode these inputs count from the mean of all four trees, which at
+# the fast corner lies about 55 ps before the core tree's mean. The flow has
+# only this mode, so it holds them 80 ps before the core mean instead.
+if {[info exists ::flow_constraints] && $::flow_constraints} {
+    set_input_delay {*}$outside -min -80.0 $config_inputs
+    set_input_delay {*}$outside -min -80.0 $egress_inputs
+}
+
 # ------------------------------------------------------------------------------
 # Scan ports
 # ------------------------------------------------------------------------------
@@ -115,8 +130,20 @@ foreach chain {0 1 2 3} clock {core_clk rx0_clk rx1_clk tx_clk} {
     set_output_delay {*}$outside -max 3000.0 [get_ports scan_out[$chain]]
     set_output_delay {*}$outside -min    0.0 [get_ports scan_out[$chain]]
 }
-# The views for the top keep the scan arcs, which its shift mode times.
-if {![info exists ::block_views] || !$::block_views} {
+# The views for the top keep the scan arcs, which its shift mode times. The
+# flow times them here against the pins instead, 30 ps early at the inputs
+# and 320 ps late at the outputs, so that hold repair covers the shift
+# budgets, which count from the mean of all four trees.
+if {[info exists ::flow_constraints] && $::flow_constraints} {
+    foreach chain {0 1 2 3} clock {core_clk rx0_clk rx1_clk tx_clk} {
+        set_input_delay  -clock $clock -min  -30.0 -add_delay [get_ports scan_in[$chain]]
+        set_output_delay -clock $clock -min -320.0 -add_delay [get_ports scan_out[$chain]]
+    }
+    # The 3 ns shift budgets exceed this mode's periods, and shift times them.
+    set_false_path -setup -from [get_ports scan_in*]
+    # The 3 ns shift budgets exceed this mode's periods, and shift times them.
+    set_false_path -setup -to [get_ports scan_out*]
+} elseif {![info exists ::block_views] || !$::block_views} {
     # Scan inputs only carry chain data in shift mode, whose constraints time
     # them, and scan_en holds every flop on D here.
     set_false_path -from [get_ports scan_in*]

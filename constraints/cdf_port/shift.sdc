@@ -81,3 +81,17 @@ set_output_delay {*}$outside -min    0.0 $core_outputs
 set_max_delay 800.0 -ignore_clock_latency -from [get_ports *_rst_n]
 # The bound above replaces the removal check, which a synchronizer absorbs.
 set_false_path -hold -from [get_ports *_rst_n]
+
+# ------------------------------------------------------------------------------
+# Synchronizer first stages
+# ------------------------------------------------------------------------------
+# A synchronizer's first stage is the only flop left out of the chains, and
+# it feeds nothing but its second stage, which scan_en holds on SI in this
+# mode (the sign-off crossings check holds that structure). What it captures
+# during shift is never read, so its hold check from another tree is void.
+set_false_path -hold -to [get_cells *meta_q*]
+
+# The core tree reads the elastic buffer entries into head_data, whose scan
+# flops scan_en holds on SI in this mode, so their D pins capture nothing
+# that is read.
+set_false_path -hold -from [get_cells *u_buffer.g_entry*entry_q*] -to [get_cells *u_buffer.head_data*]

@@ -24,10 +24,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
-# The hold margin covers the extraction after routing and the few ps that
-# flat timing at the top reads worse than the block alone.
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 8
+# The margins cover the extraction after routing, which in run 16 read up to
+# 15 ps worse in hold than the global route's estimate, and the few ps of
+# hold that flat timing at the top reads worse than the block alone.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 15
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -29,9 +29,10 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_cluster
 export CTS_LEAF_BUFFER  = BUFx12f_ASAP7_75t_L
 export CTS_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 
-# Latency from a partition's clock pin to its registers. The placed views are
-# timed with ideal clocks, so it is 0 until the routed views carry the tree.
-export PORT_CORE_CLOCK_LATENCY = 0
+# Latency from a partition's clock pin to its registers: the routed
+# partition's mean core_clk arrival at slow, 370.6 ps in the sign-off run of
+# run 14 (runs/port_signoff.rst).
+export PORT_CORE_CLOCK_LATENCY = 371
 
 # ------------------------------------------------------------------------------
 # Timing repair

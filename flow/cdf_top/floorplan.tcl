@@ -30,8 +30,9 @@ scan_swap_flops $::env(SCAN_CHAINS)
 # Two rows of four partitions with the band of the top's logic between them.
 # The band holds a row of RAMs under each partition row, 42 um tall with
 # 2 um of clearance, and the switch strip of 22 um between the RAM rows.
-# A strip of ten rows along the north and south edges holds the SerDes port
-# buffers next to their pins.
+# A strip along the north and south edges holds the SerDes port buffers
+# between their pins and the partitions. It is 8.1 um tall, because the rows
+# within the partitions' 1.08 um keep-out are cut and 2.7 um left none.
 proc snap {value pitch} {
     return [expr {ceil($value / $pitch - 1e-9) * $pitch}]
 }
@@ -46,7 +47,7 @@ set port_width  [expr {[$port getWidth] / double($dbu)}]
 set port_height [expr {[$port getHeight] / double($dbu)}]
 set channel     10.0
 set edge_x      5.4
-set edge_y      2.7
+set edge_y      8.1
 set band        110.0
 set clearance   2.0
 set ram_gap     1.08

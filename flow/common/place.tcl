@@ -46,6 +46,13 @@ foreach port [get_ports -filter "direction == input"] {
 # wires and draws the port logic to its edge.
 global_placement -density 0.70 -pad_left 1 -pad_right 1
 
+# Steps of a level's own, in flow/<level>/place_hooks.tcl
+set hooks $::env(FLOW_DIR)/$::env(DESIGN_NAME)/place_hooks.tcl
+if {[file exists $hooks]} {
+    source $hooks
+    place_after_global
+}
+
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------

@@ -1,0 +1,40 @@
+# ==============================================================================
+# place_hooks.tcl  Top placement steps around global placement
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# SerDes port buffers
+# ------------------------------------------------------------------------------
+# Each SerDes port faces its partition pin across the strip at the die edge.
+# Global placement put many of their buffers in the side strips, and their
+# nets then crossed the partitions, where M2 to M6 are blocked. Each buffer
+# is moved into the strip between its port and its partition pin, and the
+# legalizer then spreads them along the strip's rows.
+proc place_after_global {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set die   [$block getDieArea]
+    set core  [$block getCoreArea]
+    set row_height [expr {round(0.27 * $dbu)}]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^p[0-7]_(rx[01]_data|tx[01]_data)} [$bterm getName]]} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            set pin [$bterm getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            if {[$pin yMin] < ([$die yMin] + [$die yMax]) / 2} {
+                set y [$core yMin]
+            } else {
+                set y [expr {[$core yMax] - $row_height}]
+            }
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            incr moved
+        }
+    }
+    utl::report "Moved $moved SerDes port buffers to the edge strips"
+}
