@@ -12,7 +12,8 @@ Calidris-DF switch core: design review
 The plan was reviewed against the requirements by working concrete cases
 through it. The accepted findings are listed in the following table, with the
 fix that the specification now carries and the test or run that must show it.
-The status column says what has been run so far, on commit 3f1ac54: Passed
+The status column says what has been run so far, on the commits that the
+notes of section 3 name: Passed
 means that the named test or run was run and passed, Part that only part of it
 was run, Missed that it was run and did not meet its target, and Open that it
 has not been run. The runs are named as in the
@@ -77,24 +78,30 @@ The notes below give what each status in the tables above rests on.
   one-bit-per-edge assertions are in the elastic buffer and transmit FIFO RTL
   and were active in every bench run.
 * DR-3: the random-start reset run passes. The four-state Icarus run
-  (``make fourstate``) simulates the synthesized netlists of commit 6327866,
-  since Icarus does not compile ``cdf_elastic_buffer`` and ``cdf_tx_fifo`` as
-  RTL. No control output was unknown in any of its 3,639 samples after power-up
-  and after each reset alone, which is the test of this item. The run still
-  fails, because 7,227 of 68,010 registers, all data and qualifier registers
-  without a reset (descriptor and source queue entries, crossbar trailer
-  registers, egress and configuration data), stay unknown after power-up. The
-  architecture gives every register outside the synchronizers a synchronous
-  reset, so the RTL departs from it there, and that stays open.
+  (``make fourstate``) simulates the synthesized netlists of commit 6065b6a
+  with every clock gate closed, since Icarus does not compile
+  ``cdf_elastic_buffer`` and ``cdf_tx_fifo`` as RTL. No control output was
+  unknown after power-up or after any reset alone, which is the test of this
+  item. The run also fails on any unknown register outside the
+  specification's list of payload registers (section 2.3 of the
+  specification). On the netlists before 6065b6a it found the sequencers'
+  emission state (source, remaining count, pending mask, cluster count) and
+  their late and equal flags without a reset; they now reset. Two bits each
+  of ``late_q`` and ``equal_q`` still stay unknown in the gate-level run, so
+  the run fails and the item stays Part.
 * DR-5: the SBY proof (abc pdr) passes at every depth from 16 to 24, and the
   ``skew`` runs absorb 16 blocks, ``EB_DEPTH`` 24 minus 8, in both directions.
-* DR-6: the estimate on the placed netlists (``runs/power_placed.rst``) gives
-  31.8% in the partition and 15.7% for eight partitions and the top, so the
-  item is run and not met.
+* DR-6: the estimate on the placed netlists (``runs/power_placed.rst``) gave
+  31.8% in the partition and 15.7% for eight partitions and the top. On the
+  routed partition of run 14 the idle power is 44.9% of full load
+  (``runs/port_signoff.rst``), most of it in the core tree's balancing
+  buffers ahead of the clock gates, so the item is run and not met.
 * DR-7: the floorplan check in CI holds the placed partition to the outline
-  rule and 1:1.5. After the clock tree and global route the standard cells
-  with taps fill 58.9% of the core (``runs/port_route.rst``); the final
-  utilization waits for a routed run.
+  rule and 1:1.5. The outline came from the scan netlist's area plus 15%. In
+  the routed partition of run 16 the standard cells with taps, clock and
+  repair buffers take 3,611.4 um2, 62.1% of the core, because hold repair
+  added 2,678 buffers. From that area the rule gives a width of about
+  64.4 um, which waits for RTL freeze.
 * M-2 to M-4: the ``decisions`` run drives each counterexample at the ports.
   M-2 and M-3 are hit by construction at every tower. M-4 sweeps the
   trailer's arrival over 16 offsets around the expiry and hits the expiry

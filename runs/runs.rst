@@ -36,6 +36,11 @@ Run    Level         Commit      Stage        WNS       TNS          Hold     Ov
                                  stopped
 13     cdf_top       ccd5a6a+    Clock tree,  -65.1     -3,620       -203.7   n/a       n/a  16,550       top_route.rst
                                  RSZ-0060
+14     cdf_port      d8b7836     Final, GDS   -1.0      -1.0         +1.1     0         0    3,539        port_signoff.rst
+15     cdf_top       d8b7836     Global       -24.5     -258         -37.2    88,020    n/a  18,441       top_route.rst
+                                 route,
+                                 stopped
+16     cdf_port      d8b7836+    Final, GDS   +8.3      0            -7.4     0         0    3,611        port_signoff.rst
 =====  ============  ==========  ===========  ========  ===========  =======  ========  ===  ===========  ====================================
 
 Run 2 used the top RTL as it stood before its first commit (08b51df). From the
@@ -44,3 +49,16 @@ with propagated clocks. In runs 7 to 13 a commit marked + had its RTL as named
 and the clock tree and routing scripts as they were later committed with this
 table's rows. Run 10 was stopped by the end of its working session after its
 fifth pass, with 16 violations left.
+
+Runs 14 to 16 name the commit of their scripts. Run 16 had the changes that
+2a584d8 committed for the partition's shift mode except its flow margins on
+the configuration, egress and scan ports and its hold margin of 15 ps. Run
+15 placed and built the tree of the top with the partition's early views
+(from its global route) and was stopped in global route, whose overflow is
+the figure of a diagnostic route of three iterations on the same database.
+Its area is the top's own standard cells after the tree. Hold in runs 14 and
+16 is the flow's figure on the extracted layout at the fast corner.
+
+``runs/signoff.csv`` holds the main figures of the partition's ``signoff``
+run of run 16. It is written by ``signoff run signoff/cdf_port.toml
+--record``, and the command's ``record`` check compares later runs with it.

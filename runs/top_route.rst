@@ -267,3 +267,66 @@ The items below were not run or are not met when this record was written.
 * The receive and transmit clocks reach their partition pins at 137 to 170
   ps (slow) with the new buffers, against the top's share of 100 ps of the
   350 ps target.
+
+6. Runs 15 and 17
+=================
+
+6.1 Run 15: overflow over the partitions
+----------------------------------------
+
+Run 15 placed the top of commit d8b7836 with setup repair after
+legalization (+0.1 ps at placement), with the flow flag that frees
+``scan_en`` for buffering, and with M1 to M6 blocked over the partitions, so
+that the top crosses them on M7 only. Its tree used the partition's early
+views from the global route of run 14 and a partition latency of 380 ps.
+After the tree and repair, setup was -24.5 ps and hold -37.2 ps at 125
+endpoints, with only 219 hold buffers, where the runs before had needed
+about 20,000: the partition now holds its receive inputs from its pin.
+
+Global route was still removing overflow after 18 of its 50 extra
+iterations and about 45 minutes, and was stopped. A diagnostic route of
+three iterations on the same database gave the following overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              897765        397727           44.30%             5 /  0 / 12289
+    M4              970705        386455           39.81%            12 /  0 / 20202
+    M6              668712        234727           35.10%            13 /  0 / 41236
+    M7             1361195        121454            8.92%             1 /  7 / 13221
+    Total          6178413       2015032           32.61%            33 / 11 / 88020
+
+Of its 15,696 congestion markers, 15,301 lay over the partitions, where the
+blocked layers leave no horizontal capacity, and 13,416 of those named a
+SerDes port net. Such a net runs from its port at the die edge to its
+partition pin about 8 um away, but global placement had put its port buffer
+in a side strip (``input673`` of ``p4_rx1_data[56]`` at x = 2.8 um, its port
+at x = 34.0 um), so the route crossed the partition twice. The strip between
+the die edge and the partitions held no rows: with the edge at 2.7 um, the
+1.08 um keep-out cut them all. The band itself overflowed at 285 markers.
+
+The fix for run 17 widens that strip to 8.1 um at the north and south edges
+(24 rows outside the keep-out) and moves every SerDes port buffer, after
+global placement, into the strip before its pin
+(``flow/cdf_top/place_hooks.tcl``), where detailed placement legalizes them.
+The die grew from 294.3 x 304.6 um to 294.3 x 315.4 um.
+
+6.2 Run 17
+----------
+
+Run 17 took the top of commit 6065b6a (sequencer reset fix) with the
+scripts of 2a584d8 and the routed partition views of run 16, with a
+partition latency of 371 ps. Placement moved 2,112 port buffers into the
+strips and ended at +8.2 ps. The tree's levelling inserted 4,485 buffers.
+The figures after the tree are listed in the following table (core_clk,
+ps).
+
+==========================  ==================  ==================
+Figure                      Before repair       After repair
+==========================  ==================  ==================
+Setup WNS, slow             -369.6              -108.8
+Setup TNS, slow             -22,792             -6,264
+Hold WNS, fast              -101.9              -57.4
+Failing hold endpoints      9,636               463
+==========================  ==================  ==================
+
+The tree reached the top's registers at 560 to 821 ps (slow), with the RAM
+clock pins last.

@@ -1,0 +1,188 @@
+.. ============================================================================
+.. port_signoff.rst  Partition to GDS and its first sign-off runs
+.. ============================================================================
+
+=====================================================
+Run record: partition to GDS and first sign-off runs
+=====================================================
+
+1. What was run
+===============
+
+``cdf_port`` was rebuilt from its synthesized netlist through ``make
+port-final port-views`` at 8 threads (run 14 of the runs table, scripts as
+committed in d8b7836, RTL unchanged since cba2e7e), and ``signoff run
+signoff/cdf_port.toml`` was run on the result at 6 cores. The constraints
+were then changed for the misses of that run and the partition was rebuilt
+and signed off again (run 16, commit named in the runs table). Every stage
+after placement times the slow (WC) and fast (BC) libraries together. Setup
+is read at slow and hold at fast, with the SDC's uncertainty and 5% derates.
+
+2. Changes before run 14
+========================
+
+2.1 Scan enable
+---------------
+
+The detailed route of run 10 spent about 20 minutes a pass at 6 threads and
+started from 9,291 violations. Its largest net was the scan enable, which
+the floorplan's scan stitching had left on one input buffer::
+
+    [WARNING GRT-0281] Net net383 has a large fanout of 5700 terminals.
+    [WARNING DRT-0120] Large net net383 has 5700 pins which may impact routing performance.
+
+``repair_design`` leaves a net alone while case analysis holds it constant,
+and the functional SDC held ``scan_en`` at 0. The flow now reads the SDC with
+a flow flag (``::flow_constraints``), under which ``scan_en`` is free and
+only carries a false path. Placement then buffered it into nets of 60 to 106
+loads, and the chain links (``QN`` to ``SI``) got hold repair at the
+functional clocks, which in the partition run on the same trees as
+``scan_clk``. Sign-off reads the SDC without the flag, with ``scan_en`` held
+at 0.
+
+2.2 Receive inputs and egress budget
+------------------------------------
+
+The top has no register on a receive clock, so its budget for the receive
+inputs counts from the clock pin, while the partition's counts from its
+registers' mean arrival. The top then read hold misses of about 200 ps at
+every partition receive pin (``runs/top_route.rst``). Under the flow flag
+the partition now also holds the receive inputs 30 ps before its clock pin
+(``set_input_delay -min -30 -add_delay``), so the delay of its own receive
+tree is matched inside it. Clock tree synthesis then inserted 2,032 hold
+buffers (``HB*xp67`` cells, which the flow now frees for hold repair).
+
+The ``egr_valid`` input into ``u_gather_gate`` had missed by 98.1 ps after
+global route (run 9), because the gate's clock is reached about 330 ps
+before the registers' mean arrival from which the budget counts. The egress
+stream comes from the tower's output register in the band beside the
+partition's inner edge, so its budget was split as 250 ps at the top and
+556.7 ps in the partition (``doc/spec.rst``, section 11.5).
+
+3. Run 14
+=========
+
+Placement, with setup repair after legalization, ended at +60.3 ps on
+core_clk (ideal clocks). The stages then gave the figures in the following
+table (core_clk, ps).
+
+=============  ==========  ==========  =====================  =========
+Stage          Setup WNS   Hold WNS    Area (um2), util.      Time
+=============  ==========  ==========  =====================  =========
+Clock tree     +5.2        +3.3        3,506.5, 60.3%         10 min
+Global route   +1.4        +7.1        3,539.4, 60.9%         15 min
+Final          -1.0        +1.1        3,539.4, 60.9%         55 min
+=============  ==========  ==========  =====================  =========
+
+Global route had no overflow. Detailed route started from 8,343 violations,
+reached 1,124 after its second pass and 0 in about 55 minutes
+at 8 threads. The slow core_clk tree reached the registers at 345 to 460 ps.
+
+The ``signoff`` run passed placement, size, design, grid, LVS, parasitics,
+electrical, corners, equiv, rtl, routing, constrained, exceptions, sdc,
+power, ir and drc. It failed as follows:
+
+* ``structure``: the 16 upper bits of ``cfg_rdata`` are constant 0, since no
+  partition register is wider than 16 bits. They are now listed under
+  ``[[allow]]``.
+* ``crossings``: the configuration had no ``[[crossing]]`` entries. They are
+  now listed, with the top bit of each Gray pointer named by its binary
+  register, which synthesis merged with it.
+* ``slack``: setup at func/SS missed by 1 ps at a transmit FIFO row gate
+  enable. In shift mode hold missed at 96 (SS) to 207 (FF) endpoints, by up
+  to 244 ps, every one a synchronizer first stage
+  (``u_tx_fifo.u_read_pointer_sync.meta_q``) captured from another tree, and
+  output hold missed by up to 40 ps at the transmit data ports, because in
+  shift the budget counts from the mean of all four trees (304 ps at SS)
+  while the transmit registers are clocked at 122 ps.
+* ``clocks``: four of 110 core_clk port registers (``u_regs.cfg_ack`` worst)
+  were up to 50.4 ps from the mean arrival, against 41.6 ps.
+* ``bench``, ``coverage``, ``mutants`` and ``gatesim`` ran on a bench that was
+  being edited in the working tree, so their results do not count.
+* ``record``: no row in ``runs/signoff.csv`` yet.
+
+The routed partition's power on the bench's idle and workload runs
+(``make power`` with ``POWER_PORT_ODB`` on run 14, typical corner) is listed
+in the following table (mW).
+
+==============  ======  ==========  =======
+Component       Idle    Full load   Idle %
+==============  ======  ==========  =======
+Clock           0.713   1.280       55.7
+Sequential      0.302   0.864       35.0
+Combinational   0.233   0.634       36.8
+Total           1.248   2.778       44.9
+==============  ======  ==========  =======
+
+The placed estimate had been 31.8%. The core clock tree alone takes 0.673 mW
+in idle. Its free-running part, from the pin to the 13 clock gates and 74
+ungated registers, holds 63 LVT buffers (58 of them ``BUFx12``), most of them
+delay buffers that the tree builder put ahead of the gates to balance the
+gated branches. They run in idle, so the balancing must move below the
+gates, with smaller buffers.
+
+4. Run 16
+=========
+
+Before run 16 the shift SDC gave each synchronizer first stage a false path
+for hold: it is the only flop outside the chains and feeds only its second
+stage, which ``scan_en`` holds on ``SI`` in shift, so what it captures there
+is never read. Under the flow flag the transmit outputs were held 320 ps
+after the transmit clock pin, and the setup margin of the partition's repair
+went from 0 to 10 ps, because extraction had read 2.4 ps worse than the
+global route's estimate. The stages then gave the figures in the following
+table (core_clk, ps).
+
+=============  ==========  ==========  =====================
+Stage          Setup WNS   Hold WNS    Area (um2), util.
+=============  ==========  ==========  =====================
+Clock tree     n/a         n/a         n/a
+Global route   +10.1       +7.0        3,611.4, 62.1%
+Final          +8.3        -7.4        3,611.4, 62.1%
+=============  ==========  ==========  =====================
+
+Clock tree synthesis inserted 2,678 hold buffers, 646 more than in run 14,
+for the transmit outputs. Detailed route ended with no violation. The
+``signoff`` run (``--record``, which wrote the first row of
+``runs/signoff.csv``) passed 23 checks, the bench, coverage, mutants and
+gatesim among them, and failed three:
+
+* ``slack``: hold at func/FF missed by 7.4 ps at one chain link
+  (``u_gather.word_q[29]`` to ``u_regs.g_counter[7].count_q[9]/SI``), which
+  the global route's estimate had passed with its 8 ps margin. In shift mode
+  hold missed at 33 (SS) to 178 (FF) endpoints, by up to 128 ps: 118 were
+  elastic buffer entries read into ``head_data`` across the trees, 56 the
+  configuration and egress inputs, whose budget in shift counts from the mean
+  of all four trees (about 55 ps before the core tree's at FF), and 3 the
+  scan inputs, which the flow had under a false path.
+* ``clocks``: the same four core_clk port registers as in run 14, up to
+  51.8 ps from the mean (``u_regs.cfg_ack``).
+* ``exceptions``: the constraints were edited while the run was going, so
+  the check read other lines than the timing sessions had. With the
+  committed constraints, a run of ``--only slack,exceptions,clocks,sdc,constrained``
+  on the same layout passed ``exceptions``, ``sdc`` and ``constrained``.
+
+Mutants at the partition (default seed) caught enough for both bars, with
+six survivors: two reset synchronizer first stages stuck, a transmit FIFO
+reset term, an elastic buffer read hold term and bit, and the saturation of
+a status counter.
+
+5. Changes after run 16, not yet run
+====================================
+
+* The shift SDC gives the elastic buffer reads into ``head_data`` a false
+  path for hold, for the same reason as the synchronizer first stages. On
+  the layout of run 16 the shift misses at FF fell from 178 to 60.
+* Under the flow flag the configuration and egress inputs are held 80 ps
+  before the core mean, the scan inputs 30 ps before their clock pin, and
+  the scan outputs 320 ps after it, with setup false paths on the scan ports,
+  whose 3 ns shift budgets exceed the functional periods.
+* The hold margin of the flow's repair went from 8 to 15 ps.
+
+An ECO stage was tried on the routed database of run 16 with these margins:
+extraction, incremental global route, hold repair (73 endpoints, 18 buffers),
+the wires of the 216 touched nets destroyed, and detailed routing. The
+router reported 770,139 violations at the end of its first pass, so the
+stage was stopped and taken out of the flow. The last hold misses are left
+to the next full run, and an ECO stage that works on the routed database is
+still to be written.

@@ -10,76 +10,80 @@ events out on two 20.625 Gb/s lanes. The port partition `cdf_port` is
 hardened once and placed eight times under `cdf_top`, whose own logic holds
 the lookup, switch and merge datapath and its 16 SRAM macros.
 
-![Placed cdf_port](runs/cdf_port_placed.png)
+![Routed cdf_port, run 16](runs/cdf_port_routed.png)
 
 ## Status
 
-Nothing is signed off yet: no level has a final database or GDS, and
-`signoff` has been run only in its function checks, its size check and its
-early mode. The figures come from the runs named in the table, on the commits
-named there; `runs/runs.rst` lists every run.
+Nothing is signed off. The partition `cdf_port` is routed to GDS with no DRC
+violation and has had a whole `signoff` run (run 16): it passes 23 checks
+and fails `slack` and `clocks`, which stand in `signoff/pending`. The top
+`cdf_top` is placed and has its clock tree, but is not routed, and `signoff`
+has not been run on it beyond its function, size and early checks. The
+figures come from the runs and commits named in the table; `runs/runs.rst`
+lists every run. The latest commit that changes the design or the flow is
+2a584d8, and its flow margins for the partition's shift mode have not yet
+been through a run.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Port throughput, least port | at least 515 words / 1,000 cycles | 517.58 | bench `workload`, eb636f7 |
-| Tower throughput, saturated | at least 990 words / 1,000 cycles | 1000.00 | bench `tower`, eb636f7 |
-| Lane skew absorbed | `EB_DEPTH` - 8 = 16 blocks | 16 blocks, both lanes, +/-100 ppm | bench `skew`, eb636f7 |
-| Bench | at most 12 runs, under 40 s together | 12 runs, about 37 s (45 s on a loaded machine) | `signoff --only bench`, eb636f7 |
-| Mutants | 26 of 30 and 14 of 20 at each level | passed at both levels, default seed; the top missed with seeds 2 and 3 (23 of 30) | `signoff --only mutants`, eb636f7 |
-| Coverage | 90% of lines and branches | top 100% / 99.58%, partition 100% / 99.33% | `signoff --only coverage`, bench round of eb636f7 |
+| Port throughput, least port | at least 515 words / 1,000 cycles | 517.58 | bench `workload`, 6065b6a |
+| Tower throughput, saturated | at least 990 words / 1,000 cycles | 1000.00 | bench `tower`, 6065b6a |
+| Lane skew absorbed | `EB_DEPTH` - 8 = 16 blocks | 16 blocks, both lanes, +/-100 ppm | bench `skew`, 6065b6a |
+| Bench | at most 12 runs, under 40 s together | 12 runs, 353,400 cycles; 29 to 51 s by machine load | `signoff --only bench`, 6065b6a |
+| Mutants | 85% of 30 and 70% of 20 at each level | partition 27/30 and 17/20 (default seed); top 26/30 and 17/20 with seed 3, before the skew runs were shortened | run 16 sign-off; bench round of e5f0201 |
+| Coverage | 90% of lines and branches | partition 100% / 99.33% (run 16 sign-off); top 100% / 99.58% (eb636f7) | `signoff` |
 | Elastic buffer pointers | one bit a step, wrap included, depth 16 to 24 | proved (abc pdr) | `make formal`, 4081cb8 |
-| `cdf_port` cells | about 22,000, limit 44,000 | 13,433 synthesized (12,555 without buffers and ties) | `signoff --only size`, 6327866 |
+| `cdf_port` cells | about 22,000, limit 44,000 | 13,433 synthesized (12,555 without buffers and ties) | run 16 sign-off |
 | `cdf_top` own cells | about 18,000, limit 54,000 synthesized | 74,736 without buffers and ties: **missed**, pending row | `signoff --only size`, ccd5a6a |
-| Placed core_clk WNS, partition | no worse than -42 ps | +62.6 ps | run 3, cba2e7e |
-| Placed core_clk WNS, top | no worse than -42 ps | -54.9 ps; +9.6 ps after setup repair (18 buffers) | runs 5 and 6, ccd5a6a |
-| Partition utilization | 58%, 1:1.5 | 58.9% after global route, core 62.262 x 93.420 um | run 9 |
+| Partition timing, routed | met at every corner and mode | func setup +8.3 ps, hold -7.4 ps at one endpoint; shift hold misses at 25 to 60 endpoints: **missed**, pending | run 16 sign-off |
+| Top timing after the tree | met | setup -108.8 ps, hold -57.4 ps (463 endpoints): **missed** | run 17 |
+| Partition utilization | 58%, 1:1.5 | 62.1% routed, core 62.262 x 93.420 um | run 16 |
 | Top channels | at most 12 um | 10.04 um | `runs/first_placement.rst` |
 | SLVT share | at most 32% | partition 0%, top 11.9%, chip 5.1% (placed) | `make slvt-share`, 6327866 |
-| core_clk insertion and skew | 600 ps and 100 ps across the hierarchy | partition tree 352 to 465 ps, top to the partition pins 757 to 773 ps (slow): **missed** | runs 9 and 13 |
-| Link clock insertion and skew | 350 ps and 80 ps | partition receive trees 270 to 346 ps, 74 ps skew (slow) | run 9 |
+| core_clk insertion and skew | 600 ps and 100 ps across the hierarchy | partition tree 320 to 448 ps (run 16), top registers 560 to 821 ps (run 17), both slow: **missed** | runs 16 and 17 |
+| Port registers near the mean | within 5% of the period | four partition core_clk port registers up to 51.8 ps off against 41.6 ps: **missed**, pending | run 16 sign-off |
+| Link clock insertion and skew | 350 ps and 80 ps | partition receive registers at a mean of 290 and 281 ps, transmit 129 ps (slow), top share not measured | run 16 sign-off |
 | Gray bus datapath and spread | 800 ps, 250 ps | 455.9 ps, 51.3 ps (placed, ideal clocks) | `make gray-bus`, 6327866 |
-| Routed setup and hold | met at every corner and mode | partition -98.1 ps at global route (one gate enable), top -65.1 ps and hold -203.7 ps after the tree: **missed** | runs 9 and 13 |
-| Idle power over full load | at most 15% | partition 31.8%, top 4.9%, together 15.7% (placed estimate): **missed** | `runs/power_placed.rst`, a0b91e9 |
-| No unknown after reset (four-state) | no unknown control output | none in 3,639 samples; 7,227 data registers without reset stay unknown | `make fourstate`, 6327866 |
+| Idle power over full load | at most 15% | routed partition 44.9%; top not measured routed: **missed** | `make power`, run 14 |
+| Static IR drop | 1% partition, 2% top | partition 0.21% (VSS) with ideal supplies at its M6 pins | run 16 sign-off |
+| DRC and LVS | clean | partition clean (LVS by the command's trace, as asap7 has no deck) | run 16 sign-off |
+| No unknown after reset (four-state) | no unknown control output | none; two bits each of the sequencers' `late_q` and `equal_q` stay unknown, so the run fails | `make fourstate`, 6065b6a |
 | Scan chains shift | every chain | 4 partition chains and 44 top chains shift back (placed) | `make scan-shift`, 6327866 |
-| Static IR drop | 1% partition, 2% top | not measured | |
-| Sign-off | SIGNOFF PASS at every level | not run beyond function, size and early checks | |
+| Sign-off | SIGNOFF PASS at every level | partition FAIL on `slack` and `clocks` (both pending); top not run | run 16 |
 
 Closed: the specification, interface and review table; the full RTL of both
 levels; the bench of twelve runs with the protocol model findings M-1 to M-4,
-all passing with mutants at both levels; the Murphi models; the pointer
-proof; constraints of both modes at both levels; synthesis, floorplan, scan
-and placement of both levels; placed timing of the partition, and of the top
-with setup repair; the project's own sign-off scripts, each seen to fail on
-a bad input (`make signoff-selftest`, `make fourstate-selftest`).
+passing with mutants at both levels; the Murphi models; the pointer proof;
+constraints of both modes at both levels; synthesis, floorplan, scan and
+placement of both levels; the partition's clock tree, routing, GDS and
+views, with its `signoff` run passing the bench, coverage, mutants, gatesim,
+equivalence, crossings, routing, DRC, LVS, power and IR checks; the
+project's own sign-off scripts, each seen to fail on a bad input
+(`make signoff-selftest`, `make fourstate-selftest`).
 
 Open:
+- Partition timing: one chain link misses hold by 7.4 ps after extraction,
+  and in shift mode the configuration, egress and scan inputs miss hold,
+  because their budgets there count from the mean of all four trees. The
+  flow margins for them are committed (2a584d8) but not yet run. No ECO
+  stage on the routed database works yet: a first attempt left the router
+  with 770,139 violations and was taken out.
+- Partition clock tree: the core tree (320 to 448 ps) is over its 240 ps
+  share, four port registers lie too far from the mean, and the balancing
+  buffers ahead of the gates run in idle, which gives 44.9% idle power.
+  The balancing must move below the gates.
+- Top: the clock tree reaches its registers at up to 821 ps, branch gate
+  enables lose most of a period, and setup and hold still miss after the
+  tree (run 17). Global route of run 15 overflowed over the partitions; run
+  17 places the SerDes port buffers in new edge strips, and its route had
+  not finished. No top GDS and no `signoff` run of the top.
 - Top size: 74,736 cells against 54,000, from the storage that the
-  specification fixes (pending row in `signoff/pending`).
-- Top placed timing without repair misses -42 ps by 12.9 ps, and the spread
-  between placements is larger than the gap; the flow should repair setup at
-  placement.
-- Partition: one gate enable (`u_gather_gate`) fed straight from the
-  `egr_valid` port misses by 98 ps after the tree; it needs an RTL change.
-  Its core clock tree (352 to 465 ps at slow) is over its 240 ps share.
-  Detailed routing has not finished, so there is no GDS, no routed views and
-  no `signoff` run of the partition.
-- Top: the clock tree reaches the partition pins at about 765 ps against
-  300 ps planned; branch clock gate enables lose about 400 ps; the receive
-  inputs miss hold at the partition pins by up to 204 ps and hold repair
-  runs out of buffers (RSZ-0060), because the top's receive input budget
-  counts from the clock source; `scan_en` is one unbuffered net. No top run
-  has been routed, and no `signoff` run of the top has been made.
-- The detailed-route stage still reads the propagated SDC (about ten
-  minutes at the top), and RSZ-0060 stops a stage without writing its
-  database.
-- The four-state run fails on 7,227 data registers without a reset, where
-  the architecture gives every register a synchronous reset.
-- Idle power: the placed estimate misses 15% (DR-6).
+  specification fixes (pending row).
+- The four-state run fails on two bits each of `late_q` and `equal_q`.
 - Coverage has not yet been added to CI, and RTL freeze is not declared.
-- Mutants of other seeds leave survivors at the top (seeds 2 and 3 miss the
-  first bar); counters that need 65,535 events and power-only gate enables
-  are not reached by the bench.
+- The bench does not reach counter bits above about 2^14, and power-only
+  clock enables are not observable at the ports; these mutant survivors are
+  listed with their reasons in `runs/bench_mutants.rst`.
 
 ## Using the repository
 
@@ -94,7 +98,8 @@ The specification is `doc/spec.rst`, the ports and registers are in
 | `make port-cts port-grt port-route port-final` | Clock tree, global and detailed route, fill and GDS of the partition |
 | `make top-cts top-grt top-route top-final` | The same for the top |
 | `make top-place-repair` | Setup repair trial on the placed top, reported beside the placement |
-| `make port-views` | LEF, Liberty for each corner, netlist, SPEF and SDC of the routed partition |
+| `make port-views` | LEF, Liberty for each corner, netlist, SPEF and SDC of the routed partition (`make port-views-early` from its global route) |
+| `make pictures` | The layout picture in `runs/` from the partition's final DEF |
 | `make signoff` | Rebuilds both levels, runs `signoff` on each and the project's own checks |
 | `make flat-timing clock-tree gray-bus clock-slew slvt-share floorplan-final scan-shift` | The project's own sign-off checks, one at a time |
 | `make signoff-selftest` | Each own sign-off check on a bad input, where it must fail |
