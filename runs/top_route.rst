@@ -330,3 +330,23 @@ Failing hold endpoints      9,636               463
 
 The tree reached the top's registers at 560 to 821 ps (slow), with the RAM
 clock pins last.
+
+Global route of run 17 was still removing overflow after its third extra
+iteration when this record was written. A diagnostic route of three
+iterations on its tree database gave the following overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              983490        341622           34.74%             3 /  0 / 11247
+    M4             1053964        330883           31.39%             4 /  0 / 1182
+    M6              718996        214053           29.77%             2 /  0 / 724
+    Total          6553819       1659518           25.32%            11 /  4 / 13187
+
+The total fell from 88,020 to 13,187, and no SerDes port net is left among
+the congestion markers. Of the 10,004 markers, 9,225 still lie over the
+partitions, all horizontal and most of them 20 to 45 um inside a partition's
+edge, on nets of the top's towers and ports. Those nets join cells that
+placement put in the 10 um channels on either side of a partition, and the
+blocked layers leave them no horizontal way across. The band holds 747
+markers. The next run must keep the top's logic out of the channels away
+from the band, or leave M6 open over the partitions between their supply
+straps, which the routed abstract shows.

@@ -74,9 +74,13 @@ Open:
   The balancing must move below the gates.
 - Top: the clock tree reaches its registers at up to 821 ps, branch gate
   enables lose most of a period, and setup and hold still miss after the
-  tree (run 17). Global route of run 15 overflowed over the partitions; run
-  17 places the SerDes port buffers in new edge strips, and its route had
-  not finished. No top GDS and no `signoff` run of the top.
+  tree (run 17). Global route of run 15 overflowed over the partitions
+  (88,020 in a three-iteration diagnostic route), mostly on SerDes port nets
+  taken to buffers in the side strips. Run 17 places those buffers in new
+  edge strips, which took the figure to 13,187; the rest comes from top
+  logic placed in the channels between partitions, which the next run must
+  keep out. Its global route had not finished, so there is no top GDS and
+  no `signoff` run of the top.
 - Top size: 74,736 cells against 54,000, from the storage that the
   specification fixes (pending row).
 - The four-state run fails on two bits each of `late_q` and `equal_q`.
