@@ -16,12 +16,15 @@ the lookup, switch and merge datapath and its 16 SRAM macros.
 
 Nothing is signed off. The partition `cdf_port` is routed to GDS with no DRC
 violation and has had a whole `signoff` run (run 16): it passes 23 checks
-and fails `slack` and `clocks`, which stand in `signoff/pending`. The top
+and fails `slack` and `clocks`, which stand in `signoff/pending`, and
+`exceptions`, which read constraints edited during the run and passed on a
+repeat of the timing checks with the committed ones. The top
 `cdf_top` is placed and has its clock tree, but is not routed, and `signoff`
 has not been run on it beyond its function, size and early checks. The
 figures come from the runs and commits named in the table; `runs/runs.rst`
 lists every run. The latest commit that changes the design or the flow is
-2a584d8, and its flow margins for the partition's shift mode have not yet
+2a584d8; CI (`make ci`) passed on dedb53a, after which only records
+changed. The flow margins of 2a584d8 for the partition's shift mode have not yet
 been through a run.
 
 | Target | Specification | Measured | Run |
@@ -30,7 +33,7 @@ been through a run.
 | Tower throughput, saturated | at least 990 words / 1,000 cycles | 1000.00 | bench `tower`, 6065b6a |
 | Lane skew absorbed | `EB_DEPTH` - 8 = 16 blocks | 16 blocks, both lanes, +/-100 ppm | bench `skew`, 6065b6a |
 | Bench | at most 12 runs, under 40 s together | 12 runs, 353,400 cycles; 29 to 51 s by machine load | `signoff --only bench`, 6065b6a |
-| Mutants | 85% of 30 and 70% of 20 at each level | partition 27/30 and 17/20 (default seed); top 26/30 and 17/20 with seed 3, before the skew runs were shortened | run 16 sign-off; bench round of e5f0201 |
+| Mutants | 85% of 30 and 70% of 20 at each level | partition 27/30 and 17/20, top 28/30 and 18/20 (default seed); top 26/30 and 17/20 with seed 3, before the skew runs were shortened | run 16 sign-off; CI on dedb53a; bench round of e5f0201 |
 | Coverage | 90% of lines and branches | partition 100% / 99.33% (run 16 sign-off); top 100% / 99.58% (eb636f7) | `signoff` |
 | Elastic buffer pointers | one bit a step, wrap included, depth 16 to 24 | proved (abc pdr) | `make formal`, 4081cb8 |
 | `cdf_port` cells | about 22,000, limit 44,000 | 13,433 synthesized (12,555 without buffers and ties) | run 16 sign-off |
