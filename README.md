@@ -86,7 +86,9 @@ Open:
   no `signoff` run of the top.
 - Top size: 74,736 cells against 54,000, from the storage that the
   specification fixes (pending row).
-- The four-state run fails on two bits each of `late_q` and `equal_q`.
+- The four-state run fails on two bits each of `late_q` and `equal_q`,
+  whose unknown comes from reconverging unknowns in the gate models; the
+  netlist is proved equal to the RTL, where they are 0.
 - Coverage has not yet been added to CI, and RTL freeze is not declared.
 - The bench does not reach counter bits above about 2^14, and power-only
   clock enables are not observable at the ports; these mutant survivors are
