@@ -89,9 +89,9 @@ The notes below give what each status in the tables above rests on.
   their late and equal flags without a reset; they now reset. Two bits each
   of ``late_q`` and ``equal_q`` still stay unknown in the gate-level run.
   Synthesis folds the reset and ``desc_valid`` into logic whose unknown
-  inputs reconverge, and the netlist is proved equal to the RTL, where these
-  bits are 0 after reset, so the unknown is the cell models' pessimism. The
-  run fails all the same, and the item stays Part.
+  inputs reconverge, while the RTL gives 0 for these bits after reset, which
+  points to the cell models' pessimism. The top's netlist has not yet been
+  proved equal to its RTL. The run fails, and the item stays Part.
 * DR-5: the SBY proof (abc pdr) passes at every depth from 16 to 24, and the
   ``skew`` runs absorb 16 blocks, ``EB_DEPTH`` 24 minus 8, in both directions.
 * DR-6: the estimate on the placed netlists (``runs/power_placed.rst``) gave

@@ -87,8 +87,8 @@ Open:
 - Top size: 74,736 cells against 54,000, from the storage that the
   specification fixes (pending row).
 - The four-state run fails on two bits each of `late_q` and `equal_q`,
-  whose unknown comes from reconverging unknowns in the gate models; the
-  netlist is proved equal to the RTL, where they are 0.
+  which appear to come from reconverging unknowns in the gate models (the
+  RTL gives 0 there); the top's netlist has not been proved equal to its RTL.
 - Coverage has not yet been added to CI, and RTL freeze is not declared.
 - The bench does not reach counter bits above about 2^14, and power-only
   clock enables are not observable at the ports; these mutant survivors are
