@@ -350,3 +350,16 @@ blocked layers leave them no horizontal way across. The band holds 747
 markers. The next run must keep the top's logic out of the channels away
 from the band, or leave M6 open over the partitions between their supply
 straps, which the routed abstract shows.
+
+A trial on the placement of run 17's scripts then blocked placement in the
+rows beside the partitions (channels and side strips), so that the top's
+logic would stay in the band. Detailed placement failed::
+
+    [INFO DPL-0034] Detailed placement failed on the following 159 instances:
+    [INFO DPL-0035]  wire4645
+    [INFO DPL-0035]  g_port\[2\].u_source_queue.g_slot\[8\].data_q\[9\]$_DFF_P_
+
+The source queues of the switch strip could not be legalized within the
+band, which holds four times the top logic of the estimate, so the blockage
+was not kept. The next floorplan needs a taller band, or M6 left open over
+the partitions.

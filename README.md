@@ -81,8 +81,9 @@ Open:
   (88,020 in a three-iteration diagnostic route), mostly on SerDes port nets
   taken to buffers in the side strips. Run 17 places those buffers in new
   edge strips, which took the figure to 13,187; the rest comes from top
-  logic placed in the channels between partitions, which the next run must
-  keep out. Its global route had not finished, so there is no top GDS and
+  logic placed in the channels between partitions. Keeping it out made
+  detailed placement fail in the band, so the band needs more room or M6
+  must stay open over the partitions. Its global route had not finished, so there is no top GDS and
   no `signoff` run of the top.
 - Top size: 74,736 cells against 54,000, from the storage that the
   specification fixes (pending row).
