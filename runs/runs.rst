@@ -43,7 +43,7 @@ Run    Level         Commit      Stage        WNS       TNS          Hold     Ov
 16     cdf_port      d8b7836+    Final, GDS   +8.3      0            -7.4     0         0    3,611        port_signoff.rst
 17     cdf_top       2a584d8     Global       -108.8    -6,264       -57.4    13,187    n/a  18,402       top_route.rst
                                  route,
-                                 running
+                                 stopped
 =====  ============  ==========  ===========  ========  ===========  =======  ========  ===  ===========  ====================================
 
 Run 2 used the top RTL as it stood before its first commit (08b51df). From the
@@ -62,7 +62,8 @@ the figure of a diagnostic route of three iterations on the same database.
 Its area is the top's own standard cells after the tree. Run 17 took the
 top RTL of 6065b6a and the routed views of run 16; its figures are from
 after the tree, its overflow from a diagnostic route of three iterations,
-and its global route was still running at the end of the working session. Hold in runs 14 and
+and its global route was stopped after 30 of its 50 extra iterations, at
+the end of the working session. Hold in runs 14 and
 16 is the flow's figure on the extracted layout at the fast corner.
 
 ``runs/signoff.csv`` holds the main figures of the partition's ``signoff``

@@ -331,8 +331,8 @@ Failing hold endpoints      9,636               463
 The tree reached the top's registers at 560 to 821 ps (slow), with the RAM
 clock pins last.
 
-Global route of run 17 was still removing overflow after its third extra
-iteration when this record was written. A diagnostic route of three
+Global route of run 17 was still removing overflow after 30 of its 50 extra
+iterations and was stopped at the end of the working session. A diagnostic route of three
 iterations on its tree database gave the following overflow::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
