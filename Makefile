@@ -14,7 +14,8 @@ CI_BUILD   ?= build/ci
 .PHONY: help
 help:
 	@echo "Flow: port-synth port-floorplan port-place port-cts port-grt port-route port-final port-views"
-	@echo "      top-synth top-floorplan top-place top-place-repair top-cts top-grt top-route top-final ci-flow flow-check"
+	@echo "      top-synth top-floorplan top-place top-place-repair top-cts top-grt top-route top-final top-views"
+	@echo "      views ci-flow flow-check"
 
 # ==============================================================================
 # Physical flow
@@ -86,14 +87,16 @@ $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).hash
 	$$(call ORFS_BACKEND,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/$(4).tcl RUN_LOG_NAME_STEM=$(2)
 endef
 
-# $(call backend_rules,level,sdc files): clock tree to GDS. The GDS is the
+# $(call backend_rules,level,sdc files): clock tree to GDS, with a timing
+# repair on the routed database (eco.tcl) before fill. The GDS is the
 # flow's KLayout merge of the final DEF, which final.tcl leaves in the
 # flow's results folder.
 define backend_rules
 $(call backend_stage,$(1),4_cts,3_place,cts,$(2))
 $(call backend_stage,$(1),5_1_grt,4_cts,global_route,$(2))
 $(call backend_stage,$(1),5_2_route,5_1_grt,detail_route,$(2))
-$(call backend_stage,$(1),6_final,5_2_route,final,$(2))
+$(call backend_stage,$(1),5_3_eco,5_2_route,eco,$(2))
+$(call backend_stage,$(1),6_final,5_3_eco,final,$(2))
 $(FLOW_BUILD)/$(1)/6_final.gds: $(FLOW_BUILD)/$(1)/6_final.odb
 	rm -f $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_*.gds
 	$$(call ORFS_BACKEND,$(1)) do-gds
@@ -192,6 +195,19 @@ top-place-repair: $(TOP)/3_place.odb
 # partition run restart the top only when it is taken over.
 $(eval $(call backend_rules,cdf_top,$(TOP_SDC) $(wildcard $(PORT_VIEW_DIR)/*)))
 $(TOP)/6_final.gds: $(wildcard $(PORT_VIEW_DIR)/../6_final.gds)
+
+# Hand-off views of the top, one corner a session as for the partition
+.PHONY: top-views views
+top-views: $(TOP)/views/cdf_top.lef
+views: port-views top-views
+
+$(TOP)/views.hash: $(TOP)/6_final.gds FORCE
+	$(call input_hash,$(TOP)/6_final.odb $(TOP)/6_final.spef flow/common/views.tcl $(COMMON_TCL) $(TOP_SDC) $(wildcard $(PORT_VIEW_DIR)/*),)
+$(TOP)/views/cdf_top.lef: $(TOP)/views.hash
+	mkdir -p $(TOP)/views
+	for corner in slow typical fast; do \
+	    VIEW_CORNER=$$corner $(call ORFS_BACKEND,cdf_top) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner; \
+	done
 
 # ------------------------------------------------------------------------------
 # Layout pictures
@@ -312,7 +328,7 @@ CHK_FLAT   = $(CHK_LEVELS) --port-views $(PORT_VIEW_DIR) --jobs $(CHK_THREADS) \
              $(if $(CHK_TOP_SPEF_DIR),--top-spef-dir $(CHK_TOP_SPEF_DIR))
 
 SIGNOFF_CHECKS := flat-timing clock-tree gray-bus slvt-share floorplan-final clock-slew scan-shift
-SIGNOFF_BUILDS ?= port-final port-views top-final
+SIGNOFF_BUILDS ?= port-final port-views top-final top-views
 SIGNOFF_OUT    := build/signoff
 
 .PHONY: signoff signoff-selftest $(SIGNOFF_CHECKS)

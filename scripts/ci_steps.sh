@@ -28,11 +28,11 @@ step() {
 rm -f "$out/passed" "$out/failed"
 touch "$out/passed" "$out/failed"
 
-# function checks of both levels
+# function checks of both levels, with line and branch coverage since the RTL freeze
 function_group() {
-    step function_port signoff run signoff/cdf_port.toml --only lock,design,bench,mutants \
+    step function_port signoff run signoff/cdf_port.toml --only lock,design,bench,coverage,mutants \
         -j "$jobs_function" --out "$out/function_port"
-    step function_top signoff run signoff/cdf_top.toml --only lock,design,bench,mutants \
+    step function_top signoff run signoff/cdf_top.toml --only lock,design,bench,coverage,mutants \
         -j "$jobs_function" --out "$out/function_top"
 }
 

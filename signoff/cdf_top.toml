@@ -4,14 +4,16 @@
 include = "signoff/cdf_top.limits.toml"
 design  = "designs/cdf_top.json"
 
-# The partition's views, from its own run unless -D points elsewhere
+# The top's and the partition's builds, the flow's own unless -D points
+# elsewhere
 [vars]
+top_build  = "build/flow/cdf_top"
 port_build = "build/flow/cdf_port"
 
 [files]
-synth = "build/flow/cdf_top/1_synth.v"
-odb   = "build/flow/cdf_top/6_final.odb"
-gds   = "build/flow/cdf_top/6_final.gds"
+synth = "$top_build/1_synth.v"
+odb   = "$top_build/6_final.odb"
+gds   = "$top_build/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -54,7 +54,11 @@ set_timing_derate -late  1.10 -cell_delay $ram_cells
 # ------------------------------------------------------------------------------
 # Drivers and loads
 # ------------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off views are written without the driver, because
+# write_timing_model would count it into every arc of the block.
+if {![info exists ::block_views] || !$::block_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -89,3 +89,14 @@ set_false_path -hold -from [get_ports *_rst_n]
 # Each partition releases its resets through its own synchronizers, which
 # its timing view leaves out, so the route to its reset pins is bounded.
 set_max_delay 800.0 -ignore_clock_latency -from [get_ports *_rst_n] -to [get_pins u_port*/*_rst_n]
+
+# ------------------------------------------------------------------------------
+# Synchronizer first stages
+# ------------------------------------------------------------------------------
+# As in the partition: a synchronizer's first stage is the only flop left out
+# of the chains, and it feeds nothing but its second stage, which scan_en
+# holds on SI in this mode (the sign-off crossings check holds that
+# structure). What it captures during shift is never read, so its hold check
+# from another tree (the register clock's, about 670 ps ahead of the core
+# tree at the slow corner in run 17) is void.
+set_false_path -hold -to [get_cells *meta_q*]

@@ -29,6 +29,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # hold that flat timing at the top reads worse than the block alone.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN  = 15
+# Hold margin of the repair on the routed database (eco.tcl): the extraction after routing is read there, so its share of the
+# margin is dropped; 8 ps stays for the hold that flat timing at the top
+# reads worse inside a block (4 to 6 ps on this kit).
+export ECO_HOLD_MARGIN    = 8
+# The repair on the routed database runs at this level.
+export ECO_REPAIR         = 1
 
 # ------------------------------------------------------------------------------
 # Routing

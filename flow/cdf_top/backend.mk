@@ -39,6 +39,13 @@ export PORT_CORE_CLOCK_LATENCY = 371
 # ------------------------------------------------------------------------------
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
+# Hold margin of the repair on the routed database (eco.tcl): the extraction is read there, so 5 ps covers what the
+# signoff command's own extraction may read worse.
+export ECO_HOLD_MARGIN    = 5
+# The repair on the routed database is left out at the top: the router's
+# incremental pass sweeps the whole die, which took about 20 minutes at 3
+# threads for 647 nets on the partition, and the top is 15 times its area.
+export ECO_REPAIR         = 0
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -163,13 +163,18 @@ source $::env(FLOW_DIR)/cdf_top/pins.tcl
 # ------------------------------------------------------------------------------
 # Routing over the partitions
 # ------------------------------------------------------------------------------
-# The partitions route up to M6, so the top crosses them on M7 only. M5 stays
-# open for 1 um inside their edges, where the top reaches their pins.
+# The partitions route up to M6. M1 to M5 are blocked over them, and M5
+# stays open for 1 um inside their edges, where the top reaches their pins.
+# M6 is left to the abstract's own shapes (a fifth of the layer, and the
+# supply straps), because it is the only horizontal signal layer above M5:
+# with it blocked, 9,225 of run 17's 10,004 congestion markers lay over the
+# partitions, and a three-iteration global route of the same tree database
+# fell from 13,187 to 1,085 overflow with it open.
 set tech [ord::get_db_tech]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "cdf_port"} continue
     set box [$inst getBBox]
-    foreach name {M1 M2 M3 M4 M5 M6} {
+    foreach name {M1 M2 M3 M4 M5} {
         set inset [expr {$name eq "M5" ? [um 1.0] : 0}]
         odb::dbObstruction_create $block [$tech findLayer $name] \
             [$box xMin] [expr {[$box yMin] + $inset}] [$box xMax] [expr {[$box yMax] - $inset}]

@@ -17,6 +17,16 @@ set libraries [dict get [list \
 # ------------------------------------------------------------------------------
 # Design
 # ------------------------------------------------------------------------------
+# The top also reads its RAMs' single view and the partition's view of the
+# same corner, which libraries.tcl, written for the slow corner, does not.
+if {$design eq "cdf_top"} {
+    set libraries [concat $libraries $::env(ADDITIONAL_LIBS)]
+    set port_views $::env(PORT_VIEWS)
+    set ::env(PORT_VIEWS) $stage_dir/views_port_$corner
+    file mkdir $::env(PORT_VIEWS)
+    file copy -force $port_views/cdf_port.lef $::env(PORT_VIEWS)/cdf_port.lef
+    file copy -force $port_views/cdf_port_$corner.lib $::env(PORT_VIEWS)/cdf_port_slow.lib
+}
 source $::env(FLOW_DIR)/common/libraries.tcl
 read_db $stage_dir/$source.odb
 

@@ -1,0 +1,219 @@
+# ==============================================================================
+# eco.tcl  Timing repair on the routed database with extracted parasitics
+# ==============================================================================
+# The last misses after routing are repaired here, on the detailed route, in
+# place of another full run. Every cell that the router has wired stays
+# where it is: only the cells that repair adds or resizes move, and only the
+# nets whose pins change lose their wires and are routed again. With every
+# cell free to move, a first version of this stage shifted 18,390 cells by up
+# to 2.4 um under their wires, and the router ended its first pass with
+# 770,139 violations.
+#
+# Hook points (flow/<level>/eco_hooks.tcl): eco_before_repair, eco_after_repair.
+source $::env(FLOW_DIR)/common/stage.tcl
+stage_hooks eco
+
+# ------------------------------------------------------------------------------
+# Extraction, in a session of its own
+# ------------------------------------------------------------------------------
+# Extraction rewrites the wires that it reads and drops the router's patches,
+# so it runs on its own copy of the database: after it in the same session,
+# the router read 301,566 violations in the first third of its first pass.
+# The script runs itself again for that, with ECO_EXTRACT set.
+set stage_dir $::env(STAGE_DIR)
+set spef      $stage_dir/5_3_eco_routed.spef
+if {[info exists ::env(ECO_EXTRACT)]} {
+    stage_read_libraries
+    read_db $stage_dir/5_2_route.odb
+    # The platform's rules hold one RC corner, which both timing corners read.
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    exit
+}
+# A level may leave the repair out (ECO_REPAIR = 0): the stage then passes
+# the routed database on unchanged.
+if {!$::env(ECO_REPAIR)} {
+    stage_read_libraries
+    read_db $stage_dir/5_2_route.odb
+    utl::report "ECO: repair left out at this level (ECO_REPAIR = 0)"
+    stage_write 5_3_eco
+    exit
+}
+file delete $spef
+set ::env(ECO_EXTRACT) 1
+exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
+unset ::env(ECO_EXTRACT)
+if {![file exists $spef]} { error "eco: extraction wrote no $spef" }
+
+# ------------------------------------------------------------------------------
+# Design and extracted parasitics
+# ------------------------------------------------------------------------------
+stage_load 5_2_route.odb 1
+set reports $stage_dir/reports
+set block   [ord::get_db_block]
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
+stage_report 5_3_eco_before
+
+# ------------------------------------------------------------------------------
+# What the router has wired, before repair
+# ------------------------------------------------------------------------------
+proc eco_net_pins {net} {
+    set pins [list]
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
+
+set before_pins    [dict create]
+set before_masters [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set before_pins [$net getName] [eco_net_pins $net]
+}
+set locked [list]
+foreach inst [$block getInsts] {
+    dict set before_masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+# The margins are the flow's hold and setup margins less the share that
+# covered the extraction, which is now read: what is left covers the few ps
+# by which flat timing at the top reads hold inside a block worse.
+global_route -start_incremental
+stage_hook eco_before_repair
+if {[worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+}
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0} message]} {
+    utl::report "WARNING hold repair stopped: $message"
+}
+stage_hook eco_after_repair
+
+# New and resized cells are the only ones unlocked, so the legalizer moves
+# only those.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_masters $name] && [dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
+foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+
+# ------------------------------------------------------------------------------
+# Nets to route again
+# ------------------------------------------------------------------------------
+# A net is routed again when its pins changed, or when one of its cells is
+# new, resized or moved.
+set changed_insts [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_masters $name] || [dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+        dict set changed_insts $name 1
+    }
+}
+# Cells beside a new or moved cell can lose their pins' access points, and
+# the router then stops (DRT-1231), so every net of a cell within 1 um of one
+# is routed again as well.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round(1.0 * $dbu)}]
+set rows [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [expr {[$box yMin] / $reach}] $inst
+}
+set neighbours [dict create]
+foreach name [dict keys $changed_insts] {
+    set box [[$block findInst $name] getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set row [expr {$y0 / $reach - 1}]} {$row <= $y1 / $reach} {incr row} {
+        if {![dict exists $rows $row]} continue
+        foreach other [dict get $rows $row] {
+            set other_box [$other getBBox]
+            if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+            dict set neighbours [$other getName] 1
+        }
+    }
+}
+set touched [list]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set pins [eco_net_pins $net]
+    set changed [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne $pins}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            set inst_name [[$iterm getInst] getName]
+            if {[dict exists $changed_insts $inst_name] || [dict exists $neighbours $inst_name]} { set changed 1; break }
+        }
+    }
+    if {$changed} {
+        lappend touched $net
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+}
+utl::report "ECO: [dict size $changed_insts] cells new or resized, [dict size $neighbours] beside them, [llength $touched] nets routed again"
+
+if {[llength $touched]} {
+    global_route -end_incremental
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    # The router can stop on a pin without an access point (DRT-1231) on a
+    # net that repair did not touch, after the first pass over the die: in
+    # the first trial, the SE pin of a transmit FIFO row register beside new
+    # hold buffers. That net loses its wires too, and the router runs again.
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {detailed_route \
+                -output_drc      $reports/5_3_eco_drc.rpt \
+                -droute_end_iter 64 \
+                -verbose         1} message]} break
+        # The error's text names only its number: the pin is read from the
+        # stage's log.
+        set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_3_eco"}]
+        after 2000
+        set text ""
+        catch {
+            set handle [open $::env(LOG_DIR)/$stem.log]
+            set text [read $handle]
+            close $handle
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+        if {$attempt >= 5 || ![string match *DRT-1231* $message] || ![llength $pins]} {
+            error "eco: detailed route stopped: $message"
+        }
+        set pin_name [lindex $pins end]
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $pin_name]] }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net found at $pin_name: $message" }
+        set net [$iterm getNet]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        utl::report "ECO: [$net getName] loses its wires after DRT-1231 at $pin_name, attempt $attempt"
+    }
+    check_antennas -report_file $reports/5_3_eco_antennas.txt
+} else {
+    global_route -end_incremental
+}
+if {![design_is_routed]} { error "eco: nets are left unrouted" }
+
+# ------------------------------------------------------------------------------
+# Outputs
+# ------------------------------------------------------------------------------
+stage_write 5_3_eco
