@@ -33,8 +33,12 @@ export HOLD_SLACK_MARGIN  = 15
 # margin is dropped; 8 ps stays for the hold that flat timing at the top
 # reads worse inside a block (4 to 6 ps on this kit).
 export ECO_HOLD_MARGIN    = 8
-# The repair on the routed database runs at this level.
-export ECO_REPAIR         = 1
+# The repair on the routed database is left out for now: on run 18 its
+# detailed route, with the wires of 52 repaired nets and of three scan
+# enable nets named by DRT-1231 taken off, was still at 1,345 violations
+# after its third pass (and a first version ended at 838 after 64), where
+# the full route had reached 0.
+export ECO_REPAIR         = 0
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -145,14 +145,19 @@ proc port_registers_to_mean {clock window} {
         if {$offset <= $window} continue
         # The timer's names escape brackets differently from the database's
         set iterm [sta::sta_to_db_pin [get_pins $pin]]
-        # The net above the register's own whose driver output lies closest
-        # to the mean at its worst corner
+        # The nearest net above the register's own whose driver output lies
+        # within the window at every corner, or else the one closest to the
+        # mean, so that the register climbs no further than it must
         set best ""
         set best_distance 1e9
         foreach entry [lrange [branch_nets $iterm] 1 end] {
             lassign $entry net arrivals
             if {![dict size $arrivals]} continue
             set distance [expr {abs([worst_offset $arrivals $means])}]
+            if {$distance <= $window} {
+                set best $net
+                break
+            }
             if {$distance < $best_distance} {
                 set best $net
                 set best_distance $distance

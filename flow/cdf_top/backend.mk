@@ -51,7 +51,14 @@ export ECO_REPAIR         = 0
 # Routing
 # ------------------------------------------------------------------------------
 export MIN_CLK_ROUTING_LAYER    = M4
-export ROUTING_LAYER_ADJUSTMENT = 0.25
+# With 0.25, as in the partition, run 18a's global route still had 60
+# overflow after its 50 extra iterations (about two hours), 52 of them on
+# M5 and M7 and 28 of its 30 markers vertical, over the partitions near
+# their inner edges. 0.20 gives each layer a fifteenth more capacity.
+export ROUTING_LAYER_ADJUSTMENT = 0.20
+# The stage writes its database even with overflow left, so that the report
+# names it; detailed routing is started only once it reads zero.
+export GRT_ALLOW_CONGESTION     = 1
 
 # ------------------------------------------------------------------------------
 # GDS

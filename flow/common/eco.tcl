@@ -90,6 +90,14 @@ foreach inst [$block getInsts] {
 # The margins are the flow's hold and setup margins less the share that
 # covered the extraction, which is now read: what is left covers the few ps
 # by which flat timing at the top reads hold inside a block worse.
+# The layers go in before the incremental global route, whose guides the
+# router follows: set after it, as in a first version, clock nets were
+# guided onto the lower layers and ended with 838 violations against the
+# supply rails.
+set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $signal_layers \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $signal_layers $::env(ROUTING_LAYER_ADJUSTMENT)
 global_route -start_incremental
 stage_hook eco_before_repair
 if {[worst_slack -max] < 0} {
@@ -98,6 +106,43 @@ if {[worst_slack -max] < 0} {
 if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0} message]} {
     utl::report "WARNING hold repair stopped: $message"
 }
+
+# repair_timing leaves some endpoints (RSZ-0064): on run 18 it inserted one
+# buffer for 47. Each endpoint still short gets a chain of delay cells at its
+# own pin, as long as its setup slack at the slow corner covers the chain.
+proc eco_hold_chains {margin cell fast_stage slow_stage} {
+    set count 0
+    # Names and slacks are taken first: a later timing query frees the
+    # path objects, and reading one after it crashed the stage.
+    set shortfalls [list]
+    foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $margin \
+                     -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        if {[get_property [$end pin] is_port]} continue
+        lappend shortfalls [list [get_full_name [$end pin]] [sta::time_sta_ui [$end slack]]]
+    }
+    foreach entry $shortfalls {
+        lassign $entry pin_name slack
+        set pin [get_pins $pin_name]
+        set stages [expr {int(ceil(($margin - $slack) / $fast_stage))}]
+        set setup [get_property $pin slack_max]
+        if {$setup eq ""} continue
+        # As many stages as the setup slack covers, with 10 ps left
+        set allowed [expr {int(floor(($setup - 10.0) / $slow_stage))}]
+        if {$allowed < $stages} {
+            utl::report [format "ECO: %s short by %.1f ps in hold, setup slack %.1f covers %d of %d stages" \
+                $pin_name [expr {$margin - $slack}] $setup [expr {max($allowed, 0)}] $stages]
+            set stages $allowed
+        }
+        for {set index 0} {$index < $stages} {incr index} {
+            insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name ecohold
+            incr count
+        }
+    }
+    utl::report "ECO: [llength $shortfalls] hold endpoints below the margin, $count delay cells at their pins"
+}
+# HB4xp67_R at a light load: 34 to 41 ps in the FF library and 67 to 83 ps
+# in the SS library, before the 5% derates.
+eco_hold_chains $::env(ECO_HOLD_MARGIN) HB4xp67_ASAP7_75t_R 35.0 85.0
 stage_hook eco_after_repair
 
 # New and resized cells are the only ones unlocked, so the legalizer moves
@@ -125,32 +170,6 @@ foreach inst [$block getInsts] {
         dict set changed_insts $name 1
     }
 }
-# Cells beside a new or moved cell can lose their pins' access points, and
-# the router then stops (DRT-1231), so every net of a cell within 1 um of one
-# is routed again as well.
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {round(1.0 * $dbu)}]
-set rows [dict create]
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend rows [expr {[$box yMin] / $reach}] $inst
-}
-set neighbours [dict create]
-foreach name [dict keys $changed_insts] {
-    set box [[$block findInst $name] getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y0 [expr {[$box yMin] - $reach}]
-    set y1 [expr {[$box yMax] + $reach}]
-    for {set row [expr {$y0 / $reach - 1}]} {$row <= $y1 / $reach} {incr row} {
-        if {![dict exists $rows $row]} continue
-        foreach other [dict get $rows $row] {
-            set other_box [$other getBBox]
-            if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-            dict set neighbours [$other getName] 1
-        }
-    }
-}
 set touched [list]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -159,8 +178,7 @@ foreach net [$block getNets] {
     set changed [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne $pins}]
     if {!$changed} {
         foreach iterm [$net getITerms] {
-            set inst_name [[$iterm getInst] getName]
-            if {[dict exists $changed_insts $inst_name] || [dict exists $neighbours $inst_name]} { set changed 1; break }
+            if {[dict exists $changed_insts [[$iterm getInst] getName]]} { set changed 1; break }
         }
     }
     if {$changed} {
@@ -169,12 +187,10 @@ foreach net [$block getNets] {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
 }
-utl::report "ECO: [dict size $changed_insts] cells new or resized, [dict size $neighbours] beside them, [llength $touched] nets routed again"
+utl::report "ECO: [dict size $changed_insts] cells new or resized, [llength $touched] nets routed again"
 
 if {[llength $touched]} {
     global_route -end_incremental
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-        -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     # The router can stop on a pin without an access point (DRT-1231) on a
     # net that repair did not touch, after the first pass over the die: in
     # the first trial, the SE pin of a transmit FIFO row register beside new
@@ -198,14 +214,18 @@ if {[llength $touched]} {
         if {$attempt >= 5 || ![string match *DRT-1231* $message] || ![llength $pins]} {
             error "eco: detailed route stopped: $message"
         }
-        set pin_name [lindex $pins end]
-        set iterm [$block findITerm $pin_name]
-        if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $pin_name]] }
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net found at $pin_name: $message" }
-        set net [$iterm getNet]
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        utl::report "ECO: [$net getName] loses its wires after DRT-1231 at $pin_name, attempt $attempt"
+        # Every pin that the log names so far, since one pass can stop on
+        # several
+        foreach {match pin_name} $pins {
+            set iterm [$block findITerm $pin_name]
+            if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $pin_name]] }
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net found at $pin_name: $message" }
+            set net [$iterm getNet]
+            set wire [$net getWire]
+            if {$wire eq "NULL"} continue
+            odb::dbWire_destroy $wire
+            utl::report "ECO: [$net getName] loses its wires after DRT-1231 at $pin_name, attempt $attempt"
+        }
     }
     check_antennas -report_file $reports/5_3_eco_antennas.txt
 } else {

@@ -23,8 +23,12 @@ stage_hook global_route_before
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
+# A level may let the route end with overflow (GRT_ALLOW_CONGESTION = 1), so
+# that the stage still writes its database and the congestion report names
+# what is left, instead of stopping after all its iterations (GRT-0116).
 pin_access
-global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+set congestion [expr {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+global_route {*}$congestion -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 # ------------------------------------------------------------------------------
 # Repair on routed parasitics
