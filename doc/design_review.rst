@@ -101,10 +101,12 @@ The notes below give what each status in the tables above rests on.
   buffers ahead of the clock gates, so the item is run and not met.
 * DR-7: the floorplan check in CI holds the placed partition to the outline
   rule and 1:1.5. The outline came from the scan netlist's area plus 15%. In
-  the routed partition of run 16 the standard cells with taps, clock and
-  repair buffers take 3,611.4 um2, 62.1% of the core, because hold repair
-  added 2,678 buffers. From that area the rule gives a width of about
-  64.4 um, which waits for RTL freeze.
+  the routed partition of run 18 the standard cells with taps, clock and
+  repair buffers take 3,890.5 um2, 66.9% of the core, because hold repair
+  at the configuration and egress inputs added 3,256 buffers (2,678 in run
+  16, at 62.1%). From that area the rule gives a core of about 66.9 x
+  100.3 um, which waits for RTL freeze and for a cheaper cure of those
+  hold misses.
 * M-2 to M-4: the ``decisions`` run drives each counterexample at the ports.
   M-2 and M-3 are hit by construction at every tower. M-4 sweeps the
   trailer's arrival over 16 offsets around the expiry and hits the expiry

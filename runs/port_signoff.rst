@@ -186,3 +186,120 @@ router reported 770,139 violations at the end of its first pass, so the
 stage was stopped and taken out of the flow. The last hold misses are left
 to the next full run, and an ECO stage that works on the routed database is
 still to be written.
+
+6. Run 18
+=========
+
+6.1 What was run
+----------------
+
+Run 18 rebuilt the partition from its floorplan with the flow margins of
+2a584d8 and a first version of the clock tree hook of 320af06, which moves
+late core_clk port registers up their own branch, judged at the slow
+corner only (section 6.3). The stages up to detailed route ran at 8
+threads beside other runs.
+The stages gave the following figures (core_clk, ps; hold at fast under
+the flow's margins, which are stricter than the specification's budgets).
+
+=============  ==========  ==========================  =====================  ========
+Stage          Setup WNS   Hold WNS                    Area (um2), util.      Time
+=============  ==========  ==========================  =====================  ========
+Clock tree     +12.2       -183.8 (62); tx -64.4       3,769.8, 64.8%         2 min
+Global route   +8.8        -79.2 (26)                  3,890.5, 66.9%         5 min
+Detailed       +10.7       -87.0 (26)                  3,890.5, 66.9%         72 min
+route
+=============  ==========  ==========================  =====================  ========
+
+The detailed route reads its figures from the extraction of the first
+repair stage trial. Its passes went from 8,998 violations to 1,582, 1,059,
+58, 9, 3 and 0.
+
+The flow margins of 2a584d8 hold the configuration and egress inputs 80 ps
+before the core mean and the scan inputs 30 ps before their clock pin.
+Hold repair after the tree then found 8,226 endpoints short, inserted 3,256
+buffers and stopped at the buffer limit::
+
+    [INFO RSZ-0046] Found 8226 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 3256 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The stage keeps what was inserted, and the routed utilization rose to
+66.9%, against 62.1% in run 16. The repair after global route inserted no buffer
+(``RSZ-0064``), and the 26 endpoints left are all at the configuration
+inputs, where a hold buffer costs setup: ``u_regs.wdata_q`` bits had 65 ps
+of setup slack for 40 ps of hold to add.
+
+6.2 Repair on the routed database
+---------------------------------
+
+``flow/common/eco.tcl`` was written for the last misses and run four times
+on routed databases (run 16's as a trial, then run 18's):
+
+1. Extraction in the stage's own session, then repair and routing. The
+   router read 301,566 violations in the first third of its first pass: the
+   extraction rewrites the wires that it reads. Extraction now runs in a
+   session of its own.
+2. On run 16's database: 248 hold buffers and 647 nets routed again. The
+   router stopped after its first pass on a pin without access point::
+
+       [ERROR DRT-1231] Pin u_tx_fifo.g_row\[4\].row_q\[88\]$_DFF_P_/SE does not have access point
+
+3. On run 18's: 39 port registers moved (section 6.3), one hold buffer, the
+   nets of every cell within 1 um of a new one taken off as well (529 nets),
+   and a new pass after each DRT-1231, which came on three scan enable nets
+   in turn. The route ended its 64 passes at 838 violations, 518 of them
+   metal spacing and 158 shorts, mostly between the rerouted entry clock
+   nets of the elastic buffers and the supply rails: the stage had set the
+   clock layers only after its incremental global route, whose guides took
+   those nets to the lower layers.
+4. The layers set first, no neighbour nets, and delay cells at the pins
+   that repair left (2 inserted, the other 24 endpoints without the setup
+   slack): 52 nets and the three scan enable nets were routed again, and
+   the router was still at 1,345 violations after its third pass when the
+   run was stopped.
+
+The stage now passes the detailed route on unchanged at both levels
+(``ECO_REPAIR = 0``), and the final database, GDS and views of run 18 come
+from its detailed route. A repair stage that converges is still open.
+
+6.3 Port registers
+------------------
+
+The hook after the tree moved the four port registers of run 16's misses
+(``u_regs.accepted_q``, ``request_q``, ``cfg_ack``, ``u_tx_fifo.egr_ready``,
+31 to 38 ps late at slow) to the root net of the ungated register tree. At
+the fast corner ``request_q`` then arrived 45 ps after the mean after
+global route, because that net lies behind 14 LVT delay buffers, which
+speed up more at the fast corner than the gated branches. The committed
+hook measures every corner, midway between early and late arrival as the
+signoff command does, and moves a register only to the nearest net inside
+the window; on run 16's placement it left every port register within 23 ps of
+the mean at either corner. It has not been through a whole run.
+
+On run 18's extracted route, 39 port registers were 30 to 36 ps late (the
+23 configuration capture registers and the 16 read data registers); the
+repair stage's hook, with a window of 30 ps, would move them to the root
+nets of their gates' trees.
+
+6.4 Sign-off
+------------
+
+``signoff run signoff/cdf_port.toml --record`` on run 18 (with the files
+as committed in 0623813) wrote the
+figures to ``runs/signoff.csv``, passed 23 checks, among them bench,
+coverage (100% lines, 99.3% branches), mutants (27 of 30, 17 of 20),
+gatesim, equiv, crossings, routing, DRC, LVS, power and IR (0.18% VDD,
+0.21% VSS), and failed the following:
+
+* ``slack`` (pending): hold at func/FF -9.1 ps at one endpoint, ``cfg_req``
+  to ``u_regs.request_q``; in shift mode 1 (SS), 13 (TT) and 24 (FF)
+  endpoints, by up to 51.4 ps, at the configuration and egress inputs.
+  Run 16 had 25 to 60 shift misses up to 128 ps.
+* ``clocks``: every core_clk port register is now within 41.6 ps of the
+  mean at every corner, so the check failed only on its pending row, which
+  is removed.
+* ``electrical`` (new pending row): 52 to 58 scan enable pins of elastic
+  buffer entries are over the 320 ps slew limit, worst 361.5 ps at FF.
+
+Setup slack was +10.7 ps, standard-cell area 3,860.2 um2 in the command's
+count (without taps), and the routed wire length 136,850 um.

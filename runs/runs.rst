@@ -44,6 +44,14 @@ Run    Level         Commit      Stage        WNS       TNS          Hold     Ov
 17     cdf_top       2a584d8     Global       -108.8    -6,264       -57.4    13,187    n/a  18,402       top_route.rst
                                  route,
                                  stopped
+18     cdf_port      2a584d8+    Final, GDS   +10.7     0            -87.0    0         0    3,890        port_signoff.rst
+18a    cdf_top       320af06     Global       -108.8    -6,265       -57.4    60        n/a  18,402       top_route.rst
+                                 route,
+                                 GRT-0116
+18b    cdf_top       0623813     Global       n/a       n/a          n/a      0         n/a  n/a          top_route.rst
+                                 route,
+                                 routing
+                                 only
 =====  ============  ==========  ===========  ========  ===========  =======  ========  ===  ===========  ====================================
 
 Run 2 used the top RTL as it stood before its first commit (08b51df). From the
@@ -66,6 +74,20 @@ and its global route was stopped after 30 of its 50 extra iterations, at
 the end of the working session. Hold in runs 14 and
 16 is the flow's figure on the extracted layout at the fast corner.
 
+Run 18 took the partition scripts of 2a584d8 with the first, slow-corner
+version of the port register hook that 320af06 committed in its later form,
+and its final database comes from its detailed route, after four trials of
+the repair stage that did not converge (``runs/port_signoff.rst``, section
+6). Its hold is the flow's figure on the extracted layout under the flow
+margins of 2a584d8, which hold the configuration and egress inputs 80 ps
+before the core mean; the signoff command read -9.1 ps in functional mode.
+Run 18a took the top with run 16's routed views in a folder of its own; its
+tree gave run 17's figures, its area is run 17's, and its global route
+ended after 50 extra iterations with 60 overflow (GRT-0116). Run 18b repeated the top's global route from run 18a's tree
+with a layer adjustment of 0.20: it reached 0 overflow after 39 extra
+iterations (about 55 minutes) and was in its repair steps when this table
+was written, so its timing figures are not in the table.
+
 ``runs/signoff.csv`` holds the main figures of the partition's ``signoff``
-run of run 16. It is written by ``signoff run signoff/cdf_port.toml
+run of run 18. It is written by ``signoff run signoff/cdf_port.toml
 --record``, and the command's ``record`` check compares later runs with it.

@@ -363,3 +363,102 @@ The source queues of the switch strip could not be legalized within the
 band, which holds four times the top logic of the estimate, so the blockage
 was not kept. The next floorplan needs a taller band, or M6 left open over
 the partitions.
+
+7. Run 18a
+==========
+
+7.1 M6 over the partitions
+--------------------------
+
+The partitions route up to M6, and run 17 blocked M1 to M6 over them, so
+that the top had no horizontal signal layer there (M6 is the only
+horizontal one above M5, and M8 carries the supply). The partition's
+abstract shows what its own M6 takes: 316 obstruction rectangles and the
+supply straps, about a fifth of the layer and a tenth of it, the rest free.
+A three-iteration diagnostic route of run 17's tree database with the M6
+blockages over the eight partitions removed gave the following overflow,
+against 13,187 with them::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              983490        326965           33.25%             3 /  0 / 92
+    M3             1373858        543651           39.57%             0 /  1 / 1
+    M4             1053964        325454           30.88%             3 /  0 / 286
+    M5             1077071        208169           19.33%             1 /  2 / 50
+    M6             1080305        234445           21.70%             3 /  1 / 422
+    M7             1346440         13773            1.02%             0 /  2 / 234
+    Total          6915128       1652457           23.90%            10 /  6 / 1085
+
+Of its 964 markers, 578 were horizontal in the band, at x = 100 to 120 um
+and 160 to 200 um, and 383 over the partitions. The floorplan now leaves
+M6 to the abstract's own shapes (``flow/cdf_top/floorplan.tcl``).
+
+7.2 The run
+-----------
+
+Run 18a took the scripts of 320af06 with the top RTL of 6065b6a and the
+routed views of partition run 16 (a copy of its views and GDS, so that the
+top could run beside partition run 18), in a build folder of its own at 6
+threads. Placement and the tree, which do not read the routing blockages,
+gave the figures of run 17 within 1 ps of TNS: +8.2 ps placed, and after
+the tree and repair setup -108.8 ps (TNS -6,264.5 ps, 231 endpoints) and
+hold -57.4 ps (463 endpoints), cell area 71,345.1 um2 with the partitions,
+77.4% of the core.
+
+Global route then ran its 50 extra iterations in about two and a half
+hours and stopped with overflow left::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M4             1053964        378619           35.92%             1 /  0 / 5
+    M5             1077071        338763           31.45%             0 /  2 / 24
+    M6             1080305        207782           19.23%             1 /  0 / 3
+    M7             1346440         60571            4.50%             0 /  1 / 28
+    Total          6915128       2034044           29.41%             2 /  3 / 60
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+28 of the 30 markers are vertical over the partitions, near their inner
+edges (y of about 100 and 213 um), where the top's nets reach the partition
+pins on the open M5 strip and on M7; two are horizontal over the south
+partitions, on ``u_monitor.east_word`` bits. The total wire length rose from
+1.15 m after three iterations to 1.39 m. The global route stage now lets a
+level end with overflow and still write its database and report
+(``GRT_ALLOW_CONGESTION``), and the top's layer adjustment went from 0.25 to
+0.20, which gives each layer a fifteenth more capacity. That run (18b,
+scripts of 0623813) started from run 18a's tree database and reached no
+overflow after 39 extra iterations, in about 55 minutes::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1045859        381903           36.52%             0 /  0 / 0
+    M3             1407809        627449           44.57%             0 /  0 / 0
+    M4             1063532        341670           32.13%             0 /  0 / 0
+    M5             1086579        294015           27.06%             0 /  0 / 0
+    M6             1202998        209858           17.44%             0 /  0 / 0
+    M7             1536427         65452            4.26%             0 /  0 / 0
+    Total          7343204       1920347           26.15%             0 /  0 / 0
+
+Its total wire length was 1.31 m. The stage's repair steps after the route
+were still running at the end of the working session, so run 18b has no
+timing figures, detailed route, GDS or ``signoff`` run yet.
+
+7.3 Branch gate enables
+-----------------------
+
+The setup misses after the tree are clock gate enables. On run 17's tree
+database (the same as run 18a's), 37 of the top's 538 gates have a negative
+enable slack at the slow corner (placement parasitics). They fall into two
+kinds:
+
+* 32 gates, the module gates of the towers, lookups, source queues, merge
+  buffers and crossbar, are clocked at a median of 467 ps and their
+  registers at a median of 272 ps later, because the sub-gates below them
+  and the balancing chains that match the partitions' 371 ps put most of
+  the tree below the gate. 14 of them miss, the worst
+  ``g_tower[0].u_sequencer.u_clock_gate`` by 108.8 ps (clock at 400 ps,
+  its 581 registers at a mean of 726 ps).
+* 506 sub-gates sit at a median of 628 ps, 106 ps before their registers.
+  23 of them miss by up to 99.8 ps, among them the sequencers' job, pointer
+  and frame gates, whose enables are long logic cones.
+
+The first kind needs a tree whose gates stand at the trunk's end, as the
+specification plans (about 300 ps), with no more than the partition's own
+240 ps below them; the second needs shorter enable logic, an RTL change.
+Neither is done.

@@ -10,22 +10,22 @@ events out on two 20.625 Gb/s lanes. The port partition `cdf_port` is
 hardened once and placed eight times under `cdf_top`, whose own logic holds
 the lookup, switch and merge datapath and its 16 SRAM macros.
 
-![Routed cdf_port, run 16](runs/cdf_port_routed.png)
+![Routed cdf_port, run 18](runs/cdf_port_routed.png)
 
 ## Status
 
 Nothing is signed off. The partition `cdf_port` is routed to GDS with no DRC
-violation and has had a whole `signoff` run (run 16): it passes 23 checks
-and fails `slack` and `clocks`, which stand in `signoff/pending`, and
-`exceptions`, which read constraints edited during the run and passed on a
-repeat of the timing checks with the committed ones. The top
-`cdf_top` is placed and has its clock tree, but is not routed, and `signoff`
-has not been run on it beyond its function, size and early checks. The
-figures come from the runs and commits named in the table; `runs/runs.rst`
-lists every run. The latest commit that changes the design or the flow is
-2a584d8; CI (`make ci`) passed on dedb53a, after which only records
-changed. The flow margins of 2a584d8 for the partition's shift mode have not yet
-been through a run.
+violation and has had a whole `signoff` run on run 18: it passes 23 checks,
+`clocks` among them now, and fails `slack` (hold at the configuration and
+egress inputs, mostly in shift mode) and `electrical` (scan enable slew at
+52 to 58 pins), which stand in `signoff/pending`. The top `cdf_top` is
+placed, has its clock tree, and reached a global route with no overflow
+(run 18b), but is not detail-routed, so it has no GDS and no `signoff` run
+beyond its function, size and early checks. The figures come from the runs
+and commits named in the table; `runs/runs.rst` lists every run. The latest
+commit that changes the design or the flow is 0623813; its flow and
+constraint changes reached the partition only through run 18's sign-off.
+CI (`make ci`) is run on that commit before landing (see the commit log).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -33,26 +33,28 @@ been through a run.
 | Tower throughput, saturated | at least 990 words / 1,000 cycles | 1000.00 | bench `tower`, 6065b6a |
 | Lane skew absorbed | `EB_DEPTH` - 8 = 16 blocks | 16 blocks, both lanes, +/-100 ppm | bench `skew`, 6065b6a |
 | Bench | at most 12 runs, under 40 s together | 12 runs, 353,400 cycles; 29 to 51 s by machine load | `signoff --only bench`, 6065b6a |
-| Mutants | 85% of 30 and 70% of 20 at each level | partition 27/30 and 17/20, top 28/30 and 18/20 (default seed); top 26/30 and 17/20 with seed 3, before the skew runs were shortened | run 16 sign-off; CI on dedb53a; bench round of e5f0201 |
-| Coverage | 90% of lines and branches | partition 100% / 99.33% (run 16 sign-off); top 100% / 99.58% (eb636f7) | `signoff` |
+| Mutants | 85% of 30 and 70% of 20 at each level | partition 27/30 and 17/20, top 28/30 and 18/20 (default seed); top 26/30 and 17/20 with seed 3, before the skew runs were shortened | run 18 sign-off; CI on dedb53a; bench round of e5f0201 |
+| Coverage | 90% of lines and branches | partition 100% / 99.33% (run 18 sign-off); top 100% / 99.59% (cf87bbd) | `signoff`; in CI from 320af06 |
 | Elastic buffer pointers | one bit a step, wrap included, depth 16 to 24 | proved (abc pdr) | `make formal`, 4081cb8 |
-| `cdf_port` cells | about 22,000, limit 44,000 | 13,433 synthesized (12,555 without buffers and ties) | run 16 sign-off |
+| `cdf_port` cells | about 22,000, limit 44,000 | 13,433 synthesized (12,555 without buffers and ties) | run 18 sign-off |
 | `cdf_top` own cells | about 18,000, limit 54,000 synthesized | 74,736 without buffers and ties: **missed**, pending row | `signoff --only size`, ccd5a6a |
-| Partition timing, routed | met at every corner and mode | func setup +8.3 ps, hold -7.4 ps at one endpoint; shift hold misses at 25 to 60 endpoints: **missed**, pending | run 16 sign-off |
-| Top timing after the tree | met | setup -108.8 ps, hold -57.4 ps (463 endpoints): **missed** | run 17 |
-| Partition utilization | 58%, 1:1.5 | 62.1% routed, core 62.262 x 93.420 um | run 16 |
+| Partition timing, routed | met at every corner and mode | func setup +10.7 ps, hold -9.1 ps at one endpoint; shift hold misses at 1 to 24 endpoints, up to 51.4 ps: **missed**, pending | run 18 sign-off |
+| Top timing after the tree | met | setup -108.8 ps, hold -57.4 ps (463 endpoints), 37 of 538 gate enables: **missed** | runs 17, 18a |
+| Top global route | no overflow | 0 after 39 extra iterations (layer adjustment 0.20); 60 after 50 with 0.25 | runs 18b, 18a |
+| Partition utilization | 58%, 1:1.5 | 66.9% routed, core 62.262 x 93.420 um (3,256 hold buffers) | run 18 |
 | Top channels | at most 12 um | 10.04 um | `runs/first_placement.rst` |
 | SLVT share | at most 32% | partition 0%, top 11.9%, chip 5.1% (placed) | `make slvt-share`, 6327866 |
 | core_clk insertion and skew | 600 ps and 100 ps across the hierarchy | partition tree 320 to 448 ps (run 16), top registers 560 to 821 ps (run 17), both slow: **missed** | runs 16 and 17 |
-| Port registers near the mean | within 5% of the period | four partition core_clk port registers up to 51.8 ps off against 41.6 ps: **missed**, pending | run 16 sign-off |
-| Link clock insertion and skew | 350 ps and 80 ps | partition receive registers at a mean of 290 and 281 ps, transmit 129 ps (slow), top share not measured | run 16 sign-off |
+| Port registers near the mean | within 5% of the period | every partition port register within 41.6 ps at every corner | run 18 sign-off |
+| Link clock insertion and skew | 350 ps and 80 ps | partition receive registers at a mean of 290 and 281 ps, transmit 129 ps (slow, run 16 sign-off), top share not measured | run 16 sign-off |
 | Gray bus datapath and spread | 800 ps, 250 ps | 455.9 ps, 51.3 ps (placed, ideal clocks) | `make gray-bus`, 6327866 |
 | Idle power over full load | at most 15% | routed partition 44.9%; top not measured routed: **missed** | `make power`, run 14 |
-| Static IR drop | 1% partition, 2% top | partition 0.21% (VSS) with ideal supplies at its M6 pins | run 16 sign-off |
-| DRC and LVS | clean | partition clean (LVS by the command's trace, as asap7 has no deck) | run 16 sign-off |
+| Static IR drop | 1% partition, 2% top | partition 0.21% (VSS) with ideal supplies at its M6 pins | run 18 sign-off |
+| DRC and LVS | clean | partition clean (LVS by the command's trace, as asap7 has no deck) | run 18 sign-off |
 | No unknown after reset (four-state) | no unknown control output | none; two bits each of the sequencers' `late_q` and `equal_q` stay unknown, so the run fails | `make fourstate`, 6065b6a |
 | Scan chains shift | every chain | 4 partition chains and 44 top chains shift back (placed) | `make scan-shift`, 6327866 |
-| Sign-off | SIGNOFF PASS at every level | partition FAIL on `slack` and `clocks` (both pending); top not run | run 16 |
+| Electrical limits | Liberty's and the SDC's | partition: 52 to 58 scan enable pins over 320 ps slew, worst 361.5 ps: **missed**, pending | run 18 sign-off |
+| Sign-off | SIGNOFF PASS at every level | partition FAIL on `slack` and `electrical` (both pending; `clocks` failed only on its stale pending row, now removed); top not run | run 18 |
 
 Closed: the specification, interface and review table; the full RTL of both
 levels; the bench of twelve runs with the protocol model findings M-1 to M-4,
@@ -60,37 +62,40 @@ passing with mutants at both levels; the Murphi models; the pointer proof;
 constraints of both modes at both levels; synthesis, floorplan, scan and
 placement of both levels; the partition's clock tree, routing, GDS and
 views, with its `signoff` run passing the bench, coverage, mutants, gatesim,
-equivalence, crossings, routing, DRC, LVS, power and IR checks; the
-project's own sign-off scripts, each seen to fail on a bad input
-(`make signoff-selftest`, `make fourstate-selftest`).
+equivalence, crossings, clocks, routing, DRC, LVS, power and IR checks; the
+top's global route without overflow; the project's own sign-off scripts,
+each seen to fail on a bad input (`make signoff-selftest`,
+`make fourstate-selftest`).
 
 Open:
-- Partition timing: one chain link misses hold by 7.4 ps after extraction,
-  and in shift mode the configuration, egress and scan inputs miss hold,
-  because their budgets there count from the mean of all four trees. The
-  flow margins for them are committed (2a584d8) but not yet run. No ECO
-  stage on the routed database works yet: a first attempt left the router
-  with 770,139 violations and was taken out.
-- Partition clock tree: the core tree (320 to 448 ps) is over its 240 ps
-  share, four port registers lie too far from the mean, and the balancing
-  buffers ahead of the gates run in idle, which gives 44.9% idle power.
-  The balancing must move below the gates.
-- Top: the clock tree reaches its registers at up to 821 ps, branch gate
-  enables lose most of a period, and setup and hold still miss after the
-  tree (run 17). Global route of run 15 overflowed over the partitions
-  (88,020 in a three-iteration diagnostic route), mostly on SerDes port nets
-  taken to buffers in the side strips. Run 17 places those buffers in new
-  edge strips, which took the figure to 13,187; the rest comes from top
-  logic placed in the channels between partitions. Keeping it out made
-  detailed placement fail in the band, so the band needs more room or M6
-  must stay open over the partitions. Its global route had not finished, so there is no top GDS and
-  no `signoff` run of the top.
+- Partition timing: hold misses at the configuration and egress inputs
+  (-9.1 ps at one endpoint in functional mode, up to 51.4 ps at 24 in
+  shift mode), because their shift budgets count from the mean of all four
+  trees, and the flow margin that covers it takes thousands of hold buffers
+  and meets setup at these inputs. Aligning the link trees to the core tree
+  in shift mode would remove the cause; it is not done.
+- Partition scan enable slew over the limit at 52 to 58 pins (pending).
+- The repair stage on the routed database (`flow/common/eco.tcl`) is
+  written but does not converge: its detailed route stayed at hundreds of
+  violations in every trial (`runs/port_signoff.rst`, section 6), so both
+  levels pass their detailed route on unchanged.
+- Partition clock tree: the core tree (345 to 462 ps at the slow corner
+  after the tree in run 18) is over its 240 ps share, and the balancing
+  buffers ahead of the gates run in idle, which gave 44.9% idle power in
+  run 14.
+- Top: the tree reaches its registers at up to 821 ps, and 37 of its 538
+  clock gates miss their enable's setup (14 module gates whose trees lie
+  mostly below them, 23 sub-gates with long enable logic), so setup and
+  hold still miss after the tree. Its global route reached no overflow in
+  run 18b, but it has no detailed route, GDS, views or `signoff` run, and
+  it still runs on partition run 16's views.
 - Top size: 74,736 cells against 54,000, from the storage that the
   specification fixes (pending row).
 - The four-state run fails on two bits each of `late_q` and `equal_q`,
   which appear to come from reconverging unknowns in the gate models (the
   RTL gives 0 there); the top's netlist has not been proved equal to its RTL.
-- Coverage has not yet been added to CI, and RTL freeze is not declared.
+- RTL freeze is not declared: the top's gate enables call for RTL changes.
+  Coverage now runs in CI.
 - The bench does not reach counter bits above about 2^14, and power-only
   clock enables are not observable at the ports; these mutant survivors are
   listed with their reasons in `runs/bench_mutants.rst`.
@@ -109,6 +114,7 @@ The specification is `doc/spec.rst`, the ports and registers are in
 | `make top-cts top-grt top-route top-final` | The same for the top |
 | `make top-place-repair` | Setup repair trial on the placed top, reported beside the placement |
 | `make port-views` | LEF, Liberty for each corner, netlist, SPEF and SDC of the routed partition (`make port-views-early` from its global route) |
+| `make top-views`, `make views` | The same for the top, and both levels |
 | `make pictures` | The layout picture in `runs/` from the partition's final DEF |
 | `make signoff` | Rebuilds both levels, runs `signoff` on each and the project's own checks |
 | `make flat-timing clock-tree gray-bus clock-slew slvt-share floorplan-final scan-shift` | The project's own sign-off checks, one at a time |
