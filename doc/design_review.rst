@@ -98,7 +98,10 @@ The notes below give what each status in the tables above rests on.
   31.8% in the partition and 15.7% for eight partitions and the top. On the
   routed partition of run 14 the idle power is 44.9% of full load
   (``runs/port_signoff.rst``), most of it in the core tree's balancing
-  buffers ahead of the clock gates, so the item is run and not met.
+  buffers ahead of the clock gates, so the item is run and not met. On run
+  18's routed layout, with its extracted parasitics, the same estimate gave
+  1.315 mW idle against 2.856 mW, 46.0%, of which the clock tree took
+  0.715 mW.
 * DR-7: the floorplan check in CI holds the placed partition to the outline
   rule and 1:1.5. The outline came from the scan netlist's area plus 15%. In
   the routed partition of run 18 the standard cells with taps, clock and

@@ -295,9 +295,9 @@ gatesim, equiv, crossings, routing, DRC, LVS, power and IR (0.18% VDD,
   to ``u_regs.request_q``; in shift mode 1 (SS), 13 (TT) and 24 (FF)
   endpoints, by up to 51.4 ps, at the configuration and egress inputs.
   Run 16 had 25 to 60 shift misses up to 128 ps.
-* ``clocks``: every core_clk port register is now within 41.6 ps of the
-  mean at every corner, so the check failed only on its pending row, which
-  is removed.
+* ``clocks``: every one of the 110 core_clk port registers is now within
+  41.6 ps of the mean at every corner (worst 36.4 ps, ``u_regs.addr_q[0]``
+  at SS), so the check failed only on its pending row, which is removed.
 * ``electrical`` (new pending row): 52 to 58 scan enable pins of elastic
   buffer entries are over the 320 ps slew limit, worst 361.5 ps at FF.
 

@@ -23,9 +23,12 @@ placed, has its clock tree, and reached a global route with no overflow
 (run 18b), but is not detail-routed, so it has no GDS and no `signoff` run
 beyond its function, size and early checks. The figures come from the runs
 and commits named in the table; `runs/runs.rst` lists every run. The latest
-commit that changes the design or the flow is 0623813; its flow and
-constraint changes reached the partition only through run 18's sign-off.
-CI (`make ci`) is run on that commit before landing (see the commit log).
+commit that changes the design or the flow is 0623813; of its flow
+changes, run 18 took the constraints and a first version of the port
+register hook, and runs 18a and 18b the top's floorplan and global route
+settings. CI (`make ci`) passed on a clean clone of 0623813 with an empty
+HOME (6 passed, 0 failed, about 31 minutes with coverage); later commits
+change only records and documents.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -48,7 +51,7 @@ CI (`make ci`) is run on that commit before landing (see the commit log).
 | Port registers near the mean | within 5% of the period | every partition port register within 41.6 ps at every corner | run 18 sign-off |
 | Link clock insertion and skew | 350 ps and 80 ps | partition receive registers at a mean of 290 and 281 ps, transmit 129 ps (slow, run 16 sign-off), top share not measured | run 16 sign-off |
 | Gray bus datapath and spread | 800 ps, 250 ps | 455.9 ps, 51.3 ps (placed, ideal clocks) | `make gray-bus`, 6327866 |
-| Idle power over full load | at most 15% | routed partition 44.9%; top not measured routed: **missed** | `make power`, run 14 |
+| Idle power over full load | at most 15% | routed partition 46.0% (1.315 of 2.856 mW; 44.9% in run 14); top not measured routed: **missed** | `scripts/power/power.py` on run 18, `make power` on run 14 |
 | Static IR drop | 1% partition, 2% top | partition 0.21% (VSS) with ideal supplies at its M6 pins | run 18 sign-off |
 | DRC and LVS | clean | partition clean (LVS by the command's trace, as asap7 has no deck) | run 18 sign-off |
 | No unknown after reset (four-state) | no unknown control output | none; two bits each of the sequencers' `late_q` and `equal_q` stay unknown, so the run fails | `make fourstate`, 6065b6a |
@@ -81,14 +84,19 @@ Open:
   levels pass their detailed route on unchanged.
 - Partition clock tree: the core tree (345 to 462 ps at the slow corner
   after the tree in run 18) is over its 240 ps share, and the balancing
-  buffers ahead of the gates run in idle, which gave 44.9% idle power in
-  run 14.
+  buffers ahead of the gates run in idle, which gave 46.0% idle power on
+  run 18's routed layout (44.9% in run 14).
 - Top: the tree reaches its registers at up to 821 ps, and 37 of its 538
   clock gates miss their enable's setup (14 module gates whose trees lie
   mostly below them, 23 sub-gates with long enable logic), so setup and
   hold still miss after the tree. Its global route reached no overflow in
   run 18b, but it has no detailed route, GDS, views or `signoff` run, and
   it still runs on partition run 16's views.
+- The shift-mode hold false paths inside scan_clk (into the synchronizer
+  first stages at both levels, and from the elastic buffer entries into
+  `head_data` in the partition) rest on the scan structure, that `scan_en`
+  holds the next stage on its scan input, as their comments state; no
+  proof or bench assertion of that structure has been written yet.
 - Top size: 74,736 cells against 54,000, from the storage that the
   specification fixes (pending row).
 - The four-state run fails on two bits each of `late_q` and `equal_q`,
