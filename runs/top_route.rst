@@ -435,9 +435,15 @@ overflow after 39 extra iterations, in about 55 minutes::
     M7             1536427         65452            4.26%             0 /  0 / 0
     Total          7343204       1920347           26.15%             0 /  0 / 0
 
-Its total wire length was 1.31 m. The stage's repair steps after the route
-were still running at the end of the working session, so run 18b has no
-timing figures, detailed route, GDS or ``signoff`` run yet.
+Its total wire length was 1.31 m. With the global route's parasitics and
+before the stage's repair, core_clk setup read -1,688.7 ps (TNS
+-535,258.8 ps, 2,559 endpoints) and hold -692.1 ps (2,891 endpoints), against
+-108.8 and -57.4 ps with the placement estimate after the tree;
+``repair_design`` then found 687 slew and 41 capacitance violations and
+inserted 1,440 buffers in 687 nets. Which nets carry the loss has not been
+read. The timing repair after it was still running at the end of the
+working session, so run 18b has no final timing figures, detailed route,
+GDS or ``signoff`` run yet.
 
 7.3 Branch gate enables
 -----------------------
