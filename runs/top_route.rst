@@ -440,8 +440,13 @@ before the stage's repair, core_clk setup read -1,688.7 ps (TNS
 -535,258.8 ps, 2,559 endpoints) and hold -692.1 ps (2,891 endpoints), against
 -108.8 and -57.4 ps with the placement estimate after the tree;
 ``repair_design`` then found 687 slew and 41 capacitance violations and
-inserted 1,440 buffers in 687 nets. Which nets carry the loss has not been
-read. The timing repair after it was still running at the end of the
+inserted 1,440 buffers in 687 nets. After it the timing repair started from
+-594.2 ps at 1,224 endpoints, the worst a sequencer pointer gate's enable::
+
+    [INFO RSZ-0094] Found 1224 endpoints with setup violations.
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -594.177 |   -53309.6 |  -101937.6 |   1224 | g_tower\[1\].u_sequencer.g_pointer\[5\].u_c...
+
+Which nets carry the loss has not been read. The timing repair after it was still running at the end of the
 working session, so run 18b has no final timing figures, detailed route,
 GDS or ``signoff`` run yet.
 
