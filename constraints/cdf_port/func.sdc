@@ -82,13 +82,6 @@ set outside [at_mean_arrival tx_clk]
 set_output_delay {*}$outside -max 1400.0 [get_ports {tx0_data* tx1_data*}]
 set_output_delay {*}$outside -min    0.0 [get_ports {tx0_data* tx1_data*}]
 
-# In shift mode these outputs count from the mean arrival of all four trees,
-# which lies about 180 ps (slow) after the transmit tree's. The flow has only
-# this mode, so it holds them 320 ps after the transmit clock pin instead.
-if {[info exists ::flow_constraints] && $::flow_constraints} {
-    set_output_delay -clock tx_clk -min -320.0 -add_delay [get_ports {tx0_data* tx1_data*}]
-}
-
 # ------------------------------------------------------------------------------
 # Core clock interfaces toward the top
 # ------------------------------------------------------------------------------
@@ -110,14 +103,6 @@ set_input_delay  {*}$outside -max 400.0 $config_inputs
 set_input_delay  {*}$outside -min   0.0 $config_inputs
 set_input_delay  {*}$outside -max 250.0 $egress_inputs
 set_input_delay  {*}$outside -min   0.0 $egress_inputs
-
-# In shift mode these inputs count from the mean of all four trees, which at
-# the fast corner lies about 55 ps before the core tree's mean. The flow has
-# only this mode, so it holds them 80 ps before the core mean instead.
-if {[info exists ::flow_constraints] && $::flow_constraints} {
-    set_input_delay {*}$outside -min -80.0 $config_inputs
-    set_input_delay {*}$outside -min -80.0 $egress_inputs
-}
 
 # ------------------------------------------------------------------------------
 # Scan ports

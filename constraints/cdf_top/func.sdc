@@ -26,15 +26,21 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
-# Functional mode holds scan_mode low, so every clock mux passes its port.
-set_case_analysis 0 [get_ports scan_mode]
-# Functional mode holds scan_en low, so every scan flop captures D. The flow
-# leaves it free instead, so that its net is buffered and the chain links get
-# hold repair at the functional clocks.
+# Functional mode holds scan_mode low, so every clock mux passes its port,
+# and scan_en low, so every scan flop captures D. The flow leaves both free
+# instead, so that their nets are buffered (with scan_mode held constant, the
+# tree database of run 18a still had its unbuffered net at 1.4 to 2.9 ns of
+# slew at the 26 clock muxes and the reset synchronizers) and the chain
+# links get hold repair at the functional clocks. scan_clk is not a clock in
+# this mode, so the muxes still pass only the functional clocks.
 if {[info exists ::flow_constraints] && $::flow_constraints} {
+    # scan_mode is static in functional mode; the muxes' select and the
+    # reset synchronizers' hold terms carry no timed path.
+    set_false_path -from [get_ports scan_mode]
     # scan_en is static in functional mode, and the shift constraints time it.
     set_false_path -from [get_ports scan_en]
 } else {
+    set_case_analysis 0 [get_ports scan_mode]
     set_case_analysis 0 [get_ports scan_en]
 }
 

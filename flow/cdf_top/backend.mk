@@ -39,6 +39,11 @@ export PORT_CORE_CLOCK_LATENCY = 371
 # ------------------------------------------------------------------------------
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
+# The setup repair after global route is bounded: in run 18b it started from
+# -594.2 ps at 1,224 endpoints and had not printed its first progress line
+# after 25 minutes. 400 iterations are about a third of the tree stage's
+# 1,089, and the last sweep is left out.
+export GRT_SETUP_REPAIR_ARGS = -max_iterations 400 -skip_last_gasp
 # Hold margin of the repair on the routed database (eco.tcl): the extraction is read there, so 5 ps covers what the
 # signoff command's own extraction may read worse.
 export ECO_HOLD_MARGIN    = 5

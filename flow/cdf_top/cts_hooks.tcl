@@ -263,6 +263,10 @@ proc cts_before_tree {} {
     utl::report "Clock tree: [llength $::ram_clocks] RAM clock pins taken off"
 }
 
+# Distance from a RAM clock pin to its net's driver beyond which a leaf
+# buffer drives it (um)
+set ::ram_clock_reach 40.0
+
 proc cts_after_tree {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -271,6 +275,7 @@ proc cts_after_tree {} {
         lassign [$pin getAvgXY] found x y
         set best [$block findNet $name]
         set best_distance ""
+        set best_xy {}
         foreach net [tree_nets [get_nets $name]] {
             foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
                 lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] driver_x driver_y
@@ -278,13 +283,26 @@ proc cts_after_tree {} {
                 if {$best_distance eq "" || $distance < $best_distance} {
                     set best [sta::sta_to_db_net $net]
                     set best_distance $distance
+                    set best_xy [list $driver_x $driver_y]
                 }
             }
         }
         $pin connect $best
+        set microns [expr {$best_distance eq "" ? 0.0 : $best_distance / double($dbu)}]
         utl::report [format "Clock tree: %s/%s on %s, %.1f um from its driver" \
-            [[$pin getInst] getName] [[$pin getMTerm] getName] [$best getName] \
-            [expr {$best_distance eq "" ? 0.0 : $best_distance / double($dbu)}]]
+            [[$pin getInst] getName] [[$pin getMTerm] getName] [$best getName] $microns]
+        # A RAM far from its net's nearest driver gets a leaf buffer beside
+        # that driver, so that the long wire does not load the net: in run
+        # 18a's tree a lookup RAM 128.9 um from its gate's output left that
+        # net at 416 ps of slew, against 320 ps.
+        if {$microns > $::ram_clock_reach && [llength $best_xy]} {
+            set load [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+            if {[llength $load] != 1} { error "no STA pin for [[$pin getInst] getName]/[[$pin getMTerm] getName]" }
+            lassign $best_xy driver_x driver_y
+            insert_buffer -buffer_cell $::env(CTS_LEAF_BUFFER) -load_pins $load -buffer_name clkbuf_ram \
+                -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]]
+            utl::report [format "Clock tree: leaf buffer for %s/%s" [[$pin getInst] getName] [[$pin getMTerm] getName]]
+        }
     }
 
     # The builder leaves a net with one sink alone, so each receive and

@@ -36,13 +36,21 @@ global_route {*}$congestion -congestion_report_file $reports/5_1_congestion.rpt 
 estimate_parasitics -global_routing
 stage_report 5_1_before_repair
 
-repair_design
+# The margins leave room for what extraction reads worse than the global
+# route: in partition run 18, 52 to 58 scan enable pins of the elastic
+# buffer entries that passed here reached 330 to 361.5 ps at sign-off,
+# against the 320 ps limit.
+repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+# A level may bound the setup repair here (GRT_SETUP_REPAIR_ARGS, such as
+# -max_iterations): at the top, run 18b's repair from -594.2 ps at 1,224
+# endpoints had not finished its first report line after 25 minutes.
+set setup_args [expr {[info exists ::env(GRT_SETUP_REPAIR_ARGS)] ? $::env(GRT_SETUP_REPAIR_ARGS) : ""}]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 {*}$setup_args
 stage_repair_hold
 stage_hook global_route_after_repair
 global_route -start_incremental

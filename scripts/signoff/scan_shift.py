@@ -4,9 +4,12 @@
 # ==============================================================================
 """Traces every chain of the scan-inserted netlists written from the
 databases, then shifts a random pattern through all chains at once in a
-Verilator simulation with scan_mode and scan_en held high. Each chain must
-return its pattern after exactly its traced length, inverted where the
-chain inverts.
+Verilator simulation with scan_mode and scan_en held high and the resets
+released. Every other input, the functional clocks among them, takes a new
+random value before and just after each shift edge. Each chain must return
+its pattern after exactly its traced length, inverted where the chain
+inverts. Since no flop may capture its D pin in shift, this is the bench
+assertion behind the shift constraints' hold false paths.
 
 Usage: scan_shift.py --port-odb ODB [--top-odb ODB] [options]
 """
@@ -133,6 +136,7 @@ def write_bench(path, level, ports, chains, cycles, pattern_file, output_file):
     clocks = {'core_clk', 'rx0_clk', 'rx1_clk', 'tx_clk'} if level == 'cdf_port' else {'scan_clk'}
     lines = ['`timescale 1ns/1ps', 'module scan_bench;', '  reg clock = 0;']
     connections = []
+    randomized = []
     width = max(chains) + 1
     for direction, name, msb, lsb in ports:
         size = '' if msb is None else f'[{msb}:{lsb}] '
@@ -140,12 +144,21 @@ def write_bench(path, level, ports, chains, cycles, pattern_file, output_file):
             if name in clocks:
                 connections.append(f'.{name}(clock)')
                 continue
-            value = "1'b1" if name in ('scan_mode', 'scan_en') or name.endswith('_rst_n') else "'0"
             if name == 'scan_in':
                 lines.append(f'  reg {size}scan_in;')
                 connections.append('.scan_in(scan_in)')
                 continue
-            lines.append(f'  wire {size}in_{name} = {value};')
+            if name in ('scan_mode', 'scan_en') or name.endswith('_rst_n'):
+                lines.append(f'  wire {size}in_{name} = 1\'b1;')
+            else:
+                # Every other input, functional clocks among them, takes a
+                # new random value each cycle: no flop may capture D in
+                # shift, which the shift constraints' hold false paths from
+                # the functional ports and into the synchronizer first
+                # stages rest on.
+                bits = 1 if msb is None else abs(msb - lsb) + 1
+                lines.append(f'  reg {size}in_{name};')
+                randomized.append((name, bits))
             connections.append(f'.{name}(in_{name})')
         else:
             lines.append(f'  wire {size}out_{name};')
@@ -159,10 +172,23 @@ def write_bench(path, level, ports, chains, cycles, pattern_file, output_file):
         f'    handle = $fopen("{output_file}", "w");',
         f'    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin',
         '      scan_in = pattern[cycle];',
+    ]
+    for name, bits in randomized:
+        words = ', '.join(['$urandom'] * ((bits + 31) // 32))
+        lines.append(f'      in_{name} = {{{words}}};')
+    lines += [
         '      #4;',
         '      $fdisplay(handle, "%b", out_scan_out);',
         '      #1 clock = 1;',
-        '      #5 clock = 0;',
+    ]
+    # The functional inputs change again just after the edge, where a hold
+    # miss would let a D pin see them.
+    lines.append('      #1;')
+    for name, bits in randomized:
+        words = ', '.join(['$urandom'] * ((bits + 31) // 32))
+        lines.append(f'      in_{name} = {{{words}}};')
+    lines += [
+        '      #4 clock = 0;',
         '    end',
         '    $fclose(handle);',
         '    $finish;',

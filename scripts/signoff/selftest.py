@@ -116,6 +116,10 @@ def main():
         expect_failure('scan_shift', [SCRIPTS / 'scan_shift.py', '--port-netlist', CASES / 'signoff_scan_port.v',
                                       '--threads', '1', '--out', out / 'scan'],
                        r'cdf_port chain 1: traced 2 true, shifted nothing back', out),
+        expect_failure('scan_shift_inputs', [SCRIPTS / 'scan_shift.py', '--port-netlist',
+                                             CASES / 'signoff_scan_func_port.v',
+                                             '--threads', '1', '--out', out / 'scan_inputs'],
+                       r'cdf_port chain 1: traced 2 true, shifted nothing back', out),
     ]
 
     high_wire = out / 'high_wire.odb'
