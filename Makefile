@@ -140,7 +140,7 @@ $(PORT)/3_place.odb: $(PORT)/3_place.hash
 $(eval $(call backend_rules,cdf_port,$(PORT_SDC)))
 
 $(PORT)/views.hash: $(PORT)/6_final.gds FORCE
-	$(call input_hash,$(PORT)/6_final.odb $(PORT)/6_final.spef flow/common/views.tcl $(COMMON_TCL) $(PORT_SDC),)
+	$(call input_hash,$(PORT)/6_final.odb $(PORT)/6_final.spef flow/common/views.tcl scripts/flow/abstract_pins.py $(COMMON_TCL) $(PORT_SDC),)
 $(PORT)/views/cdf_port.lef: $(PORT)/views.hash
 	mkdir -p $(PORT)/views
 	for corner in slow typical fast; do \
@@ -202,7 +202,7 @@ top-views: $(TOP)/views/cdf_top.lef
 views: port-views top-views
 
 $(TOP)/views.hash: $(TOP)/6_final.gds FORCE
-	$(call input_hash,$(TOP)/6_final.odb $(TOP)/6_final.spef flow/common/views.tcl $(COMMON_TCL) $(TOP_SDC) $(wildcard $(PORT_VIEW_DIR)/*),)
+	$(call input_hash,$(TOP)/6_final.odb $(TOP)/6_final.spef flow/common/views.tcl scripts/flow/abstract_pins.py $(COMMON_TCL) $(TOP_SDC) $(wildcard $(PORT_VIEW_DIR)/*),)
 $(TOP)/views/cdf_top.lef: $(TOP)/views.hash
 	mkdir -p $(TOP)/views
 	for corner in slow typical fast; do \
@@ -268,8 +268,10 @@ formal:
 bench:
 	signoff run signoff/cdf_top.toml --only lock,design,bench --out build/bench/cdf_top
 
-# Four-state reset run of both synthesized netlists in Icarus; the self-test
-# runs it on a partition copy whose egr_ready register holds its own value
+# Four-state reset run of both synthesized netlists in Icarus, with every
+# unknown register outside the payload list judged again over its D cone;
+# the self-test plants a held egr_ready, a real unknown in a sequencer flag
+# and a cone bound too small to decide, and must see each fail
 FOURSTATE_TOP   ?= $(TOP)/1_synth.v
 FOURSTATE_PORT  ?= $(PORT)/1_synth.v
 FOURSTATE_BUILD ?= build/fourstate

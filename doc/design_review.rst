@@ -27,7 +27,7 @@ DR-1    A word-wide transmit FIFO moves 0.26 words per core         High      Ro
         pointer by two bits
 DR-2    A reset of one side of an asynchronous FIFO leaves the      High      FIFO reset as a unit through a synchronizer on the     ``reset`` run: each reset alone in mid-         Passed
         other pointer standing, so blocks are replayed or lost                other side; the live side holds transfers off          traffic, access right after release
-DR-3    A clock gate that is closed through reset leaves its        High      Synchronized reset ORed into every gate enable         Four-state Icarus run after reset; random-      Part
+DR-3    A clock gate that is closed through reset leaves its        High      Synchronized reset ORed into every gate enable         Four-state Icarus run after reset; random-      Passed
         registers unknown                                                                                                            start reset run
 DR-4    Trailers dropped in overload, and trailers taking tower     High      Separate trailer queues, never dropped, on a trailer   ``overload`` run; ``tower`` run                 Passed
         input slots                                                           bus beside the crossbar with descriptor credits
@@ -87,11 +87,18 @@ The notes below give what each status in the tables above rests on.
   specification). On the netlists before 6065b6a it found the sequencers'
   emission state (source, remaining count, pending mask, cluster count) and
   their late and equal flags without a reset; they now reset. Two bits each
-  of ``late_q`` and ``equal_q`` still stay unknown in the gate-level run.
-  Synthesis folds the reset and ``desc_valid`` into logic whose unknown
-  inputs reconverge, while the RTL gives 0 for these bits after reset, which
-  points to the cell models' pessimism. The top's netlist has not yet been
-  proved equal to its RTL. The run fails, and the item stays Part.
+  of ``late_q`` and ``equal_q`` in two towers stay unknown in the gate-level
+  run, because the subtractor's carry reaches one gate in both polarities
+  (an AO22 that computes m AND NOT m in tower 7, a NOR pair fed by c and NOT
+  c in tower 5), which is 0 in silicon and X in simulation. The run now
+  judges every such register again over its D cone at its last clock edge:
+  all 2,048 assignments of the 11 unknown event bits that reach it give 0,
+  the RTL's reset value, and a SAT proof over the cone with the 48 unknown
+  sources free gave the same. A register counts as known only when every
+  assignment agrees, with at most 16 unknown sources, and the self-test
+  shows a planted real unknown and an over-bound cone failing. ``make
+  fourstate`` passes on the netlists of the current RTL (unchanged since
+  6065b6a), so the item is Passed. The whole netlist of the top has not been proved equal to its RTL.
 * DR-5: the SBY proof (abc pdr) passes at every depth from 16 to 24, and the
   ``skew`` runs absorb 16 blocks, ``EB_DEPTH`` 24 minus 8, in both directions.
 * DR-6: the estimate on the placed netlists (``runs/power_placed.rst``) gave

@@ -303,3 +303,72 @@ gatesim, equiv, crossings, routing, DRC, LVS, power and IR (0.18% VDD,
 
 Setup slack was +10.7 ps, standard-cell area 3,860.2 um2 in the command's
 count (without taps), and the routed wire length 136,850 um.
+
+7. Run 19
+=========
+
+7.1 What was run
+----------------
+
+Run 19 rebuilt the partition from its floorplan with the scripts of
+9858a26: the flow margins of 2a584d8 on the configuration, egress and
+transmit data ports were taken out, the shift SDC gave those ports a hold
+false path instead, and the repair after global route kept 15% slew and 10%
+capacitance margins. The CTS hook of 320af06 (every corner, midway
+arrivals) ran here for the first time. The stages ran at 5 threads beside
+the top's runs, and gave the following figures (core_clk, ps; hold at fast
+under the flow's margins).
+
+=============  ==========  ==========================  =====================  ========
+Stage          Setup WNS   Hold WNS                    Area (um2), util.      Time
+=============  ==========  ==========================  =====================  ========
+Clock tree     +12.2       -183.8 (5); rx -118.8 (1)   3,723.3, 64.0%         2 min
+Global route   +11.7       +15.0                       3,818.6, 65.7%         6 min
+Detailed       +13.0       +3.8                        3,818.6, 65.7%         84 min
+route
+=============  ==========  ==========================  =====================  ========
+
+The hook moved the same four port registers as in run 18, each 37 to 41 ps
+late at slow. Hold repair after the tree again stopped at the buffer limit
+(8,093 endpoints short, 3,256 buffers, ``RSZ-0060``), and the repair after
+global route finished the work with 920 more and met every clock with its
+15 ps margin. Of the 5,077 hold buffers in the final netlist, 4,129 chain
+ends are scan inputs (``SI``) and 743 data inputs: the chains are stitched by
+location across the gated branches, and the flow times their links at the
+functional clocks. Detailed routing went from 9,066 violations to 1,460,
+1,089, 44, 8 and 0.
+
+7.2 Sign-off
+------------
+
+``signoff run signoff/cdf_port.toml --record`` passed 23 checks. ``slack``
+and ``electrical`` now passed, and failed only on their pending rows, which
+are removed: the worst func hold was +3.8 ps at FF, setup +13.0 ps at SS,
+and no scan enable pin was over its slew limit. The check that failed was
+``constrained``::
+
+    fail port_hold: 374 ports are timed against a clock for setup, with hold cut
+    (give an asynchronous one a set_max_delay): cfg_ack, cfg_addr[0], ...
+
+A clocked port keeps its hold check in every mode, so the shift false paths
+on the functional ports are not allowed. Two other forms were tried on the
+same layout with ``--only``:
+
+* Each functional port counted from the mean of its own tree in shift (a
+  reference register of the core tree for the configuration and egress
+  ports). ``slack``, ``constrained`` and ``clocks`` passed, and ``sdc``
+  failed, because the budgets must count from the clock's mean over all
+  registers: the configuration inputs then read [63.8, 463.8] ps against it
+  at SS, and the limit asks for a minimum of at most 0.
+* The shift SDC of 9858a26's parent, with no exception on these ports. The
+  shift hold misses were then at the transmit outputs (107 to 132 of 189, up
+  to 44.2 ps at SS and 37.8 ps at FF) and at the egress and configuration
+  inputs (23 to 56 endpoints, up to 18.9 ps at FF).
+
+The shift SDC is back to the second form, and the flow covers the misses
+with smaller margins than 2a584d8's: the configuration and egress inputs are
+held 30 ps before the core mean and the transmit outputs 130 ps after the
+transmit mean (run 20). The bench, coverage (100% lines, 99.3% branches),
+mutants (90% and 85%), gatesim, equivalence, crossings, clocks, routing,
+DRC, LVS, power and IR (0.21%) checks passed. The routed wire length was
+134,450 um and the command's cell area 3,788.3 um2 (65.7%).

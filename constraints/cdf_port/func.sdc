@@ -82,6 +82,15 @@ set outside [at_mean_arrival tx_clk]
 set_output_delay {*}$outside -max 1400.0 [get_ports {tx0_data* tx1_data*}]
 set_output_delay {*}$outside -min    0.0 [get_ports {tx0_data* tx1_data*}]
 
+# In shift mode these outputs count from the mean of all four trees, which
+# lies after the transmit tree's, and on run 19's layout, routed without a
+# margin here, shift output hold missed by up to 44.2 ps (SS) and 37.8 ps
+# (FF) at 107 to 132 of them. The flow has only this mode, so it holds them
+# 130 ps after the transmit mean instead.
+if {[info exists ::flow_constraints] && $::flow_constraints} {
+    set_output_delay {*}$outside -min -130.0 [get_ports {tx0_data* tx1_data*}]
+}
+
 # ------------------------------------------------------------------------------
 # Core clock interfaces toward the top
 # ------------------------------------------------------------------------------
@@ -103,6 +112,15 @@ set_input_delay  {*}$outside -max 400.0 $config_inputs
 set_input_delay  {*}$outside -min   0.0 $config_inputs
 set_input_delay  {*}$outside -max 250.0 $egress_inputs
 set_input_delay  {*}$outside -min   0.0 $egress_inputs
+
+# In shift mode these inputs count from the mean of all four trees, which
+# lies before the core tree's. On run 19's layout, routed without a margin
+# here, shift hold missed by up to 18.9 ps (FF) at 23 to 56 of them. The flow
+# holds them 30 ps before the core mean instead.
+if {[info exists ::flow_constraints] && $::flow_constraints} {
+    set_input_delay {*}$outside -min -30.0 $config_inputs
+    set_input_delay {*}$outside -min -30.0 $egress_inputs
+}
 
 # ------------------------------------------------------------------------------
 # Scan ports

@@ -73,21 +73,6 @@ set_input_delay  {*}$outside -min    0.0 $core_inputs
 set_output_delay {*}$outside -max  550.0 $core_outputs
 set_output_delay {*}$outside -min    0.0 $core_outputs
 
-# Shift mode holds scan_en high, so every scan flop captures SI and no D pin
-# captures in this mode. The functional inputs reach only D pins and clock
-# gate enables, which scan_en overrides on the gates' test enable, and what
-# the functional outputs drive at the top or off the chip is captured on D
-# pins as well. Their hold checks are void in this mode, and their setup
-# budgets above stay, so that no port is left unconstrained. In run 18 these
-# checks were the shift misses at the configuration inputs (up to 51.4 ps at
-# FF, against the mean of all four trees). The shift simulation of the
-# signoff scripts (scan_shift.py) drives every functional input with a new
-# random value each cycle, and every chain must still return its pattern.
-set_false_path -hold -from [get_ports {rx0_data* rx1_data*}]
-set_false_path -hold -from $core_inputs
-set_false_path -hold -to [get_ports {tx0_data* tx1_data*}]
-set_false_path -hold -to $core_outputs
-
 # ------------------------------------------------------------------------------
 # Asynchronous inputs
 # ------------------------------------------------------------------------------

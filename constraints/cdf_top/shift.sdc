@@ -78,19 +78,6 @@ set_input_delay  {*}$outside -min    0.0 [get_ports {reg_req reg_we reg_addr* re
 set_output_delay {*}$outside -max 3000.0 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$outside -min    0.0 [get_ports {reg_ack reg_rdata*}]
 
-# As in the partition, scan_en holds every scan flop on SI in this mode, so
-# no D pin captures: the functional inputs reach only D pins and clock gate
-# enables, which scan_en overrides, and what the functional outputs drive
-# off the chip is not captured in shift. Their hold checks are void here,
-# and their setup budgets above stay. The signoff scripts' shift simulation
-# (scan_shift.py) drives every functional input, the functional clocks among
-# them, with a new random value each cycle, and every chain must still
-# return its pattern.
-set functional_inputs  [get_ports {p*_rx*_data* bcast_data* reg_req reg_we reg_addr* reg_wdata*}]
-set functional_outputs [get_ports {p*_tx*_data* mon_data* reg_ack reg_rdata*}]
-set_false_path -hold -from $functional_inputs
-set_false_path -hold -to $functional_outputs
-
 # ------------------------------------------------------------------------------
 # Asynchronous inputs
 # ------------------------------------------------------------------------------

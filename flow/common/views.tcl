@@ -58,6 +58,10 @@ if {$corner eq "slow"} {
     # The block's own shapes are its obstructions, because with one rectangle
     # over each occupied layer the top's router found no access to its pins.
     write_abstract_lef $views/$design.lef
+    # The bloat can cover a pin with its own wire's obstruction, which left
+    # the top no access point on one pin of run 18's abstract (DRT-0073).
+    utl::report [exec python3 [file dirname $::env(FLOW_DIR)]/scripts/flow/abstract_pins.py \
+        $::env(TECH_LEF) $views/$design.lef]
     if {$source eq "6_final"} { file copy -force $stage_dir/6_final.v $views/$design.v }
     foreach mode {func shift} {
         file copy -force [file dirname $::env(SDC_FILE)]/$mode.sdc $views/${design}_$mode.sdc

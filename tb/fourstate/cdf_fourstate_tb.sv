@@ -140,15 +140,19 @@ module cdf_fourstate_tb;
     if (!$value$plusargs("report_limit=%d", report_limit))
       report_limit = 100;
 
+  // The time printed is that of the check, which the cone judgement of
+  // unknown registers reads back
   task check_all_registers(input string phase);
     integer before_checked;
     integer before_unknown;
+    realtime check_time;
     begin
       before_checked = checked_registers;
       before_unknown = unknown_registers;
+      check_time = $realtime;
       -> check_registers;
       #0.001;
-      $display("%0.3f ns %0s: %0d registers checked, %0d unknown", $realtime, phase,
+      $display("%0.3f ns %0s: %0d registers checked, %0d unknown", check_time, phase,
                checked_registers - before_checked, unknown_registers - before_unknown);
       if (checked_registers == before_checked) begin
         $display("ERROR %0s: no register answered the check", phase);

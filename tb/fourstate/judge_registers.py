@@ -2,8 +2,9 @@
 # ==============================================================================
 # judge_registers.py  Unknown registers against the reset-less list
 # ==============================================================================
-"""Status 0 when every register left unknown is listed, 1 when one is not or
-the list is wrong, 2 when the inputs cannot be read."""
+"""Status 0 when every register left unknown is listed or resolved over its
+input cone, 1 when one is neither or the list is wrong, 2 when the inputs
+cannot be read."""
 
 import argparse
 import glob
@@ -256,6 +257,25 @@ def read_log(path):
     return rounds
 
 
+def read_resolved(path, rounds):
+    """Round index and path of each register that its cone resolves."""
+    resolved = set()
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise InputError(f"{path}: {error}")
+    names = [name.replace(" ", "_") for name in ROUND_NAMES]
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if len(fields) != 3 or fields[0] not in names or fields[2] not in ("0", "1"):
+            raise InputError(f"{path}:{number}: line not read")
+        index = names.index(fields[0])
+        if fields[1] not in rounds[index][1]:
+            raise InputError(f"{path}:{number}: {fields[1]} is not unknown in the {ROUND_NAMES[index]} round")
+        resolved.add((index, fields[1]))
+    return resolved
+
+
 # ------------------------------------------------------------------------------
 # Judgement
 # ------------------------------------------------------------------------------
@@ -266,6 +286,7 @@ def main():
     parser.add_argument("--log", required=True)
     parser.add_argument("--top", required=True, help="top netlist")
     parser.add_argument("--port", required=True, help="partition netlist")
+    parser.add_argument("--resolved", help="registers that resolve_registers.py found known")
     args = parser.parse_args()
 
     try:
@@ -273,6 +294,7 @@ def main():
         rtl = Rtl(args.rtl)
         registers = {"cdf_top": netlist_registers(args.top), "cdf_port": netlist_registers(args.port)}
         rounds = read_log(args.log)
+        resolved = read_resolved(args.resolved, rounds) if args.resolved else set()
         faults = []
         for entry in entries:
             faults += [f"line {entry.line}: {fault}" for fault in check_entry(entry, rtl)]
@@ -287,15 +309,18 @@ def main():
 
     listed = defaultdict(lambda: [0] * len(rounds))
     unlisted = defaultdict(lambda: [0] * len(rounds))
+    known = defaultdict(lambda: [0] * len(rounds))
     for index, (_, paths) in enumerate(rounds):
         for path in paths:
             level, name = split_level(path)
             entry = next((e for e in entries if e.level == level and e.regex.match(name)), None)
+            group = level + " " + re.sub(r"\[\d+\]", "[*]", name)
             if entry:
                 listed[entry][index] += 1
+            elif (index, path) in resolved:
+                known[group][index] += 1
             else:
-                group = re.sub(r"\[\d+\]", "[*]", name)
-                unlisted[f"{level} {group}"][index] += 1
+                unlisted[group][index] += 1
 
     print(f"Registers checked in each round: {rounds[0][0]}")
     print("Unknown registers by group, in the rounds " + ", ".join(ROUND_NAMES) + ":")
@@ -303,11 +328,16 @@ def main():
         if entry in listed:
             counts = " ".join(f"{count:5d}" for count in listed[entry])
             print(f"  listed    {counts}  {entry.name()}")
+    for name, counts in sorted(known.items()):
+        print(f"  resolved  {' '.join(f'{count:5d}' for count in counts)}  {name}")
     for name, counts in sorted(unlisted.items()):
         print(f"  UNLISTED  {' '.join(f'{count:5d}' for count in counts)}  {name}")
     totals = [sum(counts[i] for counts in listed.values()) for i in range(len(rounds))]
     wrong = [sum(counts[i] for counts in unlisted.values()) for i in range(len(rounds))]
     print(f"Listed unknown: {' '.join(str(t) for t in totals)}; unlisted unknown: {' '.join(str(t) for t in wrong)}")
+    if resolved:
+        fixed = [sum(counts[i] for counts in known.values()) for i in range(len(rounds))]
+        print(f"Resolved over their cones: {' '.join(str(t) for t in fixed)}")
 
     if faults or unlisted:
         print(f"REGISTERS FAIL: {len(unlisted)} unlisted groups, {len(faults)} list faults")
