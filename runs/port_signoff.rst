@@ -372,3 +372,55 @@ transmit mean (run 20). The bench, coverage (100% lines, 99.3% branches),
 mutants (90% and 85%), gatesim, equivalence, crossings, clocks, routing,
 DRC, LVS, power and IR (0.21%) checks passed. The routed wire length was
 134,450 um and the command's cell area 3,788.3 um2 (65.7%).
+
+8. Run 20
+=========
+
+Run 20 rebuilt the partition from its floorplan with the flow margins for
+shift of 06291b3 (configuration and egress inputs 30 ps before the core
+mean, transmit outputs 130 ps after the transmit mean), at 8 threads beside
+the top's global route. Its figures follow (core_clk, ps; hold at fast under
+the flow's margins).
+
+=============  ==========  ==========================  =====================  ========
+Stage          Setup WNS   Hold WNS                    Area (um2), util.      Time
+=============  ==========  ==========================  =====================  ========
+Global route   +9.9        +1.4                        3,853.6, 66.3%         7 min
+Detailed       +11.5       -5.3 (8)                    3,853.6, 66.3%         77 min
+route
+=============  ==========  ==========================  =====================  ========
+
+Hold repair after the tree again stopped at the buffer limit (3,256), and
+the repair after global route added 1,105. The ``signoff`` run (without
+``--record``) passed 24 checks, ``constrained`` among them, and failed
+three. ``record`` failed because the figures moved from run 19's row. The
+other two were the following:
+
+* ``slack``: shift output hold at the transmit outputs now passed, and
+  shift hold at the configuration inputs missed at 11 (TT) and 24 (FF)
+  endpoints, by up to 19.2 ps (``cfg_we`` to ``u_regs.we_q``). Functional
+  hold was +3.8 ps at FF and setup +11.5 ps at SS. The flow's report shows
+  why: ``u_regs.we_q`` is clocked behind ``u_regs.u_capture_gate`` at
+  252.0 ps at FF, 57 ps after the register at the core mean (194.9 ps), so
+  in shift, whose mean lies earlier still, its input needs about 100 ps of
+  hold delay, and the repair stopped after two delay cells (70 ps) because
+  the input's setup budget allows no more::
+
+      ^ cfg_we (in)                        165.9
+      ^ hold1330/Y (HB4xp67_ASAP7_75t_R)   201.7
+      ^ input24/Y (BUFx4f_ASAP7_75t_R)     215.0
+      ^ hold1331/Y (HB4xp67_ASAP7_75t_R)   248.6
+      ^ u_regs.we_q$_DFF_P_/D              248.6
+
+  The cure is to clock the configuration capture registers nearer the core
+  mean at the fast corner, which the port register hook does not yet judge
+  for early gates. It is not done.
+* ``electrical``: 11 scan enable pins of elastic buffer entries at up to
+  321.4 ps, 1.4 ps over the 320 ps limit at FF, despite the 15% slew margin
+  of the repair after global route, which reads the global route's
+  parasitics.
+
+Shift setup, the bench, coverage (100% lines, 99.3% branches), mutants
+(90% and 85%), gatesim, equivalence, crossings, clocks, routing, DRC, LVS,
+power and IR (0.21%) checks passed. Routed wire length was 134,901 um and
+the command's cell area 3,823.3 um2 (66.3%).

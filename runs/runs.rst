@@ -52,6 +52,8 @@ Run    Level         Commit      Stage        WNS       TNS          Hold     Ov
                                  route,
                                  routing
                                  only
+19     cdf_port      9858a26     Final, GDS   +13.0     0            +3.8     0         0    3,819        port_signoff.rst
+19     cdf_top       06291b3     Clock tree   -87.8     -3,676       -83.0    n/a       n/a  18,398       top_route.rst
 =====  ============  ==========  ===========  ========  ===========  =======  ========  ===  ===========  ====================================
 
 Run 2 used the top RTL as it stood before its first commit (08b51df). From the

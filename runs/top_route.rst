@@ -473,3 +473,71 @@ The first kind needs a tree whose gates stand at the trunk's end, as the
 specification plans (about 300 ps), with no more than the partition's own
 240 ps below them; the second needs shorter enable logic, an RTL change.
 Neither is done.
+
+8. Run 19
+=========
+
+8.1 Changes
+-----------
+
+A diagnostic global route of run 18a's tree database with five congestion
+iterations (``scripts/flow/grt_diag.tcl``, 489 overflow left) read setup
+-227.2 ps and hold -93.4 ps with the global route's parasitics, against
+-108.7 and -57.4 ps with the placement estimate, and 623 pins over the slew
+limit. Three of its causes were fixed before run 19:
+
+* ``scan_mode`` was left on one input buffer, because the functional SDC
+  held it constant and ``repair_design`` leaves a constant net alone. Its
+  1,611 um net reached the 26 clock muxes and the reset synchronizers at
+  1.3 to 2.9 ns of slew. The flow now leaves it free under a false path, as
+  it already did for ``scan_en``.
+* The hook that hangs each RAM clock pin on the nearest net of its tree had
+  put a lookup RAM 128.9 um from its gate's output, which then had 416 to
+  459 ps of slew. A RAM more than 40 um from its net's driver now gets a leaf
+  buffer beside that driver (five lookup RAMs in run 19).
+* The repair after global route keeps 15% slew and 10% capacitance margins,
+  and its setup repair is bounded to 400 iterations at the top
+  (``GRT_SETUP_REPAIR_ARGS``), since run 18b's had not printed its first
+  progress line after 25 minutes.
+
+Other misses of the diagnostic were left: leaf nets of the lookup gates' trees
+of about 200 um (``clknet_4_15_0_g_port[2].u_lookup.gated_clk``, 391 ps at
+its registers' clock pins), and the core clock mux's output, which drives 29 fF
+of wire to a root buffer placed about 140 um away (222 ps of slew).
+
+The first attempt at run 19's global route, on the tree of partition run
+18's views, stopped in pin access::
+
+    [ERROR DRT-0073] No access point for u_port0/cfg_wdata[10] (cdf_port).
+
+In run 18's abstract the bloated obstructions on M5 covered all but 53 nm of
+that pin, against 133 nm in run 16's. ``make port-views`` now cuts every
+obstruction back from each signal pin by the layer's minimum spacing
+(``scripts/flow/abstract_pins.py``; 15 rectangles in run 19's abstract).
+The top's database keeps the abstract it was floorplanned with, so run 19
+restarted from its floorplan with partition run 19's views.
+
+8.2 Placement and tree
+----------------------
+
+Run 19 took the top RTL of 6065b6a, the scripts of 06291b3 and the views
+of partition run 19, at 6 threads. The following table gives its figures
+beside run 18a's (core_clk, ps).
+
+==========================  ==================  ==================
+Figure                      Run 18a             Run 19
+==========================  ==================  ==================
+Placed setup WNS            +8.2                +8.7
+After the tree, WNS         -369.6              -405.9
+After repair, WNS           -108.8              -87.8
+After repair, TNS           -6,264.5            -3,675.8
+Failing setup endpoints     231                 136
+Hold WNS after repair       -57.4 (463)         -83.0 (353)
+Hold buffers                467                 1,236
+Top registers at slow       560 to 821          645 to 775
+==========================  ==================  ==================
+
+The register arrivals are read after repair from the hook's clock report
+(``4_cts_clocks.txt``), whose partition pins were at 347 to 385 ps at slow,
+or 718 to 756 ps with the partition's 371 ps inside. The tree still reaches
+the top's registers about 125 ps later than the 600 ps of the whole path.

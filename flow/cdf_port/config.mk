@@ -27,6 +27,13 @@ export ADDER_MAP_FILE        :=
 export SYNTH_ARGS             = -noabc
 
 # ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# The outline's area A: standard cells with taps, clock and repair buffers
+# after the detailed route of run 19 (um2), the RTL frozen since then.
+export PORT_ROUTED_AREA = 3818.6
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 # Chains by clock, in the order of the scan ports: core, lane 0, lane 1,

@@ -26,8 +26,9 @@ scan_swap_flops $::env(SCAN_CHAINS)
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
-# Portrait 1:1.5 at 58% utilization of the scan netlist's area plus 15%,
-# which stands for taps, clock and repair buffers until a routed run.
+# Portrait 1:1.5 at 58% utilization of A, the routed standard-cell area
+# with taps, clock and repair buffers (PORT_ROUTED_AREA). Without a routed
+# run, the scan netlist's area plus 15% stands for it.
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -38,7 +39,11 @@ set row_height   0.270
 set utilization  0.58
 set aspect       1.5
 set growth       1.15
-set area         [expr {$cell_area * $growth}]
+if {[info exists ::env(PORT_ROUTED_AREA)] && $::env(PORT_ROUTED_AREA) ne ""} {
+    set area $::env(PORT_ROUTED_AREA)
+} else {
+    set area [expr {$cell_area * $growth}]
+}
 set core_width   [expr {round(sqrt($area / ($utilization * $aspect)) / $site_width) * $site_width}]
 set core_height  [expr {round($core_width * $aspect / $row_height) * $row_height}]
 

@@ -4,25 +4,13 @@
 # Run like a late stage (RUN_SCRIPT), with STAGE_DIR at a level's build and
 # GATE_DATABASE naming the database (default 4_cts.odb). For each clock gate
 # it writes one line to GATE_REPORT: the gate, its enable slack at the slow
-# corner, the clock arrival at the gate and at the startpoint, the enable
-# path's data delay, its logic depth and its startpoint.
+# corner, the clock latency at the gate, the enable path's logic depth and
+# its startpoint.
 source $::env(FLOW_DIR)/common/stage.tcl
 
 set database [expr {[info exists ::env(GATE_DATABASE)] ? $::env(GATE_DATABASE) : "4_cts.odb"}]
 stage_load $database 1
 estimate_parasitics -placement
-
-# Late rising clock arrival at a register clock pin at the slow corner (ps)
-proc launch_arrival {pin} {
-    set found 0.0
-    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {[regexp {^\S+ slow } [$path tag]]} { set found [expr {max($found, [sta::time_sta_ui [$path arrival]])}] }
-    }
-    $paths finish
-    return $found
-}
 
 set rows {}
 foreach gate [get_cells -hierarchical * -filter "ref_name =~ ICG*"] {
@@ -30,7 +18,7 @@ foreach gate [get_cells -hierarchical * -filter "ref_name =~ ICG*"] {
     set enable [get_pins $name/ENA]
     set ends [find_timing_paths -to $enable -path_delay max -scenes slow -group_path_count 1 -endpoint_path_count 1]
     if {![llength $ends]} {
-        lappend rows [list $name "" "" "" "" "" "unconstrained"]
+        lappend rows [list $name "" "" "" "unconstrained"]
         continue
     }
     set end [lindex $ends 0]
@@ -45,26 +33,19 @@ foreach gate [get_cells -hierarchical * -filter "ref_name =~ ICG*"] {
         if {[get_property $pin direction] eq "output"} { incr depth }
     }
     set slack [sta::time_sta_ui [$end slack]]
-    set arrival [sta::time_sta_ui [$end data_arrival_time]]
     set target_clock [sta::time_sta_ui [$end target_clk_delay]]
-    if {$launch eq ""} {
-        set start [get_full_name [lindex [[$end path] pins] end]]
-        set source_clock 0.0
-    } else {
-        set start [get_full_name $launch]
-        set source_clock [launch_arrival $launch]
-    }
-    lappend rows [list $name $slack $target_clock $source_clock [expr {$arrival - $source_clock}] $depth $start]
+    set start [get_full_name [expr {$launch eq "" ? [lindex [[$end path] pins] end] : $launch}]]
+    lappend rows [list $name $slack $target_clock $depth $start]
 }
 
 set out [open $::env(GATE_REPORT) w]
-puts $out [format "%-70s %8s %8s %8s %8s %5s  %s" Gate Slack GateClk StartClk Data Depth Startpoint]
+puts $out [format "%-70s %8s %8s %5s  %s" Gate Slack GateClk Depth Startpoint]
 foreach row [lsort -real -index 1 [lsearch -all -inline -not -index 1 $rows ""]] {
-    lassign $row name slack target source data depth start
-    puts $out [format "%-70s %8.1f %8.1f %8.1f %8.1f %5d  %s" $name $slack $target $source $data $depth $start]
+    lassign $row name slack target depth start
+    puts $out [format "%-70s %8.1f %8.1f %5d  %s" $name $slack $target $depth $start]
 }
 foreach row [lsearch -all -inline -index 1 $rows ""] {
-    puts $out [format "%-70s %8s  %s" [lindex $row 0] - [lindex $row 6]]
+    puts $out [format "%-70s %8s  %s" [lindex $row 0] - [lindex $row 4]]
 }
 close $out
 utl::report "Gate enables in $::env(GATE_REPORT)"
