@@ -108,15 +108,14 @@ The notes below give what each status in the tables above rests on.
   buffers ahead of the clock gates, so the item is run and not met. On run
   18's routed layout, with its extracted parasitics, the same estimate gave
   1.315 mW idle against 2.856 mW, 46.0%, of which the clock tree took
-  0.715 mW.
+  0.715 mW, and on run 19's 1.216 against 2.698 mW, 45.1% (clock 0.700 mW).
 * DR-7: the floorplan check in CI holds the placed partition to the outline
-  rule and 1:1.5. The outline came from the scan netlist's area plus 15%. In
-  the routed partition of run 18 the standard cells with taps, clock and
-  repair buffers take 3,890.5 um2, 66.9% of the core, because hold repair
-  at the configuration and egress inputs added 3,256 buffers (2,678 in run
-  16, at 62.1%). From that area the rule gives a core of about 66.9 x
-  100.3 um, which waits for RTL freeze and for a cheaper cure of those
-  hold misses.
+  rule and 1:1.5. The outline came from the scan netlist's area plus 15%
+  until run 20, which the routed partitions filled to 62.1 to 66.9%. At RTL
+  freeze the flow takes A from the routed run 19 (3,818.6 um2 with taps,
+  clock and repair buffers), which gives a core of 66.258 x 99.360 um, and
+  run 21 routed on it at 58.5% (``runs/rtl_freeze.rst``). The item stays
+  Part until the top has been run on the new outline.
 * M-2 to M-4: the ``decisions`` run drives each counterexample at the ports.
   M-2 and M-3 are hit by construction at every tower. M-4 sweeps the
   trailer's arrival over 16 offsets around the expiry and hits the expiry

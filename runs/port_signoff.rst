@@ -424,3 +424,32 @@ Shift setup, the bench, coverage (100% lines, 99.3% branches), mutants
 (90% and 85%), gatesim, equivalence, crossings, clocks, routing, DRC, LVS,
 power and IR (0.21%) checks passed. Routed wire length was 134,901 um and
 the command's cell area 3,823.3 um2 (66.3%).
+
+9. Run 21
+=========
+
+Run 21 is run 20 on the outline that the routed area of run 19 gives at 58%
+and 1:1.5 (66.258 x 99.360 um core, ``runs/rtl_freeze.rst``), with the
+scripts of eb64b84 in a build folder of its own at 4 threads. Its figures
+follow (core_clk, ps; hold at fast under the flow's margins).
+
+=============  ==========  ==========================  =====================  ========
+Stage          Setup WNS   Hold WNS                    Area (um2), util.      Time
+=============  ==========  ==========================  =====================  ========
+Clock tree     +13.9       -177.4 (3)                  3,759.1, 57.1%         n/a
+Global route   +11.2       +15.0                       3,850.6, 58.5%         n/a
+Detailed       +12.2       +9.3                        3,850.6, 58.5%         123 min
+route
+=============  ==========  ==========================  =====================  ========
+
+On this outline the port register hook moved 53 registers up their
+branches, against 4 before. Hold repair after the tree stopped at the
+buffer limit again (3,269), and 879 more went in after global route.
+Detailed routing went from 9,039 violations to 1,208, 964, 33, 8, 8 and 0;
+at 4 threads beside the other runs it took about two hours.
+
+``signoff run signoff/cdf_port.toml --record`` wrote the figures of run 21
+to ``runs/signoff.csv``. ``electrical`` passed and failed only on its
+pending row, which is removed. ``slack`` was left with shift hold at FF at
+4 configuration inputs, by up to 2.8 ps (``cfg_we`` to ``u_regs.we_q``), and
+stays pending. The other results of the run are in the README's table.

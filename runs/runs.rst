@@ -53,7 +53,11 @@ Run    Level         Commit      Stage        WNS       TNS          Hold     Ov
                                  routing
                                  only
 19     cdf_port      9858a26     Final, GDS   +13.0     0            +3.8     0         0    3,819        port_signoff.rst
-19     cdf_top       06291b3     Clock tree   -87.8     -3,676       -83.0    n/a       n/a  18,398       top_route.rst
+19     cdf_top       06291b3     Global       -327.5    -42,429      n/a      0         n/a  n/a          top_route.rst
+                                 route,
+                                 repair
+20     cdf_port      06291b3     Final, GDS   +11.5     0            -5.3     0         0    3,854        port_signoff.rst
+21     cdf_port      eb64b84     Final, GDS   +12.2     0            +9.3     0         0    3,851        port_signoff.rst
 =====  ============  ==========  ===========  ========  ===========  =======  ========  ===  ===========  ====================================
 
 Run 2 used the top RTL as it stood before its first commit (08b51df). From the
@@ -90,6 +94,17 @@ with a layer adjustment of 0.20: it reached 0 overflow after 39 extra
 iterations (about 55 minutes) and was in its repair steps when this table
 was written, so its timing figures are not in the table.
 
+Run 19 of the partition took the scripts of 9858a26, whose shift false
+paths on the functional ports the signoff command refused, and its
+figures are the flow's. Run 19 of the top took the scripts of 06291b3 and
+partition run 19's views; it stopped once in pin access on run 18's views
+and was started again from its floorplan. Its tree gave setup -87.8 ps
+(TNS -3,676 ps), hold -83.0 ps and 18,398 um2 of the top's own cells; its
+global route figures are after the setup repair, whose hold repair was
+still running when this table was written. Run 20's hold is the flow's
+figure under its shift margins. Run 21 is run 20 on the outline that the
+routed area of run 19 gives (section 2 of ``runs/rtl_freeze.rst``).
+
 ``runs/signoff.csv`` holds the main figures of the partition's ``signoff``
-run of run 18. It is written by ``signoff run signoff/cdf_port.toml
+run of run 21. It is written by ``signoff run signoff/cdf_port.toml
 --record``, and the command's ``record`` check compares later runs with it.

@@ -541,3 +541,43 @@ The register arrivals are read after repair from the hook's clock report
 (``4_cts_clocks.txt``), whose partition pins were at 347 to 385 ps at slow,
 or 718 to 756 ps with the partition's 371 ps inside. The tree still reaches
 the top's registers about 125 ps later than the 600 ps of the whole path.
+
+8.3 Global route
+----------------
+
+The global route reached no overflow after 37 extra iterations, with
+1.298 m of wire::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1045763        377699           36.12%             0 /  0 / 0
+    M3             1407559        623452           44.29%             0 /  0 / 0
+    M4             1063738        337922           31.77%             0 /  0 / 0
+    M5             1085036        286294           26.39%             0 /  0 / 0
+    M6             1188843        210496           17.71%             0 /  0 / 0
+    M7             1509889         58993            3.91%             0 /  0 / 0
+    Total          7300828       1894856           25.95%             0 /  0 / 0
+
+With its parasitics and before repair, core_clk setup read -1,282.0 ps
+(TNS -342,411.7 ps, 2,258 endpoints) and hold -572.9 ps (2,255 endpoints),
+against -227.2 and -93.4 ps on run 18a's tree after five iterations of the
+diagnostic. The worst path shows the cause: nets of fanout 3 and 10 in the
+tower sequencers load their drivers with about 61 fF, several times what
+placement estimated, so they were detoured by the congestion iterations::
+
+    3   60.9  797.3  284.1  ^ g_tower[5].u_sequencer.late_q[7]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+   10   61.7  994.8  287.9  ^ _108363_/Y (NOR2x1_ASAP7_75t_R)
+    8    9.4  476.1  772.6  v _108364_/Y (NAND2x1_ASAP7_75t_R)
+
+``repair_design`` then found 928 slew and 54 capacitance violations and
+inserted 1,946 buffers in 903 nets, after which setup read -934.5 ps at
+1,307 endpoints. The setup repair was meant to be bounded by
+``-max_iterations 400``, which did not bound it: it ran more than 1,684
+iterations and ended at -327.5 ps (TNS -42,428.7 ps, 514 endpoints), with
+114 buffers removed, 178 inserted and 1,451 cells resized (1,242 of them to
+a faster threshold voltage).
+
+The detours, not the tree, now set the top's timing. The next top run
+should keep the global route from detouring timing-critical nets (its
+``-critical_nets_percentage``), spread the band's logic, whose M2 and M3
+carry 36 and 44% of their capacity there, and take the partition's new
+outline, which makes the die 16 um wider and 12 um taller.

@@ -10,25 +10,26 @@ events out on two 20.625 Gb/s lanes. The port partition `cdf_port` is
 hardened once and placed eight times under `cdf_top`, whose own logic holds
 the lookup, switch and merge datapath and its 16 SRAM macros.
 
-![Routed cdf_port, run 18](runs/cdf_port_routed.png)
+![Routed cdf_port, run 21](runs/cdf_port_routed.png)
 
 ## Status
 
-Nothing is signed off. The partition `cdf_port` is routed to GDS with no DRC
-violation and has had a whole `signoff` run on run 18: it passes 23 checks,
-`clocks` among them now, and fails `slack` (hold at the configuration and
-egress inputs, mostly in shift mode) and `electrical` (scan enable slew at
-52 to 58 pins), which stand in `signoff/pending`. The top `cdf_top` is
-placed, has its clock tree, and reached a global route with no overflow
-(run 18b), but is not detail-routed, so it has no GDS and no `signoff` run
-beyond its function, size and early checks. The figures come from the runs
-and commits named in the table; `runs/runs.rst` lists every run. The latest
-commit that changes the design or the flow is 0623813; of its flow
-changes, run 18 took the constraints and a first version of the port
-register hook, and runs 18a and 18b the top's floorplan and global route
-settings. CI (`make ci`) passed on a clean clone of 0623813 with an empty
-HOME (6 passed, 0 failed, about 31 minutes with coverage); later commits
-change only records and documents.
+Nothing is signed off. The RTL is frozen (`runs/rtl_freeze.rst`), and the
+partition's outline now follows from its routed area at 58% and 1:1.5
+(66.258 x 99.360 um core, run 21). The partition `cdf_port` is routed to GDS
+with no DRC violation on that outline (run 21). Its `signoff` run passes
+every check but `slack`, which misses by 2.8 ps at 4 configuration inputs
+in shift mode at FF and stands in `signoff/pending`. The top `cdf_top` has
+its clock tree and a global route without overflow (run 19), but with the
+global route's parasitics setup reads -1,282 ps before repair and -327.5 ps
+after it, because nets were detoured around congestion in the band. The
+top has no detailed route, GDS or `signoff` run beyond its function, size
+and early checks, and it must be run again on the partition's new outline.
+The figures come from the runs and commits named in the table;
+`runs/runs.rst` lists every run. The latest commit that changes the design
+or the flow is eb64b84; CI (`make ci`) passed on a clean clone of it with
+an empty HOME (6 passed, 0 failed, about 27 minutes), and later commits
+change only records, documents, the pending list and `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -36,74 +37,72 @@ change only records and documents.
 | Tower throughput, saturated | at least 990 words / 1,000 cycles | 1000.00 | bench `tower`, 6065b6a |
 | Lane skew absorbed | `EB_DEPTH` - 8 = 16 blocks | 16 blocks, both lanes, +/-100 ppm | bench `skew`, 6065b6a |
 | Bench | at most 12 runs, under 40 s together | 12 runs, 353,400 cycles; 29 to 51 s by machine load | `signoff --only bench`, 6065b6a |
-| Mutants | 85% of 30 and 70% of 20 at each level | partition 27/30 and 17/20, top 28/30 and 18/20 (default seed); top 26/30 and 17/20 with seed 3, before the skew runs were shortened | run 18 sign-off; CI on dedb53a; bench round of e5f0201 |
-| Coverage | 90% of lines and branches | partition 100% / 99.33% (run 18 sign-off); top 100% / 99.59% (cf87bbd) | `signoff`; in CI from 320af06 |
+| Mutants | 85% of 30 and 70% of 20 at each level | partition 27/30 and 17/20 (90% and 85%), top 28/30 and 18/20 (default seed); top 26/30 and 17/20 with seed 3, before the skew runs were shortened | run 21 sign-off; CI on dedb53a; bench round of e5f0201 |
+| Coverage | 90% of lines and branches | partition 100% / 99.33% (run 21 sign-off); top 100% / 99.59% (cf87bbd) | `signoff`; in CI from 320af06 |
 | Elastic buffer pointers | one bit a step, wrap included, depth 16 to 24 | proved (abc pdr) | `make formal`, 4081cb8 |
-| `cdf_port` cells | about 22,000, limit 44,000 | 13,433 synthesized (12,555 without buffers and ties) | run 18 sign-off |
+| `cdf_port` cells | about 22,000, limit 44,000 | 13,433 synthesized (12,555 without buffers and ties) | run 21 sign-off |
 | `cdf_top` own cells | about 18,000, limit 54,000 synthesized | 74,736 without buffers and ties: **missed**, pending row | `signoff --only size`, ccd5a6a |
-| Partition timing, routed | met at every corner and mode | func setup +10.7 ps, hold -9.1 ps at one endpoint; shift hold misses at 1 to 24 endpoints, up to 51.4 ps: **missed**, pending | run 18 sign-off |
-| Top timing after the tree | met | setup -108.8 ps, hold -57.4 ps (463 endpoints), 37 of 538 gate enables: **missed** | runs 17, 18a |
-| Top global route | no overflow | 0 after 39 extra iterations (layer adjustment 0.20); 60 after 50 with 0.25 | runs 18b, 18a |
-| Partition utilization | 58%, 1:1.5 | 66.9% routed, core 62.262 x 93.420 um (3,256 hold buffers) | run 18 |
+| Partition timing, routed | met at every corner and mode | func met; shift hold misses by up to 2.8 ps at 4 configuration inputs at FF: **missed**, pending | run 21 sign-off |
+| Top timing after the tree | met | setup -87.8 ps (136 endpoints), hold -83.0 ps (353), 25 of 538 gate enables: **missed** | run 19 |
+| Top global route | no overflow, timing met | 0 overflow after 37 extra iterations; setup -1,282 ps before repair and -327.5 ps after it (514 endpoints): **missed** | run 19 |
+| Partition utilization | 58%, 1:1.5 | 58.5% routed on the outline 66.258 x 99.360 um that the routed area of run 19 (3,818.6 um2) gives | runs 19 and 21 |
 | Top channels | at most 12 um | 10.04 um | `runs/first_placement.rst` |
 | SLVT share | at most 32% | partition 0%, top 11.9%, chip 5.1% (placed) | `make slvt-share`, 6327866 |
-| core_clk insertion and skew | 600 ps and 100 ps across the hierarchy | partition tree 320 to 448 ps (run 16), top registers 560 to 821 ps (run 17), both slow: **missed** | runs 16 and 17 |
-| Port registers near the mean | within 5% of the period | every partition port register within 41.6 ps at every corner | run 18 sign-off |
+| core_clk insertion and skew | 600 ps and 100 ps across the hierarchy | partition registers at a mean of 364 ps (run 21, slow), top registers 645 to 775 ps after the tree (top run 19): **missed** | run 21 sign-off and top run 19 |
+| Port registers near the mean | within 5% of the period | every partition port register within 41.6 ps at every corner | run 21 sign-off |
 | Link clock insertion and skew | 350 ps and 80 ps | partition receive registers at a mean of 290 and 281 ps, transmit 129 ps (slow, run 16 sign-off), top share not measured | run 16 sign-off |
 | Gray bus datapath and spread | 800 ps, 250 ps | 455.9 ps, 51.3 ps (placed, ideal clocks) | `make gray-bus`, 6327866 |
-| Idle power over full load | at most 15% | routed partition 46.0% (1.315 of 2.856 mW; 44.9% in run 14); top not measured routed: **missed** | `scripts/power/power.py` on run 18, `make power` on run 14 |
-| Static IR drop | 1% partition, 2% top | partition 0.21% (VSS) with ideal supplies at its M6 pins | run 18 sign-off |
-| DRC and LVS | clean | partition clean (LVS by the command's trace, as asap7 has no deck) | run 18 sign-off |
-| No unknown after reset (four-state) | no unknown control output | none; two bits each of the sequencers' `late_q` and `equal_q` stay unknown, so the run fails | `make fourstate`, 6065b6a |
-| Scan chains shift | every chain | 4 partition chains and 44 top chains shift back (placed) | `make scan-shift`, 6327866 |
-| Electrical limits | Liberty's and the SDC's | partition: 52 to 58 scan enable pins over 320 ps slew, worst 361.5 ps: **missed**, pending | run 18 sign-off |
-| Sign-off | SIGNOFF PASS at every level | partition FAIL on `slack` and `electrical` (both pending; `clocks` failed only on its stale pending row, now removed); top not run | run 18 |
+| Idle power over full load | at most 15% | routed partition 45.1% (1.216 of 2.698 mW, clock 0.700 mW in idle); top not measured routed: **missed** | `scripts/power/power.py` on run 19 |
+| Static IR drop | 1% partition, 2% top | partition 0.26% with ideal supplies at its M6 pins | run 21 sign-off |
+| DRC and LVS | clean | partition clean (LVS by the command's trace, as asap7 has no deck) | run 21 sign-off |
+| No unknown after reset (four-state) | no unknown control output | none; the four sequencer bits that stayed unknown resolve to 0 over their cones | `make fourstate`, eb64b84 |
+| Scan chains shift | every chain | 4 partition chains and 44 top chains shift back with every functional input random each cycle | `scan_shift.py` on partition run 19 and top run 19's tree |
+| Electrical limits | Liberty's and the SDC's | partition met (run 20 had 11 scan enable pins 1.4 ps over) | run 21 sign-off |
+| Sign-off | SIGNOFF PASS at every level | partition: every check passes but `slack` (pending); top not run | run 21 |
 
 Closed: the specification, interface and review table; the full RTL of both
-levels; the bench of twelve runs with the protocol model findings M-1 to M-4,
-passing with mutants at both levels; the Murphi models; the pointer proof;
-constraints of both modes at both levels; synthesis, floorplan, scan and
-placement of both levels; the partition's clock tree, routing, GDS and
-views, with its `signoff` run passing the bench, coverage, mutants, gatesim,
-equivalence, crossings, clocks, routing, DRC, LVS, power and IR checks; the
-top's global route without overflow; the project's own sign-off scripts,
-each seen to fail on a bad input (`make signoff-selftest`,
+levels, now frozen; the bench of twelve runs with the protocol model
+findings M-1 to M-4, passing with mutants at both levels; the Murphi models;
+the pointer proof; constraints of both modes at both levels; synthesis,
+floorplan, scan and placement of both levels; the partition's clock tree,
+routing, GDS and views on the outline of the frozen RTL, with its `signoff`
+run passing every check but `slack`; the four-state
+reset run; the shift simulation through every chain at both levels with
+random functional inputs, which stands as the assertion behind the shift
+false paths into the synchronizer first stages and `head_data`; the top's
+tree and its global route without overflow; the project's own sign-off
+scripts, each seen to fail on a bad input (`make signoff-selftest`,
 `make fourstate-selftest`).
 
 Open:
-- Partition timing: hold misses at the configuration and egress inputs
-  (-9.1 ps at one endpoint in functional mode, up to 51.4 ps at 24 in
-  shift mode), because their shift budgets count from the mean of all four
-  trees, and the flow margin that covers it takes thousands of hold buffers
-  and meets setup at these inputs. Aligning the link trees to the core tree
-  in shift mode would remove the cause; it is not done.
-- Partition scan enable slew over the limit at 52 to 58 pins (pending).
-- The repair stage on the routed database (`flow/common/eco.tcl`) is
-  written but does not converge: its detailed route stayed at hundreds of
-  violations in every trial (`runs/port_signoff.rst`, section 6), so both
-  levels pass their detailed route on unchanged.
-- Partition clock tree: the core tree (345 to 462 ps at the slow corner
-  after the tree in run 18) is over its 240 ps share, and the balancing
-  buffers ahead of the gates run in idle, which gave 46.0% idle power on
-  run 18's routed layout (44.9% in run 14).
-- Top: the tree reaches its registers at up to 821 ps, and 37 of its 538
-  clock gates miss their enable's setup (14 module gates whose trees lie
-  mostly below them, 23 sub-gates with long enable logic), so setup and
-  hold still miss after the tree. Its global route reached no overflow in
-  run 18b, but it has no detailed route, GDS, views or `signoff` run, and
-  it still runs on partition run 16's views.
-- The shift-mode hold false paths inside scan_clk (into the synchronizer
-  first stages at both levels, and from the elastic buffer entries into
-  `head_data` in the partition) rest on the scan structure, that `scan_en`
-  holds the next stage on its scan input, as their comments state; no
-  proof or bench assertion of that structure has been written yet.
+- Partition shift hold at the configuration inputs (up to 2.8 ps at 4
+  endpoints at FF in run 21, 19.2 ps at 24 in run 20): their capture
+  registers are clocked behind `u_regs.u_capture_gate`, later than the core
+  mean at FF, so the hold delay that shift needs barely fits their setup
+  budget. The port register hook does not yet move such registers earlier.
+  The shift budgets must count from the clock's mean over all four trees,
+  and a clocked port keeps its hold check (`runs/port_signoff.rst`,
+  sections 7 to 9).
+- The repair stage on the routed database (`flow/common/eco.tcl`) does not
+  converge, so both levels pass their detailed route on unchanged.
+- Clock trees: the partition's core tree reaches its registers at a mean of
+  364 ps (slow, run 21) against its 240 ps share, and the top's registers sit at 645
+  to 775 ps, so core_clk insertion across the hierarchy misses its 600 ps;
+  25 of the top's 538 gates miss their enable's setup, from the skew between
+  the gates and the registers that launch their enables. The balancing
+  buffers ahead of the partition's gates run in idle (45.1% idle power).
+- Top: the global route detours nets around the band's congestion, and its
+  parasitics read setup -1,282 ps before repair and -327.5 ps after it. The
+  top has no detailed route, GDS, views or `signoff` run; it must be run
+  again on the partition's new outline. Its detailed route, at about ten
+  times the partition's wire, is expected to take hours.
+- Own sign-off scripts: `make signoff` has not run end to end, since the top
+  is not routed; the flat timing, clock tree, Gray bus and clock slew
+  figures in the table are still from placed databases.
 - Top size: 74,736 cells against 54,000, from the storage that the
   specification fixes (pending row).
-- The four-state run fails on two bits each of `late_q` and `equal_q`,
-  which appear to come from reconverging unknowns in the gate models (the
-  RTL gives 0 there); the top's netlist has not been proved equal to its RTL.
-- RTL freeze is not declared: the top's gate enables call for RTL changes.
-  Coverage now runs in CI.
+- The whole top netlist has not been proved equal to its RTL (the
+  `signoff` equivalence check has run only at the partition).
 - The bench does not reach counter bits above about 2^14, and power-only
   clock enables are not observable at the ports; these mutant survivors are
   listed with their reasons in `runs/bench_mutants.rst`.
