@@ -17,9 +17,11 @@ the lookup, switch and merge datapath and its 16 SRAM macros.
 Nothing is signed off. The RTL is frozen (`runs/rtl_freeze.rst`), and the
 partition's outline now follows from its routed area at 58% and 1:1.5
 (66.258 x 99.360 um core, run 21). The partition `cdf_port` is routed to GDS
-with no DRC violation on that outline (run 21). Its `signoff` run passes
-every check but `slack`, which misses by 2.8 ps at 4 configuration inputs
-in shift mode at FF and stands in `signoff/pending`. The top `cdf_top` has
+with no DRC violation on that outline (run 21). Its `signoff` run passed
+24 checks and left `slack` open, which misses by 2.8 ps at 4 configuration
+inputs in shift mode at FF and stands in `signoff/pending`; `electrical`
+failed there only on its stale pending row, which is removed, and passed in
+a run of its own. The top `cdf_top` has
 its clock tree and a global route without overflow (run 19), but with the
 global route's parasitics setup reads -1,282 ps before repair and -327.5 ps
 after it, because nets were detoured around congestion in the band. The
