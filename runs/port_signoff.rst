@@ -453,3 +453,49 @@ to ``runs/signoff.csv``. ``electrical`` passed and failed only on its
 pending row, which is removed. ``slack`` was left with shift hold at FF at
 4 configuration inputs, by up to 2.8 ps (``cfg_we`` to ``u_regs.we_q``), and
 stays pending. The other results of the run are in the README's table.
+
+10. Run 21e: delay cells on the routed database
+===============================================
+
+Run 21e tried to close run 21's shift hold misses on its routed database,
+with the scripts of this record's commit: the repair stage
+(``flow/common/eco.tcl``) now runs a level's own edits (``eco_edits`` in
+``flow/cdf_port/eco_hooks.tcl``) even while its general repair is left out.
+The edit reads the routed database with the stage's own extraction in two
+sessions of their own, one with the shift SDC and one with the functional
+SDC, as the signoff command reads them, and puts ``HB1xp67`` delay cells at
+each endpoint that an input port reaches with less than 8 ps of shift hold
+at FF, as many as its functional setup slack at SS allows with 10 ps left.
+It ran at 4 threads in the partition's own build folder.
+
+The shift query read the worst endpoint at -3.3 ps (``cfg_we`` to
+``u_regs.we_q``), against -2.8 ps in the signoff command's run 21, and
+listed 23 endpoints under 8 ps; their functional setup slack was 66.8 to
+87.1 ps (263.2 ps at ``u_gather.word_valid_q``). The stage put 27 cells at
+them (two at each of the four that missed) and routed 50 nets again. The
+router's first pass over the die took 18 minutes and ended at 893
+violations, 348 of them M1 spacing and 523 M2 spacing, then 877, 874, 45
+and 0. The flow's final report read setup +12.0 ps and hold +7.7 ps.
+
+``signoff run signoff/cdf_port.toml`` on run 21e then failed where run 21
+had passed::
+
+    FAIL  parasitics   0 of 3 items passed, 68 s
+            fail SS: 2 of 20399 loaded nets have no or partial parasitics (unrouted or open?): rx0_clk, rx1_clk
+    OPEN  slack        35 of 36 items passed, 70 s
+            fail hold/shift/FF: -0.003837 ns (at least 0), cfg_wdata[8] to u_regs.wdata_q[8]$_DFF_P_/D; 7 of 11322 endpoints miss, by 0.01848 ns in all
+    FAIL  lvs          6 of 7 items passed, 89 s
+            fail opens: 2 of 20422 nets open: rx0_clk (port rx0_clk on M5 at 8.652 100.240 um does not reach clkbuf_0_rx0_clk/A), rx1_clk (port rx1_clk on M5 at 24.828 100.240 um does not reach clkbuf_0_rx1_clk/A)
+    FAIL  routing      5 of 6 items passed, 319 s
+            fail opens: 2 of 20420 signal nets open: rx0_clk (...), rx1_clk (...)
+
+The four endpoints that had missed now pass, but seven others that had
+passed by up to 8.7 ps in run 21 (``cfg_wdata[8]`` among them) miss by up
+to 3.8 ps, and the router, whose passes also rip up nets that the edit did
+not touch, left the two receive clock nets open at their ports without a
+violation of its own. Why the first pass read M1 and M2 spacing across the
+die, and why the clock nets were left open, was not found. The edit is
+therefore left out (``::eco_shift_hold 0`` in the hook file), the
+partition's build and views are run 21's again, and run 21's shift hold
+miss stays pending. The signoff run of run 21e was not recorded in
+``runs/signoff.csv``.

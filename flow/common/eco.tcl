@@ -32,8 +32,10 @@ if {[info exists ::env(ECO_EXTRACT)]} {
     exit
 }
 # A level may leave the repair out (ECO_REPAIR = 0): the stage then passes
-# the routed database on unchanged.
-if {!$::env(ECO_REPAIR)} {
+# the routed database on unchanged, unless the level's hooks name edits of
+# their own (proc eco_edits), which then run alone.
+set eco_edits [llength [info procs ::eco_edits]]
+if {!$::env(ECO_REPAIR) && !$eco_edits} {
     stage_read_libraries
     read_db $stage_dir/5_2_route.odb
     utl::report "ECO: repair left out at this level (ECO_REPAIR = 0)"
@@ -99,12 +101,14 @@ set_routing_layers -signal $signal_layers \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $signal_layers $::env(ROUTING_LAYER_ADJUSTMENT)
 global_route -start_incremental
-stage_hook eco_before_repair
-if {[worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100
-}
-if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0} message]} {
-    utl::report "WARNING hold repair stopped: $message"
+if {$::env(ECO_REPAIR)} {
+    stage_hook eco_before_repair
+    if {[worst_slack -max] < 0} {
+        repair_timing -setup -setup_margin 0 -repair_tns 100
+    }
+    if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0} message]} {
+        utl::report "WARNING hold repair stopped: $message"
+    }
 }
 
 # repair_timing leaves some endpoints (RSZ-0064): on run 18 it inserted one
@@ -142,7 +146,10 @@ proc eco_hold_chains {margin cell fast_stage slow_stage} {
 }
 # HB4xp67_R at a light load: 34 to 41 ps in the FF library and 67 to 83 ps
 # in the SS library, before the 5% derates.
-eco_hold_chains $::env(ECO_HOLD_MARGIN) HB4xp67_ASAP7_75t_R 35.0 85.0
+if {$::env(ECO_REPAIR)} {
+    eco_hold_chains $::env(ECO_HOLD_MARGIN) HB4xp67_ASAP7_75t_R 35.0 85.0
+}
+stage_hook eco_edits
 stage_hook eco_after_repair
 
 # New and resized cells are the only ones unlocked, so the legalizer moves
