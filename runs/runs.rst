@@ -58,6 +58,10 @@ Run    Level         Commit      Stage        WNS       TNS          Hold     Ov
                                  repair
 20     cdf_port      06291b3     Final, GDS   +11.5     0            -5.3     0         0    3,854        port_signoff.rst
 21     cdf_port      eb64b84     Final, GDS   +12.2     0            +9.3     0         0    3,851        port_signoff.rst
+21e    cdf_port      8693413     Repair on    +12.0     0            +7.7     0         0    3,852        port_signoff.rst
+                                 the routed
+                                 database
+21     cdf_top       8693413+    Clock tree   -14.5     -126.6       -61.1    n/a       n/a  18,054       top_route.rst
 =====  ============  ==========  ===========  ========  ===========  =======  ========  ===  ===========  ====================================
 
 Run 2 used the top RTL as it stood before its first commit (08b51df). From the
@@ -104,6 +108,14 @@ global route figures are after the setup repair, whose hold repair was
 still running when this table was written. Run 20's hold is the flow's
 figure under its shift margins. Run 21 is run 20 on the outline that the
 routed area of run 19 gives (section 2 of ``runs/rtl_freeze.rst``).
+
+Run 21e is run 21 with delay cells put in by the repair stage on its routed
+database, its figures the flow's; its ``signoff`` run found two open clock
+nets, and the partition's build is run 21's again. Run 21 of the top took
+partition run 21's views and the placement and tree scripts that the
+commit after 8693413 holds; its global route stopped in pin access, and
+its area is the top's own standard cells after the tree (the level's cell
+area, 77,217.8 um2, less the partitions' and RAMs' outlines).
 
 ``runs/signoff.csv`` holds the main figures of the partition's ``signoff``
 run of run 21. It is written by ``signoff run signoff/cdf_port.toml

@@ -581,3 +581,123 @@ should keep the global route from detouring timing-critical nets (its
 ``-critical_nets_percentage``), spread the band's logic, whose M2 and M3
 carry 36 and 44% of their capacity there, and take the partition's new
 outline, which makes the die 16 um wider and 12 um taller.
+
+9. Diagnostic routes of run 19's tree
+=====================================
+
+Three diagnostic global routes of run 19's tree database
+(``scripts/flow/grt_diag.tcl``, 50 congestion iterations, 2 threads each)
+compared the router's options. The diagnostic now takes extra router
+options (``DIAG_GRT_ARGS``); its table of every net's routed length
+stopped in all three with ``GRT-0238`` (``report_wire_length -file`` wants
+``-net``), which the script now gives, after the timing reports had been
+written. The figures follow (core_clk, ps).
+
+===============================  ==========  ==========  =============  =============
+Router                           Setup WNS   Hold WNS    Overflow       Wire (m)
+===============================  ==========  ==========  =============  =============
+Placement estimate               -87.6       -82.9       n/a            n/a
+FastRoute, stock                 -1,282.0    -791.1      0 (37 extra)   1.298
+FastRoute, critical nets 10%     -1,282.0    -791.1      0 (37 extra)   1.298
+CUGR (``-use_cugr``)             -1,180.3    -302.6      13,163         1.290
+===============================  ==========  ==========  =============  =============
+
+``-critical_nets_percentage 10`` changed nothing: the same wire length and
+the same slacks. CUGR ran in 20 seconds but ended with 13,163 units of
+overflow, so it cannot stand in for FastRoute here; its parasitics read
+nearly the same setup. The worst paths show where the delay goes:
+
+* Setup, CUGR: ``_088935_`` (``NOR2x1``) drives one load, 83 um away across
+  the band (x = 210.4 to 127.7 um at y = 167.5 um), with 66.7 fF and
+  804 ps of slew; the next stage (``OR4x1``) drives 66.5 fF back to
+  x = 213.5 um. At the platform's 0.17 fF/um an 83 um span would load it
+  with about 14 fF, so the routed net is about five times its span. The
+  placement put the two gates of one OR tree of ``u_reg_bridge`` 83 um
+  apart, and the route then lengthened that.
+* Hold, FastRoute: the capture clock of ``g_port[2].u_lookup`` reaches its
+  registers at 1,581 ps through ``clkbuf_2_3_0_core_root_clk`` (101.8 fF,
+  199 ps of wire to the next buffer), the lookup's gate
+  (``GCLK``: 50.4 fF, 807 ps of slew) and a leaf net of 246.7 ps of wire
+  delay, while its launch clock is at 649 ps. The clock nets, routed on M4
+  to M7, are much longer after the route than the tree's estimate.
+
+The routed length of the nets on the worst paths is now written by
+``scripts/flow/grt_nets.tcl`` (routed length against the pins' half
+perimeter, net by net, from a stage's ``5_1_grt.odb``), and a whole-die
+count of detours by ``scripts/flow/grt_detours.py`` from the diagnostic's
+two tables. Neither has run on a top route yet.
+
+10. Runs 21 and 22
+==================
+
+10.1 Changes
+------------
+
+* Placement (``flow/cdf_top/place_hooks.tcl``): a target density of 0.60
+  in place of 0.70, routability-driven and timing-driven. The top's movable
+  cells fill about 40% of the free core (16,692 of about 41,280 um2), so
+  the band's logic can spread. The routability step ended at once, since
+  the placer's own congestion estimate stood below its target (GPL-0050).
+* Clock tree (``flow/cdf_top/cts_hooks.tcl``): a ``BUFx16f`` beside the
+  core clock mux when the tree's first buffer stands more than 20 um away
+  (32.7 um in run 21); ``PORT_CORE_CLOCK_LATENCY`` from partition run 21's
+  sign-off (364 ps).
+* Global route: the timing repair after it is left out at the top
+  (``GRT_TIMING_REPAIR = 0``), after run 19's setup repair ignored its
+  bound and its hold repair had not ended in an hour; the misses are read
+  after detailed routing. Detailed routing at the top stops after four
+  passes for its first full pass (``DROUTE_END_ITER = 4``).
+
+10.2 Run 21
+-----------
+
+Run 21 took partition run 21's views (the snapshot of its routed build) and
+the top floorplan of the RTL freeze. Placement took 14 minutes at 8
+threads and ended at +17.3 ps (setup, placement estimate). The tree gave
+the following figures (core_clk, ps).
+
+==========================  ==================  ==================
+Figure                      Run 19              Run 21
+==========================  ==================  ==================
+Placed setup WNS            +8.7                +17.3
+After the tree, WNS         -405.9              -369.9 (235)
+After repair, WNS           -87.8               -14.5
+After repair, TNS           -3,675.8            -126.6
+Failing setup endpoints     136                 21
+Hold WNS after repair       -83.0 (353)         -61.1 (318)
+Hold buffers                1,236               122
+Top registers at slow       645 to 775          780 to 922
+Partition pins at slow      347 to 385          478 to 511
+==========================  ==================  ==================
+
+Setup after the tree is much better, but the tree is deeper: the levelling
+added 4,468 buffers and put the partition pins about 110 ps later than in
+run 19, so that with the partition's 364 ps inside, its registers sit at
+about 850 ps, against 600 ps for the whole path. Hold repair inserted only
+122 buffers and stopped short (RSZ-0064).
+
+The global route then stopped in pin access, on every partition::
+
+    [ERROR DRT-0073] No access point for u_port4/rx0_clk (cdf_port).
+    [ERROR DRT-0073] No access point for u_port0/rx0_clk (cdf_port).
+    ...
+    Error: global_route.tcl, 29 DRT-0073
+
+The partitions stood at x = 5.4 um plus multiples of 77.382 um, which puts
+their own M5 tracks, and the pins on them, half a pitch (24 nm) off the
+top's M5 tracks. On run 21's abstract the M5 obstructions beside
+``rx0_clk`` reach to 45 nm below its outer end, and the M4 and M6
+obstructions cover it, so no access point fitted there. A pin access run
+on the floorplan database alone, which reproduces the stop in two minutes,
+stopped the same way.
+
+10.3 Run 22
+-----------
+
+The top floorplan now places the partitions on a grid of 0.432 um, the
+least common multiple of the site and the M3 and M5 pitches: x = 5.616 um
+plus multiples of 77.76 um, channels of 10.422 um, a die of 311.850 x
+327.240 um. Pin access on that floorplan database passed the partition pins
+where run 21's had stopped (it was stopped later, in the standard cells'
+patterns, to free its threads). Run 22 runs from that floorplan with the
+scripts of run 21.

@@ -30,19 +30,22 @@ export CTS_LEAF_BUFFER  = BUFx12f_ASAP7_75t_L
 export CTS_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 
 # Latency from a partition's clock pin to its registers: the routed
-# partition's mean core_clk arrival at slow, 370.6 ps in the sign-off run of
-# run 14 (runs/port_signoff.rst).
-export PORT_CORE_CLOCK_LATENCY = 371
+# partition's mean core_clk arrival at slow, 364 ps in the sign-off run of
+# partition run 21.
+export PORT_CORE_CLOCK_LATENCY = 364
 
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
-# The setup repair after global route is bounded: in run 18b it started from
-# -594.2 ps at 1,224 endpoints and had not printed its first progress line
-# after 25 minutes. 400 iterations are about a third of the tree stage's
-# 1,089, and the last sweep is left out.
+# The timing repair after global route is left out at the top for now. In
+# run 19 its setup repair, started from -934.5 ps at 1,307 endpoints, ran
+# more than 1,684 iterations although -max_iterations 400 was given, and
+# ended at -327.5 ps; the hold repair after it, at 3,613 endpoints, had
+# not ended an hour later. The stage's global route and repair_design
+# stay, and the misses are read after detailed routing.
+export GRT_TIMING_REPAIR     = 0
 export GRT_SETUP_REPAIR_ARGS = -max_iterations 400 -skip_last_gasp
 # Hold margin of the repair on the routed database (eco.tcl): the extraction is read there, so 5 ps covers what the
 # signoff command's own extraction may read worse.
@@ -64,6 +67,12 @@ export ROUTING_LAYER_ADJUSTMENT = 0.20
 # The stage writes its database even with overflow left, so that the report
 # names it; detailed routing is started only once it reads zero.
 export GRT_ALLOW_CONGESTION     = 1
+# The router's first passes over the partition took 23, 34 and 29 minutes
+# at 4 threads (run 21), and the top has about ten times its wire. The
+# top's first full pass stops after four passes (iterations 0 to 3, which
+# left the partition at 33 violations), so that it reaches a GDS and a
+# sign-off run; what is left stands in the DRC report.
+export DROUTE_END_ITER          = 4
 
 # ------------------------------------------------------------------------------
 # GDS

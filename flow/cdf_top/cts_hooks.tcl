@@ -267,9 +267,33 @@ proc cts_before_tree {} {
 # buffer drives it (um)
 set ::ram_clock_reach 40.0
 
+# Distance from the core clock mux to the tree's first buffers beyond which
+# a strong buffer beside the mux drives the wire (um)
+set ::core_root_reach 20.0
+
 proc cts_after_tree {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+
+    # The core clock mux stands at its pin on the west edge, and the builder
+    # puts its root buffer near the centre of the sinks: in run 19 the mux
+    # drove about 140 um of wire (29 fF) to it, with 222 ps of slew at the
+    # slow corner. A root-sized buffer beside the mux drives that wire.
+    set mux [get_cells -quiet u_core_clock_mux.u_mux]
+    if {[llength $mux] != 1} { error "cts_after_tree: no core clock mux u_core_clock_mux.u_mux" }
+    lassign [[sta::sta_to_db_inst $mux] getLocation] mux_x mux_y
+    set loads [clock_loads [output_net $mux]]
+    set reach 0.0
+    foreach load $loads {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] load_x load_y
+        set reach [expr {max($reach, (abs($load_x - $mux_x) + abs($load_y - $mux_y)) / double($dbu))}]
+    }
+    utl::report [format "Clock tree: core clock mux reaches %d loads, the farthest %.1f um away" [llength $loads] $reach]
+    if {$reach > $::core_root_reach} {
+        insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $loads -buffer_name clkbuf_core_mux \
+            -location [list [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}]]
+        utl::report "Clock tree: root driver beside the core clock mux"
+    }
     foreach entry $::ram_clocks {
         lassign $entry pin name
         lassign [$pin getAvgXY] found x y

@@ -53,7 +53,14 @@ set clearance   2.0
 set ram_gap     1.08
 set margin      0.54
 
-set pitch       [snap [expr {$port_width + $channel}] $site_width]
+# The partitions stand on a grid of 0.432 um, the least common multiple of
+# the site (0.054 um) and the M3 and M5 track pitches (0.036 and 0.048 um),
+# so that their pins, on their own M5 tracks, lie on the top's tracks. With
+# the partitions at x = 5.4 um, half an M5 pitch off, the global route of
+# top run 21 found no access point on rx0_clk of any partition (DRT-0073).
+set macro_grid  0.432
+set edge_x      [snap $edge_x $macro_grid]
+set pitch       [snap [expr {$port_width + $channel}] $macro_grid]
 set die_width   [snap [expr {2 * $edge_x + 3 * $pitch + $port_width}] $site_width]
 set die_height  [snap [expr {2 * $edge_y + 2 * $port_height + $band}] $row_height]
 utl::report [format "Die: partition %.3f x %.3f um, die %.3f x %.3f um, band %.1f um" \
@@ -73,7 +80,7 @@ source $::env(MAKE_TRACKS)
 set north_y [snap [expr {$die_height - $edge_y - $port_height}] $row_height]
 set south_y [snap $edge_y $row_height]
 for {set column 0} {$column < 4} {incr column} {
-    set x [snap [expr {$edge_x + $column * $pitch}] $site_width]
+    set x [snap [expr {$edge_x + $column * $pitch}] $macro_grid]
     foreach index [list $column [expr {$column + 4}]] orient {R0 MX} y [list $north_y $south_y] {
         set inst [$block findInst u_port$index]
         if {$inst eq "NULL"} { error "floorplan: no instance u_port$index" }

@@ -3,6 +3,19 @@
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+# Run 19's global route needed 37 extra iterations to clear the band's M2
+# and M3, and detoured timing-critical nets of fanout 3 to 10 to about
+# 61 fF, which read -1,282 ps of setup before repair. The top's movable
+# cells fill about 40% of the core that the partitions, RAMs and taps leave
+# free (16,692 of about 41,280 um2 in the placement of top run 21), so a
+# target density of 0.60 still packs them; the placer also inflates cells
+# where its congestion estimate is high and weights the nets of the worst
+# paths.
+set ::place_global_args {-density 0.60 -routability_driven -timing_driven}
+
+# ------------------------------------------------------------------------------
 # SerDes port buffers
 # ------------------------------------------------------------------------------
 # Each SerDes port faces its partition pin across the strip at the die edge.

@@ -20,9 +20,12 @@ stage_hook detail_route_before
 # ------------------------------------------------------------------------------
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# A level may end the router's passes early (DROUTE_END_ITER), leaving
+# what is still open in the DRC report.
+set end_iter [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
 detailed_route \
     -output_drc      $reports/5_2_route_drc.rpt \
-    -droute_end_iter 64 \
+    -droute_end_iter $end_iter \
     -verbose         1
 
 check_antennas -report_file $reports/5_2_antennas.txt

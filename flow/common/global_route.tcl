@@ -46,16 +46,21 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
-# A level may bound the setup repair here (GRT_SETUP_REPAIR_ARGS, such as
-# -max_iterations): at the top, run 18b's repair from -594.2 ps at 1,224
-# endpoints had not finished its first report line after 25 minutes.
-set setup_args [expr {[info exists ::env(GRT_SETUP_REPAIR_ARGS)] ? $::env(GRT_SETUP_REPAIR_ARGS) : ""}]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 {*}$setup_args
-stage_repair_hold
-stage_hook global_route_after_repair
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+# A level may leave the timing repair out here (GRT_TIMING_REPAIR = 0), or
+# bound the setup repair (GRT_SETUP_REPAIR_ARGS): at the top, run 18b's
+# repair from -594.2 ps at 1,224 endpoints had not finished its first
+# report line after 25 minutes.
+if {![info exists ::env(GRT_TIMING_REPAIR)] || $::env(GRT_TIMING_REPAIR)} {
+    set setup_args [expr {[info exists ::env(GRT_SETUP_REPAIR_ARGS)] ? $::env(GRT_SETUP_REPAIR_ARGS) : ""}]
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 {*}$setup_args
+    stage_repair_hold
+    stage_hook global_route_after_repair
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+} else {
+    utl::report "Global route: timing repair left out at this level (GRT_TIMING_REPAIR = 0)"
+}
 
 # ------------------------------------------------------------------------------
 # Antennas

@@ -42,16 +42,16 @@ foreach port [get_ports -filter "direction == input"] {
 # ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
+# Steps of a level's own, in flow/<level>/place_hooks.tcl, which may also
+# set the placer's options in ::place_global_args.
+set ::place_global_args {-density 0.70}
+set hooks $::env(FLOW_DIR)/$::env(DESIGN_NAME)/place_hooks.tcl
+if {[file exists $hooks]} { source $hooks }
+
 # The pins stand where the floorplan put them, so the placer counts their
 # wires and draws the port logic to its edge.
-global_placement -density 0.70 -pad_left 1 -pad_right 1
-
-# Steps of a level's own, in flow/<level>/place_hooks.tcl
-set hooks $::env(FLOW_DIR)/$::env(DESIGN_NAME)/place_hooks.tcl
-if {[file exists $hooks]} {
-    source $hooks
-    place_after_global
-}
+global_placement {*}$::place_global_args -pad_left 1 -pad_right 1
+if {[llength [info procs place_after_global]]} { place_after_global }
 
 # ------------------------------------------------------------------------------
 # Scan chains

@@ -33,11 +33,44 @@ proc diag_report {tag} {
 estimate_parasitics -placement
 diag_report placement
 
+# Extra router options of the experiment (DIAG_GRT_ARGS), such as
+# -critical_nets_percentage or -use_cugr
+set grt_args [expr {[info exists ::env(DIAG_GRT_ARGS)] ? $::env(DIAG_GRT_ARGS) : ""}]
+utl::report "Diagnostic global route: $::env(DIAG_ITERATIONS) iterations, options '$grt_args'"
 pin_access
 global_route -allow_congestion -congestion_iterations $::env(DIAG_ITERATIONS) \
-    -congestion_report_file $out/congestion.rpt -verbose
+    -congestion_report_file $out/congestion.rpt -verbose {*}$grt_args
 estimate_parasitics -global_routing
 diag_report global_route
+
+# Each signal net's routed length beside its pins' half perimeter, so that
+# detours can be counted (grt_detours.py reads both files)
+report_wire_length -net [get_nets *] -file $out/wire_length.csv -global_route
+set fh [open $out/hpwl.csv w]
+puts $fh "net,fanout,hpwl_um"
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        if {!$ok} continue
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set hpwl [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+    puts $fh "[$net getName],[expr {[llength $xs] - 1}],[format %.2f $hpwl]"
+}
+close $fh
 
 # Routed length of the nets that break the slew and capacitance limits
 set fh [open $out/violator_nets.txt w]
