@@ -62,6 +62,8 @@ Run    Level         Commit      Stage        WNS       TNS          Hold     Ov
                                  the routed
                                  database
 21     cdf_top       8693413+    Clock tree   -14.5     -126.6       -61.1    n/a       n/a  18,054       top_route.rst
+22     cdf_top       011c738     Global       -546.9    -48,020      -230.4   0         n/a  18,194       top_route.rst
+                                 route
 =====  ============  ==========  ===========  ========  ===========  =======  ========  ===  ===========  ====================================
 
 Run 2 used the top RTL as it stood before its first commit (08b51df). From the
@@ -115,7 +117,10 @@ nets, and the partition's build is run 21's again. Run 21 of the top took
 partition run 21's views and the placement and tree scripts that the
 commit after 8693413 holds; its global route stopped in pin access, and
 its area is the top's own standard cells after the tree (the level's cell
-area, 77,217.8 um2, less the partitions' and RAMs' outlines).
+area, 77,217.8 um2, less the partitions' and RAMs' outlines). Run 22 of the
+top is run 21 on the floorplan that puts the partitions on the 0.432 um
+grid; its global route figures are after ``repair_design``, with no timing
+repair, and its detailed route stopped in its first pass (DRT-0255).
 
 ``runs/signoff.csv`` holds the main figures of the partition's ``signoff``
 run of run 21. It is written by ``signoff run signoff/cdf_port.toml

@@ -645,8 +645,10 @@ two tables. Neither has run on a top route yet.
 * Global route: the timing repair after it is left out at the top
   (``GRT_TIMING_REPAIR = 0``), after run 19's setup repair ignored its
   bound and its hold repair had not ended in an hour; the misses are read
-  after detailed routing. Detailed routing at the top stops after four
-  passes for its first full pass (``DROUTE_END_ITER = 4``).
+  after detailed routing. Detailed routing at the top stops after its
+  first pass over the die for this first full pass (``DROUTE_END_ITER =
+  1``), so that the final stage, the GDS and the views are reached within
+  one working session.
 
 10.2 Run 21
 -----------
@@ -699,5 +701,110 @@ least common multiple of the site and the M3 and M5 pitches: x = 5.616 um
 plus multiples of 77.76 um, channels of 10.422 um, a die of 311.850 x
 327.240 um. Pin access on that floorplan database passed the partition pins
 where run 21's had stopped (it was stopped later, in the standard cells'
-patterns, to free its threads). Run 22 runs from that floorplan with the
-scripts of run 21.
+patterns, to free its threads). Run 22 ran from that floorplan with the
+scripts of run 21, at 10 threads; the partitions' pins then gave no access
+error in its global route. Its figures follow (core_clk, ps; setup at
+slow, hold at fast).
+
+===============================  ==========  ==========  ============  ===============
+Stage                            Setup WNS   TNS         Hold WNS      Own cells (um2)
+===============================  ==========  ==========  ============  ===============
+Placement                        +12.0       0           n/a           n/a
+Tree, after repair               -24.6 (28)  -323.3      -72.3 (319)   18,036
+Global route, before repair      -653.3      -91,240.7   -322.2        n/a
+                                 (1,014)                 (1,536)
+Global route, after              -546.9      -48,019.9   -230.4        18,194
+``repair_design``                (617)                   (1,252)
+===============================  ==========  ==========  ============  ===============
+
+Hold repair after the tree inserted 3,389 buffers and stopped short
+(RSZ-0064). The tree reached the top's registers at 771 to 899 ps at slow
+(mean 835) and the partition pins at 458 to 497 ps. The global route
+reached no overflow after 38 extra iterations, in about 40 minutes, with
+1.275 m of wire::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1140000        397239           34.85%             0 /  0 /  0
+    M3             1520471        655681           43.12%             0 /  0 /  0
+    M4             1150631        325977           28.33%             0 /  0 /  0
+    M5             1165727        252378           21.65%             0 /  0 /  0
+    M6             1368570        194243           14.19%             0 /  0 /  0
+    M7             1678737         35652            2.12%             0 /  0 /  0
+    Total          8024136       1861170           23.19%             0 /  0 /  0
+
+With its parasitics setup read -653.3 ps before repair, against -1,282.0 ps
+in run 19, and ``repair_design`` then found 555 slew and 28 capacitance
+violations and inserted 1,148 buffers in 543 nets. The worst setup path
+after it is the register read-back: ``u_port5`` gives ``cfg_rdata[3]``
+539.3 ps after its clock pin (the view's arc, the partition's own tree
+included), and the OR of the read data across the die reaches
+``u_reg_bridge.answer_hold_q[3]`` through a ``BUFx2`` that drives 70.3 fF
+(``place12164``, 338 ps of slew). That path is one cycle in the RTL: the
+bridge takes ``answer_hold_q`` into its answer a cycle after the finish.
+
+``scripts/flow/grt_nets.tcl`` then measured the 2,515 nets on the 20 worst
+setup and hold paths of each group against the half perimeter of their
+pins (``build`` only; not committed):
+
+=============  ======  ===========  =========  =====  ===========================
+Fanout         Nets    Routed (um)  Span (um)  Ratio  Over 1.5 x span + 10 um
+=============  ======  ===========  =========  =====  ===========================
+1              2,380   16,513       13,283     1.24   3
+2 to 3         71      3,330        2,131      1.56   3
+4 to 10        35      2,640        1,721      1.53   4
+11 and more    29      2,180        1,172      1.86   19
+=============  ======  ===========  =========  =====  ===========================
+
+Most nets are routed close to their span, but a few are routed four to ten
+times it, and they sit on the worst paths: ``net15156`` (38.6 um of span,
+384.8 um routed), ``net12164`` (102.3 and 427.5 um, the ``BUFx2`` above),
+``_016535_`` (62.4 and 367.1 um) and the clock leaf
+``clknet_leaf_28_core_root_clk`` (67.4 and 307.2 um). Each of them has a
+pin in one pocket, at x = 206 to 209 um and y = 108 to 118 um: between the
+east edge of the merge RAM of tower 6 (x = 203.7 um, from y = 110.5 um) and
+the north edge of partition 6 (y = 108.5 um), where the RAM blocks M1 to
+M4 and the partition M1 to M5. Placement put repair buffers and a clock
+buffer there, and their nets leave the pocket the long way round. Keeping
+cells out of such pockets, or the RAMs' rows closed against the
+partitions, is the next top run's first change.
+
+10.4 Detailed route of run 22
+-----------------------------
+
+The detailed route took run 22's global route at 12 threads, for one pass
+over the die. It stopped within the first tenth of that pass::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net g_tower\[4\].read_data\[47\] in worker of routeBox ( 47880 135660 ) ( 51870 139650 ).
+    [ERROR DRT-0255] Maze Route cannot find path of net g_tower\[0\].read_data\[10\] in worker of routeBox ( 47880 183540 ) ( 51870 187530 ).
+    ...
+    Error: detail_route.tcl, 29 DRT-0255
+
+All nine failures lie in the column of routing boxes from x = 47.88 to
+51.87 um, on pins of the merge RAMs of towers 0 and 4 (``wdata_in``,
+``wmask_in``, ``rdata_out``, ``rclk``), whose pin edge is at x = 48.212 um;
+the router stopped at about a tenth of its pass, so the boxes of the other
+columns may not have been reached. The core grid's M5 straps, with their
+via stacks down to the M2 rails at every row, stand close to several RAM
+pin edges despite the RAM grid's 2 um halo. The distance from each RAM's
+pin edge to the nearest M5 strap along it, read from run 22's global route
+database, is as follows.
+
+===========================================  ==============  ===============
+RAMs                                         Pin edge (um)   Nearest strap
+===========================================  ==============  ===============
+Lookup RAMs of ports 0 and 4                 30.402          2.310 um
+Lookup RAMs of ports 1 and 5                 108.162         4.470 um
+Lookup RAMs of ports 2 and 6                 185.922         1.230 um
+Lookup RAMs of ports 3 and 7                 263.682         3.390 um
+Merge RAMs of towers 0 and 4                 48.212          1.168 um
+Merge RAMs of towers 1 and 5                 125.972         4.408 um
+Merge RAMs of towers 2 and 6                 203.732         2.248 um
+Merge RAMs of towers 3 and 7                 281.492         0.088 um
+===========================================  ==============  ===============
+
+Each RAM pin must climb to M5 or pass the straps' via wall on M4 within
+that distance. That the straps cause the failures is the likely reading,
+not a proven one, since the failing boxes are the first column that the
+router reached. The top therefore has no detailed route, GDS, views or
+``signoff`` run yet; keeping the straps off the RAMs' pin edges is the
+other change that the next run needs.

@@ -69,10 +69,13 @@ export ROUTING_LAYER_ADJUSTMENT = 0.20
 export GRT_ALLOW_CONGESTION     = 1
 # The router's first passes over the partition took 23, 34 and 29 minutes
 # at 4 threads (run 21), and the top has about ten times its wire. The
-# top's first full pass stops after four passes (iterations 0 to 3, which
-# left the partition at 33 violations), so that it reaches a GDS and a
-# sign-off run; what is left stands in the DRC report.
-export DROUTE_END_ITER          = 4
+# top's first full pass (run 22) stops after the router's first pass over
+# the die, so that the final stage, the GDS and the views are reached and
+# timed within one working session; what is left stands in the DRC report,
+# and the full route is the next run's. Run 22's stopped within that pass
+# on RAM pins that it could not reach (DRT-0255, runs/top_route.rst,
+# section 10.4).
+export DROUTE_END_ITER          = 1
 
 # ------------------------------------------------------------------------------
 # GDS

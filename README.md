@@ -15,23 +15,27 @@ the lookup, switch and merge datapath and its 16 SRAM macros.
 ## Status
 
 Nothing is signed off. The RTL is frozen (`runs/rtl_freeze.rst`), and the
-partition's outline now follows from its routed area at 58% and 1:1.5
+partition's outline follows from its routed area at 58% and 1:1.5
 (66.258 x 99.360 um core, run 21). The partition `cdf_port` is routed to GDS
 with no DRC violation on that outline (run 21). Its `signoff` run passed
 24 checks and left `slack` open, which misses by 2.8 ps at 4 configuration
-inputs in shift mode at FF and stands in `signoff/pending`; `electrical`
-failed there only on its stale pending row, which is removed, and passed in
-a run of its own. The top `cdf_top` has
-its clock tree and a global route without overflow (run 19), but with the
-global route's parasitics setup reads -1,282 ps before repair and -327.5 ps
-after it, because nets were detoured around congestion in the band. The
-top has no detailed route, GDS or `signoff` run beyond its function, size
-and early checks, and it must be run again on the partition's new outline.
-The figures come from the runs and commits named in the table;
-`runs/runs.rst` lists every run. The latest commit that changes the design
-or the flow is eb64b84; CI (`make ci`) passed on a clean clone of it with
-an empty HOME (6 passed, 0 failed, about 27 minutes), and later commits
-change only records, documents, the pending list and `runs/signoff.csv`.
+inputs in shift mode at FF and stands in `signoff/pending`. Delay cells put
+in on its routed database (run 21e) moved that miss to 7 other inputs and
+left two clock nets open, so the partition stays at run 21. The top
+`cdf_top` (run 22, on partition run 21's views) now has its partitions on
+the routing grid, its clock tree (setup -24.6 ps, hold -72.3 ps) and a
+global route without overflow; with the global route's parasitics setup
+reads -546.9 ps after electrical repair, with no timing repair yet, because
+a few nets on the worst paths are routed four to ten times their span out
+of pockets between RAMs and partitions. Its detailed route stopped in its
+first pass on RAM pins beside the power grid's M5 straps (DRT-0255), so the
+top has no detailed route, GDS, views or `signoff` run beyond its function,
+size and early checks. The figures come from the runs and commits named in
+the table; `runs/runs.rst` lists every run. CI (`make ci`) passed on a
+clean clone of 011c738 with an empty HOME (6 passed, 0 failed, about 27
+minutes); the commits after it change only the top's detailed-route pass
+count (`DROUTE_END_ITER`, which CI does not reach), records, documents and
+the pending list.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -45,12 +49,12 @@ change only records, documents, the pending list and `runs/signoff.csv`.
 | `cdf_port` cells | about 22,000, limit 44,000 | 13,433 synthesized (12,555 without buffers and ties) | run 21 sign-off |
 | `cdf_top` own cells | about 18,000, limit 54,000 synthesized | 74,736 without buffers and ties: **missed**, pending row | `signoff --only size`, ccd5a6a |
 | Partition timing, routed | met at every corner and mode | func met; shift hold misses by up to 2.8 ps at 4 configuration inputs at FF: **missed**, pending | run 21 sign-off |
-| Top timing after the tree | met | setup -87.8 ps (136 endpoints), hold -83.0 ps (353), 25 of 538 gate enables: **missed** | run 19 |
-| Top global route | no overflow, timing met | 0 overflow after 37 extra iterations; setup -1,282 ps before repair and -327.5 ps after it (514 endpoints): **missed** | run 19 |
+| Top timing after the tree | met | setup -24.6 ps (28 endpoints), hold -72.3 ps (319): **missed** | top run 22 |
+| Top global route | no overflow, timing met | 0 overflow after 38 extra iterations; setup -653.3 ps before repair and -546.9 ps after electrical repair (617 endpoints), no timing repair: **missed** | top run 22 |
 | Partition utilization | 58%, 1:1.5 | 58.5% routed on the outline 66.258 x 99.360 um that the routed area of run 19 (3,818.6 um2) gives | runs 19 and 21 |
-| Top channels | at most 12 um | 10.04 um | `runs/first_placement.rst` |
+| Top channels | at most 12 um | 10.422 um (partitions on the 0.432 um grid) | top run 22's floorplan |
 | SLVT share | at most 32% | partition 0%, top 11.9%, chip 5.1% (placed) | `make slvt-share`, 6327866 |
-| core_clk insertion and skew | 600 ps and 100 ps across the hierarchy | partition registers at a mean of 364 ps (run 21, slow), top registers 645 to 775 ps after the tree (top run 19): **missed** | run 21 sign-off and top run 19 |
+| core_clk insertion and skew | 600 ps and 100 ps across the hierarchy | partition registers at a mean of 364 ps (run 21, slow), top registers 771 to 899 ps and partition pins 458 to 497 ps after the tree (top run 22): **missed** | run 21 sign-off and top run 22 |
 | Port registers near the mean | within 5% of the period | every partition port register within 41.6 ps at every corner | run 21 sign-off |
 | Link clock insertion and skew | 350 ps and 80 ps | partition receive registers at a mean of 290 and 281 ps, transmit 129 ps (slow, run 16 sign-off), top share not measured | run 16 sign-off |
 | Gray bus datapath and spread | 800 ps, 250 ps | 455.9 ps, 51.3 ps (placed, ideal clocks) | `make gray-bus`, 6327866 |
@@ -72,32 +76,41 @@ run passing every check but `slack`; the four-state
 reset run; the shift simulation through every chain at both levels with
 random functional inputs, which stands as the assertion behind the shift
 false paths into the synchronizer first stages and `head_data`; the top's
-tree and its global route without overflow; the project's own sign-off
+floorplan with its partitions on the routing grid, its tree and its global
+route without overflow (run 22); the project's own sign-off
 scripts, each seen to fail on a bad input (`make signoff-selftest`,
 `make fourstate-selftest`).
 
 Open:
 - Partition shift hold at the configuration inputs (up to 2.8 ps at 4
-  endpoints at FF in run 21, 19.2 ps at 24 in run 20): their capture
-  registers are clocked behind `u_regs.u_capture_gate`, later than the core
-  mean at FF, so the hold delay that shift needs barely fits their setup
-  budget. The port register hook does not yet move such registers earlier.
-  The shift budgets must count from the clock's mean over all four trees,
-  and a clocked port keeps its hold check (`runs/port_signoff.rst`,
-  sections 7 to 9).
-- The repair stage on the routed database (`flow/common/eco.tcl`) does not
-  converge, so both levels pass their detailed route on unchanged.
+  endpoints at FF in run 21): their capture registers are clocked behind
+  `u_regs.u_capture_gate`, later than the core mean at FF, so the hold
+  delay that shift needs barely fits their setup budget. Delay cells put
+  in on the routed database (run 21e, `runs/port_signoff.rst`, section 10)
+  fixed those 4 but left 7 others short by up to 3.8 ps, and the router
+  left `rx0_clk` and `rx1_clk` open; the edit is written and left out.
+- The repair stage on the routed database (`flow/common/eco.tcl`) still
+  has no general repair that converges, and its router pass over a routed
+  partition read 893 violations (M1 and M2 spacing) before it reached 0;
+  the cause was not found.
+- Top detailed route: its first pass stopped on RAM pins that it could not
+  reach (DRT-0255) at the merge RAMs of towers 0 and 4, whose pin edge has
+  the core grid's M5 straps 1.17 um away; straps stand 0.09 to 4.5 um from
+  every RAM pin edge despite the RAM grid's halo (`runs/top_route.rst`,
+  section 10.4). The top has no detailed route, GDS, views or `signoff`
+  run.
+- Top timing: with the global route's parasitics setup reads -546.9 ps
+  after electrical repair. A few nets on the worst paths are routed four to
+  ten times their span, each with a pin in a pocket between a RAM's edge
+  and a partition's edge; the worst path is the register read-back from a
+  partition's `cfg_rdata` to `u_reg_bridge.answer_hold_q`, one cycle in the
+  RTL. The timing repair after global route is left out at the top, since
+  its bound was ignored in run 19.
 - Clock trees: the partition's core tree reaches its registers at a mean of
-  364 ps (slow, run 21) against its 240 ps share, and the top's registers sit at 645
-  to 775 ps, so core_clk insertion across the hierarchy misses its 600 ps;
-  25 of the top's 538 gates miss their enable's setup, from the skew between
-  the gates and the registers that launch their enables. The balancing
-  buffers ahead of the partition's gates run in idle (45.1% idle power).
-- Top: the global route detours nets around the band's congestion, and its
-  parasitics read setup -1,282 ps before repair and -327.5 ps after it. The
-  top has no detailed route, GDS, views or `signoff` run; it must be run
-  again on the partition's new outline. Its detailed route, at about ten
-  times the partition's wire, is expected to take hours.
+  364 ps (slow, run 21) against its 240 ps share, and the top's tree puts
+  its registers at 771 to 899 ps (top run 22), so core_clk insertion across
+  the hierarchy misses its 600 ps. The balancing buffers ahead of the
+  partition's gates run in idle (45.1% idle power).
 - Own sign-off scripts: `make signoff` has not run end to end, since the top
   is not routed; the flat timing, clock tree, Gray bus and clock slew
   figures in the table are still from placed databases.
