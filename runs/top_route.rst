@@ -783,9 +783,9 @@ All nine failures lie in the column of routing boxes from x = 47.88 to
 51.87 um, on pins of the merge RAMs of towers 0 and 4 (``wdata_in``,
 ``wmask_in``, ``rdata_out``, ``rclk``), whose pin edge is at x = 48.212 um;
 the router stopped at about a tenth of its pass, so the boxes of the other
-columns may not have been reached. The core grid's M5 straps, with their
-via stacks down to the M2 rails at every row, stand close to several RAM
-pin edges despite the RAM grid's 2 um halo. The distance from each RAM's
+columns may not have been reached. The first reading was the core grid's
+M5 straps, which with their via stacks down to the M2 rails at every row
+stand close to several RAM pin edges despite the RAM grid's 2 um halo. The distance from each RAM's
 pin edge to the nearest M5 strap along it, read from run 22's global route
 database, is as follows.
 
@@ -802,9 +802,18 @@ Merge RAMs of towers 2 and 6                 203.732         2.248 um
 Merge RAMs of towers 3 and 7                 281.492         0.088 um
 ===========================================  ==============  ===============
 
-Each RAM pin must climb to M5 or pass the straps' via wall on M4 within
-that distance. That the straps cause the failures is the likely reading,
-not a proven one, since the failing boxes are the first column that the
-router reached. The top therefore has no detailed route, GDS, views or
-``signoff`` run yet; keeping the straps off the RAMs' pin edges is the
-other change that the next run needs.
+A trial then cut every M5 strap piece within 3 um of a RAM's pin edge
+and its vias down to M2 (20 strap pieces and 1,897 vias, on a copy of the
+global route database in ``build/``; the script was not committed) and ran
+the same pass at 9 threads. It stopped on the same nine pins in the same
+boxes, so the straps are not the cause. The RAM pins are 24 nm squares on
+M4, on M4 tracks of their own macro (0.012 um plus multiples of 0.048 um
+from its origin) and in places one pitch apart, and the RAMs stand at y
+origins of
+110.54, 174.7 and 183.1 um, which are not multiples of the M4 pitch: every
+RAM pin lies 0.42 or 0.58 of a pitch off the top's M4 tracks, and the
+router must jog into pins that stand as close as one pitch apart. That is the reading
+that the next run should test first, with the RAMs placed so that their
+pins fall on the top's M4 tracks, as the partitions' pins now fall on its
+M5 tracks. The top therefore has no detailed route, GDS, views or
+``signoff`` run yet.

@@ -28,7 +28,7 @@ global route without overflow; with the global route's parasitics setup
 reads -546.9 ps after electrical repair, with no timing repair yet, because
 a few nets on the worst paths are routed four to ten times their span out
 of pockets between RAMs and partitions. Its detailed route stopped in its
-first pass on RAM pins beside the power grid's M5 straps (DRT-0255), so the
+first pass on RAM pins that lie off its M4 tracks (DRT-0255), so the
 top has no detailed route, GDS, views or `signoff` run beyond its function,
 size and early checks. The figures come from the runs and commits named in
 the table; `runs/runs.rst` lists every run. CI (`make ci`) passed on a
@@ -94,11 +94,11 @@ Open:
   partition read 893 violations (M1 and M2 spacing) before it reached 0;
   the cause was not found.
 - Top detailed route: its first pass stopped on RAM pins that it could not
-  reach (DRT-0255) at the merge RAMs of towers 0 and 4, whose pin edge has
-  the core grid's M5 straps 1.17 um away; straps stand 0.09 to 4.5 um from
-  every RAM pin edge despite the RAM grid's halo (`runs/top_route.rst`,
-  section 10.4). The top has no detailed route, GDS, views or `signoff`
-  run.
+  reach (DRT-0255) at the merge RAMs of towers 0 and 4. Cutting the M5
+  power straps beside the RAMs' pin edges changed nothing; every RAM pin
+  lies 0.42 or 0.58 of an M4 pitch off the top's M4 tracks, which is the
+  next reading to test (`runs/top_route.rst`, section 10.4). The top has no
+  detailed route, GDS, views or `signoff` run.
 - Top timing: with the global route's parasitics setup reads -546.9 ps
   after electrical repair. A few nets on the worst paths are routed four to
   ten times their span, each with a pin in a pocket between a RAM's edge
