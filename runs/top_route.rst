@@ -815,5 +815,25 @@ RAM pin lies 0.42 or 0.58 of a pitch off the top's M4 tracks, and the
 router must jog into pins that stand as close as one pitch apart. That is the reading
 that the next run should test first, with the RAMs placed so that their
 pins fall on the top's M4 tracks, as the partitions' pins now fall on its
-M5 tracks. The top therefore has no detailed route, GDS, views or
-``signoff`` run yet.
+M5 tracks.
+
+10.5 RAM pins on the M4 tracks
+------------------------------
+
+A second trial moved every RAM of the same copy by 20 nm in y onto the
+top's M4 tracks (174.7 to 174.72 um, 183.1 to 183.12 um and 110.54 to
+110.52 um; script in ``build/`` only, not committed) and ran the same pass
+at 9 threads. It went past the boxes where run 22 had stopped, with no
+DRT-0255, and was at half of its pass after 19 minutes with 15,036
+violations found so far (21 to 24 GB of memory). The RAM grid's vias to
+the moved RAMs were not redrawn in that trial, so its violations are not
+a figure of the flow.
+
+The top floorplan now puts each RAM's y on the value nearest its
+partition's clearance, away from the partition, that puts its pins on the
+top's M4 tracks (``ram_track_y`` in ``flow/cdf_top/floorplan.tcl``):
+174.672, 183.072 and 110.568 um. A floorplan built from it in a scratch
+build folder has none of the RAMs' 2,256 signal pins off the top's M4
+tracks, against all 2,256 on run 22's floorplan (an ad-hoc query of the
+pin centres, not a committed check). The top has no detailed route, GDS,
+views or ``signoff`` run yet; the next run starts from that floorplan.

@@ -107,6 +107,24 @@ proc find_ram {pattern} {
     return [lindex $found 0]
 }
 
+# The RAMs' pins are 24 nm squares on M4, on their own macro's M4 tracks
+# (0.012 um plus multiples of 0.048 um from its edge), in places one pitch
+# apart. At y = 110.54, 174.7 and 183.1 um they lay 0.42 or 0.58 of a pitch
+# off the top's M4 tracks, and run 22's detailed route stopped on RAM pins
+# that it could not reach (DRT-0255); with the RAMs of a copy of its
+# global route moved by 20 nm onto the tracks, the same pass went past
+# those boxes. Each RAM's y is therefore moved, away from its partition, to
+# the nearest value that puts its pins on the top's tracks: a multiple of
+# the pitch, or, flipped in y (MX, R180), the pitch's multiple less the
+# macro's height plus 24 nm. Returns database units.
+proc ram_track_y {y height flipped north} {
+    set pitch 48
+    set residue [expr {$flipped ? (24 - $height) % $pitch : 0}]
+    set steps [expr {($y - $residue) / double($pitch)}]
+    set steps [expr {$north ? int(floor($steps)) : int(ceil($steps))}]
+    return [expr {$residue + $steps * $pitch}]
+}
+
 set band_top    [expr {$north_y}]
 set band_bottom [expr {$south_y + $port_height}]
 for {set index 0} {$index < 8} {incr index} {
@@ -128,7 +146,8 @@ for {set index 0} {$index < 8} {incr index} {
         }
         set y [expr {$north ? $band_top - $clearance - $height : $band_bottom + $clearance}]
         $ram setOrient $orient
-        $ram setLocation [um [snap $x $site_width]] [um [expr {round($y / 0.001) * 0.001}]]
+        $ram setLocation [um [snap $x $site_width]] [ram_track_y [um $y] [um $height] \
+            [expr {$orient in {MX R180}}] $north]
         $ram setPlacementStatus FIRM
     }
 }

@@ -28,14 +28,15 @@ global route without overflow; with the global route's parasitics setup
 reads -546.9 ps after electrical repair, with no timing repair yet, because
 a few nets on the worst paths are routed four to ten times their span out
 of pockets between RAMs and partitions. Its detailed route stopped in its
-first pass on RAM pins that lie off its M4 tracks (DRT-0255), so the
+first pass on RAM pins that lay off its M4 tracks (DRT-0255; the floorplan
+now puts them on the tracks), so the
 top has no detailed route, GDS, views or `signoff` run beyond its function,
 size and early checks. The figures come from the runs and commits named in
-the table; `runs/runs.rst` lists every run. CI (`make ci`) passed on a
-clean clone of 011c738 with an empty HOME (6 passed, 0 failed, about 27
-minutes); the commits after it change only the top's detailed-route pass
-count (`DROUTE_END_ITER`, which CI does not reach), records, documents and
-the pending list.
+the table; `runs/runs.rst` lists every run. CI (`make ci`) passed on
+clean clones of 011c738 and 742f832 with an empty HOME (6 passed, 0
+failed, about 27 minutes each); the commits after 742f832 change the top
+floorplan's RAM rows (which CI does not reach; a floorplan was built from
+it), records and documents.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -93,12 +94,14 @@ Open:
   has no general repair that converges, and its router pass over a routed
   partition read 893 violations (M1 and M2 spacing) before it reached 0;
   the cause was not found.
-- Top detailed route: its first pass stopped on RAM pins that it could not
-  reach (DRT-0255) at the merge RAMs of towers 0 and 4. Cutting the M5
-  power straps beside the RAMs' pin edges changed nothing; every RAM pin
-  lies 0.42 or 0.58 of an M4 pitch off the top's M4 tracks, which is the
-  next reading to test (`runs/top_route.rst`, section 10.4). The top has no
-  detailed route, GDS, views or `signoff` run.
+- Top detailed route: run 22's first pass stopped on RAM pins that it
+  could not reach (DRT-0255) at the merge RAMs of towers 0 and 4. Cutting
+  the M5 power straps beside the RAMs' pin edges changed nothing; every RAM
+  pin lay 0.42 or 0.58 of an M4 pitch off the top's M4 tracks, and with
+  the RAMs of a copy moved 20 nm onto the tracks the pass went past those
+  boxes. The floorplan now puts the RAMs' pins on the tracks; the top has
+  to be run again from it, and has no detailed route, GDS, views or
+  `signoff` run (`runs/top_route.rst`, sections 10.4 and 10.5).
 - Top timing: with the global route's parasitics setup reads -546.9 ps
   after electrical repair. A few nets on the worst paths are routed four to
   ten times their span, each with a pin in a pocket between a RAM's edge
