@@ -25,9 +25,9 @@ left two clock nets open, so the partition stays at run 21. The top
 `cdf_top` (run 22, on partition run 21's views) now has its partitions on
 the routing grid, its clock tree (setup -24.6 ps, hold -72.3 ps) and a
 global route without overflow; with the global route's parasitics setup
-reads -546.9 ps after electrical repair, with no timing repair yet, because
-a few nets on the worst paths are routed four to ten times their span out
-of pockets between RAMs and partitions. Its detailed route stopped in its
+reads -546.9 ps after electrical repair, with no timing repair yet, and a
+few nets on the worst paths are routed four to ten times their span out of
+pockets between RAMs and partitions. Its detailed route stopped in its
 first pass on RAM pins that lay off its M4 tracks (DRT-0255; the floorplan
 now puts them on the tracks), so the
 top has no detailed route, GDS, views or `signoff` run beyond its function,
