@@ -823,11 +823,18 @@ M5 tracks.
 A second trial moved every RAM of the same copy by 20 nm in y onto the
 top's M4 tracks (174.7 to 174.72 um, 183.1 to 183.12 um and 110.54 to
 110.52 um; script in ``build/`` only, not committed) and ran the same pass
-at 9 threads. It went past the boxes where run 22 had stopped, with no
-DRT-0255, and was at half of its pass after 19 minutes with 15,036
-violations found so far (21 to 24 GB of memory). The RAM grid's vias to
-the moved RAMs were not redrawn in that trial, so its violations are not
-a figure of the flow.
+at 9 threads. It went past the boxes where run 22 had stopped and
+finished the pass with no DRT-0255::
+
+    [INFO DRT-0199]   Number of violations = 42753.
+    [INFO DRT-0267] cpu time = 08:10:47, elapsed time = 00:56:37, memory = 25989.75 (MB), peak = 28636.59 (MB)
+
+The partition's first pass had ended at 9,039 violations in 23 minutes at
+4 threads. The RAM grid's vias to the moved RAMs were not redrawn in that
+trial, so its violation count is not a figure of the flow, but the time
+and memory of a pass over the top are: about an hour at 9 threads and
+29 GB, which leaves a full route of several passes to a session of its
+own.
 
 The top floorplan now puts each RAM's y on the value nearest its
 partition's clearance, away from the partition, that puts its pins on the
