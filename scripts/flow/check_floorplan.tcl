@@ -261,7 +261,7 @@ record scan_flops [expr {![llength $plain] && [llength $scan_flops] > 0}] \
         [llength $plain] [expr {[llength $plain] ? ": [lrange $plain 0 4]" : ""}]]
 
 # The SI pins and output ports that a net reaches, directly or through
-# buffers and inverters that repair or port buffering put in.
+# buffers, inverters and delay cells that repair or port buffering put in.
 proc chain_loads {net} {
     set found [list]
     set queue [list $net]
@@ -275,7 +275,7 @@ proc chain_loads {net} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SI"} { lappend found [list flop $inst]; continue }
-            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
                 set output [$inst findITerm Y]
                 if {[$output getNet] ne "NULL"} { lappend queue [$output getNet] }
             }
