@@ -195,154 +195,127 @@ proc balance_clock_tree {root corner} {
 }
 
 # ------------------------------------------------------------------------------
-# Scan order along the tree
+# Scan order by clock leaf
 # ------------------------------------------------------------------------------
 # Placement stitches the chains by location, in bands of ten rows, before
-# there is a tree. Neighbours in a band then hang on different branches,
+# there is a tree. Neighbours in a band then hang on different leaves,
 # often below different gates, and at the top's latency of about 830 ps the
-# derates of those branches' own parts dominate each link's hold: run 22's
-# tree stage found 20,837 endpoints short of hold, and 15,112 of its 17,054
-# hold cells fed a scan input. Here each chain keeps its flops but takes
-# them in the tree's depth-first order, so that consecutive flops share
-# their leaf, or at least most of the path to it, and the common path
-# takes the derates out of the link. Within a leaf the flops follow a
-# nearest-neighbour walk.
+# derates of the unshared branches dominate each link's hold: run 22's tree
+# stage found 20,837 endpoints short of hold, and 15,112 of its 17,054 hold
+# cells fed a scan input. Here each chain keeps its flops but takes them
+# leaf by leaf, so that most links share their whole clock path. The leaves
+# follow a nearest-neighbour walk over their centres from the chain's input,
+# and the flops of each leaf a nearest-neighbour walk from the last one.
+# Run 24 took the leaves in the tree's depth-first order instead, which
+# made the same gain in hold but lengthened the route by 84 mm.
 
-# Register clock pins below a net, in depth-first order of the tree through
-# buffers and gates, with each pin's leaf net
-proc tree_register_order {net} {
+# Nearest-neighbour walk over {x y item} entries from a point; returns the
+# items in order
+proc nearest_walk {entries x y} {
     set order [list]
-    set stack [list $net]
-    while {[llength $stack]} {
-        set current [lindex $stack end]
-        set stack [lrange $stack 0 end-1]
-        set children [list]
-        foreach pin [clock_loads $current] {
-            set cell [get_cells -of_objects $pin]
-            if {[clock_tree_buffer $cell] || [clock_gate $cell]} {
-                set next [output_net $cell]
-                if {[llength $next]} { lappend children $next }
-            } elseif {[string match "SDF*" [get_property $cell ref_name]] && [get_property $pin lib_pin_name] eq "CLK"} {
-                # Database names, whose brackets are escaped, unlike STA's
-                lappend order [list [[sta::sta_to_db_inst $cell] getName] [get_full_name $current]]
+    while {[llength $entries]} {
+        set best 0
+        set best_distance ""
+        set position 0
+        foreach entry $entries {
+            lassign $entry ex ey
+            set distance [expr {abs($ex - $x) + abs($ey - $y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $position
+                set best_distance $distance
             }
+            incr position
         }
-        # Children go on the stack in reverse, so that the first is walked first
-        foreach child [lreverse $children] { lappend stack $child }
+        lassign [lindex $entries $best] x y item
+        set entries [lreplace $entries $best $best]
+        lappend order $item
     }
     return $order
 }
 
 source $::env(FLOW_DIR)/common/scan.tcl
 
-proc scan_restitch_by_tree {root} {
+proc scan_restitch_by_leaf {chains_of_clock} {
     set block [ord::get_db_block]
-    set rank [dict create]
-    set leaf_of [dict create]
-    set index 0
-    foreach entry [tree_register_order [get_nets $root]] {
-        lassign $entry cell leaf
-        dict set rank $cell [incr index]
-        dict set leaf_of $cell $leaf
-    }
-
-    # Members of each chain, in their present order from the chain's input
-    set chains [dict create]
+    set members [dict create]
     foreach inst [$block getInsts] {
         set property [odb::dbIntProperty_find $inst scan_chain]
         if {$property eq "NULL"} continue
-        dict lappend chains [$property getValue] $inst
+        dict lappend members [$property getValue] $inst
     }
 
     set relinked 0
-    dict for {chain members} $chains {
-        set ranked [list]
-        set unranked [list]
-        foreach inst $members {
-            set name [$inst getName]
-            if {[dict exists $rank $name]} {
-                lappend ranked [list [dict get $rank $name] [dict get $leaf_of $name] $inst]
-            } else {
-                lappend unranked $inst
+    dict for {clock chains} $chains_of_clock {
+        foreach chain $chains {
+            if {![dict exists $members $chain]} { error "scan_restitch_by_leaf: chain $chain has no flops" }
+            set input_buffer  [$block findInst "input_scan_in_$chain"]
+            set output_buffer [$block findInst "output_scan_out_$chain"]
+            if {$input_buffer eq "NULL" || $output_buffer eq "NULL"} {
+                error "scan_restitch_by_leaf: chain $chain has no port buffers"
             }
-        }
-        # A chain on another clock keeps its order. Flops of this clock's
-        # chains that the walk did not reach go to the chain's end, each as
-        # a leaf of its own, and are named in the log.
-        if {![llength $ranked]} continue
-        set ranked [lsort -integer -index 0 $ranked]
-        foreach inst $unranked {
-            utl::warn CTS 9001 "scan_restitch_by_tree: [$inst getName] of chain $chain is not below $root"
-            lappend ranked [list 0 "unranked [$inst getName]" $inst]
-        }
+            set input [[$input_buffer findITerm Y] getNet]
 
-        # The chain's input: the net that its input buffer drives
-        set input_buffer [$block findInst "input_scan_in_$chain"]
-        if {$input_buffer eq "NULL"} { error "scan_restitch_by_tree: chain $chain has no input buffer" }
-        set input [[$input_buffer findITerm Y] getNet]
+            # Flops by the net at their clock pin
+            set leaves [dict create]
+            foreach inst [dict get $members $chain] {
+                set leaf [[$inst findITerm CLK] getNet]
+                if {$leaf eq "NULL"} { error "scan_restitch_by_leaf: [$inst getName] has no clock" }
+                dict lappend leaves [$leaf getName] $inst
+            }
 
-        # Leaf groups in tree order; a nearest-neighbour walk within each
-        set order [list]
-        set x 0
-        set y 0
-        set group [list]
-        set current_leaf ""
-        foreach entry [concat $ranked [list {{} {} {}}]] {
-            lassign $entry r leaf inst
-            if {$leaf ne $current_leaf && [llength $group]} {
-                while {[llength $group]} {
-                    set best 0
-                    set best_distance ""
-                    set position 0
-                    foreach candidate $group {
-                        lassign [$candidate getLocation] cx cy
-                        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-                        if {$best_distance eq "" || $distance < $best_distance} {
-                            set best $position
-                            set best_distance $distance
+            # Leaves by their centres, then flops within each
+            set centres [list]
+            dict for {leaf insts} $leaves {
+                set sx 0.0
+                set sy 0.0
+                foreach inst $insts {
+                    lassign [$inst getLocation] x y
+                    set sx [expr {$sx + $x}]
+                    set sy [expr {$sy + $y}]
+                }
+                lappend centres [list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}] $leaf]
+            }
+            lassign [$input_buffer getLocation] x y
+            set order [list]
+            foreach leaf [nearest_walk $centres $x $y] {
+                set entries [lmap inst [dict get $leaves $leaf] { concat [$inst getLocation] [list $inst] }]
+                foreach inst [nearest_walk $entries $x $y] {
+                    lappend order $inst
+                    lassign [$inst getLocation] x y
+                }
+            }
+            if {[llength $order] != [llength [dict get $members $chain]]} {
+                error "scan_restitch_by_leaf: chain $chain lost flops"
+            }
+
+            # Each SI on its new predecessor's QN net, the first on the
+            # chain's input, and the output buffer on the last QN. A repair
+            # buffer that only fed a scan input goes with its net.
+            set previous $input
+            foreach inst $order {
+                set si [$inst findITerm SI]
+                set old [$si getNet]
+                if {$old ne $previous} {
+                    $si disconnect
+                    $si connect $previous
+                    incr relinked
+                    if {$old ne "NULL" && $old ne $input} {
+                        set driver ""
+                        foreach term [$old getITerms] { if {[$term isOutputSignal]} { set driver [$term getInst] } }
+                        if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+                            scan_remove_dead_logic $old
                         }
-                        incr position
                     }
-                    set next [lindex $group $best]
-                    set group [lreplace $group $best $best]
-                    lappend order $next
-                    lassign [$next getLocation] x y
                 }
+                set previous [[$inst findITerm QN] getNet]
             }
-            set current_leaf $leaf
-            if {$inst ne ""} { lappend group $inst }
+            set output_pin [$output_buffer findITerm A]
+            $output_pin disconnect
+            $output_pin connect $previous
+            utl::report "Scan: chain $chain of $clock by leaf, [llength $order] flops on [dict size $leaves] leaves"
         }
-        if {[llength $order] != [llength $members]} { error "scan_restitch_by_tree: chain $chain lost flops" }
-
-        # The chain's output buffer, which reads the last flop's QN
-        set output_buffer [$block findInst "output_scan_out_$chain"]
-        if {$output_buffer eq "NULL"} { error "scan_restitch_by_tree: chain $chain has no output buffer" }
-        set output_pin [$output_buffer findITerm A]
-
-        # Relink: each SI to its new predecessor's QN net, the first to the
-        # chain's input, and the output buffer to the new last flop
-        set previous $input
-        foreach inst $order {
-            set si [$inst findITerm SI]
-            set old [$si getNet]
-            if {$old ne $previous} {
-                $si disconnect
-                $si connect $previous
-                incr relinked
-                # A repair buffer that only fed this input goes with its net
-                if {$old ne "NULL" && $old ne $input} {
-                    set driver ""
-                    foreach term [$old getITerms] { if {[$term isOutputSignal]} { set driver [$term getInst] } }
-                    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} { scan_remove_dead_logic $old }
-                }
-            }
-            set previous [[$inst findITerm QN] getNet]
-        }
-        $output_pin disconnect
-        $output_pin connect $previous
-        utl::report "Scan: chain $chain of $root in tree order, [llength $order] flops"
     }
-    utl::report "Scan: $relinked scan inputs relinked in tree order"
+    utl::report "Scan: $relinked scan inputs relinked"
 }
 
 # ------------------------------------------------------------------------------
@@ -497,7 +470,7 @@ proc cts_after_tree {} {
     report_clock_arrivals $::clock_report "Clock arrival after the tree (ps)"
     balance_clock_tree core_root_clk slow
     report_clock_arrivals $::clock_report "Clock arrival after sink balancing (ps)"
-    scan_restitch_by_tree core_root_clk
+    scan_restitch_by_leaf $::env(SCAN_CHAINS)
 }
 
 proc cts_after_repair {} {
