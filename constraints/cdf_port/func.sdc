@@ -117,8 +117,18 @@ set_input_delay  {*}$outside -min   0.0 $egress_inputs
 # lies before the core tree's. On run 19's layout, routed without a margin
 # here, shift hold missed by up to 18.9 ps (FF) at 23 to 56 of them. The flow
 # holds them 30 ps before the core mean instead.
+#
+# The configuration inputs are held 50 ps before it. On run 21's layout,
+# with 30 ps here, shift hold at FF still missed by up to 2.8 ps at four of
+# them (cfg_we, cfg_addr[0] to [2]): their capture registers stand behind
+# u_regs.u_capture_gate, and in shift they read about 38 ps less hold than
+# in the functional mode without this margin, while the routed extraction
+# read about 10 ps less hold than the global route's estimate, which the
+# flow's last hold repair sees. 50 ps leaves about 10 ps at sign-off and
+# the 4 to 6 ps by which flat timing at the top reads hold inside a block
+# worse. Their functional setup slack at SS was 64 to 87 ps on that layout.
 if {[info exists ::flow_constraints] && $::flow_constraints} {
-    set_input_delay {*}$outside -min -30.0 $config_inputs
+    set_input_delay {*}$outside -min -50.0 $config_inputs
     set_input_delay {*}$outside -min -30.0 $egress_inputs
 }
 

@@ -1,0 +1,49 @@
+# ==============================================================================
+# global_route_hooks.tcl  Hold delay at the configuration capture registers
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Configuration inputs
+# ------------------------------------------------------------------------------
+# The configuration capture registers stand behind u_regs.u_capture_gate and
+# are clocked after the core mean, so in shift their inputs need more hold
+# delay than the functional mode shows. The flow holds these inputs 50 ps
+# early (func.sdc), but in run 22 the hold repair stopped 17 ps short of its
+# margin at cfg_addr[1] (RSZ-0064) with two HB4xp67 cells in each path, and
+# sign-off read shift hold at FF 3.1 ps short at cfg_we, although those
+# paths kept 78 to 87 ps of setup at SS once routed. Each capture register
+# still short of the hold margin here gets HB1xp67 cells at its D pin, about
+# 13 ps each at FF and 27 ps at SS, as many as cover the shortfall and as
+# its setup slack allows with 10 ps left.
+set ::config_hold_cell     HB1xp67_ASAP7_75t_R
+set ::config_hold_cell_ff  12.0
+set ::config_hold_cell_ss  30.0
+
+proc global_route_after_repair {} {
+    set margin $::env(HOLD_SLACK_MARGIN)
+    set inserted 0
+    foreach port [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}] {
+        foreach path [find_timing_paths -from $port -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                          -unique_paths_to_endpoint] {
+            set pin [$path pin]
+            if {[get_property $pin is_port]} continue
+            set cell [get_cells -of_objects $pin]
+            if {![string match "SDF*" [get_property $cell ref_name]]} continue
+
+            set hold  [get_property $pin slack_min]
+            set setup [get_property $pin slack_max]
+            if {$hold >= $margin} continue
+            set wanted  [expr {int(ceil(($margin - $hold) / $::config_hold_cell_ff))}]
+            set allowed [expr {int(floor(($setup - 10.0) / $::config_hold_cell_ss))}]
+            set count   [expr {min($wanted, $allowed)}]
+            utl::report [format "Configuration hold: %s hold %.1f ps, setup %.1f ps, %d cells" \
+                [get_full_name $pin] $hold $setup [expr {max($count, 0)}]]
+            for {set index 0} {$index < $count} {incr index} {
+                insert_buffer -buffer_cell $::config_hold_cell -load_pins [get_pins [get_full_name $pin]] \
+                    -buffer_name config_hold
+                incr inserted
+            }
+        }
+    }
+    utl::report "Configuration hold: $inserted delay cells"
+}
