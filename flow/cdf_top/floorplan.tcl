@@ -29,7 +29,14 @@ scan_swap_flops $::env(SCAN_CHAINS)
 # ------------------------------------------------------------------------------
 # Two rows of four partitions with the band of the top's logic between them.
 # The band holds a row of RAMs under each partition row, 42 um tall with
-# 2 um of clearance, and the switch strip of 22 um between the RAM rows.
+# 2 um of clearance, and the switch strip of 62 um between the RAM rows.
+# The band is 150 um tall, not the 110 um that the cells need. M1 to M5 are
+# blocked over the partitions, so the top's M2 to M4 wiring runs in the
+# band, the channels and the edge strips, about 40% of the die at 110 um.
+# There, run 24's global route used 37.6% of the die's M2 and 44.4% of
+# its M3, which nearly fills those layers where they are open, and it
+# routed clock and data nets out through the channels and along the edge
+# strips at up to ten times their span.
 # A strip along the north and south edges holds the SerDes port buffers
 # between their pins and the partitions. It is 8.1 um tall, because the rows
 # within the partitions' 1.08 um keep-out are cut and 2.7 um left none.
@@ -48,7 +55,7 @@ set port_height [expr {[$port getHeight] / double($dbu)}]
 set channel     10.0
 set edge_x      5.4
 set edge_y      8.1
-set band        110.0
+set band        150.0
 set clearance   2.0
 set ram_gap     1.08
 set margin      0.54
