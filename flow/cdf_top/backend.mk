@@ -67,15 +67,10 @@ export ROUTING_LAYER_ADJUSTMENT = 0.20
 # The stage writes its database even with overflow left, so that the report
 # names it; detailed routing is started only once it reads zero.
 export GRT_ALLOW_CONGESTION     = 1
-# The router's first passes over the partition took 23, 34 and 29 minutes
-# at 4 threads (run 21), and the top has about ten times its wire. The
-# top's first full pass (run 22) stops after the router's first pass over
-# the die, so that the final stage, the GDS and the views are reached and
-# timed within one working session; what is left stands in the DRC report,
-# and the full route is the next run's. Run 22's stopped within that pass
-# on RAM pins that it could not reach (DRT-0255, runs/top_route.rst,
-# section 10.4).
-export DROUTE_END_ITER          = 1
+# The router's passes are no longer cut short at the top. Run 22 stopped
+# after one pass, which on the 110 um band ended with RAM pins that it could
+# not reach (DRT-0255, runs/top_route.rst, section 10.4).
+export DROUTE_END_ITER          = 64
 
 # ------------------------------------------------------------------------------
 # GDS
