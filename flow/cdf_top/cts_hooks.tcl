@@ -201,8 +201,8 @@ proc balance_clock_tree {root corner} {
 # there is a tree. Neighbours in a band then hang on different leaves,
 # often below different gates, and at the top's latency of about 830 ps the
 # derates of the unshared branches dominate each link's hold: run 22's tree
-# stage found 20,837 endpoints short of hold, and 15,112 of its 17,054 hold
-# cells fed a scan input. Here each chain keeps its flops but takes them
+# stage found 20,837 endpoints short of hold, and its 17,054 hold cells
+# drove 15,112 scan inputs against 3,764 flop data inputs. Here each chain keeps its flops but takes them
 # leaf by leaf, so that most links share their whole clock path. The leaves
 # follow a nearest-neighbour walk over their centres from the chain's input,
 # and the flops of each leaf a nearest-neighbour walk from the last one.
