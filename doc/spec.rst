@@ -658,8 +658,11 @@ neighbours. The band between the rows holds the top's logic. In each column
 of the band the port's table RAM and its tower's merge RAM stand side by side
 against the partition's inner edge, pin edges towards the column's logic.
 The switch strip between the two RAM rows holds the source queues,
-allocators and crossbar at the die's centre. The top routes on M1 to M7, and
-its supply mesh is on M8 and M9.
+allocators and crossbar at the die's centre. The band is 150 um tall, which
+its cells alone would not need: M1 to M5 are blocked over the partitions,
+so the top's lower-layer wiring has only the band, the channels and the
+edge strips. The top routes on M1 to M7, and its supply mesh is on M8 and
+M9.
 
 11.3 Clock trees
 ----------------

@@ -499,3 +499,67 @@ therefore left out (``::eco_shift_hold 0`` in the hook file), the
 partition's build and views are run 21's again, and run 21's shift hold
 miss stays pending. The signoff run of run 21e was not recorded in
 ``runs/signoff.csv``.
+
+11. Runs 22 and 22b: hold delay at the configuration inputs
+===========================================================
+
+Run 22 rebuilt the partition from run 21's placement with the flow holding
+the configuration inputs 50 ps before the core mean instead of 30 ps
+(``constraints/cdf_port/func.sdc``), at 6 threads in the partition's own
+build folder. The margin was derived from run 21's layout: in shift these
+inputs read about 38 ps less hold than in the functional mode without a
+margin, and the routed extraction read about 10 ps less than the global
+route's estimate. The repair did not follow it. After global route it
+stopped 16.9 ps short of its 15 ps margin at ``cfg_addr[1]`` (RSZ-0064),
+with the same two ``HB4xp67`` cells in each path as in run 21, and
+``signoff`` read shift hold at FF 3.1 ps short at ``cfg_we`` and 6 other
+configuration inputs. The routed setup slack of those paths at SS was 78 to
+87 ps, so the repair's own setup estimate, 45 to 56 ps at global route,
+held it back.
+
+Run 22b adds a step of the partition's own to the global route stage
+(``flow/cdf_port/global_route_hooks.tcl``), after its repair and before the
+incremental route. Every capture register that a configuration input
+reaches with less than the hold margin gets ``HB1xp67`` cells at its D pin
+(about 13 ps each at FF and 27 ps at SS from the library's tables), as many
+as cover the shortfall and as the estimated setup slack allows with 10 ps
+left. It put 17 cells at 17 registers, one each, and left
+``u_regs.wdata_q[14]``, with 35.7 ps of estimated setup, without one. The
+rest of run 22b is run 22 from its tree database on.
+
+The figures of both runs follow (core_clk, ps; hold at fast under the
+flow's margins, which hold the configuration inputs 50 ps early).
+
+=============  ============  ==========  ==========  =====================  ========
+Run            Stage         Setup WNS   Hold WNS    Area (um2), util.      Time
+=============  ============  ==========  ==========  =====================  ========
+22             Clock tree    +13.9       -177.4      3,768.0, 57.2%         n/a
+22             Global route  +11.5       -1.9 (3)    n/a                    7 min
+22             Detailed      +15.6       -11.1 (23)  3,851.1, 58.5%         68 min
+               route
+22b            Global route  +2.9        +6.2        n/a                    7 min
+22b            Detailed      +15.0       -4.1 (8)    3,852.1, 58.5%         56 min
+               route
+=============  ============  ==========  ==========  =====================  ========
+
+Detailed routing went from 8,848 violations to 1,191, 894, 44, 8, 7, 7 and
+0 in run 22, and from 9,021 to 1,234, 810, 44 and 0 in run 22b.
+
+``signoff run signoff/cdf_port.toml`` on run 22 passed 25 checks and left
+``slack`` open, 3.1 ps short in shift hold at FF at ``cfg_we``, with 7
+endpoints missing. On run 22b the first ``--record`` run found every
+timing item met and failed ``slack`` only because its pending row was no
+longer needed. With the row removed, ``signoff run signoff/cdf_port.toml
+--record`` ended::
+
+    PASS  slack        36 of 36 items passed, 99 s
+    ...
+    SIGNOFF PASS cdf_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Its worst slacks were setup +15.0 ps at SS and hold +9.6 ps at FF in the
+functional mode, and shift hold +4.3 ps at FF (``cfg_wdata[5]`` to
+``u_regs.wdata_q[5]``). That last margin is below the 4 to 6 ps by which
+flat timing at the top has read hold inside a block worse, so the flat
+timing of the routed top must confirm it. ``runs/signoff.csv`` holds the
+figures of this run.
+

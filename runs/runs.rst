@@ -64,6 +64,13 @@ Run    Level         Commit      Stage        WNS       TNS          Hold     Ov
 21     cdf_top       8693413+    Clock tree   -14.5     -126.6       -61.1    n/a       n/a  18,054       top_route.rst
 22     cdf_top       011c738     Global       -546.9    -48,020      -230.4   0         n/a  18,194       top_route.rst
                                  route
+22     cdf_port      9c2967e     Final, GDS   +15.6     0            -11.1    0         0    3,851        port_signoff.rst
+22b    cdf_port      9c2967e     Final, GDS   +15.0     0            -4.1     0         0    3,852        port_signoff.rst
+24     cdf_top       35c1275     Global       -543.8    -112,671     -298.4   0         n/a  16,972       top_route.rst
+                                 route
+25     cdf_top       053e41c     Clock tree   -5.9      -11.2        -69.9    n/a       n/a  16,946       top_route.rst
+26     cdf_top       053e41c+    Global       -60.7     -1,010       -31.0    0         n/a  16,752       top_route.rst
+                                 route
 =====  ============  ==========  ===========  ========  ===========  =======  ========  ===  ===========  ====================================
 
 Run 2 used the top RTL as it stood before its first commit (08b51df). From the
@@ -122,6 +129,18 @@ top is run 21 on the floorplan that puts the partitions on the 0.432 um
 grid; its global route figures are after ``repair_design``, with no timing
 repair, and its detailed route stopped in its first pass (DRT-0255).
 
+Runs 22 and 22b of the partition start from run 21's placement, and their
+hold is the flow's figure under its margins, which hold the configuration
+inputs 50 ps before the core mean. Run 22 took the 50 ps margin alone; run
+22b added the delay cells at the configuration capture registers after
+global route, and its ``signoff`` run passed.
+
+Runs 24 to 26 of the top took partition run 21's views. Run 24 relinked
+the scan chains in the tree's depth-first order and run 25, from run 24's
+placement, by clock leaf. Run 26 took 053e41c's scripts on the floorplan
+of 648c24f, whose band is 150 um tall; its global route figures are after
+``repair_design``, with no timing repair.
+
 ``runs/signoff.csv`` holds the main figures of the partition's ``signoff``
-run of run 21. It is written by ``signoff run signoff/cdf_port.toml
+run of run 22b. It is written by ``signoff run signoff/cdf_port.toml
 --record``, and the command's ``record`` check compares later runs with it.

@@ -31,7 +31,7 @@ export CTS_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 
 # Latency from a partition's clock pin to its registers: the routed
 # partition's mean core_clk arrival at slow, 364 ps in the sign-off run of
-# partition run 21.
+# partition runs 21 and 22b.
 export PORT_CORE_CLOCK_LATENCY = 364
 
 # ------------------------------------------------------------------------------

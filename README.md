@@ -10,33 +10,24 @@ events out on two 20.625 Gb/s lanes. The port partition `cdf_port` is
 hardened once and placed eight times under `cdf_top`, whose own logic holds
 the lookup, switch and merge datapath and its 16 SRAM macros.
 
-![Routed cdf_port, run 21](runs/cdf_port_routed.png)
+![Routed cdf_port, run 22b](runs/cdf_port_routed.png)
 
 ## Status
 
-Nothing is signed off. The RTL is frozen (`runs/rtl_freeze.rst`), and the
-partition's outline follows from its routed area at 58% and 1:1.5
-(66.258 x 99.360 um core, run 21). The partition `cdf_port` is routed to GDS
-with no DRC violation on that outline (run 21). Its `signoff` run passed
-24 checks and left `slack` open, which misses by 2.8 ps at 4 configuration
-inputs in shift mode at FF and stands in `signoff/pending`. Delay cells put
-in on its routed database (run 21e) moved that miss to 7 other inputs and
-left two clock nets open, so the partition stays at run 21. The top
-`cdf_top` (run 22, on partition run 21's views) now has its partitions on
-the routing grid, its clock tree (setup -24.6 ps, hold -72.3 ps) and a
-global route without overflow; with the global route's parasitics setup
-reads -546.9 ps after electrical repair, with no timing repair yet, and a
-few nets on the worst paths are routed four to ten times their span out of
-pockets between RAMs and partitions. Its detailed route stopped in its
-first pass on RAM pins that lay off its M4 tracks (DRT-0255; the floorplan
-now puts them on the tracks), so the
-top has no detailed route, GDS, views or `signoff` run beyond its function,
-size and early checks. The figures come from the runs and commits named in
-the table; `runs/runs.rst` lists every run. CI (`make ci`) passed on
-clean clones of 011c738 and 742f832 with an empty HOME (6 passed, 0
-failed, about 27 minutes each); the commits after 742f832 change the top
-floorplan's RAM rows (which CI does not reach; a floorplan was built from
-it), records and documents.
+The partition `cdf_port` is signed off: `signoff run
+signoff/cdf_port.toml` printed SIGNOFF PASS with 26 checks on run 22b, on
+the outline that follows from its routed area at 58% and 1:1.5 (66.258 x
+99.360 um core). The top `cdf_top` is not signed off. On a 150 um band
+(run 26, on partition run 21's views) its tree reads setup -3.5 ps and
+hold -26.2 ps, and its global route ends without overflow after 9 extra
+iterations with setup at -60.7 ps over 91 endpoints after electrical
+repair, with no timing repair yet. The top has no completed detailed
+route, GDS, views or `signoff` run beyond its function, size and early
+checks. The RTL is frozen (`runs/rtl_freeze.rst`). The figures come from
+the runs and commits named in the table; `runs/runs.rst` lists every run.
+CI (`make ci`) passed on clean clones of 011c738 and 742f832 with an
+empty HOME (6 passed, 0 failed, about 27 minutes each); the CI run of this
+session's last commit is named in its closing record below the table.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -44,75 +35,69 @@ it), records and documents.
 | Tower throughput, saturated | at least 990 words / 1,000 cycles | 1000.00 | bench `tower`, 6065b6a |
 | Lane skew absorbed | `EB_DEPTH` - 8 = 16 blocks | 16 blocks, both lanes, +/-100 ppm | bench `skew`, 6065b6a |
 | Bench | at most 12 runs, under 40 s together | 12 runs, 353,400 cycles; 29 to 51 s by machine load | `signoff --only bench`, 6065b6a |
-| Mutants | 85% of 30 and 70% of 20 at each level | partition 27/30 and 17/20 (90% and 85%), top 28/30 and 18/20 (default seed); top 26/30 and 17/20 with seed 3, before the skew runs were shortened | run 21 sign-off; CI on dedb53a; bench round of e5f0201 |
-| Coverage | 90% of lines and branches | partition 100% / 99.33% (run 21 sign-off); top 100% / 99.59% (cf87bbd) | `signoff`; in CI from 320af06 |
+| Mutants | 85% of 30 and 70% of 20 at each level | partition 27/30 and 17/20 (90% and 85%), top 28/30 and 18/20 (default seed); top 26/30 and 17/20 with seed 3, before the skew runs were shortened | run 22b sign-off; CI on dedb53a; bench round of e5f0201 |
+| Coverage | 90% of lines and branches | partition 100% / 99.33% (run 22b sign-off); top 100% / 99.59% (cf87bbd) | `signoff`; in CI from 320af06 |
 | Elastic buffer pointers | one bit a step, wrap included, depth 16 to 24 | proved (abc pdr) | `make formal`, 4081cb8 |
-| `cdf_port` cells | about 22,000, limit 44,000 | 13,433 synthesized (12,555 without buffers and ties) | run 21 sign-off |
+| `cdf_port` cells | about 22,000, limit 44,000 | 13,433 synthesized (12,555 without buffers and ties) | run 22b sign-off |
 | `cdf_top` own cells | about 18,000, limit 54,000 synthesized | 74,736 without buffers and ties: **missed**, pending row | `signoff --only size`, ccd5a6a |
-| Partition timing, routed | met at every corner and mode | func met; shift hold misses by up to 2.8 ps at 4 configuration inputs at FF: **missed**, pending | run 21 sign-off |
-| Top timing after the tree | met | setup -24.6 ps (28 endpoints), hold -72.3 ps (319): **missed** | top run 22 |
-| Top global route | no overflow, timing met | 0 overflow after 38 extra iterations; setup -653.3 ps before repair and -546.9 ps after electrical repair (617 endpoints), no timing repair: **missed** | top run 22 |
-| Partition utilization | 58%, 1:1.5 | 58.5% routed on the outline 66.258 x 99.360 um that the routed area of run 19 (3,818.6 um2) gives | runs 19 and 21 |
-| Top channels | at most 12 um | 10.422 um (partitions on the 0.432 um grid) | top run 22's floorplan |
+| Partition timing, routed | met at every corner and mode | met: setup +15.0 ps (SS), hold +9.6 ps in func and +4.3 ps in shift (FF) | run 22b sign-off |
+| Top timing after the tree | met | setup -3.5 ps (2 endpoints), hold -26.2 ps (14): **missed** | top run 26 |
+| Top global route | no overflow, timing met | 0 overflow after 9 extra iterations; setup -63.6 ps before repair and -60.7 ps after electrical repair (91 endpoints), no timing repair: **missed** | top run 26 |
+| Partition utilization | 58%, 1:1.5 | 58.5% routed on the outline 66.258 x 99.360 um that the routed area of run 19 (3,818.6 um2) gives | runs 19 and 22b |
+| Top channels | at most 12 um | 10.422 um (partitions on the 0.432 um grid) | top run 26's floorplan |
 | SLVT share | at most 32% | partition 0%, top 11.9%, chip 5.1% (placed) | `make slvt-share`, 6327866 |
-| core_clk insertion and skew | 600 ps and 100 ps across the hierarchy | partition registers at a mean of 364 ps (run 21, slow), top registers 771 to 899 ps and partition pins 458 to 497 ps after the tree (top run 22): **missed** | run 21 sign-off and top run 22 |
-| Port registers near the mean | within 5% of the period | every partition port register within 41.6 ps at every corner | run 21 sign-off |
+| core_clk insertion and skew | 600 ps and 100 ps across the hierarchy | partition registers at a mean of 364.2 ps (run 22b, slow), top registers 774.6 to 852.3 ps and partition pins 431.7 to 467.9 ps after the tree (top run 26): **missed** | run 22b sign-off and top run 26 |
+| Port registers near the mean | within 5% of the period | every partition port register within 41.6 ps at every corner (core_clk worst 17.8 ps) | run 22b sign-off |
 | Link clock insertion and skew | 350 ps and 80 ps | partition receive registers at a mean of 290 and 281 ps, transmit 129 ps (slow, run 16 sign-off), top share not measured | run 16 sign-off |
 | Gray bus datapath and spread | 800 ps, 250 ps | 455.9 ps, 51.3 ps (placed, ideal clocks) | `make gray-bus`, 6327866 |
 | Idle power over full load | at most 15% | routed partition 45.1% (1.216 of 2.698 mW, clock 0.700 mW in idle); top not measured routed: **missed** | `scripts/power/power.py` on run 19 |
-| Static IR drop | 1% partition, 2% top | partition 0.26% with ideal supplies at its M6 pins | run 21 sign-off |
-| DRC and LVS | clean | partition clean (LVS by the command's trace, as asap7 has no deck) | run 21 sign-off |
+| Static IR drop | 1% partition, 2% top | partition 0.26% with ideal supplies at its M6 pins | run 22b sign-off |
+| DRC and LVS | clean | partition clean (LVS by the command's trace, as asap7 has no deck) | run 22b sign-off |
 | No unknown after reset (four-state) | no unknown control output | none; the four sequencer bits that stayed unknown resolve to 0 over their cones | `make fourstate`, eb64b84 |
 | Scan chains shift | every chain | 4 partition chains and 44 top chains shift back with every functional input random each cycle | `scan_shift.py` on partition run 19 and top run 19's tree |
-| Electrical limits | Liberty's and the SDC's | partition met (run 20 had 11 scan enable pins 1.4 ps over) | run 21 sign-off |
-| Sign-off | SIGNOFF PASS at every level | partition: every check passes but `slack` (pending); top not run | run 21 |
+| Electrical limits | Liberty's and the SDC's | partition met | run 22b sign-off |
+| Sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, 26 checks; top not run | run 22b |
 
 Closed: the specification, interface and review table; the full RTL of both
 levels, now frozen; the bench of twelve runs with the protocol model
 findings M-1 to M-4, passing with mutants at both levels; the Murphi models;
 the pointer proof; constraints of both modes at both levels; synthesis,
 floorplan, scan and placement of both levels; the partition's clock tree,
-routing, GDS and views on the outline of the frozen RTL, with its `signoff`
-run passing every check but `slack`; the four-state
-reset run; the shift simulation through every chain at both levels with
-random functional inputs, which stands as the assertion behind the shift
-false paths into the synchronizer first stages and `head_data`; the top's
-floorplan with its partitions on the routing grid, its tree and its global
-route without overflow (run 22); the project's own sign-off
-scripts, each seen to fail on a bad input (`make signoff-selftest`,
-`make fourstate-selftest`).
+routing, GDS and views on the outline of the frozen RTL, signed off (run
+22b); the four-state reset run; the shift simulation through every chain
+at both levels with random functional inputs, which stands as the
+assertion behind the shift false paths into the synchronizer first stages
+and `head_data`; the top's floorplan with its partitions on the routing
+grid and a 150 um band, its tree and its global route without overflow
+(run 26); the project's own sign-off scripts, each seen to fail on a bad
+input (`make signoff-selftest`, `make fourstate-selftest`).
 
 Open:
-- Partition shift hold at the configuration inputs (up to 2.8 ps at 4
-  endpoints at FF in run 21): their capture registers are clocked behind
-  `u_regs.u_capture_gate`, later than the core mean at FF, so the hold
-  delay that shift needs barely fits their setup budget. Delay cells put
-  in on the routed database (run 21e, `runs/port_signoff.rst`, section 10)
-  fixed those 4 but left 7 others short by up to 3.8 ps, and the router
-  left `rx0_clk` and `rx1_clk` open; the edit is written and left out.
+- Top detailed route: no run has completed. Run 26's detailed route, the
+  first on the 150 um band, was started on partition run 21's views, and
+  the top on the signed-off partition's views (run 27) has not yet reached
+  it (`runs/top_route.rst`, section 12). The top has no GDS, views or
+  `signoff` run.
+- Top timing: with the global route's parasitics setup reads -60.7 ps over
+  91 endpoints after electrical repair (run 26). The timing repair after
+  global route is left out at the top, since its bound was ignored in run
+  19 on the congested 110 um band, and has not been tried on the 150 um
+  band.
+- Partition shift hold at FF is +4.3 ps at `cfg_wdata[5]`, less than the 4
+  to 6 ps by which flat timing at the top has read hold inside a block
+  worse; flat timing of the routed top has to confirm it.
+- The partition's scan chains are still stitched by location, and its tree
+  stage's hold repair still stops at its buffer limit (3,269 cells, most of
+  them on scan links). The top's relinking by clock leaf is not applied to
+  the signed-off partition.
 - The repair stage on the routed database (`flow/common/eco.tcl`) still
   has no general repair that converges, and its router pass over a routed
   partition read 893 violations (M1 and M2 spacing) before it reached 0;
   the cause was not found.
-- Top detailed route: run 22's first pass stopped on RAM pins that it
-  could not reach (DRT-0255) at the merge RAMs of towers 0 and 4. Cutting
-  the M5 power straps beside the RAMs' pin edges changed nothing; every RAM
-  pin lay 0.42 or 0.58 of an M4 pitch off the top's M4 tracks, and with
-  the RAMs of a copy moved 20 nm onto the tracks the pass went past those
-  boxes. The floorplan now puts the RAMs' pins on the tracks; the top has
-  to be run again from it, and has no detailed route, GDS, views or
-  `signoff` run (`runs/top_route.rst`, sections 10.4 and 10.5).
-- Top timing: with the global route's parasitics setup reads -546.9 ps
-  after electrical repair. A few nets on the worst paths are routed four to
-  ten times their span, each with a pin in a pocket between a RAM's edge
-  and a partition's edge; the worst path is the register read-back from a
-  partition's `cfg_rdata` to `u_reg_bridge.answer_hold_q`, one cycle in the
-  RTL. The timing repair after global route is left out at the top, since
-  its bound was ignored in run 19.
 - Clock trees: the partition's core tree reaches its registers at a mean of
-  364 ps (slow, run 21) against its 240 ps share, and the top's tree puts
-  its registers at 771 to 899 ps (top run 22), so core_clk insertion across
-  the hierarchy misses its 600 ps. The balancing buffers ahead of the
+  364.2 ps (slow, run 22b) against its 240 ps share, and the top's tree puts
+  its registers at 774.6 to 852.3 ps (top run 26), so core_clk insertion
+  across the hierarchy misses its 600 ps. The balancing buffers ahead of the
   partition's gates run in idle (45.1% idle power).
 - Own sign-off scripts: `make signoff` has not run end to end, since the top
   is not routed; the flat timing, clock tree, Gray bus and clock slew
