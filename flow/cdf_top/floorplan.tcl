@@ -186,7 +186,26 @@ tapcell \
 # ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------
+# The core grid's M5 and M6 straps are kept off the partitions, which carry
+# their own supply straps on M6. With partition run 22b's abstract, whose
+# obstructions leave other gaps between its M5 and M6 wires, the grid
+# generator's channel repair recursed over those gaps for more than 25
+# minutes (RepairChannelStraps::repairGridChannels) where run 21's had
+# taken seconds. Whole keep-outs on M5 and M6 over the partitions, taken
+# off again after the grid, remove the fragments of core straps over them
+# and with them the repair. The 2,128 vias from the M7 straps to the
+# partitions' supply pins are the same either way.
+set pdn_keepouts [list]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "cdf_port"} continue
+    set box [$inst getBBox]
+    foreach name {M5 M6} {
+        lappend pdn_keepouts [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
 source $::env(FLOW_DIR)/cdf_top/pdn.tcl
+foreach obstruction $pdn_keepouts { odb::dbObstruction_destroy $obstruction }
 
 # ------------------------------------------------------------------------------
 # Pins
