@@ -25,9 +25,10 @@ repair, with no timing repair yet. The top has no completed detailed
 route, GDS, views or `signoff` run beyond its function, size and early
 checks. The RTL is frozen (`runs/rtl_freeze.rst`). The figures come from
 the runs and commits named in the table; `runs/runs.rst` lists every run.
-CI (`make ci`) passed on clean clones of 011c738 and 742f832 with an
-empty HOME (6 passed, 0 failed, about 27 minutes each); the CI run of this
-session's last commit is named in its closing record below the table.
+CI (`make ci`) passed on a clean clone of df334a3 with an empty HOME (6
+passed, 0 failed, about 28 minutes); the commits after it change the top's
+power grid step, which CI does not reach (a floorplan and placement were
+built from it in run 27), and records.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -74,10 +75,12 @@ input (`make signoff-selftest`, `make fourstate-selftest`).
 
 Open:
 - Top detailed route: no run has completed. Run 26's detailed route, the
-  first on the 150 um band, was started on partition run 21's views, and
-  the top on the signed-off partition's views (run 27) has not yet reached
-  it (`runs/top_route.rst`, section 12). The top has no GDS, views or
-  `signoff` run.
+  first on the 150 um band, went from 37,895 violations after its first
+  pass to 5,159 after its second (33 and 52 minutes at 10 threads) and was
+  stopped, unfinished, in its third; it took partition run
+  21's views. Run 27, on the signed-off partition's views, is the one to
+  route (`runs/top_route.rst`, sections 12.3 and 12.4). The top has no
+  GDS, views or `signoff` run.
 - Top timing: with the global route's parasitics setup reads -60.7 ps over
   91 endpoints after electrical repair (run 26). The timing repair after
   global route is left out at the top, since its bound was ignored in run
