@@ -13,65 +13,69 @@ core_clk. Before clock tree synthesis the clocks are ideal, so hold is a
 figure of ideal clocks. Overflow and DRC counts wait for global and detailed
 routing. Area is the standard-cell area after the stage, without macros.
 
-=====  ============  ==========  ===========  ========  ===========  =======  ========  ===  ===========  ====================================
-Run    Level         Commit      Stage        WNS       TNS          Hold     Overflow  DRC  Area (um2)   Record
-=====  ============  ==========  ===========  ========  ===========  =======  ========  ===  ===========  ====================================
-1      cdf_port      4081cb8     Placement    -71.9     -915.6       +19.4    n/a       n/a  2,076        first_placement.rst
-2      cdf_top       4081cb8+    Placement    -722.8    -679,045     +37.6    n/a       n/a  17,432       first_placement.rst
-3      cdf_port      cba2e7e     Placement    +62.6     0            +16.1    n/a       n/a  3,011        partition_timing.rst
-4      cdf_top       6327866     Placement    -191.8    -28,066      +14.1    n/a       n/a  17,743       top_timing.rst
-5      cdf_top       ccd5a6a     Placement    -54.9     -499.1       +14.1    n/a       n/a  18,139       top_timing.rst
-6      cdf_top       ccd5a6a     Placement    +9.6      0            +14.1    n/a       n/a  n/a          top_timing.rst
+=====  ============  ==========  ===========  ========  ===========  =======  ========  =====  ===========  ====================================
+Run    Level         Commit      Stage        WNS       TNS          Hold     Overflow  DRC    Area (um2)   Record
+=====  ============  ==========  ===========  ========  ===========  =======  ========  =====  ===========  ====================================
+1      cdf_port      4081cb8     Placement    -71.9     -915.6       +19.4    n/a       n/a    2,076        first_placement.rst
+2      cdf_top       4081cb8+    Placement    -722.8    -679,045     +37.6    n/a       n/a    17,432       first_placement.rst
+3      cdf_port      cba2e7e     Placement    +62.6     0            +16.1    n/a       n/a    3,011        partition_timing.rst
+4      cdf_top       6327866     Placement    -191.8    -28,066      +14.1    n/a       n/a    17,743       top_timing.rst
+5      cdf_top       ccd5a6a     Placement    -54.9     -499.1       +14.1    n/a       n/a    18,139       top_timing.rst
+6      cdf_top       ccd5a6a     Placement    +9.6      0            +14.1    n/a       n/a    n/a          top_timing.rst
                                  and repair
-7      cdf_port      cba2e7e+    Clock tree,  -194.1    -1,149.9     -62.9    n/a       n/a  3,266        port_route.rst
+7      cdf_port      cba2e7e+    Clock tree,  -194.1    -1,149.9     -62.9    n/a       n/a    3,266        port_route.rst
                                  RVT trial
-8      cdf_port      cba2e7e+    Clock tree   -86.3     -86.3        +5.0     n/a       n/a  3,404        port_route.rst
-9      cdf_port      cba2e7e+    Global       -98.1     -98.1        +7.6     0         n/a  3,424        port_route.rst
+8      cdf_port      cba2e7e+    Clock tree   -86.3     -86.3        +5.0     n/a       n/a    3,404        port_route.rst
+9      cdf_port      cba2e7e+    Global       -98.1     -98.1        +7.6     0         n/a    3,424        port_route.rst
                                  route
-10     cdf_port      cba2e7e+    Detailed     n/a       n/a          n/a      0         16   n/a          port_route.rst
+10     cdf_port      cba2e7e+    Detailed     n/a       n/a          n/a      0         16     n/a          port_route.rst
                                  route,
                                  stopped
-11     cdf_top       6327866+    Clock tree   -48.0     -1,280       -204.4   n/a       n/a  17,810       top_route.rst
-12     cdf_top       6327866+    Clock tree,  -501.0    -89,177      -94.4    n/a       n/a  16,250       top_route.rst
+11     cdf_top       6327866+    Clock tree   -48.0     -1,280       -204.4   n/a       n/a    17,810       top_route.rst
+12     cdf_top       6327866+    Clock tree,  -501.0    -89,177      -94.4    n/a       n/a    16,250       top_route.rst
                                  stopped
-13     cdf_top       ccd5a6a+    Clock tree,  -65.1     -3,620       -203.7   n/a       n/a  16,550       top_route.rst
+13     cdf_top       ccd5a6a+    Clock tree,  -65.1     -3,620       -203.7   n/a       n/a    16,550       top_route.rst
                                  RSZ-0060
-14     cdf_port      d8b7836     Final, GDS   -1.0      -1.0         +1.1     0         0    3,539        port_signoff.rst
-15     cdf_top       d8b7836     Global       -24.5     -258         -37.2    88,020    n/a  18,441       top_route.rst
+14     cdf_port      d8b7836     Final, GDS   -1.0      -1.0         +1.1     0         0      3,539        port_signoff.rst
+15     cdf_top       d8b7836     Global       -24.5     -258         -37.2    88,020    n/a    18,441       top_route.rst
                                  route,
                                  stopped
-16     cdf_port      d8b7836+    Final, GDS   +8.3      0            -7.4     0         0    3,611        port_signoff.rst
-17     cdf_top       2a584d8     Global       -108.8    -6,264       -57.4    13,187    n/a  18,402       top_route.rst
+16     cdf_port      d8b7836+    Final, GDS   +8.3      0            -7.4     0         0      3,611        port_signoff.rst
+17     cdf_top       2a584d8     Global       -108.8    -6,264       -57.4    13,187    n/a    18,402       top_route.rst
                                  route,
                                  stopped
-18     cdf_port      2a584d8+    Final, GDS   +10.7     0            -87.0    0         0    3,890        port_signoff.rst
-18a    cdf_top       320af06     Global       -108.8    -6,265       -57.4    60        n/a  18,402       top_route.rst
+18     cdf_port      2a584d8+    Final, GDS   +10.7     0            -87.0    0         0      3,890        port_signoff.rst
+18a    cdf_top       320af06     Global       -108.8    -6,265       -57.4    60        n/a    18,402       top_route.rst
                                  route,
                                  GRT-0116
-18b    cdf_top       0623813     Global       n/a       n/a          n/a      0         n/a  n/a          top_route.rst
+18b    cdf_top       0623813     Global       n/a       n/a          n/a      0         n/a    n/a          top_route.rst
                                  route,
                                  routing
                                  only
-19     cdf_port      9858a26     Final, GDS   +13.0     0            +3.8     0         0    3,819        port_signoff.rst
-19     cdf_top       06291b3     Global       -327.5    -42,429      n/a      0         n/a  n/a          top_route.rst
+19     cdf_port      9858a26     Final, GDS   +13.0     0            +3.8     0         0      3,819        port_signoff.rst
+19     cdf_top       06291b3     Global       -327.5    -42,429      n/a      0         n/a    n/a          top_route.rst
                                  route,
                                  repair
-20     cdf_port      06291b3     Final, GDS   +11.5     0            -5.3     0         0    3,854        port_signoff.rst
-21     cdf_port      eb64b84     Final, GDS   +12.2     0            +9.3     0         0    3,851        port_signoff.rst
-21e    cdf_port      8693413     Repair on    +12.0     0            +7.7     0         0    3,852        port_signoff.rst
+20     cdf_port      06291b3     Final, GDS   +11.5     0            -5.3     0         0      3,854        port_signoff.rst
+21     cdf_port      eb64b84     Final, GDS   +12.2     0            +9.3     0         0      3,851        port_signoff.rst
+21e    cdf_port      8693413     Repair on    +12.0     0            +7.7     0         0      3,852        port_signoff.rst
                                  the routed
                                  database
-21     cdf_top       8693413+    Clock tree   -14.5     -126.6       -61.1    n/a       n/a  18,054       top_route.rst
-22     cdf_top       011c738     Global       -546.9    -48,020      -230.4   0         n/a  18,194       top_route.rst
+21     cdf_top       8693413+    Clock tree   -14.5     -126.6       -61.1    n/a       n/a    18,054       top_route.rst
+22     cdf_top       011c738     Global       -546.9    -48,020      -230.4   0         n/a    18,194       top_route.rst
                                  route
-22     cdf_port      9c2967e     Final, GDS   +15.6     0            -11.1    0         0    3,851        port_signoff.rst
-22b    cdf_port      9c2967e     Final, GDS   +15.0     0            -4.1     0         0    3,852        port_signoff.rst
-24     cdf_top       35c1275     Global       -543.8    -112,671     -298.4   0         n/a  16,972       top_route.rst
+22     cdf_port      9c2967e     Final, GDS   +15.6     0            -11.1    0         0      3,851        port_signoff.rst
+22b    cdf_port      9c2967e     Final, GDS   +15.0     0            -4.1     0         0      3,852        port_signoff.rst
+24     cdf_top       35c1275     Global       -543.8    -112,671     -298.4   0         n/a    16,972       top_route.rst
                                  route
-25     cdf_top       053e41c     Clock tree   -5.9      -11.2        -69.9    n/a       n/a  16,946       top_route.rst
-26     cdf_top       053e41c+    Global       -60.7     -1,010       -31.0    0         n/a  16,752       top_route.rst
+25     cdf_top       053e41c     Clock tree   -5.9      -11.2        -69.9    n/a       n/a    16,946       top_route.rst
+26     cdf_top       053e41c+    Global       -60.7     -1,010       -31.0    0         n/a    16,752       top_route.rst
                                  route
-=====  ============  ==========  ===========  ========  ===========  =======  ========  ===  ===========  ====================================
+26     cdf_top       66f2552     Detailed     n/a       n/a          n/a      0         3,537  16,752       top_route.rst
+                                 route,
+                                 stopped
+27     cdf_top       e0987c2     Clock tree   +0.2      0            -29.7    n/a       n/a    16,750       top_route.rst
+=====  ============  ==========  ===========  ========  ===========  =======  ========  =====  ===========  ====================================
 
 Run 2 used the top RTL as it stood before its first commit (08b51df). From the
 clock tree on, setup is read at the slow corner and hold at the fast one, both
@@ -139,7 +143,10 @@ Runs 24 to 26 of the top took partition run 21's views. Run 24 relinked
 the scan chains in the tree's depth-first order and run 25, from run 24's
 placement, by clock leaf. Run 26 took 053e41c's scripts on the floorplan
 of 648c24f, whose band is 150 um tall; its global route figures are after
-``repair_design``, with no timing repair.
+``repair_design``, with no timing repair. Its detailed route (DRC column:
+violations after the third of the router's passes) was stopped in the
+fourth. Run 27 is the top on partition run 22b's views, with the power
+grid step of e0987c2.
 
 ``runs/signoff.csv`` holds the main figures of the partition's ``signoff``
 run of run 22b. It is written by ``signoff run signoff/cdf_port.toml

@@ -18,10 +18,12 @@ The partition `cdf_port` is signed off: `signoff run
 signoff/cdf_port.toml` printed SIGNOFF PASS with 26 checks on run 22b, on
 the outline that follows from its routed area at 58% and 1:1.5 (66.258 x
 99.360 um core). The top `cdf_top` is not signed off. On a 150 um band
-(run 26, on partition run 21's views) its tree reads setup -3.5 ps and
-hold -26.2 ps, and its global route ends without overflow after 9 extra
-iterations with setup at -60.7 ps over 91 endpoints after electrical
-repair, with no timing repair yet. The top has no completed detailed
+and the signed-off partition's views (run 27) its tree meets setup
+(+0.2 ps) and reads hold -29.7 ps over 12 endpoints, and its global route
+ends without overflow after 10 extra iterations with setup at -77.9 ps
+over 79 endpoints before repair; run 26, the same on partition run 21's
+views, read -60.7 ps over 91 endpoints after electrical repair, with no
+timing repair. The top has no completed detailed
 route, GDS, views or `signoff` run beyond its function, size and early
 checks. The RTL is frozen (`runs/rtl_freeze.rst`). The figures come from
 the runs and commits named in the table; `runs/runs.rst` lists every run.
@@ -42,12 +44,12 @@ built from it in run 27), and records.
 | `cdf_port` cells | about 22,000, limit 44,000 | 13,433 synthesized (12,555 without buffers and ties) | run 22b sign-off |
 | `cdf_top` own cells | about 18,000, limit 54,000 synthesized | 74,736 without buffers and ties: **missed**, pending row | `signoff --only size`, ccd5a6a |
 | Partition timing, routed | met at every corner and mode | met: setup +15.0 ps (SS), hold +9.6 ps in func and +4.3 ps in shift (FF) | run 22b sign-off |
-| Top timing after the tree | met | setup -3.5 ps (2 endpoints), hold -26.2 ps (14): **missed** | top run 26 |
+| Top timing after the tree | met | setup +0.2 ps, hold -29.7 ps (12 endpoints): **missed** | top run 27 |
 | Top global route | no overflow, timing met | 0 overflow after 9 extra iterations; setup -63.6 ps before repair and -60.7 ps after electrical repair (91 endpoints), no timing repair: **missed** | top run 26 |
 | Partition utilization | 58%, 1:1.5 | 58.5% routed on the outline 66.258 x 99.360 um that the routed area of run 19 (3,818.6 um2) gives | runs 19 and 22b |
 | Top channels | at most 12 um | 10.422 um (partitions on the 0.432 um grid) | top run 26's floorplan |
 | SLVT share | at most 32% | partition 0%, top 11.9%, chip 5.1% (placed) | `make slvt-share`, 6327866 |
-| core_clk insertion and skew | 600 ps and 100 ps across the hierarchy | partition registers at a mean of 364.2 ps (run 22b, slow), top registers 774.6 to 852.3 ps and partition pins 431.7 to 467.9 ps after the tree (top run 26): **missed** | run 22b sign-off and top run 26 |
+| core_clk insertion and skew | 600 ps and 100 ps across the hierarchy | partition registers at a mean of 364.2 ps (run 22b, slow), top registers 782.8 to 840.0 ps and partition pins 432.8 to 459.0 ps after the tree (top run 27): **missed** | run 22b sign-off and top run 27 |
 | Port registers near the mean | within 5% of the period | every partition port register within 41.6 ps at every corner (core_clk worst 17.8 ps) | run 22b sign-off |
 | Link clock insertion and skew | 350 ps and 80 ps | partition receive registers at a mean of 290 and 281 ps, transmit 129 ps (slow, run 16 sign-off), top share not measured | run 16 sign-off |
 | Gray bus datapath and spread | 800 ps, 250 ps | 455.9 ps, 51.3 ps (placed, ideal clocks) | `make gray-bus`, 6327866 |
@@ -76,8 +78,8 @@ input (`make signoff-selftest`, `make fourstate-selftest`).
 Open:
 - Top detailed route: no run has completed. Run 26's detailed route, the
   first on the 150 um band, went from 37,895 violations after its first
-  pass to 5,159 after its second (33 and 52 minutes at 10 threads) and was
-  stopped, unfinished, in its third; it took partition run
+  pass to 5,159 and 3,537 after the next two (33, 43 and 29 minutes at 10
+  threads) and was stopped, unfinished, in its fourth; it took partition run
   21's views. Run 27, on the signed-off partition's views, is the one to
   route (`runs/top_route.rst`, sections 12.3 and 12.4). The top has no
   GDS, views or `signoff` run.
@@ -99,7 +101,7 @@ Open:
   the cause was not found.
 - Clock trees: the partition's core tree reaches its registers at a mean of
   364.2 ps (slow, run 22b) against its 240 ps share, and the top's tree puts
-  its registers at 774.6 to 852.3 ps (top run 26), so core_clk insertion
+  its registers at 782.8 to 840.0 ps (top run 27), so core_clk insertion
   across the hierarchy misses its 600 ps. The balancing buffers ahead of the
   partition's gates run in idle (45.1% idle power).
 - Own sign-off scripts: `make signoff` has not run end to end, since the top
