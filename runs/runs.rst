@@ -71,10 +71,12 @@ Run    Level         Commit      Stage        WNS       TNS          Hold     Ov
 25     cdf_top       053e41c     Clock tree   -5.9      -11.2        -69.9    n/a       n/a    16,946       top_route.rst
 26     cdf_top       053e41c+    Global       -60.7     -1,010       -31.0    0         n/a    16,752       top_route.rst
                                  route
-26     cdf_top       66f2552     Detailed     n/a       n/a          n/a      0         3,537  16,752       top_route.rst
+26     cdf_top       66f2552     Detailed     n/a       n/a          n/a      0         29     16,752       top_route.rst
                                  route,
                                  stopped
 27     cdf_top       e0987c2     Clock tree   +0.2      0            -29.7    n/a       n/a    16,750       top_route.rst
+27     cdf_top       e0987c2     Global       -41.4     -869         -32.6    0         n/a    16,758       top_route.rst
+                                 route
 =====  ============  ==========  ===========  ========  ===========  =======  ========  =====  ===========  ====================================
 
 Run 2 used the top RTL as it stood before its first commit (08b51df). From the
@@ -144,8 +146,8 @@ the scan chains in the tree's depth-first order and run 25, from run 24's
 placement, by clock leaf. Run 26 took 053e41c's scripts on the floorplan
 of 648c24f, whose band is 150 um tall; its global route figures are after
 ``repair_design``, with no timing repair. Its detailed route (DRC column:
-violations after the third of the router's passes) was stopped in the
-fourth. Run 27 is the top on partition run 22b's views, with the power
+violations after the sixth of the router's passes) was stopped in the
+seventh. Run 27 is the top on partition run 22b's views, with the power
 grid step of e0987c2.
 
 ``runs/signoff.csv`` holds the main figures of the partition's ``signoff``

@@ -20,10 +20,8 @@ the outline that follows from its routed area at 58% and 1:1.5 (66.258 x
 99.360 um core). The top `cdf_top` is not signed off. On a 150 um band
 and the signed-off partition's views (run 27) its tree meets setup
 (+0.2 ps) and reads hold -29.7 ps over 12 endpoints, and its global route
-ends without overflow after 10 extra iterations with setup at -77.9 ps
-over 79 endpoints before repair; run 26, the same on partition run 21's
-views, read -60.7 ps over 91 endpoints after electrical repair, with no
-timing repair. The top has no completed detailed
+ends without overflow after 10 extra iterations with setup at -41.4 ps
+over 79 endpoints after electrical repair, with no timing repair yet. The top has no completed detailed
 route, GDS, views or `signoff` run beyond its function, size and early
 checks. The RTL is frozen (`runs/rtl_freeze.rst`). The figures come from
 the runs and commits named in the table; `runs/runs.rst` lists every run.
@@ -45,7 +43,7 @@ built from it in run 27), and records.
 | `cdf_top` own cells | about 18,000, limit 54,000 synthesized | 74,736 without buffers and ties: **missed**, pending row | `signoff --only size`, ccd5a6a |
 | Partition timing, routed | met at every corner and mode | met: setup +15.0 ps (SS), hold +9.6 ps in func and +4.3 ps in shift (FF) | run 22b sign-off |
 | Top timing after the tree | met | setup +0.2 ps, hold -29.7 ps (12 endpoints): **missed** | top run 27 |
-| Top global route | no overflow, timing met | 0 overflow after 9 extra iterations; setup -63.6 ps before repair and -60.7 ps after electrical repair (91 endpoints), no timing repair: **missed** | top run 26 |
+| Top global route | no overflow, timing met | 0 overflow after 10 extra iterations; setup -77.9 ps before repair and -41.4 ps after electrical repair (79 endpoints), no timing repair: **missed** | top run 27 |
 | Partition utilization | 58%, 1:1.5 | 58.5% routed on the outline 66.258 x 99.360 um that the routed area of run 19 (3,818.6 um2) gives | runs 19 and 22b |
 | Top channels | at most 12 um | 10.422 um (partitions on the 0.432 um grid) | top run 26's floorplan |
 | SLVT share | at most 32% | partition 0%, top 11.9%, chip 5.1% (placed) | `make slvt-share`, 6327866 |
@@ -78,13 +76,12 @@ input (`make signoff-selftest`, `make fourstate-selftest`).
 Open:
 - Top detailed route: no run has completed. Run 26's detailed route, the
   first on the 150 um band, went from 37,895 violations after its first
-  pass to 5,159 and 3,537 after the next two (33, 43 and 29 minutes at 10
-  threads) and was stopped, unfinished, in its fourth; it took partition run
-  21's views. Run 27, on the signed-off partition's views, is the one to
+  pass to 5,159, 3,537, 98, 29 and 29 after the next five (2 hours at 10
+  threads) and was stopped unfinished; it took partition run 21's views. Run 27, on the signed-off partition's views, is the one to
   route (`runs/top_route.rst`, sections 12.3 and 12.4). The top has no
   GDS, views or `signoff` run.
-- Top timing: with the global route's parasitics setup reads -60.7 ps over
-  91 endpoints after electrical repair (run 26). The timing repair after
+- Top timing: with the global route's parasitics setup reads -41.4 ps over
+  79 endpoints after electrical repair (run 27). The timing repair after
   global route is left out at the top, since its bound was ignored in run
   19 on the congested 110 um band, and has not been tried on the 150 um
   band.
