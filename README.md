@@ -25,10 +25,9 @@ over 79 endpoints after electrical repair, with no timing repair yet. The top ha
 route, GDS, views or `signoff` run beyond its function, size and early
 checks. The RTL is frozen (`runs/rtl_freeze.rst`). The figures come from
 the runs and commits named in the table; `runs/runs.rst` lists every run.
-CI (`make ci`) passed on a clean clone of df334a3 with an empty HOME (6
-passed, 0 failed, about 28 minutes); the commits after it change the top's
-power grid step, which CI does not reach (a floorplan and placement were
-built from it in run 27), and records.
+CI (`make ci`) passed on clean clones of df334a3 and 739bffe with an
+empty HOME (6 passed, 0 failed, about 28 minutes each); the commits after
+739bffe change records only.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
