@@ -39,13 +39,13 @@ export PORT_CORE_CLOCK_LATENCY = 364
 # ------------------------------------------------------------------------------
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
-# The timing repair after global route is left out at the top for now. In
-# run 19 its setup repair, started from -934.5 ps at 1,307 endpoints, ran
-# more than 1,684 iterations although -max_iterations 400 was given, and
-# ended at -327.5 ps; the hold repair after it, at 3,613 endpoints, had
-# not ended an hour later. The stage's global route and repair_design
-# stay, and the misses are read after detailed routing.
-export GRT_TIMING_REPAIR     = 0
+# The timing repair after global route runs again at the top since the
+# 150 um band. In run 19, on the 110 um band, its setup repair started from
+# -934.5 ps at 1,307 endpoints, ran more than 1,684 iterations although
+# -max_iterations 400 was given, and ended at -327.5 ps; the hold repair
+# after it, at 3,613 endpoints, had not ended an hour later. On the 150 um
+# band run 27 read -41.4 ps at 79 endpoints after repair_design.
+export GRT_TIMING_REPAIR     = 1
 export GRT_SETUP_REPAIR_ARGS = -max_iterations 400 -skip_last_gasp
 # Hold margin of the repair on the routed database (eco.tcl): the extraction is read there, so 5 ps covers what the
 # signoff command's own extraction may read worse.
