@@ -9,11 +9,97 @@ design  = "designs/cdf_top.json"
 [vars]
 top_build  = "build/flow/cdf_top"
 port_build = "build/flow/cdf_port"
+# The partition's own sign-off run, which the levels check and the decks'
+# macro entry read
+port_signoff = "build/signoff/cdf_port"
 
 [files]
 synth = "$top_build/1_synth.v"
 odb   = "$top_build/6_final.odb"
 gds   = "$top_build/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+# The floorplan swaps the top's flops for scan flops and the placement and
+# tree stages stitch chains 32 to 43, which the RTL leaves as unread inputs
+# and outputs tied low. The partitions' chains 0 to 31 are in the RTL's
+# port wiring.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's scan flops and chains 32 to 43 are added after synthesis"
+
+# ------------------------------------------------------------------------------
+# Unread inputs
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["bcast_data[12]", "bcast_data[13]", "bcast_data[14]"]
+reason = "the broadcast carries the event ID in bits 11 to 0 and marks it in bit 15; bits 14 to 12 are ignored (Ports and registers, section 4)"
+
+# ------------------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------------------
+# The register port's handshake: a request toggle on reg_clk and an
+# acknowledge toggle on core_clk, each through a two-stage synchronizer, with
+# the access held on either side until the other side's toggle is seen.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_bridge.request_toggle_q", "u_reg_bridge.acknowledge_toggle_q"]
+reason = "request and acknowledge toggles of the register port, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_bridge.host_we_q", "u_reg_bridge.host_addr_q", "u_reg_bridge.host_wdata_q"]
+to     = ["u_reg_bridge.access_we_q", "u_reg_bridge.access_addr_q", "u_reg_bridge.access_wdata_q"]
+reason = "the access is held on reg_clk while a request is open and taken on core_clk only behind the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_bridge.answer_q"]
+to     = ["u_reg_bridge.reg_rdata"]
+reason = "the answer is held on core_clk from its acknowledge until the next request, and taken on reg_clk only behind the synchronized acknowledge toggle"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_reg_reset_sync.meta_q", "u_reg_reset_sync.sync_q"]
+reason = "register port reset, released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.meta_q", "u_core_reset_sync.sync_q"]
+reason = "core reset, released through its synchronizer"
+
+# Synthesis merges the register bridge's local copy of the core reset with a
+# source queue's, so the core side's copy goes by that register's name.
+[[crossing]]
+scheme = "reset"
+from   = ["g_port[6].u_source_queue.reset_q", "u_reg_reset_sync.sync_q"]
+reason = "each side's synchronized reset is synchronized again on the other side, where it holds the register port's handshake"
+
+# The partitions synchronize their own resets and take scan data only in
+# shift; their own sign-off run judges what lies behind these pins.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "p*_rx*_rst_n", "p*_tx_rst_n"]
+to     = ["u_port*.core_rst_n", "u_port*.rx*_rst_n", "u_port*.tx_rst_n"]
+reason = "each partition releases its core, lane and transmit resets through its own synchronizers, which its own sign-off run judges"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_port*.scan_in"]
+reason = "the partitions' chain inputs are read only in shift, where scan_en selects them; the functional mode holds scan_en at 0"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_port*.cfg_rdata"]
+to     = ["u_reg_bridge.answer_hold_q"]
+reason = "bits 31 to 16 of each partition's read data are tied to 0, since no partition register is wider than 16 bits, so they carry no clock"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -90,3 +176,4 @@ name = "cdf_port"
 lef  = "$port_build/views/cdf_port.lef"
 gds  = "$port_build/6_final.gds"
 lib  = { slow = "$port_build/views/cdf_port_slow.lib", typical = "$port_build/views/cdf_port_typical.lib", fast = "$port_build/views/cdf_port_fast.lib" }
+report = "$port_signoff/report.json"
