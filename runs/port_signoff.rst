@@ -563,3 +563,29 @@ flat timing at the top has read hold inside a block worse, so the flat
 timing of the routed top must confirm it. ``runs/signoff.csv`` holds the
 figures of this run.
 
+
+12. Rebuild from an empty build folder
+======================================
+
+The partition was built again from its RTL in an empty build folder,
+with ``make port-final port-views
+THREADS=8`` on the scripts of 9f58e63, and the sign-off run was repeated
+(``signoff run signoff/cdf_port.toml -j 2``). The build took 68 minutes:
+synthesis 25 s, floorplan 9 s, placement 19 s, clock tree 2 minutes, global
+route with its repair 5 minutes, detailed route 52 minutes, then fill, GDS
+and the three views.
+
+Every figure that was compared came out as in run 22b, which ran from run
+21's placement at 6 threads: tree setup +13.9 ps and hold -177.4 ps
+(flow's margins), 3,768.0 um2; global route +2.9 ps and +6.2 ps; detailed
+route from 9,021 violations to 1,234, 810, 44 and 0; final +15.0 ps and
+-4.1 ps over 8 endpoints (flow's margins), 3,852.1 um2. The sign-off run
+took 63 minutes at 2 cores and ended::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS cdf_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+with setup +15.0 ps, hold +4.3 ps (shift, FF) and 1.3159e+05 um of wire,
+the figures that ``runs/signoff.csv`` holds. ``record`` now counts as a
+passed check, since the file holds run 22b's row. The top runs of section
+13 of ``runs/top_route.rst`` take this build's views.
