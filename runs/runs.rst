@@ -77,6 +77,11 @@ Run    Level         Commit      Stage        WNS       TNS          Hold     Ov
 27     cdf_top       e0987c2     Clock tree   +0.2      0            -29.7    n/a       n/a    16,750       top_route.rst
 27     cdf_top       e0987c2     Global       -41.4     -869         -32.6    0         n/a    16,758       top_route.rst
                                  route
+22b    cdf_port      9f58e63     Final, GDS   +15.0     0            -4.1     0         0      3,852        port_signoff.rst
+                                 rebuilt
+28     cdf_top       f21407c     Clock tree   +0.2      0            -29.7    n/a       n/a    16,750       top_route.rst
+28     cdf_top       f21407c     Global       +0.1      0            -17.6    0         n/a    16,806       top_route.rst
+                                 route
 =====  ============  ==========  ===========  ========  ===========  =======  ========  =====  ===========  ====================================
 
 Run 2 used the top RTL as it stood before its first commit (08b51df). From the
@@ -149,6 +154,13 @@ of 648c24f, whose band is 150 um tall; its global route figures are after
 violations after the sixth of the router's passes) was stopped in the
 seventh. Run 27 is the top on partition run 22b's views, with the power
 grid step of e0987c2.
+
+The row "22b rebuilt" is the partition built again from its RTL in an empty
+build folder on the scripts of 9f58e63, at 8 threads; every figure came out
+as run 22b's, and its ``signoff`` run passed (section 12 of
+``runs/port_signoff.rst``). Run 28 is the top on that build's views with the
+timing repair after global route switched on again (f21407c); its tree is
+run 27's, and its global route figures are after that repair.
 
 ``runs/signoff.csv`` holds the main figures of the partition's ``signoff``
 run of run 22b. It is written by ``signoff run signoff/cdf_port.toml

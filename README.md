@@ -15,19 +15,23 @@ the lookup, switch and merge datapath and its 16 SRAM macros.
 ## Status
 
 The partition `cdf_port` is signed off: `signoff run
-signoff/cdf_port.toml` printed SIGNOFF PASS with 26 checks on run 22b, on
-the outline that follows from its routed area at 58% and 1:1.5 (66.258 x
-99.360 um core). The top `cdf_top` is not signed off. On a 150 um band
-and the signed-off partition's views (run 27) its tree meets setup
-(+0.2 ps) and reads hold -29.7 ps over 12 endpoints, and its global route
-ends without overflow after 10 extra iterations with setup at -41.4 ps
-over 79 endpoints after electrical repair, with no timing repair yet. The top has no completed detailed
-route, GDS, views or `signoff` run beyond its function, size and early
-checks. The RTL is frozen (`runs/rtl_freeze.rst`). The figures come from
-the runs and commits named in the table; `runs/runs.rst` lists every run.
-CI (`make ci`) passed on clean clones of df334a3 and 739bffe with an
-empty HOME (6 passed, 0 failed, about 28 minutes each); the commits after
-739bffe change records only.
+signoff/cdf_port.toml` printed SIGNOFF PASS on run 22b, on the outline
+that follows from its routed area at 58% and 1:1.5 (66.258 x 99.360 um
+core), and again, with 27 checks, when the partition was rebuilt from its
+RTL in an empty build folder on 9f58e63 (every figure as run 22b's). The
+top `cdf_top` is not signed off. On a 150 um band and the signed-off
+partition's views (run 28) its tree meets setup (+0.2 ps) and reads hold
+-29.7 ps over 12 endpoints; its global route ends without overflow after 9
+extra iterations, and the timing repair after it, switched on again,
+leaves setup at +0.1 ps and hold at -17.6 ps over 4 broadcast capture
+registers. Its detailed route had not ended when these figures were
+written. On run 28's global-route netlist the top passes the command's
+`equiv`, `rtl`, `structure` and `crossings` checks (`--only` runs); it has
+no GDS, views or whole `signoff` run. The RTL is frozen
+(`runs/rtl_freeze.rst`). The figures come from the runs and commits named
+in the table; `runs/runs.rst` lists every run. CI (`make ci`) passed on
+clean clones of df334a3 and 739bffe with an empty HOME (6 passed, 0
+failed, about 28 minutes each).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -41,8 +45,9 @@ empty HOME (6 passed, 0 failed, about 28 minutes each); the commits after
 | `cdf_port` cells | about 22,000, limit 44,000 | 13,433 synthesized (12,555 without buffers and ties) | run 22b sign-off |
 | `cdf_top` own cells | about 18,000, limit 54,000 synthesized | 74,736 without buffers and ties: **missed**, pending row | `signoff --only size`, ccd5a6a |
 | Partition timing, routed | met at every corner and mode | met: setup +15.0 ps (SS), hold +9.6 ps in func and +4.3 ps in shift (FF) | run 22b sign-off |
-| Top timing after the tree | met | setup +0.2 ps, hold -29.7 ps (12 endpoints): **missed** | top run 27 |
-| Top global route | no overflow, timing met | 0 overflow after 10 extra iterations; setup -77.9 ps before repair and -41.4 ps after electrical repair (79 endpoints), no timing repair: **missed** | top run 27 |
+| Top timing after the tree | met | setup +0.2 ps, hold -29.7 ps (12 endpoints): **missed** | top runs 27 and 28 |
+| Top global route | no overflow, timing met | 0 overflow after 9 extra iterations; setup -77.9 ps before repair and +0.1 ps after it, hold -17.6 ps over 4 endpoints: **missed** (hold) | top run 28 |
+| Top netlist against its RTL | proved equal | `equiv` and `rtl` passed on the global-route netlist (functional mode, `scan_en` at 0) | `signoff --only`, run 28 |
 | Partition utilization | 58%, 1:1.5 | 58.5% routed on the outline 66.258 x 99.360 um that the routed area of run 19 (3,818.6 um2) gives | runs 19 and 22b |
 | Top channels | at most 12 um | 10.422 um (partitions on the 0.432 um grid) | top run 26's floorplan |
 | SLVT share | at most 32% | partition 0%, top 11.9%, chip 5.1% (placed) | `make slvt-share`, 6327866 |
@@ -56,7 +61,7 @@ empty HOME (6 passed, 0 failed, about 28 minutes each); the commits after
 | No unknown after reset (four-state) | no unknown control output | none; the four sequencer bits that stayed unknown resolve to 0 over their cones | `make fourstate`, eb64b84 |
 | Scan chains shift | every chain | 4 partition chains and 44 top chains shift back with every functional input random each cycle | `scan_shift.py` on partition run 19 and top run 19's tree |
 | Electrical limits | Liberty's and the SDC's | partition met | run 22b sign-off |
-| Sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, 26 checks; top not run | run 22b |
+| Sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, 27 checks; top not run whole | run 22b, rebuilt on 9f58e63 |
 
 Closed: the specification, interface and review table; the full RTL of both
 levels, now frozen; the bench of twelve runs with the protocol model
@@ -69,21 +74,25 @@ at both levels with random functional inputs, which stands as the
 assertion behind the shift false paths into the synchronizer first stages
 and `head_data`; the top's floorplan with its partitions on the routing
 grid and a 150 um band, its tree and its global route without overflow
-(run 26); the project's own sign-off scripts, each seen to fail on a bad
+and with setup met (run 28); the top's sign-off configuration for scan,
+unread inputs and crossings; the project's own sign-off scripts, each seen to fail on a bad
 input (`make signoff-selftest`, `make fourstate-selftest`).
 
 Open:
-- Top detailed route: no run has completed. Run 26's detailed route, the
-  first on the 150 um band, went from 37,895 violations after its first
-  pass to 5,159, 3,537, 98, 29 and 29 after the next five (2 hours at 10
-  threads) and was stopped unfinished; it took partition run 21's views. Run 27, on the signed-off partition's views, is the one to
-  route (`runs/top_route.rst`, sections 12.3 and 12.4). The top has no
-  GDS, views or `signoff` run.
-- Top timing: with the global route's parasitics setup reads -41.4 ps over
-  79 endpoints after electrical repair (run 27). The timing repair after
-  global route is left out at the top, since its bound was ignored in run
-  19 on the congested 110 um band, and has not been tried on the 150 um
-  band.
+- Top detailed route: no run has completed. Run 26's detailed route went
+  from 37,895 violations after its first pass to 5,159, 3,537, 98, 29 and
+  29 and was stopped unfinished. Run 28's, at 14 threads, went from 38,754
+  to 5,042 and 3,348 in its first three passes (`runs/top_route.rst`,
+  section 13). The top has no GDS, views or whole `signoff` run.
+- Top hold: run 28's hold repair after global route stopped (RSZ-0064) with
+  four `bcast_event` capture registers at -17.6 to -0.8 ps. A step after
+  that repair (`flow/cdf_top/global_route_hooks.tcl`, e2e3d51) puts delay
+  cells at such registers; it has run only in a query session on run 28's
+  database, not in a top run.
+- Top port registers: the `bcast_event` registers are clocked 78 to 87 ps
+  from the core_clk mean at the two corners in run 28's global route, where
+  the specification allows port registers 41.6 ps. The partition's step
+  that moves late port registers up their branch is not applied at the top.
 - Partition shift hold at FF is +4.3 ps at `cfg_wdata[5]`, less than the 4
   to 6 ps by which flat timing at the top has read hold inside a block
   worse; flat timing of the routed top has to confirm it.
@@ -105,8 +114,8 @@ Open:
   figures in the table are still from placed databases.
 - Top size: 74,736 cells against 54,000, from the storage that the
   specification fixes (pending row).
-- The whole top netlist has not been proved equal to its RTL (the
-  `signoff` equivalence check has run only at the partition).
+- The top's `equiv` and `rtl` passes are on run 28's global-route netlist,
+  not on a final one, and only in the functional mode (`scan_en` at 0).
 - The bench does not reach counter bits above about 2^14, and power-only
   clock enables are not observable at the ports; these mutant survivors are
   listed with their reasons in `runs/bench_mutants.rst`.
