@@ -24,8 +24,8 @@ partition's views (run 28) its tree meets setup (+0.2 ps) and reads hold
 -29.7 ps over 12 endpoints; its global route ends without overflow after 9
 extra iterations, and the timing repair after it, switched on again,
 leaves setup at +0.1 ps and hold at -17.6 ps over 4 broadcast capture
-registers. Its detailed route had not ended when these figures were
-written. On run 28's global-route netlist the top passes the command's
+registers. Its detailed route ended with 20 end-of-line markers on M5 at
+partition pins. On run 28's global-route netlist the top passes the command's
 `equiv`, `rtl`, `structure` and `crossings` checks (`--only` runs); it has
 no GDS, views or whole `signoff` run. The RTL is frozen
 (`runs/rtl_freeze.rst`). The figures come from the runs and commits named
@@ -79,11 +79,11 @@ unread inputs and crossings; the project's own sign-off scripts, each seen to fa
 input (`make signoff-selftest`, `make fourstate-selftest`).
 
 Open:
-- Top detailed route: no run has completed. Run 26's detailed route went
-  from 37,895 violations after its first pass to 5,159, 3,537, 98, 29 and
-  29 and was stopped unfinished. Run 28's, at 14 threads, went from 38,754
-  to 5,042 and 3,348 in its first three passes (`runs/top_route.rst`,
-  section 13). The top has no GDS, views or whole `signoff` run.
+- Top detailed route: run 28's ended after its 64 passes (2 hours 36
+  minutes at 14 threads) with 20 markers, all end-of-line keep-outs on M5
+  where top nets reach pins on the upper edge of the lower, mirrored row of
+  partitions (`runs/top_route.rst`, section 13.4). The top has no GDS,
+  views or whole `signoff` run yet.
 - Top hold: run 28's hold repair after global route stopped (RSZ-0064) with
   four `bcast_event` capture registers at -17.6 to -0.8 ps. A step after
   that repair (`flow/cdf_top/global_route_hooks.tcl`, e2e3d51) puts delay
