@@ -82,6 +82,8 @@ Run    Level         Commit      Stage        WNS       TNS          Hold     Ov
 28     cdf_top       f21407c     Clock tree   +0.2      0            -29.7    n/a       n/a    16,750       top_route.rst
 28     cdf_top       f21407c     Global       +0.1      0            -17.6    0         n/a    16,806       top_route.rst
                                  route
+28     cdf_top       f21407c     Detailed     n/a       n/a          n/a      0         20     16,806       top_route.rst
+                                 route
 =====  ============  ==========  ===========  ========  ===========  =======  ========  =====  ===========  ====================================
 
 Run 2 used the top RTL as it stood before its first commit (08b51df). From the
