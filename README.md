@@ -12,6 +12,8 @@ the lookup, switch and merge datapath and its 16 SRAM macros.
 
 ![Routed cdf_port, run 22b](runs/cdf_port_routed.png)
 
+![Routed cdf_top, run 28 (20 M5 markers left)](runs/cdf_top_routed.png)
+
 ## Status
 
 The partition `cdf_port` is signed off: `signoff run
