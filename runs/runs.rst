@@ -84,6 +84,7 @@ Run    Level         Commit      Stage        WNS       TNS          Hold     Ov
                                  route
 28     cdf_top       f21407c     Detailed     n/a       n/a          n/a      0         20     16,806       top_route.rst
                                  route
+28     cdf_top       f21407c     Final, GDS   -35.6     -82.5        -21.4    0         20     16,806       top_route.rst
 =====  ============  ==========  ===========  ========  ===========  =======  ========  =====  ===========  ====================================
 
 Run 2 used the top RTL as it stood before its first commit (08b51df). From the

@@ -27,9 +27,11 @@ partition's views (run 28) its tree meets setup (+0.2 ps) and reads hold
 extra iterations, and the timing repair after it, switched on again,
 leaves setup at +0.1 ps and hold at -17.6 ps over 4 broadcast capture
 registers. Its detailed route ended with 20 end-of-line markers on M5 at
-partition pins. On run 28's global-route netlist the top passes the command's
+partition pins, and its final database and GDS exist; with the flow's
+extraction it reads setup -35.6 ps over 8 endpoints and hold -21.4 ps over
+110. On run 28's global-route netlist the top passes the command's
 `equiv`, `rtl`, `structure` and `crossings` checks (`--only` runs); it has
-no GDS, views or whole `signoff` run. The RTL is frozen
+no views or whole `signoff` run. The RTL is frozen
 (`runs/rtl_freeze.rst`). The figures come from the runs and commits named
 in the table; `runs/runs.rst` lists every run. CI (`make ci`) passed on
 clean clones of df334a3 and 739bffe with an empty HOME (6 passed, 0
@@ -48,6 +50,7 @@ failed, about 28 minutes each).
 | `cdf_top` own cells | about 18,000, limit 54,000 synthesized | 74,736 without buffers and ties: **missed**, pending row | `signoff --only size`, ccd5a6a |
 | Partition timing, routed | met at every corner and mode | met: setup +15.0 ps (SS), hold +9.6 ps in func and +4.3 ps in shift (FF) | run 22b sign-off |
 | Top timing after the tree | met | setup +0.2 ps, hold -29.7 ps (12 endpoints): **missed** | top runs 27 and 28 |
+| Top routed timing | met | setup -35.6 ps (8 endpoints), hold -21.4 ps (110 endpoints), flow's extraction: **missed** | top run 28 |
 | Top global route | no overflow, timing met | 0 overflow after 9 extra iterations; setup -77.9 ps before repair and +0.1 ps after it, hold -17.6 ps over 4 endpoints: **missed** (hold) | top run 28 |
 | Top netlist against its RTL | proved equal | `equiv` and `rtl` passed on the global-route netlist (functional mode, `scan_en` at 0) | `signoff --only`, run 28 |
 | Partition utilization | 58%, 1:1.5 | 58.5% routed on the outline 66.258 x 99.360 um that the routed area of run 19 (3,818.6 um2) gives | runs 19 and 22b |
@@ -84,8 +87,12 @@ Open:
 - Top detailed route: run 28's ended after its 64 passes (2 hours 36
   minutes at 14 threads) with 20 markers, all end-of-line keep-outs on M5
   where top nets reach pins on the upper edge of the lower, mirrored row of
-  partitions (`runs/top_route.rst`, section 13.4). The top has no GDS,
-  views or whole `signoff` run yet.
+  partitions (`runs/top_route.rst`, section 13.4). Its GDS was written with
+  them. The top has no views or whole `signoff` run yet.
+- Top routed timing (run 28, flow's extraction): setup -35.6 ps over 8
+  endpoints, the worst from a partition's read data across the die to the
+  register after the read-data OR, and hold -21.4 ps over 110 endpoints.
+  The repair stage on the routed database is left out at the top.
 - Top hold: run 28's hold repair after global route stopped (RSZ-0064) with
   four `bcast_event` capture registers at -17.6 to -0.8 ps. A step after
   that repair (`flow/cdf_top/global_route_hooks.tcl`, e2e3d51) puts delay
