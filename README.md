@@ -92,7 +92,12 @@ Open:
 - Top routed timing (run 28, flow's extraction): setup -35.6 ps over 8
   endpoints, the worst from a partition's read data across the die to the
   register after the read-data OR, and hold -21.4 ps over 110 endpoints.
-  The repair stage on the routed database is left out at the top.
+  The repair stage on the routed database is left out at the top. The
+  command's own timing run (`--only corners,parasitics,slack,clocks,electrical`)
+  read the same functional figures and, in shift mode, hold misses of up to
+  774 ps on the register port's crossing paths and output hold misses on
+  `reg_rdata`, and slews of up to 1.2 ns on 44 set and reset pins
+  (`runs/top_route.rst`, section 13.6).
 - Top hold: run 28's hold repair after global route stopped (RSZ-0064) with
   four `bcast_event` capture registers at -17.6 to -0.8 ps. A step after
   that repair (`flow/cdf_top/global_route_hooks.tcl`, e2e3d51) puts delay
