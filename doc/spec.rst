@@ -756,3 +756,31 @@ cdf_top    32 to 41     core          2,043 each
 cdf_top    42           core          2,041
 cdf_top    43           register      91
 =========  ===========  ============  ==========================
+
+12.1 Shift timing at the ports
+------------------------------
+
+In ``shift`` every port counts from the mean ``scan_clk`` arrival at the
+top's registers, and the tester, or the chip's next chain, takes 3 ns of the
+10 ns cycle on each side: inputs may change from 0 to 3 ns after that
+arrival, and outputs must be valid 3 ns before the next one and hold until
+it. Functional ports keep their functional setup budgets (the register
+port's 12 ns take the 3 ns instead). Functional inputs reach only D pins,
+which shift does not capture.
+
+In ``shift`` every tree starts at ``scan_clk``. The core tree, which waits
+for the partitions, sets the mean, and the register and transmit trees
+reach their registers earlier. Each of those root muxes has delay cells on
+its ``scan_clk`` leg, which carries a clock only in this mode, so that the
+register port's and the transmit outputs change after the mean arrival.
+The lane trees keep their own timing; their chain outputs, and the first
+register of each of the top's core chains, have delay cells at the chain
+link where hold is short.
+
+The register bridge's ``access_*`` registers take the host registers across
+from the register tree to the core tree, and its read data register takes
+the answer back. Their hold is not counted in ``shift``, where their D pins
+capture nothing, since the two trees can be matched there only as closely as
+whole delay cells allow at both corners. The scan shift simulation, which
+changes every functional input at each edge and still reads every chain
+back, is the bench assertion behind it.

@@ -63,6 +63,12 @@ set_output_delay {*}$outside -min    0.0 [get_ports scan_out*]
 # budget, now against scan_clk, so that no port is left unclocked. The
 # register port's 12 ns do not fit the shift cycle, so it takes the tester's
 # 3 ns like the chain ports.
+#
+# The trees differ in this mode: the core tree waits for the partitions, and
+# the register and transmit trees reach their registers earlier. The flow
+# delays the scan_clk leg of the register and transmit root muxes, which
+# carries a clock only in this mode, so that their outputs change after the
+# mean arrival (flow/cdf_top/global_route_hooks.tcl).
 set_input_delay  {*}$outside -max 2600.0 [get_ports p*_rx*_data*]
 set_input_delay  {*}$outside -min    0.0 [get_ports p*_rx*_data*]
 set_output_delay {*}$outside -max 1300.0 [get_ports p*_tx*_data*]
@@ -100,3 +106,20 @@ set_max_delay 800.0 -ignore_clock_latency -from [get_ports *_rst_n] -to [get_pin
 # from another tree (the register clock's, about 670 ps ahead of the core
 # tree at the slow corner in run 17) is void.
 set_false_path -hold -to [get_cells *meta_q*]
+
+# ------------------------------------------------------------------------------
+# Register port crossing
+# ------------------------------------------------------------------------------
+# The register bridge's access registers take the host registers across from
+# the register tree to the core tree, and its read data register takes the
+# answer back (qualified crossings in functional mode). In this mode all of
+# them are scan flops that scan_en holds on SI, so what their D pins see
+# during shift is never captured; the shift simulation of every chain, with
+# every functional input changing at each edge, is the bench assertion
+# behind it. The two trees are matched in this mode only as closely as whole
+# delay cells on the register tree's leg allow at both corners (the core
+# tree's latency grows 1.6 times from FF to SS, a delay cell's 2 times).
+# Before that leg was delayed, these paths read hold misses of up to 774 ps
+# at SS in the sign-off run on top run 28.
+set_false_path -hold -from [get_cells u_reg_bridge.host_*_q*] -to [get_cells u_reg_bridge.access_*_q*]
+set_false_path -hold -from [get_cells u_reg_bridge.answer_q*] -to [get_cells u_reg_bridge.reg_rdata*]

@@ -1,9 +1,312 @@
 # ==============================================================================
-# global_route_hooks.tcl  Hold delay at registers that capture input ports
+# global_route_hooks.tcl  Partition abstract, tie cells, chain and input hold
 # ==============================================================================
+# Before the route: the partitions take the abstract of the current views,
+# every constant load gets a tie cell of its own, and the chain links that
+# shift mode reads short of hold get delay cells. After the repair: delay
+# at registers that capture input ports.
 
 # ------------------------------------------------------------------------------
-# Input ports
+# Partition abstract
+# ------------------------------------------------------------------------------
+# The database carries the partition's abstract as the floorplan read it.
+# Its obstructions around the pins were cut back further after top run 28
+# (scripts/flow/abstract_pins.py: the end-of-line keep-out on M5), and the
+# router reads the current views' abstract here without a new placement: a
+# copy of the LEF, under a library name of its own, and every partition
+# instance moved to its master. Pins, size and Liberty cell are the same.
+proc top_refresh_port_abstract {} {
+    set lef $::env(STAGE_DIR)/cdf_port_abstract_grt.lef
+    file copy -force $::env(PORT_VIEWS)/cdf_port.lef $lef
+    read_lef $lef
+    set master [[[ord::get_db] findLib cdf_port_abstract_grt] findMaster cdf_port]
+    if {$master eq "NULL" || $master eq ""} { error "global route: no cdf_port in $lef" }
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "cdf_port" || [$inst getMaster] eq $master} continue
+        if {![$inst swapMaster $master]} { error "global route: [$inst getName] kept its old abstract" }
+        incr moved
+    }
+    if {$moved != 8} { error "global route: $moved partitions took the current abstract, not 8" }
+    utl::report "Global route: 8 partitions on the abstract of $::env(PORT_VIEWS)/cdf_port.lef ([llength [$master getObstructions]] obstructions)"
+}
+
+# ------------------------------------------------------------------------------
+# Tie cells
+# ------------------------------------------------------------------------------
+# Synthesis leaves one TIEHI and one TIELO for the whole top. In the sign-off
+# run on top run 28, their nets (24 and 82 pins across the die, RAM write
+# data, the reset synchronizers and buffered constant buses of each tower)
+# reached 1.2 ns of slew against the 320 ps limit at 44 pins. Each load gets
+# its own tie cell beside it, as the stock floorplan does.
+# The tie masters are read from the database: synthesis picked the LVT
+# ones, and run 29's first version of this step, which named the RVT cells,
+# changed nothing. A tie net with one load is left as it is, so that the
+# repair on the routed database (eco_hooks.tcl), which runs this again,
+# touches only nets that this stage left shared.
+proc top_tie_fanout {} {
+    set shared [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match TIE* $master]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 2} {
+                dict set shared $master/[[$iterm getMTerm] getName] 1
+            }
+        }
+    }
+    foreach port [dict keys $shared] {
+        lassign [split $port /] master pin
+        set library [get_name [get_property [lindex [get_lib_cells $master] 0] library]]
+        repair_tie_fanout -separation 1 $library/$master/$pin
+    }
+    set ties 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match TIE* [[$inst getMaster] getName]]} { incr ties }
+    }
+    utl::report "Tie cells: [dict size $shared] shared tie outputs given one cell a load, $ties tie cells"
+}
+
+# ------------------------------------------------------------------------------
+# Shift mode: tree legs and chain links
+# ------------------------------------------------------------------------------
+# The flow times the functional constraints, where the chain ports carry no
+# path and each root mux passes its own clock, so nothing balances the trees
+# for shift. There every tree starts at scan_clk, and ports count from the
+# mean arrival at the top's registers (623 ps at FF, 1,007 ps at SS in the
+# sign-off run on top run 28), which is the core tree's, since it waits for
+# the partitions. The register tree reached its registers about 500 ps
+# earlier, and the transmit trees the partitions' transmit registers early
+# too. That run read shift hold at FF short by up to 402 ps at the register
+# port's outputs and 268 ps at the transmit outputs, by 396 ps at the
+# register chain's scan_out[43], by 69 to 100 ps from scan_in to the first
+# register of each of the top's 11 core chains, by 23 to 114 ps from four
+# partition lane and transmit chains to their scan_out, and by up to 3.7 ps
+# at three SI pins inside the chains.
+#
+# Sessions of their own read the database with the shift constraints and
+# the placement's wire estimate, since an SDC read cannot be taken back.
+# The first, on the tree database, measures the hold of the outputs and
+# inputs that each transmit mux and the register mux clocks. Each of those
+# gets HB4xp67 cells on its scan_clk leg, which carries a clock only in
+# shift: as many as its outputs need at the worse corner, but no more than
+# its inputs' hold allows at either corner. The core tree's latency grows
+# 1.6 times from FF to SS and a delay cell's 2 times, so the register port,
+# with inputs and outputs, may be left short at FF. The second session, on
+# the database with those cells, lists every chain head (an SI pin that a
+# scan_in port reaches) and every output still short of the margin, and
+# every other SI pin that misses hold, and each gets HB4xp67 cells at it.
+# Links between two registers that only fall short of the margin are left
+# to the functional repair, which times them too: in run 29's first global
+# route, which took them in, 14,400 of them read 6 to 20 ps. At a port they go in ahead of it, on a net of their own, so that other
+# loads of the last register are not delayed.
+set ::shift_hold_cell    HB4xp67_ASAP7_75t_R
+# HB4xp67_R at a light load, 34 ps in the FF library and 67 ps in the SS
+# library, with the early derate where a cell adds hold and the late one
+# where it takes hold away.
+set ::shift_hold_early   {fast 32.0 slow 63.0}
+set ::shift_hold_late    {fast 36.0 slow 71.0}
+set ::shift_hold_margin  20.0
+
+# The legs, and the outputs and inputs whose hold each one moves
+proc shift_legs {} {
+    set legs [dict create u_reg_clock_mux.u_mux/B1 \
+        {{reg_rdata* reg_ack scan_out[43]} {reg_req reg_we reg_addr* reg_wdata*}}]
+    foreach port {0 1 2 3 4 5 6 7} {
+        dict set legs u_p${port}_tx_clock_mux.u_mux/B1 [list [list p${port}_tx*_data*] {}]
+    }
+    return $legs
+}
+
+# Worst hold slack at SCENE of the paths to (side to) or from (side from)
+# PORTS, in ps; "" where there is none
+proc shift_worst {scene side ports} {
+    set worst ""
+    foreach port [get_ports $ports] {
+        foreach path [find_timing_paths -path_delay min -scenes $scene -$side $port -group_path_count 1] {
+            set slack [sta::time_sta_ui [$path slack]]
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+        }
+    }
+    return $worst
+}
+
+# The query sessions. legs: one line for each leg, its pin and the worst
+# hold slack of its outputs and of its inputs at fast and slow ("-" where it
+# has none). ends: one line for each SI pin or output short of the margin at
+# either corner, its name and its slack at fast and slow.
+proc shift_hold_query {mode database list} {
+    source $::env(FLOW_DIR)/common/stage.tcl
+    stage_read_libraries
+    read_db $database
+    set ::clock_tree_built 1
+    read_sdc [file dirname $::env(SDC_FILE)]/shift.sdc
+    source $::env(SET_RC_TCL)
+    stage_wire_rc
+    estimate_parasitics -placement
+    set handle [open $list w]
+    if {$mode eq "legs"} {
+        dict for {pin sides} [shift_legs] {
+            lassign $sides outputs inputs
+            set slacks {}
+            foreach scene {fast slow} {
+                set worst [shift_worst $scene to $outputs]
+                if {$worst eq ""} { error "shift query: no hold path to $outputs at $scene" }
+                lappend slacks $worst
+            }
+            foreach scene {fast slow} {
+                set worst [expr {[llength $inputs] ? [shift_worst $scene from $inputs] : ""}]
+                lappend slacks [expr {$worst eq "" ? "-" : $worst}]
+            }
+            puts $handle "leg $pin $slacks"
+        }
+    } else {
+        set short [dict create]
+        foreach scene {fast slow} {
+            foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $::shift_hold_margin \
+                              -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+                set pin   [$path pin]
+                set name  [get_full_name $pin]
+                set slack [sta::time_sta_ui [$path slack]]
+                if {[get_property $pin is_port]} {
+                    if {[get_property $pin direction] ne "output"} continue
+                } elseif {[string match */SI $name]} {
+                    # A link between two registers is left to the functional
+                    # repair, which times it too, unless it misses here.
+                    if {![get_property [get_property $path startpoint] is_port] && $slack >= 0.0} continue
+                } else {
+                    continue
+                }
+                if {![dict exists $short $name]} {
+                    dict set short $name [dict create fast $::shift_hold_margin slow $::shift_hold_margin]
+                }
+                dict set short $name $scene $slack
+            }
+        }
+        dict for {name slacks} $short {
+            puts $handle "end $name [dict get $slacks fast] [dict get $slacks slow]"
+        }
+    }
+    puts $handle end
+    close $handle
+}
+
+proc shift_hold_lines {mode database} {
+    set list $::env(STAGE_DIR)/reports/5_1_shift_$mode.txt
+    file delete $list
+    set ::env(SHIFT_HOLD_QUERY) [list $mode $database $list]
+    exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+        $::env(FLOW_DIR)/cdf_top/global_route_hooks.tcl >@ stdout 2>@ stderr
+    unset ::env(SHIFT_HOLD_QUERY)
+    if {![file exists $list]} { error "global route: the shift query wrote no $list" }
+    set handle [open $list]
+    set lines [split [string trim [read $handle]] \n]
+    close $handle
+    if {[lindex $lines end] ne "end"} { error "global route: $list is incomplete" }
+    return [lrange $lines 0 end-1]
+}
+
+# Cells that bring the hold slacks SLACKS {fast slow} up to the margin
+proc shift_cells_needed {slacks} {
+    set count 0
+    foreach scene {fast slow} slack $slacks {
+        set stage [dict get $::shift_hold_early $scene]
+        set count [expr {max($count, int(ceil(($::shift_hold_margin - $slack) / $stage)))}]
+    }
+    return $count
+}
+
+# Cells that the hold slacks SLACKS {fast slow} of the other side allow
+proc shift_cells_allowed {slacks} {
+    set count 1000
+    foreach scene {fast slow} slack $slacks {
+        if {$slack eq "-"} continue
+        set stage [dict get $::shift_hold_late $scene]
+        set count [expr {min($count, int(floor(($slack - $::shift_hold_margin) / $stage)))}]
+    }
+    return [expr {max($count, 0)}]
+}
+
+proc shift_hold {} {
+    set block [ord::get_db_block]
+    # Legs
+    set inserted 0
+    foreach line [shift_hold_lines legs $::env(STAGE_DIR)/4_cts.odb] {
+        lassign $line kind pin out_fast out_slow in_fast in_slow
+        set needed  [shift_cells_needed [list $out_fast $out_slow]]
+        set allowed [shift_cells_allowed [list $in_fast $in_slow]]
+        set count   [expr {max(min($needed, $allowed), 0)}]
+        utl::report [format "Shift hold: leg %s, outputs %.1f / %.1f ps, inputs %s / %s ps (fast / slow): %d cells of %d needed" \
+            $pin $out_fast $out_slow $in_fast $in_slow $count $needed]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $::shift_hold_cell -load_pins [get_pins $pin] -buffer_name shift_leg
+            incr inserted
+        }
+    }
+    utl::report "Shift hold: $inserted cells on the legs"
+
+    # Chain links and outputs, measured again with the legs' cells
+    set database $::env(STAGE_DIR)/5_1_shift_query.odb
+    write_db $database
+    set lines [shift_hold_lines ends $database]
+    file delete $database
+    set inserted 0
+    foreach line $lines {
+        lassign $line kind name slack_fast slack_slow
+        set count [shift_cells_needed [list $slack_fast $slack_slow]]
+        utl::report [format "Shift hold: %s at %.1f ps fast, %.1f ps slow: %d cells" $name $slack_fast $slack_slow $count]
+        if {$count <= 0} continue
+        if {[string match */* $name]} {
+            set load [get_pins $name]
+        } else {
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} { error "global route: no port $name" }
+            set load [shift_port_cell $bterm]
+            incr inserted
+            incr count -1
+        }
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $::shift_hold_cell -load_pins $load -buffer_name shift_hold
+            incr inserted
+        }
+    }
+    utl::report "Shift hold: [llength $lines] chain links and outputs short of $::shift_hold_margin ps, $inserted cells"
+}
+
+# A delay cell that drives only the output port BTERM, at the port's pin,
+# with the port's old net on its input. Returns its input pin.
+proc shift_port_cell {bterm} {
+    set block  [ord::get_db_block]
+    set old    [$bterm getNet]
+    set name   [$bterm getName]
+    set master [[ord::get_db] findMaster $::shift_hold_cell]
+    set tag    [string map {[ _ ] _} $name]
+    set inst   [odb::dbInst_create $block $master shift_hold_port_$tag]
+    set net    [odb::dbNet_create $block shift_hold_port_$tag]
+    $bterm disconnect
+    $bterm connect $net
+    [$inst findITerm Y] connect $net
+    [$inst findITerm A] connect $old
+    # Moved inside the core; the legalizer then takes it to a free site.
+    set box  [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return [get_pins [$inst getName]/A]
+}
+
+proc global_route_before {} {
+    top_refresh_port_abstract
+    top_tie_fanout
+    shift_hold
+    detailed_placement
+}
+
+# ------------------------------------------------------------------------------
+# Input ports, after the repair
 # ------------------------------------------------------------------------------
 # Inputs are held against the mean core_clk arrival, and the registers that
 # capture the broadcast are clocked after it at the fast corner. In run 28
@@ -47,4 +350,11 @@ proc global_route_after_repair {} {
         }
     }
     utl::report "Input hold: [llength $short] endpoints below the margin, $inserted delay cells"
+}
+
+# Run alone, the file is the shift query's session.
+if {[info exists ::env(SHIFT_HOLD_QUERY)] && ![info exists ::shift_hold_query_done]} {
+    set ::shift_hold_query_done 1
+    shift_hold_query {*}$::env(SHIFT_HOLD_QUERY)
+    exit
 }

@@ -11,6 +11,13 @@ signal pin by the layer's minimum spacing. A routed block keeps other nets at le
 that far from the pin's metal, so the cleared area holds only the pin's own
 net.
 
+Along the pin's length the cut reaches the layer's end-of-line keep-out
+(LEF58_EOLKEEPOUT, its forward extension) where that is longer. On top run
+28, the router left 20 Lef58EolKeepOut markers on M5 where a top wire ended
+on the inner end of a partition pin: the obstruction of the partition's own
+wire, 24 nm beyond the pin, lay inside the keep-out's 48 nm. In the layout
+that obstruction is the pin's own net, so it is cleared like the rest.
+
 Usage: abstract_pins.py TECH_LEF BLOCK_LEF
 Status 0 on success, 1 when a pin or obstruction could not be read."""
 
@@ -33,6 +40,19 @@ def layer_spacing(tech_lef):
         elif len(words) == 2 and words[0] == 'END' and words[1] == layer:
             layer = None
     return spacing
+
+
+def layer_eol_keepout(tech_lef):
+    """Longest forward extension of each layer's LEF58_EOLKEEPOUT rules."""
+    keepout = {}
+    layer = None
+    rule = re.compile(r'EOLKEEPOUT\s+([\d.]+)\s+EXTENSION\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)')
+    text = open(tech_lef).read()
+    for block in re.finditer(r'^\s*LAYER\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$', text, re.M | re.S):
+        layer = block.group(1)
+        for match in rule.finditer(block.group(2)):
+            keepout[layer] = max(keepout.get(layer, 0.0), float(match.group(4)))
+    return keepout
 
 
 def subtract(rect, hole):
@@ -60,6 +80,7 @@ def main():
         return 1
     tech_lef, block_lef = sys.argv[1:]
     spacing = layer_spacing(tech_lef)
+    keepout = layer_eol_keepout(tech_lef)
     lines = open(block_lef).read().split('\n')
 
     # Pin shapes by layer
@@ -88,7 +109,11 @@ def main():
                 return 1
             x0, y0, x1, y1 = map(float, match.groups()[1:])
             gap = spacing[layer]
-            holes.setdefault(layer, []).append((x0 - gap, y0 - gap, x1 + gap, y1 + gap))
+            reach = max(gap, keepout.get(layer, 0.0))
+            if y1 - y0 > x1 - x0:
+                holes.setdefault(layer, []).append((x0 - gap, y0 - reach, x1 + gap, y1 + reach))
+            else:
+                holes.setdefault(layer, []).append((x0 - reach, y0 - gap, x1 + reach, y1 + gap))
     if not holes:
         print(f'FAIL abstract_pins: no pin shapes read from {block_lef}')
         return 1
@@ -122,7 +147,9 @@ def main():
 
     open(block_lef, 'w').write('\n'.join(written))
     count = sum(len(shapes) for shapes in holes.values())
-    print(f'PASS abstract_pins: {count} pin shapes, {cut} obstruction rectangles cut back')
+    reaches = ', '.join(f'{layer} {keepout[layer]:.3f}' for layer in sorted(holes) if layer in keepout)
+    print(f'PASS abstract_pins: {count} pin shapes, {cut} obstruction rectangles cut back'
+          f' (end-of-line reach {reaches or "none"})')
     return 0
 
 
