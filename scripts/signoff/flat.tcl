@@ -68,15 +68,46 @@ if {$mode eq "func"} {
     }
 }
 
-# Every driven net must carry parasitics, or the figures rest on none.
+# Every driven net must carry parasitics, or the figures rest on none. A
+# driver whose net has no load needs none: the extraction writes no net for
+# it. On top run 28, 4,500 drivers were listed, and those read were all of
+# that kind (892 such nets at the top's global route, synthesis's unused
+# outputs among them).
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     error "flat: no parasitic annotation report"
 }
-record unannotated $unannotated
-foreach line [lrange [split [string trim $annotation] "\n"] 1 10] { record unannotated_driver [string trim $line] }
+set loaded [list]
+set idle 0
+# The list of unannotated drivers ends where the partially unannotated
+# ones begin.
+set listed 0
+foreach line [split [string trim $annotation] "\n"] {
+    set name [string trim $line]
+    if {[regexp {^Found \d+ unannotated drivers} $name]} { set listed 1; continue }
+    if {[string match "Found *" $name]} { set listed 0; continue }
+    if {!$listed || $name eq ""} continue
+    # A pin's net, or a top port's, which bears its name
+    set driver [get_pins -quiet $name]
+    if {[llength $driver]} {
+        set net [get_nets -quiet -of_objects $driver]
+    } elseif {[llength [get_ports -quiet $name]]} {
+        set net [get_nets -quiet $name]
+    } else {
+        error "flat: unannotated driver $name not found"
+    }
+    set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
+                                     + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] : 0}]
+    if {$loads} { lappend loaded $name } else { incr idle }
+}
+if {[llength $loaded] + $idle != $unannotated} {
+    error "flat: read [expr {[llength $loaded] + $idle}] unannotated drivers of the $unannotated reported"
+}
+record unannotated [llength $loaded]
+record unannotated_idle $idle
+foreach name [lrange $loaded 0 9] { record unannotated_driver $name }
 
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
 if {![llength $clocks]} { error "flat: the constraints create no clock" }

@@ -30,8 +30,9 @@ def spef_name(name):
     return re.sub(r'([^\w])', r'\\\1', name.strip().lstrip('\\'))
 
 
-def write_spef(netlist, module, path):
-    """Lumped 1 fF on every net of MODULE, so that every driver is annotated."""
+def write_spef(netlist, module, path, left_out=()):
+    """Lumped 1 fF on every net of MODULE but those LEFT_OUT, so that every
+    other driver is annotated."""
     design = read_modules(netlist)[module]
     nets = {}
     for direction, name, msb, lsb in design['ports']:
@@ -49,6 +50,8 @@ def write_spef(netlist, module, path):
              '*DELIMITER :', '*BUS_DELIMITER [ ]', '*T_UNIT 1 PS', '*C_UNIT 1 FF', '*R_UNIT 1 KOHM',
              '*L_UNIT 1 HENRY', '']
     for net, connections in sorted(nets.items()):
+        if net in left_out:
+            continue
         node = connections[0].split()[1]
         lines += [f'*D_NET {spef_name(net)} 1.0', '*CONN'] + connections + ['*CAP', f'1 {node} 1.0', '*END', '']
     Path(path).write_text('\n'.join(lines))
@@ -105,8 +108,18 @@ def main():
             '--port-spef', f'slow={port_spef}', '--top-spef', f'slow={top_spef}',
             '--sdc-dir', CASES / 'signoff_flat', '--corners', 'slow', '--out', out / 'flat']
 
+    # The top's SPEF without the net from the output buffer to its port,
+    # which has a load
+    bare_spef = out / 'signoff_flat_top_bare.spef'
+    write_spef(CASES / 'signoff_flat_top.v', 'cdf_top', bare_spef, left_out=('data_out',))
+    bare = [str(bare_spef) if str(item) == str(top_spef) else item for item in flat]
+    bare = [f'slow={bare_spef}' if str(item) == f'slow={top_spef}' else item for item in bare]
+    bare[bare.index('--out') + 1] = out / 'flat_bare'
+
     results = [
         expect_failure('flat_timing', [SCRIPTS / 'flat.py', 'timing'] + flat, r'setup slow func core_clk -', out),
+        expect_failure('flat_parasitics', [SCRIPTS / 'flat.py', 'timing'] + bare,
+                       r'slow func: 1 drivers without parasitics', out),
         expect_failure('clock_tree', [SCRIPTS / 'flat.py', 'clocks'] + flat, r'slow core_clk insertion', out),
         expect_failure('gray_bus', [SCRIPTS / 'flat.py', 'gray'] + flat, r'u_buffer\.write_gray_q datapath', out),
         expect_failure('clock_slew', [SCRIPTS / 'flat.py', 'slew'] + flat, r'slow func: \d+ pins over', out),

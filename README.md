@@ -47,7 +47,7 @@ failed, about 28 minutes each).
 | Coverage | 90% of lines and branches | partition 100% / 99.33% (run 22b sign-off); top 100% / 99.59% (cf87bbd) | `signoff`; in CI from 320af06 |
 | Elastic buffer pointers | one bit a step, wrap included, depth 16 to 24 | proved (abc pdr) | `make formal`, 4081cb8 |
 | `cdf_port` cells | about 22,000, limit 44,000 | 13,433 synthesized (12,555 without buffers and ties) | run 22b sign-off |
-| `cdf_top` own cells | about 18,000, limit 54,000 synthesized | 74,736 without buffers and ties: **missed**, pending row | `signoff --only size`, ccd5a6a |
+| `cdf_top` own cells | about 18,000, limit 54,000 synthesized | 74,168 without buffers and ties: **missed**, pending row | `signoff --only size`, top run 28's synthesis |
 | Partition timing, routed | met at every corner and mode | met: setup +15.0 ps (SS), hold +9.6 ps in func and +4.3 ps in shift (FF) | run 22b sign-off |
 | Top timing after the tree | met | setup +0.2 ps, hold -29.7 ps (12 endpoints): **missed** | top runs 27 and 28 |
 | Top routed timing | met | setup -35.6 ps (8 endpoints), hold -21.4 ps (110 endpoints), flow's extraction: **missed** | top run 28 |
@@ -126,7 +126,7 @@ Open:
 - Own sign-off scripts: `make signoff` has not run end to end, since the top
   is not routed; the flat timing, clock tree, Gray bus and clock slew
   figures in the table are still from placed databases.
-- Top size: 74,736 cells against 54,000, from the storage that the
+- Top size: 74,168 cells against 54,000 (run 28), from the storage that the
   specification fixes (pending row).
 - The top's `equiv` and `rtl` passes are on run 28's global-route netlist,
   not on a final one, and only in the functional mode (`scan_en` at 0).
