@@ -85,6 +85,8 @@ Run    Level         Commit      Stage        WNS       TNS          Hold     Ov
 28     cdf_top       f21407c     Detailed     n/a       n/a          n/a      0         20     16,806       top_route.rst
                                  route
 28     cdf_top       f21407c     Final, GDS   -35.6     -82.5        -21.4    0         20     16,806       top_route.rst
+29     cdf_top       86f45de     Global       -3.1      -3.1         +2.1     0         n/a    16,835       top_route.rst
+                                 route
 =====  ============  ==========  ===========  ========  ===========  =======  ========  =====  ===========  ====================================
 
 Run 2 used the top RTL as it stood before its first commit (08b51df). From the
@@ -163,7 +165,10 @@ build folder on the scripts of 9f58e63, at 8 threads; every figure came out
 as run 22b's, and its ``signoff`` run passed (section 12 of
 ``runs/port_signoff.rst``). Run 28 is the top on that build's views with the
 timing repair after global route switched on again (f21407c); its tree is
-run 27's, and its global route figures are after that repair.
+run 27's, and its global route figures are after that repair. Run 29 starts
+from run 28's tree with the shift-mode and tie-cell steps of 86f45de before
+its global route, and the repair on the routed database switched on at the
+top (section 14 of ``runs/top_route.rst``).
 
 ``runs/signoff.csv`` holds the main figures of the partition's ``signoff``
 run of run 22b. It is written by ``signoff run signoff/cdf_port.toml
