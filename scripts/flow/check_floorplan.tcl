@@ -54,6 +54,10 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
         continue
     }
+    # Filler and decap cells fill the rows after routing, and the flow
+    # places no others: a final database counts as placed. On run 28's
+    # final databases they took the partition to 100% and the top to 86.2%.
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
     set cell_area [expr {$cell_area + $area}]
     set box [$inst getBBox]
     if {$legalized} {
