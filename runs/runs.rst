@@ -87,6 +87,8 @@ Run    Level         Commit      Stage        WNS       TNS          Hold     Ov
 28     cdf_top       f21407c     Final, GDS   -35.6     -82.5        -21.4    0         20     16,806       top_route.rst
 29     cdf_top       86f45de     Global       -3.1      -3.1         +2.1     0         n/a    16,835       top_route.rst
                                  route
+29     cdf_top       86f45de     Detailed     n/a       n/a          n/a      0         0      16,835       top_route.rst
+                                 route
 =====  ============  ==========  ===========  ========  ===========  =======  ========  =====  ===========  ====================================
 
 Run 2 used the top RTL as it stood before its first commit (08b51df). From the
