@@ -140,3 +140,15 @@ proc eco_before_repair {} {
     top_port_registers_to_mean core_clk 30.0 60.0
     repair_design -slew_margin 5 -cap_margin 5
 }
+
+# ------------------------------------------------------------------------------
+# Input hold
+# ------------------------------------------------------------------------------
+# The repair's delay chains use HB4xp67, whose 85 ps at SS the broadcast
+# registers' setup cannot take: run 29's repair left bcast_event bits 10,
+# 11, 8, 7 and 9 short of its 5 ps margin by 9.3 to 0.7 ps, with 58 to 80
+# ps of setup. The global route's step puts the smaller HB1xp67 cells there
+# (about 9 ps at FF and 30 ps at SS), as its setup allows.
+proc eco_after_repair {} {
+    global_route_after_repair
+}

@@ -103,10 +103,12 @@ proc top_tie_fanout {} {
 # loads of the last register are not delayed.
 set ::shift_hold_cell    HB4xp67_ASAP7_75t_R
 # HB4xp67_R at a light load, 34 ps in the FF library and 67 ps in the SS
-# library, with the early derate where a cell adds hold and the late one
-# where it takes hold away.
+# library, with the early derate where a cell adds hold. Where a cell takes
+# hold away, the chain on a leg counts as measured: in run 29 ten cells on
+# the register leg took its inputs' hold at SS from +742 ps (the query) to
+# -168 ps (sign-off on the routed database), 91 ps a cell.
 set ::shift_hold_early   {fast 32.0 slow 63.0}
-set ::shift_hold_late    {fast 36.0 slow 71.0}
+set ::shift_hold_late    {fast 40.0 slow 92.0}
 set ::shift_hold_margin  20.0
 
 # The legs, and the outputs and inputs whose hold each one moves
