@@ -22,12 +22,18 @@ proc top_refresh_port_abstract {} {
     set master [[[ord::get_db] findLib cdf_port_abstract_grt] findMaster cdf_port]
     if {$master eq "NULL" || $master eq ""} { error "global route: no cdf_port in $lef" }
     set moved 0
+    set old [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ne "cdf_port" || [$inst getMaster] eq $master} continue
+        dict set old [$inst getMaster] 1
         if {![$inst swapMaster $master]} { error "global route: [$inst getName] kept its old abstract" }
         incr moved
     }
     if {$moved != 8} { error "global route: $moved partitions took the current abstract, not 8" }
+    # The old abstract goes, so that the database holds one cdf_port: with
+    # both in run 29a, sign-off's macros check compared the views' LEF with
+    # the old one and read different obstructions on M5.
+    foreach stale [dict keys $old] { odb::dbMaster_destroy $stale }
     utl::report "Global route: 8 partitions on the abstract of $::env(PORT_VIEWS)/cdf_port.lef ([llength [$master getObstructions]] obstructions)"
 }
 

@@ -68,6 +68,28 @@ if {$mode eq "func"} {
     }
 }
 
+# In shift mode the partition's own shift exceptions are repeated for every
+# copy too: no hold check into a synchronizer's first stage, nor from the
+# elastic buffer entries into head_data, whose scan flops scan_en holds on
+# SI (the partition's shift constraints give the reasons). Without them,
+# flat shift hold on top run 29a read -712.5 ps at the lane buffers' write
+# pointer synchronizers, which the top's own pattern does not reach.
+if {$mode eq "shift"} {
+    foreach partition $partitions {
+        set meta [get_cells -quiet $partition/*meta_q*]
+        if {[llength $meta]} {
+            # No hold check into a synchronizer's first stage in shift
+            set_false_path -hold -to $meta
+        }
+        set entries [get_cells -quiet $partition/*u_buffer.g_entry*entry_q*]
+        set heads [get_cells -quiet $partition/*u_buffer.head_data*]
+        if {[llength $entries] && [llength $heads]} {
+            # Elastic buffer entries into head_data, held on SI in shift
+            set_false_path -hold -from $entries -to $heads
+        }
+    }
+}
+
 # Every driven net must carry parasitics, or the figures rest on none. A
 # driver whose net has no load needs none: the extraction writes no net for
 # it. On top run 28, 4,500 drivers were listed, and those read were all of
