@@ -89,6 +89,9 @@ Run    Level         Commit      Stage        WNS       TNS          Hold     Ov
                                  route
 29     cdf_top       86f45de     Detailed     n/a       n/a          n/a      0         0      16,835       top_route.rst
                                  route
+29     cdf_top       836ae6e     Repair       n/a       n/a          n/a      0         n/a    n/a          top_route.rst
+                                 (stopped)
+29a    cdf_top       aa94bda     Final, GDS   -13.1     -28.2        -7.2     0         0      16,835       top_route.rst
 =====  ============  ==========  ===========  ========  ===========  =======  ========  =====  ===========  ====================================
 
 Run 2 used the top RTL as it stood before its first commit (08b51df). From the
@@ -170,7 +173,10 @@ timing repair after global route switched on again (f21407c); its tree is
 run 27's, and its global route figures are after that repair. Run 29 starts
 from run 28's tree with the shift-mode and tie-cell steps of 86f45de before
 its global route, and the repair on the routed database switched on at the
-top (section 14 of ``runs/top_route.rst``).
+top (section 14 of ``runs/top_route.rst``). Its repair on the routed
+database was stopped in its router's first pass; run 29a is its detailed
+route taken through the final stage (with the port net names of aa94bda)
+and the GDS merge without that repair, in a folder of its own.
 
 ``runs/signoff.csv`` holds the main figures of the partition's ``signoff``
 run of run 22b. It is written by ``signoff run signoff/cdf_port.toml

@@ -12,30 +12,31 @@ the lookup, switch and merge datapath and its 16 SRAM macros.
 
 ![Routed cdf_port, run 22b](runs/cdf_port_routed.png)
 
-![Routed cdf_top, run 28 (20 M5 markers left)](runs/cdf_top_routed.png)
+![Routed cdf_top, run 29a (final database without the routed repair)](runs/cdf_top_routed.png)
 
 ## Status
 
 The partition `cdf_port` is signed off: `signoff run
 signoff/cdf_port.toml` printed SIGNOFF PASS on run 22b, on the outline
 that follows from its routed area at 58% and 1:1.5 (66.258 x 99.360 um
-core), and again, with 27 checks, when the partition was rebuilt from its
-RTL in an empty build folder on 9f58e63 (every figure as run 22b's). The
-top `cdf_top` is not signed off. On a 150 um band and the signed-off
-partition's views (run 28) its tree meets setup (+0.2 ps) and reads hold
--29.7 ps over 12 endpoints; its global route ends without overflow after 9
-extra iterations, and the timing repair after it, switched on again,
-leaves setup at +0.1 ps and hold at -17.6 ps over 4 broadcast capture
-registers. Its detailed route ended with 20 end-of-line markers on M5 at
-partition pins, and its final database and GDS exist; with the flow's
-extraction it reads setup -35.6 ps over 8 endpoints and hold -21.4 ps over
-110. On run 28's global-route netlist the top passes the command's
-`equiv`, `rtl`, `structure` and `crossings` checks (`--only` runs); it has
-no views or whole `signoff` run. The RTL is frozen
-(`runs/rtl_freeze.rst`). The figures come from the runs and commits named
-in the table; `runs/runs.rst` lists every run. CI (`make ci`) passed on
-clean clones of df334a3 and 739bffe with an empty HOME (6 passed, 0
-failed, about 28 minutes each).
+core), again with 27 checks when the partition was rebuilt from its RTL in
+an empty build folder on 9f58e63, and once more on that build on e3485ed.
+The top `cdf_top` is not signed off. Top run 29 (scripts of 86f45de) took
+run 28's tree through a global route with shift-mode delay on the register
+and transmit trees' scan legs and at the chain ends, one tie cell a load,
+and the partition abstract cut back by the end-of-line keep-out: no
+overflow, setup -3.1 ps, hold +2.1 ps. Its detailed route ended with no
+violation after 8 passes. Its repair on the routed database was stopped
+before its route ended, and run 29a is the detailed route taken straight to
+the final database, GDS and views. With the command's own extraction, run
+29a reads setup -13.1 ps (6 endpoints) and hold -7.2 ps at FF (123) in the
+functional mode, and hold -168 ps at the register port's inputs (SS) and
+-33.5 ps at the broadcast inputs (FF) in shift mode; `lvs` (n-wells in the
+partitions that reach no tap), `ir` (2.14% against 2%) and `macros` (an
+old abstract left in the database) fail too. The figures come from the runs
+and commits named in the table; `runs/runs.rst` lists every run, and
+`runs/top_route.rst` section 14 records run 29. CI (`make ci`) passed on
+clean clones of df334a3, 739bffe and eb05aa0 with an empty HOME.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -50,9 +51,10 @@ failed, about 28 minutes each).
 | `cdf_top` own cells | about 18,000, limit 54,000 synthesized | 74,168 without buffers and ties: **missed**, pending row | `signoff --only size`, top run 28's synthesis |
 | Partition timing, routed | met at every corner and mode | met: setup +15.0 ps (SS), hold +9.6 ps in func and +4.3 ps in shift (FF) | run 22b sign-off |
 | Top timing after the tree | met | setup +0.2 ps, hold -29.7 ps (12 endpoints): **missed** | top runs 27 and 28 |
-| Top routed timing | met | setup -35.6 ps (8 endpoints), hold -21.4 ps (110 endpoints), flow's extraction: **missed** | top run 28 |
-| Top global route | no overflow, timing met | 0 overflow after 9 extra iterations; setup -77.9 ps before repair and +0.1 ps after it, hold -17.6 ps over 4 endpoints: **missed** (hold) | top run 28 |
-| Top netlist against its RTL | proved equal | `equiv` and `rtl` passed on the global-route netlist (functional mode, `scan_en` at 0) | `signoff --only`, run 28 |
+| Top routed timing | met | functional setup -13.1 ps (6 endpoints), hold -7.2 ps (123, FF); shift hold -168 ps (63, SS) and -33.5 ps (135, FF): **missed** | `signoff`, top run 29a (no routed repair) |
+| Top global route | no overflow, timing met | 0 overflow after 10 extra iterations; setup -3.1 ps (1 endpoint), hold +2.1 ps after repair: **missed** (setup) | top run 29 |
+| Top detailed route | no violation | 0 after 8 passes (2 h 3 min at 12 threads) | top run 29 |
+| Top netlist against its RTL | proved equal | `equiv` passed on the final netlist (functional mode, `scan_en` at 0) | `signoff`, top run 29a |
 | Partition utilization | 58%, 1:1.5 | 58.5% routed on the outline 66.258 x 99.360 um that the routed area of run 19 (3,818.6 um2) gives | runs 19 and 22b |
 | Top channels | at most 12 um | 10.422 um (partitions on the 0.432 um grid) | top run 26's floorplan |
 | SLVT share | at most 32% | partition 0%, top 11.9%, chip 5.1% (placed) | `make slvt-share`, 6327866 |
@@ -61,12 +63,12 @@ failed, about 28 minutes each).
 | Link clock insertion and skew | 350 ps and 80 ps | partition receive registers at a mean of 290 and 281 ps, transmit 129 ps (slow, run 16 sign-off), top share not measured | run 16 sign-off |
 | Gray bus datapath and spread | 800 ps, 250 ps | 455.9 ps, 51.3 ps (placed, ideal clocks) | `make gray-bus`, 6327866 |
 | Idle power over full load | at most 15% | routed partition 45.1% (1.216 of 2.698 mW, clock 0.700 mW in idle); top not measured routed: **missed** | `scripts/power/power.py` on run 19 |
-| Static IR drop | 1% partition, 2% top | partition 0.26% with ideal supplies at its M6 pins | run 22b sign-off |
-| DRC and LVS | clean | partition clean (LVS by the command's trace, as asap7 has no deck) | run 22b sign-off |
+| Static IR drop | 1% partition, 2% top | partition 0.26% with ideal supplies at its M6 pins; top 2.14% (VDD) and 2.14% (VSS) at a merge RAM: **missed** | run 22b sign-off; top run 29a |
+| DRC and LVS | clean | partition clean (LVS by the command's trace, as asap7 has no deck); top LVS: 1,472 n-well pieces in the partitions reach no tap: **missed**; top DRC: see the open list | run 22b sign-off; top run 29a |
 | No unknown after reset (four-state) | no unknown control output | none; the four sequencer bits that stayed unknown resolve to 0 over their cones | `make fourstate`, eb64b84 |
 | Scan chains shift | every chain | 4 partition chains and 44 top chains shift back with every functional input random each cycle | `scan_shift.py` on partition run 19 and top run 19's tree |
-| Electrical limits | Liberty's and the SDC's | partition met | run 22b sign-off |
-| Sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, 27 checks; top not run whole | run 22b, rebuilt on 9f58e63 |
+| Electrical limits | Liberty's and the SDC's | partition met; top met | run 22b sign-off; top run 29a |
+| Sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, 27 checks; top: every check run on top run 29a in two `--only` runs, misses in slack, lvs, ir, macros and size | run 22b, rebuilt on 9f58e63; top run 29a |
 
 Closed: the specification, interface and review table; the full RTL of both
 levels, now frozen; the bench of twelve runs with the protocol model
@@ -76,60 +78,62 @@ floorplan, scan and placement of both levels; the partition's clock tree,
 routing, GDS and views on the outline of the frozen RTL, signed off (run
 22b); the four-state reset run; the shift simulation through every chain
 at both levels with random functional inputs, which stands as the
-assertion behind the shift false paths into the synchronizer first stages
-and `head_data`; the top's floorplan with its partitions on the routing
-grid and a 150 um band, its tree and its global route without overflow
-and with setup met (run 28); the top's sign-off configuration for scan,
-unread inputs and crossings; the project's own sign-off scripts, each seen to fail on a bad
-input (`make signoff-selftest`, `make fourstate-selftest`).
+assertion behind the shift false paths into the synchronizer first stages,
+`head_data` and the register bridge's crossing registers; the top's
+floorplan with its partitions on the routing grid and a 150 um band, its
+tree, its global route without overflow, its detailed route without
+violation, its GDS and views (run 29a); the top's electrical limits,
+crossings, structure, equivalence in the functional mode and placement
+(`signoff`, run 29a); the top's sign-off configuration for scan, unread
+inputs and crossings; the project's own sign-off scripts, each seen to fail
+on a bad input (`make signoff-selftest`, `make fourstate-selftest`).
 
 Open:
-- Top detailed route: run 28's ended after its 64 passes (2 hours 36
-  minutes at 14 threads) with 20 markers, all end-of-line keep-outs on M5
-  where top nets reach pins on the upper edge of the lower, mirrored row of
-  partitions (`runs/top_route.rst`, section 13.4). Its GDS was written with
-  them. The top has no views or whole `signoff` run yet.
-- Top routed timing (run 28, flow's extraction): setup -35.6 ps over 8
-  endpoints, the worst from a partition's read data across the die to the
-  register after the read-data OR, and hold -21.4 ps over 110 endpoints.
-  The repair stage on the routed database is left out at the top. The
-  command's own timing run (`--only corners,parasitics,slack,clocks,electrical`)
-  read the same functional figures and, in shift mode, hold misses of up to
-  774 ps on the register port's crossing paths and output hold misses on
-  `reg_rdata`, and slews of up to 1.2 ns on 44 set and reset pins
-  (`runs/top_route.rst`, section 13.6).
-- Top hold: run 28's hold repair after global route stopped (RSZ-0064) with
-  four `bcast_event` capture registers at -17.6 to -0.8 ps. A step after
-  that repair (`flow/cdf_top/global_route_hooks.tcl`, e2e3d51) puts delay
-  cells at such registers; it has run only in a query session on run 28's
-  database, not in a top run.
-- Top port registers: the `bcast_event` registers are clocked 78 to 87 ps
-  from the core_clk mean at the two corners in run 28's global route, where
-  the specification allows port registers 41.6 ps. The partition's step
-  that moves late port registers up their branch is not applied at the top.
-- Partition shift hold at FF is +4.3 ps at `cfg_wdata[5]`, less than the 4
-  to 6 ps by which flat timing at the top has read hold inside a block
-  worse; flat timing of the routed top has to confirm it.
+- Top timing (run 29a, `signoff`): functional setup -13.1 ps over 6
+  endpoints (the read-data OR across the die) and hold -7.2 ps over 123 at
+  FF (the lookup into the source queue), which the repair on the routed
+  database was to take; in shift mode, hold -168 ps at the register port's
+  inputs at SS (its tree's scan leg took ten delay cells, about 91 ps each
+  at SS, where the step counted 71) and -33.5 ps at the broadcast inputs at
+  FF. The next run's hooks count the leg's cells as measured and put
+  HB1xp67 cells at input registers after the routed repair (2ff230c); they
+  have not run.
+- Top repair on the routed database: run 29's was stopped while its router
+  ran (4,434 violations at 60% of its first pass, 32 GB), to leave memory for
+  the sign-off runs (`runs/top_route.rst`, section 14.5).
+- Top `lvs`: 1,472 n-well pieces inside the partitions reach no tap at the
+  top, where the partition's own run passes; cause not read.
+- Top `ir`: 2.14% against the top's 2% at a merge RAM of tower 3.
+- Top `macros`: run 29a's database holds the old partition abstract beside
+  the current one; the global route's step now removes it (not yet run).
+- Top `drc`: run alone on run 29a; see `runs/top_route.rst`, section 14.6,
+  for whether it ended.
+- Partition shift hold at FF is +4.3 ps at `cfg_wdata[5]`. Flat timing of
+  run 29a, with the partition's shift exceptions repeated for each copy
+  (`scripts/signoff/flat.tcl`), is in section 14.6.
 - The partition's scan chains are still stitched by location, and its tree
   stage's hold repair still stops at its buffer limit (3,269 cells, most of
   them on scan links). The top's relinking by clock leaf is not applied to
   the signed-off partition.
-- The repair stage on the routed database (`flow/common/eco.tcl`) still
-  has no general repair that converges, and its router pass over a routed
-  partition read 893 violations (M1 and M2 spacing) before it reached 0;
-  the cause was not found.
+- The repair stage on the routed database (`flow/common/eco.tcl`): its
+  router pass over a routed partition read 893 violations (M1 and M2
+  spacing) before it reached 0, and over the routed top 4,434 at 60% of its
+  first pass; the cause was not found.
 - Clock trees: the partition's core tree reaches its registers at a mean of
   364.2 ps (slow, run 22b) against its 240 ps share, and the top's tree puts
   its registers at 782.8 to 840.0 ps (top run 27), so core_clk insertion
   across the hierarchy misses its 600 ps. The balancing buffers ahead of the
   partition's gates run in idle (45.1% idle power).
-- Own sign-off scripts: `make signoff` has not run end to end, since the top
-  is not routed; the flat timing, clock tree, Gray bus and clock slew
-  figures in the table are still from placed databases.
+- Partition utilization: the final-database floorplan check reads 58.5%
+  against 58% (run 22b's routed area on the outline from run 19's).
+- `make signoff` has not run end to end.
 - Top size: 74,168 cells against 54,000 (run 28), from the storage that the
   specification fixes (pending row).
-- The top's `equiv` and `rtl` passes are on run 28's global-route netlist,
-  not on a final one, and only in the functional mode (`scan_en` at 0).
+- The top's `equiv` pass is in the functional mode only (`scan_en` at 0).
+- The top netlist has 892 nets with one pin (RSZ-0104 at its global route),
+  outputs of cells that drive nothing, among them bits of terms that the
+  RTL keeps as mapping boundaries (`(* keep *)`); they have not been
+  counted by kind.
 - The bench does not reach counter bits above about 2^14, and power-only
   clock enables are not observable at the ports; these mutant survivors are
   listed with their reasons in `runs/bench_mutants.rst`.
