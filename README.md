@@ -51,17 +51,17 @@ clean clones of df334a3, 739bffe and eb05aa0 with an empty HOME.
 | `cdf_top` own cells | about 18,000, limit 54,000 synthesized | 74,168 without buffers and ties: **missed**, pending row | `signoff --only size`, top run 28's synthesis |
 | Partition timing, routed | met at every corner and mode | met: setup +15.0 ps (SS), hold +9.6 ps in func and +4.3 ps in shift (FF) | run 22b sign-off |
 | Top timing after the tree | met | setup +0.2 ps, hold -29.7 ps (12 endpoints): **missed** | top runs 27 and 28 |
-| Top routed timing | met | functional setup -13.1 ps (6 endpoints), hold -7.2 ps (123, FF); shift hold -168 ps (63, SS) and -33.5 ps (135, FF): **missed** | `signoff`, top run 29a (no routed repair) |
+| Top routed timing | met | functional setup -13.1 ps (6 endpoints), hold -7.2 ps (123, FF); shift hold -168 ps (63, SS) and -33.5 ps (135, FF): **missed**; flat across the hierarchy setup -28.9 ps, shift hold -328.0 ps | `signoff` and `make flat-timing`, top run 29a (no routed repair) |
 | Top global route | no overflow, timing met | 0 overflow after 10 extra iterations; setup -3.1 ps (1 endpoint), hold +2.1 ps after repair: **missed** (setup) | top run 29 |
 | Top detailed route | no violation | 0 after 8 passes (2 h 3 min at 12 threads) | top run 29 |
-| Top netlist against its RTL | proved equal | `equiv` passed on the final netlist (functional mode, `scan_en` at 0) | `signoff`, top run 29a |
+| Top netlist against its RTL | proved equal | `equiv` and `rtl` passed on the final netlist (functional mode, `scan_en` at 0), `gatesim` passed | `signoff`, top run 29a |
 | Partition utilization | 58%, 1:1.5 | 58.5% routed on the outline 66.258 x 99.360 um that the routed area of run 19 (3,818.6 um2) gives | runs 19 and 22b |
 | Top channels | at most 12 um | 10.422 um (partitions on the 0.432 um grid) | top run 26's floorplan |
-| SLVT share | at most 32% | partition 0%, top 11.9%, chip 5.1% (placed) | `make slvt-share`, 6327866 |
-| core_clk insertion and skew | 600 ps and 100 ps across the hierarchy | partition registers at a mean of 364.2 ps (run 22b, slow), top registers 782.8 to 840.0 ps and partition pins 432.8 to 459.0 ps after the tree (top run 27): **missed** | run 22b sign-off and top run 27 |
+| SLVT share | at most 32% | partition 0%, top 8.0% of its own cells, chip 2.9% (routed) | `make slvt-share`, top run 29a |
+| core_clk insertion and skew | 600 ps and 100 ps across the hierarchy | up to 806.6 ps and 110.2 ps at slow, 609.4 ps and 100.7 ps at typical (flat, extracted): **missed** (pending row) | `make clock-tree`, top run 29a |
 | Port registers near the mean | within 5% of the period | every partition port register within 41.6 ps at every corner (core_clk worst 17.8 ps) | run 22b sign-off |
-| Link clock insertion and skew | 350 ps and 80 ps | partition receive registers at a mean of 290 and 281 ps, transmit 129 ps (slow, run 16 sign-off), top share not measured | run 16 sign-off |
-| Gray bus datapath and spread | 800 ps, 250 ps | 455.9 ps, 51.3 ps (placed, ideal clocks) | `make gray-bus`, 6327866 |
+| Link clock insertion and skew | 350 ps and 80 ps | up to 351.7 ps and 36.0 ps at slow (flat, extracted): **missed** by 1.7 ps of insertion | `make clock-tree`, top run 29a |
+| Gray bus datapath and spread | 800 ps, 250 ps | 172.9 ps, 51.4 ps over all 48 buses (flat, extracted) | `make gray-bus`, top run 29a |
 | Idle power over full load | at most 15% | routed partition 45.1% (1.216 of 2.698 mW, clock 0.700 mW in idle); top not measured routed: **missed** | `scripts/power/power.py` on run 19 |
 | Static IR drop | 1% partition, 2% top | partition 0.26% with ideal supplies at its M6 pins; top 2.14% (VDD) and 2.14% (VSS) at a merge RAM: **missed** | run 22b sign-off; top run 29a |
 | DRC and LVS | clean | partition clean (LVS by the command's trace, as asap7 has no deck); top LVS: 1,472 n-well pieces in the partitions reach no tap: **missed**; top DRC: see the open list | run 22b sign-off; top run 29a |
@@ -83,8 +83,9 @@ assertion behind the shift false paths into the synchronizer first stages,
 floorplan with its partitions on the routing grid and a 150 um band, its
 tree, its global route without overflow, its detailed route without
 violation, its GDS and views (run 29a); the top's electrical limits,
-crossings, structure, equivalence in the functional mode and placement
-(`signoff`, run 29a); the top's sign-off configuration for scan, unread
+parasitics, crossings, structure, equivalence and RTL comparison in the
+functional mode, gate-level simulation, routing, power grid, placement and
+power (`signoff`, run 29a); the top's sign-off configuration for scan, unread
 inputs and crossings; the project's own sign-off scripts, each seen to fail
 on a bad input (`make signoff-selftest`, `make fourstate-selftest`).
 
@@ -129,7 +130,7 @@ Open:
 - `make signoff` has not run end to end.
 - Top size: 74,168 cells against 54,000 (run 28), from the storage that the
   specification fixes (pending row).
-- The top's `equiv` pass is in the functional mode only (`scan_en` at 0).
+- The top's `equiv` and `rtl` passes are in the functional mode only (`scan_en` at 0).
 - The top netlist has 892 nets with one pin (RSZ-0104 at its global route),
   outputs of cells that drive nothing, among them bits of terms that the
   RTL keeps as mapping boundaries (`(* keep *)`); they have not been
