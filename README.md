@@ -55,7 +55,7 @@ clean clones of df334a3, 739bffe and eb05aa0 with an empty HOME.
 | Top global route | no overflow, timing met | 0 overflow after 10 extra iterations; setup -3.1 ps (1 endpoint), hold +2.1 ps after repair: **missed** (setup) | top run 29 |
 | Top detailed route | no violation | 0 after 8 passes (2 h 3 min at 12 threads) | top run 29 |
 | Top netlist against its RTL | proved equal | `equiv` and `rtl` passed on the final netlist (functional mode, `scan_en` at 0), `gatesim` passed | `signoff`, top run 29a |
-| Partition utilization | 58%, 1:1.5 | 58.5% routed on the outline 66.258 x 99.360 um that the routed area of run 19 (3,818.6 um2) gives | runs 19 and 22b |
+| Partition utilization | 58%, 1:1.5 | 58.5% routed on the outline 66.258 x 99.360 um that the routed area of run 19 (3,818.6 um2) gives: **missed** by 0.5 point | `make floorplan-final`; runs 19 and 22b |
 | Top channels | at most 12 um | 10.422 um (partitions on the 0.432 um grid) | top run 26's floorplan |
 | SLVT share | at most 32% | partition 0%, top 8.0% of its own cells, chip 2.9% (routed) | `make slvt-share`, top run 29a |
 | core_clk insertion and skew | 600 ps and 100 ps across the hierarchy | up to 806.6 ps and 110.2 ps at slow, 609.4 ps and 100.7 ps at typical (flat, extracted): **missed** (pending row) | `make clock-tree`, top run 29a |
@@ -66,7 +66,7 @@ clean clones of df334a3, 739bffe and eb05aa0 with an empty HOME.
 | Static IR drop | 1% partition, 2% top | partition 0.26% with ideal supplies at its M6 pins; top 2.14% (VDD) and 2.14% (VSS) at a merge RAM: **missed** | run 22b sign-off; top run 29a |
 | DRC and LVS | clean | partition clean (LVS by the command's trace, as asap7 has no deck); top LVS: 1,472 n-well pieces in the partitions reach no tap: **missed**; top DRC: see the open list | run 22b sign-off; top run 29a |
 | No unknown after reset (four-state) | no unknown control output | none; the four sequencer bits that stayed unknown resolve to 0 over their cones | `make fourstate`, eb64b84 |
-| Scan chains shift | every chain | 4 partition chains and 44 top chains shift back with every functional input random each cycle | `scan_shift.py` on partition run 19 and top run 19's tree |
+| Scan chains shift | every chain | 4 partition chains and 44 top chains shift back with every functional input random each cycle | `make scan-shift` on top run 29a and partition run 22b |
 | Electrical limits | Liberty's and the SDC's | partition met; top met | run 22b sign-off; top run 29a |
 | Sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, 27 checks; top: every check run on top run 29a in two `--only` runs, misses in slack, lvs, ir, macros and size | run 22b, rebuilt on 9f58e63; top run 29a |
 
