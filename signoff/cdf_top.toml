@@ -4,6 +4,12 @@
 include = "signoff/cdf_top.limits.toml"
 design  = "designs/cdf_top.json"
 
+# Every tool's time-out is multiplied by this. At 3, the timing audit of the
+# routed top (every path with the exceptions held back, one session a mode
+# and corner) had not ended after 60 minutes at func SS in the sign-off run
+# on top run 29's detailed route, and clocks ended in an error.
+patience = 8
+
 # The top's and the partition's builds, the flow's own unless -D points
 # elsewhere
 [vars]
