@@ -33,7 +33,10 @@ the final database, GDS and views. With the command's own extraction, run
 functional mode, and hold -168 ps at the register port's inputs (SS) and
 -33.5 ps at the broadcast inputs (FF) in shift mode; `lvs` (n-wells in the
 partitions that reach no tap), `ir` (2.14% against 2%) and `macros` (an
-old abstract left in the database) fail too. The figures come from the runs
+old abstract left in the database) fail too, and `clocks`, `sdc`,
+`constrained` and `exceptions` ended in an error when the timing audit ran
+past its time-out. That run printed SIGNOFF FAIL with 19 checks passed;
+`drc`, run alone, had not ended at this commit. The figures come from the runs
 and commits named in the table; `runs/runs.rst` lists every run, and
 `runs/top_route.rst` section 14 records run 29. CI (`make ci`) passed on
 clean clones of df334a3, 739bffe and eb05aa0 with an empty HOME.
@@ -68,7 +71,7 @@ clean clones of df334a3, 739bffe and eb05aa0 with an empty HOME.
 | No unknown after reset (four-state) | no unknown control output | none; the four sequencer bits that stayed unknown resolve to 0 over their cones | `make fourstate`, eb64b84 |
 | Scan chains shift | every chain | 4 partition chains and 44 top chains shift back with every functional input random each cycle | `make scan-shift` on top run 29a and partition run 22b |
 | Electrical limits | Liberty's and the SDC's | partition met; top met | run 22b sign-off; top run 29a |
-| Sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, 27 checks; top: every check run on top run 29a in two `--only` runs, misses in slack, lvs, ir, macros and size | run 22b, rebuilt on 9f58e63; top run 29a |
+| Sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, 27 checks; top: SIGNOFF FAIL on run 29a, 19 checks passed, misses in slack, lvs, ir, macros, size, record, and four timing-audit checks ended in an error; drc not ended | run 22b, rebuilt on 9f58e63; top run 29a |
 
 Closed: the specification, interface and review table; the full RTL of both
 levels, now frozen; the bench of twelve runs with the protocol model
@@ -107,8 +110,11 @@ Open:
 - Top `ir`: 2.14% against the top's 2% at a merge RAM of tower 3.
 - Top `macros`: run 29a's database holds the old partition abstract beside
   the current one; the global route's step now removes it (not yet run).
-- Top `drc`: run alone on run 29a; see `runs/top_route.rst`, section 14.6,
-  for whether it ended.
+- Top `drc`: run alone on run 29a, it had not ended after 90 minutes.
+- Top `clocks`, `sdc`, `constrained`, `exceptions`: the timing audit of the
+  routed top ran past its 60-minute time-out at func SS on both runs that
+  included it; `patience` is now 8. The top has no row in
+  `runs/signoff.csv` yet (`record`).
 - Partition shift hold at FF is +4.3 ps at `cfg_wdata[5]`. Flat timing of
   run 29a, with the partition's shift exceptions repeated for each copy
   (`scripts/signoff/flat.tcl`), is in section 14.6.
