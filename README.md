@@ -39,7 +39,7 @@ past its time-out. That run printed SIGNOFF FAIL with 19 checks passed;
 `drc`, run alone, had not ended at this commit. The figures come from the runs
 and commits named in the table; `runs/runs.rst` lists every run, and
 `runs/top_route.rst` section 14 records run 29. CI (`make ci`) passed on
-clean clones of df334a3, 739bffe and eb05aa0 with an empty HOME.
+clean clones of df334a3, 739bffe, eb05aa0 and eca8b4f with an empty HOME.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
