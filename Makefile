@@ -177,7 +177,7 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.hash
 	$(call synthesize,cdf_top)
 
 $(TOP)/2_floorplan.hash: $(TOP)/1_synth.v $(PORT_VIEW_DIR)/cdf_port.lef FORCE
-	$(call input_hash,$(TOP)/1_synth.v $(wildcard $(PORT_VIEW_DIR)/*) flow/cdf_top/config.mk flow/cdf_top/floorplan.tcl flow/cdf_top/pins.tcl flow/cdf_top/pdn.tcl $(COMMON_TCL) $(TOP_SDC),)
+	$(call input_hash,$(TOP)/1_synth.v $(wildcard $(PORT_VIEW_DIR)/*) flow/cdf_top/config.mk flow/cdf_top/floorplan.tcl flow/cdf_top/pins.tcl flow/cdf_top/pdn.tcl flow/cdf_top/ram_straps.tcl $(COMMON_TCL) $(TOP_SDC),)
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.hash
 	$(call stage,cdf_top,flow/cdf_top/floorplan.tcl,2_floorplan)
 
@@ -193,7 +193,7 @@ top-place-repair: $(TOP)/3_place.odb
 # The partition's views come from PORT_VIEW_DIR and its GDS from beside it.
 # A snapshot of both, kept in the partition's folder layout, lets a new
 # partition run restart the top only when it is taken over.
-$(eval $(call backend_rules,cdf_top,$(TOP_SDC) $(wildcard $(PORT_VIEW_DIR)/*)))
+$(eval $(call backend_rules,cdf_top,$(TOP_SDC) $(wildcard $(PORT_VIEW_DIR)/*) flow/cdf_top/ram_straps.tcl))
 $(TOP)/6_final.gds: $(wildcard $(PORT_VIEW_DIR)/../6_final.gds)
 
 # Hand-off views of the top, one corner a session as for the partition

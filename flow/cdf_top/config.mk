@@ -40,6 +40,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 831.7
 export ADDER_MAP_FILE        :=
 export SYNTH_ARGS             = -noabc
 
+# The partition's tap master, not the platform's LVT one for the top's
+# first threshold: sign-off's wells check knows a tap by the masters of the
+# top's own database, and with the LVT one it read every n-well row inside
+# the partitions as reaching no tap (sign-off run on top run 29a).
+export TAP_CELL_NAME          = TAPCELL_ASAP7_75t_R
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------

@@ -1,10 +1,13 @@
 # ==============================================================================
-# global_route_hooks.tcl  Partition abstract, tie cells, chain and input hold
+# global_route_hooks.tcl  Partition abstract, taps, RAM straps, tie cells,
+#                         chain and input hold
 # ==============================================================================
 # Before the route: the partitions take the abstract of the current views,
-# every constant load gets a tie cell of its own, and the chain links that
-# shift mode reads short of hold get delay cells. After the repair: delay
-# at registers that capture input ports.
+# the taps take the partition's master, the RAMs get further supply straps
+# where the grid was built without them, every constant load gets a tie
+# cell of its own, and the chain links that shift mode reads short of hold
+# get delay cells. After the repair: delay at registers that capture input
+# ports.
 
 # ------------------------------------------------------------------------------
 # Partition abstract
@@ -306,8 +309,45 @@ proc shift_port_cell {bterm} {
     return [get_pins [$inst getName]/A]
 }
 
+# ------------------------------------------------------------------------------
+# Tap cells
+# ------------------------------------------------------------------------------
+# The partition's rows carry RVT tap cells and the top's carried LVT ones,
+# the platform's default for the top's first threshold. Sign-off's wells
+# check knows a tap by the masters that the top's database holds, so in the
+# sign-off run on top run 29a every one of the partitions' 184 n-well rows,
+# 1,472 in all, read as reaching no tap, where the partition's own run
+# passes. The top's taps take the partition's master: the two differ only
+# in the threshold implant and neither holds a transistor. The floorplan
+# now places that master (TAP_CELL_NAME in config.mk); this swap serves
+# databases from before.
+proc top_tap_flavor {} {
+    set want $::env(TAP_CELL_NAME)
+    set master [[ord::get_db] findMaster $want]
+    if {$master eq "NULL" || $master eq ""} { error "global route: no tap master $want" }
+    set swapped 0
+    set taps 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![string match TAPCELL_ASAP7_75t_* $name]} continue
+        incr taps
+        if {$name eq $want} continue
+        if {![$inst swapMaster $master]} { error "global route: [$inst getName] kept $name" }
+        incr swapped
+    }
+    if {$taps == 0} { error "global route: no tap cells" }
+    utl::report "Global route: $swapped of $taps tap cells moved to $want"
+}
+
+# ------------------------------------------------------------------------------
+# RAM straps
+# ------------------------------------------------------------------------------
+source $::env(FLOW_DIR)/cdf_top/ram_straps.tcl
+
 proc global_route_before {} {
     top_refresh_port_abstract
+    top_tap_flavor
+    top_ram_straps
     top_tie_fanout
     shift_hold
     detailed_placement

@@ -45,8 +45,13 @@ add_pdn_connect -grid partitions -layers {M7 M8}
 # ------------------------------------------------------------------------------
 # RAMs
 # ------------------------------------------------------------------------------
-# The core grid's M5 straps cross each RAM's M4 supply rails.
+# The core grid's M5 straps cross each RAM's M4 supply rails, and
+# ram_straps.tcl adds two more pairs over each after pdngen.
 define_pdn_grid -name rams -macro -cells {fakeram7_256x32 fakeregfile_128x64} -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid rams -layers {M4 M5}
 
 pdngen
+
+# Further M5 straps over the RAMs, whose rails one strap pair fed
+source $::env(FLOW_DIR)/cdf_top/ram_straps.tcl
+top_ram_straps
