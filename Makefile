@@ -177,7 +177,7 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.hash
 	$(call synthesize,cdf_top)
 
 $(TOP)/2_floorplan.hash: $(TOP)/1_synth.v $(PORT_VIEW_DIR)/cdf_port.lef FORCE
-	$(call input_hash,$(TOP)/1_synth.v $(wildcard $(PORT_VIEW_DIR)/*) flow/cdf_top/config.mk flow/cdf_top/floorplan.tcl flow/cdf_top/pins.tcl flow/cdf_top/pdn.tcl flow/cdf_top/ram_straps.tcl $(COMMON_TCL) $(TOP_SDC),)
+	$(call input_hash,$(TOP)/1_synth.v $(wildcard $(PORT_VIEW_DIR)/*) flow/cdf_top/config.mk flow/cdf_top/floorplan.tcl flow/cdf_top/pins.tcl flow/cdf_top/pdn.tcl flow/cdf_top/ram_straps.tcl flow/cdf_top/clock_mux.tcl $(COMMON_TCL) $(TOP_SDC),)
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.hash
 	$(call stage,cdf_top,flow/cdf_top/floorplan.tcl,2_floorplan)
 

@@ -213,6 +213,16 @@ foreach obstruction $pdn_keepouts { odb::dbObstruction_destroy $obstruction }
 source $::env(FLOW_DIR)/cdf_top/pins.tcl
 
 # ------------------------------------------------------------------------------
+# Core clock mux
+# ------------------------------------------------------------------------------
+# The mux stands at the core_clk pin, at the first site of the row that the
+# pin's centre lies on, fixed before placement. Placement left it free until
+# run 29a, which put it 72 um south of the pin, between core_clk and
+# scan_clk's old place at the band's lower edge.
+source $::env(FLOW_DIR)/cdf_top/clock_mux.tcl
+top_place_core_mux
+
+# ------------------------------------------------------------------------------
 # Routing over the partitions
 # ------------------------------------------------------------------------------
 # The partitions route up to M6. M1 to M5 are blocked over them, and M5

@@ -101,7 +101,12 @@ place_side west [expr {$centre + 2}] [expr {$upper - 4}] [port_bits bcast_data]
 
 set scan_pins [list scan_clk scan_mode scan_en]
 foreach scan_in [port_bits scan_in] scan_out [port_bits scan_out] { lappend scan_pins $scan_in $scan_out }
-place_side east [expr {$lower + 2}] [expr {$centre - 1}] $scan_pins
+# scan_clk last, at the band's centre line, from where it crosses the band
+# to the core clock's mux at the west pin. First, at the band's lower edge,
+# it reached the mux in run 29a through four buffers along the die's south
+# edge, 235 ps at FF, which the 5% derates count in full against the input
+# ports' hold in shift (runs/top_route.rst, section 15.1).
+place_side east [expr {$lower + 2}] [expr {$centre - 1}] [lreverse $scan_pins]
 place_side east [expr {$centre + 1}] [expr {$upper - 2}] \
     [concat reg_clk reg_rst_n reg_req reg_we [port_bits reg_addr] [port_bits reg_wdata] reg_ack [port_bits reg_rdata]]
 
