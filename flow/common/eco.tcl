@@ -9,9 +9,82 @@
 # to 2.4 um under their wires, and the router ended its first pass with
 # 770,139 violations.
 #
+# The stage runs in three sessions of its own, each this script run again
+# with one variable set: extraction (ECO_EXTRACT), repair (ECO_REPAIRING),
+# which writes 5_3_eco_repaired.odb with the global route's guides, and
+# detailed route (ECO_ROUTE), which writes 5_3_eco.odb. The repair session
+# holds the timing graph and two corners of extracted parasitics, and its
+# router, in run 29's first version of this stage, which routed in the same
+# session, reached 32 GB at the top; the detailed route alone took 22 GB
+# there.
+#
 # Hook points (flow/<level>/eco_hooks.tcl): eco_before_repair, eco_after_repair.
 source $::env(FLOW_DIR)/common/stage.tcl
 stage_hooks eco
+set stage_dir $::env(STAGE_DIR)
+set spef      $stage_dir/5_3_eco_routed.spef
+set repaired  $stage_dir/5_3_eco_repaired.odb
+
+# ------------------------------------------------------------------------------
+# Detailed route, in a session of its own
+# ------------------------------------------------------------------------------
+proc eco_detailed_route {block reports} {
+    # The router can stop on a pin without an access point (DRT-1231) on a
+    # net that repair did not touch, after the first pass over the die: in
+    # the first trial, the SE pin of a transmit FIFO row register beside new
+    # hold buffers. That net loses its wires too, and the router runs again.
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {detailed_route \
+                -output_drc      $reports/5_3_eco_drc.rpt \
+                -droute_end_iter 64 \
+                -verbose         1} message]} break
+        # The error's text names only its number: the pin is read from the
+        # stage's log.
+        set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_3_eco"}]
+        after 2000
+        set text ""
+        catch {
+            set handle [open $::env(LOG_DIR)/$stem.log]
+            set text [read $handle]
+            close $handle
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+        if {$attempt >= 5 || ![string match *DRT-1231* $message] || ![llength $pins]} {
+            error "eco: detailed route stopped: $message"
+        }
+        # Every pin that the log names so far, since one pass can stop on
+        # several
+        foreach {match pin_name} $pins {
+            set iterm [$block findITerm $pin_name]
+            if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $pin_name]] }
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net found at $pin_name: $message" }
+            set net [$iterm getNet]
+            set wire [$net getWire]
+            if {$wire eq "NULL"} continue
+            odb::dbWire_destroy $wire
+            utl::report "ECO: [$net getName] loses its wires after DRT-1231 at $pin_name, attempt $attempt"
+        }
+    }
+}
+
+if {[info exists ::env(ECO_ROUTE)]} {
+    read_db $repaired
+    set_thread_count $::env(NUM_CORES)
+    set block   [ord::get_db_block]
+    set reports $stage_dir/reports
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    if {[design_is_routed]} {
+        utl::report "ECO: every net keeps its wires; no detailed route"
+    } else {
+        if {![grt::have_routes]} { error "eco: 5_3_eco_repaired.odb holds no global routes" }
+        eco_detailed_route $block $reports
+        check_antennas -report_file $reports/5_3_eco_antennas.txt
+    }
+    if {![design_is_routed]} { error "eco: nets are left unrouted" }
+    stage_write 5_3_eco
+    exit
+}
 
 # ------------------------------------------------------------------------------
 # Extraction, in a session of its own
@@ -20,8 +93,6 @@ stage_hooks eco
 # so it runs on its own copy of the database: after it in the same session,
 # the router read 301,566 violations in the first third of its first pass.
 # The script runs itself again for that, with ECO_EXTRACT set.
-set stage_dir $::env(STAGE_DIR)
-set spef      $stage_dir/5_3_eco_routed.spef
 if {[info exists ::env(ECO_EXTRACT)]} {
     stage_read_libraries
     read_db $stage_dir/5_2_route.odb
@@ -42,11 +113,21 @@ if {!$::env(ECO_REPAIR) && !$eco_edits} {
     stage_write 5_3_eco
     exit
 }
-file delete $spef
-set ::env(ECO_EXTRACT) 1
-exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
-unset ::env(ECO_EXTRACT)
-if {![file exists $spef]} { error "eco: extraction wrote no $spef" }
+
+# ------------------------------------------------------------------------------
+# The three sessions
+# ------------------------------------------------------------------------------
+if {![info exists ::env(ECO_REPAIRING)]} {
+    file delete $spef $repaired $stage_dir/5_3_eco.odb
+    foreach {step output} [list ECO_EXTRACT $spef ECO_REPAIRING $repaired ECO_ROUTE $stage_dir/5_3_eco.odb] {
+        set ::env($step) 1
+        exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
+        unset ::env($step)
+        if {![file exists $output]} { error "eco: the session $step wrote no $output" }
+    }
+    file delete $repaired
+    exit
+}
 
 # ------------------------------------------------------------------------------
 # Design and extracted parasitics
@@ -196,51 +277,9 @@ foreach net [$block getNets] {
 }
 utl::report "ECO: [dict size $changed_insts] cells new or resized, [llength $touched] nets routed again"
 
-if {[llength $touched]} {
-    global_route -end_incremental
-    # The router can stop on a pin without an access point (DRT-1231) on a
-    # net that repair did not touch, after the first pass over the die: in
-    # the first trial, the SE pin of a transmit FIFO row register beside new
-    # hold buffers. That net loses its wires too, and the router runs again.
-    for {set attempt 1} {1} {incr attempt} {
-        if {![catch {detailed_route \
-                -output_drc      $reports/5_3_eco_drc.rpt \
-                -droute_end_iter 64 \
-                -verbose         1} message]} break
-        # The error's text names only its number: the pin is read from the
-        # stage's log.
-        set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_3_eco"}]
-        after 2000
-        set text ""
-        catch {
-            set handle [open $::env(LOG_DIR)/$stem.log]
-            set text [read $handle]
-            close $handle
-        }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-        if {$attempt >= 5 || ![string match *DRT-1231* $message] || ![llength $pins]} {
-            error "eco: detailed route stopped: $message"
-        }
-        # Every pin that the log names so far, since one pass can stop on
-        # several
-        foreach {match pin_name} $pins {
-            set iterm [$block findITerm $pin_name]
-            if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $pin_name]] }
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net found at $pin_name: $message" }
-            set net [$iterm getNet]
-            set wire [$net getWire]
-            if {$wire eq "NULL"} continue
-            odb::dbWire_destroy $wire
-            utl::report "ECO: [$net getName] loses its wires after DRT-1231 at $pin_name, attempt $attempt"
-        }
-    }
-    check_antennas -report_file $reports/5_3_eco_antennas.txt
-} else {
-    global_route -end_incremental
-}
-if {![design_is_routed]} { error "eco: nets are left unrouted" }
 
-# ------------------------------------------------------------------------------
-# Outputs
-# ------------------------------------------------------------------------------
-stage_write 5_3_eco
+# The incremental global route guides the nets that lost their wires, and
+# the database keeps its guides for the detailed route's session.
+global_route -end_incremental
+write_db $repaired
+exit
