@@ -92,6 +92,13 @@ Run    Level         Commit      Stage        WNS       TNS          Hold     Ov
 29     cdf_top       836ae6e     Repair       n/a       n/a          n/a      0         n/a    n/a          top_route.rst
                                  (stopped)
 29a    cdf_top       aa94bda     Final, GDS   -13.1     -28.2        -7.2     0         0      16,835       top_route.rst
+30     cdf_top       85e6968     Global       -2.0      -2.0         +1.6     0         n/a    16,844       top_route.rst
+                                 route
+30     cdf_top       85e6968     Detailed     n/a       n/a          n/a      0         0      16,844       top_route.rst
+                                 route
+30     cdf_top       80540aa     Repair       +0.8      0            +0.1     0         n/a    n/a          top_route.rst
+                                 (stopped)
+30a    cdf_top       80540aa     Final, GDS   -12.8     -31.1        -6.1     0         0      16,844       top_route.rst
 =====  ============  ==========  ===========  ========  ===========  =======  ========  =====  ===========  ====================================
 
 Run 2 used the top RTL as it stood before its first commit (08b51df). From the
@@ -176,7 +183,13 @@ its global route, and the repair on the routed database switched on at the
 top (section 14 of ``runs/top_route.rst``). Its repair on the routed
 database was stopped in its router's first pass; run 29a is its detailed
 route taken through the final stage (with the port net names of aa94bda)
-and the GDS merge without that repair, in a folder of its own.
+and the GDS merge without that repair, in a folder of its own. Run 30
+starts from the same tree with the partition's tap master and further RAM
+straps taken in at its global route (85e6968, section 15 of
+``runs/top_route.rst``). Its repair row gives the repair session's own
+timing after repair, before the route session, which was stopped in its
+second pass; run 30a is its detailed route taken through the final stage
+and GDS without the repair.
 
 ``runs/signoff.csv`` holds the main figures of the partition's ``signoff``
 run of run 22b. It is written by ``signoff run signoff/cdf_port.toml
