@@ -12,7 +12,7 @@ the lookup, switch and merge datapath and its 16 SRAM macros.
 
 ![Routed cdf_port, run 22b](runs/cdf_port_routed.png)
 
-![Routed cdf_top, run 29a (final database without the routed repair)](runs/cdf_top_routed.png)
+![Routed cdf_top, run 30a (final database without the routed repair)](runs/cdf_top_routed.png)
 
 ## Status
 
@@ -21,25 +21,27 @@ signoff/cdf_port.toml` printed SIGNOFF PASS on run 22b, on the outline
 that follows from its routed area at 58% and 1:1.5 (66.258 x 99.360 um
 core), again with 27 checks when the partition was rebuilt from its RTL in
 an empty build folder on 9f58e63, and once more on that build on e3485ed.
-The top `cdf_top` is not signed off. Top run 29 (scripts of 86f45de) took
-run 28's tree through a global route with shift-mode delay on the register
-and transmit trees' scan legs and at the chain ends, one tie cell a load,
-and the partition abstract cut back by the end-of-line keep-out: no
-overflow, setup -3.1 ps, hold +2.1 ps. Its detailed route ended with no
-violation after 8 passes. Its repair on the routed database was stopped
-before its route ended, and run 29a is the detailed route taken straight to
-the final database, GDS and views. With the command's own extraction, run
-29a reads setup -13.1 ps (6 endpoints) and hold -7.2 ps at FF (123) in the
-functional mode, and hold -168 ps at the register port's inputs (SS) and
--33.5 ps at the broadcast inputs (FF) in shift mode; `lvs` (n-wells in the
-partitions that reach no tap), `ir` (2.14% against 2%) and `macros` (an
-old abstract left in the database) fail too, and `clocks`, `sdc`,
-`constrained` and `exceptions` ended in an error when the timing audit ran
-past its time-out. That run printed SIGNOFF FAIL with 19 checks passed;
-`drc`, run alone, had not ended at this commit. The figures come from the runs
-and commits named in the table; `runs/runs.rst` lists every run, and
-`runs/top_route.rst` section 14 records run 29. CI (`make ci`) passed on
-clean clones of df334a3, 739bffe, eb05aa0 and eca8b4f with an empty HOME.
+The top `cdf_top` is not signed off. Top run 30 (scripts of 85e6968)
+took run 29's tree through a global route in which the top's taps take
+the partition's tap master and each RAM gets two more M5 strap pairs: no
+overflow, setup -2.0 ps, hold +1.6 ps. Its detailed route ended with no
+violation after 8 passes. Its repair on the routed database, now in three
+sessions (80540aa), took setup to +0.8 ps and hold to +0.1 ps in its own
+timing; its route session was stopped in its second pass before this
+commit. Run 30a is run 30's detailed route taken to the final database and
+GDS without that repair. With the command's own extraction it reads
+functional setup -12.8 ps (3 endpoints) and hold -6.1 ps at FF (55), and
+in shift mode hold -28.5 ps at the broadcast inputs (FF); the register
+port's inputs, -168 ps on run 29a, now meet. `lvs`, `ir` (1.53% against
+2.14% on run 29a) and `macros` pass on run 30a. A whole sign-off run on
+run 29a was ended by the kernel for memory before its verdict, so the top
+still has no row in `runs/signoff.csv`, and `clocks`, `sdc`,
+`constrained` and `exceptions` have no verdict on a routed top; on run
+29a, with patience 8, the func SS timing audit finished in 78 minutes. The
+figures come from the runs and commits named in the table;
+`runs/runs.rst` lists every run, and `runs/top_route.rst` sections 14
+and 15 record runs 29 and 30. CI (`make ci`) passed on clean clones of
+df334a3, 739bffe, eb05aa0 and eca8b4f with an empty HOME.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -54,9 +56,9 @@ clean clones of df334a3, 739bffe, eb05aa0 and eca8b4f with an empty HOME.
 | `cdf_top` own cells | about 18,000, limit 54,000 synthesized | 74,168 without buffers and ties: **missed**, pending row | `signoff --only size`, top run 28's synthesis |
 | Partition timing, routed | met at every corner and mode | met: setup +15.0 ps (SS), hold +9.6 ps in func and +4.3 ps in shift (FF) | run 22b sign-off |
 | Top timing after the tree | met | setup +0.2 ps, hold -29.7 ps (12 endpoints): **missed** | top runs 27 and 28 |
-| Top routed timing | met | functional setup -13.1 ps (6 endpoints), hold -7.2 ps (123, FF); shift hold -168 ps (63, SS) and -33.5 ps (135, FF): **missed**; flat across the hierarchy setup -28.9 ps, shift hold -328.0 ps | `signoff` and `make flat-timing`, top run 29a (no routed repair) |
-| Top global route | no overflow, timing met | 0 overflow after 10 extra iterations; setup -3.1 ps (1 endpoint), hold +2.1 ps after repair: **missed** (setup) | top run 29 |
-| Top detailed route | no violation | 0 after 8 passes (2 h 3 min at 12 threads) | top run 29 |
+| Top routed timing | met | functional setup -12.8 ps (3 endpoints), hold -6.1 ps (55, FF); shift hold -7.0 ps (2, SS), -21.7 ps (13, TT) and -28.5 ps (68, FF) at the broadcast inputs: **missed**; flat across the hierarchy on run 29a setup -28.9 ps, shift hold -328.0 ps | `signoff --only slack`, top run 30a (no routed repair); `make flat-timing`, top run 29a |
+| Top global route | no overflow, timing met | 0 overflow after 11 extra iterations; setup -2.0 ps (1 endpoint), hold +1.6 ps after repair: **missed** (setup) | top run 30 |
+| Top detailed route | no violation | 0 after 8 passes (2 h 49 min at 11 threads) | top run 30 |
 | Top netlist against its RTL | proved equal | `equiv` and `rtl` passed on the final netlist (functional mode, `scan_en` at 0), `gatesim` passed | `signoff`, top run 29a |
 | Partition utilization | 58%, 1:1.5 | 58.5% routed on the outline 66.258 x 99.360 um that the routed area of run 19 (3,818.6 um2) gives: **missed** by 0.5 point | `make floorplan-final`; runs 19 and 22b |
 | Top channels | at most 12 um | 10.422 um (partitions on the 0.432 um grid) | top run 26's floorplan |
@@ -66,12 +68,12 @@ clean clones of df334a3, 739bffe, eb05aa0 and eca8b4f with an empty HOME.
 | Link clock insertion and skew | 350 ps and 80 ps | up to 351.7 ps and 36.0 ps at slow (flat, extracted): **missed** by 1.7 ps of insertion | `make clock-tree`, top run 29a |
 | Gray bus datapath and spread | 800 ps, 250 ps | 172.9 ps, 51.4 ps over all 48 buses (flat, extracted) | `make gray-bus`, top run 29a |
 | Idle power over full load | at most 15% | routed partition 45.1% (1.216 of 2.698 mW, clock 0.700 mW in idle); top not measured routed: **missed** | `scripts/power/power.py` on run 19 |
-| Static IR drop | 1% partition, 2% top | partition 0.26% with ideal supplies at its M6 pins; top 2.14% (VDD) and 2.14% (VSS) at a merge RAM: **missed** | run 22b sign-off; top run 29a |
-| DRC and LVS | clean | partition clean (LVS by the command's trace, as asap7 has no deck); top LVS: 1,472 n-well pieces in the partitions reach no tap: **missed**; top DRC: see the open list | run 22b sign-off; top run 29a |
+| Static IR drop | 1% partition, 2% top | partition 0.26% with ideal supplies at its M6 pins; top 1.53% (VDD) and 1.48% (VSS) at a merge RAM | run 22b sign-off; `signoff --only ir`, top run 30a |
+| DRC and LVS | clean | partition clean (LVS by the command's trace, as asap7 has no deck); top LVS passed; top DRC: no verdict yet (see the open list) | run 22b sign-off; `signoff --only lvs`, top run 30a |
 | No unknown after reset (four-state) | no unknown control output | none; the four sequencer bits that stayed unknown resolve to 0 over their cones | `make fourstate`, eb64b84 |
 | Scan chains shift | every chain | 4 partition chains and 44 top chains shift back with every functional input random each cycle | `make scan-shift` on top run 29a and partition run 22b |
 | Electrical limits | Liberty's and the SDC's | partition met; top met | run 22b sign-off; top run 29a |
-| Sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, 27 checks; top: SIGNOFF FAIL on run 29a, 19 checks passed, misses in slack, lvs, ir, macros, size, record, and four timing-audit checks ended in an error; drc not ended | run 22b, rebuilt on 9f58e63; top run 29a |
+| Sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, 27 checks; top: SIGNOFF FAIL on run 29a, 19 checks passed, misses in slack, lvs, ir, macros, size, record, and four timing-audit checks ended in an error; on run 30a lvs, ir, macros, placement and grid pass and slack misses; no whole top run has ended with a verdict since | run 22b, rebuilt on 9f58e63; top runs 29a and 30a |
 
 Closed: the specification, interface and review table; the full RTL of both
 levels, now frozen; the bench of twelve runs with the protocol model
@@ -84,37 +86,38 @@ at both levels with random functional inputs, which stands as the
 assertion behind the shift false paths into the synchronizer first stages,
 `head_data` and the register bridge's crossing registers; the top's
 floorplan with its partitions on the routing grid and a 150 um band, its
-tree, its global route without overflow, its detailed route without
-violation, its GDS and views (run 29a); the top's electrical limits,
-parasitics, crossings, structure, equivalence and RTL comparison in the
-functional mode, gate-level simulation, routing, power grid, placement and
-power (`signoff`, run 29a); the top's sign-off configuration for scan, unread
+tree, its global route without overflow and its detailed route without
+violation (runs 29 and 30), its GDS (runs 29a and 30a) and views (run
+29a); the top's electrical limits, parasitics, crossings, structure,
+equivalence and RTL comparison in the functional mode, gate-level
+simulation, routing, power grid, placement and power (`signoff`, run 29a);
+the top's LVS, static IR drop and macro views (`signoff`, run 30a); the
+top's sign-off configuration for scan, unread
 inputs and crossings; the project's own sign-off scripts, each seen to fail
 on a bad input (`make signoff-selftest`, `make fourstate-selftest`).
 
 Open:
-- Top timing (run 29a, `signoff`): functional setup -13.1 ps over 6
-  endpoints (the read-data OR across the die) and hold -7.2 ps over 123 at
-  FF (the lookup into the source queue), which the repair on the routed
-  database was to take; in shift mode, hold -168 ps at the register port's
-  inputs at SS (its tree's scan leg took ten delay cells, about 91 ps each
-  at SS, where the step counted 71) and -33.5 ps at the broadcast inputs at
-  FF. The next run's hooks count the leg's cells as measured and put
-  HB1xp67 cells at input registers after the routed repair (2ff230c); they
-  have not run.
-- Top repair on the routed database: run 29's was stopped while its router
-  ran (4,434 violations at 60% of its first pass, 32 GB), to leave memory for
-  the sign-off runs (`runs/top_route.rst`, section 14.5).
-- Top `lvs`: 1,472 n-well pieces inside the partitions reach no tap at the
-  top, where the partition's own run passes; cause not read.
-- Top `ir`: 2.14% against the top's 2% at a merge RAM of tower 3.
-- Top `macros`: run 29a's database holds the old partition abstract beside
-  the current one; the global route's step now removes it (not yet run).
-- Top `drc`: run alone on run 29a, it had not ended after 90 minutes.
-- Top `clocks`, `sdc`, `constrained`, `exceptions`: the timing audit of the
-  routed top ran past its 60-minute time-out at func SS on both runs that
-  included it; `patience` is now 8. The top has no row in
-  `runs/signoff.csv` yet (`record`).
+- Top timing (run 30a, `signoff --only slack`): functional setup -12.8 ps
+  over 3 endpoints and hold -6.1 ps over 55 at FF (the lookup into the
+  source queue), which run 30's repair on the routed database took to +0.8
+  ps and +0.1 ps in its own timing; in shift mode, hold at the broadcast
+  inputs, -28.5 ps at FF. There the 5% derates count the 235 ps scan_clk
+  path from the east pin to the core clock mux against hold, with no
+  reconvergence credit, and the registers' functional setup leaves no room
+  for delay cells; the next floorplan fixes the mux at core_clk and puts
+  scan_clk at the band's centre line (cd3d00a), not yet run.
+- Top repair on the routed database: run 30's route session was stopped in
+  its second pass (3,538 violations after its first, in 45 minutes at 11
+  threads); its repaired database is kept in the build folder
+  (`runs/top_route.rst`, section 15.5). Final database, GDS and views of
+  the repaired top are still to come.
+- Top `drc`: run alone on run 29a, it had not ended after 90 minutes; it
+  has no verdict on a routed top.
+- Top `clocks`, `sdc`, `constrained`, `exceptions` and `record`: the whole
+  run on run 29a with patience 8 finished the func SS timing audit in 78
+  minutes, but the kernel ended the run for memory while run 30's detailed
+  route held 29 GB, before any verdict (section 15.4). The top has no row in
+  `runs/signoff.csv` yet.
 - Partition shift hold at FF is +4.3 ps at `cfg_wdata[5]`. Flat timing of
   run 29a, with the partition's shift exceptions repeated for each copy
   (`scripts/signoff/flat.tcl`), is in section 14.6.
@@ -123,9 +126,11 @@ Open:
   them on scan links). The top's relinking by clock leaf is not applied to
   the signed-off partition.
 - The repair stage on the routed database (`flow/common/eco.tcl`): its
-  router pass over a routed partition read 893 violations (M1 and M2
-  spacing) before it reached 0, and over the routed top 4,434 at 60% of its
-  first pass; the cause was not found.
+  router's first pass reads thousands of violations over the whole die even
+  when few nets changed (3,538 at the top for 111 nets on run 30; 2,646 on a
+  trial on the partition with 2,865 nets); the cause was not found. The
+  three-session stage has not yet written a database: its trial on the
+  partition was stopped after two passes.
 - Clock trees: the partition's core tree reaches its registers at a mean of
   364.2 ps (slow, run 22b) against its 240 ps share, and the top's tree puts
   its registers at 782.8 to 840.0 ps (top run 27), so core_clk insertion
