@@ -56,22 +56,22 @@ df334a3, 739bffe, eb05aa0 and eca8b4f with an empty HOME.
 | `cdf_top` own cells | about 18,000, limit 54,000 synthesized | 74,168 without buffers and ties: **missed**, pending row | `signoff --only size`, top run 28's synthesis |
 | Partition timing, routed | met at every corner and mode | met: setup +15.0 ps (SS), hold +9.6 ps in func and +4.3 ps in shift (FF) | run 22b sign-off |
 | Top timing after the tree | met | setup +0.2 ps, hold -29.7 ps (12 endpoints): **missed** | top runs 27 and 28 |
-| Top routed timing | met | functional setup -12.8 ps (3 endpoints), hold -6.1 ps (55, FF); shift hold -7.0 ps (2, SS), -21.7 ps (13, TT) and -28.5 ps (68, FF) at the broadcast inputs: **missed**; flat across the hierarchy on run 29a setup -28.9 ps, shift hold -328.0 ps | `signoff --only slack`, top run 30a (no routed repair); `make flat-timing`, top run 29a |
+| Top routed timing | met | functional setup -12.8 ps (3 endpoints), hold -6.1 ps (55, FF); shift hold -7.0 ps (2, SS), -21.7 ps (13, TT) and -28.5 ps (68, FF) at the broadcast inputs: **missed**; flat across the hierarchy setup -28.8 ps, shift hold -180.7 ps (slow) | `signoff --only slack` and `make flat-timing`, top run 30a (no routed repair) |
 | Top global route | no overflow, timing met | 0 overflow after 11 extra iterations; setup -2.0 ps (1 endpoint), hold +1.6 ps after repair: **missed** (setup) | top run 30 |
 | Top detailed route | no violation | 0 after 8 passes (2 h 49 min at 11 threads) | top run 30 |
 | Top netlist against its RTL | proved equal | `equiv` and `rtl` passed on the final netlist (functional mode, `scan_en` at 0), `gatesim` passed | `signoff`, top run 29a |
 | Partition utilization | 58%, 1:1.5 | 58.5% routed on the outline 66.258 x 99.360 um that the routed area of run 19 (3,818.6 um2) gives: **missed** by 0.5 point | `make floorplan-final`; runs 19 and 22b |
 | Top channels | at most 12 um | 10.422 um (partitions on the 0.432 um grid) | top run 26's floorplan |
 | SLVT share | at most 32% | partition 0%, top 8.0% of its own cells, chip 2.9% (routed) | `make slvt-share`, top run 29a |
-| core_clk insertion and skew | 600 ps and 100 ps across the hierarchy | up to 806.6 ps and 110.2 ps at slow, 609.4 ps and 100.7 ps at typical (flat, extracted): **missed** (pending row) | `make clock-tree`, top run 29a |
+| core_clk insertion and skew | 600 ps and 100 ps across the hierarchy | up to 812.6 ps and 112.6 ps at slow (flat, extracted; 806.6 ps and 110.2 ps on run 29a): **missed** (pending row) | `make clock-tree`, top run 30a |
 | Port registers near the mean | within 5% of the period | every partition port register within 41.6 ps at every corner (core_clk worst 17.8 ps) | run 22b sign-off |
-| Link clock insertion and skew | 350 ps and 80 ps | up to 351.7 ps and 36.0 ps at slow (flat, extracted): **missed** by 1.7 ps of insertion | `make clock-tree`, top run 29a |
+| Link clock insertion and skew | 350 ps and 80 ps | up to 351.6 ps and 36.0 ps at slow (flat, extracted): **missed** by 1.6 ps of insertion | `make clock-tree`, top run 30a |
 | Gray bus datapath and spread | 800 ps, 250 ps | 172.9 ps, 51.4 ps over all 48 buses (flat, extracted) | `make gray-bus`, top run 29a |
 | Idle power over full load | at most 15% | routed partition 45.1% (1.216 of 2.698 mW, clock 0.700 mW in idle); top not measured routed: **missed** | `scripts/power/power.py` on run 19 |
 | Static IR drop | 1% partition, 2% top | partition 0.26% with ideal supplies at its M6 pins; top 1.53% (VDD) and 1.48% (VSS) at a merge RAM | run 22b sign-off; `signoff --only ir`, top run 30a |
 | DRC and LVS | clean | partition clean (LVS by the command's trace, as asap7 has no deck); top LVS passed; top DRC: no verdict yet (see the open list) | run 22b sign-off; `signoff --only lvs`, top run 30a |
 | No unknown after reset (four-state) | no unknown control output | none; the four sequencer bits that stayed unknown resolve to 0 over their cones | `make fourstate`, eb64b84 |
-| Scan chains shift | every chain | 4 partition chains and 44 top chains shift back with every functional input random each cycle | `make scan-shift` on top run 29a and partition run 22b |
+| Scan chains shift | every chain | 4 partition chains and 44 top chains shift back with every functional input random each cycle | `make scan-shift` on top run 30a and partition run 22b |
 | Electrical limits | Liberty's and the SDC's | partition met; top met | run 22b sign-off; top run 29a |
 | Sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, 27 checks; top: SIGNOFF FAIL on run 29a, 19 checks passed, misses in slack, lvs, ir, macros, size, record, and four timing-audit checks ended in an error; on run 30a lvs, ir, macros, placement and grid pass and slack misses; no whole top run has ended with a verdict since | run 22b, rebuilt on 9f58e63; top runs 29a and 30a |
 
