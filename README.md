@@ -41,7 +41,7 @@ still has no row in `runs/signoff.csv`, and `clocks`, `sdc`,
 figures come from the runs and commits named in the table;
 `runs/runs.rst` lists every run, and `runs/top_route.rst` sections 14
 and 15 record runs 29 and 30. CI (`make ci`) passed on clean clones of
-df334a3, 739bffe, eb05aa0 and eca8b4f with an empty HOME.
+df334a3, 739bffe, eb05aa0, eca8b4f and 408e59b with an empty HOME.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
