@@ -120,6 +120,42 @@ set ::shift_hold_early   {fast 32.0 slow 63.0}
 set ::shift_hold_late    {fast 40.0 slow 92.0}
 set ::shift_hold_margin  20.0
 
+# A transmit leg delays the partition's transmit registers against its core
+# registers too, and the partition's own paths between them (the transmit
+# FIFO's rows into the transmit lanes' data registers) are timed in shift,
+# which the partition's view does not show. Flat timing of top run 30a read
+# them at -58.7 ps at slow in partition 7, whose leg had 10 cells, and met
+# them in every partition with 8 cells or fewer. With its tx_clk pin
+# arriving late and its core_clk pin early, a partition's worst such path
+# met hold where the pins stood at most 380.7 ps apart at slow and 190.1 ps
+# at fast (the least of partitions 3, 5, 6 and 7 at slow, partition 7 at
+# fast, whose paths were the binding ones). A transmit leg takes no more
+# cells than keep the two pins that far apart, less the margin. On run
+# 30's tree the query reads partition 7's tx_clk pin 515.7 ps ahead of its
+# core_clk pin at slow (placement estimate), which allows 9 of the 10 cells
+# that its outputs asked for; the second session then puts cells at those
+# outputs that are still short.
+set ::shift_tx_pin_offset {fast 190.1 slow 380.7}
+
+# The latest (max) or earliest (min) rising arrival of any clock at PIN at
+# SCENE, in ps; "" where none arrives
+proc shift_pin_arrival {pin scene side} {
+    set found ""
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop} [$path tag] -> corner]} continue
+        if {$corner ne $scene} continue
+        set time [sta::time_sta_ui [$path arrival]]
+        if {$found eq "" || ($side eq "max" && $time > $found) || ($side eq "min" && $time < $found)} {
+            set found $time
+        }
+    }
+    $paths finish
+    return $found
+}
+
 # The legs, and the outputs and inputs whose hold each one moves
 proc shift_legs {} {
     set legs [dict create u_reg_clock_mux.u_mux/B1 \
@@ -170,7 +206,19 @@ proc shift_hold_query {mode database list} {
                 set worst [expr {[llength $inputs] ? [shift_worst $scene from $inputs] : ""}]
                 lappend slacks [expr {$worst eq "" ? "-" : $worst}]
             }
-            puts $handle "leg $pin $slacks"
+            # A transmit leg's partition: how far its tx_clk pin trails its
+            # core_clk pin at fast and slow
+            set offsets -
+            if {[regexp {^u_p([0-7])_tx_clock_mux} $pin -> port]} {
+                set offsets {}
+                foreach scene {fast slow} {
+                    set late  [shift_pin_arrival u_port$port/tx_clk $scene max]
+                    set early [shift_pin_arrival u_port$port/core_clk $scene min]
+                    if {$late eq "" || $early eq ""} { error "shift query: no scan_clk arrival at u_port$port at $scene" }
+                    lappend offsets [expr {$late - $early}]
+                }
+            }
+            puts $handle "leg $pin $slacks $offsets"
         }
     } else {
         set short [dict create]
@@ -244,12 +292,20 @@ proc shift_hold {} {
     # Legs
     set inserted 0
     foreach line [shift_hold_lines legs $::env(STAGE_DIR)/4_cts.odb] {
-        lassign $line kind pin out_fast out_slow in_fast in_slow
+        lassign $line kind pin out_fast out_slow in_fast in_slow offset_fast offset_slow
         set needed  [shift_cells_needed [list $out_fast $out_slow]]
         set allowed [shift_cells_allowed [list $in_fast $in_slow]]
+        set within  ""
+        if {$offset_fast ne "-"} {
+            foreach scene {fast slow} offset [list $offset_fast $offset_slow] {
+                set room [expr {[dict get $::shift_tx_pin_offset $scene] - $::shift_hold_margin - $offset}]
+                set allowed [expr {min($allowed, max(int(floor($room / [dict get $::shift_hold_late $scene])), 0))}]
+            }
+            set within [format ", tx_clk %.1f / %.1f ps after core_clk" $offset_fast $offset_slow]
+        }
         set count   [expr {max(min($needed, $allowed), 0)}]
-        utl::report [format "Shift hold: leg %s, outputs %.1f / %.1f ps, inputs %s / %s ps (fast / slow): %d cells of %d needed" \
-            $pin $out_fast $out_slow $in_fast $in_slow $count $needed]
+        utl::report [format "Shift hold: leg %s, outputs %.1f / %.1f ps, inputs %s / %s ps (fast / slow)%s: %d cells of %d needed" \
+            $pin $out_fast $out_slow $in_fast $in_slow $within $count $needed]
         for {set index 0} {$index < $count} {incr index} {
             insert_buffer -buffer_cell $::shift_hold_cell -load_pins [get_pins $pin] -buffer_name shift_leg
             incr inserted
