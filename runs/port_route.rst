@@ -101,7 +101,7 @@ keep-out and re-checks on M2 and M3::
     Metal Spacing       89     28      0    267      0     50      0     24      0
     eolKeepOut           0    177      0     57      0     70      0     18      0
 
-The router was stopped by the end of its working session during its sixth
+The router was stopped during its sixth
 pass, so fill, the final database, the GDS, the views and the sign-off run
 were not made. Detailed routing was then started again from the same
 global-route database at 6 threads; its result is not part of this record.

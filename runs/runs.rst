@@ -105,7 +105,7 @@ Run 2 used the top RTL as it stood before its first commit (08b51df). From the
 clock tree on, setup is read at the slow corner and hold at the fast one, both
 with propagated clocks. In runs 7 to 13 a commit marked + had its RTL as named
 and the clock tree and routing scripts as they were later committed with this
-table's rows. Run 10 was stopped by the end of its working session after its
+table's rows. Run 10 was stopped after its
 fifth pass, with 16 violations left.
 
 Runs 14 to 16 name the commit of their scripts. Run 16 had the changes that
@@ -117,8 +117,8 @@ the figure of a diagnostic route of three iterations on the same database.
 Its area is the top's own standard cells after the tree. Run 17 took the
 top RTL of 6065b6a and the routed views of run 16; its figures are from
 after the tree, its overflow from a diagnostic route of three iterations,
-and its global route was stopped after 30 of its 50 extra iterations, at
-the end of the working session. Hold in runs 14 and
+and its global route was stopped after 30 of its 50 extra iterations.
+Hold in runs 14 and
 16 is the flow's figure on the extracted layout at the fast corner.
 
 Run 18 took the partition scripts of 2a584d8 with the first, slow-corner

@@ -396,6 +396,43 @@ proc top_tap_flavor {} {
 }
 
 # ------------------------------------------------------------------------------
+# Buffers that drive nothing
+# ------------------------------------------------------------------------------
+# Until the chains are stitched, every flop's SI hangs on the first scan
+# input of its clock's chains, and placement's repair buffers those nets.
+# Stitching moves the SI pins to their chain neighbours and leaves the
+# buffer trees with no load: on top run 30a's final database 110 buffers
+# below scan_in[32] and scan_in[43] drove nothing, among 956 nets with one
+# pin. On run 30's tree database, 427 buffers drove nothing, or only such
+# buffers: 323 of placement's repair, 25 of its wire and slew repair, two
+# input buffers whose ports' chain heads have their own, and 77 of
+# synthesis on terms that the RTL keeps as mapping boundaries and that
+# nothing reads. They are removed, repeatedly, until every buffer drives a
+# load.
+proc top_dead_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    while {1} {
+        set dead [list]
+        foreach inst [$block getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {
+                lappend dead $inst
+            }
+        }
+        if {![llength $dead]} break
+        foreach inst $dead {
+            set net [[$inst findITerm Y] getNet]
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            incr removed
+        }
+    }
+    utl::report "Dead buffers: $removed buffers that drove nothing removed"
+}
+
+# ------------------------------------------------------------------------------
 # RAM straps
 # ------------------------------------------------------------------------------
 source $::env(FLOW_DIR)/cdf_top/ram_straps.tcl
@@ -403,6 +440,7 @@ source $::env(FLOW_DIR)/cdf_top/ram_straps.tcl
 proc global_route_before {} {
     top_refresh_port_abstract
     top_tap_flavor
+    top_dead_buffers
     top_ram_straps
     top_tie_fanout
     shift_hold
