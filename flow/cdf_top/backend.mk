@@ -37,8 +37,16 @@ export PORT_CORE_CLOCK_LATENCY = 364
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 10
+# From global route to the command's extraction on the routed top, setup
+# lost 10.0 and 10.8 ps and hold at FF 9.3 and 7.7 ps (runs 29 and 29a:
+# -3.1 to -13.1 ps and +2.1 to -7.2 ps; runs 30 and 30a: -2.0 to -12.8 ps
+# and +1.6 to -6.1 ps). The repair on the routed database, which was to
+# take that loss back, swept the whole die in each router pass (about 50
+# minutes at 11 threads) and had not ended after two passes and a restart
+# on run 30. The global route's repair therefore keeps the margins that
+# the route loses, with 4 ps and 10 ps to spare.
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN  = 20
 # The timing repair after global route runs again at the top since the
 # 150 um band. In run 19, on the 110 um band, its setup repair started from
 # -934.5 ps at 1,307 endpoints, ran more than 1,684 iterations although
