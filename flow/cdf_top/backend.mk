@@ -43,10 +43,13 @@ export PORT_CORE_CLOCK_LATENCY = 364
 # and +1.6 to -6.1 ps). The repair on the routed database, which was to
 # take that loss back, swept the whole die in each router pass (about 50
 # minutes at 11 threads) and had not ended after two passes and a restart
-# on run 30. The global route's repair therefore keeps the margins that
-# the route loses, with 4 ps and 10 ps to spare.
+# on run 30. The global route's repair therefore keeps the setup that the
+# route loses, with 4 ps to spare: on run 31's tree it reached +15.2 ps with
+# 89 buffers and 167 cells resized. A hold margin of 20 ps is not kept:
+# on run 31's tree 18,493 endpoints read less, against 493 below 10 ps (in
+# run 29's first global route, 14,400 chain links read 6 to 20 ps).
 export SETUP_SLACK_MARGIN = 15
-export HOLD_SLACK_MARGIN  = 20
+export HOLD_SLACK_MARGIN  = 10
 # The timing repair after global route runs again at the top since the
 # 150 um band. In run 19, on the 110 um band, its setup repair started from
 # -934.5 ps at 1,307 endpoints, ran more than 1,684 iterations although
