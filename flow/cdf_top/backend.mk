@@ -61,14 +61,15 @@ export GRT_SETUP_REPAIR_ARGS = -max_iterations 400 -skip_last_gasp
 # Hold margin of the repair on the routed database (eco.tcl): the extraction is read there, so 5 ps covers what the
 # signoff command's own extraction may read worse.
 export ECO_HOLD_MARGIN    = 5
-# The repair on the routed database runs at the top from run 29. Run 28,
-# without it, ended at -35.6 ps of setup over 8 endpoints and -21.4 ps of
-# hold over 110 with the flow's extraction, 99 of them where the lookup
-# feeds the source queue, which read +10 ps or more at global route. The
-# router's incremental pass sweeps the whole die, which took about 20
-# minutes at 3 threads for 647 nets on the partition; the top is 15 times
-# its area.
-export ECO_REPAIR         = 1
+# The repair on the routed database ran at the top in runs 29 and 30. Run
+# 28, without it, ended at -35.6 ps of setup over 8 endpoints and -21.4 ps
+# of hold over 110 with the flow's extraction, 99 of them where the lookup
+# feeds the source queue, which read +10 ps or more at global route. Each
+# router pass after that repair swept the whole die (about 50 minutes at 11
+# threads on run 30, which did not end), so the top now leaves the buffer
+# repair out and repairs by threshold swaps alone, which move no wire
+# (eco_edits in eco_hooks.tcl).
+export ECO_REPAIR         = 0
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -150,5 +150,116 @@ proc eco_before_repair {} {
 # ps of setup. The global route's step puts the smaller HB1xp67 cells there
 # (about 9 ps at FF and 30 ps at SS), as its setup allows.
 proc eco_after_repair {} {
+    if {!$::env(ECO_REPAIR)} return
     global_route_after_repair
+}
+
+# ------------------------------------------------------------------------------
+# Threshold swaps
+# ------------------------------------------------------------------------------
+# Each router pass of a repair that adds cells sweeps the whole top (about
+# 50 minutes at 11 threads on run 30), so the top repairs its routed
+# database by threshold swaps alone (ECO_REPAIR = 0): an ASAP7 cell's SLVT,
+# LVT and RVT masters share their footprint and pin shapes, so a swap moves
+# no cell and no wire, and the stage routes nothing (eco.tcl keeps the wires
+# of a cell whose new master has the same shapes). Setup takes the
+# resizer's threshold moves alone; hold takes a slower flavor on the data
+# path of each endpoint short of the margin, from the capture end back to
+# the launching register, where the setup slack through the cell stays
+# above its own margin.
+set ::eco_vt_slower {SL L L R}
+set ::eco_vt_setup_margin 5.0
+
+# {base flavor} of an ASAP7 master name, or {} for a cell without flavors
+proc eco_vt_split {name} {
+    if {[regexp {^(.+_ASAP7_75t_)(SL|L|R)$} $name -> base flavor]} { return [list $base $flavor] }
+    return {}
+}
+
+# The worst setup slack at the outputs of instance NAME, in ps; "" where
+# none is constrained
+proc eco_vt_output_setup {name} {
+    set worst ""
+    foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack eq "INF"} continue
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+# Cells of the worst fast hold path into PIN: endpoint first, through the
+# launching register
+proc eco_vt_path_cells {pin} {
+    set cells [list]
+    set ends [find_timing_paths -path_delay min -scenes fast -to $pin -group_path_count 1]
+    if {![llength $ends]} { return $cells }
+    foreach point [[[lindex $ends 0] path] pins] {
+        if {[get_property $point is_port]} break
+        if {[get_property $point direction] ne "output"} continue
+        set name [get_full_name [get_cells -of_objects $point]]
+        if {[lsearch -exact $cells $name] < 0} { lappend cells $name }
+        if {[llength [get_pins -quiet $name/CLK]]} break
+    }
+    return $cells
+}
+
+proc eco_vt_hold {margin} {
+    # Names first: a later timing query frees the path objects.
+    set names [list]
+    foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $margin -group_path_count 100000 \
+                     -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        if {[get_property [$end pin] is_port]} continue
+        lappend names [get_full_name [$end pin]]
+    }
+    set swaps 0
+    set short 0
+    foreach name $names {
+        for {set round 0} {$round < 12} {incr round} {
+            set pin  [get_pins $name]
+            set hold [get_property $pin slack_min]
+            if {$hold eq "" || $hold >= $margin} break
+            set swapped 0
+            foreach cell [eco_vt_path_cells $pin] {
+                set master [get_property [get_cells $cell] ref_name]
+                set split  [eco_vt_split $master]
+                if {![llength $split]} continue
+                lassign $split base flavor
+                if {![dict exists $::eco_vt_slower $flavor]} continue
+                set target $base[dict get $::eco_vt_slower $flavor]
+                if {![llength [get_lib_cells -quiet */$target]]} continue
+                set setup [eco_vt_output_setup $cell]
+                if {$setup ne "" && $setup < $::eco_vt_setup_margin} continue
+                replace_cell $cell $target
+                set setup_after [eco_vt_output_setup $cell]
+                set hold_after  [get_property $pin slack_min]
+                if {($setup_after ne "" && $setup_after < $::eco_vt_setup_margin) || $hold_after <= $hold} {
+                    replace_cell $cell $master
+                    continue
+                }
+                incr swaps
+                set swapped 1
+                break
+            }
+            if {!$swapped} break
+        }
+        set hold [get_property [get_pins $name] slack_min]
+        if {$hold ne "" && $hold < $margin} {
+            incr short
+            utl::report [format "ECO: %s hold %.1f ps, no further threshold swap on its path" $name $hold]
+        }
+    }
+    utl::report "ECO: [llength $names] hold endpoints below $margin ps, $swaps threshold swaps, $short still short"
+}
+
+proc eco_edits {} {
+    if {$::env(ECO_REPAIR)} return
+    set before [worst_slack -max]
+    if {$before < 0} {
+        repair_timing -setup -setup_margin 0 -sequence vt_swap -repair_tns 100 -skip_pin_swap \
+            -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+    }
+    utl::report [format "ECO: setup %.1f ps before the threshold swaps, %.1f ps after" \
+        $before [worst_slack -max]]
+    eco_vt_hold $::env(ECO_HOLD_MARGIN)
 }

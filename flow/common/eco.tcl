@@ -233,11 +233,51 @@ if {$::env(ECO_REPAIR)} {
 stage_hook eco_edits
 stage_hook eco_after_repair
 
+# A master of the same footprint, the same cell in another threshold
+# flavor, keeps the cell's place and its wires: same size, same pin and
+# obstruction shapes on the routing and cut layers. The flavors' LEFs
+# differ only in their threshold implant obstructions (RVTN against LVTN,
+# for instance), which no wire meets.
+proc eco_wired_layer {box} {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL"} { return "" }
+    if {[$layer getType] ni {ROUTING CUT}} { return "" }
+    return [$layer getName]
+}
+
+proc eco_master_shapes {master} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [eco_wired_layer $box]
+                if {$layer eq ""} continue
+                lappend shapes [list [$mterm getName] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        set layer [eco_wired_layer $box]
+        if {$layer eq ""} continue
+        lappend shapes [list OBS $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return [lsort $shapes]
+}
+
+proc eco_same_footprint {before after} {
+    if {$before eq $after} { return 1 }
+    set db [ord::get_db]
+    set old [$db findMaster $before]
+    set new [$db findMaster $after]
+    if {$old eq "NULL" || $new eq "NULL"} { return 0 }
+    return [expr {[eco_master_shapes $old] eq [eco_master_shapes $new]}]
+}
+
 # New and resized cells are the only ones unlocked, so the legalizer moves
 # only those.
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before_masters $name] && [dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+    if {[dict exists $before_masters $name] && ![eco_same_footprint [dict get $before_masters $name] [[$inst getMaster] getName]]} {
         $inst setPlacementStatus PLACED
     }
 }
@@ -252,12 +292,20 @@ foreach inst $locked {
 # A net is routed again when its pins changed, or when one of its cells is
 # new, resized or moved.
 set changed_insts [dict create]
+set flavor_swaps 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before_masters $name] || [dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $before_masters $name]} {
         dict set changed_insts $name 1
+    } elseif {[dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+        if {[eco_same_footprint [dict get $before_masters $name] [[$inst getMaster] getName]]} {
+            incr flavor_swaps
+        } else {
+            dict set changed_insts $name 1
+        }
     }
 }
+utl::report "ECO: $flavor_swaps cells took a master of the same footprint and keep their wires"
 set touched [list]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
