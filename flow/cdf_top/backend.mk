@@ -50,6 +50,12 @@ export PORT_CORE_CLOCK_LATENCY = 364
 # run 29's first global route, 14,400 chain links read 6 to 20 ps).
 export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN  = 10
+# With 15 ps kept for setup, the hold repair at the merge RAMs' read address
+# inputs (50 ps of hold each) stopped at -52.9 ps on run 31's tree (run 31b),
+# where it had reached +9.9 ps with no setup margin (run 31). Hold repair
+# may take setup down to 0; the routed repair's threshold swaps take setup
+# back (two swaps for -12.8 ps on run 30).
+export HOLD_REPAIR_SETUP_MARGIN = 0
 # The timing repair after global route runs again at the top since the
 # 150 um band. In run 19, on the 110 um band, its setup repair started from
 # -934.5 ps at 1,307 endpoints, ran more than 1,684 iterations although

@@ -94,9 +94,13 @@ proc stage_hook {point} {
 # Hold repair that reaches its buffer limit (RSZ-0060) ends in an error that
 # would stop the stage without a database, so the stage keeps what was
 # inserted and its report shows the rest.
+# A level may let hold repair take setup below the setup repair's margin
+# (HOLD_REPAIR_SETUP_MARGIN), down to what the routed repair can win back.
 proc stage_repair_hold {} {
+    set setup_margin [expr {[info exists ::env(HOLD_REPAIR_SETUP_MARGIN)] ? \
+        $::env(HOLD_REPAIR_SETUP_MARGIN) : $::env(SETUP_SLACK_MARGIN)}]
     if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-            -setup_margin $::env(SETUP_SLACK_MARGIN)} message]} {
+            -setup_margin $setup_margin} message]} {
         utl::report "WARNING hold repair stopped: $message"
     }
 }
