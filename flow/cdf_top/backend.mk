@@ -74,7 +74,7 @@ export ECO_HOLD_MARGIN    = 5
 # router pass after that repair swept the whole die (about 50 minutes at 11
 # threads on run 30, which did not end), so the top now leaves the buffer
 # repair out and repairs by threshold swaps alone, which move no wire
-# (eco_edits in eco_hooks.tcl).
+# (eco_swaps in eco_hooks.tcl).
 export ECO_REPAIR         = 0
 
 # ------------------------------------------------------------------------------

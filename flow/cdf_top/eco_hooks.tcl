@@ -252,7 +252,7 @@ proc eco_vt_hold {margin} {
     utl::report "ECO: [llength $names] hold endpoints below $margin ps, $swaps threshold swaps, $short still short"
 }
 
-proc eco_edits {} {
+proc eco_swaps {} {
     if {$::env(ECO_REPAIR)} return
     set before [worst_slack -max]
     if {$before < 0} {

@@ -104,8 +104,9 @@ if {[info exists ::env(ECO_EXTRACT)]} {
 }
 # A level may leave the repair out (ECO_REPAIR = 0): the stage then passes
 # the routed database on unchanged, unless the level's hooks name edits of
-# their own (proc eco_edits), which then run alone.
-set eco_edits [llength [info procs ::eco_edits]]
+# their own (proc eco_edits, or eco_swaps for masters of the same
+# footprint), which then run alone.
+set eco_edits [expr {[llength [info procs ::eco_edits]] + [llength [info procs ::eco_swaps]]}]
 if {!$::env(ECO_REPAIR) && !$eco_edits} {
     stage_read_libraries
     read_db $stage_dir/5_2_route.odb
@@ -181,6 +182,11 @@ set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $signal_layers \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $signal_layers $::env(ROUTING_LAYER_ADJUSTMENT)
+# Swaps to masters of the same footprint (eco_swaps) come ahead of the
+# incremental global route, whose callbacks take the wires of every net on
+# a cell whose master changes: on run 30, 51 threshold swaps inside it left
+# 173 nets without wires.
+stage_hook eco_swaps
 global_route -start_incremental
 if {$::env(ECO_REPAIR)} {
     stage_hook eco_before_repair
