@@ -168,6 +168,14 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Swaps to masters of the same footprint (eco_swaps) come ahead of the
+# global router's set-up: inside the incremental global route its callbacks
+# took the wires of every net on a cell whose master changed (on run 30, 51
+# threshold swaps left 173 nets without wires), and after the routing layers
+# were set, but before the incremental route began, a swap stopped the
+# session in the router's callback (segmentation fault).
+stage_hook eco_swaps
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
@@ -182,11 +190,6 @@ set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $signal_layers \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $signal_layers $::env(ROUTING_LAYER_ADJUSTMENT)
-# Swaps to masters of the same footprint (eco_swaps) come ahead of the
-# incremental global route, whose callbacks take the wires of every net on
-# a cell whose master changes: on run 30, 51 threshold swaps inside it left
-# 173 nets without wires.
-stage_hook eco_swaps
 global_route -start_incremental
 if {$::env(ECO_REPAIR)} {
     stage_hook eco_before_repair
