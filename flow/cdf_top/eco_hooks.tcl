@@ -162,8 +162,9 @@ proc eco_after_repair {} {
 # database by threshold swaps alone (ECO_REPAIR = 0): an ASAP7 cell's SLVT,
 # LVT and RVT masters share their footprint and pin shapes, so a swap moves
 # no cell and no wire, and the stage routes nothing (eco.tcl keeps the wires
-# of a cell whose new master has the same shapes). Setup takes the
-# resizer's threshold moves alone; hold takes a slower flavor on the data
+# of a cell whose new master has the same shapes). Setup takes a faster
+# flavor on the worst path of each endpoint below zero, where the hold
+# through the cell keeps its margin; hold takes a slower flavor on the data
 # path of each endpoint short of the margin, from the capture end back to
 # the launching register, where the setup slack through the cell stays
 # above its own margin.
@@ -252,13 +253,83 @@ proc eco_vt_hold {margin} {
     utl::report "ECO: [llength $names] hold endpoints below $margin ps, $swaps threshold swaps, $short still short"
 }
 
+# The worst hold slack at the outputs of instance NAME, in ps; "" where
+# none is constrained
+proc eco_vt_output_hold {name} {
+    set worst ""
+    foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
+        set slack [get_property $pin slack_min]
+        if {$slack eq "" || $slack eq "INF"} continue
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+# Cells of the worst slow setup path into PIN, endpoint first, through the
+# launching register
+proc eco_vt_setup_path_cells {pin} {
+    set cells [list]
+    set ends [find_timing_paths -path_delay max -scenes slow -to $pin -group_path_count 1]
+    if {![llength $ends]} { return $cells }
+    foreach point [[[lindex $ends 0] path] pins] {
+        if {[get_property $point is_port]} break
+        if {[get_property $point direction] ne "output"} continue
+        set name [get_full_name [get_cells -of_objects $point]]
+        if {[lsearch -exact $cells $name] < 0} { lappend cells $name }
+        if {[llength [get_pins -quiet $name/CLK]]} break
+    }
+    return $cells
+}
+
+# Setup: a faster flavor on the worst path of each endpoint below zero,
+# where the hold through the cell keeps the hold margin. The resizer's own
+# threshold move (repair_timing -sequence vt_swap) stopped the session in
+# the global router's callback on run 30's route, ahead of any routing
+# set-up; replace_cell did not.
+set ::eco_vt_faster {R L L SL}
+proc eco_vt_setup {margin} {
+    set names [list]
+    foreach end [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 10000 \
+                     -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        if {[get_property [$end pin] is_port]} continue
+        lappend names [get_full_name [$end pin]]
+    }
+    set swaps 0
+    foreach name $names {
+        for {set round 0} {$round < 16} {incr round} {
+            set pin   [get_pins $name]
+            set setup [get_property $pin slack_max]
+            if {$setup eq "" || $setup >= 0} break
+            set swapped 0
+            foreach cell [eco_vt_setup_path_cells $pin] {
+                set master [get_property [get_cells $cell] ref_name]
+                set split  [eco_vt_split $master]
+                if {![llength $split]} continue
+                lassign $split base flavor
+                if {![dict exists $::eco_vt_faster $flavor]} continue
+                set target $base[dict get $::eco_vt_faster $flavor]
+                if {![llength [get_lib_cells -quiet */$target]]} continue
+                replace_cell $cell $target
+                set hold_after  [eco_vt_output_hold $cell]
+                set setup_after [get_property $pin slack_max]
+                if {($hold_after ne "" && $hold_after < $margin) || $setup_after <= $setup} {
+                    replace_cell $cell $master
+                    continue
+                }
+                incr swaps
+                set swapped 1
+                break
+            }
+            if {!$swapped} break
+        }
+    }
+    utl::report "ECO: [llength $names] setup endpoints below 0 ps, $swaps threshold swaps"
+}
+
 proc eco_swaps {} {
     if {$::env(ECO_REPAIR)} return
     set before [worst_slack -max]
-    if {$before < 0} {
-        repair_timing -setup -setup_margin 0 -sequence vt_swap -repair_tns 100 -skip_pin_swap \
-            -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
-    }
+    eco_vt_setup $::env(ECO_HOLD_MARGIN)
     utl::report [format "ECO: setup %.1f ps before the threshold swaps, %.1f ps after" \
         $before [worst_slack -max]]
     eco_vt_hold $::env(ECO_HOLD_MARGIN)
