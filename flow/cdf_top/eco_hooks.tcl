@@ -301,6 +301,7 @@ proc eco_vt_setup {margin} {
             set setup [get_property $pin slack_max]
             if {$setup eq "" || $setup >= 0} break
             set swapped 0
+            set worst [worst_slack -max]
             foreach cell [eco_vt_setup_path_cells $pin] {
                 set master [get_property [get_cells $cell] ref_name]
                 set split  [eco_vt_split $master]
@@ -312,7 +313,11 @@ proc eco_vt_setup {margin} {
                 replace_cell $cell $target
                 set hold_after  [eco_vt_output_hold $cell]
                 set setup_after [get_property $pin slack_max]
-                if {($hold_after ne "" && $hold_after < $margin) || $setup_after <= $setup} {
+                # A swap that helps this endpoint may hurt another: on run
+                # 30's route six swaps, each judged at its own endpoint
+                # alone, left the worst setup at -1,420.5 ps.
+                if {($hold_after ne "" && $hold_after < $margin) || $setup_after <= $setup
+                    || [worst_slack -max] < min($worst, $setup_after)} {
                     replace_cell $cell $master
                     continue
                 }
@@ -330,7 +335,8 @@ proc eco_swaps {} {
     if {$::env(ECO_REPAIR)} return
     set before [worst_slack -max]
     eco_vt_setup $::env(ECO_HOLD_MARGIN)
-    utl::report [format "ECO: setup %.1f ps before the threshold swaps, %.1f ps after" \
-        $before [worst_slack -max]]
+    set after [worst_slack -max]
+    utl::report [format "ECO: setup %.1f ps before the threshold swaps, %.1f ps after" $before $after]
+    if {$after < $before} { error "eco: the setup swaps left setup at $after ps, worse than $before ps" }
     eco_vt_hold $::env(ECO_HOLD_MARGIN)
 }
