@@ -99,6 +99,16 @@ Run    Level         Commit      Stage        WNS       TNS          Hold     Ov
 30     cdf_top       80540aa     Repair       +0.8      0            +0.1     0         n/a    n/a          top_route.rst
                                  (stopped)
 30a    cdf_top       80540aa     Final, GDS   -12.8     -31.1        -6.1     0         0      16,844       top_route.rst
+31     cdf_top       93ec3c2     Clock tree   -6.7      -15.3        -41.3    n/a       n/a    16,712       top_route.rst
+31     cdf_top       93ec3c2     Global       +0.2      0            +9.9     0         n/a    16,746       top_route.rst
+                                 route
+31b    cdf_top       c499bc3     Global       +11.7     0            -52.2    0         n/a    n/a          top_route.rst
+                                 route
+31c    cdf_top       a43941f     Global       +5.3      0            +9.9     0         n/a    16,752       top_route.rst
+                                 route
+30v    cdf_top       6d88be4     Repair by    n/a       n/a          n/a      0         n/a    n/a          top_route.rst
+                                 swaps
+                                 (stopped)
 =====  ============  ==========  ===========  ========  ===========  =======  ========  =====  ===========  ====================================
 
 Run 2 used the top RTL as it stood before its first commit (08b51df). From the
@@ -189,8 +199,17 @@ straps taken in at its global route (85e6968, section 15 of
 ``runs/top_route.rst``). Its repair row gives the repair session's own
 timing after repair, before the route session, which was stopped in its
 second pass; run 30a is its detailed route taken through the final stage
-and GDS without the repair.
+and GDS without the repair. Run 31 is the top from its floorplan on the
+same synthesis (the netlist came out byte for byte as run 28's), with the
+core clock mux fixed beside core_clk and scan_clk at the band's centre
+(cd3d00a), capped transmit legs and buffers without load removed (section
+16 of ``runs/top_route.rst``). Runs 31b and 31c take run 31's tree through
+the global route again with the margins of c499bc3 and a43941f; the first
+whole ``signoff`` run on a routed top, on run 30a, is in section 16.7. Run
+30v is run 30's detailed route through the repair stage by threshold
+swaps, in five trials that section 16.8 records; none reached the final
+stage.
 
 ``runs/signoff.csv`` holds the main figures of the partition's ``signoff``
-run of run 22b. It is written by ``signoff run signoff/cdf_port.toml
+run of run 22b and of the top's whole run on run 30a. It is written by ``signoff run signoff/cdf_port.toml
 --record``, and the command's ``record`` check compares later runs with it.

@@ -21,27 +21,34 @@ signoff/cdf_port.toml` printed SIGNOFF PASS on run 22b, on the outline
 that follows from its routed area at 58% and 1:1.5 (66.258 x 99.360 um
 core), again with 27 checks when the partition was rebuilt from its RTL in
 an empty build folder on 9f58e63, and once more on that build on e3485ed.
-The top `cdf_top` is not signed off. Top run 30 (scripts of 85e6968)
-took run 29's tree through a global route in which the top's taps take
-the partition's tap master and each RAM gets two more M5 strap pairs: no
-overflow, setup -2.0 ps, hold +1.6 ps. Its detailed route ended with no
-violation after 8 passes. Its repair on the routed database, now in three
-sessions (80540aa), took setup to +0.8 ps and hold to +0.1 ps in its own
-timing; its route session was stopped in its second pass before this
-commit. Run 30a is run 30's detailed route taken to the final database and
-GDS without that repair. With the command's own extraction it reads
-functional setup -12.8 ps (3 endpoints) and hold -6.1 ps at FF (55), and
-in shift mode hold -28.5 ps at the broadcast inputs (FF); the register
-port's inputs, -168 ps on run 29a, now meet. `lvs`, `ir` (1.53% against
-2.14% on run 29a) and `macros` pass on run 30a. A whole sign-off run on
-run 29a was ended by the kernel for memory before its verdict, so the top
-still has no row in `runs/signoff.csv`, and `clocks`, `sdc`,
-`constrained` and `exceptions` have no verdict on a routed top; on run
-29a, with patience 8, the func SS timing audit finished in 78 minutes. The
-figures come from the runs and commits named in the table;
-`runs/runs.rst` lists every run, and `runs/top_route.rst` sections 14
-and 15 record runs 29 and 30. CI (`make ci`) passed on clean clones of
-df334a3, 739bffe, eb05aa0, eca8b4f and 408e59b with an empty HOME.
+The top `cdf_top` is not signed off. The first whole sign-off run on a
+routed top to reach a verdict, on run 30a (run 30's detailed route taken to
+the final database and GDS, no repair on the routed database), printed
+SIGNOFF FAIL with 23 checks passed: `sdc`, `constrained`, `exceptions`,
+`drc`, `lvs`, `ir`, `power`, `gatesim`, `rtl`, `equiv`, `mutants`, `bench`
+and `coverage` pass on it, and `runs/signoff.csv` now holds the top's row
+from that run. What is left: `size` (the specification's storage, pending
+row), `slack` (functional setup -12.8 ps over 3 endpoints, hold -6.1 ps
+over 55 at FF, shift hold at the broadcast inputs, -28.5 ps at FF) and
+`clocks` (clock pin slew at TT up to 111.4 ps against 60 ps at 87 pins:
+five RAM leaf buffers and a few gated leaf nets). The repair on the
+routed database at the top now swaps cell thresholds alone (2391dd0 to
+6d88be4): on run 30's route the stage kept every wire and routed nothing,
+and its hold swaps brought every functional hold endpoint at FF to 0.1 ps
+or more in its own timing, but its setup swaps left the worst setup at
+-816.8 ps where it began at -12.8 ps, so the stage now stops with an error
+there and has no usable output yet (`runs/top_route.rst`, section 16.8).
+Top run 31 (floorplan to global route, at b87abd3 and
+93ec3c2) fixed the core clock mux beside core_clk and took scan_clk to the
+band's centre: at its global route the broadcast inputs' shift hold at FF
+read -1.0 ps at one endpoint where run 30's read -30.3 ps at 12. Its global
+route again with 15 ps of setup kept (run 31c) ended with no overflow,
+setup +5.3 ps and hold +9.9 ps; it has not been routed. The figures come
+from the runs and commits named in the table; `runs/runs.rst` lists every run, and
+`runs/top_route.rst` sections 14 to 16 record runs 29 to 31. CI (`make
+ci`) passed on clean clones of df334a3, 739bffe, eb05aa0, eca8b4f, 408e59b
+and d351659 with an empty HOME; the commits after d351659 change flow
+scripts that CI does not run, records and this file.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -57,9 +64,9 @@ df334a3, 739bffe, eb05aa0, eca8b4f and 408e59b with an empty HOME.
 | Partition timing, routed | met at every corner and mode | met: setup +15.0 ps (SS), hold +9.6 ps in func and +4.3 ps in shift (FF) | run 22b sign-off |
 | Top timing after the tree | met | setup +0.2 ps, hold -29.7 ps (12 endpoints): **missed** | top runs 27 and 28 |
 | Top routed timing | met | functional setup -12.8 ps (3 endpoints), hold -6.1 ps (55, FF); shift hold -7.0 ps (2, SS), -21.7 ps (13, TT) and -28.5 ps (68, FF) at the broadcast inputs: **missed**; flat across the hierarchy setup -28.8 ps, shift hold -180.7 ps (slow) | `signoff --only slack` and `make flat-timing`, top run 30a (no routed repair) |
-| Top global route | no overflow, timing met | 0 overflow after 11 extra iterations; setup -2.0 ps (1 endpoint), hold +1.6 ps after repair: **missed** (setup) | top run 30 |
+| Top global route | no overflow, timing met | run 31c: no overflow, setup +5.3 ps (15 ps kept by the setup repair, then taken by hold repair), hold +9.9 ps; run 31: setup +0.2 ps, hold +9.9 ps | top runs 31 and 31c |
 | Top detailed route | no violation | 0 after 8 passes (2 h 49 min at 11 threads) | top run 30 |
-| Top netlist against its RTL | proved equal | `equiv` and `rtl` passed on the final netlist (functional mode, `scan_en` at 0), `gatesim` passed | `signoff`, top run 29a |
+| Top netlist against its RTL | proved equal | `equiv` and `rtl` passed on the final netlist (functional mode, `scan_en` at 0), `gatesim` passed | `signoff`, top runs 29a and 30a |
 | Partition utilization | 58%, 1:1.5 | 58.5% routed on the outline 66.258 x 99.360 um that the routed area of run 19 (3,818.6 um2) gives: **missed** by 0.5 point | `make floorplan-final`; runs 19 and 22b |
 | Top channels | at most 12 um | 10.422 um (partitions on the 0.432 um grid) | top run 26's floorplan |
 | SLVT share | at most 32% | partition 0%, top 8.0% of its own cells, chip 2.9% (routed) | `make slvt-share`, top run 29a |
@@ -69,11 +76,12 @@ df334a3, 739bffe, eb05aa0, eca8b4f and 408e59b with an empty HOME.
 | Gray bus datapath and spread | 800 ps, 250 ps | 172.9 ps, 51.4 ps over all 48 buses (flat, extracted) | `make gray-bus`, top run 29a |
 | Idle power over full load | at most 15% | routed partition 45.1% (1.216 of 2.698 mW, clock 0.700 mW in idle); top not measured routed: **missed** | `scripts/power/power.py` on run 19 |
 | Static IR drop | 1% partition, 2% top | partition 0.26% with ideal supplies at its M6 pins; top 1.53% (VDD) and 1.48% (VSS) at a merge RAM | run 22b sign-off; `signoff --only ir`, top run 30a |
-| DRC and LVS | clean | partition clean (LVS by the command's trace, as asap7 has no deck); top LVS passed; top DRC: no verdict yet (see the open list) | run 22b sign-off; `signoff --only lvs`, top run 30a |
+| DRC and LVS | clean | partition clean (LVS by the command's trace, as asap7 has no deck); top `drc` passed (the deck on 237 of the die's 1,184 windows) and `lvs` passed | run 22b sign-off; whole top sign-off run on run 30a |
 | No unknown after reset (four-state) | no unknown control output | none; the four sequencer bits that stayed unknown resolve to 0 over their cones | `make fourstate`, eb64b84 |
 | Scan chains shift | every chain | 4 partition chains and 44 top chains shift back with every functional input random each cycle | `make scan-shift` on top run 30a and partition run 22b |
-| Electrical limits | Liberty's and the SDC's | partition met; top met | run 22b sign-off; top run 29a |
-| Sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, 27 checks; top: SIGNOFF FAIL on run 29a, 19 checks passed, misses in slack, lvs, ir, macros, size, record, and four timing-audit checks ended in an error; on run 30a lvs, ir, macros, placement and grid pass and slack misses; no whole top run has ended with a verdict since | run 22b, rebuilt on 9f58e63; top runs 29a and 30a |
+| Electrical limits | Liberty's and the SDC's | partition met; top met | run 22b sign-off; top run 30a |
+| Clock pin slew | at most 60 ps at TT | top: up to 111.4 ps at 87 of 22,684 clock pins (five RAM leaf buffers, a few gated leaf nets): **missed**, pending rows | whole top sign-off run on run 30a |
+| Sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, 27 checks; top: SIGNOFF FAIL with 23 checks passed, open in size, slack and clocks | run 22b, rebuilt on 9f58e63; whole top run on run 30a |
 
 Closed: the specification, interface and review table; the full RTL of both
 levels, now frozen; the bench of twelve runs with the protocol model
@@ -91,33 +99,41 @@ violation (runs 29 and 30), its GDS (runs 29a and 30a) and views (run
 29a); the top's electrical limits, parasitics, crossings, structure,
 equivalence and RTL comparison in the functional mode, gate-level
 simulation, routing, power grid, placement and power (`signoff`, run 29a);
-the top's LVS, static IR drop and macro views (`signoff`, run 30a); the
-top's sign-off configuration for scan, unread
+the top's LVS, static IR drop and macro views, and its `sdc`,
+`constrained`, `exceptions`, `drc` and `record` checks (the whole
+`signoff` run on run 30a); the top's sign-off configuration for scan, unread
 inputs and crossings; the project's own sign-off scripts, each seen to fail
 on a bad input (`make signoff-selftest`, `make fourstate-selftest`).
 
 Open:
-- Top timing (run 30a, `signoff --only slack`): functional setup -12.8 ps
+- Top timing (whole sign-off run on run 30a): functional setup -12.8 ps
   over 3 endpoints and hold -6.1 ps over 55 at FF (the lookup into the
-  source queue), which run 30's repair on the routed database took to +0.8
-  ps and +0.1 ps in its own timing; in shift mode, hold at the broadcast
-  inputs, -28.5 ps at FF. There the 5% derates count the 235 ps scan_clk
-  path from the east pin to the core clock mux against hold, with no
-  reconvergence credit, and the registers' functional setup leaves no room
-  for delay cells; the next floorplan fixes the mux at core_clk and puts
-  scan_clk at the band's centre line (cd3d00a), not yet run.
-- Top repair on the routed database: run 30's route session was stopped in
-  its second pass (3,538 violations after its first, in 45 minutes at 11
-  threads); its repaired database is kept in the build folder
-  (`runs/top_route.rst`, section 15.5). Final database, GDS and views of
-  the repaired top are still to come.
-- Top `drc`: run alone on run 29a, it had not ended after 90 minutes; it
-  has no verdict on a routed top.
-- Top `clocks`, `sdc`, `constrained`, `exceptions` and `record`: the whole
-  run on run 29a with patience 8 finished the func SS timing audit in 78
-  minutes, but the kernel ended the run for memory while run 30's detailed
-  route held 29 GB, before any verdict (section 15.4). The top has no row in
-  `runs/signoff.csv` yet.
+  source queue); in shift mode, hold at the broadcast inputs, -28.5 ps at
+  FF. The repair stage by threshold swaps is not finished: its setup swaps
+  read setup far worse after they were made (-1,420.5 and -816.8 ps in two
+  trials), although each passed its check when made; the cause was not
+  found, and the stage stops with an error. Run 31's floorplan (mux beside
+  core_clk, scan_clk at the band's centre) cut the broadcast inputs' shift
+  hold miss at FF from -30.3 ps at 12 endpoints to -1.0 ps at one at global
+  route; run 31 has not been routed.
+- Top clock pin slew at TT: up to 111.4 ps against 60 ps at 87 of 22,684
+  clock pins (pending rows): five RAM clock pins, each behind a `BUFx12f`
+  leaf buffer of the tree stage's RAM hook, and gated leaf nets of up to 20
+  registers, the worst behind the crossbar's gate (`runs/top_route.rst`,
+  section 16.7). The tree stage has not been changed for it.
+- Repair with new cells on the routed top: each router pass swept the whole
+  die (3,538 and 3,236 violations after the first two passes, about 50
+  minutes each at 11 threads, mostly M1 and M2 spacing), and a DRT-1231 in
+  the third pass restarted it; the cause of the whole-die violations was
+  not found. The top now repairs by threshold swaps alone, and its global
+  route keeps 15 ps of setup (a43941f; run 31c).
+- Flat timing across the hierarchy in shift mode (run 30a): -180.7 ps at
+  slow over 148 endpoints. The port budgets there count from the mean over
+  every register of the chip, 743.3 ps at slow, where the command's top run
+  counts from the mean over the top's own registers, about 1,080 ps; the
+  broadcast inputs, the register port's inputs and chain heads miss by the
+  gap. Partition 7's transmit FIFO into its transmit lanes missed by 58.7 ps
+  behind a 10-cell transmit leg; the legs are now capped (b87abd3).
 - Partition shift hold at FF is +4.3 ps at `cfg_wdata[5]`. Flat timing of
   run 29a, with the partition's shift exceptions repeated for each copy
   (`scripts/signoff/flat.tcl`), is in section 14.6.
@@ -125,27 +141,24 @@ Open:
   stage's hold repair still stops at its buffer limit (3,269 cells, most of
   them on scan links). The top's relinking by clock leaf is not applied to
   the signed-off partition.
-- The repair stage on the routed database (`flow/common/eco.tcl`): its
-  router's first pass reads thousands of violations over the whole die even
-  when few nets changed (3,538 at the top for 111 nets on run 30; 2,646 on a
-  trial on the partition with 2,865 nets); the cause was not found. The
-  three-session stage has not yet written a database: its trial on the
-  partition was stopped after two passes.
 - Clock trees: the partition's core tree reaches its registers at a mean of
   364.2 ps (slow, run 22b) against its 240 ps share, and the top's tree puts
-  its registers at 782.8 to 840.0 ps (top run 27), so core_clk insertion
-  across the hierarchy misses its 600 ps. The balancing buffers ahead of the
+  its registers at 779.2 to 829.9 ps (slow, top run 31, after the tree), so
+  core_clk insertion across the hierarchy misses its 600 ps. The balancing buffers ahead of the
   partition's gates run in idle (45.1% idle power).
 - Partition utilization: the final-database floorplan check reads 58.5%
   against 58% (run 22b's routed area on the outline from run 19's).
-- `make signoff` has not run end to end.
+- `make signoff` has not run end to end, and no top run has yet gone from
+  its floorplan to a whole sign-off run in one pass.
 - Top size: 74,168 cells against 54,000 (run 28), from the storage that the
   specification fixes (pending row).
 - The top's `equiv` and `rtl` passes are in the functional mode only (`scan_en` at 0).
-- The top netlist has 892 nets with one pin (RSZ-0104 at its global route),
-  outputs of cells that drive nothing, among them bits of terms that the
-  RTL keeps as mapping boundaries (`(* keep *)`); they have not been
-  counted by kind.
+- The top's final database (run 30a) has 956 nets with one pin: 848 outputs
+  of gates on terms that the RTL keeps as mapping boundaries (`(* keep *)`)
+  and that nothing reads, 105 below 110 placement buffers that stitching
+  left without a load, and the three unread broadcast bits. The global
+  route now removes buffers that drive nothing (430 on run 31); the gates
+  on kept terms stay.
 - The bench does not reach counter bits above about 2^14, and power-only
   clock enables are not observable at the ports; these mutant survivors are
   listed with their reasons in `runs/bench_mutants.rst`.
