@@ -281,6 +281,21 @@ proc eco_vt_setup_path_cells {pin} {
     return $cells
 }
 
+# The worst setup slack over every path group, in ps. The timer's own
+# worst_slack is kept up to date incrementally and went stale after swaps:
+# on run 30's route it read -816.8 ps after three setup swaps, while no path
+# end was below +0.8 ps, and it read +0.8 ps once every arrival was
+# recomputed (sta::arrivals_invalid). The path ends are read instead.
+proc eco_worst_setup {} {
+    set worst ""
+    foreach end [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] {
+        set slack [sta::time_sta_ui [$end slack]]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    if {$worst eq ""} { error "eco: no constrained setup path" }
+    return $worst
+}
+
 # Setup: a faster flavor on the worst path of each endpoint below zero,
 # where the hold through the cell keeps the hold margin. The resizer's own
 # threshold move (repair_timing -sequence vt_swap) stopped the session in
@@ -301,7 +316,7 @@ proc eco_vt_setup {margin} {
             set setup [get_property $pin slack_max]
             if {$setup eq "" || $setup >= 0} break
             set swapped 0
-            set worst [worst_slack -max]
+            set worst [eco_worst_setup]
             foreach cell [eco_vt_setup_path_cells $pin] {
                 set master [get_property [get_cells $cell] ref_name]
                 set split  [eco_vt_split $master]
@@ -313,11 +328,9 @@ proc eco_vt_setup {margin} {
                 replace_cell $cell $target
                 set hold_after  [eco_vt_output_hold $cell]
                 set setup_after [get_property $pin slack_max]
-                # A swap that helps this endpoint may hurt another: on run
-                # 30's route six swaps, each judged at its own endpoint
-                # alone, left the worst setup at -1,420.5 ps.
+                # A swap that helps this endpoint may hurt another.
                 if {($hold_after ne "" && $hold_after < $margin) || $setup_after <= $setup
-                    || [worst_slack -max] < min($worst, $setup_after)} {
+                    || [eco_worst_setup] < min($worst, $setup_after)} {
                     replace_cell $cell $master
                     continue
                 }
@@ -333,9 +346,9 @@ proc eco_vt_setup {margin} {
 
 proc eco_swaps {} {
     if {$::env(ECO_REPAIR)} return
-    set before [worst_slack -max]
+    set before [eco_worst_setup]
     eco_vt_setup $::env(ECO_HOLD_MARGIN)
-    set after [worst_slack -max]
+    set after [eco_worst_setup]
     utl::report [format "ECO: setup %.1f ps before the threshold swaps, %.1f ps after" $before $after]
     if {$after < $before} { error "eco: the setup swaps left setup at $after ps, worse than $before ps" }
     eco_vt_hold $::env(ECO_HOLD_MARGIN)
