@@ -361,12 +361,69 @@ proc report_clock_arrivals {file title} {
 }
 
 # ------------------------------------------------------------------------------
+# RAM clock pins
+# ------------------------------------------------------------------------------
+# Each RAM clock pin gets a leaf buffer of its own, placed beside the pin
+# and fed from the nearest net of its tree that feeds further tree buffers,
+# so that the RAM hangs as many stages down as the registers. The wire from
+# the tree then carries only the buffer's input. With the buffer beside the
+# driver, as before, the 25 fF pin sat at the end of the wire: run 30a's
+# five RAMs 44 to 76 um from their drivers read 70 to 111 ps at TT once
+# routed, against 60 ps. A gate's own output is taken only where its tree
+# has no buffer, because the gate is an ICGx1 and every leaf below it takes
+# its slew.
+proc hang_ram_clock {pin name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [$pin getAvgXY] found x y
+
+    # Rank 1 feeds tree buffers, rank 2 is a leaf, rank 3 the gate's output
+    set best [$block findNet $name]
+    set best_rank 3
+    set best_distance 0
+    foreach net [tree_nets [get_nets $name]] {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set cell [get_cells -of_objects $driver]
+        if {![clock_tree_buffer $cell]} continue
+        set rank 2
+        foreach load [clock_loads $net] {
+            if {[clock_tree_buffer [get_cells -of_objects $load]]} {
+                set rank 1
+                break
+            }
+        }
+        lassign [[sta::sta_to_db_inst $cell] getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$rank < $best_rank || ($rank == $best_rank && $distance < $best_distance)} {
+            set best [sta::sta_to_db_net $net]
+            set best_rank $rank
+            set best_distance $distance
+        }
+    }
+    $pin connect $best
+
+    # Just outside the macro edge that holds the pin
+    set box [[$pin getInst] getBBox]
+    if {$x - [$box xMin] < [$box xMax] - $x} {
+        set buffer_x [expr {[$box xMin] / double($dbu) - 1.0}]
+    } else {
+        set buffer_x [expr {[$box xMax] / double($dbu) + 1.0}]
+    }
+    set load [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+    if {[llength $load] != 1} { error "no STA pin for [[$pin getInst] getName]/[[$pin getMTerm] getName]" }
+    insert_buffer -buffer_cell $::env(CTS_LEAF_BUFFER) -load_pins $load -buffer_name clkbuf_ram \
+        -location [list $buffer_x [expr {$y / double($dbu)}]]
+    utl::report [format "Clock tree: %s/%s by its own buffer from %s (rank %d), %.1f um away" \
+        [[$pin getInst] getName] [[$pin getMTerm] getName] [$best getName] $best_rank [expr {$best_distance / double($dbu)}]]
+}
+
+# ------------------------------------------------------------------------------
 # Hooks
 # ------------------------------------------------------------------------------
 # The builder puts RAMs and partitions on one macro tree, which clocks the
 # RAMs well ahead of their registers. Each RAM clock pin is taken off before
-# the tree and hung after it on the leaf of its own net's tree that is
-# nearest to the pin.
+# the tree and hung after it on its own net's tree (hang_ram_clock).
 proc cts_before_tree {} {
     # The tree stage once moved the core clock mux from its pin to the die's
     # centre, and the 139 um of wire from the pin cost 120 ps at the slow
@@ -386,10 +443,6 @@ proc cts_before_tree {} {
     }
     utl::report "Clock tree: [llength $::ram_clocks] RAM clock pins taken off"
 }
-
-# Distance from a RAM clock pin to its net's driver beyond which a leaf
-# buffer drives it (um)
-set ::ram_clock_reach 40.0
 
 # Distance from the core clock mux to the tree's first buffers beyond which
 # a strong buffer beside the mux drives the wire (um)
@@ -420,37 +473,7 @@ proc cts_after_tree {} {
     }
     foreach entry $::ram_clocks {
         lassign $entry pin name
-        lassign [$pin getAvgXY] found x y
-        set best [$block findNet $name]
-        set best_distance ""
-        set best_xy {}
-        foreach net [tree_nets [get_nets $name]] {
-            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-                lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] driver_x driver_y
-                set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-                if {$best_distance eq "" || $distance < $best_distance} {
-                    set best [sta::sta_to_db_net $net]
-                    set best_distance $distance
-                    set best_xy [list $driver_x $driver_y]
-                }
-            }
-        }
-        $pin connect $best
-        set microns [expr {$best_distance eq "" ? 0.0 : $best_distance / double($dbu)}]
-        utl::report [format "Clock tree: %s/%s on %s, %.1f um from its driver" \
-            [[$pin getInst] getName] [[$pin getMTerm] getName] [$best getName] $microns]
-        # A RAM far from its net's nearest driver gets a leaf buffer beside
-        # that driver, so that the long wire does not load the net: in run
-        # 18a's tree a lookup RAM 128.9 um from its gate's output left that
-        # net at 416 ps of slew, against 320 ps.
-        if {$microns > $::ram_clock_reach && [llength $best_xy]} {
-            set load [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
-            if {[llength $load] != 1} { error "no STA pin for [[$pin getInst] getName]/[[$pin getMTerm] getName]" }
-            lassign $best_xy driver_x driver_y
-            insert_buffer -buffer_cell $::env(CTS_LEAF_BUFFER) -load_pins $load -buffer_name clkbuf_ram \
-                -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]]
-            utl::report [format "Clock tree: leaf buffer for %s/%s" [[$pin getInst] getName] [[$pin getMTerm] getName]]
-        }
+        hang_ram_clock $pin $name
     }
 
     # The builder leaves a net with one sink alone, so each receive and
