@@ -419,6 +419,120 @@ proc hang_ram_clock {pin name} {
 }
 
 # ------------------------------------------------------------------------------
+# Leaf splitting
+# ------------------------------------------------------------------------------
+# The builder clusters up to 20 sinks within 50 um under one leaf buffer and
+# leaves the buffer at its H-tree tap, which can stand 70 um from its
+# cluster. Leaves of both kinds read up to 111.4 ps at TT once routed on run
+# 30a (u_crossbar.gated_clk leaf 15: 20 registers over 50 by 25 um, driven
+# from one end). A leaf whose sinks span more than leaf_span um (half
+# perimeter) or number more than leaf_sinks is cut in halves across its
+# longer side until every part fits. Each part gets a copy of the leaf
+# buffer, fed from the same net, so that no stage is added, and every
+# buffer of a leaf that was cut, or that stands more than leaf_reach um
+# from a sink, is moved to the centre of its sinks. The wire from the tap
+# then carries only the buffer's input.
+set ::leaf_span  30.0
+set ::leaf_sinks 20
+set ::leaf_reach 25.0
+
+# Parts of a list of {iterm x y} sinks, in database units
+proc leaf_parts {sinks span} {
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] < 2 || ([llength $sinks] <= $::leaf_sinks && $dx + $dy <= $span)} {
+        return [list $sinks]
+    }
+    set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [leaf_parts [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                   [leaf_parts [lrange $sorted $half end] $span]]
+}
+
+# A leaf here is a net of the tree that drives at least one register or
+# gate and no RAM or partition; balancing chains on it count as sinks.
+proc split_clock_leaves {root} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set span [expr {int($::leaf_span * $dbu)}]
+    set reach_limit [expr {$::leaf_reach * $dbu}]
+    set nets [tree_nets [get_nets $root]]
+    foreach entry [clock_gates_by_depth [get_nets $root]] {
+        set nets [concat $nets [tree_nets [output_net [lindex $entry 0]]]]
+    }
+
+    set split 0
+    set moved 0
+    set added 0
+    foreach net $nets {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set cell [get_cells -of_objects $driver]
+        if {![clock_tree_buffer $cell]} continue
+        set inst [sta::sta_to_db_inst $cell]
+        lassign [$inst getLocation] driver_x driver_y
+
+        set sinks [list]
+        set registers 0
+        set reach 0
+        foreach load [clock_loads $net] {
+            set load_cell [get_cells -of_objects $load]
+            if {[sink_group $load] ne "registers"} {
+                set registers 0
+                break
+            }
+            if {![clock_tree_buffer $load_cell]} { incr registers }
+            set term [sta::sta_to_db_pin $load]
+            lassign [$term getAvgXY] found x y
+            lappend sinks [list $term $x $y]
+            set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+        }
+        if {!$registers} continue
+        set parts [leaf_parts $sinks $span]
+        if {[llength $parts] < 2 && $reach <= $reach_limit} continue
+
+        set master [$inst getMaster]
+        set input [[$inst findITerm A] getNet]
+        set leaf [sta::sta_to_db_net $net]
+        set index 0
+        foreach part $parts {
+            if {$index == 0} {
+                set buffer $inst
+            } else {
+                set suffix $index
+                while {[$block findInst "[$inst getName]_part$suffix"] ne "NULL"} { incr suffix }
+                set buffer [odb::dbInst_create $block $master "[$inst getName]_part$suffix"]
+                set part_net [odb::dbNet_create $block "[$leaf getName]_part$suffix"]
+                $part_net setSigType CLOCK
+                [$buffer findITerm A] connect $input
+                [$buffer findITerm Y] connect $part_net
+                foreach sink $part {
+                    set term [lindex $sink 0]
+                    $term disconnect
+                    $term connect $part_net
+                }
+                incr added
+            }
+            set sx 0.0
+            set sy 0.0
+            foreach sink $part {
+                set sx [expr {$sx + [lindex $sink 1]}]
+                set sy [expr {$sy + [lindex $sink 2]}]
+            }
+            set cx [expr {int($sx / [llength $part] - [$master getWidth] / 2)}]
+            set cy [expr {int($sy / [llength $part] - [$master getHeight] / 2)}]
+            $buffer setLocation $cx $cy
+            $buffer setPlacementStatus PLACED
+            incr index
+        }
+        if {[llength $parts] > 1} { incr split } else { incr moved }
+    }
+    utl::report "Clock tree: below $root, $split leaf nets split ($added buffers added) and $moved leaf buffers moved to their sinks"
+}
+
+# ------------------------------------------------------------------------------
 # Hooks
 # ------------------------------------------------------------------------------
 # The builder puts RAMs and partitions on one macro tree, which clocks the
@@ -475,6 +589,7 @@ proc cts_after_tree {} {
         lassign $entry pin name
         hang_ram_clock $pin $name
     }
+    split_clock_leaves core_root_clk
 
     # The builder leaves a net with one sink alone, so each receive and
     # transmit mux drove its partition's clock pin (65 to 84 fF in the placed
@@ -492,6 +607,8 @@ proc cts_after_tree {} {
     estimate_parasitics -placement
     report_clock_arrivals $::clock_report "Clock arrival after the tree (ps)"
     balance_clock_tree core_root_clk slow
+    split_clock_leaves core_root_clk
+    estimate_parasitics -placement
     report_clock_arrivals $::clock_report "Clock arrival after sink balancing (ps)"
     scan_restitch_by_leaf $::env(SCAN_CHAINS)
 }
