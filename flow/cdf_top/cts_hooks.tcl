@@ -431,7 +431,11 @@ proc hang_ram_clock {pin name} {
 # buffer, fed from the same net, so that no stage is added, and every
 # buffer of a leaf that was cut, or that stands more than leaf_reach um
 # from a sink, is moved to the centre of its sinks. The wire from the tap
-# then carries only the buffer's input.
+# then carries only the buffer's input. Only the trees below the gates are
+# changed. The partitions hang on the root's tree and set the insertion of
+# every gate level, and in run 32, which changed the root's leaves too,
+# their pins arrived 38 ps later at slow, and the registers 50 ps later after
+# balancing.
 set ::leaf_span  30.0
 set ::leaf_sinks 20
 set ::leaf_reach 25.0
@@ -458,7 +462,7 @@ proc split_clock_leaves {root} {
     set dbu [$block getDbUnitsPerMicron]
     set span [expr {int($::leaf_span * $dbu)}]
     set reach_limit [expr {$::leaf_reach * $dbu}]
-    set nets [tree_nets [get_nets $root]]
+    set nets [list]
     foreach entry [clock_gates_by_depth [get_nets $root]] {
         set nets [concat $nets [tree_nets [output_net [lindex $entry 0]]]]
     }
