@@ -109,6 +109,15 @@ Run    Level         Commit      Stage        WNS       TNS          Hold     Ov
 30v    cdf_top       6d88be4     Repair by    n/a       n/a          n/a      0         n/a    n/a          top_route.rst
                                  swaps
                                  (stopped)
+30v    cdf_top       fb00967     Final        +0.8      0            +0.1     0         n/a    16,844       top_route.rst
+                                 (repair by
+                                 swaps)
+31c    cdf_top       fb00967     Final, GDS   +6.0      0            -6.1     0         0      16,752       top_route.rst
+                                 (repair by
+                                 swaps)
+32b    cdf_top       1c54823     Clock tree   -0.1      -0.1         -33.9    n/a       n/a    17,020       top_route.rst
+32b    cdf_top       1c54823     Global       -38.5     -101.5       +9.9     0         n/a    17,059       top_route.rst
+                                 route
 =====  ============  ==========  ===========  ========  ===========  =======  ========  =====  ===========  ====================================
 
 Run 2 used the top RTL as it stood before its first commit (08b51df). From the
@@ -208,7 +217,12 @@ the global route again with the margins of c499bc3 and a43941f; the first
 whole ``signoff`` run on a routed top, on run 30a, is in section 16.7. Run
 30v is run 30's detailed route through the repair stage by threshold
 swaps, in five trials that section 16.8 records; none reached the final
-stage.
+stage. Its second row is the stage again after fb00967, taken through the
+final stage (section 17.1). Run 31c's rows from the final stage on are its
+detailed route, repair by swaps, final stage and GDS, with the repair
+stage's extraction (section 17). Run 32b is run 31's placement through the
+tree stage with RAM leaf buffers beside their pins and split gated leaves
+(1c54823), and through global route (section 17.4).
 
 ``runs/signoff.csv`` holds the main figures of the partition's ``signoff``
 run of run 22b and of the top's whole run on run 30a. It is written by ``signoff run signoff/cdf_port.toml
