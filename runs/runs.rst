@@ -118,6 +118,10 @@ Run    Level         Commit      Stage        WNS       TNS          Hold     Ov
 32b    cdf_top       1c54823     Clock tree   -0.1      -0.1         -33.9    n/a       n/a    17,020       top_route.rst
 32b    cdf_top       1c54823     Global       -38.5     -101.5       +9.9     0         n/a    17,059       top_route.rst
                                  route
+32c    cdf_top       1c54823+    Clock tree   -5.1      n/a          -33.9    n/a       n/a    n/a          top_route.rst
+                                 (group
+                                 level, not
+                                 kept)
 =====  ============  ==========  ===========  ========  ===========  =======  ========  =====  ===========  ====================================
 
 Run 2 used the top RTL as it stood before its first commit (08b51df). From the
@@ -222,7 +226,9 @@ final stage (section 17.1). Run 31c's rows from the final stage on are its
 detailed route, repair by swaps, final stage and GDS, with the repair
 stage's extraction (section 17). Run 32b is run 31's placement through the
 tree stage with RAM leaf buffers beside their pins and split gated leaves
-(1c54823), and through global route (section 17.4).
+(1c54823), and through global route (section 17.4). Run 32c adds a level
+of group buffers under crowded parent nets to that tree stage, a change
+that was not kept (section 17.5).
 
 ``runs/signoff.csv`` holds the main figures of the partition's ``signoff``
 run of run 22b and of the top's whole run on run 30a. It is written by ``signoff run signoff/cdf_port.toml
