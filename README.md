@@ -12,7 +12,7 @@ the lookup, switch and merge datapath and its 16 SRAM macros.
 
 ![Routed cdf_port, run 22b](runs/cdf_port_routed.png)
 
-![Routed cdf_top, run 30a (final database without the routed repair)](runs/cdf_top_routed.png)
+![Routed cdf_top, run 31c (final database after the repair by threshold swaps)](runs/cdf_top_routed.png)
 
 ## Status
 
@@ -21,34 +21,29 @@ signoff/cdf_port.toml` printed SIGNOFF PASS on run 22b, on the outline
 that follows from its routed area at 58% and 1:1.5 (66.258 x 99.360 um
 core), again with 27 checks when the partition was rebuilt from its RTL in
 an empty build folder on 9f58e63, and once more on that build on e3485ed.
-The top `cdf_top` is not signed off. The first whole sign-off run on a
-routed top to reach a verdict, on run 30a (run 30's detailed route taken to
-the final database and GDS, no repair on the routed database), printed
-SIGNOFF FAIL with 23 checks passed: `sdc`, `constrained`, `exceptions`,
-`drc`, `lvs`, `ir`, `power`, `gatesim`, `rtl`, `equiv`, `mutants`, `bench`
-and `coverage` pass on it, and `runs/signoff.csv` now holds the top's row
-from that run. What is left: `size` (the specification's storage, pending
-row), `slack` (functional setup -12.8 ps over 3 endpoints, hold -6.1 ps
-over 55 at FF, shift hold at the broadcast inputs, -28.5 ps at FF) and
-`clocks` (clock pin slew at TT up to 111.4 ps against 60 ps at 87 pins:
-five RAM leaf buffers and a few gated leaf nets). The repair on the
-routed database at the top now swaps cell thresholds alone (2391dd0 to
-6d88be4): on run 30's route the stage kept every wire and routed nothing,
-and its hold swaps brought every functional hold endpoint at FF to 0.1 ps
-or more in its own timing, but its setup swaps left the worst setup at
--816.8 ps where it began at -12.8 ps, so the stage now stops with an error
-there and has no usable output yet (`runs/top_route.rst`, section 16.8).
-Top run 31 (floorplan to global route, at b87abd3 and
-93ec3c2) fixed the core clock mux beside core_clk and took scan_clk to the
-band's centre: at its global route the broadcast inputs' shift hold at FF
-read -1.0 ps at one endpoint where run 30's read -30.3 ps at 12. Its global
-route again with 15 ps of setup kept (run 31c) ended with no overflow,
-setup +5.3 ps and hold +9.9 ps; it has not been routed. The figures come
-from the runs and commits named in the table; `runs/runs.rst` lists every run, and
-`runs/top_route.rst` sections 14 to 16 record runs 29 to 31. CI (`make
-ci`) passed on clean clones of df334a3, 739bffe, eb05aa0, eca8b4f, 408e59b
-and d351659 with an empty HOME; the commits after d351659 change flow
-scripts that CI does not run, records and this file.
+The top `cdf_top` is not signed off. The whole sign-off run on top run 31c
+(run 31's floorplan and tree, global route keeping 15 ps of setup,
+detailed route without violation, repair by threshold swaps and final
+stage, at fb00967) printed SIGNOFF FAIL with 26 checks passed. Against the first whole run, on run 30a,
+functional setup at SS, functional hold at FF and shift hold at TT now
+pass. What is left: `size` (the specification's storage, pending row),
+`slack` (hold -4.6 ps over 3 endpoints at SS in both modes, between a
+tower's merge buffer and its sequencer, and shift hold -14.4 ps over 11
+broadcast inputs at FF) and `clocks` (clock pin slew at TT up to 85.0 ps against 60 ps at 101 pins, pending rows). The repair on the routed database
+swaps cell thresholds alone and keeps every wire; its setup swaps work
+since fb00967, which reads the worst setup from the path ends because the
+timer's incremental worst slack went stale after swaps
+(`runs/top_route.rst`, section 17.1). A new tree stage (82102ef to
+1c54823, run 32b) gives each RAM clock pin its own leaf buffer beside the
+pin and splits wide gated leaves: the typical-corner estimate on its
+global route reads no register clock pin over 60 ps, but its global
+route misses setup by 38.5 ps behind a crossbar tree net that now drives
+27 leaf buffers (section 17.4); it has not been routed. The figures come
+from the runs and commits named in the table; `runs/runs.rst` lists every
+run, and `runs/top_route.rst` sections 14 to 17 record runs 29 to 32b. CI
+(`make ci`) passed on clean clones of df334a3, 739bffe, eb05aa0, eca8b4f,
+408e59b, d351659 and 1c54823 with an empty HOME; the commits after
+1c54823 change records, pending texts and this file.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -63,25 +58,25 @@ scripts that CI does not run, records and this file.
 | `cdf_top` own cells | about 18,000, limit 54,000 synthesized | 74,168 without buffers and ties: **missed**, pending row | `signoff --only size`, top run 28's synthesis |
 | Partition timing, routed | met at every corner and mode | met: setup +15.0 ps (SS), hold +9.6 ps in func and +4.3 ps in shift (FF) | run 22b sign-off |
 | Top timing after the tree | met | setup +0.2 ps, hold -29.7 ps (12 endpoints): **missed** | top runs 27 and 28 |
-| Top routed timing | met | functional setup -12.8 ps (3 endpoints), hold -6.1 ps (55, FF); shift hold -7.0 ps (2, SS), -21.7 ps (13, TT) and -28.5 ps (68, FF) at the broadcast inputs: **missed**; flat across the hierarchy setup -28.8 ps, shift hold -180.7 ps (slow) | `signoff --only slack` and `make flat-timing`, top run 30a (no routed repair) |
-| Top global route | no overflow, timing met | run 31c: no overflow, setup +5.3 ps (15 ps kept by the setup repair, then taken by hold repair), hold +9.9 ps; run 31: setup +0.2 ps, hold +9.9 ps | top runs 31 and 31c |
-| Top detailed route | no violation | 0 after 8 passes (2 h 49 min at 11 threads) | top run 30 |
-| Top netlist against its RTL | proved equal | `equiv` and `rtl` passed on the final netlist (functional mode, `scan_en` at 0), `gatesim` passed | `signoff`, top runs 29a and 30a |
+| Top routed timing | met | hold -4.6 ps (3 endpoints, SS, both modes) and shift hold -14.4 ps (11, FF) at the broadcast inputs; functional setup met: **missed**; flat across the hierarchy setup -51.2 ps, shift hold -109.6 ps (FF) | `signoff` and `make flat-timing`, top run 31c (repair by swaps) |
+| Top global route | no overflow, timing met | run 31c: no overflow, setup +5.3 ps (15 ps kept by the setup repair, then taken by hold repair), hold +9.9 ps; run 32b (new tree): no overflow, setup -38.5 ps, hold +9.9 ps | top runs 31c and 32b |
+| Top detailed route | no violation | 0 after 7 passes (3 h 8 min at 11 threads); run 30: 0 after 8 passes | top runs 31c and 30 |
+| Top netlist against its RTL | proved equal | `equiv` and `rtl` passed on the final netlist (functional mode, `scan_en` at 0), `gatesim` passed | `signoff`, top runs 29a, 30a and 31c |
 | Partition utilization | 58%, 1:1.5 | 58.5% routed on the outline 66.258 x 99.360 um that the routed area of run 19 (3,818.6 um2) gives: **missed** by 0.5 point | `make floorplan-final`; runs 19 and 22b |
 | Top channels | at most 12 um | 10.422 um (partitions on the 0.432 um grid) | top run 26's floorplan |
 | SLVT share | at most 32% | partition 0%, top 8.0% of its own cells, chip 2.9% (routed) | `make slvt-share`, top run 29a |
-| core_clk insertion and skew | 600 ps and 100 ps across the hierarchy | up to 812.6 ps and 112.6 ps at slow (flat, extracted; 806.6 ps and 110.2 ps on run 29a): **missed** (pending row) | `make clock-tree`, top run 30a |
+| core_clk insertion and skew | 600 ps and 100 ps across the hierarchy | up to 749.1 ps and 110.5 ps at slow (flat, extracted; 812.6 ps and 112.6 ps on run 30a): **missed** (pending row) | `make clock-tree`, top run 31c |
 | Port registers near the mean | within 5% of the period | every partition port register within 41.6 ps at every corner (core_clk worst 17.8 ps) | run 22b sign-off |
-| Link clock insertion and skew | 350 ps and 80 ps | up to 351.6 ps and 36.0 ps at slow (flat, extracted): **missed** by 1.6 ps of insertion | `make clock-tree`, top run 30a |
-| Gray bus datapath and spread | 800 ps, 250 ps | 172.9 ps, 51.4 ps over all 48 buses (flat, extracted) | `make gray-bus`, top run 29a |
+| Link clock insertion and skew | 350 ps and 80 ps | up to 350.4 ps and 36.0 ps at slow (flat, extracted): **missed** by 0.4 ps of insertion (351.6 ps on run 30a) | `make clock-tree`, top run 31c |
+| Gray bus datapath and spread | 800 ps, 250 ps | 172.9 ps, 51.4 ps over all 48 buses (flat, extracted) | `make gray-bus`, top runs 29a and 31c |
 | Idle power over full load | at most 15% | routed partition 45.1% (1.216 of 2.698 mW, clock 0.700 mW in idle); top not measured routed: **missed** | `scripts/power/power.py` on run 19 |
-| Static IR drop | 1% partition, 2% top | partition 0.26% with ideal supplies at its M6 pins; top 1.53% (VDD) and 1.48% (VSS) at a merge RAM | run 22b sign-off; `signoff --only ir`, top run 30a |
-| DRC and LVS | clean | partition clean (LVS by the command's trace, as asap7 has no deck); top `drc` passed (the deck on 237 of the die's 1,184 windows) and `lvs` passed | run 22b sign-off; whole top sign-off run on run 30a |
+| Static IR drop | 1% partition, 2% top | partition 0.26% with ideal supplies at its M6 pins; top 1.53% (VDD) and 1.48% (VSS) at a merge RAM | run 22b sign-off; whole top sign-off run on run 31c |
+| DRC and LVS | clean | partition clean (LVS by the command's trace, as asap7 has no deck); top `drc` (258 rules) and `lvs` passed | run 22b sign-off; whole top sign-off run on run 31c |
 | No unknown after reset (four-state) | no unknown control output | none; the four sequencer bits that stayed unknown resolve to 0 over their cones | `make fourstate`, eb64b84 |
-| Scan chains shift | every chain | 4 partition chains and 44 top chains shift back with every functional input random each cycle | `make scan-shift` on top run 30a and partition run 22b |
-| Electrical limits | Liberty's and the SDC's | partition met; top met | run 22b sign-off; top run 30a |
-| Clock pin slew | at most 60 ps at TT | top: up to 111.4 ps at 87 of 22,684 clock pins (five RAM leaf buffers, a few gated leaf nets): **missed**, pending rows | whole top sign-off run on run 30a |
-| Sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, 27 checks; top: SIGNOFF FAIL with 23 checks passed, open in size, slack and clocks | run 22b, rebuilt on 9f58e63; whole top run on run 30a |
+| Scan chains shift | every chain | 4 partition chains and 44 top chains shift back with every functional input random each cycle | `make scan-shift` on top runs 30a and 31c and partition run 22b |
+| Electrical limits | Liberty's and the SDC's | partition met; top met | run 22b sign-off; top runs 30a and 31c |
+| Clock pin slew | at most 60 ps at TT | top: up to 85.0 ps at 101 of 22,684 clock pins (RAM clock pins behind long wires, wide or distant gated leaves): **missed**, pending rows; run 32b's tree: none over 60 ps in a typical-corner estimate of its global route | whole top sign-off run on run 31c; run 32b |
+| Sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, 27 checks; top: SIGNOFF FAIL with 26 checks passed, open in size, slack and clocks | run 22b, rebuilt on 9f58e63; whole top run on run 31c |
 
 Closed: the specification, interface and review table; the full RTL of both
 levels, now frozen; the bench of twelve runs with the protocol model
@@ -95,45 +90,43 @@ assertion behind the shift false paths into the synchronizer first stages,
 `head_data` and the register bridge's crossing registers; the top's
 floorplan with its partitions on the routing grid and a 150 um band, its
 tree, its global route without overflow and its detailed route without
-violation (runs 29 and 30), its GDS (runs 29a and 30a) and views (run
-29a); the top's electrical limits, parasitics, crossings, structure,
+violation (runs 29, 30 and 31c), its repair on the routed database by
+threshold swaps, which keeps every wire (run 31c), its GDS (runs 29a, 30a
+and 31c) and views (run 29a); the top's electrical limits, parasitics, crossings, structure,
 equivalence and RTL comparison in the functional mode, gate-level
 simulation, routing, power grid, placement and power (`signoff`, run 29a);
 the top's LVS, static IR drop and macro views, and its `sdc`,
 `constrained`, `exceptions`, `drc` and `record` checks (the whole
-`signoff` run on run 30a); the top's sign-off configuration for scan, unread
+`signoff` runs on runs 30a and 31c); the top's sign-off configuration for scan, unread
 inputs and crossings; the project's own sign-off scripts, each seen to fail
 on a bad input (`make signoff-selftest`, `make fourstate-selftest`).
 
 Open:
-- Top timing (whole sign-off run on run 30a): functional setup -12.8 ps
-  over 3 endpoints and hold -6.1 ps over 55 at FF (the lookup into the
-  source queue); in shift mode, hold at the broadcast inputs, -28.5 ps at
-  FF. The repair stage by threshold swaps is not finished: its setup swaps
-  read setup far worse after they were made (-1,420.5 and -816.8 ps in two
-  trials), although each passed its check when made; the cause was not
-  found, and the stage stops with an error. Run 31's floorplan (mux beside
-  core_clk, scan_clk at the band's centre) cut the broadcast inputs' shift
-  hold miss at FF from -30.3 ps at 12 endpoints to -1.0 ps at one at global
-  route; run 31 has not been routed.
-- Top clock pin slew at TT: up to 111.4 ps against 60 ps at 87 of 22,684
-  clock pins (pending rows): five RAM clock pins, each behind a `BUFx12f`
-  leaf buffer of the tree stage's RAM hook, and gated leaf nets of up to 20
-  registers, the worst behind the crossbar's gate (`runs/top_route.rst`,
-  section 16.7). The tree stage has not been changed for it.
+- Top timing (whole sign-off run on run 31c): hold -4.6 ps over 3
+  endpoints at SS in both modes (a tower's merge buffer entry counts into
+  its sequencer's job register, whose clock passes two more gates; the
+  repair stage's hold swaps read the fast corner only) and shift hold
+  -14.4 ps over 11 broadcast inputs at FF (their paths are already RVT, so
+  a delay cell there needs a repair that routes again).
+- Top clock pin slew at TT: up to 85.0 ps at 101 pins against 60 ps on run 31c (pending
+  rows), from RAM clock pins at the end of long wires and wide or distant
+  gated leaves. The tree stage of 1c54823 (run 32b) removes them in the
+  typical-corner estimate of its global route, but its global route misses
+  setup by 38.5 ps, because one crossbar tree net now drives 27 leaf
+  buffers (`runs/top_route.rst`, section 17.4). It has not been routed.
 - Repair with new cells on the routed top: each router pass swept the whole
   die (3,538 and 3,236 violations after the first two passes, about 50
   minutes each at 11 threads, mostly M1 and M2 spacing), and a DRT-1231 in
   the third pass restarted it; the cause of the whole-die violations was
   not found. The top now repairs by threshold swaps alone, and its global
   route keeps 15 ps of setup (a43941f; run 31c).
-- Flat timing across the hierarchy in shift mode (run 30a): -180.7 ps at
-  slow over 148 endpoints. The port budgets there count from the mean over
-  every register of the chip, 743.3 ps at slow, where the command's top run
-  counts from the mean over the top's own registers, about 1,080 ps; the
-  broadcast inputs, the register port's inputs and chain heads miss by the
-  gap. Partition 7's transmit FIFO into its transmit lanes missed by 58.7 ps
-  behind a 10-cell transmit leg; the legs are now capped (b87abd3).
+- Flat timing across the hierarchy (run 31c): functional setup -51.2 ps
+  at slow over 10 endpoints, from the register bridge's `cfg_wdata` and
+  `table_address` into the register ports of partitions 0 and 1, and shift
+  hold -109.6 ps at FF (-98.3 ps at slow). The port budgets of the flat
+  check count from the mean over every register of the chip, where the
+  command's top run counts from the mean over the top's own registers
+  (section 16.1); run 30a read -28.8 ps and -180.7 ps.
 - Partition shift hold at FF is +4.3 ps at `cfg_wdata[5]`. Flat timing of
   run 29a, with the partition's shift exceptions repeated for each copy
   (`scripts/signoff/flat.tcl`), is in section 14.6.
@@ -143,13 +136,14 @@ Open:
   the signed-off partition.
 - Clock trees: the partition's core tree reaches its registers at a mean of
   364.2 ps (slow, run 22b) against its 240 ps share, and the top's tree puts
-  its registers at 779.2 to 829.9 ps (slow, top run 31, after the tree), so
-  core_clk insertion across the hierarchy misses its 600 ps. The balancing buffers ahead of the
+  its registers at up to 749.1 ps across the hierarchy (slow, flat,
+  extracted, run 31c), so core_clk insertion misses its 600 ps. The balancing buffers ahead of the
   partition's gates run in idle (45.1% idle power).
 - Partition utilization: the final-database floorplan check reads 58.5%
   against 58% (run 22b's routed area on the outline from run 19's).
-- `make signoff` has not run end to end, and no top run has yet gone from
-  its floorplan to a whole sign-off run in one pass.
+- `make signoff` has not run end to end. Top run 31 went from its
+  floorplan to a whole sign-off run, but through the global route twice
+  (runs 31 to 31c) and with its stages started one at a time.
 - Top size: 74,168 cells against 54,000 (run 28), from the storage that the
   specification fixes (pending row).
 - The top's `equiv` and `rtl` passes are in the functional mode only (`scan_en` at 0).
