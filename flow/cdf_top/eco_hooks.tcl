@@ -189,11 +189,11 @@ proc eco_vt_output_setup {name} {
     return $worst
 }
 
-# Cells of the worst fast hold path into PIN: endpoint first, through the
-# launching register
+# Cells of the worst hold path into PIN at either corner: endpoint first,
+# through the launching register
 proc eco_vt_path_cells {pin} {
     set cells [list]
-    set ends [find_timing_paths -path_delay min -scenes fast -to $pin -group_path_count 1]
+    set ends [find_timing_paths -path_delay min -to $pin -group_path_count 1]
     if {![llength $ends]} { return $cells }
     foreach point [[[lindex $ends 0] path] pins] {
         if {[get_property $point is_port]} break
@@ -205,10 +205,16 @@ proc eco_vt_path_cells {pin} {
     return $cells
 }
 
+# Hold is read at both corners. The first version read the fast corner
+# alone, and the sign-off run on top run 31c found three endpoints 4.6 ps
+# short at SS (a tower's merge buffer entry counts into its sequencer's job
+# register, through one SLVT AO221), where the capture clock passes two
+# more clock gates than the launch clock and its delay grows more from FF
+# to SS than the data path's.
 proc eco_vt_hold {margin} {
     # Names first: a later timing query frees the path objects.
     set names [list]
-    foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $margin -group_path_count 100000 \
+    foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
         if {[get_property [$end pin] is_port]} continue
         lappend names [get_full_name [$end pin]]
