@@ -140,7 +140,7 @@ $(PORT)/3_place.odb: $(PORT)/3_place.hash
 $(eval $(call backend_rules,cdf_port,$(PORT_SDC)))
 
 $(PORT)/views.hash: $(PORT)/6_final.gds FORCE
-	$(call input_hash,$(PORT)/6_final.odb $(PORT)/6_final.spef flow/common/views.tcl scripts/flow/abstract_pins.py $(COMMON_TCL) $(PORT_SDC),)
+	$(call input_hash,$(PORT)/6_final.odb $(PORT)/6_final.spef flow/common/views.tcl flow/common/view_derates.tcl scripts/flow/abstract_pins.py $(COMMON_TCL) $(PORT_SDC),)
 $(PORT)/views/cdf_port.lef: $(PORT)/views.hash
 	mkdir -p $(PORT)/views
 	for corner in slow typical fast; do \
@@ -202,7 +202,7 @@ top-views: $(TOP)/views/cdf_top.lef
 views: port-views top-views
 
 $(TOP)/views.hash: $(TOP)/6_final.gds FORCE
-	$(call input_hash,$(TOP)/6_final.odb $(TOP)/6_final.spef flow/common/views.tcl scripts/flow/abstract_pins.py $(COMMON_TCL) $(TOP_SDC) $(wildcard $(PORT_VIEW_DIR)/*),)
+	$(call input_hash,$(TOP)/6_final.odb $(TOP)/6_final.spef flow/common/views.tcl flow/common/view_derates.tcl scripts/flow/abstract_pins.py $(COMMON_TCL) $(TOP_SDC) $(wildcard $(PORT_VIEW_DIR)/*),)
 $(TOP)/views/cdf_top.lef: $(TOP)/views.hash
 	mkdir -p $(TOP)/views
 	for corner in slow typical fast; do \

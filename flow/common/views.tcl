@@ -47,10 +47,36 @@ if {$source eq "6_final"} {
 }
 
 # ------------------------------------------------------------------------------
+# Boundary transitions
+# ------------------------------------------------------------------------------
+# write_timing_model gives every arc one value, taken at the transitions set
+# here. Setup is taken with the data inputs at 200 ps, above all but 6 of
+# the 600 core clock inputs of top run 31c at slow (up to 216 ps), and with
+# the clock pins at none. Hold is taken the other way round, with the clock
+# pins at 70 ps (up to 67 ps there). With none set, the hold cell at each
+# register port input read 45 ps faster than behind the top's 130 ps.
+set data_transition  200.0
+set clock_transition  70.0
+set clock_names [list]
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_names [get_full_name $source] }
+}
+set clock_inputs [get_ports -quiet $clock_names]
+set data_inputs [lmap port [all_inputs] {
+    expr {[get_full_name $port] in $clock_names ? [continue] : $port}
+}]
+set_input_transition -max $data_transition  $data_inputs
+set_input_transition -min 0.0               $data_inputs
+set_input_transition -max $clock_transition $clock_inputs
+set_input_transition -min 0.0               $clock_inputs
+
+# ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
 file mkdir $views
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+source $::env(FLOW_DIR)/common/view_derates.tcl
+view_derates $views/${design}_$corner.lib $data_inputs
 if {$source eq "6_final"} {
     file copy -force $stage_dir/6_final.spef $views/${design}_$corner.spef
 }
