@@ -51,24 +51,22 @@ if {$source eq "6_final"} {
 # ------------------------------------------------------------------------------
 # write_timing_model gives every arc one value, taken at the transitions set
 # here. Setup is taken with the data inputs at 200 ps, above all but 6 of
-# the 600 core clock inputs of top run 31c at slow (up to 216 ps), and with
-# the clock pins at none. Hold is taken the other way round, with the clock
-# pins at 70 ps (up to 67 ps there). With none set, the hold cell at each
-# register port input read 45 ps faster than behind the top's 130 ps.
-set data_transition  200.0
-set clock_transition  70.0
+# the 600 core clock inputs of top run 31c at slow (up to 216 ps), and hold
+# with none. With none set, the hold cell at each register port input read
+# 45 ps faster than behind the top's 130 ps. The clock pins keep no
+# transition, because the clock-to-output tables, which serve setup and
+# hold alike, are taken at it: 70 ps made the outputs 15 ps later at fast
+# and their hold at the top that much better than flat timing reads.
+set data_transition 200.0
 set clock_names [list]
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] { lappend clock_names [get_full_name $source] }
 }
-set clock_inputs [get_ports -quiet $clock_names]
 set data_inputs [lmap port [all_inputs] {
     expr {[get_full_name $port] in $clock_names ? [continue] : $port}
 }]
-set_input_transition -max $data_transition  $data_inputs
-set_input_transition -min 0.0               $data_inputs
-set_input_transition -max $clock_transition $clock_inputs
-set_input_transition -min 0.0               $clock_inputs
+set_input_transition -max $data_transition $data_inputs
+set_input_transition -min 0.0              $data_inputs
 
 # ------------------------------------------------------------------------------
 # Views
