@@ -122,6 +122,11 @@ Run    Level         Commit      Stage        WNS       TNS          Hold     Ov
                                  (group
                                  level, not
                                  kept)
+32b    cdf_top       1c54823     Detailed     n/a       n/a          n/a      0         0      17,059       top_route.rst
+                                 route
+32b    cdf_top       2a21df4     Final, GDS   +2.6      0            -10.8    0         0      17,059       top_route.rst
+                                 (repair by
+                                 swaps)
 =====  ============  ==========  ===========  ========  ===========  =======  ========  =====  ===========  ====================================
 
 Run 2 used the top RTL as it stood before its first commit (08b51df). From the
@@ -228,7 +233,9 @@ stage's extraction (section 17). Run 32b is run 31's placement through the
 tree stage with RAM leaf buffers beside their pins and split gated leaves
 (1c54823), and through global route (section 17.4). Run 32c adds a level
 of group buffers under crowded parent nets to that tree stage, a change
-that was not kept (section 17.5).
+that was not kept (section 17.5). Run 32b's later rows are its detailed
+route, repair by swaps with hold read at both corners, final stage and
+GDS (section 17.8).
 
 ``runs/signoff.csv`` holds the main figures of the partition's ``signoff``
 run of run 22b and of the top's whole run on run 30a. It is written by ``signoff run signoff/cdf_port.toml

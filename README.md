@@ -12,7 +12,7 @@ the lookup, switch and merge datapath and its 16 SRAM macros.
 
 ![Routed cdf_port, run 22b](runs/cdf_port_routed.png)
 
-![Routed cdf_top, run 31c (final database after the repair by threshold swaps)](runs/cdf_top_routed.png)
+![Routed cdf_top, run 32b (final database after the repair by threshold swaps)](runs/cdf_top_routed.png)
 
 ## Status
 
