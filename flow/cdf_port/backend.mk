@@ -16,10 +16,19 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # Clock trees
 # ------------------------------------------------------------------------------
 # LVT buffers up to x12. Against RVT they took the slow core_clk arrivals
-# from 417-556 to 344-459 ps, which the gate enables from ports need.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+# from 417-556 to 344-459 ps, which the gate enables from ports need. The
+# builder's latency balancing is off (-no_insertion_delay), and the hooks
+# balance every branch below its own gate (cts_hooks.tcl).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
                   -root_buf BUFx12_ASAP7_75t_L \
                   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# Core clock gates, and the chains that balance the branches below them. A
+# BUFx2 stage takes about 19 ps at the slow corner.
+export CTS_GATE_CELL    = ICGx2_ASAP7_75t_L
+export CTS_LEAF_BUFFER  = BUFx8_ASAP7_75t_L
+export CTS_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export CTS_DELAY_STAGE  = 19
 
 # ------------------------------------------------------------------------------
 # Timing repair
