@@ -21,7 +21,11 @@ set ::config_hold_cell_ss  30.0
 
 proc global_route_after_repair {} {
     set margin $::env(HOLD_SLACK_MARGIN)
-    set inserted 0
+
+    # Every endpoint is listed before the first insertion, because an
+    # insertion leaves the timer's paths stale: reading the next path of the
+    # list then crashed the stage (signal 11 in sta::Path::vertex).
+    set names [dict create]
     foreach port [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}] {
         foreach path [find_timing_paths -from $port -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                           -unique_paths_to_endpoint] {
@@ -29,20 +33,24 @@ proc global_route_after_repair {} {
             if {[get_property $pin is_port]} continue
             set cell [get_cells -of_objects $pin]
             if {![string match "SDF*" [get_property $cell ref_name]]} continue
+            dict set names [get_full_name $pin] 1
+        }
+    }
 
-            set hold  [get_property $pin slack_min]
-            set setup [get_property $pin slack_max]
-            if {$hold >= $margin} continue
-            set wanted  [expr {int(ceil(($margin - $hold) / $::config_hold_cell_ff))}]
-            set allowed [expr {int(floor(($setup - 10.0) / $::config_hold_cell_ss))}]
-            set count   [expr {min($wanted, $allowed)}]
-            utl::report [format "Configuration hold: %s hold %.1f ps, setup %.1f ps, %d cells" \
-                [get_full_name $pin] $hold $setup [expr {max($count, 0)}]]
-            for {set index 0} {$index < $count} {incr index} {
-                insert_buffer -buffer_cell $::config_hold_cell -load_pins [get_pins [get_full_name $pin]] \
-                    -buffer_name config_hold
-                incr inserted
-            }
+    set inserted 0
+    foreach name [dict keys $names] {
+        set pin   [get_pins $name]
+        set hold  [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$hold >= $margin} continue
+        set wanted  [expr {int(ceil(($margin - $hold) / $::config_hold_cell_ff))}]
+        set allowed [expr {int(floor(($setup - 10.0) / $::config_hold_cell_ss))}]
+        set count   [expr {min($wanted, $allowed)}]
+        utl::report [format "Configuration hold: %s hold %.1f ps, setup %.1f ps, %d cells" \
+            $name $hold $setup [expr {max($count, 0)}]]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $::config_hold_cell -load_pins [get_pins $name] -buffer_name config_hold
+            incr inserted
         }
     }
     utl::report "Configuration hold: $inserted delay cells"
