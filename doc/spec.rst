@@ -683,8 +683,10 @@ Partition tree to its registers             200             50
 Margin                                      60              20
 ==========================================  ==============  ===============
 
-The top's registers and RAM clock pins are balanced to the partitions' mean
-arrival. The receive and transmit clocks enter at the outer edges with 350 ps
+Inside a partition every branch is balanced by delay cells placed below its
+own clock gate, so that in idle only the trunk, the gates' clock pins and the
+tree of the ungated registers switch. The top's registers and RAM clock pins
+are balanced to the partitions' mean arrival. The receive and transmit clocks enter at the outer edges with 350 ps
 of insertion and 80 ps of skew, of which each partition tree takes at most
 250 ps and 50 ps.
 
