@@ -117,28 +117,61 @@ Instances after global route    21,740         21,574
 Area after global route (um2)   3,852.1        3,827.0
 ==============================  =============  =============
 
-The power of the tree stage's database (``scripts/power/power.py`` on the
-bench's idle and workload runs, typical corner, placement parasitics) is
-listed in the following table against run 22b's routed database (mW).
+The power was read by ``scripts/power/power.py`` on the bench's idle and
+workload runs at the typical corner, with placement parasitics, as for the
+earlier routed runs. It is listed in the following table for run 22b's final
+database and for run 33's tree and global route databases (mW). Routing and
+the final stage add only fill to the global route's cells, since the repair
+on the routed database is left out (``ECO_REPAIR = 0``).
 
-===============  ============  ============
-Figure           Run 22b       Run 33 tree
-===============  ============  ============
-Clock, idle      0.683         0.406
-Clock, full      1.240         0.921
-Total, idle      1.220         0.934
-Total, full      2.733         2.403
-Idle / full      44.6%         38.9%
-===============  ============  ============
+===============  ============  ============  ===================
+Figure           Run 22b       Run 33 tree   Run 33 global route
+===============  ============  ============  ===================
+Clock, idle      0.683         0.406         0.406
+Clock, full      1.240         0.921         0.921
+Total, idle      1.220         0.934         0.935
+Total, full      2.733         2.403         2.407
+Idle / full      44.6%         38.9%         38.9%
+===============  ============  ============  ===================
 
-4. Not run, or still open
-=========================
+The clock group is OpenSTA's. In idle the clock cells that the script
+counts under ``u_regs`` fell from 0.374 to 0.104 mW, and the core domain as a
+whole from 0.640 to 0.374 mW.
 
-The detailed route, final stage, views, the partition's ``signoff`` run
-and the power of the routed database are given in section 5 where they
-were reached. The idle limit of 15% is still missed: with every core cell
-of the partition stopped the ratio would be about 24% (``power_placed.rst``),
-so the rest lies in the receive and transmit lanes, which run in idle.
-The tree changes move the partition's core_clk arrival earlier by about
-110 ps, so the top's tree, which was balanced to 364 ps
+4. Detailed route
+=================
+
+The detailed route ran at 3 threads beside other jobs. Its first pass took
+50 minutes and ended at 8,170 violations (run 22b: 9,021). Its resident
+memory then reached 8.36 GB in the second pass, at 20%, and the route was
+stopped there to stay within the memory available to it. At 8 threads run
+22b's route had taken 52 minutes and peaked at 10.8 GB, so the route needs
+a larger share of the machine. The final stage, the views and the
+partition's ``signoff`` run were therefore not reached, and the table in
+section 3 ends at global route.
+
+On the global route's parasitics at the slow corner, no core_clk clock pin
+has a slew above 60 ps, where run 22b had the inputs of
+``clkbuf_0_gather_clk`` (88.2 ps) and
+``clkbuf_0_g_lane[0].u_buffer.read_gated_clk`` (117.1 ps), both driven by
+an ICGx1. The root buffer of rx0_clk now also drives the write gate, and
+four of its level-3 buffers have 60.8 to 62.1 ps at their inputs at slow.
+The limit of 60 ps is checked at the typical corner, where these slews are
+lower, but the routed layout has not been measured.
+
+5. Still open
+=============
+
+The idle limit of 15% is still missed. With every core cell of the
+partition stopped the ratio would be about 24% (run record of the power on
+the placed netlists, section 3), so the rest lies in the receive and
+transmit lanes, which run in idle. The mean of 288.8 ps at global route is
+still above the 240 ps share: the transmit FIFO rows set it, behind two
+gates and eight buffer levels. The partition's core_clk arrival is now about
+110 ps earlier, so the top's tree, which was balanced to 364 ps
 (``PORT_CORE_CLOCK_LATENCY``), must be built again on the new views.
+
+The balancing step reads every register's arrival twice for each gate that
+has more than one branch, and took about 12 minutes of the tree stage's 27.
+The gate swap to ICGx2_ASAP7_75t_L is made on the database and not in
+synthesis, and the ``equiv`` check has not yet seen it.

@@ -125,6 +125,9 @@ Run    Level         Commit      Stage        WNS       TNS          Hold     Ov
 33     cdf_port      13a5dad     Clock tree   +11.5     0            -109.0   n/a       n/a    3,755        port_clock_tree.rst
 33     cdf_port      13a5dad     Global       +22.9     0            +15.0    0         n/a    3,827        port_clock_tree.rst
                                  route
+33     cdf_port      13a5dad     Detailed     n/a       n/a          n/a      0         8,170  3,827        port_clock_tree.rst
+                                 route,
+                                 stopped
 =====  ============  ==========  ===========  ========  ===========  =======  ========  =====  ===========  ====================================
 
 Run 2 used the top RTL as it stood before its first commit (08b51df). From the
