@@ -172,6 +172,6 @@ gates and eight buffer levels. The partition's core_clk arrival is now about
 (``PORT_CORE_CLOCK_LATENCY``), must be built again on the new views.
 
 The balancing step reads every register's arrival twice for each gate that
-has more than one branch, and took about 12 minutes of the tree stage's 27.
+has more than one branch, and took about 18 of the tree stage's 24 minutes.
 The gate swap to ICGx2_ASAP7_75t_L is made on the database and not in
 synthesis, and the ``equiv`` check has not yet seen it.
