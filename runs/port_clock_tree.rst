@@ -29,21 +29,21 @@ a leaf level each, so the path holds eleven cells. The following table lists
 that path on the tree of run 22b (slow corner, placement parasitics, output
 arrival).
 
-==========================================  ===================  ============
-Cell                                        Master               Arrival (ps)
-==========================================  ===================  ============
-``clkbuf_0_core_clk``                       BUFx12_ASAP7_75t_L   57.8
-``clkbuf_1_1__f_core_clk``                  BUFx12_ASAP7_75t_L   85.4
-``clkbuf_leaf_0_core_clk``                  BUFx8_ASAP7_75t_L    116.7
-``u_gather_gate.u_icg``                     ICGx1_ASAP7_75t_R    176.6
-``clkbuf_0_gather_clk``                     BUFx12_ASAP7_75t_L   220.2
-``clkbuf_1_1__f_gather_clk``                BUFx12_ASAP7_75t_L   246.2
-``clkbuf_leaf_0_gather_clk``                BUFx8_ASAP7_75t_L    276.9
-``u_tx_fifo.g_row[2].u_gate.u_icg``         ICGx1_ASAP7_75t_R    310.1
-``clkbuf_0_u_tx_fifo.g_row[2].row_clk``     BUFx12_ASAP7_75t_L   349.2
-``clkbuf_3_*_0_u_tx_fifo.g_row[2].row_clk`` BUFx12_ASAP7_75t_L   about 380
-``clkbuf_4_*__f_u_tx_fifo.g_row[2].row_clk`` BUFx12_ASAP7_75t_L  about 408
-==========================================  ===================  ============
+=============================================  ===================  ============
+Cell                                           Master               Arrival (ps)
+=============================================  ===================  ============
+``clkbuf_0_core_clk``                          BUFx12_ASAP7_75t_L   57.8
+``clkbuf_1_1__f_core_clk``                     BUFx12_ASAP7_75t_L   85.4
+``clkbuf_leaf_0_core_clk``                     BUFx8_ASAP7_75t_L    116.7
+``u_gather_gate.u_icg``                        ICGx1_ASAP7_75t_R    176.6
+``clkbuf_0_gather_clk``                        BUFx12_ASAP7_75t_L   220.2
+``clkbuf_1_1__f_gather_clk``                   BUFx12_ASAP7_75t_L   246.2
+``clkbuf_leaf_0_gather_clk``                   BUFx8_ASAP7_75t_L    276.9
+``u_tx_fifo.g_row[2].u_gate.u_icg``            ICGx1_ASAP7_75t_R    310.1
+``clkbuf_0_u_tx_fifo.g_row[2].row_clk``        BUFx12_ASAP7_75t_L   349.2
+``clkbuf_3_*_0_u_tx_fifo.g_row[2].row_clk``    BUFx12_ASAP7_75t_L   about 380
+``clkbuf_4_*__f_u_tx_fifo.g_row[2].row_clk``   BUFx12_ASAP7_75t_L   about 408
+=============================================  ===================  ============
 
 Every other branch was delayed to match it where it joins the tree, and so
 ahead of its gate. Of the 50 delay buffers (all BUFx12), 42 ran free in
