@@ -78,10 +78,16 @@ endef
 ORFS_BACKEND = $(subst /flow/$(1)/config.mk,/flow/$(1)/backend.mk,$(call ORFS,$(1)))
 BACKEND_TCL := flow/common/stage.tcl
 
+# Files that a stage's hooks source besides the hook file itself
+SOURCES_cdf_port_eco         := flow/cdf_port/cts_hooks.tcl
+SOURCES_cdf_top_cts          := flow/common/scan.tcl
+SOURCES_cdf_top_global_route := flow/cdf_top/vt_swaps.tcl
+SOURCES_cdf_top_eco          := flow/cdf_top/global_route_hooks.tcl flow/cdf_top/vt_swaps.tcl flow/cdf_port/cts_hooks.tcl
+
 # $(call backend_stage,level,stage,previous stage,script,sdc files)
 define backend_stage
 $(FLOW_BUILD)/$(1)/$(2).hash: $(FLOW_BUILD)/$(1)/$(3).odb FORCE
-	$$(call input_hash,$$< flow/common/$(4).tcl $(BACKEND_TCL) $(wildcard flow/$(1)/$(4)_hooks.tcl) flow/$(1)/backend.mk $(5),)
+	$$(call input_hash,$$< flow/common/$(4).tcl $(BACKEND_TCL) $(wildcard flow/$(1)/$(4)_hooks.tcl) $(SOURCES_$(1)_$(4)) flow/$(1)/backend.mk $(5),)
 $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).hash
 	mkdir -p $(FLOW_BUILD)/$(1)/reports
 	$$(call ORFS_BACKEND,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/$(4).tcl RUN_LOG_NAME_STEM=$(2)

@@ -109,6 +109,10 @@ The notes below give what each status in the tables above rests on.
   18's routed layout, with its extracted parasitics, the same estimate gave
   1.315 mW idle against 2.856 mW, 46.0%, of which the clock tree took
   0.715 mW, and on run 19's 1.216 against 2.698 mW, 45.1% (clock 0.700 mW).
+  Partition run 33 balances each core clock branch below its own gate. On
+  its global route database the same estimate gave 0.935 against 2.407 mW,
+  38.9% (clock 0.406 mW in idle), before routing
+  (``runs/port_clock_tree.rst``).
 * DR-7: the floorplan check in CI holds the placed partition to the outline
   rule and 1:1.5. The outline came from the scan netlist's area plus 15%
   until run 20, which the routed partitions filled to 62.1 to 66.9%. At RTL

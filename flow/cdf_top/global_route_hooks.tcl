@@ -465,7 +465,7 @@ set ::input_hold_cell     HB1xp67_ASAP7_75t_R
 set ::input_hold_cell_ff  9.0
 set ::input_hold_cell_ss  30.0
 
-proc global_route_after_repair {} {
+proc top_input_hold {} {
     set margin $::env(HOLD_SLACK_MARGIN)
     # Names and slacks first: a later timing query frees the path objects.
     set short [list]
@@ -492,6 +492,33 @@ proc global_route_after_repair {} {
         }
     }
     utl::report "Input hold: [llength $short] endpoints below the margin, $inserted delay cells"
+}
+
+# ------------------------------------------------------------------------------
+# Setup swaps, after the repair
+# ------------------------------------------------------------------------------
+# The hold repair can leave a delay cell that holds far more than its
+# endpoint needs on a path that setup needs. In run 32b, hold26655
+# (HB4xp67, RVT) beside u_crossbar.write_source[5] kept +81.2 ps of hold at
+# FF against the 10 ps margin and added 220.7 ps at slow to four merge
+# buffer setup paths, which missed by 38.5 ps. Threshold swaps, which hold
+# each cell's hold margin, then took the routed database from -14.4 to
+# +2.6 ps. The global route now makes them too.
+source $::env(FLOW_DIR)/cdf_top/vt_swaps.tcl
+
+proc top_setup_swaps {} {
+    set before [eco_worst_setup]
+    if {$before >= 0} {
+        utl::report [format "Setup swaps: setup %.1f ps, none needed" $before]
+        return
+    }
+    eco_vt_setup $::env(HOLD_SLACK_MARGIN)
+    utl::report [format "Setup swaps: setup %.1f ps before, %.1f ps after" $before [eco_worst_setup]]
+}
+
+proc global_route_after_repair {} {
+    top_input_hold
+    top_setup_swaps
 }
 
 # Run alone, the file is the shift query's session.
