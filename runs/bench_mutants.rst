@@ -1,5 +1,5 @@
 .. ============================================================================
-.. bench_mutants.rst  Mutant survivors of other seeds and their answers
+.. bench_mutants.rst  Mutant survivors and their answers
 .. ============================================================================
 
 ==========================================
@@ -81,3 +81,25 @@ No register path reaches the upper bits of the wide counters: a write or a
 core reset clears them, and nothing presets them. Bit 16 of
 ``TOWER_WORDS`` needs at least 65,536 cycles, about a fifth of the whole
 bench, and bit 31 about 2.1 x 10^9 cycles.
+
+3. Survivors of the default seed at the top
+===========================================
+
+The whole sign-off run on top run 32b caught 28 of 30 mutants and 18 of 20
+in control logic with the default seed, as on runs 30a and 31c. Its four
+survivors are listed in the following table. Numbers 5 and 104 hold a
+clock gate's enable on and change only power. Numbers 18 and 90 are in
+the transmit FIFO's write side; they have not been traced at the ports,
+and no test has been added for them yet.
+
+=====  ============================================================  ===============================
+No.    Mutant                                                        Status
+=====  ============================================================  ===============================
+5      ``g_port[3].u_lookup.capture_valid_q`` stuck at 1 in the      Power only
+       lookup's clock enable
+18     ``u_port1.u_tx_fifo.write_hold_q[0]`` stuck at 0              Not traced, no test
+90     ``write_used != 4'd8`` stuck at 1 in ``u_port0.u_gather``'s   Not traced, no test
+       ``row_room``
+104    ``g_tower[2].u_merge_buffer.write_valid`` stuck at 1 in the   Power only
+       merge buffer's clock enable
+=====  ============================================================  ===============================

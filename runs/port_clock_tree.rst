@@ -146,7 +146,10 @@ The detailed route ran at 3 threads beside other jobs. Its first pass took
 memory then reached 8.36 GB in the second pass, at 20%, and the route was
 stopped there to stay within the memory available to it. At 8 threads run
 22b's route had taken 52 minutes and peaked at 10.8 GB, so the route needs
-a larger share of the machine. The final stage, the views and the
+a larger share of the machine. A second attempt from the same global route
+database, at 4 threads beside the top's sign-off run, ended its first pass
+at 8,170 violations again and was stopped in its second pass (8.3 GB), 50
+minutes in, because it could not reach the views in the time left. The final stage, the views and the
 partition's ``signoff`` run were therefore not reached, and the table in
 section 3 ends at global route.
 

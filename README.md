@@ -21,29 +21,36 @@ signoff/cdf_port.toml` printed SIGNOFF PASS on run 22b, on the outline
 that follows from its routed area at 58% and 1:1.5 (66.258 x 99.360 um
 core), again with 27 checks when the partition was rebuilt from its RTL in
 an empty build folder on 9f58e63, and once more on that build on e3485ed.
-The top `cdf_top` is not signed off. The whole sign-off run on top run 31c
-(run 31's floorplan and tree, global route keeping 15 ps of setup,
-detailed route without violation, repair by threshold swaps and final
-stage, at fb00967) printed SIGNOFF FAIL with 26 checks passed. Against the first whole run, on run 30a,
-functional setup at SS, functional hold at FF and shift hold at TT now
-pass. What is left: `size` (the specification's storage, pending row),
-`slack` (hold -4.6 ps over 3 endpoints at SS in both modes, between a
-tower's merge buffer and its sequencer, and shift hold -14.4 ps over 11
-broadcast inputs at FF) and `clocks` (clock pin slew at TT up to 85.0 ps against 60 ps at 101 pins, pending rows). The repair on the routed database
-swaps cell thresholds alone and keeps every wire; its setup swaps work
-since fb00967, which reads the worst setup from the path ends because the
-timer's incremental worst slack went stale after swaps
-(`runs/top_route.rst`, section 17.1). A new tree stage (82102ef to
-1c54823, run 32b) gives each RAM clock pin its own leaf buffer beside the
-pin and splits wide gated leaves: the typical-corner estimate on its
-global route reads no register clock pin over 60 ps, but its global
-route misses setup by 38.5 ps behind a crossbar tree net that now drives
-27 leaf buffers (section 17.4); it has not been routed. The figures come
-from the runs and commits named in the table; `runs/runs.rst` lists every
-run, and `runs/top_route.rst` sections 14 to 17 record runs 29 to 32b. CI
-(`make ci`) passed on clean clones of df334a3, 739bffe, eb05aa0, eca8b4f,
-408e59b, d351659 and 1c54823 with an empty HOME; the commits after
-1c54823 change records, pending texts and this file.
+Its tree stage has since changed (run 33, `runs/port_clock_tree.rst`):
+each branch of the core clock is now balanced below its own gate, which at
+global route takes the mean core_clk arrival at slow from 396.5 to 288.8 ps
+and idle power from 44.6% to 38.9% of full load. Run 33 has not finished
+its detailed route (two attempts were stopped in the second pass), so it
+has no final database, views or sign-off run yet.
+
+The top `cdf_top` is not signed off. The whole sign-off run on top run 32b
+(run 31's placement, the tree stage of 1c54823 with each RAM clock pin on
+its own leaf buffer and wide gated leaves split, detailed route without
+violation, repair by threshold swaps with hold read at both corners, final
+stage, at 2a21df4) printed @@VERDICT@@. @@LEFT@@
+
+The partition's timing views that the top has read so far are optimistic
+at its core clock inputs by 35 to 55 ps of setup, because
+`write_timing_model` takes every arc with no input transition and without
+the SDC's derates (`runs/top_route.rst`, section 17.7). Flat timing across
+the hierarchy, which reads both netlists and their extraction, therefore
+misses setup at the partitions' register ports (-47.3 ps at slow on run 32b) where the
+command's run passes. The views script now takes setup at 200 ps of input
+transition and raises every value to the derated paths (6306467 and
+3403e72). No top run has read such views yet: a hierarchical session on
+run 31c read setup -84.8 ps at slow with them.
+
+The figures come from the runs and commits named in the table;
+`runs/runs.rst` lists every run, and `runs/top_route.rst` sections 14 to
+17 record top runs 29 to 32b. CI (`make ci`) passed on clean clones of
+df334a3, 739bffe, eb05aa0, eca8b4f, 408e59b, d351659, 1c54823 and 5343cea
+with an empty HOME; the commits after 5343cea change the partition's tree
+stage, records, pending texts and this file@@CI@@.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -58,22 +65,22 @@ run, and `runs/top_route.rst` sections 14 to 17 record runs 29 to 32b. CI
 | `cdf_top` own cells | about 18,000, limit 54,000 synthesized | 74,168 without buffers and ties: **missed**, pending row | `signoff --only size`, top run 28's synthesis |
 | Partition timing, routed | met at every corner and mode | met: setup +15.0 ps (SS), hold +9.6 ps in func and +4.3 ps in shift (FF) | run 22b sign-off |
 | Top timing after the tree | met | setup +0.2 ps, hold -29.7 ps (12 endpoints): **missed** | top runs 27 and 28 |
-| Top routed timing | met | hold -4.6 ps (3 endpoints, SS, both modes) and shift hold -14.4 ps (11, FF) at the broadcast inputs; functional setup met: **missed**; flat across the hierarchy setup -51.2 ps, shift hold -109.6 ps (FF) | `signoff` and `make flat-timing`, top run 31c (repair by swaps) |
-| Top global route | no overflow, timing met | run 31c: no overflow, setup +5.3 ps (15 ps kept by the setup repair, then taken by hold repair), hold +9.9 ps; run 32b (new tree): no overflow, setup -38.5 ps, hold +9.9 ps | top runs 31c and 32b |
-| Top detailed route | no violation | 0 after 7 passes (3 h 8 min at 11 threads); run 30: 0 after 8 passes | top runs 31c and 30 |
+| Top routed timing | met | hold -0.8 ps (1 endpoint, func, FF), -10.5 ps (3, shift, TT) and -18.9 ps (13, shift, FF), all at the broadcast inputs; setup met on views that read 35 to 55 ps optimistic at the partition inputs: **missed**; flat across the hierarchy setup -47.3 ps (slow), shift hold -117.6 ps (slow) | `signoff` and `make flat-timing`, top run 32b (repair by swaps) |
+| Top global route | no overflow, timing met | run 31c: no overflow, setup +5.3 ps, hold +9.9 ps; run 32b (new tree): no overflow, setup -38.5 ps, hold +9.9 ps, and +0.2 ps of setup after 12 threshold swaps in a query session (the stage makes them since 35a4eb2) | top runs 31c and 32b |
+| Top detailed route | no violation | 0 after 7 passes (3 h 6 min at 11 threads, peak 29.1 GB); run 31c: 0 after 7 passes | top runs 32b and 31c |
 | Top netlist against its RTL | proved equal | `equiv` and `rtl` passed on the final netlist (functional mode, `scan_en` at 0), `gatesim` passed | `signoff`, top runs 29a, 30a and 31c |
 | Partition utilization | 58%, 1:1.5 | 58.5% routed on the outline 66.258 x 99.360 um that the routed area of run 19 (3,818.6 um2) gives: **missed** by 0.5 point | `make floorplan-final`; runs 19 and 22b |
 | Top channels | at most 12 um | 10.422 um (partitions on the 0.432 um grid) | top run 26's floorplan |
 | SLVT share | at most 32% | partition 0%, top 8.0% of its own cells, chip 2.9% (routed) | `make slvt-share`, top run 29a |
-| core_clk insertion and skew | 600 ps and 100 ps across the hierarchy | up to 749.1 ps and 110.5 ps at slow (flat, extracted; 812.6 ps and 112.6 ps on run 30a): **missed** (pending row) | `make clock-tree`, top run 31c |
+| core_clk insertion and skew | 600 ps and 100 ps across the hierarchy | up to 752.2 ps and 104.1 ps at slow (flat, extracted; 749.1 ps and 110.5 ps on run 31c): **missed** (pending row); partition run 33 reaches its registers at a mean of 288.8 ps at global route (396.5 ps for run 22b there) | `make clock-tree`, top run 32b; partition run 33 |
 | Port registers near the mean | within 5% of the period | every partition port register within 41.6 ps at every corner (core_clk worst 17.8 ps) | run 22b sign-off |
-| Link clock insertion and skew | 350 ps and 80 ps | up to 350.4 ps and 36.0 ps at slow (flat, extracted): **missed** by 0.4 ps of insertion (351.6 ps on run 30a) | `make clock-tree`, top run 31c |
-| Gray bus datapath and spread | 800 ps, 250 ps | 172.9 ps, 51.4 ps over all 48 buses (flat, extracted) | `make gray-bus`, top runs 29a and 31c |
-| Idle power over full load | at most 15% | routed partition 45.1% (1.216 of 2.698 mW, clock 0.700 mW in idle); top not measured routed: **missed** | `scripts/power/power.py` on run 19 |
+| Link clock insertion and skew | 350 ps and 80 ps | up to 350.3 ps and 35.9 ps at slow (flat, extracted): **missed** by 0.3 ps of insertion | `make clock-tree`, top run 32b |
+| Gray bus datapath and spread | 800 ps, 250 ps | 172.9 ps, 51.4 ps over all 48 buses (flat, extracted) | `make gray-bus`, top runs 31c and 32b |
+| Idle power over full load | at most 15% | routed partition 45.1% (1.216 of 2.698 mW, clock 0.700 mW in idle); partition run 33 38.9% on its global route database (0.935 of 2.407 mW, clock 0.406 mW); top not measured routed: **missed** | `scripts/power/power.py` on runs 19 and 33 |
 | Static IR drop | 1% partition, 2% top | partition 0.26% with ideal supplies at its M6 pins; top 1.53% (VDD) and 1.48% (VSS) at a merge RAM | run 22b sign-off; whole top sign-off run on run 31c |
 | DRC and LVS | clean | partition clean (LVS by the command's trace, as asap7 has no deck); top `drc` (258 rules) and `lvs` passed | run 22b sign-off; whole top sign-off run on run 31c |
 | No unknown after reset (four-state) | no unknown control output | none; the four sequencer bits that stayed unknown resolve to 0 over their cones | `make fourstate`, eb64b84 |
-| Scan chains shift | every chain | 4 partition chains and 44 top chains shift back with every functional input random each cycle | `make scan-shift` on top runs 30a and 31c and partition run 22b |
+| Scan chains shift | every chain | 4 partition chains and 44 top chains shift back with every functional input random each cycle | `make scan-shift` on top runs 30a, 31c and 32b and partition run 22b |
 | Electrical limits | Liberty's and the SDC's | partition met; top met | run 22b sign-off; top runs 30a and 31c |
 | Clock pin slew | at most 60 ps at TT | top: up to 85.0 ps at 101 of 22,684 clock pins (RAM clock pins behind long wires, wide or distant gated leaves): **missed**, pending rows; run 32b's tree: none over 60 ps in a typical-corner estimate of its global route | whole top sign-off run on run 31c; run 32b |
 | Sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, 27 checks; top: SIGNOFF FAIL with 26 checks passed, open in size, slack and clocks | run 22b, rebuilt on 9f58e63; whole top run on run 31c |
@@ -102,31 +109,31 @@ inputs and crossings; the project's own sign-off scripts, each seen to fail
 on a bad input (`make signoff-selftest`, `make fourstate-selftest`).
 
 Open:
-- Top timing (whole sign-off run on run 31c): hold -4.6 ps over 3
-  endpoints at SS in both modes (a tower's merge buffer entry counts into
-  its sequencer's job register, whose clock passes two more gates; the
-  repair stage's hold swaps read the fast corner only) and shift hold
-  -14.4 ps over 11 broadcast inputs at FF (their paths are already RVT, so
-  a delay cell there needs a repair that routes again).
-- Top clock pin slew at TT: up to 85.0 ps at 101 pins against 60 ps on run 31c (pending
-  rows), from RAM clock pins at the end of long wires and wide or distant
-  gated leaves. The tree stage of 1c54823 (run 32b) removes them in the
-  typical-corner estimate of its global route, but its global route misses
-  setup by 38.5 ps, because one crossbar tree net now drives 27 leaf
-  buffers (`runs/top_route.rst`, section 17.4). It has not been routed.
+- Partition views: the views that the top has read are optimistic by 35
+  to 55 ps of setup at the partition's core clock inputs (status above,
+  `runs/top_route.rst` section 17.7). The views script is fixed, and the
+  partition and the top have to be run again on its views.
+- Top timing (whole sign-off run on run 32b): hold misses at the broadcast
+  inputs alone, -0.8 ps at 1 endpoint (func, FF), -10.5 ps at 3 (shift,
+  TT) and -18.9 ps at 13 (shift, FF), pending rows. Their paths hold RVT
+  cells only, so the repair by threshold swaps has nothing left there. The
+  next run is to clock the broadcast registers from a leaf that reaches
+  them early (section 17.10).
+- Top clock pin slew at TT: @@SLEWOPEN@@
 - Repair with new cells on the routed top: each router pass swept the whole
   die (3,538 and 3,236 violations after the first two passes, about 50
   minutes each at 11 threads, mostly M1 and M2 spacing), and a DRT-1231 in
   the third pass restarted it; the cause of the whole-die violations was
   not found. The top now repairs by threshold swaps alone, and its global
   route keeps 15 ps of setup (a43941f; run 31c).
-- Flat timing across the hierarchy (run 31c): functional setup -51.2 ps
-  at slow over 10 endpoints, from the register bridge's `cfg_wdata` and
-  `table_address` into the register ports of partitions 0 and 1, and shift
-  hold -109.6 ps at FF (-98.3 ps at slow). The port budgets of the flat
-  check count from the mean over every register of the chip, where the
-  command's top run counts from the mean over the top's own registers
-  (section 16.1); run 30a read -28.8 ps and -180.7 ps.
+- Flat timing across the hierarchy (run 32b): functional setup -47.3 ps
+  at slow, from the register bridge's `cfg_wdata` and `table_address`
+  into the register ports of partitions 0 and 1, which the views hide,
+  and shift hold -86.3 ps at FF and -117.6 ps at slow. The shift hold gap
+  to the command's run lies in the port budget's reference register,
+  which the flat check takes from every register of the chip, the
+  partitions' receive registers included (95.1 ps earlier at FF on run
+  31c, section 17.7).
 - Partition shift hold at FF is +4.3 ps at `cfg_wdata[5]`. Flat timing of
   run 29a, with the partition's shift exceptions repeated for each copy
   (`scripts/signoff/flat.tcl`), is in section 14.6.
@@ -134,11 +141,13 @@ Open:
   stage's hold repair still stops at its buffer limit (3,269 cells, most of
   them on scan links). The top's relinking by clock leaf is not applied to
   the signed-off partition.
-- Clock trees: the partition's core tree reaches its registers at a mean of
-  364.2 ps (slow, run 22b) against its 240 ps share, and the top's tree puts
-  its registers at up to 749.1 ps across the hierarchy (slow, flat,
-  extracted, run 31c), so core_clk insertion misses its 600 ps. The balancing buffers ahead of the
-  partition's gates run in idle (45.1% idle power).
+- Clock trees: the signed-off partition's core tree reaches its registers
+  at a mean of 364.2 ps (slow, run 22b) against its 240 ps share, and the
+  top puts its registers at up to 752.2 ps across the hierarchy with 104.1
+  ps of skew (slow, flat, extracted, run 32b) against 600 and 100 ps. The
+  partition's tree balanced below its gates (run 33) reads 288.8 ps at
+  global route and 38.9% idle power, and has not been routed and signed
+  off; the top's tree has to be balanced to it again.
 - Partition utilization: the final-database floorplan check reads 58.5%
   against 58% (run 22b's routed area on the outline from run 19's).
 - `make signoff` has not run end to end. Top run 31 went from its
