@@ -244,5 +244,5 @@ route, repair by swaps with hold read at both corners, final stage and
 GDS (section 17.8).
 
 ``runs/signoff.csv`` holds the main figures of the partition's ``signoff``
-run of run 22b and of the top's whole run on run 30a. It is written by ``signoff run signoff/cdf_port.toml
+run of run 22b and of the top's whole run on run 32b. It is written by ``signoff run SIGNOFF.toml
 --record``, and the command's ``record`` check compares later runs with it.

@@ -32,7 +32,15 @@ The top `cdf_top` is not signed off. The whole sign-off run on top run 32b
 (run 31's placement, the tree stage of 1c54823 with each RAM clock pin on
 its own leaf buffer and wide gated leaves split, detailed route without
 violation, repair by threshold swaps with hold read at both corners, final
-stage, at 2a21df4) printed @@VERDICT@@. @@LEFT@@
+stage, at 2a21df4) printed SIGNOFF FAIL with 26 checks passed. Against run 31c, hold at SS
+in both modes and clock pin slew at TT now pass (worst 47.2 ps against 60
+ps, 85.0 ps on run 31c). What is left: `size` (the specification's
+storage, pending row) and `slack`, hold at the broadcast inputs alone
+(-0.8 ps at FF in the functional mode, -10.5 ps at TT and -18.9 ps at FF
+in shift mode, pending rows now). The `clocks` check failed only on its two pending slew
+rows, under which nothing fails any more, and the slack check on rows
+for SS that nothing fails under and on two broadcast rows that did not
+yet exist; the pending file has been brought up to date after the run.
 
 The partition's timing views that the top has read so far are optimistic
 at its core clock inputs by 35 to 55 ps of setup, because
@@ -48,9 +56,9 @@ run 31c read setup -84.8 ps at slow with them.
 The figures come from the runs and commits named in the table;
 `runs/runs.rst` lists every run, and `runs/top_route.rst` sections 14 to
 17 record top runs 29 to 32b. CI (`make ci`) passed on clean clones of
-df334a3, 739bffe, eb05aa0, eca8b4f, 408e59b, d351659, 1c54823 and 5343cea
-with an empty HOME; the commits after 5343cea change the partition's tree
-stage, records, pending texts and this file@@CI@@.
+df334a3, 739bffe, eb05aa0, eca8b4f, 408e59b, d351659, 1c54823, 5343cea and
+35a4eb2 with an empty HOME; the commits after 35a4eb2 change records,
+pending texts and this file.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -68,7 +76,7 @@ stage, records, pending texts and this file@@CI@@.
 | Top routed timing | met | hold -0.8 ps (1 endpoint, func, FF), -10.5 ps (3, shift, TT) and -18.9 ps (13, shift, FF), all at the broadcast inputs; setup met on views that read 35 to 55 ps optimistic at the partition inputs: **missed**; flat across the hierarchy setup -47.3 ps (slow), shift hold -117.6 ps (slow) | `signoff` and `make flat-timing`, top run 32b (repair by swaps) |
 | Top global route | no overflow, timing met | run 31c: no overflow, setup +5.3 ps, hold +9.9 ps; run 32b (new tree): no overflow, setup -38.5 ps, hold +9.9 ps, and +0.2 ps of setup after 12 threshold swaps in a query session (the stage makes them since 35a4eb2) | top runs 31c and 32b |
 | Top detailed route | no violation | 0 after 7 passes (3 h 6 min at 11 threads, peak 29.1 GB); run 31c: 0 after 7 passes | top runs 32b and 31c |
-| Top netlist against its RTL | proved equal | `equiv` and `rtl` passed on the final netlist (functional mode, `scan_en` at 0), `gatesim` passed | `signoff`, top runs 29a, 30a and 31c |
+| Top netlist against its RTL | proved equal | `equiv` and `rtl` passed on the final netlist (functional mode, `scan_en` at 0), `gatesim` passed | `signoff`, top runs 29a, 30a, 31c and 32b |
 | Partition utilization | 58%, 1:1.5 | 58.5% routed on the outline 66.258 x 99.360 um that the routed area of run 19 (3,818.6 um2) gives: **missed** by 0.5 point | `make floorplan-final`; runs 19 and 22b |
 | Top channels | at most 12 um | 10.422 um (partitions on the 0.432 um grid) | top run 26's floorplan |
 | SLVT share | at most 32% | partition 0%, top 8.0% of its own cells, chip 2.9% (routed) | `make slvt-share`, top run 29a |
@@ -77,13 +85,13 @@ stage, records, pending texts and this file@@CI@@.
 | Link clock insertion and skew | 350 ps and 80 ps | up to 350.3 ps and 35.9 ps at slow (flat, extracted): **missed** by 0.3 ps of insertion | `make clock-tree`, top run 32b |
 | Gray bus datapath and spread | 800 ps, 250 ps | 172.9 ps, 51.4 ps over all 48 buses (flat, extracted) | `make gray-bus`, top runs 31c and 32b |
 | Idle power over full load | at most 15% | routed partition 45.1% (1.216 of 2.698 mW, clock 0.700 mW in idle); partition run 33 38.9% on its global route database (0.935 of 2.407 mW, clock 0.406 mW); top not measured routed: **missed** | `scripts/power/power.py` on runs 19 and 33 |
-| Static IR drop | 1% partition, 2% top | partition 0.26% with ideal supplies at its M6 pins; top 1.53% (VDD) and 1.48% (VSS) at a merge RAM | run 22b sign-off; whole top sign-off run on run 31c |
-| DRC and LVS | clean | partition clean (LVS by the command's trace, as asap7 has no deck); top `drc` (258 rules) and `lvs` passed | run 22b sign-off; whole top sign-off run on run 31c |
+| Static IR drop | 1% partition, 2% top | partition 0.26% with ideal supplies at its M6 pins; top 1.54% (VDD) and 1.48% (VSS) at a merge RAM | run 22b sign-off; whole top sign-off run on run 32b |
+| DRC and LVS | clean | partition clean (LVS by the command's trace, as asap7 has no deck); top `drc` and `lvs` passed | run 22b sign-off; whole top sign-off runs on runs 31c and 32b |
 | No unknown after reset (four-state) | no unknown control output | none; the four sequencer bits that stayed unknown resolve to 0 over their cones | `make fourstate`, eb64b84 |
 | Scan chains shift | every chain | 4 partition chains and 44 top chains shift back with every functional input random each cycle | `make scan-shift` on top runs 30a, 31c and 32b and partition run 22b |
-| Electrical limits | Liberty's and the SDC's | partition met; top met | run 22b sign-off; top runs 30a and 31c |
-| Clock pin slew | at most 60 ps at TT | top: up to 85.0 ps at 101 of 22,684 clock pins (RAM clock pins behind long wires, wide or distant gated leaves): **missed**, pending rows; run 32b's tree: none over 60 ps in a typical-corner estimate of its global route | whole top sign-off run on run 31c; run 32b |
-| Sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, 27 checks; top: SIGNOFF FAIL with 26 checks passed, open in size, slack and clocks | run 22b, rebuilt on 9f58e63; whole top run on run 31c |
+| Electrical limits | Liberty's and the SDC's | partition met; top met | run 22b sign-off; top runs 30a, 31c and 32b |
+| Clock pin slew | at most 60 ps at TT | top: 47.2 ps at worst over 22,684 clock pins (85.0 ps at 101 pins on run 31c) | whole top sign-off run on run 32b |
+| Sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, 27 checks; top: SIGNOFF FAIL with 26 checks passed, open in size and slack (and clocks on two stale pending rows, since removed) | run 22b, rebuilt on 9f58e63; whole top run on run 32b |
 
 Closed: the specification, interface and review table; the full RTL of both
 levels, now frozen; the bench of twelve runs with the protocol model
@@ -97,14 +105,16 @@ assertion behind the shift false paths into the synchronizer first stages,
 `head_data` and the register bridge's crossing registers; the top's
 floorplan with its partitions on the routing grid and a 150 um band, its
 tree, its global route without overflow and its detailed route without
-violation (runs 29, 30 and 31c), its repair on the routed database by
-threshold swaps, which keeps every wire (run 31c), its GDS (runs 29a, 30a
-and 31c) and views (run 29a); the top's electrical limits, parasitics, crossings, structure,
+violation (runs 29, 30, 31c and 32b), its repair on the routed database
+by threshold swaps at both corners, which keeps every wire (runs 31c and
+32b), its tree stage with each RAM clock pin on its own leaf buffer and
+wide gated leaves split, which meets the clock pin slew (run 32b), its
+GDS (runs 29a, 30a, 31c and 32b) and views (run 29a); the top's electrical limits, parasitics, crossings, structure,
 equivalence and RTL comparison in the functional mode, gate-level
 simulation, routing, power grid, placement and power (`signoff`, run 29a);
 the top's LVS, static IR drop and macro views, and its `sdc`,
 `constrained`, `exceptions`, `drc` and `record` checks (the whole
-`signoff` runs on runs 30a and 31c); the top's sign-off configuration for scan, unread
+`signoff` runs on runs 30a, 31c and 32b); the top's sign-off configuration for scan, unread
 inputs and crossings; the project's own sign-off scripts, each seen to fail
 on a bad input (`make signoff-selftest`, `make fourstate-selftest`).
 
@@ -119,7 +129,6 @@ Open:
   cells only, so the repair by threshold swaps has nothing left there. The
   next run is to clock the broadcast registers from a leaf that reaches
   them early (section 17.10).
-- Top clock pin slew at TT: @@SLEWOPEN@@
 - Repair with new cells on the routed top: each router pass swept the whole
   die (3,538 and 3,236 violations after the first two passes, about 50
   minutes each at 11 threads, mostly M1 and M2 spacing), and a DRT-1231 in
