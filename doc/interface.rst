@@ -93,7 +93,10 @@ Port                   Dir    Width  Clock         Function
 
 ``ing_valid`` has no ready, because the link behind it has no flow control.
 ``ing_valid``, ``ing_kind``, ``ing_data``, ``egr_ready``, ``cfg_ack`` and
-``cfg_rdata`` leave the partition from registers.
+``cfg_rdata`` leave the partition from registers. At the first core edge
+after ``core_rst_n`` falls, ``egr_ready`` therefore still shows the cycle
+before. A word taken at that edge is lost with the reset, which clears the
+tower that sent it as well.
 
 3. Register port
 ================
@@ -132,7 +135,9 @@ the old value; every later lookup reads the new one.
 The global registers are listed in the following table. Counters marked sat
 are 16 bits wide and stop at 0xFFFF; those marked wrap are 32 bits wide and
 wrap to 0. Any write to a counter clears it. A hardware increment in the same
-cycle as the clearing write is kept, so the counter then reads 1.
+cycle as the clearing write is kept, so the counter then reads 1. A read in
+the cycle of a hardware increment returns the count before the increment.
+Bits outside a register's fields read 0 and are ignored on a write.
 
 =========  =======================  ====  ==========  =================================================
 Address    Name                     Type  Reset       Function
@@ -176,7 +181,10 @@ following table.
 ==============  ===========================================================
 
 The broadcast input ``bcast_data`` is read every core cycle. Bit 15 marks a
-cycle that announces the event ID in bits [11:0]; bits [14:12] are ignored.
+cycle that announces the event ID in bits [11:0], and bits [14:12] are
+ignored. ``BCAST_STATUS`` takes a broadcast in the third cycle after the one
+in which ``bcast_data`` carries it, so ``MON_SELECT`` 17 shows it in the
+fifth.
 
 5. Port partition registers
 ===========================
@@ -186,9 +194,14 @@ the top over its ``cfg_`` bus. ``cfg_req`` is a one-cycle strobe, and
 ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` are sampled with it. The partition
 registers the request at its edge and performs it in the next cycle, in which
 a write takes effect and a read takes its value. ``cfg_ack`` is 1 for one
-cycle, two cycles after ``cfg_req``. Error counters are 16 bits wide, stop at
-0xFFFF and are cleared by any write, with the same rule as the global
-counters. Events in a receive domain reach their counter through a toggle
+cycle, two cycles after ``cfg_req``. Strobes may follow each other in
+consecutive cycles, and each is answered two cycles after it. A strobe while
+the core side is in reset, or in the two cycles before the first one served
+(specification, section 2.2), is acknowledged in the same way with
+``cfg_rdata`` 0 and has no effect. Error counters are 16 bits wide, stop at
+0xFFFF and are cleared by any write, with the same rules as the global
+counters, including the read in the cycle of an increment. Bits outside a
+register's fields read 0 and are ignored on a write. Events in a receive domain reach their counter through a toggle
 synchronizer and are counted within four core cycles.
 
 ====  =======================  ====  =======  ============================================================
@@ -198,6 +211,7 @@ a     Name                     Type  Reset    Function
                                               block lock, [3] lane 1 marker lock, [4] deskew aligned,
                                               [5] lane 0 in reset, [6] lane 1 in reset, [7] transmit in reset
 1     ``AM_INTERVAL``          RW    256      [15:0] blocks from one marker pair to the next; below 16 acts as 16
+                                              and reads back as written
 2     ``RX0_HEADER_ERRORS``    sat   0        Invalid sync headers on lane 0 while locked
 3     ``RX1_HEADER_ERRORS``    sat   0        Invalid sync headers on lane 1 while locked
 4     ``RX0_MARKER_ERRORS``    sat   0        Missing or bad markers on lane 0 while locked

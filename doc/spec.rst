@@ -112,12 +112,14 @@ Register             The register side of the bridge is cleared. An access in fl
 ===================  ==================================================================
 
 No port accepts a transfer while the logic behind it is in reset. The logic
-of a domain leaves reset on the third edge of its clock after the reset pin
-rises: two synchronizer stages and the register that distributes the
-synchronized reset. The reset is released from then on, so the first cycle
-after release is the fourth clock cycle after the pin rises. A broadcast, an
-ingress block or a register access in that cycle is served normally, and one
-in the three cycles before it is ignored, as during the reset.
+of a domain leaves reset on the second edge of its clock after the reset pin
+rises, at the output of its two synchronizer stages, so the first cycle
+served is the third after the pin rises. A receive block, a ``cfg_`` strobe or
+a register access in that cycle is served normally, and one in the two cycles
+before it is ignored, as during the reset. The top's core units that copy the
+reset into a register of their own (the broadcast input and the sequencers)
+leave reset one edge later, so the broadcast is served from the fourth
+cycle.
 
 2.3 Registers without a reset
 -----------------------------
@@ -236,8 +238,9 @@ invalid headers are seen within one window of 64 blocks. The windows are fixed
 and start when lock is gained. While locked, each invalid header increments
 ``RXL_HEADER_ERRORS``, the one that ends the lock included.
 
-Marker lock follows the markers. A lane gains marker lock when two valid
-markers are received exactly ``AM_INTERVAL`` blocks apart, and loses it after
+Marker lock follows the markers that are received while the lane has block
+lock. A lane gains marker lock when two valid markers are received exactly
+``AM_INTERVAL`` blocks apart, and loses it after
 four consecutive expected marker positions without a valid marker. While
 locked, each expected position without a valid marker increments
 ``RXL_MARKER_ERRORS``. A valid marker at another position is written and
@@ -266,7 +269,10 @@ at most one code per edge of its own clock.
 
 ``EB_DEPTH`` is a parameter from 16 to 24. The lane skew that the buffers
 absorb is ``EB_DEPTH`` minus 8 blocks, the 8 blocks covering the pointer
-synchronizers, the deskew pipeline and the clock offset.
+synchronizers, the deskew pipeline and the clock offset. A larger skew is not
+supported. The buffers then overflow (``RXL_OVERFLOWS``), and the port's
+words are undefined until the skew is back in range, because deskew can pair
+blocks of equal slot numbers from different marker intervals.
 
 3.5 Deskew
 ----------
@@ -275,7 +281,8 @@ Deskew reads the two elastic buffers in step. Until it is aligned it discards
 entries from each lane until the head of each is a marker, and every entry of
 a lane without block lock. If the two markers have the same sequence number it
 discards both and is aligned. Otherwise it discards the marker that is older
-(modulo 256) and keeps searching on that lane. The lane that is behind then
+(modulo 256, lane 1 taken as older at a difference of 128, as for slot
+numbers below) and keeps searching on that lane. The lane that is behind then
 drains its stale entries, so the search ends once both lanes carry current
 markers, also after a reset of one lane.
 
@@ -308,7 +315,9 @@ for a row, so fill words leave empty cycles.
 ``cdf_tx_gather`` collects the egress words of tower N into rows of four. A
 row holds the end of one event and the start of the next where they meet. A
 partial row is closed, padded with fill words, in the cycle after one in which
-no egress word is offered. ``egr_ready`` is 1 while the FIFO has at least two
+no egress word is offered, once the FIFO has a free row. While it has none, a
+transmit reset included, the partial row waits and the next word taken joins
+it. ``egr_ready`` is 1 while the FIFO has at least two
 free rows, and falls in the cycle after a transmit reset is seen. Rows pass through ``cdf_tx_fifo``, an asynchronous
 FIFO of 8 rows with Gray pointers that count rows, so that each pointer moves
 by at most one code per edge of its clock.
@@ -335,7 +344,9 @@ Cluster      10      [29:20] module ID, [19] 1 for strip, 0 for pixel, [18:0]
 Trailer      11      [12] truncated (set by the partition only), [11:0] event ID
 ===========  ======  ==========================================================
 
-Bits not named are 0 when sent and ignored when received. The tower's own
+Bits not named are 0 when sent and ignored when received. The partition
+passes them unchanged to the ingress stream, also in a trailer that it
+rewrites (section 3.6). The tower's own
 header and trailer on the egress stream are listed in the following table.
 
 ===============  ======  =====================================================
@@ -364,8 +375,9 @@ module ID addresses the table of port p: word ``module_id[9:2]`` of the
 is ANDed with ``TOWER_ENABLE``. Headers and trailers pass beside the table
 read with the same latency. ``SOURCE_WORDS[p]`` counts every word accepted.
 
-A register access to the table uses the RAM in a cycle in which no cluster
-reads it. A lookup in the same cycle goes first, and a lookup after the write
+The table RAMs have no reset. They keep their contents through every reset,
+and after power-up they are undefined until written. A register access to the
+table uses the RAM in a cycle in which no cluster reads it. A lookup in the same cycle goes first, and a lookup after the write
 sees the new value. A row gives at most four words in consecutive cycles, or
 five with a truncated trailer, and rows are at least six core cycles apart, so
 an access waits at most five cycles.
@@ -379,7 +391,9 @@ and counted in ``SOURCE_UNROUTED[p]``.
 
 A header reserves a trailer queue entry. If none is free, the whole event is
 discarded (header, clusters and trailer), ``SOURCE_SKIPPED[p]`` increments and
-the next accepted event's trailer carries the skipped flag. A trailer fills its
+the next accepted event's trailer carries the skipped flag. The clusters of a
+skipped event are counted in neither ``SOURCE_UNROUTED[p]`` nor
+``SOURCE_DROPS[p]``. A trailer fills its
 reserved entry. Trailers are therefore never dropped.
 
 A cluster that arrives while the cluster queue is full is dropped,
@@ -536,6 +550,29 @@ without losing a word. A saturated tower must emit at least 990 words per
 1,000 core cycles, counted at the egress over every cycle. The lanes of a port
 take 1.035 words per core cycle (section 3.7), so the tower and not the link
 limits the egress.
+
+A tower is saturated when, at every trailer it emits, the next event is
+complete with every descriptor at the head of its queue by the cycle before
+that trailer. The decision takes two cycles from a new head to the job queue
+(classification, then the decision), so the next header then follows the
+trailer in the next cycle. A source whose share of an event at one tower is
+32 clusters fills its region with that event. Its next event can only complete
+as the region is read out, so such a load does not saturate the tower in this
+sense.
+
+The ports need not deliver one event at the same time, but the spread is
+bounded. A tower holds a source's clusters of event N in its region until
+every included source has delivered N and the tower reads them out.
+Meanwhile a source whose share of N at that tower is k clusters can send
+32 - k more clusters there, and 16 more of any tower into its cluster queue,
+before it drops one. At full line rate a port delivers a word every 1.6 ns,
+so the largest share of one source sets the bound. The trailer of N from the
+last source must reach the tower, and N's clusters from the first source be
+read, before that source has used this room. A difference of lane skew
+between ports counts toward the spread, because a port delivers a row only
+once its later lane has it. With independent lane skews of up to 8 blocks
+(51 ns) per port and events of 20 to 30 clusters from each port to its own
+tower, clusters are dropped in the first events.
 
 9. Top-level structure
 ======================
