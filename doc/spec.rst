@@ -497,6 +497,15 @@ was announced by the broadcast, whichever is later, up to ``TIMEOUT``. An
 event that has not been announced never times out, so idle towers emit
 nothing.
 
+Without contention a trailer takes about 16 core cycles (13 ns) from a port's
+receive pins to the towers' descriptor queues. About 9 are spent in the
+partition (elastic buffer pointer synchronizer, deskew and unpack) and 7 on
+the path of section 7 from the partition's output register. These figures
+were measured at 1 ns resolution in a simulation of the testbench's tower
+test on the RTL of commit 9a85f8b. ``TIMEOUT`` must cover this latency, the lead of the broadcast
+over the data and the spread of one event's delivery over the ports
+(section 8).
+
 A source that has neither delivered nor skipped event N when its timeout
 expires becomes absent, and is not waited for until a descriptor from it
 arrives. The tower trailer's timeout bit is set only when such a source was
