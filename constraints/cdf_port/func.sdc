@@ -177,10 +177,13 @@ set_false_path -hold -from [get_ports *_rst_n]
 # Clock domain crossings
 # ------------------------------------------------------------------------------
 # Gray pointers change one bit an edge and are sampled by a synchronizer,
-# so only their datapath is bounded.
-set_max_delay 800.0 -ignore_clock_latency -from [get_cells *_gray_q*] -to [get_cells *meta_q*]
+# so only their datapath is bounded. The bound is set on the pointer
+# synchronizers' first stages, which only the pointer bits feed, because
+# synthesis keeps a pointer's top bit under its binary register's name.
+set pointer_stages [get_cells {g_lane*.u_buffer.u_*_pointer_sync.meta_q* u_tx_fifo.u_*_pointer_sync.meta_q*}]
+set_max_delay 800.0 -ignore_clock_latency -to $pointer_stages
 # Hold across a Gray pointer crossing is meaningless between unrelated clocks.
-set_false_path -hold -from [get_cells *_gray_q*] -to [get_cells *meta_q*]
+set_false_path -hold -to $pointer_stages
 
 # The remaining crossings are synchronized status and resets, FIFO words read
 # behind a synchronized pointer and quasi-static configuration, so each
