@@ -32,9 +32,6 @@ LINK_SKEW      = 80.0
 GRAY_DATAPATH  = 800.0
 GRAY_SPREAD    = 250.0
 
-# Write and read pointers of both elastic buffers and of the transmit FIFO
-GRAY_BUSES_PER_PARTITION = 6
-
 CHECKS = {
     'timing': {'modes': ('func', 'shift'), 'title': 'flat_timing'},
     'clocks': {'modes': ('func',), 'title': 'clock_tree'},
@@ -262,35 +259,106 @@ def judge_clocks(results, report):
     return True, text
 
 
-def judge_gray(results, report, partitions):
-    lines = [f'{"Corner":8} {"Bus":58} {"Bits":>4} {"Datapath max":>12} {"Spread":>8}']
+def pointer_buses(rtl):
+    """{bus: width} of every pointer synchronizer in the chip, as the RTL's
+    parameters and instances give them; a construct not found fails."""
+    def text_of(name):
+        return require_file(Path(rtl) / name, 'RTL').read_text()
+
+    def find(pattern, text, what):
+        match = re.search(pattern, text, re.M)
+        if not match:
+            raise CheckError(f'cannot find {what} in the RTL')
+        return match
+
+    port = text_of('cdf_port.sv')
+    depth = int(find(r'parameter\s+int\s+EB_DEPTH\s*=\s*(\d+)', port, 'EB_DEPTH').group(1))
+    lanes = int(find(r'for\s*\(genvar\s+lane\s*=\s*0;\s*lane\s*<\s*(\d+);\s*lane\+\+\)\s*begin\s*:\s*g_lane',
+                     port, 'the lane loop').group(1))
+    find(r'^\s*\)\s*u_buffer\s*\(', port, 'the elastic buffer instance')
+    find(r'^\s*cdf_tx_fifo\s+u_tx_fifo\s*\(', port, 'the transmit FIFO instance')
+
+    buffer = text_of('cdf_elastic_buffer.sv')
+    find(r'localparam\s+int\s+POINTER_BITS\s*=\s*\$clog2\(2\s*\*\s*EB_DEPTH\);', buffer, 'POINTER_BITS')
+    widths = {'POINTER_BITS': (2 * depth - 1).bit_length()}
+
+    def synchronizers(text, what):
+        found = re.findall(r'cdf_sync\s*#\(\s*\.WIDTH\s*\((\w+)\)\s*\)\s*(u_\w+_pointer_sync)\s*\(', text)
+        if not found:
+            raise CheckError(f'no pointer synchronizer found in the {what} RTL')
+        result = {}
+        for width, name in found:
+            if not width.isdigit() and width not in widths:
+                raise CheckError(f'cannot derive the width {width} of {name}')
+            result[name] = int(width) if width.isdigit() else widths[width]
+        return result
+
+    top = text_of('cdf_top.sv')
+    if re.search(r'^\s*cdf_port\s*#', top, re.M):
+        raise CheckError('the top sets partition parameters, which the widths do not follow')
+    partitions = re.findall(r'^\s*cdf_port\s+(u_port\d+)\s*\(', top, re.M)
+    if not partitions:
+        raise CheckError('no cdf_port instance in the top RTL')
+
+    per_partition = {}
+    for lane in range(lanes):
+        for name, width in synchronizers(buffer, 'elastic buffer').items():
+            per_partition[f'g_lane[{lane}].u_buffer.{name}'] = width
+    for name, width in synchronizers(text_of('cdf_tx_fifo.sv'), 'transmit FIFO').items():
+        per_partition[f'u_tx_fifo.{name}'] = width
+    return {f'{partition}/{bus}': width for partition in partitions for bus, width in per_partition.items()}
+
+
+def judge_gray(results, report, expected):
+    lines = [f'{"Corner":8} {"Bus":52} {"Bits":>5} {"Datapath max":>12} {"Spread":>8}  Top bit source']
     misses = []
     worst_path = 0.0
     worst_spread = 0.0
-    bus_count = set()
+    complete = defaultdict(int)
+    measured_bits = defaultdict(int)
     for (corner, mode), rows in sorted(results.items()):
-        for kind in ('unparsed', 'unsynchronized'):
-            for row in rows_of(rows, kind):
-                misses.append(f'{corner} {row[0]} {kind}')
-        buses = defaultdict(list)
-        for bus, bit, end, datapath, arrival in rows_of(rows, 'bit'):
-            buses[bus].append((int(bit), float(datapath), float(arrival)))
-        for bus, bits in sorted(buses.items()):
-            bus_count.add(bus)
-            datapath = max(bit[1] for bit in bits)
-            spread = max(bit[2] for bit in bits) - min(bit[2] for bit in bits)
+        for row in rows_of(rows, 'unparsed'):
+            misses.append(f'{corner} {row[0]} unparsed')
+        for bus, bit, reason in rows_of(rows, 'untraced'):
+            misses.append(f'{corner} {bus}[{bit}] untraced: {reason}')
+        buses = defaultdict(dict)
+        for bus, bit, source, datapath, arrival in rows_of(rows, 'bit'):
+            if int(bit) in buses[bus]:
+                misses.append(f'{corner} {bus}[{bit}] measured twice')
+            buses[bus][int(bit)] = (source, float(datapath), float(arrival))
+        for bus in sorted(set(buses) - set(expected)):
+            misses.append(f'{corner} {bus} is no pointer synchronizer of the RTL')
+        for bus, width in sorted(expected.items()):
+            bits = buses.get(bus, {})
+            if not bits:
+                misses.append(f'{corner} {bus} missing, {width} bits expected')
+                lines.append(f'{corner:8} {bus:52} {0:>2}/{width:<2} {"-":>12} {"-":>8}  -')
+                continue
+            absent = sorted(set(range(width)) - set(bits))
+            extra = sorted(set(bits) - set(range(width)))
+            if absent:
+                misses.append(f'{corner} {bus} has {len(bits)} of {width} bits, bit {", ".join(map(str, absent))} '
+                              f'not measured')
+            if extra:
+                misses.append(f'{corner} {bus} has bit {", ".join(map(str, extra))} beyond its {width}')
+            if not absent and not extra:
+                complete[corner] += 1
+            measured_bits[corner] += len(bits)
+            datapath = max(value[1] for value in bits.values())
+            spread = max(value[2] for value in bits.values()) - min(value[2] for value in bits.values())
             worst_path = max(worst_path, datapath)
             worst_spread = max(worst_spread, spread)
-            lines.append(f'{corner:8} {bus:58} {len(bits):>4} {datapath:>12.1f} {spread:>8.1f}')
-            if len(bits) < 2:
-                misses.append(f'{corner} {bus} has {len(bits)} bit')
+            top_source = bits[max(bits)][0]
+            lines.append(f'{corner:8} {bus:52} {len(bits):>2}/{width:<2} {datapath:>12.1f} {spread:>8.1f}  {top_source}')
             if datapath > GRAY_DATAPATH or spread > GRAY_SPREAD:
                 misses.append(f'{corner} {bus} datapath {datapath:.1f} spread {spread:.1f}')
     write_lines(report, lines)
-    expected = GRAY_BUSES_PER_PARTITION * partitions
-    if len(bus_count) != expected:
-        misses.append(f'{len(bus_count)} buses found, {expected} expected')
-    text = (f'{len(bus_count)} buses, datapath up to {worst_path:.1f} ps (limit {GRAY_DATAPATH:.0f}), '
+    if not results:
+        raise CheckError('no session measured the Gray buses')
+    bits_expected = sum(expected.values())
+    fewest = min(results, key=lambda key: (complete[key[0]], measured_bits[key[0]]))[0]
+    text = (f'{complete[fewest]} of {len(expected)} buses complete, {measured_bits[fewest]} of {bits_expected} bits '
+            f'measured (worst corner), datapath up to {worst_path:.1f} ps (limit {GRAY_DATAPATH:.0f}), '
             f'spread up to {worst_spread:.1f} ps (limit {GRAY_SPREAD:.0f})')
     if misses:
         return False, f'{text}; {len(misses)} misses, first: {"; ".join(misses[:4])}'
@@ -342,6 +410,7 @@ def main():
     parser.add_argument('--port-spef-dir', help='folder with one partition SPEF a corner')
     parser.add_argument('--top-spef-dir', help='folder with one top SPEF a corner')
     parser.add_argument('--sdc-dir', default='constraints/cdf_top', help='folder of func.sdc and shift.sdc')
+    parser.add_argument('--rtl', default='rtl', help='RTL folder, from which the Gray buses are derived')
     parser.add_argument('--corners', nargs='+', default=list(CORNERS), choices=list(CORNERS))
     parser.add_argument('--jobs', type=int, default=1, help='sessions at once')
     parser.add_argument('--out', default='build/chk')
@@ -362,13 +431,12 @@ def main():
         report.write_text(f'{title}: corners {" ".join(arguments.corners)}, {source}\n')
         notes = common_notes({key: rows for key, (rows, _) in sessions.items()}, top_netlist)
         write_lines(report, [f'note: {note}' for note in notes])
-        partitions = len(rows_of(next(iter(sessions.values()))[0], 'partitions')[0])
         if arguments.check == 'timing':
             passed, text = judge_timing(results, report)
         elif arguments.check == 'clocks':
             passed, text = judge_clocks(results, report)
         elif arguments.check == 'gray':
-            passed, text = judge_gray(results, report, partitions)
+            passed, text = judge_gray(results, report, pointer_buses(ROOT / arguments.rtl))
         else:
             limits = {mode: clock_limit(Path(arguments.sdc_dir) / f'{mode}.sdc') for mode in CHECKS['slew']['modes']}
             passed, text = judge_slew(results, report, limits)

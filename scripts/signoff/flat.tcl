@@ -48,13 +48,12 @@ read_sdc $::env(CHECK_SDC)
 if {$mode eq "func"} {
     foreach partition $partitions {
         if {![regexp {^u_port([0-7])$} $partition -> port]} { error "flat: unexpected partition name $partition" }
-        set gray [get_cells -quiet $partition/*_gray_q*]
-        set meta [get_cells -quiet $partition/*meta_q*]
-        if {[llength $gray] && [llength $meta]} {
+        set pointer_stages [get_cells -quiet $partition/*_pointer_sync.meta_q*]
+        if {[llength $pointer_stages]} {
             # Gray pointer datapath bound, as inside the partition
-            set_max_delay 800.0 -ignore_clock_latency -from $gray -to $meta
+            set_max_delay 800.0 -ignore_clock_latency -to $pointer_stages
             # No hold check across a Gray pointer crossing
-            set_false_path -hold -from $gray -to $meta
+            set_false_path -hold -to $pointer_stages
         }
         foreach {launch capture} [list \
             p${port}_rx0_clk core_clk   core_clk p${port}_rx0_clk \
