@@ -3,7 +3,8 @@
 # selftest.py  Each sign-off script against a bad input
 # ==============================================================================
 """Feeds every sign-off script a small input that breaks its target and
-expects a FAIL line that names the cause.
+expects a FAIL line that names the cause. The Gray bus check also gets the
+whole input that its bad cases are cut from, and must pass on it.
 
 Usage: selftest.py --port-odb ODB [--out DIR]
 """
@@ -57,6 +58,27 @@ def write_spef(netlist, module, path, left_out=()):
     Path(path).write_text('\n'.join(lines))
 
 
+def write_gray_port(path, drop=(), tie=(), slow=None):
+    """The Gray partition case with first stages left out (DROP), tied to 0
+    (TIE) or fed through 16 buffers (SLOW)."""
+    lines = []
+    for line in (CASES / 'signoff_gray_port.v').read_text().splitlines():
+        if any(f'\\{name}$' in line for name in drop):
+            continue
+        if any(f'\\{name}$' in line for name in tie):
+            line = re.sub(r'\.D\([^()]*\)', ".D(1'b0)", line)
+        if slow and f'\\{slow}$' in line:
+            source = re.search(r'\.D\(([^()]*)\)', line).group(1)
+            line = line.replace(f'.D({source})', '.D(slow15)')
+            chain = [f'  wire slow{stage};' for stage in range(16)]
+            chain += [f'  HB4xp67_ASAP7_75t_R slow_delay{stage} (.A({source if stage == 0 else f"slow{stage - 1}"}), '
+                      f'.Y(slow{stage}));' for stage in range(16)]
+        if line == 'endmodule' and slow:
+            lines += chain
+        lines.append(line)
+    Path(path).write_text('\n'.join(lines) + '\n')
+
+
 def write_high_wire(odb, path, out):
     """The partition's database with one signal wire on M7, above its top layer."""
     script = out / 'high_wire.tcl'
@@ -78,17 +100,20 @@ def write_high_wire(odb, path, out):
 # ------------------------------------------------------------------------------
 # Cases
 # ------------------------------------------------------------------------------
-def expect_failure(name, command, text, out):
+def expect(name, command, text, out, verdict='FAIL'):
+    """Runs COMMAND and wants its last verdict line to be VERDICT and to match TEXT."""
     log = out / f'{name}.log'
     with open(log, 'w') as handle:
         status = subprocess.run([str(part) for part in command], cwd=ROOT, stdout=handle,
                                 stderr=subprocess.STDOUT).returncode
     lines = [line for line in log.read_text().splitlines() if re.match(r'^(PASS|FAIL) ', line)]
     last = lines[-1] if lines else ''
-    if status == 1 and last.startswith('FAIL') and re.search(text, last):
-        print(f'PASS {name}, failed as expected: {last[len("FAIL "):]}')
+    wanted = 0 if verdict == 'PASS' else 1
+    if status == wanted and last.startswith(verdict) and re.search(text, last):
+        outcome = 'passed' if verdict == 'PASS' else 'failed'
+        print(f'PASS {name}, {outcome} as expected: {last[len(verdict) + 1:]}')
         return True
-    print(f'FAIL {name}: status {status}, expected a FAIL line matching "{text}", see {log}')
+    print(f'FAIL {name}: status {status}, expected a {verdict} line matching "{text}", see {log}')
     return False
 
 
@@ -117,31 +142,56 @@ def main():
     bare[bare.index('--out') + 1] = out / 'flat_bare'
 
     results = [
-        expect_failure('flat_timing', [SCRIPTS / 'flat.py', 'timing'] + flat, r'setup slow func core_clk -', out),
-        expect_failure('flat_parasitics', [SCRIPTS / 'flat.py', 'timing'] + bare,
-                       r'slow func: 1 drivers without parasitics', out),
-        expect_failure('clock_tree', [SCRIPTS / 'flat.py', 'clocks'] + flat, r'slow core_clk insertion', out),
-        expect_failure('gray_bus', [SCRIPTS / 'flat.py', 'gray'] + flat, r'u_buffer\.write_gray_q datapath', out),
-        expect_failure('clock_slew', [SCRIPTS / 'flat.py', 'slew'] + flat, r'slow func: \d+ pins over', out),
-        expect_failure('slvt_share', [SCRIPTS / 'slvt_share.py', '--port-netlist', CASES / 'signoff_slvt_port.v',
-                                      '--top-netlist', CASES / 'signoff_slvt_top.v', '--out', out / 'slvt'],
-                       r'over: cdf_port', out),
-        expect_failure('scan_shift', [SCRIPTS / 'scan_shift.py', '--port-netlist', CASES / 'signoff_scan_port.v',
-                                      '--threads', '1', '--out', out / 'scan'],
-                       r'cdf_port chain 1: traced 2 true, shifted nothing back', out),
-        expect_failure('scan_shift_inputs', [SCRIPTS / 'scan_shift.py', '--port-netlist',
-                                             CASES / 'signoff_scan_func_port.v',
-                                             '--threads', '1', '--out', out / 'scan_inputs'],
-                       r'cdf_port chain 1: traced 2 true, shifted nothing back', out),
+        expect('flat_timing', [SCRIPTS / 'flat.py', 'timing'] + flat, r'setup slow func core_clk -', out),
+        expect('flat_parasitics', [SCRIPTS / 'flat.py', 'timing'] + bare,
+               r'slow func: 1 drivers without parasitics', out),
+        expect('clock_tree', [SCRIPTS / 'flat.py', 'clocks'] + flat, r'slow core_clk insertion', out),
+        expect('clock_slew', [SCRIPTS / 'flat.py', 'slew'] + flat, r'slow func: \d+ pins over', out),
+        expect('slvt_share', [SCRIPTS / 'slvt_share.py', '--port-netlist', CASES / 'signoff_slvt_port.v',
+                              '--top-netlist', CASES / 'signoff_slvt_top.v', '--out', out / 'slvt'],
+               r'over: cdf_port', out),
+        expect('scan_shift', [SCRIPTS / 'scan_shift.py', '--port-netlist', CASES / 'signoff_scan_port.v',
+                              '--threads', '1', '--out', out / 'scan'],
+               r'cdf_port chain 1: traced 2 true, shifted nothing back', out),
+        expect('scan_shift_inputs', [SCRIPTS / 'scan_shift.py', '--port-netlist',
+                                     CASES / 'signoff_scan_func_port.v',
+                                     '--threads', '1', '--out', out / 'scan_inputs'],
+               r'cdf_port chain 1: traced 2 true, shifted nothing back', out),
     ]
+
+    # Gray buses: the whole set, then one slow bit, a top bit without its
+    # first stage, a first stage tied to 0 and a bus without its synchronizer
+    gray_top_spef = out / 'signoff_gray_top.spef'
+    write_spef(CASES / 'signoff_gray_top.v', 'cdf_top', gray_top_spef)
+    gray_cases = [
+        ('gray_bus_whole', {}, r'48 of 48 buses complete, 256 of 256 bits'),
+        ('gray_bus', {'slow': 'g_lane[0].u_buffer.u_write_pointer_sync.meta_q[1]'},
+         r'u_port0/g_lane\[0\]\.u_buffer\.u_write_pointer_sync datapath'),
+        ('gray_bus_bit', {'drop': ('g_lane[1].u_buffer.u_read_pointer_sync.meta_q[5]',)},
+         r'u_port0/g_lane\[1\]\.u_buffer\.u_read_pointer_sync has 5 of 6 bits, bit 5 not measured'),
+        ('gray_bus_untraced', {'tie': ('u_tx_fifo.u_read_pointer_sync.meta_q[3]',)},
+         r'u_port0/u_tx_fifo\.u_read_pointer_sync\[3\] untraced: 0 register sources'),
+        ('gray_bus_missing', {'drop': [f'u_tx_fifo.u_write_pointer_sync.meta_q[{bit}]' for bit in range(4)]},
+         r'u_port0/u_tx_fifo\.u_write_pointer_sync missing, 4 bits expected'),
+    ]
+    for name, edits, text in gray_cases:
+        port_netlist = out / f'{name}_port.v'
+        write_gray_port(port_netlist, **edits)
+        port_spef = out / f'{name}_port.spef'
+        write_spef(port_netlist, 'cdf_port', port_spef)
+        command = [SCRIPTS / 'flat.py', 'gray', '--port-netlist', port_netlist,
+                   '--top-netlist', CASES / 'signoff_gray_top.v', '--port-spef', f'slow={port_spef}',
+                   '--top-spef', f'slow={gray_top_spef}', '--sdc-dir', CASES / 'signoff_gray',
+                   '--corners', 'slow', '--out', out / name]
+        results.append(expect(name, command, text, out, 'FAIL' if edits else 'PASS'))
 
     high_wire = out / 'high_wire.odb'
     write_high_wire(Path(arguments.port_odb).resolve(), high_wire, out)
-    results.append(expect_failure('floorplan', [SCRIPTS / 'floorplan.py', '--port-odb', high_wire,
-                                                '--out', out / 'floorplan'], r'nets above M6', out))
+    results.append(expect('floorplan', [SCRIPTS / 'floorplan.py', '--port-odb', high_wire,
+                                        '--out', out / 'floorplan'], r'nets above M6', out))
 
     failed = results.count(False)
-    print(f'{len(results) - failed} of {len(results)} scripts failed on their bad input as expected')
+    print(f'{len(results) - failed} of {len(results)} cases gave the verdict expected')
     sys.exit(1 if failed else 0)
 
 
