@@ -146,7 +146,7 @@ $(PORT)/3_place.odb: $(PORT)/3_place.hash
 $(eval $(call backend_rules,cdf_port,$(PORT_SDC)))
 
 $(PORT)/views.hash: $(PORT)/6_final.gds FORCE
-	$(call input_hash,$(PORT)/6_final.odb $(PORT)/6_final.spef flow/common/views.tcl flow/common/view_derates.tcl scripts/flow/abstract_pins.py $(COMMON_TCL) $(PORT_SDC),)
+	$(call input_hash,$(PORT)/6_final.odb $(PORT)/6_final.spef flow/common/views.tcl flow/common/view_derates.tcl flow/cdf_port/cts_hooks.tcl scripts/flow/abstract_pins.py $(COMMON_TCL) $(PORT_SDC),)
 $(PORT)/views/cdf_port.lef: $(PORT)/views.hash
 	mkdir -p $(PORT)/views
 	for corner in slow typical fast; do \

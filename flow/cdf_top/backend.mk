@@ -29,11 +29,6 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_cluster
 export CTS_LEAF_BUFFER  = BUFx12f_ASAP7_75t_L
 export CTS_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 
-# Latency from a partition's clock pin to its registers: the routed
-# partition's mean core_clk arrival at slow, 364 ps in the sign-off run of
-# partition runs 21 and 22b.
-export PORT_CORE_CLOCK_LATENCY = 364
-
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------

@@ -104,13 +104,30 @@ proc sink_arrival {pin corner} {
     return [lindex [dict values [dict get $arrivals $corner]] 0]
 }
 
+# Latency from a partition's clock pin to its registers: the mean core_clk
+# register arrival at slow that the partition's views give
+proc port_clock_latency {} {
+    set file $::env(PORT_VIEWS)/cdf_port_clock.txt
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {core_clk_mean_slow_ps\s+([0-9.]+)} $text -> latency]} {
+        error "no core_clk latency in $file"
+    }
+    return $latency
+}
+
 # The mean register arrival that a sink stands for. A partition adds its own
 # tree's latency to its pin, and a gate stands for the registers below it.
 proc sink_demand {pin corner} {
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell ref_name] eq "cdf_port"} {
+        if {![info exists ::port_clock_latency]} {
+            set ::port_clock_latency [port_clock_latency]
+            utl::report "Partition clock latency: $::port_clock_latency ps"
+        }
         set time [sink_arrival $pin $corner]
-        return [expr {$time eq "" ? "" : $time + $::env(PORT_CORE_CLOCK_LATENCY) * 1e-12}]
+        return [expr {$time eq "" ? "" : $time + $::port_clock_latency * 1e-12}]
     }
     if {![clock_gate $cell]} { return [sink_arrival $pin $corner] }
     set times [list]
@@ -542,6 +559,45 @@ proc split_clock_leaves {root} {
 # The builder puts RAMs and partitions on one macro tree, which clocks the
 # RAMs well ahead of their registers. Each RAM clock pin is taken off before
 # the tree and hung after it on its own net's tree (hang_ram_clock).
+# ------------------------------------------------------------------------------
+# Broadcast registers
+# ------------------------------------------------------------------------------
+# The registers that capture bcast_data were short of hold at FF in the
+# whole sign-off run on top run 32b (-0.8 ps in the functional mode, -18.9
+# ps in shift), on RVT paths with setup room at SS that no swap slows
+# further. A clock that reaches them earlier costs about 1.6 times its FF
+# hold gain in setup at SS, a delay cell about 3.3 times. Each moves from
+# its leaf net to the net that drives the leaf buffer.
+proc top_broadcast_leaf {} {
+    set registers [dict create]
+    foreach path [find_timing_paths -from [get_ports bcast_data*] -path_delay min -group_path_count 1000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set pin [$path pin]
+        if {[get_property $pin is_port]} continue
+        dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    if {![dict size $registers]} { error "cts_after_tree: no register captures bcast_data" }
+    set moved 0
+    foreach name [dict keys $registers] {
+        set inst [sta::sta_to_db_inst [get_cells $name]]
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { error "cts_after_tree: $name has no clock net" }
+        set driver ""
+        foreach iterm [[$clock getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            utl::report "Broadcast register $name: no leaf buffer above it, left"
+            continue
+        }
+        set parent [[[$driver getInst] findITerm A] getNet]
+        $clock disconnect
+        $clock connect $parent
+        incr moved
+    }
+    utl::report "Broadcast registers: $moved of [dict size $registers] moved one buffer up their tree"
+}
+
 proc cts_before_tree {} {
     # The tree stage once moved the core clock mux from its pin to the die's
     # centre, and the 139 um of wire from the pin cost 120 ps at the slow
@@ -614,6 +670,7 @@ proc cts_after_tree {} {
     split_clock_leaves core_root_clk
     estimate_parasitics -placement
     report_clock_arrivals $::clock_report "Clock arrival after sink balancing (ps)"
+    top_broadcast_leaf
     scan_restitch_by_leaf $::env(SCAN_CHAINS)
 }
 

@@ -437,12 +437,50 @@ proc top_dead_buffers {} {
 # ------------------------------------------------------------------------------
 source $::env(FLOW_DIR)/cdf_top/ram_straps.tcl
 
+# ------------------------------------------------------------------------------
+# RAM input branches
+# ------------------------------------------------------------------------------
+# Every RAM input needs about 50 ps of hold at each corner, and where its
+# net also feeds other loads the hold repair put its delay on the shared
+# trunk: in run 32b hold24949, hold24986 and hold19747 on the register port
+# nets (cfg_wdata[0], cfg_wdata[1], table_address[3]) cost the partitions'
+# cfg_ inputs 140 to 150 ps of setup at slow. Each RAM's pins on such a net
+# get a buffer of their own beside the RAM, so that the repair delays that
+# branch alone.
+set ::ram_branch_cell BUFx2_ASAP7_75t_R
+
+proc top_ram_branches {} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set inserted 0
+    foreach ram [get_cells -filter "ref_name =~ fake*" *] {
+        set branches [dict create]
+        foreach pin [get_pins -of_objects $ram -filter "direction == input"] {
+            if {[get_property $pin lib_pin_name] eq "clk"} continue
+            set net [get_nets -quiet -of_objects $pin]
+            if {![llength $net]} continue
+            set shared [llength [get_ports -quiet -of_objects $net]]
+            foreach load [get_pins -of_objects $net -filter "direction == input"] {
+                if {![string match fake* [get_property [get_cells -of_objects $load] ref_name]]} { incr shared }
+            }
+            if {$shared} { dict lappend branches [get_full_name $net] $pin }
+        }
+        dict for {net pins} $branches {
+            lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] found x y
+            insert_buffer -buffer_cell $::ram_branch_cell -load_pins $pins -buffer_name ram_branch \
+                -net_name ram_branch -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+            incr inserted
+        }
+    }
+    utl::report "RAM branches: $inserted shared RAM input nets given a buffer of their own at each RAM"
+}
+
 proc global_route_before {} {
     top_refresh_port_abstract
     top_tap_flavor
     top_dead_buffers
     top_ram_straps
     top_tie_fanout
+    top_ram_branches
     shift_hold
     detailed_placement
 }

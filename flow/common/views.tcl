@@ -78,6 +78,18 @@ view_derates $views/${design}_$corner.lib $data_inputs
 if {$source eq "6_final"} {
     file copy -force $stage_dir/6_final.spef $views/${design}_$corner.spef
 }
+# The top's tree stands each partition for its registers' mean core_clk
+# arrival at slow, and reads it from here.
+if {$design eq "cdf_port" && $corner eq "slow"} {
+    source $::env(FLOW_DIR)/cdf_port/cts_hooks.tcl
+    set means [register_mean_arrivals core_clk]
+    if {[dict size $means] != 1} { error "views: no core_clk register arrival at $corner" }
+    set latency [lindex [dict values $means] 0]
+    set channel [open $views/${design}_clock.txt w]
+    puts $channel [format "core_clk_mean_slow_ps %.1f" $latency]
+    close $channel
+    utl::report [format "Mean core_clk register arrival at %s: %.1f ps" $corner $latency]
+}
 if {$corner eq "slow"} {
     # The block's own shapes are its obstructions, because with one rectangle
     # over each occupied layer the top's router found no access to its pins.
