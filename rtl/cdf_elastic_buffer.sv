@@ -139,14 +139,15 @@ module cdf_elastic_buffer #(
   // A branch gate opens on any write and each entry has its own gate below
   // it, so an entry is clocked only on its own write and the entry gates
   // see no clock while the lane idles. The read side sees each entry
-  // through its one-hot select.
+  // through its one-hot select. The reset opens none of these gates,
+  // because the read side may still load an entry until it sees the reset.
   logic                      write_branch_clk;
   logic [EB_DEPTH-1:0][72:0] entry_selected;
   logic [EB_DEPTH-1:0]       read_select_q;
 
   cdf_clock_gate u_write_gate (
     .clk_in  (write_clk),
-    .enable  (write_accept || write_rst),
+    .enable  (write_accept),
     .scan_en (scan_en),
     .clk_out (write_branch_clk)
   );
@@ -156,7 +157,7 @@ module cdf_elastic_buffer #(
     logic        entry_clk;
     logic [72:0] entry_q;
 
-    assign entry_enable = write_index_q == INDEX_BITS'(i) || write_rst;
+    assign entry_enable = write_index_q == INDEX_BITS'(i);
 
     cdf_clock_gate u_gate (
       .clk_in  (write_branch_clk),
@@ -266,7 +267,7 @@ module cdf_elastic_buffer #(
 
   cdf_clock_gate u_head_gate (
     .clk_in  (read_gated_clk),
-    .enable  (read_load || read_rst),
+    .enable  (read_load),
     .scan_en (scan_en),
     .clk_out (head_clk)
   );

@@ -130,7 +130,7 @@ module cdf_port_regs (
 
   cdf_clock_gate u_capture_gate (
     .clk_in  (clk),
-    .enable  (cfg_req || rst),
+    .enable  (cfg_req),
     .scan_en (scan_en),
     .clk_out (capture_clk)
   );

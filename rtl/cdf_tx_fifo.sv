@@ -130,6 +130,8 @@ module cdf_tx_fifo (
   // --------------------------------------------------------------------------
   // Rows
   // --------------------------------------------------------------------------
+  // A row is clocked only on its own write, never by the core reset, since
+  // the transmit side reads rows until it sees that reset.
   logic [7:0][127:0] row_selected;
   logic [2:0]        read_index;
 
@@ -138,7 +140,7 @@ module cdf_tx_fifo (
     logic         row_clk;
     logic [127:0] row_q;
 
-    assign row_enable = (write_commit && write_binary_q[2:0] == 3'(i)) || core_rst;
+    assign row_enable = write_commit && write_binary_q[2:0] == 3'(i);
 
     cdf_clock_gate u_gate (
       .clk_in  (core_gated_clk),

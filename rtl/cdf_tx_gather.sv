@@ -69,7 +69,7 @@ module cdf_tx_gather (
     logic        slot_clk;
     logic [31:0] slot_q;
 
-    assign slot_enable = (word_valid_q && count_q == 2'(k)) || rst;
+    assign slot_enable = word_valid_q && count_q == 2'(k);
 
     cdf_clock_gate u_gate (
       .clk_in  (clk),
