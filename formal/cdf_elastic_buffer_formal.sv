@@ -40,6 +40,7 @@ module cdf_elastic_buffer_formal #(
   logic        read_active;
   logic        head_valid;
   logic [72:0] head_data;
+  logic        nearly_full;
 
   cdf_elastic_buffer #(
     .EB_DEPTH (EB_DEPTH)
@@ -58,6 +59,7 @@ module cdf_elastic_buffer_formal #(
     .read_active      (read_active),
     .head_valid       (head_valid),
     .head_data        (head_data),
+    .nearly_full      (nearly_full),
     .head_pop         (head_pop)
   );
 

@@ -1,7 +1,9 @@
 // ============================================================================
 // cdf_deskew.sv  Lane alignment on markers and pairwise read
 // ============================================================================
-module cdf_deskew (
+module cdf_deskew #(
+  parameter int EB_DEPTH = 24
+) (
   input  logic       clk,
   input  logic       rst,
 
@@ -12,6 +14,7 @@ module cdf_deskew (
   input  logic [7:0] head_sequence0,
   input  logic [7:0] head_sequence1,
   input  logic [1:0] lane_down,
+  input  logic [1:0] nearly_full,
   input  logic       row_busy,
 
   output logic [1:0] drop,
@@ -58,6 +61,32 @@ module cdf_deskew (
   assign discard = stray | (head_valid & lane_down);
 
   // --------------------------------------------------------------------------
+  // Marker wait
+  // --------------------------------------------------------------------------
+  // A marker waits at its head for the other lane's marker only as long as
+  // a skew of EB_DEPTH - 8 blocks needs. It is overdue once EB_DEPTH - 4
+  // entries are queued behind it, which frees the buffer before its write
+  // side can see it full, or after WAIT_LIMIT cycles, which a lane on idle
+  // blocks needs because it writes only markers. WAIT_LIMIT is EB_DEPTH - 4
+  // blocks at 8 cycles a block, against 7.7 core cycles in a block.
+  localparam int WAIT_LIMIT = 8 * (EB_DEPTH - 4);
+  localparam int WAIT_BITS  = $clog2(WAIT_LIMIT + 1);
+
+  logic [1:0]           marker_head;
+  logic [1:0]           overdue;
+  logic                 wait_lane_q;
+  logic [WAIT_BITS-1:0] wait_count_q;
+
+  assign marker_head = head_valid & head_marker & ~lane_down;
+
+  always_comb begin
+    overdue = marker_head & nearly_full;
+    if (wait_count_q == WAIT_BITS'(WAIT_LIMIT)) begin
+      overdue[wait_lane_q] = marker_head[wait_lane_q];
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Decision
   // --------------------------------------------------------------------------
   // Nothing is decided while the unpacker holds the heads as its row.
@@ -91,12 +120,16 @@ module cdf_deskew (
           alignment_lost = 1'b1;
           error          = 1'b1;
         end
+      end else if (overdue != 2'b00) begin
+        aligned_next   = 1'b0;
+        alignment_lost = 1'b1;
+        error          = 1'b1;
       end else if (both_valid) begin
         drop  = stray;
         error = 1'b1;
       end
     end else if (!row_busy) begin
-      drop = discard;
+      drop = discard | overdue;
       if (both_markers && lane_down == 2'b00) begin
         if (sequences_equal) begin
           drop         = 2'b11;
@@ -118,10 +151,28 @@ module cdf_deskew (
     end
   end
 
+  // The count times the marker of wait_lane_q and passes to the other lane
+  // when that marker leaves. It goes on when the other lane's marker is
+  // discarded as older, so that no marker waits more than WAIT_LIMIT.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wait_lane_q  <= 1'b0;
+      wait_count_q <= '0;
+    end else if (marker_head[wait_lane_q] && !drop[wait_lane_q]) begin
+      if (wait_count_q != WAIT_BITS'(WAIT_LIMIT)) begin
+        wait_count_q <= wait_count_q + 1'b1;
+      end
+    end else begin
+      wait_lane_q  <= marker_head[!wait_lane_q] ? !wait_lane_q : wait_lane_q;
+      wait_count_q <= '0;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Clock request
   // --------------------------------------------------------------------------
   assign active = error_q
+               || marker_head != 2'b00
                || (!row_busy && (both_valid
                                  || (aligned_q && lane_down != 2'b00)
                                  || (!aligned_q && discard != 2'b00)));

@@ -20,6 +20,7 @@ module cdf_elastic_buffer #(
   output logic        read_active,
   output logic        head_valid,
   output logic [72:0] head_data,
+  output logic        nearly_full,
   input  logic        head_pop
 );
 
@@ -38,6 +39,8 @@ module cdf_elastic_buffer #(
   localparam logic [POINTER_BITS-1:0] LAST_CODE  = POINTER_BITS'(LAST);
   localparam logic [POINTER_BITS:0]   DEPTH_UP   = (POINTER_BITS + 1)'(EB_DEPTH);
   localparam logic [POINTER_BITS:0]   DEPTH_DOWN = -DEPTH_UP;
+  localparam logic [POINTER_BITS:0]   CODES      = (POINTER_BITS + 1)'(2 * EB_DEPTH);
+  localparam logic [POINTER_BITS:0]   HIGH_LEVEL = (POINTER_BITS + 1)'(EB_DEPTH - 4);
   localparam logic [INDEX_BITS-1:0]   LAST_INDEX = INDEX_BITS'(EB_DEPTH - 1);
 
   function automatic logic [POINTER_BITS-1:0] to_gray(input logic [POINTER_BITS-1:0] binary);
@@ -186,6 +189,8 @@ module cdf_elastic_buffer #(
   logic                    read_available;
   logic                    read_load;
   logic [POINTER_BITS-1:0] read_next;
+  logic [POINTER_BITS:0]   read_distance;
+  logic [POINTER_BITS:0]   read_used;
   logic                    head_valid_q;
   logic [72:0]             head_q;
   logic [72:0]             read_word;
@@ -223,6 +228,11 @@ module cdf_elastic_buffer #(
   assign read_available = read_gray_q != write_gray_synced && !read_hold && !read_rst;
   assign read_load      = read_available && !head_valid_q;
   assign read_next      = step(read_binary_q);
+
+  // Entries behind the head, counted over the wrap
+  assign read_distance = {1'b0, to_binary(write_gray_synced)} - {1'b0, read_binary_q};
+  assign read_used     = read_distance[POINTER_BITS] ? read_distance + CODES : read_distance;
+  assign nearly_full   = read_used >= HIGH_LEVEL && !read_hold && !read_rst;
 
   always_ff @(posedge read_gated_clk) begin
     if (read_clear) begin

@@ -79,6 +79,7 @@ module cdf_port #(
   logic [1:0]        read_active;
   logic [1:0]        head_valid;
   logic [1:0][72:0]  head_data;
+  logic [1:0]        nearly_full;
   logic [1:0]        head_pop;
 
   assign rx_clk   = {rx1_clk, rx0_clk};
@@ -134,6 +135,7 @@ module cdf_port #(
       .read_active      (read_active[lane]),
       .head_valid       (head_valid[lane]),
       .head_data        (head_data[lane]),
+      .nearly_full      (nearly_full[lane]),
       .head_pop         (head_pop[lane])
     );
   end
@@ -165,7 +167,9 @@ module cdf_port #(
     .clk_out (receive_clk)
   );
 
-  cdf_deskew u_deskew (
+  cdf_deskew #(
+    .EB_DEPTH (EB_DEPTH)
+  ) u_deskew (
     .clk            (receive_clk),
     .rst            (core_rst),
     .head_valid     (head_valid),
@@ -175,6 +179,7 @@ module cdf_port #(
     .head_sequence0 (head_data[0][23:16]),
     .head_sequence1 (head_data[1][23:16]),
     .lane_down      (~block_lock_synced | rx_reset_seen),
+    .nearly_full    (nearly_full),
     .row_busy       (row_busy),
     .drop           (drop),
     .take_row       (take_row),
