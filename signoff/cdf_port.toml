@@ -84,13 +84,13 @@ reason = "each FIFO is reset as one unit, so a side's synchronized reset is sync
 scheme = "qualified"
 from   = ["g_lane[*].u_buffer.g_entry[*].entry_q"]
 to     = ["g_lane[*].u_buffer.head_data"]
-reason = "elastic buffer entries, read only behind the synchronized write pointer"
+reason = "elastic buffer entries, clocked only on their own write, never by a reset, and read only behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_tx_fifo.g_row[*].row_q"]
 to     = ["u_tx_lane0.tx_data", "u_tx_lane1.tx_data"]
-reason = "transmit FIFO rows, read only behind the synchronized write pointer"
+reason = "transmit FIFO rows, clocked only on their own write, never by a reset, and read only behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "static"
