@@ -61,8 +61,12 @@ asynchronously and released through a two-stage reset synchronizer
 state use synchronous resets, since no ASAP7 scan flip-flop has an
 asynchronous reset, and payload registers have no reset (section 2.3). In scan
 mode the synchronizer outputs are held released by ``scan_mode``. The
-synchronized reset of a domain is ORed into the enable of every clock gate in
-that domain, so that gated registers are clocked while the reset is asserted.
+synchronized reset of a domain is ORed into the enable of every clock gate
+that clocks a register with a reset, so that those registers are clocked
+while the reset is asserted. The gates that clock only payload registers
+(elastic buffer entries and head, transmit FIFO rows, gather word slots and
+the configuration capture registers) open on their own writes alone, because
+the far side of a FIFO may read a row or an entry until it sees the reset.
 
 Each asynchronous FIFO is reset as one unit. The reset of either domain
 reaches the other side through a ``cdf_sync`` synchronizer there, and is used
@@ -272,7 +276,9 @@ absorb is ``EB_DEPTH`` minus 8 blocks, the 8 blocks covering the pointer
 synchronizers, the deskew pipeline and the clock offset. A larger skew is not
 supported. The buffers then overflow (``RXL_OVERFLOWS``), and the port's
 words are undefined until the skew is back in range, because deskew can pair
-blocks of equal slot numbers from different marker intervals.
+blocks of equal slot numbers from different marker intervals. The read side
+reports the buffer nearly full while at least ``EB_DEPTH`` - 4 entries wait
+behind its head.
 
 3.5 Deskew
 ----------
@@ -282,17 +288,21 @@ entries from each lane until the head of each is a marker, and every entry of
 a lane without block lock. If the two markers have the same sequence number it
 discards both and is aligned. Otherwise it discards the marker that is older
 (modulo 256, lane 1 taken as older at a difference of 128, as for slot
-numbers below) and keeps searching on that lane. The lane that is behind then
-drains its stale entries, so the search ends once both lanes carry current
-markers, also after a reset of one lane.
+numbers below) and keeps searching on that lane. A marker waits at its
+head for the other lane's marker until the buffer of its lane is nearly
+full, or for at most 8 x (``EB_DEPTH`` - 4) core cycles, and is then
+discarded. The search therefore ends at the first marker pair that both
+lanes carry, also after a reset of one lane or a marker with a wrong
+sequence number.
 
 While aligned, it takes the two heads as one row when both are data blocks
 with the same slot number. If the slot numbers differ, the block with the
 older slot number (modulo 256, lane 1 taken as older at a difference of 128)
 has lost its partner: it is discarded and ``DESKEW_ERRORS`` increments. A data block facing a marker is discarded in the
 same way. Two markers with equal sequence numbers are discarded together.
-Two markers with different sequence numbers, or loss of block lock on either
-lane, end the alignment and increment ``DESKEW_ERRORS``.
+Two markers with different sequence numbers, a marker that waits past the
+limit above, or loss of block lock on either lane, end the alignment and
+increment ``DESKEW_ERRORS``.
 
 3.6 Word stream and framing
 ---------------------------
@@ -645,7 +655,7 @@ partition the core clock of the receive read side (deskew and unpack) is gated
 by a non-empty elastic buffer, the transmit gather and FIFO write side by a
 valid egress word or a partial row, and the configuration registers by their
 write strobe. Each elastic buffer entry and transmit FIFO row is clocked only
-on its own write.
+on its own write, never by a reset.
 
 10. Sizes and margins
 =====================
@@ -672,6 +682,15 @@ Merge region               32          Clusters of one source held in one tower;
 Event ID                   12 bits     Modulo 4096, with at most 2047 events between any two
                                        that are compared
 Timeout                    16 bits     Up to 65,535 core cycles (54.5 us), 1024 after reset
+Marker wait                20 entries  ``EB_DEPTH`` - 4 entries, or 8 x (``EB_DEPTH`` - 4) core
+                                       cycles (160) on idle links. A skew of ``EB_DEPTH`` - 8
+                                       blocks, one block of lane phase and the read latency
+                                       leave at most ``EB_DEPTH`` - 6 entries behind a marker
+                                       when its partner arrives. After the discard the read
+                                       pointer reaches the write side about two blocks before
+                                       it would find ``EB_DEPTH`` entries. Eight cycles exceed
+                                       the 7.7 core cycles of a block, so the cycle limit is
+                                       longer than the supported skew too
 =========================  ==========  ========================================================
 
 The cell counts of each level at the first synthesis, the choice of
