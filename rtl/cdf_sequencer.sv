@@ -29,6 +29,7 @@ module cdf_sequencer (
   output logic [1:0]       egr_kind,
   output logic [31:0]      egr_data,
   input  logic             egr_ready,
+  input  logic             transmit_reset,
 
   // Credits to the allocator
   output logic             region_return_valid,
@@ -566,7 +567,7 @@ module cdf_sequencer (
   // ==========================================================================
 
   // Every word is issued against a credit of the two-entry output buffer,
-  // counting the word in the read stage and the word accepted in this
+  // counting the word in the read stage and the word leaving in this
   // cycle, so a fall of egr_ready never loses the word that the RAM is
   // returning.
   logic        issue_valid_q;
@@ -578,6 +579,8 @@ module cdf_sequencer (
 
   logic [1:0]  buffer_fill_q;
   logic        egr_valid_q;
+  logic        discard_valid_q;
+  logic        delivered;
   logic        accept;
   logic [1:0]  buffer_kept;
   logic [1:0]  buffer_next;
@@ -622,22 +625,52 @@ module cdf_sequencer (
 
   assign issue_word = !issue_cluster_q ? frame_word_q : issue_upper_q ? read_data[63:32] : read_data[31:0];
 
-  assign accept      = egr_valid_q && egr_ready;
+  // While the tower's port is in transmit reset, words leave the buffer at
+  // one a cycle without being offered, so that the job queue and the
+  // descriptor and region credits keep moving and no source waits for this
+  // tower. The discard ends only after a trailer, so the link never gets the
+  // rest of an event. egr_valid_q and discard_valid_q split the egress
+  // register's word between the two outcomes, both from registers, which
+  // keeps the discard off the egr_ready path.
+  logic egress_discard_q;
+  logic egress_open_q;
+  logic discard_open;
+  logic discard_next;
+
+  assign delivered    = egr_valid_q && egr_ready;
+  assign accept       = delivered || discard_valid_q;
+  assign discard_open = discard_valid_q ? egr_kind != KIND_TRAILER : egress_open_q;
+  assign discard_next = transmit_reset || (egress_discard_q && discard_open);
+
+  always_ff @(posedge gated_clk) begin
+    if (reset_q) begin
+      egress_discard_q <= 1'b0;
+      egress_open_q    <= 1'b0;
+    end else begin
+      egress_discard_q <= discard_next;
+      if (accept) begin
+        egress_open_q <= egr_kind != KIND_TRAILER;
+      end
+    end
+  end
+
   assign buffer_kept = buffer_fill_q - {1'b0, accept};
   assign buffer_next = buffer_kept + {1'b0, issue_valid_q};
 
   always_ff @(posedge gated_clk) begin
     if (reset_q) begin
-      buffer_fill_q <= '0;
-      egr_valid_q   <= 1'b0;
+      buffer_fill_q   <= '0;
+      egr_valid_q     <= 1'b0;
+      discard_valid_q <= 1'b0;
     end else begin
-      buffer_fill_q <= buffer_next;
-      egr_valid_q   <= buffer_next != 2'd0;
+      buffer_fill_q   <= buffer_next;
+      egr_valid_q     <= buffer_next != 2'd0 && !discard_next;
+      discard_valid_q <= buffer_next != 2'd0 && discard_next;
     end
   end
 
-  // Entry 0 is the egress register. Entry 1 moves down on an accepted
-  // word, and the returning word fills the first free entry. Both hold the
+  // Entry 0 is the egress register. Entry 1 moves down when a word leaves,
+  // and the returning word fills the first free entry. Both hold the
   // complement, because the kit's flip-flops have only an inverted output
   // and the egress pins then need no inverter.
   for (genvar i = 0; i < 2; i++) begin : g_buffer
@@ -678,10 +711,11 @@ module cdf_sequencer (
   // ==========================================================================
 
   // Egress increments are counted one cycle late, to keep egr_ready off the
-  // carry chains. A clear selects the increment alone, so that the bridge's
-  // strobes only drive the last multiplexer. words_carry_q is set while the
-  // lower half of words_q is all ones, so that its upper half does not wait
-  // for the lower carry chain.
+  // carry chains, and words discarded in a transmit reset are not counted.
+  // A clear selects the increment alone, so that the bridge's strobes only
+  // drive the last multiplexer. words_carry_q is set while the lower half of
+  // words_q is all ones, so that its upper half does not wait for the lower
+  // carry chain.
   logic        word_step_q;
   logic        event_step_q;
   logic        timeout_step_q;
@@ -712,9 +746,9 @@ module cdf_sequencer (
       words_q        <= '0;
       words_carry_q  <= 1'b0;
     end else begin
-      word_step_q    <= accept;
-      event_step_q   <= accept && egr_data[31:30] == KIND_TRAILER;
-      timeout_step_q <= accept && egr_data[31:29] == {KIND_TRAILER, 1'b1};
+      word_step_q    <= delivered;
+      event_step_q   <= delivered && egr_data[31:30] == KIND_TRAILER;
+      timeout_step_q <= delivered && egr_data[31:29] == {KIND_TRAILER, 1'b1};
       events_q       <= clear[0] ? {31'd0, event_step_q} : events_q + {31'd0, event_step_q};
       timeouts_q     <= clear[1] ? {15'd0, timeout_step_q} : timeouts_q + {15'd0, timeout_step_q && timeouts_q != 16'hFFFF};
       late_count_q   <= clear[2] ? {10'd0, late_step} : late_sum[16] ? 16'hFFFF : late_sum[15:0];
@@ -744,6 +778,8 @@ module cdf_sequencer (
                       | (desc_valid != 8'd0)
                       | job_valid
                       | (buffer_fill_q != 2'd0)
+                      | transmit_reset
+                      | egress_discard_q
                       | region_return_valid_q
                       | word_step_q;
 
@@ -758,7 +794,9 @@ module cdf_sequencer (
   assert property (@(posedge gated_clk) disable iff (rst || reset_q) phase_q != 2'd3);
   assert property (@(posedge gated_clk) disable iff (rst || reset_q) !(phase_q != PHASE_HEADER && !job_valid));
   assert property (@(posedge gated_clk) disable iff (rst || reset_q) {1'b0, buffer_fill_q} + {2'b0, issue_valid_q} <= 3'd2);
-  assert property (@(posedge gated_clk) disable iff (rst || reset_q) egr_valid_q == (buffer_fill_q != 2'd0));
+  assert property (@(posedge gated_clk) disable iff (rst || reset_q) (egr_valid_q || discard_valid_q) == (buffer_fill_q != 2'd0));
+  assert property (@(posedge gated_clk) disable iff (rst || reset_q) !(egr_valid_q && egress_discard_q));
+  assert property (@(posedge gated_clk) disable iff (rst || reset_q) !discard_valid_q || egress_discard_q);
   assert property (@(posedge gated_clk) disable iff (rst || reset_q) !(discard_now && job_head.first_count == 6'd0));
 
   // A word in the read stage always has its job, its credit return or a word

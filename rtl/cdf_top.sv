@@ -838,6 +838,11 @@ module cdf_top (
   // Allocator, merge buffer and sequencer of each tower
   // ==========================================================================
 
+  logic [7:0] port_tx_rst_n;
+
+  assign port_tx_rst_n = {p7_tx_rst_n, p6_tx_rst_n, p5_tx_rst_n, p4_tx_rst_n,
+                          p3_tx_rst_n, p2_tx_rst_n, p1_tx_rst_n, p0_tx_rst_n};
+
   for (genvar t = 0; t < 8; t++) begin : g_tower
     logic [7:0]       desc_valid;
     logic [7:0][11:0] desc_event;
@@ -851,6 +856,15 @@ module cdf_top (
     logic [2:0]       region_return_source;
     logic [5:0]       region_return_count;
     logic [7:0]       desc_return;
+    logic             transmit_rst_n_synced;
+
+    // Port t's transmit reset, seen on the core clock, makes the sequencer
+    // discard its egress words instead of stalling
+    cdf_sync u_transmit_reset_sync (
+      .clk (core_root_clk),
+      .d   (port_tx_rst_n[t]),
+      .q   (transmit_rst_n_synced)
+    );
 
     cdf_allocator u_allocator (
       .clk                  (core_root_clk),
@@ -910,6 +924,7 @@ module cdf_top (
       .egr_kind             (egr_kind[t]),
       .egr_data             (egr_data[t]),
       .egr_ready            (egr_ready[t]),
+      .transmit_reset       (!transmit_rst_n_synced),
       .region_return_valid  (region_return_valid),
       .region_return_source (region_return_source),
       .region_return_count  (region_return_count),

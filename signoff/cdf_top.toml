@@ -80,6 +80,14 @@ from   = ["core_rst_n"]
 to     = ["u_core_reset_sync.meta_q", "u_core_reset_sync.sync_q"]
 reason = "core reset, released through its synchronizer"
 
+# Each tower takes its port's transmit reset as a level on core_clk, which
+# switches its egress words from the link to a discard.
+[[crossing]]
+scheme = "reset"
+from   = ["p*_tx_rst_n"]
+to     = ["g_tower[*].u_transmit_reset_sync.meta_q", "g_tower[*].u_transmit_reset_sync.sync_q"]
+reason = "transmit reset of each port, seen by its tower through a two-stage synchronizer on core_clk"
+
 # Synthesis merges the register bridge's local copy of the core reset with a
 # source queue's, so the core side's copy goes by that register's name.
 [[crossing]]
