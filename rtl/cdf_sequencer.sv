@@ -631,7 +631,9 @@ module cdf_sequencer (
   // tower. The discard ends only after a trailer, so the link never gets the
   // rest of an event. egr_valid_q and discard_valid_q split the egress
   // register's word between the two outcomes, both from registers, which
-  // keeps the discard off the egr_ready path.
+  // keeps the discard off the egr_ready path. The discard needs no term in
+  // the clock gate enable: the gate closes only between events, and a word
+  // reaches the egress register at the earliest three edges after it opens.
   logic egress_discard_q;
   logic egress_open_q;
   logic discard_open;
@@ -778,8 +780,6 @@ module cdf_sequencer (
                       | (desc_valid != 8'd0)
                       | job_valid
                       | (buffer_fill_q != 2'd0)
-                      | transmit_reset
-                      | egress_discard_q
                       | region_return_valid_q
                       | word_step_q;
 
