@@ -47,6 +47,9 @@ Port                              Dir    Width    Clock           Function
 ``scan_out``                      out    44       ``scan_clk``    Scan chain outputs
 ================================  =====  =======  ==============  ===================================================
 
+While ``pN_tx_rst_n`` is low, tower N discards its events instead of holding
+them (specification, section 6.3).
+
 Scan chains 4N to 4N + 3 run through partition ``u_portN`` (core, lane 0,
 lane 1 and transmit domain, in that order). Chains 32 to 43 run through the
 top's own registers. Until scan insertion ``scan_out`` is driven low.
@@ -96,7 +99,9 @@ Port                   Dir    Width  Clock         Function
 ``cfg_rdata`` leave the partition from registers. At the first core edge
 after ``core_rst_n`` falls, ``egr_ready`` therefore still shows the cycle
 before. A word taken at that edge is lost with the reset, which clears the
-tower that sent it as well.
+tower that sent it as well. ``egr_valid`` can fall before its word is
+accepted, when tower N begins to discard during a transmit reset of its
+port.
 
 3. Register port
 ================
@@ -138,6 +143,8 @@ wrap to 0. Any write to a counter clears it. A hardware increment in the same
 cycle as the clearing write is kept, so the counter then reads 1. A read in
 the cycle of a hardware increment returns the count before the increment.
 Bits outside a register's fields read 0 and are ignored on a write.
+Words that a tower discards during a transmit reset of its port are not
+counted.
 
 =========  =======================  ====  ==========  =================================================
 Address    Name                     Type  Reset       Function

@@ -77,7 +77,9 @@ side's synchronized reset is asserted, and for two further cycles after it
 falls (the elastic buffer read, ``egr_ready``). This keeps every register of
 the live domain synchronous to its own clock, and both pointers return to zero
 together. The receive and transmit resets of one port are otherwise
-independent of each other and of the core reset.
+independent of each other and of the core reset. The top also takes each
+``pN_tx_rst_n`` into ``core_clk`` through a two-stage ``cdf_sync`` at tower N
+(``g_tower[N].u_transmit_reset_sync``).
 
 The minimum reset lengths are listed in the following table. Each covers its
 own synchronizer (two cycles), the clock gate enable latency (one cycle), the
@@ -103,10 +105,11 @@ Receive lane L       That lane loses block and marker lock and its elastic buffe
                      emptied on both sides. Deskew loses alignment, and an event that
                      was open at the port's ingress is closed with a truncated trailer.
                      After release the port resumes at the next marker pair.
-Transmit             The transmit FIFO is emptied on both sides and ``egr_ready`` is 0,
-                     so tower N stalls and its regions fill. Source queues then drop
-                     clusters for tower N under contention, and count them.
-                     ``pN_txL_data`` is 0 during reset.
+Transmit             The transmit FIFO is emptied on both sides and ``egr_ready`` is 0.
+                     Tower N goes on taking and emitting its events but discards
+                     every word at its egress (section 6.3), so its descriptor and
+                     region credits keep returning and no other tower or source
+                     loses data. ``pN_txL_data`` is 0 during reset.
 Core                 Every core register and the core side of every FIFO is cleared.
                      Receive lanes stay locked but write nothing into their elastic
                      buffers. The transmit lanes send idle blocks and markers. A register
@@ -173,7 +176,8 @@ Unit                    Registers                                               
 ``cdf_sequencer``       ``announced_event_q``                                                            96  ``started_q``
 ``cdf_sequencer``       ``job_q``                                                                     1,408  ``job_fill_q``, ``job_read_q``
 ``cdf_sequencer``       ``issue_cluster_q``, ``issue_upper_q``, ``frame_word_q``                        264  ``issue_valid_q``
-``cdf_sequencer``       ``word_n_q``                                                                    512  ``buffer_fill_q``, ``egr_valid_q``
+``cdf_sequencer``       ``word_n_q``                                                                    512  ``buffer_fill_q``, ``egr_valid_q``,
+                                                                                                                   ``discard_valid_q``
 ``cdf_sequencer``       ``region_return_source_q``, ``region_return_count_q``                            72  ``region_return_valid_q``
 ``cdf_monitor``         ``west_q``, ``east_q``                                                           64  ``taken_q``
 ======================  ===========================================================================  ======  =======================================
@@ -536,6 +540,17 @@ tower's own bit of the overflow mask) set the source's bit of the error mask.
 The next event's header follows the trailer in the next cycle. Each tower
 emits at most one word per core cycle and stalls while ``egr_ready`` is 0.
 
+While the transmit reset of port t is asserted, tower t does not stall. It
+sees the reset through its synchronizer two or three core edges after
+``pt_tx_rst_n`` changes, and from the next edge every word in its egress
+register is discarded in its cycle, with ``egr_valid`` at 0. The tower thus
+takes descriptors and returns region credits as when it emits. The discard
+ends after the first tower trailer once the reset is no longer seen, so the
+first word offered after a transmit reset is a tower header. An event whose
+header was accepted before the discard began loses the rest of its words.
+Discarded words are not counted in ``TOWER_EVENTS[t]``,
+``TOWER_TIMEOUTS[t]`` or ``TOWER_WORDS[t]``.
+
 ``TOWER_EVENTS[t]``, ``TOWER_TIMEOUTS[t]`` and ``TOWER_WORDS[t]`` count the
 events, the timeouts and the words accepted at the egress, one cycle after
 the word. ``TOWER_LATE[t]`` counts late clusters as they are discarded.
@@ -601,7 +616,7 @@ tower, clusters are dropped in the first events.
 
 ``cdf_top`` holds the eight partitions ``u_port0`` to ``u_port7`` and, for each
 port p and tower t, the generate blocks ``g_port[p]`` (``u_lookup`` with its
-``u_table_ram``, ``u_source_queue``) and ``g_tower[t]`` (``u_allocator``,
+``u_table_ram``, ``u_source_queue``) and ``g_tower[t]`` (``u_transmit_reset_sync``, ``u_allocator``,
 ``u_merge_buffer`` with its ``u_merge_ram``, ``u_sequencer``), together with
 ``u_crossbar``, ``u_reg_bridge`` and ``u_monitor``. Each RAM wrapper holds its
 macro as ``u_macro``.
@@ -643,6 +658,8 @@ Sequencer t to allocator t   ``region_return_valid``,       Region credits retur
 Sequencer t to allocator t   ``desc_return[7:0]``           One descriptor credit for each set bit
 Sequencer t to partition t   ``egr_valid``, ``egr_kind``,   Egress stream
                              ``egr_data``
+Synchronizer to sequencer t  ``transmit_reset``             Transmit reset of port t, through the
+                                                            tower's ``cdf_sync`` on ``core_clk``
 ===========================  =============================  ============================================
 
 9.3 Clock gating
