@@ -44,11 +44,14 @@ reason = "no partition register is wider than 16 bits, so the upper half of the 
 # ------------------------------------------------------------------------------
 # Clock domain crossings
 # ------------------------------------------------------------------------------
-# The top bit of each Gray pointer equals the binary pointer's, so synthesis
-# keeps one register for both and the crossing starts at the binary name.
+# The top bit of the transmit FIFO's read pointer equals its binary
+# pointer's, so synthesis keeps one register for both and that crossing
+# starts at the binary name. The elastic buffers read their binary read
+# pointer for the nearly-full level too, and keep a Gray register of their
+# own for every bit.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["g_lane[*].u_buffer.read_binary_q", "g_lane[*].u_buffer.read_gray_q",
+from   = ["g_lane[*].u_buffer.read_gray_q",
           "g_lane[*].u_buffer.write_gray_q", "u_tx_fifo.read_binary_q[3]",
           "u_tx_fifo.read_gray_q", "u_tx_fifo.write_gray_q",
           "g_lane[*].u_lane.block_lock", "g_lane[*].u_lane.marker_lock",

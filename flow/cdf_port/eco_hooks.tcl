@@ -129,3 +129,53 @@ proc eco_edits {} {
     utl::report "ECO: $count delay cells for shift hold"
 }
 }
+
+# ------------------------------------------------------------------------------
+# Slew
+# ------------------------------------------------------------------------------
+# In the sign-off run on run 35, eight SE pins of lane 0's elastic buffer
+# read 321.8 to 323.8 ps at FF against Liberty's 320 ps, on scan enable nets
+# of 75 to 87 pins that one RVT BUFx24 each drives. The driver of every net
+# with a pin over its limit takes the next faster flavor of its master,
+# which shares its footprint and pins, so no wire moves.
+proc eco_slew_violators {} {
+    set report $::env(STAGE_DIR)/reports/5_3_eco_slew.txt
+    report_check_types -max_slew -violators > $report
+    set handle [open $report]
+    set pins [list]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+    }
+    close $handle
+    return [lsort -unique $pins]
+}
+
+proc eco_swaps {} {
+    set faster {R L L SL}
+    for {set round 1} {$round <= 3} {incr round} {
+        set pins [eco_slew_violators]
+        utl::report "ECO: [llength $pins] pins over their slew limit, round $round"
+        if {![llength $pins]} return
+        set drivers [dict create]
+        foreach pin $pins {
+            foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+                dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+            }
+        }
+        set swapped 0
+        foreach name [dict keys $drivers] {
+            set inst [sta::sta_to_db_inst [get_cells $name]]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.+_ASAP7_75t_)(SL|L|R)$} $master -> base flavor]} continue
+            if {![dict exists $faster $flavor]} continue
+            set target [[ord::get_db] findMaster $base[dict get $faster $flavor]]
+            if {$target eq "NULL"} continue
+            $inst swapMaster $target
+            utl::report "ECO: $name from $master to [$target getName] for slew"
+            incr swapped
+        }
+        if {!$swapped} { error "eco: [llength $pins] pins over their slew limit and no driver left to swap" }
+    }
+    set pins [eco_slew_violators]
+    if {[llength $pins]} { error "eco: [llength $pins] pins still over their slew limit after three rounds" }
+}
