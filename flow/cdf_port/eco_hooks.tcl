@@ -134,10 +134,13 @@ proc eco_edits {} {
 # Slew
 # ------------------------------------------------------------------------------
 # In the sign-off run on run 35, eight SE pins of lane 0's elastic buffer
-# read 321.8 to 323.8 ps at FF against Liberty's 320 ps, on scan enable nets
-# of 75 to 87 pins that one RVT BUFx24 each drives. The driver of every net
-# with a pin over its limit takes the next faster flavor of its master,
-# which shares its footprint and pins, so no wire moves.
+# read 321.8 to 323.8 ps at FF against Liberty's 320 ps, on a scan enable
+# net of 75 pins that one RVT BUFx24 drives. The driver of each net with a
+# pin over its limit first takes the LVT flavor of its master, which keeps
+# every wire. That left seven of the eight pins over, since the net's own
+# wire sets their slew, so each net still over its limit then has the half
+# of its loads farther from its driver moved to a new buffer of the same
+# master, placed among them.
 proc eco_slew_violators {} {
     set report $::env(STAGE_DIR)/reports/5_3_eco_slew.txt
     report_check_types -max_slew -violators > $report
@@ -150,32 +153,59 @@ proc eco_slew_violators {} {
     return [lsort -unique $pins]
 }
 
-proc eco_swaps {} {
-    set faster {R L L SL}
-    for {set round 1} {$round <= 3} {incr round} {
-        set pins [eco_slew_violators]
-        utl::report "ECO: [llength $pins] pins over their slew limit, round $round"
-        if {![llength $pins]} return
-        set drivers [dict create]
-        foreach pin $pins {
-            foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
-                dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-            }
-        }
-        set swapped 0
-        foreach name [dict keys $drivers] {
-            set inst [sta::sta_to_db_inst [get_cells $name]]
-            set master [[$inst getMaster] getName]
-            if {![regexp {^(.+_ASAP7_75t_)(SL|L|R)$} $master -> base flavor]} continue
-            if {![dict exists $faster $flavor]} continue
-            set target [[ord::get_db] findMaster $base[dict get $faster $flavor]]
-            if {$target eq "NULL"} continue
-            $inst swapMaster $target
-            utl::report "ECO: $name from $master to [$target getName] for slew"
-            incr swapped
-        }
-        if {!$swapped} { error "eco: [llength $pins] pins over their slew limit and no driver left to swap" }
+proc eco_slew_nets {pins} {
+    set nets [dict create]
+    foreach pin $pins {
+        dict set nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
     }
+    return [dict keys $nets]
+}
+
+proc eco_net_driver {net} {
+    return [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+}
+
+proc eco_swaps {} {
     set pins [eco_slew_violators]
-    if {[llength $pins]} { error "eco: [llength $pins] pins still over their slew limit after three rounds" }
+    utl::report "ECO: [llength $pins] pins over their slew limit"
+    foreach net [eco_slew_nets $pins] {
+        set inst [sta::sta_to_db_inst [eco_net_driver $net]]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.+_ASAP7_75t_)R$} $master -> base]} continue
+        set target [[ord::get_db] findMaster ${base}L]
+        if {$target eq "NULL"} continue
+        $inst swapMaster $target
+        utl::report "ECO: [$inst getName] from $master to [$target getName] for slew"
+    }
+    set ::eco_slew_pins [eco_slew_violators]
+    utl::report "ECO: [llength $::eco_slew_pins] pins over their slew limit after the swaps"
+}
+
+proc eco_after_repair {} {
+    if {![info exists ::eco_slew_pins] || ![llength $::eco_slew_pins]} return
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set split 0
+    foreach net [eco_slew_nets $::eco_slew_pins] {
+        set driver [eco_net_driver $net]
+        lassign [[sta::sta_to_db_inst $driver] getLocation] driver_x driver_y
+        set loads [list]
+        foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
+        }
+        set far [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+        if {![llength $far]} { error "eco: slew net $net has too few loads to split" }
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $far {
+            set sum_x [expr {$sum_x + [lindex $load 1]}]
+            set sum_y [expr {$sum_y + [lindex $load 2]}]
+        }
+        set location [list [expr {$sum_x / [llength $far] / $dbu}] [expr {$sum_y / [llength $far] / $dbu}]]
+        insert_buffer -buffer_cell [get_property $driver ref_name] -load_pins [lmap load $far {lindex $load 3}] \
+            -buffer_name eco_slew -net_name eco_slew -location $location
+        utl::report "ECO: $net split, [llength $far] of [llength $loads] loads on a new buffer"
+        incr split
+    }
+    utl::report "ECO: $split nets split for slew"
 }
