@@ -48,7 +48,9 @@ package cdf_tb_pkg;
     PROFILE_SATURATE_SHORT,
     PROFILE_OVERLOAD,
     PROFILE_SILENT_7,
-    PROFILE_ALL_TOWERS
+    PROFILE_ALL_TOWERS,
+    PROFILE_SHORT,
+    PROFILE_SPARSE
   } profile_t;
 
   class event_entry;
@@ -127,6 +129,11 @@ package cdf_tb_pkg;
     int          burst_clusters;
     int          burst_unrouted;
 
+    // Short events: up to short_clusters per port, none to avoid_tower when
+    // it is set
+    int          short_clusters;
+    int          avoid_tower;
+
     function new(switch_model m);
       model = m;
       profile = PROFILE_WORKLOAD;
@@ -137,6 +144,8 @@ package cdf_tb_pkg;
       paced_clusters = 12;
       burst_clusters = 24;
       burst_unrouted = 0;
+      short_clusters = 6;
+      avoid_tower = -1;
       for (int p = 0; p < NUM_PORTS; p++) begin
         next_pull[p] = 0;
         silent[p] = 0;
@@ -263,6 +272,21 @@ package cdf_tb_pkg;
           for (int p = 0; p < NUM_PORTS; p++)
             for (int c = 0; c < burst_clusters + burst_unrouted; c++)
               add_cluster(entry, p, c % 4 == 1 && c / 4 < burst_unrouted ? unrouted_module : all_tower_module);
+        end
+        PROFILE_SPARSE: begin
+          // Line rate with a quarter of the workload's load on the towers,
+          // in events of at least ten rows
+          clusters = $urandom_range(40, 30);
+          for (int p = 0; p < NUM_PORTS; p++)
+            for (int c = 0; c < clusters; c++)
+              add_cluster(entry, p, $urandom_range(3) == 0 ? module_any(p) : unrouted_module);
+        end
+        PROFILE_SHORT: begin
+          for (int p = 0; p < NUM_PORTS; p++) begin
+            clusters = $urandom_range(short_clusters);
+            for (int c = 0; c < clusters; c++)
+              add_cluster(entry, p, avoid_tower >= 0 ? module_avoiding(p, avoid_tower) : module_any(p));
+          end
         end
         default: ;
       endcase
@@ -400,7 +424,8 @@ package cdf_tb_pkg;
     INJECT_BIT_ON_IDLE,
     INJECT_MARKER_LANE,
     INJECT_MARKER_PATTERN,
-    INJECT_MARKER_AS_DATA
+    INJECT_MARKER_AS_DATA,
+    INJECT_MARKER_SEQUENCE
   } inject_t;
 
   typedef struct {
@@ -432,6 +457,9 @@ package cdf_tb_pkg;
     longint       marker_pairs;
     longint       last_marker_pair;
     real          marker_made[$];
+    longint       marker_pair[$];
+    real          injected_time;
+    longint       injected_pair;
     longint       data_pairs;
     longint       words_sent;
     bit           log_words;
@@ -457,6 +485,8 @@ package cdf_tb_pkg;
       log_words = 0;
       idle_run = 0;
       held_pair = -1;
+      injected_time = -1.0;
+      injected_pair = -1;
       watch_pair = -1;
       watch_time = 0.0;
       for (int l = 0; l < 2; l++) begin
@@ -540,6 +570,7 @@ package cdf_tb_pkg;
         marker_pairs++;
         last_marker_pair = pair_count;
         marker_made.push_back(now);
+        marker_pair.push_back(pair_count);
       end else begin
         marker_countdown--;
         if (pause_slots > 0)
@@ -648,9 +679,16 @@ package cdf_tb_pkg;
               sync[job.lane] = SYNC_DATA;
               applied = 1;
             end
+          INJECT_MARKER_SEQUENCE:
+            if (is_marker) begin
+              payload[job.lane][23:16] = payload[job.lane][23:16] + 8'(job.detail);
+              applied = 1;
+            end
           default: ;
         endcase
         if (applied) begin
+          injected_time = $realtime;
+          injected_pair = pair_count;
           injections[0].count--;
           if (injections[0].count <= 0)
             void'(injections.pop_front());
@@ -1085,6 +1123,8 @@ package cdf_tb_pkg;
     int           events;
     int           timeouts;
     logic [11:0]  last_event;
+    bit           log_words;
+    logic [31:0]  word_log[$];
 
     function new(int index, scoreboard b);
       port = index;
@@ -1107,6 +1147,7 @@ package cdf_tb_pkg;
       events = 0;
       timeouts = 0;
       last_event = 12'd0;
+      log_words = 0;
     endfunction
 
     // Words after a reset of this port or of the core are dropped up to the next header
@@ -1184,11 +1225,24 @@ package cdf_tb_pkg;
         row[1] = payload[0][63:32];
         row[2] = payload[1][31:0];
         row[3] = payload[1][63:32];
+        check_row(row);
         for (int i = 0; i < 4; i++)
           take_word(row[i]);
       end
       if (marker_seen && since_marker > am_interval && !interval_free && !interval_changing)
         fail($sformatf("%s: no marker for %0d blocks", where, since_marker));
+    endfunction
+
+    // Fill words only pad a row at its end
+    function void check_row(logic [31:0] row[4]);
+      for (int i = 1; i < 4; i++)
+        if (row[i - 1][31:30] == KIND_FILL && row[i][31:30] != KIND_FILL) begin
+          fail($sformatf("port %0d transmit: row %h %h %h %h has a fill word before a data word", port,
+                         row[0], row[1], row[2], row[3]));
+          return;
+        end
+      if (row[0][31:30] == KIND_FILL)
+        fail($sformatf("port %0d transmit: data block pair of four fill words", port));
     endfunction
 
     function void take_word(logic [31:0] word);
@@ -1199,6 +1253,8 @@ package cdf_tb_pkg;
           fail($sformatf("%s: fill word %h", where, word));
         return;
       end
+      if (log_words)
+        word_log.push_back(word);
       words++;
       if (discarding) begin
         if (word[31:30] != KIND_HEADER)
