@@ -90,14 +90,14 @@
       "+test=idle",
       "+test=skew +skew=16 +late_lane=0 +ppm=100",
       "+test=skew +skew=16 +late_lane=1 +ppm=-100",
-      "+test=tower",
       "+test=review",
       "+test=errors",
       "+test=registers",
       "+test=reset_link",
       "+test=reset_core",
       "+test=counters",
-      "+test=decisions"
+      "+test=deskew_hold",
+      "+test=reset_rows"
     ]
   },
   "spec": "doc/spec.rst",

@@ -314,7 +314,7 @@
       "+test=idle",
       "+test=skew +skew=16 +late_lane=0 +ppm=100",
       "+test=skew +skew=16 +late_lane=1 +ppm=-100",
-      "+test=tower",
+      "+test=tower,tx_reset_towers",
       "+test=review",
       "+test=errors",
       "+test=registers",

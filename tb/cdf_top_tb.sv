@@ -361,6 +361,7 @@ module cdf_top_tb;
   bit          mon_logging = 0;
   logic [31:0] mon_log[$];
   longint      mon_log_cycle[$];
+  real         mon_log_time[$];
   bit          mon_trailer_watch = 0;
   logic [11:0] mon_trailers[$];
 
@@ -401,6 +402,7 @@ module cdf_top_tb;
     if (mon_logging && mon_data != 32'd0) begin
       mon_log.push_back(mon_data);
       mon_log_cycle.push_back(core_cycle);
+      mon_log_time.push_back($realtime);
     end
     if (mon_counting) begin
       mon_cycles++;
@@ -637,6 +639,7 @@ module cdf_top_tb;
   real    rx_offset_ns   [NUM_LANES];
   real    rx_length_ns   [NUM_LANES];
   longint rx_first_pair  [NUM_LANES];
+  real    rx_release_ns  [NUM_LANES];
   pulse_t tx_order       [NUM_PORTS];
   bit     tx_after_edge  [NUM_PORTS];
   real    tx_offset_ns   [NUM_PORTS];
@@ -666,6 +669,7 @@ module cdf_top_tb;
           end
           #(real'(rx_period_fs[lane]) / 2.0e6 - 0.05);
           rx_rst_n[lane] = 1'b1;
+          rx_release_ns[lane] = $realtime;
           repeat (3)
             @(posedge rx_clk[lane]);
           #0.05;
@@ -676,6 +680,7 @@ module cdf_top_tb;
           @(posedge rx_clk[lane]);
           #1.6;
           rx_rst_n[lane] = 1'b1;
+          rx_release_ns[lane] = $realtime;
         end
         rx_order[lane] = PULSE_NONE;
       end
@@ -797,6 +802,7 @@ module cdf_top_tb;
   // start once the first marker pair has passed, because the lanes write
   // data from block lock and deskew aligns on that pair.
   longint marker_base[NUM_PORTS];
+  bit     hold_rx_lanes = 0;
 
   task automatic release_rx_resets();
     for (int p = 0; p < NUM_PORTS; p++)
@@ -822,7 +828,7 @@ module cdf_top_tb;
       end
       begin
         #(RX_RESET_NS);
-        if (!set_interval)
+        if (!set_interval && !hold_rx_lanes)
           release_rx_resets();
       end
       begin
@@ -852,11 +858,14 @@ module cdf_top_tb;
       end
       for (int p = 0; p < NUM_PORTS; p++)
         sources[p].marker_countdown = 80 + $urandom_range(3);
-      release_rx_resets();
+      if (!hold_rx_lanes)
+        release_rx_resets();
     end
 
     if (tables)
       load_tables();
+    if (hold_rx_lanes)
+      return;
     wait_first_markers();
     note($sformatf("links up, core cycle %0d", core_cycle));
   endtask
@@ -1622,6 +1631,7 @@ module cdf_top_tb;
     wait_core(8);
     mon_log.delete();
     mon_log_cycle.delete();
+    mon_log_time.delete();
   endtask
 
   task automatic test_registers();
@@ -3150,8 +3160,650 @@ module cdf_top_tb;
   endtask
 
   // ==========================================================================
+  // Run: deskew after a lane reset, a wrong marker and a late lane
+  // ==========================================================================
+  // Markers every 64 blocks, more than an elastic buffer holds, so that a
+  // lane whose marker waits for a partner fills up under traffic
+  localparam int  DESKEW_INTERVAL = 64;
+  localparam real RX_PERIOD_NS    = 6.4;
+
+  // A released lane writes again once it has block lock. The first cycle
+  // after release is the fourth edge, lock takes 64 valid headers, and two
+  // more cycles are allowed for the lock to act.
+  localparam int  LOCK_CYCLES     = 70;
+
+  // On idle links a port must be aligned this many blocks after the marker
+  // pair that follows a wrong marker
+  localparam int  REALIGN_BLOCKS  = 16;
+
+  logic [31:0] overflow_seen [NUM_PORTS][2];
+
+  // The first marker pair that a port sends after a given time
+  task automatic marker_after(input int port, input real after, output real made, output longint pair);
+    made = -1.0;
+    pair = -1;
+    while (made < 0.0) begin
+      foreach (sources[port].marker_made[i])
+        if (made < 0.0 && sources[port].marker_made[i] > after) begin
+          made = sources[port].marker_made[i];
+          pair = sources[port].marker_pair[i];
+        end
+      if (made < 0.0)
+        wait_core(8);
+    end
+  endtask
+
+  // The first event header that a port sends after a given time
+  task automatic header_after(input int port, input real after, output real sent);
+    sent = -1.0;
+    while (sent < 0.0) begin
+      foreach (plan.order[k]) begin
+        real header;
+        header = plan.get(plan.order[k]).header_time[port];
+        if (header > after && (sent < 0.0 || header < sent))
+          sent = header;
+      end
+      if (sent < 0.0)
+        wait_core(8);
+    end
+  endtask
+
+  typedef enum int {DISTURB_LATE_LANE, DISTURB_LANE_RESET, DISTURB_OLDER_MARKER} disturbance_t;
+
+  // A string kept across a wait in a task that runs in several processes
+  // at once reads the last caller's value in Verilator, so the name is
+  // formed at each use
+  function automatic string disturbance_name(input disturbance_t disturbance, input int port, input int lane);
+    case (disturbance)
+      DISTURB_LATE_LANE:  return $sformatf("start-up with lane 1 %0d intervals late", 1 + port / 2 % 2);
+      DISTURB_LANE_RESET: return $sformatf("lane %0d reset", lane);
+      default:            return $sformatf("older marker on lane %0d", lane);
+    endcase
+  endfunction
+
+  // Port 0 must deliver the header sent at header_time, the first behind
+  // the marker pair that it aligns on
+  function automatic void check_header_delivered(input real header_time, input string what);
+    logic [31:0] header;
+    header = 32'd0;
+    foreach (plan.order[k])
+      if (plan.get(plan.order[k]).header_time[0] == header_time)
+        header = plan.get(plan.order[k]).items[0][0].value;
+    foreach (mon_log[i])
+      if (mon_log[i] == header)
+        return;
+    fail($sformatf("port 0, %s: header %h sent at %0.1f ns did not reach the ingress", what, header, header_time));
+  endfunction
+
+  // The port must align on the first marker pair sent after lock_from. Its
+  // lossy window closes at the first header behind that pair, so every
+  // later event of the port must arrive whole. Each lane may drop at most
+  // the blocks sent from the disturbance up to that pair, which the port
+  // loses in any case, and none once aligned.
+  task automatic expect_realigned(input int port, input disturbance_t disturbance, input int lane,
+                                  input real lock_from, input longint disturbed_pair);
+    real         marker_time;
+    longint      marker_pair;
+    real         header_time;
+    logic [31:0] status;
+    logic [31:0] count;
+    marker_after(port, lock_from, marker_time, marker_pair);
+    header_after(port, marker_time, header_time);
+    plan.close_lossy(port, header_time);
+    reg_read(port_register(port, LANE_STATUS), status);
+    if (!status[4])
+      fail($sformatf("port %0d, %s: not aligned at %0.1f ns (LANE_STATUS %h), marker pair %0d was sent at %0.1f ns",
+                     port, disturbance_name(disturbance, port, lane), $realtime, status, marker_pair, marker_time));
+    if (port == 0 && mon_logging)
+      check_header_delivered(header_time, disturbance_name(disturbance, port, lane));
+    for (int l = 0; l < 2; l++) begin
+      reg_read(port_register(port, RX0_OVERFLOWS + l), count);
+      if (count - overflow_seen[port][l] > 32'(marker_pair - disturbed_pair))
+        fail($sformatf("port %0d, %s: RX%0d_OVERFLOWS rose by %0d, more than the %0d blocks sent up to marker pair %0d",
+                       port, disturbance_name(disturbance, port, lane), l, count - overflow_seen[port][l],
+                       marker_pair - disturbed_pair, marker_pair));
+      overflow_seen[port][l] = count;
+    end
+    note($sformatf("port %0d, %s: marker pair %0d sent %0.1f ns after the lane could write, LANE_STATUS %h, %0d and %0d overflows",
+                   port, disturbance_name(disturbance, port, lane), marker_pair, marker_time - lock_from, status,
+                   overflow_seen[port][0], overflow_seen[port][1]));
+  endtask
+
+  task automatic expect_overflows_steady(input string what);
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int l = 0; l < 2; l++)
+        reg_expect(port_register(p, RX0_OVERFLOWS + l), overflow_seen[p][l],
+                   $sformatf("RX%0d_OVERFLOWS of port %0d, aligned since the %s", l, p, what));
+  endtask
+
+  // Every ingress word of port 0 must be one that its far end sent, in the
+  // order sent. The partition may leave words out, and may close an open
+  // event with a truncated trailer of its own.
+  task automatic check_ingress_order(input string what);
+    int          position;
+    int          checked;
+    bit          is_open;
+    logic [11:0] open_event;
+    position = 0;
+    checked = 0;
+    is_open = 0;
+    open_event = 12'd0;
+    foreach (mon_log[i]) begin
+      logic [31:0] word;
+      bit          found;
+      word = mon_log[i];
+      if (word[31:30] == KIND_TRAILER && word[12] && is_open && word[11:0] == open_event) begin
+        is_open = 0;
+        continue;
+      end
+      found = 0;
+      while (!found && position < sources[0].word_log.size()) begin
+        found = sources[0].word_log[position] == word;
+        position++;
+      end
+      if (!found) begin
+        fail($sformatf("%s: ingress word %0d of port 0 (%h) was never sent, or not in this order", what, i, word));
+        break;
+      end
+      checked++;
+      if (word[31:30] == KIND_HEADER) begin
+        is_open = 1;
+        open_event = word[11:0];
+      end else if (word[31:30] == KIND_TRAILER)
+        is_open = 0;
+    end
+    note($sformatf("%s: %0d ingress words of port 0 checked against %0d sent", what, checked,
+                   sources[0].word_log.size()));
+    if (checked == 0)
+      fail($sformatf("%s: no ingress word of port 0 seen", what));
+  endtask
+
+  task automatic start_ingress_log();
+    sources[0].word_log.delete();
+    sources[0].log_words = 1;
+    wait_core(240);
+    mon_select(1);
+    mon_logging = 1;
+  endtask
+
+  task automatic test_deskew_hold();
+    int         intervals[NUM_PORTS];
+    int         interval;
+    int         last;
+    logic [7:0] group[2];
+    if (!$value$plusargs("am_interval=%d", interval))
+      interval = DESKEW_INTERVAL;
+    for (int p = 0; p < NUM_PORTS; p++)
+      intervals[p] = interval;
+    hold_rx_lanes = 1;
+    bring_up(1, intervals);
+    hold_rx_lanes = 0;
+    load_spread_words(1'b0);
+    reg_write(REG_TIMEOUT, 32'd200);
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int l = 0; l < 2; l++)
+        overflow_seen[p][l] = 32'd0;
+
+    // Half of the ports at a time are disturbed, so that the towers keep
+    // waiting for the others and an aligned port's events are not late
+    group[0] = 8'h55;
+    group[1] = 8'hAA;
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (group[1][p]) begin
+        rx_rst_n[2 * p] = 1'b1;
+        rx_rst_n[2 * p + 1] = 1'b1;
+      end
+    wait_aligned(group[1], 4000);
+    sources[0].log_words = 1;
+    reg_write(REG_MON_SELECT, 32'd1);
+    mon_logging = 1;
+
+    // Start-up of the even ports while the far end sends data, lane 1
+    // released one or two marker intervals after lane 0
+    first_event = $urandom_range(4095);
+    all_towers_expect(first_event);
+    // While the towers wait TIMEOUT cycles for a disturbed port, the other
+    // sources must hold their clusters and trailers. Three of four clusters
+    // go to no tower and events are long, so that neither their regions nor
+    // their four descriptors fill.
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (group[0][p])
+        plan.open_lossy(p, 0.0);
+    start_pull(PROFILE_SPARSE, first_event);
+    disturb(group[0], DISTURB_LATE_LANE, interval);
+    expect_overflows_steady("start-up");
+
+    // One lane reset for 40 ns in mid-traffic, lane 1 of the even ports and
+    // then lane 0 of the odd ones, at eight offsets from the lane clock edge
+    disturb(group[0], DISTURB_LANE_RESET, interval);
+    disturb(group[1], DISTURB_LANE_RESET, interval);
+    expect_overflows_steady("lane reset");
+
+    // One marker three sequence numbers behind, on lane 0 of the even ports
+    // and then on lane 1 of the odd ones
+    disturb(group[0], DISTURB_OLDER_MARKER, interval);
+    disturb(group[1], DISTURB_OLDER_MARKER, interval);
+    expect_overflows_steady("older marker");
+    stop_pull(last);
+    wait_drain(last, 6000);
+
+    // Idle links: one marker 65 sequence numbers ahead on lane 1 of every
+    // port. An event sent REALIGN_BLOCKS blocks after the next marker pair
+    // must arrive whole.
+    begin
+      event_entry entry;
+      int         pending;
+      plan.profile = PROFILE_PACED;
+      plan.announce_on_header = 0;
+      entry = paced_event(last + 1);
+      for (int p = 0; p < NUM_PORTS; p++)
+        sources[p].inject(INJECT_MARKER_SEQUENCE, 1, 1, 65);
+      pending = NUM_PORTS;
+      for (int p = 0; p < NUM_PORTS; p++)
+        fork
+          automatic int port = p;
+          begin
+            real    marker_time;
+            longint marker_pair;
+            while (sources[port].injections.size() > 0)
+              wait_core(4);
+            marker_after(port, sources[port].injected_time + 1.0, marker_time, marker_pair);
+            sources[port].hold(entry.items[port], marker_pair + REALIGN_BLOCKS);
+            pending--;
+          end
+        join_none
+      while (pending > 0)
+        wait_core(16);
+      for (int p = 0; p < NUM_PORTS; p++)
+        while (sources[p].held.size() > 0)
+          wait_core(4);
+      plan.announce(entry.event_id);
+      wait_drain(entry.event_id, 3000);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        logic [31:0] status;
+        reg_read(port_register(p, LANE_STATUS), status);
+        if (!status[4])
+          fail($sformatf("port %0d not aligned after a marker 65 ahead on idle links (LANE_STATUS %h)", p, status));
+      end
+    end
+    expect_overflows_steady("marker 65 ahead");
+    check_ingress_order("deskew");
+  endtask
+
+  // One disturbance on each port of a group at once, in mid-traffic
+  task automatic disturb(input logic [7:0] ports, input disturbance_t disturbance, input int interval);
+    int pending;
+    plan.open_timeout_window($realtime - 400.0);
+    pending = 0;
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (ports[p]) begin
+        pending++;
+        fork
+          automatic int port = p;
+          begin
+            int     lane;
+            longint start_pair;
+            case (disturbance)
+              DISTURB_LATE_LANE: begin
+                real late_ns;
+                late_ns = real'((1 + port / 2 % 2) * interval) * RX_PERIOD_NS + real'($urandom_range(6400)) / 1000.0;
+                rx_pulse(2 * port, PULSE_PLAIN, 1'b0, 0.0, 0.0);
+                start_pair = sources[port].pair_count;
+                rx_pulse(2 * port + 1, PULSE_PLAIN, 1'b0, 0.0, late_ns);
+                expect_realigned(port, disturbance, 1, $realtime + LOCK_CYCLES * RX_PERIOD_NS, start_pair);
+              end
+              DISTURB_LANE_RESET: begin
+                lane = 1 - port % 2;
+                plan.open_lossy(port, $realtime - 150.0);
+                start_pair = sources[port].pair_count;
+                rx_pulse(2 * port + lane, PULSE_PLAIN, 1'b1, real'(port) * 0.8, RX_RESET_NS);
+                expect_realigned(port, disturbance, lane, $realtime + LOCK_CYCLES * RX_PERIOD_NS, start_pair);
+              end
+              default: begin
+                lane = port % 2;
+                sources[port].inject(INJECT_MARKER_SEQUENCE, lane, 1, -3);
+                while (sources[port].injections.size() > 0)
+                  wait_core(4);
+                plan.open_lossy(port, sources[port].injected_time - 150.0);
+                expect_realigned(port, disturbance, lane, sources[port].injected_time + 1.0,
+                                 sources[port].injected_pair);
+              end
+            endcase
+            pending--;
+          end
+        join_none
+      end
+    while (pending > 0)
+      wait_core(16);
+    plan.close_timeout_window($realtime);
+    wait_core(800);
+  endtask
+
+  // ==========================================================================
+  // Run: transmit rows and receive entries across resets
+  // ==========================================================================
+  // The core reset falls at CORE_RESET_PHASES points of the transmit clock
+  // cycle, while every tower emits a word in each cycle
+  localparam int CORE_RESET_PHASES = 8;
+
+  // Port 0 must send exactly the words that tower 0 gave its egress, in
+  // order. The monitoring bus misses the words of the last cycles before a
+  // core reset, so three words beyond its log are allowed.
+  task automatic check_egress_order(input string what);
+    int position;
+    int extra;
+    position = -1;
+    extra = 0;
+    foreach (receivers[0].word_log[i]) begin
+      logic [31:0] word;
+      word = receivers[0].word_log[i];
+      if (position < 0) begin
+        foreach (mon_log[j])
+          if (position < 0 && mon_log[j] == word)
+            position = j;
+        if (position < 0)
+          continue;
+      end else if (position >= mon_log.size()) begin
+        extra++;
+        if (extra > 3) begin
+          fail($sformatf("%s: port 0 sent %h and %0d more words after the last that tower 0 gave", what, word,
+                         receivers[0].word_log.size() - i - 1));
+          break;
+        end
+        continue;
+      end else if (mon_log[position] != word) begin
+        fail($sformatf("%s: port 0 sent %h where tower 0 gave %h (word %0d of %0d logged)", what, word,
+                       mon_log[position], position, mon_log.size()));
+        break;
+      end
+      position++;
+    end
+    if (position < 0)
+      fail($sformatf("%s: port 0 sent none of the %0d words that tower 0 gave", what, mon_log.size()));
+  endtask
+
+  // Every link held in reset while AM_INTERVAL is written. The far ends
+  // restart their marker spacing together, as at bring-up.
+  task automatic program_intervals(input int interval);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      tx_rst_n[p] = 1'b0;
+      rx_rst_n[2 * p] = 1'b0;
+      rx_rst_n[2 * p + 1] = 1'b0;
+      receivers[p].interval_changing = 1;
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      reg_write(port_register(p, AM_INTERVAL), 32'(interval));
+      sources[p].am_interval = interval;
+      receivers[p].am_interval = interval;
+    end
+    for (int p = 0; p < NUM_PORTS; p++)
+      sources[p].marker_countdown = 80 + $urandom_range(3);
+    @(posedge tx_clk[0]);
+    #0.8;
+    for (int p = 0; p < NUM_PORTS; p++)
+      tx_rst_n[p] = 1'b1;
+    release_rx_resets();
+    wait_core(64);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      receivers[p].interval_free = 1;
+      receivers[p].interval_changing = 0;
+    end
+    wait_first_markers();
+  endtask
+
+  task automatic test_reset_rows();
+    int          intervals[NUM_PORTS];
+    int          next;
+    int          pending;
+    logic [31:0] deskew_before[NUM_PORTS];
+    default_intervals(intervals);
+    bring_up(1, intervals);
+    load_spread_words(1'b0);
+
+    // Core reset swept over the transmit clock cycle. Events of two clusters
+    // to every tower keep every egr_valid at 1 and rows in flight in every
+    // transmit FIFO. Each reset is released some 24 blocks before a marker
+    // pair, so that the next event follows soon after.
+    first_event = $urandom_range(4095);
+    all_towers_expect(first_event);
+    plan.set_default_check(CHECK_LOSSY);
+    plan.open_timeout_window(0.0);
+    plan.burst_clusters = 2;
+    receivers[0].log_words = 1;
+    mon_logging = 1;
+    next = first_event;
+    for (int phase = 0; phase < CORE_RESET_PHASES; phase++) begin
+      longint data_pairs[NUM_PORTS];
+      int     reset_event;
+      mon_select(9);
+      receivers[0].word_log.delete();
+      start_pull(PROFILE_ALL_TOWERS, next);
+      wait_core(400);
+      while (sources[0].marker_countdown != 40)
+        #0.5;
+      plan.pull_enabled = 0;
+      reset_event = plan.next_generated;
+      @(posedge tx_clk[0]);
+      #(real'(phase) * 3.2 / real'(CORE_RESET_PHASES) + 0.05);
+      fork
+        begin
+          pulse_core_reset(CORE_RESET_NS);
+          announce_after_reset(reset_event);
+        end
+        begin
+          for (int k = 0; k < 28; k++) begin
+            @(posedge tx_clk[0]);
+            #0.1;
+            if (k == TX_CORE_RESET_CYCLES)
+              for (int p = 0; p < NUM_PORTS; p++)
+                data_pairs[p] = receivers[p].data_pairs;
+          end
+          for (int p = 0; p < NUM_PORTS; p++)
+            if (receivers[p].data_pairs != data_pairs[p])
+              fail($sformatf("phase %0d: port %0d sent %0d data block pairs more than %0d transmit cycles into a core reset",
+                             phase, p, receivers[p].data_pairs - data_pairs[p], TX_CORE_RESET_CYCLES));
+        end
+      join
+      note($sformatf("core reset at phase %0d of %0d: port 0 sent %0d words of the %0d that tower 0 gave", phase,
+                     CORE_RESET_PHASES, receivers[0].word_log.size(), mon_log.size()));
+      check_egress_order($sformatf("core reset at phase %0d of %0d", phase, CORE_RESET_PHASES));
+      wait_next_markers();
+      release_event(plan.get(reset_event));
+      next = reset_event + 1;
+    end
+    wait_drain(next - 1, 4000);
+    plan.close_timeout_window($realtime);
+    plan.set_default_check(CHECK_STRICT);
+    receivers[0].log_words = 0;
+    mon_logging = 0;
+
+    // Lane resets that fall late in the lane clock cycle, so that the lane
+    // clock edge that takes the reset comes shortly before the core side
+    // sees it. Markers every 16 blocks keep deskew within the buffers.
+    // Each reset must cost exactly one loss of alignment, and port 0 must
+    // pass on only words that its far end sent.
+    program_intervals(16);
+    reg_write(REG_TIMEOUT, 32'd400);
+    for (int p = 0; p < NUM_PORTS; p++)
+      reg_read(port_register(p, DESKEW_ERRORS), deskew_before[p]);
+    start_ingress_log();
+    plan.paced_clusters = 12;
+    start_paced(next, 200);
+    wait_core(600);
+    for (int round = 0; round < 2; round++) begin
+      logic [7:0] ports;
+      ports = round == 0 ? 8'h0F : 8'hF0;
+      while (sources[4 * round].stream_empty())
+        wait_core(2);
+      wait_core(6);
+      plan.open_timeout_window($realtime - 600.0);
+      pending = 4;
+      for (int p = 4 * round; p < 4 * round + 4; p++)
+        fork
+          automatic int lane = 2 * p + p % 2;
+          automatic int offset = 12 + p % 4;
+          begin
+            rx_reset_at(lane, offset);
+            pending--;
+          end
+        join_none
+      while (pending > 0)
+        wait_core(16);
+      wait_aligned(ports, 4000);
+      wait_core(800);
+      plan.close_timeout_window($realtime);
+    end
+    stop_paced(4000);
+    for (int p = 0; p < NUM_PORTS; p++)
+      reg_expect(port_register(p, DESKEW_ERRORS), deskew_before[p] + 32'd1,
+                 $sformatf("DESKEW_ERRORS of port %0d after its lane reset", p));
+    check_ingress_order("lane resets");
+  endtask
+
+  // ==========================================================================
+  // Run: one transmit reset held while every other tower emits
+  // ==========================================================================
+  localparam int HELD_EVENTS = 40;
+  localparam int HELD_PERIOD = 150;
+
+  task automatic read_source_counters(output logic [31:0] skipped[NUM_PORTS], output logic [31:0] dropped[NUM_PORTS]);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      reg_read(REG_SOURCE_SKIPPED + 16'(p), skipped[p]);
+      reg_read(REG_SOURCE_DROPS + 16'(p), dropped[p]);
+    end
+  endtask
+
+  // Short events, one every HELD_PERIOD cycles, each announced, until every
+  // tower but the held one has emitted them
+  task automatic held_tower_events(inout int id);
+    for (int k = 0; k < HELD_EVENTS; k++) begin
+      release_event(paced_event(id));
+      id++;
+      wait_core(HELD_PERIOD);
+    end
+    wait_drain(id - 1, 4000);
+  endtask
+
+  task automatic test_tx_reset_towers(input bit chained);
+    int          intervals[NUM_PORTS];
+    int          held;
+    int          id;
+    int          first;
+    logic [31:0] skipped_before[NUM_PORTS];
+    logic [31:0] dropped_before[NUM_PORTS];
+    logic [31:0] skipped[NUM_PORTS];
+    logic [31:0] dropped[NUM_PORTS];
+    logic [31:0] words_before;
+    if (!chained) begin
+      default_intervals(intervals);
+      bring_up(1, intervals);
+      id = $urandom_range(4095);
+      all_towers_expect(id);
+    end else
+      id = plan.next_generated;
+    held = $urandom_range(NUM_TOWERS - 1);
+    note($sformatf("transmit reset of port %0d held", held));
+    reg_write(REG_TIMEOUT, 32'd65535);
+    plan.set_default_check(CHECK_STRICT);
+    plan.profile = PROFILE_SHORT;
+    plan.short_clusters = 6;
+    plan.announce_on_header = 0;
+    plan.pull_enabled = 0;
+    read_source_counters(skipped_before, dropped_before);
+    reg_read(REG_TOWER_WORDS + 16'(held), words_before);
+    board.checked[held] = 0;
+    tx_rst_n[held] = 1'b0;
+    wait_core(40);
+
+    // No cluster routed to the held tower: nothing may be lost anywhere
+    plan.avoid_tower = held;
+    held_tower_events(id);
+    read_source_counters(skipped, dropped);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (skipped[p] != skipped_before[p])
+        fail($sformatf("SOURCE_SKIPPED[%0d] rose by %0d with tower %0d held, no cluster routed to it", p,
+                       skipped[p] - skipped_before[p], held));
+      if (dropped[p] != dropped_before[p])
+        fail($sformatf("SOURCE_DROPS[%0d] rose by %0d with tower %0d held, no cluster routed to it", p,
+                       dropped[p] - dropped_before[p], held));
+    end
+
+    // Clusters routed to every tower: the other towers still lose nothing.
+    // Drops of the held tower's copies may set error bits, so events are
+    // checked as lossy and every other tower's copies are counted below.
+    plan.avoid_tower = -1;
+    plan.set_default_check(CHECK_LOSSY);
+    first = id;
+    held_tower_events(id);
+    for (int k = first; k < id; k++) begin
+      event_entry entry;
+      entry = plan.get(k);
+      for (int t = 0; t < NUM_TOWERS; t++) begin
+        if (t == held || !model.tower_enable[t])
+          continue;
+        for (int s = 0; s < NUM_PORTS; s++) begin
+          int lost;
+          lost = 0;
+          foreach (entry.sources[s].clusters[c])
+            if (entry.sources[s].clusters[c].mask[t] && !entry.sources[s].clusters[c].seen[t])
+              lost++;
+          if (!entry.included_towers[s][t] || lost > 0)
+            fail($sformatf("event %0d at tower %0d with tower %0d held: source %0d included %0d, %0d clusters lost",
+                           k & 'hFFF, t, held, s, entry.included_towers[s][t], lost));
+        end
+      end
+    end
+    read_source_counters(skipped, dropped);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      note($sformatf("source %0d: %0d clusters dropped with tower %0d held", p, dropped[p] - dropped_before[p], held));
+      if (skipped[p] != skipped_before[p])
+        fail($sformatf("SOURCE_SKIPPED[%0d] rose by %0d with tower %0d held", p, skipped[p] - skipped_before[p], held));
+    end
+    reg_expect(REG_TOWER_WORDS + 16'(held), words_before, $sformatf("TOWER_WORDS[%0d] while held", held));
+    plan.set_default_check(CHECK_STRICT);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
+  string tests[$];
+
+  // +test=a,b runs b after a, on the links that a leaves up
+  function automatic void split_tests(input string names, output string list[$]);
+    int start;
+    list.delete();
+    start = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        list.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  task automatic run_test(input string name, input bit chained);
+    if (chained && name != "tx_reset_towers") begin
+      fail($sformatf("test %s cannot follow another", name));
+      return;
+    end
+    case (name)
+      "workload":        test_workload();
+      "idle":            test_idle();
+      "skew":            test_skew();
+      "tower":           test_tower();
+      "review":          test_review();
+      "errors":          test_errors();
+      "registers":       test_registers();
+      "reset_link":      test_reset_link();
+      "reset_core":      test_reset_core();
+      "counters":        test_counters();
+      "decisions":       test_decisions();
+      "deskew_hold":     test_deskew_hold();
+      "reset_rows":      test_reset_rows();
+      "tx_reset_towers": test_tx_reset_towers(chained);
+      default:           fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -3163,7 +3815,12 @@ module cdf_top_tb;
       late_lane = 0;
     if (!$value$plusargs("ppm=%d", ppm))
       ppm = 0;
-    watchdog_ns = test_name == "registers" || test_name == "counters" || test_name == "decisions" ? 90000.0 : 40000.0;
+    if ($value$plusargs("error_limit=%d", error_limit))
+      note($sformatf("the first %0d errors are printed", error_limit));
+    split_tests(test_name, tests);
+    watchdog_ns = 0.0;
+    foreach (tests[i])
+      watchdog_ns += tests[i] == "registers" || tests[i] == "counters" || tests[i] == "decisions" ? 90000.0 : 40000.0;
 
     model = new();
     plan  = new(model);
@@ -3203,20 +3860,8 @@ module cdf_top_tb;
     #0.01;
     configured = 1;
 
-    case (test_name)
-      "workload":   test_workload();
-      "idle":       test_idle();
-      "skew":       test_skew();
-      "tower":      test_tower();
-      "review":     test_review();
-      "errors":     test_errors();
-      "registers":  test_registers();
-      "reset_link": test_reset_link();
-      "reset_core": test_reset_core();
-      "counters":   test_counters();
-      "decisions":  test_decisions();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[i])
+      run_test(tests[i], i > 0);
 
     finish_run();
   end
