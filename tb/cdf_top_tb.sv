@@ -2060,9 +2060,9 @@ module cdf_top_tb;
       wait_aligned(8'hFF, 4000);
     end
 
-    // Every transmit reset held while one event reaches every tower whole,
-    // then released on one edge. The towers hold equal events, so all ports
-    // must send the same blocks from then on.
+    // Every transmit reset held while one event reaches every tower, which
+    // discards it, then released on one edge. The next event is the same at
+    // every tower, so all ports must send the same blocks from then on.
     load_spread_words(1'b0);
     for (int p = 0; p < NUM_PORTS; p++)
       tx_rst_n[p] = 1'b0;
@@ -2070,21 +2070,25 @@ module cdf_top_tb;
     for (int p = 0; p < NUM_PORTS; p++)
       reg_expect(port_register(p, LANE_STATUS), 32'h9F, $sformatf("LANE_STATUS of port %0d in a transmit reset", p));
     begin
+      event_entry discarded;
       event_entry entry;
       int         differing;
       plan.profile = PROFILE_ALL_TOWERS;
       plan.burst_clusters = 5;
-      entry = paced_event(paced_next);
-      release_event(entry);
+      discarded = paced_event(paced_next);
+      release_event(discarded);
       paced_next++;
       wait_core(600);
       @(posedge tx_clk[0]);
       #0.8;
       for (int p = 0; p < NUM_PORTS; p++)
         tx_rst_n[p] = 1'b1;
+      entry = paced_event(paced_next);
+      release_event(entry);
+      paced_next++;
       differing = 0;
       if (!$test$plusargs("free_phases"))
-        repeat (100) begin
+        repeat (400) begin
           @(posedge tx_clk[0]);
           for (int p = 1; p < NUM_PORTS; p++)
             if ({tx_data[2 * p + 1], tx_data[2 * p]} != {tx_data[1], tx_data[0]}) begin
@@ -2095,6 +2099,9 @@ module cdf_top_tb;
             end
         end
       wait_drain(entry.event_id, 3000);
+      if (discarded.checked_towers != 8'h00)
+        fail($sformatf("event %0d, taken during every transmit reset, emitted by towers %b", discarded.event_id,
+                       discarded.checked_towers));
     end
 
     // Every tower saturated, against lanes that take fewer words than a tower
