@@ -61,8 +61,12 @@ asynchronously and released through a two-stage reset synchronizer
 state use synchronous resets, since no ASAP7 scan flip-flop has an
 asynchronous reset, and payload registers have no reset (section 2.3). In scan
 mode the synchronizer outputs are held released by ``scan_mode``. The
-synchronized reset of a domain is ORed into the enable of every clock gate in
-that domain, so that gated registers are clocked while the reset is asserted.
+synchronized reset of a domain is ORed into the enable of every clock gate
+that clocks a register with a reset, so that those registers are clocked
+while the reset is asserted. The gates that clock only payload registers
+(elastic buffer entries and head, transmit FIFO rows, gather word slots and
+the configuration capture registers) open on their own writes alone, because
+the far side of a FIFO may read a row or an entry until it sees the reset.
 
 Each asynchronous FIFO is reset as one unit. The reset of either domain
 reaches the other side through a ``cdf_sync`` synchronizer there, and is used
@@ -73,7 +77,9 @@ side's synchronized reset is asserted, and for two further cycles after it
 falls (the elastic buffer read, ``egr_ready``). This keeps every register of
 the live domain synchronous to its own clock, and both pointers return to zero
 together. The receive and transmit resets of one port are otherwise
-independent of each other and of the core reset.
+independent of each other and of the core reset. The top also takes each
+``pN_tx_rst_n`` into ``core_clk`` through a two-stage ``cdf_sync`` at tower N
+(``g_tower[N].u_transmit_reset_sync``).
 
 The minimum reset lengths are listed in the following table. Each covers its
 own synchronizer (two cycles), the clock gate enable latency (one cycle), the
@@ -99,10 +105,11 @@ Receive lane L       That lane loses block and marker lock and its elastic buffe
                      emptied on both sides. Deskew loses alignment, and an event that
                      was open at the port's ingress is closed with a truncated trailer.
                      After release the port resumes at the next marker pair.
-Transmit             The transmit FIFO is emptied on both sides and ``egr_ready`` is 0,
-                     so tower N stalls and its regions fill. Source queues then drop
-                     clusters for tower N under contention, and count them.
-                     ``pN_txL_data`` is 0 during reset.
+Transmit             The transmit FIFO is emptied on both sides and ``egr_ready`` is 0.
+                     Tower N goes on taking and emitting its events but discards
+                     every word at its egress (section 6.3), so its descriptor and
+                     region credits keep returning and no other tower or source
+                     loses data. ``pN_txL_data`` is 0 during reset.
 Core                 Every core register and the core side of every FIFO is cleared.
                      Receive lanes stay locked but write nothing into their elastic
                      buffers. The transmit lanes send idle blocks and markers. A register
@@ -112,12 +119,14 @@ Register             The register side of the bridge is cleared. An access in fl
 ===================  ==================================================================
 
 No port accepts a transfer while the logic behind it is in reset. The logic
-of a domain leaves reset on the third edge of its clock after the reset pin
-rises: two synchronizer stages and the register that distributes the
-synchronized reset. The reset is released from then on, so the first cycle
-after release is the fourth clock cycle after the pin rises. A broadcast, an
-ingress block or a register access in that cycle is served normally, and one
-in the three cycles before it is ignored, as during the reset.
+of a domain leaves reset on the second edge of its clock after the reset pin
+rises, at the output of its two synchronizer stages, so the first cycle
+served is the third after the pin rises. A receive block, a ``cfg_`` strobe or
+a register access in that cycle is served normally, and one in the two cycles
+before it is ignored, as during the reset. The top's core units that copy the
+reset into a register of their own (the broadcast input and the sequencers)
+leave reset one edge later, so the broadcast is served from the fourth
+cycle.
 
 2.3 Registers without a reset
 -----------------------------
@@ -167,7 +176,8 @@ Unit                    Registers                                               
 ``cdf_sequencer``       ``announced_event_q``                                                            96  ``started_q``
 ``cdf_sequencer``       ``job_q``                                                                     1,408  ``job_fill_q``, ``job_read_q``
 ``cdf_sequencer``       ``issue_cluster_q``, ``issue_upper_q``, ``frame_word_q``                        264  ``issue_valid_q``
-``cdf_sequencer``       ``word_n_q``                                                                    512  ``buffer_fill_q``, ``egr_valid_q``
+``cdf_sequencer``       ``word_n_q``                                                                    512  ``buffer_fill_q``, ``egr_valid_q``,
+                                                                                                                   ``discard_valid_q``
 ``cdf_sequencer``       ``region_return_source_q``, ``region_return_count_q``                            72  ``region_return_valid_q``
 ``cdf_monitor``         ``west_q``, ``east_q``                                                           64  ``taken_q``
 ======================  ===========================================================================  ======  =======================================
@@ -236,8 +246,9 @@ invalid headers are seen within one window of 64 blocks. The windows are fixed
 and start when lock is gained. While locked, each invalid header increments
 ``RXL_HEADER_ERRORS``, the one that ends the lock included.
 
-Marker lock follows the markers. A lane gains marker lock when two valid
-markers are received exactly ``AM_INTERVAL`` blocks apart, and loses it after
+Marker lock follows the markers that are received while the lane has block
+lock. A lane gains marker lock when two valid markers are received exactly
+``AM_INTERVAL`` blocks apart, and loses it after
 four consecutive expected marker positions without a valid marker. While
 locked, each expected position without a valid marker increments
 ``RXL_MARKER_ERRORS``. A valid marker at another position is written and
@@ -266,7 +277,12 @@ at most one code per edge of its own clock.
 
 ``EB_DEPTH`` is a parameter from 16 to 24. The lane skew that the buffers
 absorb is ``EB_DEPTH`` minus 8 blocks, the 8 blocks covering the pointer
-synchronizers, the deskew pipeline and the clock offset.
+synchronizers, the deskew pipeline and the clock offset. A larger skew is not
+supported. The buffers then overflow (``RXL_OVERFLOWS``), and the port's
+words are undefined until the skew is back in range, because deskew can pair
+blocks of equal slot numbers from different marker intervals. The read side
+reports the buffer nearly full while at least ``EB_DEPTH`` - 4 entries wait
+behind its head.
 
 3.5 Deskew
 ----------
@@ -275,17 +291,22 @@ Deskew reads the two elastic buffers in step. Until it is aligned it discards
 entries from each lane until the head of each is a marker, and every entry of
 a lane without block lock. If the two markers have the same sequence number it
 discards both and is aligned. Otherwise it discards the marker that is older
-(modulo 256) and keeps searching on that lane. The lane that is behind then
-drains its stale entries, so the search ends once both lanes carry current
-markers, also after a reset of one lane.
+(modulo 256, lane 1 taken as older at a difference of 128, as for slot
+numbers below) and keeps searching on that lane. A marker waits at its
+head for the other lane's marker until the buffer of its lane is nearly
+full, or for at most 8 x (``EB_DEPTH`` - 4) core cycles, and is then
+discarded. The search therefore ends at the first marker pair that both
+lanes carry, also after a reset of one lane or a marker with a wrong
+sequence number.
 
 While aligned, it takes the two heads as one row when both are data blocks
 with the same slot number. If the slot numbers differ, the block with the
 older slot number (modulo 256, lane 1 taken as older at a difference of 128)
 has lost its partner: it is discarded and ``DESKEW_ERRORS`` increments. A data block facing a marker is discarded in the
 same way. Two markers with equal sequence numbers are discarded together.
-Two markers with different sequence numbers, or loss of block lock on either
-lane, end the alignment and increment ``DESKEW_ERRORS``.
+Two markers with different sequence numbers, a marker that waits past the
+limit above, or loss of block lock on either lane, end the alignment and
+increment ``DESKEW_ERRORS``.
 
 3.6 Word stream and framing
 ---------------------------
@@ -308,7 +329,9 @@ for a row, so fill words leave empty cycles.
 ``cdf_tx_gather`` collects the egress words of tower N into rows of four. A
 row holds the end of one event and the start of the next where they meet. A
 partial row is closed, padded with fill words, in the cycle after one in which
-no egress word is offered. ``egr_ready`` is 1 while the FIFO has at least two
+no egress word is offered, once the FIFO has a free row. While it has none, a
+transmit reset included, the partial row waits and the next word taken joins
+it. ``egr_ready`` is 1 while the FIFO has at least two
 free rows, and falls in the cycle after a transmit reset is seen. Rows pass through ``cdf_tx_fifo``, an asynchronous
 FIFO of 8 rows with Gray pointers that count rows, so that each pointer moves
 by at most one code per edge of its clock.
@@ -335,7 +358,9 @@ Cluster      10      [29:20] module ID, [19] 1 for strip, 0 for pixel, [18:0]
 Trailer      11      [12] truncated (set by the partition only), [11:0] event ID
 ===========  ======  ==========================================================
 
-Bits not named are 0 when sent and ignored when received. The tower's own
+Bits not named are 0 when sent and ignored when received. The partition
+passes them unchanged to the ingress stream, also in a trailer that it
+rewrites (section 3.6). The tower's own
 header and trailer on the egress stream are listed in the following table.
 
 ===============  ======  =====================================================
@@ -364,8 +389,9 @@ module ID addresses the table of port p: word ``module_id[9:2]`` of the
 is ANDed with ``TOWER_ENABLE``. Headers and trailers pass beside the table
 read with the same latency. ``SOURCE_WORDS[p]`` counts every word accepted.
 
-A register access to the table uses the RAM in a cycle in which no cluster
-reads it. A lookup in the same cycle goes first, and a lookup after the write
+The table RAMs have no reset. They keep their contents through every reset,
+and after power-up they are undefined until written. A register access to the
+table uses the RAM in a cycle in which no cluster reads it. A lookup in the same cycle goes first, and a lookup after the write
 sees the new value. A row gives at most four words in consecutive cycles, or
 five with a truncated trailer, and rows are at least six core cycles apart, so
 an access waits at most five cycles.
@@ -379,7 +405,9 @@ and counted in ``SOURCE_UNROUTED[p]``.
 
 A header reserves a trailer queue entry. If none is free, the whole event is
 discarded (header, clusters and trailer), ``SOURCE_SKIPPED[p]`` increments and
-the next accepted event's trailer carries the skipped flag. A trailer fills its
+the next accepted event's trailer carries the skipped flag. The clusters of a
+skipped event are counted in neither ``SOURCE_UNROUTED[p]`` nor
+``SOURCE_DROPS[p]``. A trailer fills its
 reserved entry. Trailers are therefore never dropped.
 
 A cluster that arrives while the cluster queue is full is dropped,
@@ -483,6 +511,15 @@ was announced by the broadcast, whichever is later, up to ``TIMEOUT``. An
 event that has not been announced never times out, so idle towers emit
 nothing.
 
+Without contention a trailer takes about 16 core cycles (13 ns) from a port's
+receive pins to the towers' descriptor queues. About 9 are spent in the
+partition (elastic buffer pointer synchronizer, deskew and unpack) and 7 on
+the path of section 7 from the partition's output register. These figures
+were measured at 1 ns resolution in a simulation of the testbench's tower
+test on the RTL of commit 9a85f8b. ``TIMEOUT`` must cover this latency, the lead of the broadcast
+over the data and the spread of one event's delivery over the ports
+(section 8).
+
 A source that has neither delivered nor skipped event N when its timeout
 expires becomes absent, and is not waited for until a descriptor from it
 arrives. The tower trailer's timeout bit is set only when such a source was
@@ -502,6 +539,17 @@ and a tower trailer. Descriptor flags (truncated, dropped, skipped and the
 tower's own bit of the overflow mask) set the source's bit of the error mask.
 The next event's header follows the trailer in the next cycle. Each tower
 emits at most one word per core cycle and stalls while ``egr_ready`` is 0.
+
+While the transmit reset of port t is asserted, tower t does not stall. It
+sees the reset through its synchronizer two or three core edges after
+``pt_tx_rst_n`` changes, and from the next edge every word in its egress
+register is discarded in its cycle, with ``egr_valid`` at 0. The tower thus
+takes descriptors and returns region credits as when it emits. The discard
+ends after the first tower trailer once the reset is no longer seen, so the
+first word offered after a transmit reset is a tower header. An event whose
+header was accepted before the discard began loses the rest of its words.
+Discarded words are not counted in ``TOWER_EVENTS[t]``,
+``TOWER_TIMEOUTS[t]`` or ``TOWER_WORDS[t]``.
 
 ``TOWER_EVENTS[t]``, ``TOWER_TIMEOUTS[t]`` and ``TOWER_WORDS[t]`` count the
 events, the timeouts and the words accepted at the egress, one cycle after
@@ -537,6 +585,29 @@ without losing a word. A saturated tower must emit at least 990 words per
 take 1.035 words per core cycle (section 3.7), so the tower and not the link
 limits the egress.
 
+A tower is saturated when, at every trailer it emits, the next event is
+complete with every descriptor at the head of its queue by the cycle before
+that trailer. The decision takes two cycles from a new head to the job queue
+(classification, then the decision), so the next header then follows the
+trailer in the next cycle. A source whose share of an event at one tower is
+32 clusters fills its region with that event. Its next event can only complete
+as the region is read out, so such a load does not saturate the tower in this
+sense.
+
+The ports need not deliver one event at the same time, but the spread is
+bounded. A tower holds a source's clusters of event N in its region until
+every included source has delivered N and the tower reads them out.
+Meanwhile a source whose share of N at that tower is k clusters can send
+32 - k more clusters there, and 16 more of any tower into its cluster queue,
+before it drops one. At full line rate a port delivers a word every 1.6 ns,
+so the largest share of one source sets the bound. The trailer of N from the
+last source must reach the tower, and N's clusters from the first source be
+read, before that source has used this room. A difference of lane skew
+between ports counts toward the spread, because a port delivers a row only
+once its later lane has it. With independent lane skews of up to 8 blocks
+(51 ns) per port and events of 20 to 30 clusters from each port to its own
+tower, clusters are dropped in the first events.
+
 9. Top-level structure
 ======================
 
@@ -545,7 +616,7 @@ limits the egress.
 
 ``cdf_top`` holds the eight partitions ``u_port0`` to ``u_port7`` and, for each
 port p and tower t, the generate blocks ``g_port[p]`` (``u_lookup`` with its
-``u_table_ram``, ``u_source_queue``) and ``g_tower[t]`` (``u_allocator``,
+``u_table_ram``, ``u_source_queue``) and ``g_tower[t]`` (``u_transmit_reset_sync``, ``u_allocator``,
 ``u_merge_buffer`` with its ``u_merge_ram``, ``u_sequencer``), together with
 ``u_crossbar``, ``u_reg_bridge`` and ``u_monitor``. Each RAM wrapper holds its
 macro as ``u_macro``.
@@ -587,6 +658,8 @@ Sequencer t to allocator t   ``region_return_valid``,       Region credits retur
 Sequencer t to allocator t   ``desc_return[7:0]``           One descriptor credit for each set bit
 Sequencer t to partition t   ``egr_valid``, ``egr_kind``,   Egress stream
                              ``egr_data``
+Synchronizer to sequencer t  ``transmit_reset``             Transmit reset of port t, through the
+                                                            tower's ``cdf_sync`` on ``core_clk``
 ===========================  =============================  ============================================
 
 9.3 Clock gating
@@ -599,7 +672,7 @@ partition the core clock of the receive read side (deskew and unpack) is gated
 by a non-empty elastic buffer, the transmit gather and FIFO write side by a
 valid egress word or a partial row, and the configuration registers by their
 write strobe. Each elastic buffer entry and transmit FIFO row is clocked only
-on its own write.
+on its own write, never by a reset.
 
 10. Sizes and margins
 =====================
@@ -626,6 +699,15 @@ Merge region               32          Clusters of one source held in one tower;
 Event ID                   12 bits     Modulo 4096, with at most 2047 events between any two
                                        that are compared
 Timeout                    16 bits     Up to 65,535 core cycles (54.5 us), 1024 after reset
+Marker wait                20 entries  ``EB_DEPTH`` - 4 entries, or 8 x (``EB_DEPTH`` - 4) core
+                                       cycles (160) on idle links. A skew of ``EB_DEPTH`` - 8
+                                       blocks, one block of lane phase and the read latency
+                                       leave at most ``EB_DEPTH`` - 6 entries behind a marker
+                                       when its partner arrives. After the discard the read
+                                       pointer reaches the write side about two blocks before
+                                       it would find ``EB_DEPTH`` entries. Eight cycles exceed
+                                       the 7.7 core cycles of a block, so the cycle limit is
+                                       longer than the supported skew too
 =========================  ==========  ========================================================
 
 The cell counts of each level at the first synthesis, the choice of
