@@ -1116,6 +1116,9 @@ package cdf_tb_pkg;
     logic [31:0]  event_words[$];
     bit           in_event;
     bit           discarding;
+    bit           transmit_resync;
+    int           rows_after_reset;
+    int           remainder_words;
     longint       data_pairs;
     longint       idle_pairs;
     longint       marker_pairs;
@@ -1140,6 +1143,9 @@ package cdf_tb_pkg;
       marker_sequence = 8'd0;
       in_event = 0;
       discarding = 0;
+      transmit_resync = 0;
+      rows_after_reset = 0;
+      remainder_words = 0;
       data_pairs = 0;
       idle_pairs = 0;
       marker_pairs = 0;
@@ -1155,7 +1161,17 @@ package cdf_tb_pkg;
       event_words.delete();
       in_event = 0;
       discarding = 1;
+      transmit_resync = 0;
       board.start_resync(port);
+    endfunction
+
+    // After a transmit reset only the first data row may begin with words
+    // that the gather held through the reset, and a tower header follows them
+    function void transmit_reset();
+      resync();
+      transmit_resync = 1;
+      rows_after_reset = 0;
+      remainder_words = 0;
     endfunction
 
     function void sample(logic [65:0] block[2], bit in_reset);
@@ -1169,7 +1185,7 @@ package cdf_tb_pkg;
         if (reset_cycles > 3 && (block[0] != 66'd0 || block[1] != 66'd0))
           fail($sformatf("%s: lanes not 0 during reset", where));
         if (started)
-          resync();
+          transmit_reset();
         started = 0;
         expect_start_marker = 1;
         marker_seen = 0;
@@ -1228,6 +1244,7 @@ package cdf_tb_pkg;
         check_row(row);
         for (int i = 0; i < 4; i++)
           take_word(row[i]);
+        rows_after_reset++;
       end
       if (marker_seen && since_marker > am_interval && !interval_free && !interval_changing)
         fail($sformatf("%s: no marker for %0d blocks", where, since_marker));
@@ -1257,9 +1274,19 @@ package cdf_tb_pkg;
         word_log.push_back(word);
       words++;
       if (discarding) begin
-        if (word[31:30] != KIND_HEADER)
+        if (word[31:30] != KIND_HEADER) begin
+          if (transmit_resync) begin
+            remainder_words++;
+            if (rows_after_reset > 0)
+              fail($sformatf("%s: word %h after the transmit reset, beyond the first row and ahead of a header",
+                             where, word));
+            else if (remainder_words > 3)
+              fail($sformatf("%s: first row after the transmit reset holds no tower header", where));
+          end
           return;
+        end
         discarding = 0;
+        transmit_resync = 0;
       end
       case (word[31:30])
         KIND_HEADER: begin

@@ -252,6 +252,10 @@ module cdf_top_tb;
     end
   end
 
+  // A held transmit clock stays low on its own edge grid, as from a SerDes
+  // that stops its transmit clock, and resumes with a rising edge
+  bit tx_clock_held [NUM_PORTS];
+
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_tx_clock
     logic clock = 1'b0;
     assign tx_clk[port] = clock;
@@ -266,7 +270,8 @@ module cdf_top_tb;
         target_ps = edge_ps(edge_fs);
         #(real'(target_ps - now_ps) / 1000.0);
         now_ps = target_ps;
-        clock  = ~clock;
+        if (clock || !tx_clock_held[port])
+          clock = ~clock;
         edge_fs += 1_600_000;
       end
     end
@@ -1438,8 +1443,9 @@ module cdf_top_tb;
     check_accounting(8'h7F);
 
     // Every port sends the same empty events at line rate and in step, and
-    // the egress is held three times, so the trailer queues fill and the
-    // sources skip events until the towers drain them again. Every source
+    // the transmit clocks stop three times for 250 cycles, about 64 events
+    // against the 18 that a transmit FIFO takes. The trailer queues fill and
+    // the sources skip events until the towers drain them again. Every source
     // sees the same words in the same cycles and the towers return their
     // descriptor credits together, so each event must include every source
     // or none.
@@ -1455,7 +1461,7 @@ module cdf_top_tb;
       for (int k = 0; k < 3; k++) begin
         wait_core(150);
         hold_transmit(1);
-        wait_core(150);
+        wait_core(250);
         hold_transmit(0);
       end
       wait_core(150);
@@ -2429,7 +2435,9 @@ module cdf_top_tb;
   // ==========================================================================
   // Run: counters, receive buffer overflow, timeout and enable changes
   // ==========================================================================
-  localparam int OVERFLOW_ROWS = 33;
+  localparam int LANE_RESET_ROWS = 33;
+  localparam int OVERFLOW_ROWS   = 32;
+  localparam int OVERFLOW_SKEW   = 40;
 
   // Rows of fill words, which the partition drops after deskew
   function automatic void fill_rows(input int rows, ref stream_item_t items[$]);
@@ -2478,13 +2486,13 @@ module cdf_top_tb;
     id = first_event;
     all_towers_expect(id);
 
-    // Receive buffer overflow. Lane p mod 2 of every port is held in reset
-    // just after a marker pair, so the other lane keeps its next marker at
-    // the head of its buffer, and the rows of fill words behind that marker
-    // overflow the buffer.
+    // Lane reset under traffic. Lane p mod 2 of every port is held in reset
+    // just after a marker pair, and rows of fill words follow the other
+    // lane's next marker. That marker waits only until its buffer is nearly
+    // full, and the search then discards the rows behind it, so the buffer
+    // never overflows.
     begin
-      int     waiting;
-      longint base_markers[NUM_PORTS];
+      int waiting;
       waiting = NUM_PORTS;
       for (int p = 0; p < NUM_PORTS; p++)
         fork
@@ -2496,36 +2504,19 @@ module cdf_top_tb;
               wait_core(8);
             rx_rst_n[2 * port + port % 2] = 1'b0;
             first_marker = sources[port].pair_count + sources[port].marker_countdown + 1;
-            fill_rows(OVERFLOW_ROWS, rows);
+            fill_rows(LANE_RESET_ROWS, rows);
             sources[port].hold(rows, first_marker + 1);
             while (sources[port].held.size() > 0)
               wait_core(4);
-            base_markers[port] = sources[port].marker_pairs;
             waiting--;
           end
         join_none
       while (waiting > 0 || !ports_idle())
         wait_core(8);
       wait_core(60);
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        int  lane;
-        int  low;
-        int  high;
-        real start;
-        lane  = 1 - p % 2;
-        start = $realtime;
-        reg_read(port_register(p, RX0_OVERFLOWS + lane), value);
-        low  = OVERFLOW_ROWS + 1 - EB_DEPTH;
-        high = low;
-        foreach (sources[p].marker_made[i])
-          if (i >= base_markers[p]) begin
-            if (sources[p].marker_made[i] < start - 30.0)
-              low++;
-            high++;
-          end
-        if (int'(value) < low || int'(value) > high)
-          fail($sformatf("RX%0d_OVERFLOWS of port %0d reads %0d, expected %0d to %0d", lane, p, value, low, high));
-      end
+      for (int p = 0; p < NUM_PORTS; p++)
+        reg_expect(port_register(p, RX0_OVERFLOWS + 1 - p % 2), 32'd0,
+                   $sformatf("RX%0d_OVERFLOWS of port %0d with lane %0d in reset", 1 - p % 2, p, p % 2));
       for (int p = 0; p < NUM_PORTS; p++)
         reg_expect(port_register(p, LANE_STATUS), p % 2 == 0 ? 32'h2C : 32'h43,
                    $sformatf("LANE_STATUS of port %0d with lane %0d in reset", p, p % 2));
@@ -2543,46 +2534,77 @@ module cdf_top_tb;
       wait_aligned(8'hFF, 8000);
     end
 
-    // Bursts that fill a buffer exactly. From a marker pair on, one lane of
-    // every port runs 30 blocks behind the other. Its partner holds that
-    // marker at deskew's head and the 24 rows of one event behind it in its
-    // EB_DEPTH entries, and keeps receiving idle blocks while it is full,
-    // which must not reach an entry. The lanes change roles at the next
-    // marker pair and are back in step from the one after.
+    // Receive buffer overflow. From just after a marker pair, lane p mod 2
+    // of every port (the late lane) falls OVERFLOW_SKEW blocks behind the
+    // other, beyond the buffer depth, while OVERFLOW_ROWS rows of fill words
+    // pass. Deskew holds a data head while the other buffer is empty, so each
+    // lane in turn keeps EB_DEPTH entries and its head, drops the rest and
+    // then loses the kept entries against the newer slots of the other lane.
+    // One more row clears the late lane's entries, and the early lane falls
+    // back as far, so the lanes are in step again and hold one entry, which
+    // the next marker pair clears. The port stays aligned. Its markers now
+    // come OVERFLOW_SKEW blocks after their expected positions, so the
+    // lanes may lose marker lock for a few intervals.
     begin
-      event_entry bursts[2];
-      int         waiting;
-      for (int k = 0; k < 2; k++) begin
-        bursts[k] = plan.create_event(id + k);
-        for (int p = 0; p < NUM_PORTS; p++) begin
-          bursts[k].sources[p].clusters.delete();
-          for (int c = 0; c < 4 * EB_DEPTH - 2; c++)
-            plan.add_cluster(bursts[k], p, plan.module_any(p));
-          plan.build_items(bursts[k], p);
-        end
+      int          waiting;
+      logic [31:0] overflows_before[NUM_PORTS][2];
+      logic [31:0] errors_before[NUM_PORTS];
+      longint      marker_seen[NUM_PORTS];
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int l = 0; l < 2; l++)
+          reg_read(port_register(p, RX0_OVERFLOWS + l), overflows_before[p][l]);
+        reg_read(port_register(p, DESKEW_ERRORS), errors_before[p]);
       end
       waiting = NUM_PORTS;
       for (int p = 0; p < NUM_PORTS; p++)
         fork
           automatic int port = p;
           begin
-            for (int k = 0; k < 3; k++) begin
-              while (sources[port].held.size() > 0 || sources[port].marker_countdown == 0 ||
-                     sources[port].marker_countdown > 3)
-                wait_core(2);
-              sources[port].skew_lane((port + k) % 2, k == 1 ? 60 : 30);
-              if (k < 2)
-                sources[port].hold(bursts[k].items[port],
-                                   sources[port].pair_count + sources[port].marker_countdown + 2);
-              else
-                waiting--;
-            end
+            stream_item_t rows[$];
+            longint       start;
+            while (sources[port].marker_countdown < 200 || sources[port].marker_countdown > 250)
+              wait_core(4);
+            sources[port].skew_lane(port % 2, OVERFLOW_SKEW);
+            start = sources[port].pair_count + 1;
+            fill_rows(OVERFLOW_ROWS, rows);
+            sources[port].hold(rows, start);
+            while (sources[port].held.size() > 0 || !sources[port].stream_empty())
+              wait_core(2);
+
+            // The row that clears the late lane leaves the early lane after
+            // the late lane has taken its whole burst
+            fill_rows(1, rows);
+            sources[port].hold(rows, start + OVERFLOW_SKEW + OVERFLOW_ROWS + 2);
+            while (sources[port].held.size() > 0 || !sources[port].stream_empty())
+              wait_core(2);
+            sources[port].skew_lane(1 - port % 2, OVERFLOW_SKEW);
+            marker_seen[port] = sources[port].marker_pairs;
+            while (sources[port].marker_pairs == marker_seen[port] ||
+                   sources[port].pair_count - sources[port].last_marker_pair < OVERFLOW_SKEW + 8)
+              wait_core(8);
+            waiting--;
           end
         join_none
       while (waiting > 0)
         wait_core(8);
-      wait_drain(id + 1, 3000);
-      id += 2;
+      wait_core(60);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        logic [31:0] value;
+        for (int l = 0; l < 2; l++) begin
+          reg_read(port_register(p, RX0_OVERFLOWS + l), value);
+          if (value - overflows_before[p][l] != 32'(OVERFLOW_ROWS - EB_DEPTH - 1))
+            fail($sformatf("RX%0d_OVERFLOWS of port %0d rose by %0d with a skew of %0d blocks, expected %0d", l, p,
+                           value - overflows_before[p][l], OVERFLOW_SKEW, OVERFLOW_ROWS - EB_DEPTH - 1));
+        end
+        reg_read(port_register(p, DESKEW_ERRORS), value);
+        if (value - errors_before[p] != 32'(2 * EB_DEPTH + 4))
+          fail($sformatf("DESKEW_ERRORS of port %0d rose by %0d with a skew of %0d blocks, expected %0d", p,
+                         value - errors_before[p], OVERFLOW_SKEW, 2 * EB_DEPTH + 4));
+        reg_read(port_register(p, LANE_STATUS), value);
+        if ((value & 32'h15) != 32'h15)
+          fail($sformatf("LANE_STATUS of port %0d after the skew reads %h, without block lock or alignment", p,
+                         value));
+      end
     end
 
     // Saturation. Every port sends events of 600 clusters to every tower, and
@@ -2775,15 +2797,17 @@ module cdf_top_tb;
   // ==========================================================================
   // Run: tower decisions in the cases that the protocol models found
   // ==========================================================================
-  // Every transmit reset held, so that no tower can emit and its job queue
-  // and regions fill, or released on one edge
+  // Every transmit clock stopped, so that the transmit FIFOs fill, egr_ready
+  // falls and the towers stall with their job queues and regions filling.
+  // A transmit reset cannot hold a tower back, because the tower then
+  // discards its words. The FIFO and the gather take up to 33 words before
+  // the tower stalls, so a held tower stalls inside an event only when it
+  // has more words than that.
+  localparam int HELD_WORDS = 33;
+
   task automatic hold_transmit(input bit hold);
-    if (!hold) begin
-      @(posedge tx_clk[0]);
-      #0.8;
-    end
     for (int p = 0; p < NUM_PORTS; p++)
-      tx_rst_n[p] = !hold;
+      tx_clock_held[p] = hold;
   endtask
 
   // Count the copies of one source's event as late at every tower
@@ -2859,13 +2883,13 @@ module cdf_top_tb;
     all_towers_expect(id);
 
     // Late descriptor at the head while the timeout decides. With the
-    // egress held, the job queue fills with one whole event and the
-    // timed-out event N - 1, so the late descriptor of port 3 for N - 1
+    // egress held, the job queue fills with one whole event of 50 words
+    // per tower, which stalls in emission, and the timed-out event N - 1, so the late descriptor of port 3 for N - 1
     // still waits at the head, with port 3's descriptor for N behind it,
     // when N times out for want of port 6. Port 3 must be included in N.
     reg_write(REG_TIMEOUT, 32'd300);
     hold_transmit(1);
-    release_event(paced_event(id));
+    release_event(uniform_event(id, 6));
     entry = event_without(id + 1, 3, held);
     entry.check[3] = CHECK_EXCLUDED;
     entry.timeout = TIMEOUT_YES;
@@ -2896,13 +2920,17 @@ module cdf_top_tb;
     // port 2 fills its region in every tower with event K, and the 12
     // clusters of K + 1 that follow must wait in its queue. Port 5 then
     // sends an old event, whose discard must wait behind the reads of K.
+    // Ports 0 and 1 send 20 clusters each to every tower, so that every
+    // tower stalls before it reads a cluster of port 2.
     reg_write(REG_TIMEOUT, 32'd1000);
     hold_transmit(1);
     entry = paced_event(id);
-    entry.sources[2].clusters.delete();
-    for (int c = 0; c < REGION_CLUSTERS; c++)
-      plan.add_cluster(entry, 2, plan.all_tower_module);
-    plan.build_items(entry, 2);
+    for (int p = 0; p < 3; p++) begin
+      entry.sources[p].clusters.delete();
+      for (int c = 0; c < (p == 2 ? REGION_CLUSTERS : 20); c++)
+        plan.add_cluster(entry, p, plan.all_tower_module);
+      plan.build_items(entry, p);
+    end
     release_event(entry);
     wait_core(400);
     begin
@@ -2930,15 +2958,16 @@ module cdf_top_tb;
     id += 2;
 
     // A late descriptor without clusters takes no job. With the egress held,
-    // the job queue holds events E and E + 1 when port 3 sends an old empty
-    // event, and E + 2 times out for want of port 5. Port 5's part follows
-    // once E's trailer is seen, while E + 1, 114 words, is still emitted.
+    // the job queue holds events E, 42 words per tower and stalled in
+    // emission, and E + 1 when port 3 sends an old empty event, and E + 2
+    // times out for want of port 5. Port 5's part follows once E's trailer
+    // is seen, while E + 1, 114 words, is still emitted.
     // Every tower holds the same clusters and emits in step, so all must
     // decide alike on port 5.
     reg_write(REG_TIMEOUT, 32'd200);
     mon_select(9);
     hold_transmit(1);
-    release_event(uniform_event(id, 1));
+    release_event(uniform_event(id, 5));
     release_event(uniform_event(id + 1, 14));
     wait_core(400);
     push_empty_event(3, 12'(id - 700));
@@ -2988,12 +3017,19 @@ module cdf_top_tb;
       bit included[SWEEP_TRIALS];
       int latest_in;
       int earliest_out;
+      int leading_lane;
       int hits;
       int timeouts;
       string trace;
       latest_in = -1;
       earliest_out = 1 << 30;
       timeouts = 0;
+
+      // The lane whose edge comes first in a block period builds each block
+      // pair. Its partner's block is still queued just after that edge.
+      @(posedge rx_clk[2 * SWEEP_PORT]);
+      #0.1;
+      leading_lane = sources[SWEEP_PORT].lane_queue[1].size() > 0 ? 0 : 1;
       for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
         event_entry   race;
         event_entry   next;
@@ -3016,18 +3052,20 @@ module cdf_top_tb;
         mon_log.delete();
         mon_log_cycle.delete();
         mon_logging = 1;
-        // The trailer is pushed just after a lane 0 edge, so that it leaves in
-        // the next block pair, and the broadcast is placed against that edge
-        @(posedge rx_clk[2 * SWEEP_PORT]);
+        // The trailer is pushed just after an edge of the leading lane, so
+        // that it leaves in the block pair of the next edge, and the
+        // broadcast is placed against that edge
+        @(posedge rx_clk[2 * SWEEP_PORT + leading_lane]);
         send_at = $realtime + real'(SWEEP_EDGES) * real'(rx_period_fs[2 * SWEEP_PORT]) / 1.0e6;
         while ($realtime < send_at - real'(SWEEP_TIMEOUT + trial % 8 - 4 - SWEEP_LINK_CYCLES) * core_period_ns)
           wait_core(1);
         release_event(race);
         wait_announced(id);
         announced = announce_cycle[id & 'hFFF];
-        while ($realtime < send_at - 1.0)
+        while ($realtime < send_at - real'(rx_period_fs[2 * SWEEP_PORT]) / 1.0e6 - 1.0)
           wait_core(1);
-        @(posedge rx_clk[2 * SWEEP_PORT]);
+        @(posedge rx_clk[2 * SWEEP_PORT + leading_lane]);
+        #0.1;
         push_items(SWEEP_PORT, race_items);
         wait_core(40);
         release_event(next);
