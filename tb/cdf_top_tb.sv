@@ -252,6 +252,10 @@ module cdf_top_tb;
     end
   end
 
+  // A held transmit clock stays low on its own edge grid, as from a SerDes
+  // that stops its transmit clock, and resumes with a rising edge
+  bit tx_clock_held [NUM_PORTS];
+
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_tx_clock
     logic clock = 1'b0;
     assign tx_clk[port] = clock;
@@ -266,7 +270,8 @@ module cdf_top_tb;
         target_ps = edge_ps(edge_fs);
         #(real'(target_ps - now_ps) / 1000.0);
         now_ps = target_ps;
-        clock  = ~clock;
+        if (clock || !tx_clock_held[port])
+          clock = ~clock;
         edge_fs += 1_600_000;
       end
     end
@@ -361,6 +366,7 @@ module cdf_top_tb;
   bit          mon_logging = 0;
   logic [31:0] mon_log[$];
   longint      mon_log_cycle[$];
+  real         mon_log_time[$];
   bit          mon_trailer_watch = 0;
   logic [11:0] mon_trailers[$];
 
@@ -401,6 +407,7 @@ module cdf_top_tb;
     if (mon_logging && mon_data != 32'd0) begin
       mon_log.push_back(mon_data);
       mon_log_cycle.push_back(core_cycle);
+      mon_log_time.push_back($realtime);
     end
     if (mon_counting) begin
       mon_cycles++;
@@ -637,6 +644,7 @@ module cdf_top_tb;
   real    rx_offset_ns   [NUM_LANES];
   real    rx_length_ns   [NUM_LANES];
   longint rx_first_pair  [NUM_LANES];
+  real    rx_release_ns  [NUM_LANES];
   pulse_t tx_order       [NUM_PORTS];
   bit     tx_after_edge  [NUM_PORTS];
   real    tx_offset_ns   [NUM_PORTS];
@@ -666,6 +674,7 @@ module cdf_top_tb;
           end
           #(real'(rx_period_fs[lane]) / 2.0e6 - 0.05);
           rx_rst_n[lane] = 1'b1;
+          rx_release_ns[lane] = $realtime;
           repeat (3)
             @(posedge rx_clk[lane]);
           #0.05;
@@ -676,6 +685,7 @@ module cdf_top_tb;
           @(posedge rx_clk[lane]);
           #1.6;
           rx_rst_n[lane] = 1'b1;
+          rx_release_ns[lane] = $realtime;
         end
         rx_order[lane] = PULSE_NONE;
       end
@@ -797,6 +807,7 @@ module cdf_top_tb;
   // start once the first marker pair has passed, because the lanes write
   // data from block lock and deskew aligns on that pair.
   longint marker_base[NUM_PORTS];
+  bit     hold_rx_lanes = 0;
 
   task automatic release_rx_resets();
     for (int p = 0; p < NUM_PORTS; p++)
@@ -822,7 +833,7 @@ module cdf_top_tb;
       end
       begin
         #(RX_RESET_NS);
-        if (!set_interval)
+        if (!set_interval && !hold_rx_lanes)
           release_rx_resets();
       end
       begin
@@ -852,11 +863,14 @@ module cdf_top_tb;
       end
       for (int p = 0; p < NUM_PORTS; p++)
         sources[p].marker_countdown = 80 + $urandom_range(3);
-      release_rx_resets();
+      if (!hold_rx_lanes)
+        release_rx_resets();
     end
 
     if (tables)
       load_tables();
+    if (hold_rx_lanes)
+      return;
     wait_first_markers();
     note($sformatf("links up, core cycle %0d", core_cycle));
   endtask
@@ -1429,8 +1443,9 @@ module cdf_top_tb;
     check_accounting(8'h7F);
 
     // Every port sends the same empty events at line rate and in step, and
-    // the egress is held three times, so the trailer queues fill and the
-    // sources skip events until the towers drain them again. Every source
+    // the transmit clocks stop three times for 250 cycles, about 64 events
+    // against the 18 that a transmit FIFO takes. The trailer queues fill and
+    // the sources skip events until the towers drain them again. Every source
     // sees the same words in the same cycles and the towers return their
     // descriptor credits together, so each event must include every source
     // or none.
@@ -1446,7 +1461,7 @@ module cdf_top_tb;
       for (int k = 0; k < 3; k++) begin
         wait_core(150);
         hold_transmit(1);
-        wait_core(150);
+        wait_core(250);
         hold_transmit(0);
       end
       wait_core(150);
@@ -1622,6 +1637,7 @@ module cdf_top_tb;
     wait_core(8);
     mon_log.delete();
     mon_log_cycle.delete();
+    mon_log_time.delete();
   endtask
 
   task automatic test_registers();
@@ -2050,9 +2066,9 @@ module cdf_top_tb;
       wait_aligned(8'hFF, 4000);
     end
 
-    // Every transmit reset held while one event reaches every tower whole,
-    // then released on one edge. The towers hold equal events, so all ports
-    // must send the same blocks from then on.
+    // Every transmit reset held while one event reaches every tower, which
+    // discards it, then released on one edge. The next event is the same at
+    // every tower, so all ports must send the same blocks from then on.
     load_spread_words(1'b0);
     for (int p = 0; p < NUM_PORTS; p++)
       tx_rst_n[p] = 1'b0;
@@ -2060,21 +2076,25 @@ module cdf_top_tb;
     for (int p = 0; p < NUM_PORTS; p++)
       reg_expect(port_register(p, LANE_STATUS), 32'h9F, $sformatf("LANE_STATUS of port %0d in a transmit reset", p));
     begin
+      event_entry discarded;
       event_entry entry;
       int         differing;
       plan.profile = PROFILE_ALL_TOWERS;
       plan.burst_clusters = 5;
-      entry = paced_event(paced_next);
-      release_event(entry);
+      discarded = paced_event(paced_next);
+      release_event(discarded);
       paced_next++;
       wait_core(600);
       @(posedge tx_clk[0]);
       #0.8;
       for (int p = 0; p < NUM_PORTS; p++)
         tx_rst_n[p] = 1'b1;
+      entry = paced_event(paced_next);
+      release_event(entry);
+      paced_next++;
       differing = 0;
       if (!$test$plusargs("free_phases"))
-        repeat (100) begin
+        repeat (400) begin
           @(posedge tx_clk[0]);
           for (int p = 1; p < NUM_PORTS; p++)
             if ({tx_data[2 * p + 1], tx_data[2 * p]} != {tx_data[1], tx_data[0]}) begin
@@ -2085,6 +2105,9 @@ module cdf_top_tb;
             end
         end
       wait_drain(entry.event_id, 3000);
+      if (discarded.checked_towers != 8'h00)
+        fail($sformatf("event %0d, taken during every transmit reset, emitted by towers %b", discarded.event_id,
+                       discarded.checked_towers));
     end
 
     // Every tower saturated, against lanes that take fewer words than a tower
@@ -2412,7 +2435,9 @@ module cdf_top_tb;
   // ==========================================================================
   // Run: counters, receive buffer overflow, timeout and enable changes
   // ==========================================================================
-  localparam int OVERFLOW_ROWS = 33;
+  localparam int LANE_RESET_ROWS = 33;
+  localparam int OVERFLOW_ROWS   = 32;
+  localparam int OVERFLOW_SKEW   = 40;
 
   // Rows of fill words, which the partition drops after deskew
   function automatic void fill_rows(input int rows, ref stream_item_t items[$]);
@@ -2461,13 +2486,13 @@ module cdf_top_tb;
     id = first_event;
     all_towers_expect(id);
 
-    // Receive buffer overflow. Lane p mod 2 of every port is held in reset
-    // just after a marker pair, so the other lane keeps its next marker at
-    // the head of its buffer, and the rows of fill words behind that marker
-    // overflow the buffer.
+    // Lane reset under traffic. Lane p mod 2 of every port is held in reset
+    // just after a marker pair, and rows of fill words follow the other
+    // lane's next marker. That marker waits only until its buffer is nearly
+    // full, and the search then discards the rows behind it, so the buffer
+    // never overflows.
     begin
-      int     waiting;
-      longint base_markers[NUM_PORTS];
+      int waiting;
       waiting = NUM_PORTS;
       for (int p = 0; p < NUM_PORTS; p++)
         fork
@@ -2479,36 +2504,19 @@ module cdf_top_tb;
               wait_core(8);
             rx_rst_n[2 * port + port % 2] = 1'b0;
             first_marker = sources[port].pair_count + sources[port].marker_countdown + 1;
-            fill_rows(OVERFLOW_ROWS, rows);
+            fill_rows(LANE_RESET_ROWS, rows);
             sources[port].hold(rows, first_marker + 1);
             while (sources[port].held.size() > 0)
               wait_core(4);
-            base_markers[port] = sources[port].marker_pairs;
             waiting--;
           end
         join_none
       while (waiting > 0 || !ports_idle())
         wait_core(8);
       wait_core(60);
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        int  lane;
-        int  low;
-        int  high;
-        real start;
-        lane  = 1 - p % 2;
-        start = $realtime;
-        reg_read(port_register(p, RX0_OVERFLOWS + lane), value);
-        low  = OVERFLOW_ROWS + 1 - EB_DEPTH;
-        high = low;
-        foreach (sources[p].marker_made[i])
-          if (i >= base_markers[p]) begin
-            if (sources[p].marker_made[i] < start - 30.0)
-              low++;
-            high++;
-          end
-        if (int'(value) < low || int'(value) > high)
-          fail($sformatf("RX%0d_OVERFLOWS of port %0d reads %0d, expected %0d to %0d", lane, p, value, low, high));
-      end
+      for (int p = 0; p < NUM_PORTS; p++)
+        reg_expect(port_register(p, RX0_OVERFLOWS + 1 - p % 2), 32'd0,
+                   $sformatf("RX%0d_OVERFLOWS of port %0d with lane %0d in reset", 1 - p % 2, p, p % 2));
       for (int p = 0; p < NUM_PORTS; p++)
         reg_expect(port_register(p, LANE_STATUS), p % 2 == 0 ? 32'h2C : 32'h43,
                    $sformatf("LANE_STATUS of port %0d with lane %0d in reset", p, p % 2));
@@ -2526,46 +2534,77 @@ module cdf_top_tb;
       wait_aligned(8'hFF, 8000);
     end
 
-    // Bursts that fill a buffer exactly. From a marker pair on, one lane of
-    // every port runs 30 blocks behind the other. Its partner holds that
-    // marker at deskew's head and the 24 rows of one event behind it in its
-    // EB_DEPTH entries, and keeps receiving idle blocks while it is full,
-    // which must not reach an entry. The lanes change roles at the next
-    // marker pair and are back in step from the one after.
+    // Receive buffer overflow. From just after a marker pair, lane p mod 2
+    // of every port (the late lane) falls OVERFLOW_SKEW blocks behind the
+    // other, beyond the buffer depth, while OVERFLOW_ROWS rows of fill words
+    // pass. Deskew holds a data head while the other buffer is empty, so each
+    // lane in turn keeps EB_DEPTH entries and its head, drops the rest and
+    // then loses the kept entries against the newer slots of the other lane.
+    // One more row clears the late lane's entries, and the early lane falls
+    // back as far, so the lanes are in step again and hold one entry, which
+    // the next marker pair clears. The port stays aligned. Its markers now
+    // come OVERFLOW_SKEW blocks after their expected positions, so the
+    // lanes may lose marker lock for a few intervals.
     begin
-      event_entry bursts[2];
-      int         waiting;
-      for (int k = 0; k < 2; k++) begin
-        bursts[k] = plan.create_event(id + k);
-        for (int p = 0; p < NUM_PORTS; p++) begin
-          bursts[k].sources[p].clusters.delete();
-          for (int c = 0; c < 4 * EB_DEPTH - 2; c++)
-            plan.add_cluster(bursts[k], p, plan.module_any(p));
-          plan.build_items(bursts[k], p);
-        end
+      int          waiting;
+      logic [31:0] overflows_before[NUM_PORTS][2];
+      logic [31:0] errors_before[NUM_PORTS];
+      longint      marker_seen[NUM_PORTS];
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int l = 0; l < 2; l++)
+          reg_read(port_register(p, RX0_OVERFLOWS + l), overflows_before[p][l]);
+        reg_read(port_register(p, DESKEW_ERRORS), errors_before[p]);
       end
       waiting = NUM_PORTS;
       for (int p = 0; p < NUM_PORTS; p++)
         fork
           automatic int port = p;
           begin
-            for (int k = 0; k < 3; k++) begin
-              while (sources[port].held.size() > 0 || sources[port].marker_countdown == 0 ||
-                     sources[port].marker_countdown > 3)
-                wait_core(2);
-              sources[port].skew_lane((port + k) % 2, k == 1 ? 60 : 30);
-              if (k < 2)
-                sources[port].hold(bursts[k].items[port],
-                                   sources[port].pair_count + sources[port].marker_countdown + 2);
-              else
-                waiting--;
-            end
+            stream_item_t rows[$];
+            longint       start;
+            while (sources[port].marker_countdown < 200 || sources[port].marker_countdown > 250)
+              wait_core(4);
+            sources[port].skew_lane(port % 2, OVERFLOW_SKEW);
+            start = sources[port].pair_count + 1;
+            fill_rows(OVERFLOW_ROWS, rows);
+            sources[port].hold(rows, start);
+            while (sources[port].held.size() > 0 || !sources[port].stream_empty())
+              wait_core(2);
+
+            // The row that clears the late lane leaves the early lane after
+            // the late lane has taken its whole burst
+            fill_rows(1, rows);
+            sources[port].hold(rows, start + OVERFLOW_SKEW + OVERFLOW_ROWS + 2);
+            while (sources[port].held.size() > 0 || !sources[port].stream_empty())
+              wait_core(2);
+            sources[port].skew_lane(1 - port % 2, OVERFLOW_SKEW);
+            marker_seen[port] = sources[port].marker_pairs;
+            while (sources[port].marker_pairs == marker_seen[port] ||
+                   sources[port].pair_count - sources[port].last_marker_pair < OVERFLOW_SKEW + 8)
+              wait_core(8);
+            waiting--;
           end
         join_none
       while (waiting > 0)
         wait_core(8);
-      wait_drain(id + 1, 3000);
-      id += 2;
+      wait_core(60);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        logic [31:0] value;
+        for (int l = 0; l < 2; l++) begin
+          reg_read(port_register(p, RX0_OVERFLOWS + l), value);
+          if (value - overflows_before[p][l] != 32'(OVERFLOW_ROWS - EB_DEPTH - 1))
+            fail($sformatf("RX%0d_OVERFLOWS of port %0d rose by %0d with a skew of %0d blocks, expected %0d", l, p,
+                           value - overflows_before[p][l], OVERFLOW_SKEW, OVERFLOW_ROWS - EB_DEPTH - 1));
+        end
+        reg_read(port_register(p, DESKEW_ERRORS), value);
+        if (value - errors_before[p] != 32'(2 * EB_DEPTH + 4))
+          fail($sformatf("DESKEW_ERRORS of port %0d rose by %0d with a skew of %0d blocks, expected %0d", p,
+                         value - errors_before[p], OVERFLOW_SKEW, 2 * EB_DEPTH + 4));
+        reg_read(port_register(p, LANE_STATUS), value);
+        if ((value & 32'h15) != 32'h15)
+          fail($sformatf("LANE_STATUS of port %0d after the skew reads %h, without block lock or alignment", p,
+                         value));
+      end
     end
 
     // Saturation. Every port sends events of 600 clusters to every tower, and
@@ -2758,15 +2797,17 @@ module cdf_top_tb;
   // ==========================================================================
   // Run: tower decisions in the cases that the protocol models found
   // ==========================================================================
-  // Every transmit reset held, so that no tower can emit and its job queue
-  // and regions fill, or released on one edge
+  // Every transmit clock stopped, so that the transmit FIFOs fill, egr_ready
+  // falls and the towers stall with their job queues and regions filling.
+  // A transmit reset cannot hold a tower back, because the tower then
+  // discards its words. The FIFO and the gather take up to 33 words before
+  // the tower stalls, so a held tower stalls inside an event only when it
+  // has more words than that.
+  localparam int HELD_WORDS = 33;
+
   task automatic hold_transmit(input bit hold);
-    if (!hold) begin
-      @(posedge tx_clk[0]);
-      #0.8;
-    end
     for (int p = 0; p < NUM_PORTS; p++)
-      tx_rst_n[p] = !hold;
+      tx_clock_held[p] = hold;
   endtask
 
   // Count the copies of one source's event as late at every tower
@@ -2842,13 +2883,13 @@ module cdf_top_tb;
     all_towers_expect(id);
 
     // Late descriptor at the head while the timeout decides. With the
-    // egress held, the job queue fills with one whole event and the
-    // timed-out event N - 1, so the late descriptor of port 3 for N - 1
+    // egress held, the job queue fills with one whole event of 50 words
+    // per tower, which stalls in emission, and the timed-out event N - 1, so the late descriptor of port 3 for N - 1
     // still waits at the head, with port 3's descriptor for N behind it,
     // when N times out for want of port 6. Port 3 must be included in N.
     reg_write(REG_TIMEOUT, 32'd300);
     hold_transmit(1);
-    release_event(paced_event(id));
+    release_event(uniform_event(id, 6));
     entry = event_without(id + 1, 3, held);
     entry.check[3] = CHECK_EXCLUDED;
     entry.timeout = TIMEOUT_YES;
@@ -2879,13 +2920,17 @@ module cdf_top_tb;
     // port 2 fills its region in every tower with event K, and the 12
     // clusters of K + 1 that follow must wait in its queue. Port 5 then
     // sends an old event, whose discard must wait behind the reads of K.
+    // Ports 0 and 1 send 20 clusters each to every tower, so that every
+    // tower stalls before it reads a cluster of port 2.
     reg_write(REG_TIMEOUT, 32'd1000);
     hold_transmit(1);
     entry = paced_event(id);
-    entry.sources[2].clusters.delete();
-    for (int c = 0; c < REGION_CLUSTERS; c++)
-      plan.add_cluster(entry, 2, plan.all_tower_module);
-    plan.build_items(entry, 2);
+    for (int p = 0; p < 3; p++) begin
+      entry.sources[p].clusters.delete();
+      for (int c = 0; c < (p == 2 ? REGION_CLUSTERS : 20); c++)
+        plan.add_cluster(entry, p, plan.all_tower_module);
+      plan.build_items(entry, p);
+    end
     release_event(entry);
     wait_core(400);
     begin
@@ -2913,15 +2958,16 @@ module cdf_top_tb;
     id += 2;
 
     // A late descriptor without clusters takes no job. With the egress held,
-    // the job queue holds events E and E + 1 when port 3 sends an old empty
-    // event, and E + 2 times out for want of port 5. Port 5's part follows
-    // once E's trailer is seen, while E + 1, 114 words, is still emitted.
+    // the job queue holds events E, 42 words per tower and stalled in
+    // emission, and E + 1 when port 3 sends an old empty event, and E + 2
+    // times out for want of port 5. Port 5's part follows once E's trailer
+    // is seen, while E + 1, 114 words, is still emitted.
     // Every tower holds the same clusters and emits in step, so all must
     // decide alike on port 5.
     reg_write(REG_TIMEOUT, 32'd200);
     mon_select(9);
     hold_transmit(1);
-    release_event(uniform_event(id, 1));
+    release_event(uniform_event(id, 5));
     release_event(uniform_event(id + 1, 14));
     wait_core(400);
     push_empty_event(3, 12'(id - 700));
@@ -2971,12 +3017,19 @@ module cdf_top_tb;
       bit included[SWEEP_TRIALS];
       int latest_in;
       int earliest_out;
+      int leading_lane;
       int hits;
       int timeouts;
       string trace;
       latest_in = -1;
       earliest_out = 1 << 30;
       timeouts = 0;
+
+      // The lane whose edge comes first in a block period builds each block
+      // pair. Its partner's block is still queued just after that edge.
+      @(posedge rx_clk[2 * SWEEP_PORT]);
+      #0.1;
+      leading_lane = sources[SWEEP_PORT].lane_queue[1].size() > 0 ? 0 : 1;
       for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
         event_entry   race;
         event_entry   next;
@@ -2999,18 +3052,20 @@ module cdf_top_tb;
         mon_log.delete();
         mon_log_cycle.delete();
         mon_logging = 1;
-        // The trailer is pushed just after a lane 0 edge, so that it leaves in
-        // the next block pair, and the broadcast is placed against that edge
-        @(posedge rx_clk[2 * SWEEP_PORT]);
+        // The trailer is pushed just after an edge of the leading lane, so
+        // that it leaves in the block pair of the next edge, and the
+        // broadcast is placed against that edge
+        @(posedge rx_clk[2 * SWEEP_PORT + leading_lane]);
         send_at = $realtime + real'(SWEEP_EDGES) * real'(rx_period_fs[2 * SWEEP_PORT]) / 1.0e6;
         while ($realtime < send_at - real'(SWEEP_TIMEOUT + trial % 8 - 4 - SWEEP_LINK_CYCLES) * core_period_ns)
           wait_core(1);
         release_event(race);
         wait_announced(id);
         announced = announce_cycle[id & 'hFFF];
-        while ($realtime < send_at - 1.0)
+        while ($realtime < send_at - real'(rx_period_fs[2 * SWEEP_PORT]) / 1.0e6 - 1.0)
           wait_core(1);
-        @(posedge rx_clk[2 * SWEEP_PORT]);
+        @(posedge rx_clk[2 * SWEEP_PORT + leading_lane]);
+        #0.1;
         push_items(SWEEP_PORT, race_items);
         wait_core(40);
         release_event(next);
@@ -3150,8 +3205,650 @@ module cdf_top_tb;
   endtask
 
   // ==========================================================================
+  // Run: deskew after a lane reset, a wrong marker and a late lane
+  // ==========================================================================
+  // Markers every 64 blocks, more than an elastic buffer holds, so that a
+  // lane whose marker waits for a partner fills up under traffic
+  localparam int  DESKEW_INTERVAL = 64;
+  localparam real RX_PERIOD_NS    = 6.4;
+
+  // A released lane writes again once it has block lock. The first cycle
+  // after release is the fourth edge, lock takes 64 valid headers, and two
+  // more cycles are allowed for the lock to act.
+  localparam int  LOCK_CYCLES     = 70;
+
+  // On idle links a port must be aligned this many blocks after the marker
+  // pair that follows a wrong marker
+  localparam int  REALIGN_BLOCKS  = 16;
+
+  logic [31:0] overflow_seen [NUM_PORTS][2];
+
+  // The first marker pair that a port sends after a given time
+  task automatic marker_after(input int port, input real after, output real made, output longint pair);
+    made = -1.0;
+    pair = -1;
+    while (made < 0.0) begin
+      foreach (sources[port].marker_made[i])
+        if (made < 0.0 && sources[port].marker_made[i] > after) begin
+          made = sources[port].marker_made[i];
+          pair = sources[port].marker_pair[i];
+        end
+      if (made < 0.0)
+        wait_core(8);
+    end
+  endtask
+
+  // The first event header that a port sends after a given time
+  task automatic header_after(input int port, input real after, output real sent);
+    sent = -1.0;
+    while (sent < 0.0) begin
+      foreach (plan.order[k]) begin
+        real header;
+        header = plan.get(plan.order[k]).header_time[port];
+        if (header > after && (sent < 0.0 || header < sent))
+          sent = header;
+      end
+      if (sent < 0.0)
+        wait_core(8);
+    end
+  endtask
+
+  typedef enum int {DISTURB_LATE_LANE, DISTURB_LANE_RESET, DISTURB_OLDER_MARKER} disturbance_t;
+
+  // A string kept across a wait in a task that runs in several processes
+  // at once reads the last caller's value in Verilator, so the name is
+  // formed at each use
+  function automatic string disturbance_name(input disturbance_t disturbance, input int port, input int lane);
+    case (disturbance)
+      DISTURB_LATE_LANE:  return $sformatf("start-up with lane 1 %0d intervals late", 1 + port / 2 % 2);
+      DISTURB_LANE_RESET: return $sformatf("lane %0d reset", lane);
+      default:            return $sformatf("older marker on lane %0d", lane);
+    endcase
+  endfunction
+
+  // Port 0 must deliver the header sent at header_time, the first behind
+  // the marker pair that it aligns on
+  function automatic void check_header_delivered(input real header_time, input string what);
+    logic [31:0] header;
+    header = 32'd0;
+    foreach (plan.order[k])
+      if (plan.get(plan.order[k]).header_time[0] == header_time)
+        header = plan.get(plan.order[k]).items[0][0].value;
+    foreach (mon_log[i])
+      if (mon_log[i] == header)
+        return;
+    fail($sformatf("port 0, %s: header %h sent at %0.1f ns did not reach the ingress", what, header, header_time));
+  endfunction
+
+  // The port must align on the first marker pair sent after lock_from. Its
+  // lossy window closes at the first header behind that pair, so every
+  // later event of the port must arrive whole. Each lane may drop at most
+  // the blocks sent from the disturbance up to that pair, which the port
+  // loses in any case, and none once aligned.
+  task automatic expect_realigned(input int port, input disturbance_t disturbance, input int lane,
+                                  input real lock_from, input longint disturbed_pair);
+    real         marker_time;
+    longint      marker_pair;
+    real         header_time;
+    logic [31:0] status;
+    logic [31:0] count;
+    marker_after(port, lock_from, marker_time, marker_pair);
+    header_after(port, marker_time, header_time);
+    plan.close_lossy(port, header_time);
+    reg_read(port_register(port, LANE_STATUS), status);
+    if (!status[4])
+      fail($sformatf("port %0d, %s: not aligned at %0.1f ns (LANE_STATUS %h), marker pair %0d was sent at %0.1f ns",
+                     port, disturbance_name(disturbance, port, lane), $realtime, status, marker_pair, marker_time));
+    if (port == 0 && mon_logging)
+      check_header_delivered(header_time, disturbance_name(disturbance, port, lane));
+    for (int l = 0; l < 2; l++) begin
+      reg_read(port_register(port, RX0_OVERFLOWS + l), count);
+      if (count - overflow_seen[port][l] > 32'(marker_pair - disturbed_pair))
+        fail($sformatf("port %0d, %s: RX%0d_OVERFLOWS rose by %0d, more than the %0d blocks sent up to marker pair %0d",
+                       port, disturbance_name(disturbance, port, lane), l, count - overflow_seen[port][l],
+                       marker_pair - disturbed_pair, marker_pair));
+      overflow_seen[port][l] = count;
+    end
+    note($sformatf("port %0d, %s: marker pair %0d sent %0.1f ns after the lane could write, LANE_STATUS %h, %0d and %0d overflows",
+                   port, disturbance_name(disturbance, port, lane), marker_pair, marker_time - lock_from, status,
+                   overflow_seen[port][0], overflow_seen[port][1]));
+  endtask
+
+  task automatic expect_overflows_steady(input string what);
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int l = 0; l < 2; l++)
+        reg_expect(port_register(p, RX0_OVERFLOWS + l), overflow_seen[p][l],
+                   $sformatf("RX%0d_OVERFLOWS of port %0d, aligned since the %s", l, p, what));
+  endtask
+
+  // Every ingress word of port 0 must be one that its far end sent, in the
+  // order sent. The partition may leave words out, and may close an open
+  // event with a truncated trailer of its own.
+  task automatic check_ingress_order(input string what);
+    int          position;
+    int          checked;
+    bit          is_open;
+    logic [11:0] open_event;
+    position = 0;
+    checked = 0;
+    is_open = 0;
+    open_event = 12'd0;
+    foreach (mon_log[i]) begin
+      logic [31:0] word;
+      bit          found;
+      word = mon_log[i];
+      if (word[31:30] == KIND_TRAILER && word[12] && is_open && word[11:0] == open_event) begin
+        is_open = 0;
+        continue;
+      end
+      found = 0;
+      while (!found && position < sources[0].word_log.size()) begin
+        found = sources[0].word_log[position] == word;
+        position++;
+      end
+      if (!found) begin
+        fail($sformatf("%s: ingress word %0d of port 0 (%h) was never sent, or not in this order", what, i, word));
+        break;
+      end
+      checked++;
+      if (word[31:30] == KIND_HEADER) begin
+        is_open = 1;
+        open_event = word[11:0];
+      end else if (word[31:30] == KIND_TRAILER)
+        is_open = 0;
+    end
+    note($sformatf("%s: %0d ingress words of port 0 checked against %0d sent", what, checked,
+                   sources[0].word_log.size()));
+    if (checked == 0)
+      fail($sformatf("%s: no ingress word of port 0 seen", what));
+  endtask
+
+  task automatic start_ingress_log();
+    sources[0].word_log.delete();
+    sources[0].log_words = 1;
+    wait_core(240);
+    mon_select(1);
+    mon_logging = 1;
+  endtask
+
+  task automatic test_deskew_hold();
+    int         intervals[NUM_PORTS];
+    int         interval;
+    int         last;
+    logic [7:0] group[2];
+    if (!$value$plusargs("am_interval=%d", interval))
+      interval = DESKEW_INTERVAL;
+    for (int p = 0; p < NUM_PORTS; p++)
+      intervals[p] = interval;
+    hold_rx_lanes = 1;
+    bring_up(1, intervals);
+    hold_rx_lanes = 0;
+    load_spread_words(1'b0);
+    reg_write(REG_TIMEOUT, 32'd200);
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int l = 0; l < 2; l++)
+        overflow_seen[p][l] = 32'd0;
+
+    // Half of the ports at a time are disturbed, so that the towers keep
+    // waiting for the others and an aligned port's events are not late
+    group[0] = 8'h55;
+    group[1] = 8'hAA;
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (group[1][p]) begin
+        rx_rst_n[2 * p] = 1'b1;
+        rx_rst_n[2 * p + 1] = 1'b1;
+      end
+    wait_aligned(group[1], 4000);
+    sources[0].log_words = 1;
+    reg_write(REG_MON_SELECT, 32'd1);
+    mon_logging = 1;
+
+    // Start-up of the even ports while the far end sends data, lane 1
+    // released one or two marker intervals after lane 0
+    first_event = $urandom_range(4095);
+    all_towers_expect(first_event);
+    // While the towers wait TIMEOUT cycles for a disturbed port, the other
+    // sources must hold their clusters and trailers. Three of four clusters
+    // go to no tower and events are long, so that neither their regions nor
+    // their four descriptors fill.
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (group[0][p])
+        plan.open_lossy(p, 0.0);
+    start_pull(PROFILE_SPARSE, first_event);
+    disturb(group[0], DISTURB_LATE_LANE, interval);
+    expect_overflows_steady("start-up");
+
+    // One lane reset for 40 ns in mid-traffic, lane 1 of the even ports and
+    // then lane 0 of the odd ones, at eight offsets from the lane clock edge
+    disturb(group[0], DISTURB_LANE_RESET, interval);
+    disturb(group[1], DISTURB_LANE_RESET, interval);
+    expect_overflows_steady("lane reset");
+
+    // One marker three sequence numbers behind, on lane 0 of the even ports
+    // and then on lane 1 of the odd ones
+    disturb(group[0], DISTURB_OLDER_MARKER, interval);
+    disturb(group[1], DISTURB_OLDER_MARKER, interval);
+    expect_overflows_steady("older marker");
+    stop_pull(last);
+    wait_drain(last, 6000);
+
+    // Idle links: one marker 65 sequence numbers ahead on lane 1 of every
+    // port. An event sent REALIGN_BLOCKS blocks after the next marker pair
+    // must arrive whole.
+    begin
+      event_entry entry;
+      int         pending;
+      plan.profile = PROFILE_PACED;
+      plan.announce_on_header = 0;
+      entry = paced_event(last + 1);
+      for (int p = 0; p < NUM_PORTS; p++)
+        sources[p].inject(INJECT_MARKER_SEQUENCE, 1, 1, 65);
+      pending = NUM_PORTS;
+      for (int p = 0; p < NUM_PORTS; p++)
+        fork
+          automatic int port = p;
+          begin
+            real    marker_time;
+            longint marker_pair;
+            while (sources[port].injections.size() > 0)
+              wait_core(4);
+            marker_after(port, sources[port].injected_time + 1.0, marker_time, marker_pair);
+            sources[port].hold(entry.items[port], marker_pair + REALIGN_BLOCKS);
+            pending--;
+          end
+        join_none
+      while (pending > 0)
+        wait_core(16);
+      for (int p = 0; p < NUM_PORTS; p++)
+        while (sources[p].held.size() > 0)
+          wait_core(4);
+      plan.announce(entry.event_id);
+      wait_drain(entry.event_id, 3000);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        logic [31:0] status;
+        reg_read(port_register(p, LANE_STATUS), status);
+        if (!status[4])
+          fail($sformatf("port %0d not aligned after a marker 65 ahead on idle links (LANE_STATUS %h)", p, status));
+      end
+    end
+    expect_overflows_steady("marker 65 ahead");
+    check_ingress_order("deskew");
+  endtask
+
+  // One disturbance on each port of a group at once, in mid-traffic
+  task automatic disturb(input logic [7:0] ports, input disturbance_t disturbance, input int interval);
+    int pending;
+    plan.open_timeout_window($realtime - 400.0);
+    pending = 0;
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (ports[p]) begin
+        pending++;
+        fork
+          automatic int port = p;
+          begin
+            int     lane;
+            longint start_pair;
+            case (disturbance)
+              DISTURB_LATE_LANE: begin
+                real late_ns;
+                late_ns = real'((1 + port / 2 % 2) * interval) * RX_PERIOD_NS + real'($urandom_range(6400)) / 1000.0;
+                rx_pulse(2 * port, PULSE_PLAIN, 1'b0, 0.0, 0.0);
+                start_pair = sources[port].pair_count;
+                rx_pulse(2 * port + 1, PULSE_PLAIN, 1'b0, 0.0, late_ns);
+                expect_realigned(port, disturbance, 1, $realtime + LOCK_CYCLES * RX_PERIOD_NS, start_pair);
+              end
+              DISTURB_LANE_RESET: begin
+                lane = 1 - port % 2;
+                plan.open_lossy(port, $realtime - 150.0);
+                start_pair = sources[port].pair_count;
+                rx_pulse(2 * port + lane, PULSE_PLAIN, 1'b1, real'(port) * 0.8, RX_RESET_NS);
+                expect_realigned(port, disturbance, lane, $realtime + LOCK_CYCLES * RX_PERIOD_NS, start_pair);
+              end
+              default: begin
+                lane = port % 2;
+                sources[port].inject(INJECT_MARKER_SEQUENCE, lane, 1, -3);
+                while (sources[port].injections.size() > 0)
+                  wait_core(4);
+                plan.open_lossy(port, sources[port].injected_time - 150.0);
+                expect_realigned(port, disturbance, lane, sources[port].injected_time + 1.0,
+                                 sources[port].injected_pair);
+              end
+            endcase
+            pending--;
+          end
+        join_none
+      end
+    while (pending > 0)
+      wait_core(16);
+    plan.close_timeout_window($realtime);
+    wait_core(800);
+  endtask
+
+  // ==========================================================================
+  // Run: transmit rows and receive entries across resets
+  // ==========================================================================
+  // The core reset falls at CORE_RESET_PHASES points of the transmit clock
+  // cycle, while every tower emits a word in each cycle
+  localparam int CORE_RESET_PHASES = 8;
+
+  // Port 0 must send exactly the words that tower 0 gave its egress, in
+  // order. The monitoring bus misses the words of the last cycles before a
+  // core reset, so three words beyond its log are allowed.
+  task automatic check_egress_order(input string what);
+    int position;
+    int extra;
+    position = -1;
+    extra = 0;
+    foreach (receivers[0].word_log[i]) begin
+      logic [31:0] word;
+      word = receivers[0].word_log[i];
+      if (position < 0) begin
+        foreach (mon_log[j])
+          if (position < 0 && mon_log[j] == word)
+            position = j;
+        if (position < 0)
+          continue;
+      end else if (position >= mon_log.size()) begin
+        extra++;
+        if (extra > 3) begin
+          fail($sformatf("%s: port 0 sent %h and %0d more words after the last that tower 0 gave", what, word,
+                         receivers[0].word_log.size() - i - 1));
+          break;
+        end
+        continue;
+      end else if (mon_log[position] != word) begin
+        fail($sformatf("%s: port 0 sent %h where tower 0 gave %h (word %0d of %0d logged)", what, word,
+                       mon_log[position], position, mon_log.size()));
+        break;
+      end
+      position++;
+    end
+    if (position < 0)
+      fail($sformatf("%s: port 0 sent none of the %0d words that tower 0 gave", what, mon_log.size()));
+  endtask
+
+  // Every link held in reset while AM_INTERVAL is written. The far ends
+  // restart their marker spacing together, as at bring-up.
+  task automatic program_intervals(input int interval);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      tx_rst_n[p] = 1'b0;
+      rx_rst_n[2 * p] = 1'b0;
+      rx_rst_n[2 * p + 1] = 1'b0;
+      receivers[p].interval_changing = 1;
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      reg_write(port_register(p, AM_INTERVAL), 32'(interval));
+      sources[p].am_interval = interval;
+      receivers[p].am_interval = interval;
+    end
+    for (int p = 0; p < NUM_PORTS; p++)
+      sources[p].marker_countdown = 80 + $urandom_range(3);
+    @(posedge tx_clk[0]);
+    #0.8;
+    for (int p = 0; p < NUM_PORTS; p++)
+      tx_rst_n[p] = 1'b1;
+    release_rx_resets();
+    wait_core(64);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      receivers[p].interval_free = 1;
+      receivers[p].interval_changing = 0;
+    end
+    wait_first_markers();
+  endtask
+
+  task automatic test_reset_rows();
+    int          intervals[NUM_PORTS];
+    int          next;
+    int          pending;
+    logic [31:0] deskew_before[NUM_PORTS];
+    default_intervals(intervals);
+    bring_up(1, intervals);
+    load_spread_words(1'b0);
+
+    // Core reset swept over the transmit clock cycle. Events of two clusters
+    // to every tower keep every egr_valid at 1 and rows in flight in every
+    // transmit FIFO. Each reset is released some 24 blocks before a marker
+    // pair, so that the next event follows soon after.
+    first_event = $urandom_range(4095);
+    all_towers_expect(first_event);
+    plan.set_default_check(CHECK_LOSSY);
+    plan.open_timeout_window(0.0);
+    plan.burst_clusters = 2;
+    receivers[0].log_words = 1;
+    mon_logging = 1;
+    next = first_event;
+    for (int phase = 0; phase < CORE_RESET_PHASES; phase++) begin
+      longint data_pairs[NUM_PORTS];
+      int     reset_event;
+      mon_select(9);
+      receivers[0].word_log.delete();
+      start_pull(PROFILE_ALL_TOWERS, next);
+      wait_core(400);
+      while (sources[0].marker_countdown != 40)
+        #0.5;
+      plan.pull_enabled = 0;
+      reset_event = plan.next_generated;
+      @(posedge tx_clk[0]);
+      #(real'(phase) * 3.2 / real'(CORE_RESET_PHASES) + 0.05);
+      fork
+        begin
+          pulse_core_reset(CORE_RESET_NS);
+          announce_after_reset(reset_event);
+        end
+        begin
+          for (int k = 0; k < 28; k++) begin
+            @(posedge tx_clk[0]);
+            #0.1;
+            if (k == TX_CORE_RESET_CYCLES)
+              for (int p = 0; p < NUM_PORTS; p++)
+                data_pairs[p] = receivers[p].data_pairs;
+          end
+          for (int p = 0; p < NUM_PORTS; p++)
+            if (receivers[p].data_pairs != data_pairs[p])
+              fail($sformatf("phase %0d: port %0d sent %0d data block pairs more than %0d transmit cycles into a core reset",
+                             phase, p, receivers[p].data_pairs - data_pairs[p], TX_CORE_RESET_CYCLES));
+        end
+      join
+      note($sformatf("core reset at phase %0d of %0d: port 0 sent %0d words of the %0d that tower 0 gave", phase,
+                     CORE_RESET_PHASES, receivers[0].word_log.size(), mon_log.size()));
+      check_egress_order($sformatf("core reset at phase %0d of %0d", phase, CORE_RESET_PHASES));
+      wait_next_markers();
+      release_event(plan.get(reset_event));
+      next = reset_event + 1;
+    end
+    wait_drain(next - 1, 4000);
+    plan.close_timeout_window($realtime);
+    plan.set_default_check(CHECK_STRICT);
+    receivers[0].log_words = 0;
+    mon_logging = 0;
+
+    // Lane resets that fall late in the lane clock cycle, so that the lane
+    // clock edge that takes the reset comes shortly before the core side
+    // sees it. Markers every 16 blocks keep deskew within the buffers.
+    // Each reset must cost exactly one loss of alignment, and port 0 must
+    // pass on only words that its far end sent.
+    program_intervals(16);
+    reg_write(REG_TIMEOUT, 32'd400);
+    for (int p = 0; p < NUM_PORTS; p++)
+      reg_read(port_register(p, DESKEW_ERRORS), deskew_before[p]);
+    start_ingress_log();
+    plan.paced_clusters = 12;
+    start_paced(next, 200);
+    wait_core(600);
+    for (int round = 0; round < 2; round++) begin
+      logic [7:0] ports;
+      ports = round == 0 ? 8'h0F : 8'hF0;
+      while (sources[4 * round].stream_empty())
+        wait_core(2);
+      wait_core(6);
+      plan.open_timeout_window($realtime - 600.0);
+      pending = 4;
+      for (int p = 4 * round; p < 4 * round + 4; p++)
+        fork
+          automatic int lane = 2 * p + p % 2;
+          automatic int offset = 12 + p % 4;
+          begin
+            rx_reset_at(lane, offset);
+            pending--;
+          end
+        join_none
+      while (pending > 0)
+        wait_core(16);
+      wait_aligned(ports, 4000);
+      wait_core(800);
+      plan.close_timeout_window($realtime);
+    end
+    stop_paced(4000);
+    for (int p = 0; p < NUM_PORTS; p++)
+      reg_expect(port_register(p, DESKEW_ERRORS), deskew_before[p] + 32'd1,
+                 $sformatf("DESKEW_ERRORS of port %0d after its lane reset", p));
+    check_ingress_order("lane resets");
+  endtask
+
+  // ==========================================================================
+  // Run: one transmit reset held while every other tower emits
+  // ==========================================================================
+  localparam int HELD_EVENTS = 40;
+  localparam int HELD_PERIOD = 150;
+
+  task automatic read_source_counters(output logic [31:0] skipped[NUM_PORTS], output logic [31:0] dropped[NUM_PORTS]);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      reg_read(REG_SOURCE_SKIPPED + 16'(p), skipped[p]);
+      reg_read(REG_SOURCE_DROPS + 16'(p), dropped[p]);
+    end
+  endtask
+
+  // Short events, one every HELD_PERIOD cycles, each announced, until every
+  // tower but the held one has emitted them
+  task automatic held_tower_events(inout int id);
+    for (int k = 0; k < HELD_EVENTS; k++) begin
+      release_event(paced_event(id));
+      id++;
+      wait_core(HELD_PERIOD);
+    end
+    wait_drain(id - 1, 4000);
+  endtask
+
+  task automatic test_tx_reset_towers(input bit chained);
+    int          intervals[NUM_PORTS];
+    int          held;
+    int          id;
+    int          first;
+    logic [31:0] skipped_before[NUM_PORTS];
+    logic [31:0] dropped_before[NUM_PORTS];
+    logic [31:0] skipped[NUM_PORTS];
+    logic [31:0] dropped[NUM_PORTS];
+    logic [31:0] words_before;
+    if (!chained) begin
+      default_intervals(intervals);
+      bring_up(1, intervals);
+      id = $urandom_range(4095);
+      all_towers_expect(id);
+    end else
+      id = plan.next_generated;
+    held = $urandom_range(NUM_TOWERS - 1);
+    note($sformatf("transmit reset of port %0d held", held));
+    reg_write(REG_TIMEOUT, 32'd65535);
+    plan.set_default_check(CHECK_STRICT);
+    plan.profile = PROFILE_SHORT;
+    plan.short_clusters = 6;
+    plan.announce_on_header = 0;
+    plan.pull_enabled = 0;
+    read_source_counters(skipped_before, dropped_before);
+    reg_read(REG_TOWER_WORDS + 16'(held), words_before);
+    board.checked[held] = 0;
+    tx_rst_n[held] = 1'b0;
+    wait_core(40);
+
+    // No cluster routed to the held tower: nothing may be lost anywhere
+    plan.avoid_tower = held;
+    held_tower_events(id);
+    read_source_counters(skipped, dropped);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (skipped[p] != skipped_before[p])
+        fail($sformatf("SOURCE_SKIPPED[%0d] rose by %0d with tower %0d held, no cluster routed to it", p,
+                       skipped[p] - skipped_before[p], held));
+      if (dropped[p] != dropped_before[p])
+        fail($sformatf("SOURCE_DROPS[%0d] rose by %0d with tower %0d held, no cluster routed to it", p,
+                       dropped[p] - dropped_before[p], held));
+    end
+
+    // Clusters routed to every tower: the other towers still lose nothing.
+    // Drops of the held tower's copies may set error bits, so events are
+    // checked as lossy and every other tower's copies are counted below.
+    plan.avoid_tower = -1;
+    plan.set_default_check(CHECK_LOSSY);
+    first = id;
+    held_tower_events(id);
+    for (int k = first; k < id; k++) begin
+      event_entry entry;
+      entry = plan.get(k);
+      for (int t = 0; t < NUM_TOWERS; t++) begin
+        if (t == held || !model.tower_enable[t])
+          continue;
+        for (int s = 0; s < NUM_PORTS; s++) begin
+          int lost;
+          lost = 0;
+          foreach (entry.sources[s].clusters[c])
+            if (entry.sources[s].clusters[c].mask[t] && !entry.sources[s].clusters[c].seen[t])
+              lost++;
+          if (!entry.included_towers[s][t] || lost > 0)
+            fail($sformatf("event %0d at tower %0d with tower %0d held: source %0d included %0d, %0d clusters lost",
+                           k & 'hFFF, t, held, s, entry.included_towers[s][t], lost));
+        end
+      end
+    end
+    read_source_counters(skipped, dropped);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      note($sformatf("source %0d: %0d clusters dropped with tower %0d held", p, dropped[p] - dropped_before[p], held));
+      if (skipped[p] != skipped_before[p])
+        fail($sformatf("SOURCE_SKIPPED[%0d] rose by %0d with tower %0d held", p, skipped[p] - skipped_before[p], held));
+    end
+    reg_expect(REG_TOWER_WORDS + 16'(held), words_before, $sformatf("TOWER_WORDS[%0d] while held", held));
+    plan.set_default_check(CHECK_STRICT);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
+  string tests[$];
+
+  // +test=a,b runs b after a, on the links that a leaves up
+  function automatic void split_tests(input string names, output string list[$]);
+    int start;
+    list.delete();
+    start = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        list.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  task automatic run_test(input string name, input bit chained);
+    if (chained && name != "tx_reset_towers") begin
+      fail($sformatf("test %s cannot follow another", name));
+      return;
+    end
+    case (name)
+      "workload":        test_workload();
+      "idle":            test_idle();
+      "skew":            test_skew();
+      "tower":           test_tower();
+      "review":          test_review();
+      "errors":          test_errors();
+      "registers":       test_registers();
+      "reset_link":      test_reset_link();
+      "reset_core":      test_reset_core();
+      "counters":        test_counters();
+      "decisions":       test_decisions();
+      "deskew_hold":     test_deskew_hold();
+      "reset_rows":      test_reset_rows();
+      "tx_reset_towers": test_tx_reset_towers(chained);
+      default:           fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -3163,7 +3860,12 @@ module cdf_top_tb;
       late_lane = 0;
     if (!$value$plusargs("ppm=%d", ppm))
       ppm = 0;
-    watchdog_ns = test_name == "registers" || test_name == "counters" || test_name == "decisions" ? 90000.0 : 40000.0;
+    if ($value$plusargs("error_limit=%d", error_limit))
+      note($sformatf("the first %0d errors are printed", error_limit));
+    split_tests(test_name, tests);
+    watchdog_ns = 0.0;
+    foreach (tests[i])
+      watchdog_ns += tests[i] == "registers" || tests[i] == "counters" || tests[i] == "decisions" ? 90000.0 : 40000.0;
 
     model = new();
     plan  = new(model);
@@ -3203,20 +3905,8 @@ module cdf_top_tb;
     #0.01;
     configured = 1;
 
-    case (test_name)
-      "workload":   test_workload();
-      "idle":       test_idle();
-      "skew":       test_skew();
-      "tower":      test_tower();
-      "review":     test_review();
-      "errors":     test_errors();
-      "registers":  test_registers();
-      "reset_link": test_reset_link();
-      "reset_core": test_reset_core();
-      "counters":   test_counters();
-      "decisions":  test_decisions();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[i])
+      run_test(tests[i], i > 0);
 
     finish_run();
   end
