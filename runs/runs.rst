@@ -133,6 +133,15 @@ Run    Level         Commit      Stage        WNS       TNS          Hold     Ov
 33     cdf_port      13a5dad     Detailed     n/a       n/a          n/a      0         8,170  3,827        port_clock_tree.rst
                                  route,
                                  stopped
+34     cdf_port      9a85f8b     Global       +22.9     0            +15.0    0         n/a    3,827        rtl_repairs.rst
+                                 route
+34t    cdf_top       53f647f     Clock tree   -0.6      -0.6         +1.1     n/a       n/a    n/a          rtl_repairs.rst
+34t    cdf_top       53f647f     Global       +4.8      0            +10.0    0         n/a    n/a          rtl_repairs.rst
+                                 route
+35     cdf_port      53f647f     Clock tree   +13.9     0            -107.7   n/a       n/a    3,631        rtl_repairs.rst
+35     cdf_port      53f647f     Global       +11.7     0            +10.7    0         n/a    3,813        rtl_repairs.rst
+                                 route
+35     cdf_port      53f647f     Final, GDS   +36.7     0            +1.2     0         0      3,813        rtl_repairs.rst
 =====  ============  ==========  ===========  ========  ===========  =======  ========  =====  ===========  ====================================
 
 Run 2 used the top RTL as it stood before its first commit (08b51df). From the
@@ -243,6 +252,16 @@ that was not kept (section 17.5). Run 32b's later rows are its detailed
 route, repair by swaps with hold read at both corners, final stage and
 GDS (section 17.8).
 
+Run 34 rebuilt the partition of run 33 from an empty build folder on the
+RTL of 9a85f8b and repeated its tree and global route figures exactly; it
+was stopped in its detailed route. Run 34t took the top RTL of 9a85f8b with
+the flow of 53f647f (clock latency from the partition's views, broadcast
+registers one buffer up their tree, RAM branch buffers) and run 34's early
+views to the global route. Run 35 is the partition of 53f647f, with the
+three RTL repairs and the new Gray datapath bound, from synthesis to its
+views; its hold at the final stage is the flow's figure at tx_clk, and the
+``signoff`` run on it read +9.3 ps.
+
 ``runs/signoff.csv`` holds the main figures of the partition's ``signoff``
-run of run 22b and of the top's whole run on run 32b. It is written by ``signoff run SIGNOFF.toml
+run of run 35 and of the top's whole run on run 32b. It is written by ``signoff run SIGNOFF.toml
 --record``, and the command's ``record`` check compares later runs with it.

@@ -1,0 +1,129 @@
+.. ============================================================================
+.. rtl_repairs.rst  Layout of the deskew, reset and transmit reset repairs
+.. ============================================================================
+
+===========================================
+Run record: layout of the three RTL repairs
+===========================================
+
+1. Repairs
+==========
+
+Three faults were repaired in one change of RTL, constraints and flow, so
+that each level is laid out once for all of them. The bench has a run for
+each that fails on the RTL of 9a85f8b and passes on the repaired RTL.
+
+=============================  ===============================  =======================  ================================
+Fault                          Repair                           Files                    Bench run
+=============================  ===============================  =======================  ================================
+Deskew never aligns while one  A waiting marker is discarded    ``cdf_deskew``,          ``deskew_hold``
+lane holds a marker and the    once its buffer holds            ``cdf_elastic_buffer``
+other one's buffer overflows   ``EB_DEPTH`` - 4 entries behind
+                               it, or after 8 x (``EB_DEPTH``
+                               - 4) core cycles
+A reset opens the clock gates  The reset term is taken out of   ``cdf_tx_fifo``,         ``reset_rows``
+of FIFO rows, buffer entries   every gate that clocks only      ``cdf_elastic_buffer``,
+and the head while the far     payload registers                ``cdf_tx_gather``,
+side still reads them                                           ``cdf_port_regs``
+A transmit reset of one port   Tower N discards its words at    ``cdf_sequencer``,       ``tx_reset_towers`` (in
+stops every tower through the  its egress while port N's        ``cdf_top``              ``+test=tower,tx_reset_towers``)
+descriptor credits             transmit reset is seen, ending
+                               after a trailer
+=============================  ===============================  =======================  ================================
+
+The partition's Gray datapath bound now names the 32 first stages of its
+four pointer synchronizers, where it named ``*_gray_q*`` sources and so
+missed the three read pointer bits that synthesis keeps under
+``read_binary_q``. On the placed database of run 34 the old form reached 29
+of the 32 first stages and the new one exactly 32.
+
+The flow changed in three places, all at the top:
+
+* The partition's views now carry its mean core_clk register arrival at
+  slow (``cdf_port_clock.txt``), which the top's tree reads in place of the
+  fixed 364 ps of run 22b.
+* The registers that capture ``bcast_data`` move one buffer up their clock
+  tree after the tree is balanced (``top_broadcast_leaf``).
+* Each RAM's inputs on a net that also feeds other loads get a buffer of
+  their own beside the RAM ahead of the global route's repair
+  (``top_ram_branches``), so that the RAMs' hold delay stays off the shared
+  register port trunks.
+
+2. Partition run 35
+===================
+
+Run 35 is the partition of 53f647f (repaired RTL, new Gray bound), built
+from an empty build folder with ``make port-views THREADS=8``. It took
+3 h 32 min from synthesis to views, of which the detailed route took
+2 h 48 min (18.8 CPU hours, peak 13.3 GB). Its violations fell
+8,423, 1,198, 900, 44, 10, 10 and 0 over seven passes. The same tree on the
+RTL of 9a85f8b (run 34, which repeated run 33's figures to the picosecond at
+the tree and the global route) had 8,170 after the first pass. Run 22b,
+whose tree had its balancing buffers ahead of the gates, routed in
+52 minutes. Why each pass of the new tree takes 20 to 50 minutes was not
+found.
+
+The flow's figures are listed in the following table (setup at slow, hold
+at fast, worst clock).
+
+==============  ==========  ==========  ===========  ==========================
+Stage           Setup (ps)  Hold (ps)   Area (um2)   Note
+==============  ==========  ==========  ===========  ==========================
+Placement       +38.6       n/a         n/a          ideal clocks
+Clock tree      +13.9       -107.7      3,630.7      hold at the scan links
+Global route    +11.7       +10.7       3,812.5      no overflow
+Final           +36.7       +1.2        3,812.5      hold at tx_clk
+==============  ==========  ==========  ===========  ==========================
+
+The routed views give a mean core_clk register arrival of 233.0 ps at slow
+(run 22b: 364.2 ps in its sign-off run; run 34 at global route: 258.1 ps).
+
+3. Top run 34t at global route
+==============================
+
+Run 34t tried the three flow changes on the top RTL of 9a85f8b, with the
+early views of partition run 34 (its global route, 258.1 ps of clock
+latency), from the floorplan to the global route at 4 threads (2 h 23 min).
+
+::
+
+    Partition clock latency: 258.1 ps
+    Broadcast registers: 13 of 13 moved one buffer up their tree
+    RAM branches: 244 shared RAM input nets given a buffer of their own at each RAM
+    Input hold: 11 endpoints below the margin, 15 delay cells
+    Setup swaps: setup 4.8 ps, none needed
+
+After the tree and its repair setup read -0.6 ps and hold +1.1 ps. At the
+global route, with no overflow, setup read +4.8 ps and hold +10.0 ps at
+the margin, where run 32b had read -38.5 ps of setup before its swaps. These
+views include the boundary transitions and derates of 3403e72, under which
+a hierarchical session on run 31c had read -84.8 ps. The run was not routed.
+
+4. Partition sign-off on run 35
+===============================
+
+A first ``signoff`` run on run 35, limited to the logic, layout, timing and
+deck checks, printed SIGNOFF FAIL with 18 checks passed and two failed:
+
+::
+
+    FAIL  crossings    9 of 10 items passed, 75 s
+            fail synchroniser/g_lane[*].u_buffer.read_binary_q: ... matches no crossing
+    FAIL  electrical   11 of 13 items passed, 120 s
+            fail slew/func/FF: 8 pins over; worst g_lane[0].u_buffer.head_data[44]$_DFF_P_/SE 0.3238 ns (at most 0.32)
+
+The elastic buffers now read their binary read pointer for the nearly-full
+level, so synthesis keeps a Gray register for every bit of it, and the
+crossing entry no longer starts at ``read_binary_q`` there. The transmit
+FIFO still merges its top bit. The entry was corrected (2957ad6).
+
+The eight SE pins lie on one scan enable net of lane 0's elastic buffer,
+which an RVT BUFx24 drives. The flow's extraction reads the same slews as
+the command's, 321.8 to 323.8 ps against Liberty's 320 ps at FF. The repair
+on the routed database now takes the driver of such a net to LVT, which
+moves no wire. On run 35 that left seven of the eight pins over, since the
+net's wire sets their slew, so the repair then moves the farther half of
+the net's loads (47 of 94 pins) to a new buffer of the same master
+(3a6724f). Its detailed route found 369 violations in its first pass and
+had reached half of that pass after 10 minutes when it was stopped to free
+the machine for the sign-off run. The SE pins stand in the pending file.
