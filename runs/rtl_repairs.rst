@@ -127,3 +127,41 @@ the net's loads (47 of 94 pins) to a new buffer of the same master
 (3a6724f). Its detailed route found 369 violations in its first pass and
 had reached half of that pass after 10 minutes when it was stopped to free
 the machine for the sign-off run. The SE pins stand in the pending file.
+
+The whole ``signoff run signoff/cdf_port.toml --record`` on run 35, with the
+corrected crossing entry and the slew pending rows, printed::
+
+    SIGNOFF OPEN cdf_port (not signed off): 25 passed; open: electrical
+
+Setup read +36.6 ps at SS and hold +9.3 ps at FF in both modes, IR drop
+0.17%, and the bench's twelve runs took 57 s. The mutants check passed with
+26 of 30 and 17 of 20. Its survivors have no better test yet, and one of
+them lies in the new nearly-full count:
+
+==========  ================================================================
+Mutant      Change
+==========  ================================================================
+2           ``cdf_tx_fifo.sv`` line 79, ``!reset_returned_n`` stuck at 1 in
+            ``write_clear``
+6           ``cdf_reset_sync.sv`` line 14, ``u_core_reset.meta_q`` stuck at 1
+13          ``cdf_elastic_buffer.sv`` line 234, bit 5 of ``CODES`` inverted in
+            ``read_used``, lane 1
+28          ``cdf_elastic_buffer.sv`` line 289, ``write_reset_seen`` inverted
+            in ``read_active``, lane 1
+90          ``cdf_reset_sync.sv`` line 14, lane 1 ``meta_q`` never reset
+97          ``cdf_port_regs.sv`` line 196, saturation test stuck at 1 in
+            counter 1
+107         ``cdf_elastic_buffer.sv`` line 218, ``read_hold_q[1]`` inverted,
+            lane 1
+==========  ================================================================
+
+5. Not done
+===========
+
+* The top on the repaired RTL, from its floorplan on run 35's views. A start
+  on those views was stopped at its placement when the partition's repair
+  stage was run again.
+* The partition's repair for slew to its end, its final stage, views and
+  sign-off run again.
+* The Gray bus check on final layouts of both levels.
+* Better tests for the seven mutant survivors above.

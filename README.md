@@ -10,167 +10,171 @@ events out on two 20.625 Gb/s lanes. The port partition `cdf_port` is
 hardened once and placed eight times under `cdf_top`, whose own logic holds
 the lookup, switch and merge datapath and its 16 SRAM macros.
 
-![Routed cdf_port, run 22b](runs/cdf_port_routed.png)
+![Routed cdf_port, run 35 (repaired RTL)](runs/cdf_port_routed.png)
 
 ![Routed cdf_top, run 32b (final database after the repair by threshold swaps)](runs/cdf_top_routed.png)
 
 ## Status
 
-The partition `cdf_port` is signed off: `signoff run
-signoff/cdf_port.toml` printed SIGNOFF PASS on run 22b, on the outline
-that follows from its routed area at 58% and 1:1.5 (66.258 x 99.360 um
-core), again with 27 checks when the partition was rebuilt from its RTL in
-an empty build folder on 9f58e63, and once more on that build on e3485ed.
-Its tree stage has since changed (run 33, `runs/port_clock_tree.rst`):
-each branch of the core clock is now balanced below its own gate, which at
-global route takes the mean core_clk arrival at slow from 396.5 to 288.8 ps
-and idle power from 44.6% to 38.9% of full load. Run 33 has not finished
-its detailed route (two attempts were stopped in the second pass), so it
-has no final database, views or sign-off run yet.
+Three RTL faults have been repaired in one change, which is being laid out
+once at each level (`runs/rtl_repairs.rst`). Deskew now discards a marker
+that waits longer than the supported skew needs, where it used to hold it
+until the other lane's buffer overflowed. No reset opens the clock gates of
+payload registers any more, so a reset no longer rewrites FIFO rows or
+buffer entries while the far side reads them. A tower discards its words
+while its port's transmit side is in reset, so a transmit reset of one
+port no longer stops every tower. Each repair has a bench run that fails on
+the RTL of 9a85f8b and passes now (`deskew_hold`, `reset_rows`,
+`tx_reset_towers`). The runs that used a transmit reset to hold the towers
+back now stop the transmit clocks, and `counters` overflows a lane by a
+skew beyond the buffer. The partition's Gray datapath bound and the
+project's Gray bus check now cover every pointer bit.
 
-The top `cdf_top` is not signed off. The whole sign-off run on top run 32b
-(run 31's placement, the tree stage of 1c54823 with each RAM clock pin on
-its own leaf buffer and wide gated leaves split, detailed route without
-violation, repair by threshold swaps with hold read at both corners, final
-stage, at 2a21df4) printed SIGNOFF FAIL with 26 checks passed. Against run 31c, hold at SS
-in both modes and clock pin slew at TT now pass (worst 47.2 ps against 60
-ps, 85.0 ps on run 31c). What is left: `size` (the specification's
-storage, pending row) and `slack`, hold at the broadcast inputs alone
-(-0.8 ps at FF in the functional mode, -10.5 ps at TT and -18.9 ps at FF
-in shift mode, pending rows now). The `clocks` check failed only on its two pending slew
-rows, under which nothing fails any more, and the slack check on rows
-for SS that nothing fails under and on two broadcast rows that did not
-yet exist; the pending file has been brought up to date after the run.
+The partition `cdf_port` is not signed off on the repaired RTL.
+Partition run 35 (53f647f, built from an empty build folder) is routed
+without violation. In its `signoff` run it reads setup +36.6 ps at SS and
+hold +9.3 ps at FF in both modes, a mean core_clk register arrival of
+251.7 ps at slow, 57.9% utilization and idle power at 38.5% of full load
+(0.952 of 2.473 mW, `scripts/power/power.py`). The whole `signoff run
+signoff/cdf_port.toml` on it printed SIGNOFF OPEN with 25 checks passed.
+The `electrical` check finds 8 SE pins 1.8 to 3.8 ps over the 320 ps slew
+limit at FF, on one scan enable net (pending rows). The repair on the
+routed database now swaps that net's driver and splits the net (3a6724f),
+but its detailed route had not finished when it was stopped. Run 22b,
+signed off on the RTL before the repairs, was the last partition to pass.
 
-The partition's timing views that the top has read so far are optimistic
-at its core clock inputs by 35 to 55 ps of setup, because
-`write_timing_model` takes every arc with no input transition and without
-the SDC's derates (`runs/top_route.rst`, section 17.7). Flat timing across
-the hierarchy, which reads both netlists and their extraction, therefore
-misses setup at the partitions' register ports (-47.3 ps at slow on run 32b) where the
-command's run passes. The views script now takes setup at 200 ps of input
-transition and raises every value to the derated paths (6306467 and
-3403e72). No top run has read such views yet: a hierarchical session on
-run 31c read setup -84.8 ps at slow with them.
+The top `cdf_top` has not been laid out on the repaired RTL. Its last
+routed run, 32b, on run 22b's partition, printed SIGNOFF FAIL with 26
+checks passed, open in `size` and in hold at the broadcast inputs (-0.8 ps
+in the functional mode at FF, -10.5 ps at TT and -18.9 ps at FF in shift).
+The views that it read were optimistic by 35 to 55 ps of setup at the
+partition's core clock inputs (`runs/top_route.rst`, section 17.7), and
+flat timing read setup -47.3 ps at slow there. Top run 34t took the top
+to the global route on views with boundary transitions and derates and
+with three new flow steps: the partition's clock latency from its views,
+the broadcast registers one buffer up their clock tree, and a buffer of
+its own for each RAM's inputs on a shared net. It read setup +4.8 ps and
+hold +10.0 ps with no overflow, and no broadcast register short of hold
+after its 15 delay cells. The top's next run starts from its floorplan on
+the views of partition run 35.
 
 The figures come from the runs and commits named in the table;
-`runs/runs.rst` lists every run, and `runs/top_route.rst` sections 14 to
-17 record top runs 29 to 32b. CI (`make ci`) passed on clean clones of
+`runs/runs.rst` lists every run, `runs/rtl_repairs.rst` records the
+repairs and runs 34 to 35, and `runs/top_route.rst` sections 14 to 17
+record top runs 29 to 32b. CI (`make ci`) passed on clean clones of
 df334a3, 739bffe, eb05aa0, eca8b4f, 408e59b, d351659, 1c54823, 5343cea and
-35a4eb2 with an empty HOME; the commits after 35a4eb2 change records,
-pending texts and this file.
+35a4eb2 with an empty HOME. On a clean clone of 456c036 (repaired RTL and
+bench) its flow and early sign-off steps passed, and its function steps
+had not finished when this file was written; the partition's whole
+sign-off run passed the same bench, coverage and mutant checks there.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Port throughput, least port | at least 515 words / 1,000 cycles | 517.58 | bench `workload`, 6065b6a |
+| Port throughput, least port | at least 515 words / 1,000 cycles | 517.58 | bench `workload`, run 35 sign-off |
 | Tower throughput, saturated | at least 990 words / 1,000 cycles | 1000.00 | bench `tower`, 6065b6a |
 | Lane skew absorbed | `EB_DEPTH` - 8 = 16 blocks | 16 blocks, both lanes, +/-100 ppm | bench `skew`, 6065b6a |
-| Bench | at most 12 runs, under 40 s together | 12 runs, 353,400 cycles; 29 to 51 s by machine load | `signoff --only bench`, 6065b6a |
-| Mutants | 85% of 30 and 70% of 20 at each level | partition 27/30 and 17/20 (90% and 85%), top 28/30 and 18/20 (default seed); top 26/30 and 17/20 with seed 3, before the skew runs were shortened | run 22b sign-off; CI on dedb53a; bench round of e5f0201 |
-| Coverage | 90% of lines and branches | partition 100% / 99.33% (run 22b sign-off); top 100% / 99.59% (cf87bbd) | `signoff`; in CI from 320af06 |
-| Elastic buffer pointers | one bit a step, wrap included, depth 16 to 24 | proved (abc pdr) | `make formal`, 4081cb8 |
-| `cdf_port` cells | about 22,000, limit 44,000 | 13,433 synthesized (12,555 without buffers and ties) | run 22b sign-off |
+| Bench | at most 12 runs, under 40 s together | 12 runs at each level, 57 s in the partition's sign-off run: **over** the 40 s aim | run 35 sign-off |
+| Mutants | 85% of 30 and 70% of 20 at each level | partition 26/30 and 17/20 (86.7% and 85%), survivors listed in `runs/rtl_repairs.rst`; top 28/30 and 18/20 before the repairs (default seed, CI on dedb53a) | run 35 sign-off |
+| Coverage | 90% of lines and branches | partition passed (run 35 sign-off); top 100% / 99.59% before the repairs (cf87bbd) | `signoff` |
+| Elastic buffer pointers | one bit a step, wrap included, depth 16 to 24 | proved (18 of 18 tasks) | `make formal`, 9a7af53 |
+| `cdf_port` cells | about 22,000, limit 44,000 | 13,434 synthesized (12,586 without buffers and ties) | run 35 sign-off |
 | `cdf_top` own cells | about 18,000, limit 54,000 synthesized | 74,168 without buffers and ties: **missed**, pending row | `signoff --only size`, top run 28's synthesis |
-| Partition timing, routed | met at every corner and mode | met: setup +15.0 ps (SS), hold +9.6 ps in func and +4.3 ps in shift (FF) | run 22b sign-off |
+| Partition timing, routed | met at every corner and mode | met: setup +36.6 ps (SS), hold +9.3 ps (FF) in both modes | run 35 sign-off |
 | Top timing after the tree | met | setup +0.2 ps, hold -29.7 ps (12 endpoints): **missed** | top runs 27 and 28 |
 | Top routed timing | met | hold -0.8 ps (1 endpoint, func, FF), -10.5 ps (3, shift, TT) and -18.9 ps (13, shift, FF), all at the broadcast inputs; setup met on views that read 35 to 55 ps optimistic at the partition inputs: **missed**; flat across the hierarchy setup -47.3 ps (slow), shift hold -117.6 ps (slow) | `signoff` and `make flat-timing`, top run 32b (repair by swaps) |
-| Top global route | no overflow, timing met | run 31c: no overflow, setup +5.3 ps, hold +9.9 ps; run 32b (new tree): no overflow, setup -38.5 ps, hold +9.9 ps, and +0.2 ps of setup after 12 threshold swaps in a query session (the stage makes them since 35a4eb2) | top runs 31c and 32b |
+| Top global route | no overflow, timing met | run 34t (views with boundary transitions and derates, repaired flow): no overflow, setup +4.8 ps, hold +10.0 ps; run 32b: no overflow, setup -38.5 ps, hold +9.9 ps | top runs 34t and 32b |
 | Top detailed route | no violation | 0 after 7 passes (3 h 6 min at 11 threads, peak 29.1 GB); run 31c: 0 after 7 passes | top runs 32b and 31c |
 | Top netlist against its RTL | proved equal | `equiv` and `rtl` passed on the final netlist (functional mode, `scan_en` at 0), `gatesim` passed | `signoff`, top runs 29a, 30a, 31c and 32b |
-| Partition utilization | 58%, 1:1.5 | 58.5% routed on the outline 66.258 x 99.360 um that the routed area of run 19 (3,818.6 um2) gives: **missed** by 0.5 point | `make floorplan-final`; runs 19 and 22b |
+| Partition utilization | 58%, 1:1.5 | 57.9% routed on the outline 66.258 x 99.360 um (run 22b: 58.5%); `make floorplan-final` not run on run 35 | run 35 sign-off |
 | Top channels | at most 12 um | 10.422 um (partitions on the 0.432 um grid) | top run 26's floorplan |
 | SLVT share | at most 32% | partition 0%, top 8.0% of its own cells, chip 2.9% (routed) | `make slvt-share`, top run 29a |
-| core_clk insertion and skew | 600 ps and 100 ps across the hierarchy | up to 752.2 ps and 104.1 ps at slow (flat, extracted; 749.1 ps and 110.5 ps on run 31c): **missed** (pending row); partition run 33 reaches its registers at a mean of 288.8 ps at global route (396.5 ps for run 22b there) | `make clock-tree`, top run 32b; partition run 33 |
+| core_clk insertion and skew | 600 ps and 100 ps across the hierarchy | up to 752.2 ps and 104.1 ps at slow on top run 32b over run 22b's partition (flat, extracted): **missed** (pending row); partition run 35 reaches its registers at a mean of 251.7 ps at slow (run 22b: 364.2 ps), against its 240 ps share | `make clock-tree`, top run 32b; run 35 sign-off |
 | Port registers near the mean | within 5% of the period | every partition port register within 41.6 ps at every corner (core_clk worst 17.8 ps) | run 22b sign-off |
 | Link clock insertion and skew | 350 ps and 80 ps | up to 350.3 ps and 35.9 ps at slow (flat, extracted): **missed** by 0.3 ps of insertion | `make clock-tree`, top run 32b |
-| Gray bus datapath and spread | 800 ps, 250 ps | 172.9 ps, 51.4 ps over all 48 buses (flat, extracted) | `make gray-bus`, top runs 31c and 32b |
-| Idle power over full load | at most 15% | routed partition 45.1% (1.216 of 2.698 mW, clock 0.700 mW in idle); partition run 33 38.9% on its global route database (0.935 of 2.407 mW, clock 0.406 mW); top not measured routed: **missed** | `scripts/power/power.py` on runs 19 and 33 |
-| Static IR drop | 1% partition, 2% top | partition 0.26% with ideal supplies at its M6 pins; top 1.54% (VDD) and 1.48% (VSS) at a merge RAM | run 22b sign-off; whole top sign-off run on run 32b |
-| DRC and LVS | clean | partition clean (LVS by the command's trace, as asap7 has no deck); top `drc` and `lvs` passed | run 22b sign-off; whole top sign-off runs on runs 31c and 32b |
-| No unknown after reset (four-state) | no unknown control output | none; the four sequencer bits that stayed unknown resolve to 0 over their cones | `make fourstate`, eb64b84 |
-| Scan chains shift | every chain | 4 partition chains and 44 top chains shift back with every functional input random each cycle | `make scan-shift` on top runs 30a, 31c and 32b and partition run 22b |
-| Electrical limits | Liberty's and the SDC's | partition met; top met | run 22b sign-off; top runs 30a, 31c and 32b |
+| Gray bus datapath and spread | 800 ps, 250 ps | not measured on the repaired RTL: the check now traces all 256 bits of the 48 buses (88de742) and has not run on a final layout; the old figure (172.9 ps, 51.4 ps on top run 32b) left out the top bit of 24 read pointers | `make gray-bus` |
+| Idle power over full load | at most 15% | routed partition 38.5% (0.952 of 2.473 mW, clock buffers 0.283 mW and scan flip-flops 0.248 mW in idle); run 22b 44.6%; top not measured routed: **missed** | `scripts/power/power.py` on run 35 |
+| Static IR drop | 1% partition, 2% top | partition 0.17%; top 1.54% (VDD) and 1.48% (VSS) at a merge RAM | run 35 sign-off; whole top sign-off run on run 32b |
+| DRC and LVS | clean | partition clean (LVS by the command's trace, as asap7 has no deck); top `drc` and `lvs` passed | run 35 sign-off; whole top sign-off runs on runs 31c and 32b |
+| No unknown after reset (four-state) | no unknown control output | none | `make fourstate` on the netlists of run 35 (53f647f) and of the top at 2022e60 |
+| Scan chains shift | every chain | 4 partition chains and 44 top chains shift back with every functional input random each cycle; not run on run 35 | `make scan-shift` on top runs 30a, 31c and 32b and partition run 22b |
+| Electrical limits | Liberty's and the SDC's | partition: 8 SE pins 1.8 to 3.8 ps over 320 ps of slew at FF, **missed** (pending rows); top met | run 35 sign-off; top runs 30a, 31c and 32b |
 | Clock pin slew | at most 60 ps at TT | top: 47.2 ps at worst over 22,684 clock pins (85.0 ps at 101 pins on run 31c) | whole top sign-off run on run 32b |
-| Sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS, 27 checks; top: SIGNOFF FAIL with 26 checks passed, open in size and slack (and clocks on two stale pending rows, since removed) | run 22b, rebuilt on 9f58e63; whole top run on run 32b |
+| Sign-off | SIGNOFF PASS at every level | partition: SIGNOFF OPEN, 25 checks passed, open in `electrical` (pending rows); top: not run on the repaired RTL (run 32b: SIGNOFF FAIL with 26 checks passed) | run 35 sign-off; whole top run on run 32b |
 
-Closed: the specification, interface and review table; the full RTL of both
-levels, now frozen; the bench of twelve runs with the protocol model
-findings M-1 to M-4, passing with mutants at both levels; the Murphi models;
-the pointer proof; constraints of both modes at both levels; synthesis,
-floorplan, scan and placement of both levels; the partition's clock tree,
-routing, GDS and views on the outline of the frozen RTL, signed off (run
-22b); the four-state reset run; the shift simulation through every chain
-at both levels with random functional inputs, which stands as the
-assertion behind the shift false paths into the synchronizer first stages,
-`head_data` and the register bridge's crossing registers; the top's
-floorplan with its partitions on the routing grid and a 150 um band, its
-tree, its global route without overflow and its detailed route without
-violation (runs 29, 30, 31c and 32b), its repair on the routed database
-by threshold swaps at both corners, which keeps every wire (runs 31c and
-32b), its tree stage with each RAM clock pin on its own leaf buffer and
-wide gated leaves split, which meets the clock pin slew (run 32b), its
-GDS (runs 29a, 30a, 31c and 32b) and views (run 29a); the top's electrical limits, parasitics, crossings, structure,
-equivalence and RTL comparison in the functional mode, gate-level
-simulation, routing, power grid, placement and power (`signoff`, run 29a);
-the top's LVS, static IR drop and macro views, and its `sdc`,
-`constrained`, `exceptions`, `drc` and `record` checks (the whole
-`signoff` runs on runs 30a, 31c and 32b); the top's sign-off configuration for scan, unread
-inputs and crossings; the project's own sign-off scripts, each seen to fail
-on a bad input (`make signoff-selftest`, `make fourstate-selftest`).
+Closed: the specification, interface and review table; the RTL of both
+levels with the three repairs of deskew, payload clock gates and the
+transmit reset; the bench of twelve runs per level with the protocol model
+findings M-1 to M-4 and a run for each repair; the Murphi models; the
+pointer proof; constraints of both modes at both levels, with the Gray
+datapath bound on every pointer bit; synthesis, floorplan, scan and
+placement of both levels; the partition's clock tree balanced below its
+gates, routing, GDS and views on the repaired RTL (run 35), and its
+`signoff` run there apart from the slew of one scan enable net; the
+four-state reset run on the repaired RTL; the shift simulation through
+every chain at both levels with random functional inputs (runs 22b and
+32b), which stands as the assertion behind the shift false paths into the
+synchronizer first stages, `head_data` and the register bridge's crossing
+registers; the top's floorplan with its partitions on the routing grid and
+a 150 um band, its tree, its global route without overflow and its
+detailed route without violation (runs 29, 30, 31c and 32b), its repair on
+the routed database by threshold swaps at both corners, which keeps every
+wire (runs 31c and 32b), its tree stage with each RAM clock pin on its own
+leaf buffer and wide gated leaves split, which meets the clock pin slew
+(run 32b), its GDS (runs 29a, 30a, 31c and 32b) and views (run 29a); the
+top's sign-off configuration for scan, unread inputs and crossings; the
+project's own sign-off scripts, each seen to fail on a bad input (`make
+signoff-selftest`, `make fourstate-selftest`).
 
 Open:
-- Partition views: the views that the top has read are optimistic by 35
-  to 55 ps of setup at the partition's core clock inputs (status above,
-  `runs/top_route.rst` section 17.7). The views script is fixed, and the
-  partition and the top have to be run again on its views.
-- Top timing (whole sign-off run on run 32b): hold misses at the broadcast
-  inputs alone, -0.8 ps at 1 endpoint (func, FF), -10.5 ps at 3 (shift,
-  TT) and -18.9 ps at 13 (shift, FF), pending rows. Their paths hold RVT
-  cells only, so the repair by threshold swaps has nothing left there. The
-  next run is to clock the broadcast registers from a leaf that reaches
-  them early (section 17.10).
-- Repair with new cells on the routed top: each router pass swept the whole
-  die (3,538 and 3,236 violations after the first two passes, about 50
-  minutes each at 11 threads, mostly M1 and M2 spacing), and a DRT-1231 in
-  the third pass restarted it; the cause of the whole-die violations was
-  not found. The top now repairs by threshold swaps alone, and its global
-  route keeps 15 ps of setup (a43941f; run 31c).
-- Flat timing across the hierarchy (run 32b): functional setup -47.3 ps
-  at slow, from the register bridge's `cfg_wdata` and `table_address`
-  into the register ports of partitions 0 and 1, which the views hide,
-  and shift hold -86.3 ps at FF and -117.6 ps at slow. The shift hold gap
-  to the command's run lies in the port budget's reference register,
-  which the flat check takes from every register of the chip, the
-  partitions' receive registers included (95.1 ps earlier at FF on run
-  31c, section 17.7).
-- Partition shift hold at FF is +4.3 ps at `cfg_wdata[5]`. Flat timing of
-  run 29a, with the partition's shift exceptions repeated for each copy
-  (`scripts/signoff/flat.tcl`), is in section 14.6.
+- The top on the repaired RTL: not laid out. Its next run starts from the
+  floorplan on the views of partition run 35, whose boundary transitions
+  and derates make them read 35 to 55 ps less setup at the partition's
+  core clock inputs than the views of run 22b. Top run 34t met setup and
+  hold at the global route on such views (partition run 34, global route),
+  and was not routed.
+- Partition slew: 8 SE pins over the 320 ps limit at FF by up to 3.8 ps on
+  run 35 (pending rows). The repair on the routed database that splits the
+  net (3a6724f) did not finish its detailed route.
+- The partition's detailed route took 2 h 48 min at 8 threads on run 35
+  (52 minutes on run 22b), 20 to 50 minutes a pass down to 10 violations,
+  with the tree balanced below its gates. The cause was not found.
+- Top timing on run 32b (whole sign-off run): hold at the broadcast inputs,
+  -0.8 ps at 1 endpoint (func, FF), -10.5 ps at 3 (shift, TT) and -18.9 ps
+  at 13 (shift, FF), pending rows. The broadcast registers now move one
+  buffer up their clock tree (run 34t: no broadcast register short of hold
+  at the global route).
+- Flat timing across the hierarchy (run 32b): functional setup -47.3 ps at
+  slow into the partitions' register ports, from views that hid it and
+  from hold delay of the lookup RAMs on the register port trunks, which
+  the RAM branch buffers now keep off them; shift hold -86.3 ps at FF and
+  -117.6 ps at slow, where the flat check takes its port budget reference
+  from every register of the chip, the partitions' receive registers
+  included (`runs/top_route.rst`, section 17.7).
+- Gray buses: the check now traces every bit and fails on a missing one,
+  but it has not run on a final layout of either level.
+- Clock trees: core_clk across the hierarchy up to 752.2 ps and 104.1 ps of
+  skew on run 32b against 600 and 100 ps, and the partition of run 35 at
+  251.7 ps against its 240 ps share (pending row).
+- Idle power: the routed partition of run 35 reads 38.5% of full load
+  against 15% (pending row).
+- Bench time: each level's twelve runs take about 53 to 55 s in a -O1
+  build, over the 40 s aim; `decisions` and `counters` take most of it.
+- After a transmit reset the link may carry the rest of a row that the
+  partition's gather began before the reset, ahead of the next tower
+  header (specification, section 3.7). The bench bounds it to three words.
 - The partition's scan chains are still stitched by location, and its tree
-  stage's hold repair still stops at its buffer limit (3,269 cells, most of
-  them on scan links). The top's relinking by clock leaf is not applied to
-  the signed-off partition.
-- Clock trees: the signed-off partition's core tree reaches its registers
-  at a mean of 364.2 ps (slow, run 22b) against its 240 ps share, and the
-  top puts its registers at up to 752.2 ps across the hierarchy with 104.1
-  ps of skew (slow, flat, extracted, run 32b) against 600 and 100 ps. The
-  partition's tree balanced below its gates (run 33) reads 288.8 ps at
-  global route and 38.9% idle power, and has not been routed and signed
-  off; the top's tree has to be balanced to it again.
-- Partition utilization: the final-database floorplan check reads 58.5%
-  against 58% (run 22b's routed area on the outline from run 19's).
-- `make signoff` has not run end to end. Top run 31 went from its
-  floorplan to a whole sign-off run, but through the global route twice
-  (runs 31 to 31c) and with its stages started one at a time.
+  stage's hold repair still stops at its buffer limit (run 35: -107.7 ps at
+  the scan links after the tree, met after the global route).
+- `make signoff` has not run end to end.
 - Top size: 74,168 cells against 54,000 (run 28), from the storage that the
   specification fixes (pending row).
-- The top's `equiv` and `rtl` passes are in the functional mode only (`scan_en` at 0).
-- The top's final database (run 30a) has 956 nets with one pin: 848 outputs
-  of gates on terms that the RTL keeps as mapping boundaries (`(* keep *)`)
-  and that nothing reads, 105 below 110 placement buffers that stitching
-  left without a load, and the three unread broadcast bits. The global
-  route now removes buffers that drive nothing (430 on run 31); the gates
-  on kept terms stay.
+- The top's `equiv` and `rtl` passes are in the functional mode only
+  (`scan_en` at 0).
+- The top's final database (run 30a) has 956 nets with one pin, mostly
+  outputs of gates on terms that the RTL keeps as mapping boundaries
+  (`(* keep *)`) and that nothing reads.
+- The scan chain table of the specification (section 12) gives the chains
+  of earlier placements; the repairs add 32 scan flip-flops to the top.
 - The bench does not reach counter bits above about 2^14, and power-only
   clock enables are not observable at the ports; these mutant survivors are
   listed with their reasons in `runs/bench_mutants.rst`.
