@@ -36,13 +36,15 @@ PORT_RTL   ?= $(addprefix rtl/,cdf_sync.sv cdf_reset_sync.sv cdf_clock_gate.sv c
 TOP_RTL    ?= $(RTL)
 PLACE_STOP ?= detail
 # The top reads the partition's views from its own build unless pointed elsewhere.
-# It is floorplanned, placed and given its clock tree on the views that the
-# partition gives from its global route (TOP_LAYOUT_VIEW_DIR), so that it
-# can start while the partition routes; its global route and all that
-# follows read the final views (PORT_VIEW_DIR). The abstract from the global
-# route lacks the partition's signal wires, which the top's router must see.
-PORT_VIEW_DIR       ?= $(FLOW_BUILD)/cdf_port/views
-TOP_LAYOUT_VIEW_DIR ?= $(FLOW_BUILD)/cdf_port/views_5_1_grt
+# It is floorplanned and placed on the views that the partition gives from
+# its global route (TOP_PLACE_VIEW_DIR), so that it can start while the
+# partition routes. Its clock tree and all that follows read the final views
+# (PORT_VIEW_DIR): the tree is balanced to the partition's register arrival,
+# which read 249.7 ps in the early views of partition run 36 and 233.0 ps in
+# the final views of run 35, and the early abstract lacks the partition's
+# signal wires, which the top's router must see.
+PORT_VIEW_DIR      ?= $(FLOW_BUILD)/cdf_port/views
+TOP_PLACE_VIEW_DIR ?= $(FLOW_BUILD)/cdf_port/views_5_1_grt
 
 COMMON_TCL := flow/common/libraries.tcl flow/common/scan.tcl
 
@@ -90,28 +92,25 @@ SOURCES_cdf_top_cts          := flow/common/scan.tcl
 SOURCES_cdf_top_global_route := flow/cdf_top/vt_swaps.tcl
 SOURCES_cdf_top_eco          := flow/cdf_top/global_route_hooks.tcl flow/cdf_top/vt_swaps.tcl flow/cdf_port/cts_hooks.tcl
 
-# $(call backend_stage,level,stage,previous stage,script,inputs,partition views)
+# $(call backend_stage,level,stage,previous stage,script,inputs)
 define backend_stage
 $(FLOW_BUILD)/$(1)/$(2).hash: $(FLOW_BUILD)/$(1)/$(3).odb FORCE
 	$$(call input_hash,$$< flow/common/$(4).tcl $(BACKEND_TCL) $(wildcard flow/$(1)/$(4)_hooks.tcl) $(SOURCES_$(1)_$(4)) flow/$(1)/backend.mk $(5),)
 $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).hash
 	mkdir -p $(FLOW_BUILD)/$(1)/reports
-	$$(call ORFS_BACKEND,$(1),$(6)) run RUN_SCRIPT=$(CURDIR)/flow/common/$(4).tcl RUN_LOG_NAME_STEM=$(2)
+	$$(call ORFS_BACKEND,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/$(4).tcl RUN_LOG_NAME_STEM=$(2)
 endef
 
-# $(call backend_rules,level,inputs,layout inputs,layout views,final inputs):
-# clock tree to GDS, with a timing repair on the routed database (eco.tcl)
-# before fill. The clock tree stage reads the layout inputs and the
-# partition's views in the folder given as layout views; the global route
-# and the stages after it read the final inputs and PORT_VIEW_DIR. The GDS
-# is the flow's KLayout merge of the final DEF, which final.tcl leaves in
-# the flow's results folder.
+# $(call backend_rules,level,inputs): clock tree to GDS, with a timing
+# repair on the routed database (eco.tcl) before fill. The GDS is the
+# flow's KLayout merge of the final DEF, which final.tcl leaves in the
+# flow's results folder.
 define backend_rules
-$(call backend_stage,$(1),4_cts,3_place,cts,$(2) $(3),$(4))
-$(call backend_stage,$(1),5_1_grt,4_cts,global_route,$(2) $(5))
-$(call backend_stage,$(1),5_2_route,5_1_grt,detail_route,$(2) $(5))
-$(call backend_stage,$(1),5_3_eco,5_2_route,eco,$(2) $(5))
-$(call backend_stage,$(1),6_final,5_3_eco,final,$(2) $(5))
+$(call backend_stage,$(1),4_cts,3_place,cts,$(2))
+$(call backend_stage,$(1),5_1_grt,4_cts,global_route,$(2))
+$(call backend_stage,$(1),5_2_route,5_1_grt,detail_route,$(2))
+$(call backend_stage,$(1),5_3_eco,5_2_route,eco,$(2))
+$(call backend_stage,$(1),6_final,5_3_eco,final,$(2))
 $(FLOW_BUILD)/$(1)/6_final.gds: $(FLOW_BUILD)/$(1)/6_final.odb
 	rm -f $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_*.gds
 	$$(call ORFS_BACKEND,$(1)) do-gds
@@ -195,26 +194,26 @@ $(TOP)/1_synth.hash: FORCE
 $(TOP)/1_synth.v: $(TOP)/1_synth.hash
 	$(call synthesize,cdf_top)
 
-$(TOP)/2_floorplan.hash: $(TOP)/1_synth.v $(TOP_LAYOUT_VIEW_DIR)/cdf_port.lef FORCE
-	$(call input_hash,$(TOP)/1_synth.v $(wildcard $(TOP_LAYOUT_VIEW_DIR)/*) flow/cdf_top/config.mk flow/cdf_top/floorplan.tcl flow/cdf_top/pins.tcl flow/cdf_top/pdn.tcl flow/cdf_top/ram_straps.tcl flow/cdf_top/clock_mux.tcl $(COMMON_TCL) $(TOP_SDC),)
+$(TOP)/2_floorplan.hash: $(TOP)/1_synth.v $(TOP_PLACE_VIEW_DIR)/cdf_port.lef FORCE
+	$(call input_hash,$(TOP)/1_synth.v $(wildcard $(TOP_PLACE_VIEW_DIR)/*) flow/cdf_top/config.mk flow/cdf_top/floorplan.tcl flow/cdf_top/pins.tcl flow/cdf_top/pdn.tcl flow/cdf_top/ram_straps.tcl flow/cdf_top/clock_mux.tcl $(COMMON_TCL) $(TOP_SDC),)
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.hash
-	$(call stage,cdf_top,flow/cdf_top/floorplan.tcl,2_floorplan,$(TOP_LAYOUT_VIEW_DIR))
+	$(call stage,cdf_top,flow/cdf_top/floorplan.tcl,2_floorplan,$(TOP_PLACE_VIEW_DIR))
 
 $(TOP)/3_place.hash: $(TOP)/2_floorplan.odb FORCE
 	$(call input_hash,$< flow/common/place.tcl flow/cdf_top/place_hooks.tcl flow/common/timing_report.tcl $(COMMON_TCL) $(TOP_SDC),$(PLACE_STOP))
 $(TOP)/3_place.odb: $(TOP)/3_place.hash
-	$(call stage,cdf_top,flow/common/place.tcl,3_place,$(TOP_LAYOUT_VIEW_DIR))
+	$(call stage,cdf_top,flow/common/place.tcl,3_place,$(TOP_PLACE_VIEW_DIR))
 
 # Setup repair on the placed top, as a measurement beside the flow
 top-place-repair: $(TOP)/3_place.odb
-	$(call stage,cdf_top,flow/cdf_top/place_repair.tcl,3_place_repair,$(TOP_LAYOUT_VIEW_DIR))
+	$(call stage,cdf_top,flow/cdf_top/place_repair.tcl,3_place_repair,$(TOP_PLACE_VIEW_DIR))
 
-# The partition's views come from TOP_LAYOUT_VIEW_DIR up to the clock tree
-# and from PORT_VIEW_DIR after it, and its GDS from beside the latter.
-# A snapshot of both, kept in the partition's folder layout, lets a new
-# partition run restart the top only when it is taken over.
-$(eval $(call backend_rules,cdf_top,$(TOP_SDC) flow/cdf_top/ram_straps.tcl,$(wildcard $(TOP_LAYOUT_VIEW_DIR)/*),$(TOP_LAYOUT_VIEW_DIR),$(wildcard $(PORT_VIEW_DIR)/*)))
-$(TOP)/5_1_grt.hash: $(PORT_VIEW_DIR)/cdf_port.lef
+# From the clock tree on, the partition's views come from PORT_VIEW_DIR and
+# its GDS from beside them. A snapshot of both, kept in the partition's
+# folder layout, lets a new partition run restart the top only when it is
+# taken over.
+$(eval $(call backend_rules,cdf_top,$(TOP_SDC) $(wildcard $(PORT_VIEW_DIR)/*) flow/cdf_top/ram_straps.tcl))
+$(TOP)/4_cts.hash: $(PORT_VIEW_DIR)/cdf_port.lef
 $(TOP)/6_final.gds: $(wildcard $(PORT_VIEW_DIR)/../6_final.gds)
 
 # Hand-off views of the top, one corner a session as for the partition

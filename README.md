@@ -190,7 +190,7 @@ The specification is `doc/spec.rst`, the ports and registers are in
 | `make ci` | The test command: the landing checks that `.ci/run` calls |
 | `make port-place top-place` | Synthesis, floorplan, scan and placement of both levels |
 | `make port-cts port-grt port-route port-final` | Clock tree, global and detailed route, fill and GDS of the partition |
-| `make top-cts top-grt top-route top-final` | The same for the top, placed and given its tree on the partition's views from its global route (`TOP_LAYOUT_VIEW_DIR`) and routed on its final views (`PORT_VIEW_DIR`) |
+| `make top-cts top-grt top-route top-final` | The same for the top, placed on the partition's views from its global route (`TOP_PLACE_VIEW_DIR`), given its tree and routed on the final views (`PORT_VIEW_DIR`) |
 | `make top-place-repair` | Setup repair trial on the placed top, reported beside the placement |
 | `make port-views` | LEF, Liberty for each corner, netlist, SPEF and SDC of the routed partition (`make port-views-early` the same from its global route, without SPEF and netlist) |
 | `make top-views`, `make views` | The same for the top, and both levels |
