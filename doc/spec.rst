@@ -825,19 +825,19 @@ chain ends on the first stage of a synchronizer. Lockup latches (``DLLx1``)
 stand where a chain crosses from one clock tree to another.
 
 The chains of each level are listed in the following table, as stitched in
-the placements of commit 6327866 (partition RTL of commit cba2e7e). Chains of
+the placements of partition run 36 and top run 36t (RTL of commit 8000798). Chains of
 SDFH flip-flops invert at each stage, so a chain returns its input inverted
 when its length is odd. The top's chain 43 takes the ``reg_clk`` registers.
 
 =========  ===========  ============  ==========================
 Level      Chain        Clock         Flip-flops
 =========  ===========  ============  ==========================
-cdf_port   0            core          1,697
+cdf_port   0            core          1,706
 cdf_port   1            lane 0        1,878
 cdf_port   2            lane 1        1,878
 cdf_port   3            transmit      170
-cdf_top    32 to 41     core          2,043 each
-cdf_top    42           core          2,041
+cdf_top    32 to 41     core          2,057 each
+cdf_top    42           core          2,047
 cdf_top    43           register      91
 =========  ===========  ============  ==========================
 
