@@ -135,12 +135,13 @@ proc eco_edits {} {
 # ------------------------------------------------------------------------------
 # In the sign-off run on run 35, eight SE pins of lane 0's elastic buffer
 # read 321.8 to 323.8 ps at FF against Liberty's 320 ps, on a scan enable
-# net of 75 pins that one RVT BUFx24 drives. The driver of each net with a
-# pin over its limit first takes the LVT flavor of its master, which keeps
-# every wire. That left seven of the eight pins over, since the net's own
-# wire sets their slew, so each net still over its limit then has the half
-# of its loads farther from its driver moved to a new buffer of the same
-# master, placed among them.
+# net of 94 loads that one RVT BUFx24 drives. The driver of each net with a
+# pin over its limit takes the LVT flavor of its master, which keeps every
+# wire. On run 36 that left seven pins over, by up to 1.9 ps, since the
+# net's own wire sets their slew. Splitting the net here, with a new buffer
+# among the farther half of its loads, did not route: the router stopped on
+# a neighbouring SE pin without access (DRT-1231) and its violations rose
+# from 369 to 2,613 over three attempts.
 proc eco_slew_violators {} {
     set report $::env(STAGE_DIR)/reports/5_3_eco_slew.txt
     report_check_types -max_slew -violators > $report
@@ -181,31 +182,3 @@ proc eco_swaps {} {
     utl::report "ECO: [llength $::eco_slew_pins] pins over their slew limit after the swaps"
 }
 
-proc eco_after_repair {} {
-    if {![info exists ::eco_slew_pins] || ![llength $::eco_slew_pins]} return
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set split 0
-    foreach net [eco_slew_nets $::eco_slew_pins] {
-        set driver [eco_net_driver $net]
-        lassign [[sta::sta_to_db_inst $driver] getLocation] driver_x driver_y
-        set loads [list]
-        foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
-            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-            lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
-        }
-        set far [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
-        if {![llength $far]} { error "eco: slew net $net has too few loads to split" }
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach load $far {
-            set sum_x [expr {$sum_x + [lindex $load 1]}]
-            set sum_y [expr {$sum_y + [lindex $load 2]}]
-        }
-        set location [list [expr {$sum_x / [llength $far] / $dbu}] [expr {$sum_y / [llength $far] / $dbu}]]
-        insert_buffer -buffer_cell [get_property $driver ref_name] -load_pins [lmap load $far {lindex $load 3}] \
-            -buffer_name eco_slew -net_name eco_slew -location $location
-        utl::report "ECO: $net split, [llength $far] of [llength $loads] loads on a new buffer"
-        incr split
-    }
-    utl::report "ECO: $split nets split for slew"
-}
