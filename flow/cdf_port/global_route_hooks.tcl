@@ -1,5 +1,5 @@
 # ==============================================================================
-# global_route_hooks.tcl  Hold delay at the configuration capture registers
+# global_route_hooks.tcl  Configuration hold and scan enable fanout
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
@@ -54,4 +54,49 @@ proc global_route_after_repair {} {
         }
     }
     utl::report "Configuration hold: $inserted delay cells"
+}
+
+# ------------------------------------------------------------------------------
+# Scan enable fanout
+# ------------------------------------------------------------------------------
+# The global route reads the scan enable nets of the elastic buffer entries
+# far below their extracted slew. On run 36, net432 (94 SE loads behind one
+# RVT BUFx24) read 196 ps here and 323.8 ps at FF once routed and
+# extracted, against Liberty's 320 ps, while nets of 71 and 85 such loads
+# stayed under it. Each net that drives only SE pins, more than 64 of them,
+# has the half of its loads farther from its driver moved to a new buffer
+# of the same master at their centre. Scan enable has no functional timing
+# and 3 ns of budget in shift.
+set ::scan_enable_fanout 64
+
+proc global_route_before {} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set split 0
+    foreach net [get_nets *] {
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {[llength $loads] <= $::scan_enable_fanout} continue
+        if {[llength [lsearch -all -inline -not [lmap pin $loads {get_property $pin lib_pin_name}] SE]]} continue
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set cell [get_cells -of_objects $driver]
+        lassign [[sta::sta_to_db_inst $cell] getLocation] driver_x driver_y
+        set placed [list]
+        foreach pin $loads {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            lappend placed [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
+        }
+        set far [lrange [lsort -real -decreasing -index 0 $placed] 0 [expr {[llength $placed] / 2 - 1}]]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $far {
+            set sum_x [expr {$sum_x + [lindex $load 1]}]
+            set sum_y [expr {$sum_y + [lindex $load 2]}]
+        }
+        set location [list [expr {$sum_x / [llength $far] / $dbu}] [expr {$sum_y / [llength $far] / $dbu}]]
+        insert_buffer -buffer_cell [get_property $cell ref_name] -load_pins [lmap load $far {lindex $load 3}] \
+            -buffer_name scan_enable_split -net_name scan_enable_split -location $location
+        utl::report "Scan enable: [get_full_name $net] split, [llength $far] of [llength $loads] SE loads on a new buffer"
+        incr split
+    }
+    utl::report "Scan enable: $split nets split"
 }
