@@ -425,7 +425,8 @@ package cdf_tb_pkg;
     INJECT_MARKER_LANE,
     INJECT_MARKER_PATTERN,
     INJECT_MARKER_AS_DATA,
-    INJECT_MARKER_SEQUENCE
+    INJECT_MARKER_SEQUENCE,
+    INJECT_SYNC_AT_PAIR
   } inject_t;
 
   typedef struct {
@@ -682,6 +683,14 @@ package cdf_tb_pkg;
           INJECT_MARKER_SEQUENCE:
             if (is_marker) begin
               payload[job.lane][23:16] = payload[job.lane][23:16] + 8'(job.detail);
+              applied = 1;
+            end
+          INJECT_SYNC_AT_PAIR:
+            if (pair_count >= longint'(job.detail)) begin
+              sync[job.lane] = 2'b00;
+              injected_header_errors[job.lane]++;
+              if (is_data)
+                plan.row_lost(port, row);
               applied = 1;
             end
           default: ;

@@ -1988,6 +1988,10 @@ module cdf_top_tb;
     plan.close_lossy(port, first_header);
   endtask
 
+  // A lane released on a marker serves the block pair before rx_first_pair
+  // in its first cycle, so this pair holds its 64th block
+  localparam int LOCK_HEADER_PAIR = 62;
+
   task automatic tx_reset_at(input int port, input int offset);
     pulse_tx_reset(port, 1'b1, real'(offset) * core_period_ns / 2.0, TX_RESET_NS);
   endtask
@@ -2032,13 +2036,16 @@ module cdf_top_tb;
       plan.close_timeout_window($realtime);
     end
 
-    // One lane of every port reset on quiet links. The next event is held
-    // back to the block after the first marker written behind the new block
-    // lock, and must arrive whole.
+    // One lane of every port reset on quiet links. The block that would be
+    // the 64th valid header carries a bad one, so block lock restarts there
+    // and no header error may be counted. The next event is held back to the
+    // block after the first marker written behind the new block lock, and
+    // must arrive whole.
     stop_paced(4000);
     begin
       event_entry entry;
       int         resetting;
+      longint     unlocked_pair[NUM_PORTS];
       entry = paced_event(paced_next);
       resetting = NUM_PORTS;
       for (int p = 0; p < NUM_PORTS; p++)
@@ -2051,7 +2058,9 @@ module cdf_top_tb;
             #(real'($urandom_range(6400)) / 1000.0);
             rx_pulse(lane, PULSE_ON_MARKER, 1'b0, 0.0, RX_RESET_NS);
             first_pair = rx_first_pair[lane];
-            sources[port].hold(entry.items[port], first_pair + 65);
+            unlocked_pair[port] = first_pair + LOCK_HEADER_PAIR;
+            sources[port].inject(INJECT_SYNC_AT_PAIR, lane % 2, 1, int'(unlocked_pair[port]));
+            sources[port].hold(entry.items[port], first_pair + 65 + 64);
             resetting--;
           end
         join_none
@@ -2062,7 +2071,16 @@ module cdf_top_tb;
           wait_core(4);
       plan.announce(entry.event_id);
       paced_next++;
-      wait_drain(entry.event_id, 3000);
+      fork
+        wait_drain(entry.event_id, 3000);
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          if (sources[p].injected_pair != unlocked_pair[p])
+            fail($sformatf("bench: bad header of port %0d sent in block pair %0d, not %0d", p,
+                           sources[p].injected_pair, unlocked_pair[p]));
+          reg_expect(port_register(p, RX0_HEADER_ERRORS + 1 - p % 2), 32'd0,
+                     $sformatf("RX%0d_HEADER_ERRORS of port %0d, bad header before block lock", 1 - p % 2, p));
+        end
+      join
       wait_aligned(8'hFF, 4000);
     end
 
