@@ -2164,6 +2164,7 @@ module cdf_top_tb;
       reg_expect(port_register(p, LANE_STATUS), 32'h1F, $sformatf("LANE_STATUS of port %0d", p));
     report_lost();
     core_reset_full_fifos();
+    core_reset_before_marker();
   endtask
 
   // Core reset with every transmit FIFO backed up. Events of two clusters
@@ -2207,6 +2208,71 @@ module cdf_top_tb;
       if (receivers[p].data_pairs != data_pairs[p])
         fail($sformatf("port %0d sent %0d data blocks more than %0d transmit cycles into a core reset", p,
                        receivers[p].data_pairs - data_pairs[p], TX_CORE_RESET_CYCLES));
+  endtask
+
+  // Core reset on quiet links, released so that a marker pair of port 0
+  // arrives one block too early to be written. The core side leaves reset
+  // on the second core edge after the pin, and each lane sees that through
+  // two stages and holds two cycles more, so the first block written is
+  // sampled on the fifth lane edge after that core edge. A lane edge of the
+  // leading lane (whose edges come first) is placed between the first and
+  // the second core edge, and the marker on the fourth lane edge after it.
+  // Port 0 must align on the next pair, and drop the row of clusters with
+  // no event that follows the first, which would count as framing errors.
+  localparam real RELEASE_MARGIN_NS = 0.1;
+
+  task automatic core_reset_before_marker();
+    int           lead;
+    longint       marker;
+    bit           placed;
+    logic [31:0]  status;
+    stream_item_t row[$];
+    wait_ports_idle();
+    lead = rx_phase_ns[1] < rx_phase_ns[0] ? 1 : 0;
+    core_rst_n = 1'b0;
+    core_reset_effects();
+    #(CORE_RESET_NS);
+
+    placed = 0;
+    marker = -1;
+    while (!placed) begin
+      real lane_edge;
+      real next_core;
+      int  queued;
+      @(posedge rx_clk[lead]);
+      lane_edge = $realtime + real'(rx_period_fs[lead]) / 1.0e6;
+      #0.05;
+      if (!sources[0].marker_ahead(lead, 4))
+        continue;
+      queued = sources[0].lane_queue[lead].size();
+      marker = queued >= 4 ? sources[0].lane_pair[lead][3] : sources[0].pair_count + 4 - queued;
+      forever begin
+        @(posedge core_clk);
+        next_core = $realtime + core_period_ns;
+        if (next_core >= lane_edge - RELEASE_MARGIN_NS)
+          break;
+        if (next_core > lane_edge - core_period_ns + RELEASE_MARGIN_NS) begin
+          #(core_period_ns / 4.0);
+          core_rst_n = 1'b1;
+          placed = 1;
+          break;
+        end
+      end
+    end
+
+    for (int i = 0; i < 4; i++)
+      row.push_back('{ITEM_WORD, 12'hFFF, cluster_word(10'(i), 1'b0, 19'h5A5A5)});
+    sources[0].hold(row, marker + 1);
+    while (sources[0].pair_count < marker + sources[0].am_interval + 8)
+      wait_core(8);
+    wait_core(60);
+    // The row never reaches the ingress, so SOURCE_WORDS does not count it
+    sources[0].words_sent -= 4;
+    reg_expect(port_register(0, FRAMING_ERRORS), 32'd0,
+               "FRAMING_ERRORS of port 0 after a marker one block before the buffers take blocks again");
+    reg_read(port_register(0, LANE_STATUS), status);
+    if (!status[4])
+      fail($sformatf("port 0 not aligned on the marker pair after a core reset (LANE_STATUS %h)", status));
   endtask
 
   task automatic report_lost();
