@@ -1170,7 +1170,10 @@ module cdf_top_tb;
     start_pull(PROFILE_WORKLOAD, first_event);
     wait_core(2800);
     stop_pull(last);
-    wait_drain(last, 4000);
+    fork
+      wait_drain(last, 4000);
+      marker_at_wrap();
+    join
 
     for (int p = 0; p < NUM_PORTS; p++) begin
       reg_expect(port_register(p, RX0_OVERFLOWS), 32'd0, $sformatf("RX0_OVERFLOWS of port %0d", p));
@@ -1180,6 +1183,51 @@ module cdf_top_tb;
     check_source_counters(8'hFF, 1, 1);
     if (board.lossy_events != 0)
       fail("skew events checked as lossy");
+  endtask
+
+  // On quiet links the early lane's marker waits for its partner with
+  // WRAP_ROWS entries behind it, across the wrap of the buffer pointers.
+  // Every data block and marker since block lock at bring-up took one of
+  // the 2 x EB_DEPTH pointer codes, so rows of fill words ahead of the
+  // marker place it at code WRAP_MARKER_CODE from the start of the range.
+  // The buffer is not nearly full and the wait is within its limit, so the
+  // port must stay aligned.
+  localparam int WRAP_MARKER_CODE = 41;
+  localparam int WRAP_ROWS        = 12;
+
+  task automatic marker_at_wrap();
+    int pending;
+    pending = NUM_PORTS;
+    for (int p = 0; p < NUM_PORTS; p++)
+      fork
+        automatic int port = p;
+        begin
+          longint       written;
+          longint       marker;
+          int           ahead;
+          stream_item_t rows[$];
+          while (!sources[port].stream_empty() || sources[port].held.size() > 0)
+            wait_core(8);
+          forever begin
+            written = sources[port].data_pairs + sources[port].marker_pairs;
+            ahead = int'((WRAP_MARKER_CODE - 1 - written) % (2 * EB_DEPTH));
+            if (ahead < 0)
+              ahead += 2 * EB_DEPTH;
+            if (sources[port].marker_countdown > ahead + 2)
+              break;
+            wait_core(8);
+          end
+          marker = sources[port].pair_count + sources[port].marker_countdown + 1;
+          fill_rows(ahead + WRAP_ROWS, rows);
+          sources[port].hold(rows, marker - ahead);
+          while (sources[port].pair_count < marker + skew_blocks + WRAP_ROWS + 8)
+            wait_core(8);
+          pending--;
+        end
+      join_none
+    while (pending > 0)
+      wait_core(16);
+    wait_core(60);
   endtask
 
   // ==========================================================================
