@@ -103,3 +103,124 @@ No.    Mutant                                                        Status
 104    ``g_tower[2].u_merge_buffer.write_valid`` stuck at 1 in the   Power only
        merge buffer's clock enable
 =====  ============================================================  ===============================
+
+4. Survivors of the partition's default seed
+============================================
+
+``signoff run signoff/cdf_port.toml --only mutants -j 2`` on ca1dff7 caught
+26 of 30 mutants and 17 of 20 in control logic. The mutated partition
+stands for all eight ports of the top bench. Each of the seven survivors was
+traced at the ports. Three change what a port shows and now have a check in
+an existing run (commits 2080ea9, 4978194 and cf33353). The same check on
+cf33353 caught 28 of 30 and 18 of 20.
+
+The survivors that a check now catches are listed in the following table.
+
+=====  ==============================================  ===============================================
+No.    Mutant                                          Check that catches it
+=====  ==============================================  ===============================================
+6      ``u_core_reset.meta_q`` stuck at 1: the core    ``reset_link``: a core reset released so that
+       side leaves reset one edge early, so the        port 0's marker pair arrives one lane edge
+       elastic buffers take blocks one lane cycle      before the buffers may take blocks, with four
+       early                                           clusters of no event behind it.
+                                                       ``FRAMING_ERRORS`` must stay 0
+13     Bit 5 of ``CODES`` inverted in ``read_used``,   ``skew``: the early lane's marker waits with
+       lane 1: 16 is added across the pointer wrap     12 entries behind it across the pointer wrap.
+       instead of 48, so a marker with one entry       ``DESKEW_ERRORS`` must stay 0
+       behind it reads as nearly full
+90     Lane 1 ``meta_q`` never reset: the lane         ``reset_link``: a bad sync header on the 64th
+       serves blocks from the second cycle after its   block after a lane's release.
+       reset pin rises                                 ``RXL_HEADER_ERRORS`` must stay 0
+=====  ==============================================  ===============================================
+
+The core reset check places the release from the bench's clocks. The core
+side leaves reset on the second core edge after the pin, and the lane side
+sees that through two stages and holds two cycles more, so the first block
+written is the one sampled on the fifth lane edge after that core edge. The
+release puts an edge of port 0's leading lane (the one whose edges come
+first) between the first and the second core edge, with 0.1 ns to each,
+and the marker on the fourth lane edge after it. The marker is then not
+written, and the port aligns on the next pair. The pointer wrap check counts
+the data blocks and markers that each port has sent since block lock at
+bring-up, one pointer code each, and sends rows of fill words ahead of a
+marker so that the marker takes code 41 of 48.
+
+The survivors that no port shows, or not within a bench of this length,
+are listed in the following table with the reason.
+
+=====  ==============================================  ===============================================
+No.    Mutant                                          Reason
+=====  ==============================================  ===============================================
+2      ``!reset_returned_n`` stuck at 1 in the         Equal in a zero-delay simulation: the transmit
+       transmit FIFO's ``write_clear``: the write      side sees the core reset no later than the
+       pointer is cleared in the first cycle of a      cleared pointer
+       core reset
+28     ``write_reset_seen`` inverted in                Equal at the ports: stale entries read after
+       ``read_active``, lane 1: the receive branch's   the release are discarded while the lane has
+       clock gate may stay shut through a lane reset   no block lock
+107    ``read_hold_q[1]`` inverted, lane 1: the read   Equal at the ports: no entry can arrive while
+       hold runs 2, 3, 0 after a core reset and is     either hold differs
+       skipped after a lane reset
+97     Saturation test of counter 1                    65,535 header errors on lane 1 take about
+       (``RX1_HEADER_ERRORS``) stuck at 1: the         280,000 blocks (1.8 ms), 60 times the whole
+       counter wraps at 0xFFFF                         bench. No write presets a counter
+=====  ==============================================  ===============================================
+
+Number 2. ``write_clear`` (``cdf_tx_fifo.sv`` line 79) and the transmit
+side's ``u_core_reset_sync`` (lines 173 to 177) both take the partition's
+synchronized core reset, which falls with the pin. The clear acts on a core
+edge after that fall, and the cleared ``write_gray_q`` reaches the
+transmit side through its own two stages (lines 179 to 185), so
+``core_reset_seen`` rises on the same transmit edge as the cleared pointer
+or earlier. From that edge ``read_hold`` (line 196) keeps ``read_valid`` at
+0 and ``read_clear`` (line 195) clears the read pointer, so no stale row
+leaves. Only a reset synchronizer that resolves one cycle later than the
+pointer's shows the early clear. A transmit clock stopped through a core
+reset would show it too, which the reset lengths of the specification
+(section 2.2) do not allow.
+
+Number 28. ``read_active`` (``cdf_elastic_buffer.sv`` line 289) only opens
+the receive branch's gate (``cdf_port.sv`` line 161). Outside a lane reset
+the mutant keeps the gate open, which costs only power. In a lane 1 reset
+the gate opens only on other work, so on quiet links with the port not
+aligned the read side can miss its clear (lines 237 to 247) and keep its
+old pointer, select and ``read_hold_q`` of 0. After the release it reads up
+to 47 stale entries, but lane 1 has no block lock for the 64 blocks of its
+relock, so deskew discards each of them (``cdf_deskew.sv`` line 61), and the
+write side takes nothing meanwhile. The read pointer stops at the write
+side's first code, and the one-hot select at entry 0, because 2 x
+``EB_DEPTH`` is a multiple of ``EB_DEPTH``. A scratch run on the RTL that
+reset lane 1 three times in that state reached the stale read-out and gave
+port 0's ingress words in the same cycles and every port's counters as the
+unmutated RTL.
+
+Number 107. ``read_hold_q`` (lines 218 to 226) feeds only ``read_hold``,
+``nearly_full`` and ``read_active``. After a lane reset both pointers stand
+at the first code, and the lane writes nothing until it has block lock 64
+blocks later. After a core reset the write side sees the reset through two
+stages and holds two cycles more, at least three receive cycles or about
+23 core cycles, against the mutant's two extra cycles of hold. Scratch runs
+of ``reset_link``, ``reset_core`` and ``reset_rows`` with the mutant on the
+RTL printed the same logs as without it, and so did number 2.
+
+Number 97. A lane counts at most 15 header errors in a 64-block window
+without losing lock, and after a loss it needs 64 valid blocks to count
+again. A core reset or any write clears the counter, and nothing presets
+it.
+
+The three new checks made the bench's runs 0.8% longer in core cycles
+(350,632 to 353,531 over the twelve runs). ``reset_link`` gained 2,417
+cycles and each skew run about 240. The runs took 45 s in the bench check
+on cf33353, against 39 s for the old bench in a CI run on 8000798, whose
+bench and RTL are those of ca1dff7. The machine was busy with layout runs
+in both, so the cycle counts are the better measure.
+
+A weakness of ``reset_link`` was found on the way and is not fixed. With
+seeds other than the default, the run can fail in its transmit segments.
+The old bench failed at seed 11 of the seeds 2 to 18 that were tried,
+where every tower closed one event by the timeout and flagged source 6 in
+the next, and the new one at seeds 4 and 7 of 2 to 29 in the same way. At
+seed 8 the new one saw tower 2's link carry a tower header inside an
+event. The shift in
+timing from the longer quiet segment moves which seeds fail. The default
+seed passes on both benches.

@@ -73,8 +73,8 @@ sign-off run passed the same bench, coverage and mutant checks there.
 | Port throughput, least port | at least 515 words / 1,000 cycles | 517.58 | bench `workload`, run 35 sign-off |
 | Tower throughput, saturated | at least 990 words / 1,000 cycles | 1000.00 | bench `tower`, 6065b6a |
 | Lane skew absorbed | `EB_DEPTH` - 8 = 16 blocks | 16 blocks, both lanes, +/-100 ppm | bench `skew`, 6065b6a |
-| Bench | at most 12 runs, under 40 s together | 12 runs at each level, 57 s in the partition's sign-off run: **over** the 40 s aim | run 35 sign-off |
-| Mutants | 85% of 30 and 70% of 20 at each level | partition 26/30 and 17/20 (86.7% and 85%), survivors listed in `runs/rtl_repairs.rst`; top 28/30 and 18/20 before the repairs (default seed, CI on dedb53a) | run 35 sign-off |
+| Bench | at most 12 runs, under 40 s together | 12 runs at each level, 45 s in the partition's bench check (57 s in run 35's sign-off run): **over** the 40 s aim | `signoff --only bench`, cf33353 |
+| Mutants | 85% of 30 and 70% of 20 at each level | partition 28/30 and 18/20 (93.3% and 90%), survivors answered in `runs/bench_mutants.rst` (run 35 sign-off: 26/30 and 17/20); top 28/30 and 18/20 before the repairs (default seed, CI on dedb53a) | `signoff --only mutants`, cf33353 |
 | Coverage | 90% of lines and branches | partition passed (run 35 sign-off); top 100% / 99.59% before the repairs (cf87bbd) | `signoff` |
 | Elastic buffer pointers | one bit a step, wrap included, depth 16 to 24 | proved (18 of 18 tasks) | `make formal`, 9a7af53 |
 | `cdf_port` cells | about 22,000, limit 44,000 | 13,434 synthesized (12,586 without buffers and ties) | run 35 sign-off |
@@ -177,7 +177,12 @@ Open:
   of earlier placements; the repairs add 32 scan flip-flops to the top.
 - The bench does not reach counter bits above about 2^14, and power-only
   clock enables are not observable at the ports; these mutant survivors are
-  listed with their reasons in `runs/bench_mutants.rst`.
+  listed with their reasons in `runs/bench_mutants.rst`. So are the
+  partition's four survivors: a counter's saturation, and three changes that
+  no port shows in a zero-delay simulation.
+- With seeds other than the default, `reset_link` can fail in its transmit
+  segments, on the bench before and after the partition's new checks
+  (`runs/bench_mutants.rst`, section 4).
 
 ## Using the repository
 
