@@ -1170,7 +1170,10 @@ module cdf_top_tb;
     start_pull(PROFILE_WORKLOAD, first_event);
     wait_core(2800);
     stop_pull(last);
-    wait_drain(last, 4000);
+    fork
+      wait_drain(last, 4000);
+      marker_at_wrap();
+    join
 
     for (int p = 0; p < NUM_PORTS; p++) begin
       reg_expect(port_register(p, RX0_OVERFLOWS), 32'd0, $sformatf("RX0_OVERFLOWS of port %0d", p));
@@ -1180,6 +1183,51 @@ module cdf_top_tb;
     check_source_counters(8'hFF, 1, 1);
     if (board.lossy_events != 0)
       fail("skew events checked as lossy");
+  endtask
+
+  // On quiet links the early lane's marker waits for its partner with
+  // WRAP_ROWS entries behind it, across the wrap of the buffer pointers.
+  // Every data block and marker since block lock at bring-up took one of
+  // the 2 x EB_DEPTH pointer codes, so rows of fill words ahead of the
+  // marker place it at code WRAP_MARKER_CODE from the start of the range.
+  // The buffer is not nearly full and the wait is within its limit, so the
+  // port must stay aligned.
+  localparam int WRAP_MARKER_CODE = 41;
+  localparam int WRAP_ROWS        = 12;
+
+  task automatic marker_at_wrap();
+    int pending;
+    pending = NUM_PORTS;
+    for (int p = 0; p < NUM_PORTS; p++)
+      fork
+        automatic int port = p;
+        begin
+          longint       written;
+          longint       marker;
+          int           ahead;
+          stream_item_t rows[$];
+          while (!sources[port].stream_empty() || sources[port].held.size() > 0)
+            wait_core(8);
+          forever begin
+            written = sources[port].data_pairs + sources[port].marker_pairs;
+            ahead = int'((WRAP_MARKER_CODE - 1 - written) % (2 * EB_DEPTH));
+            if (ahead < 0)
+              ahead += 2 * EB_DEPTH;
+            if (sources[port].marker_countdown > ahead + 2)
+              break;
+            wait_core(8);
+          end
+          marker = sources[port].pair_count + sources[port].marker_countdown + 1;
+          fill_rows(ahead + WRAP_ROWS, rows);
+          sources[port].hold(rows, marker - ahead);
+          while (sources[port].pair_count < marker + skew_blocks + WRAP_ROWS + 8)
+            wait_core(8);
+          pending--;
+        end
+      join_none
+    while (pending > 0)
+      wait_core(16);
+    wait_core(60);
   endtask
 
   // ==========================================================================
@@ -1988,6 +2036,10 @@ module cdf_top_tb;
     plan.close_lossy(port, first_header);
   endtask
 
+  // A lane released on a marker serves the block pair before rx_first_pair
+  // in its first cycle, so this pair holds its 64th block
+  localparam int LOCK_HEADER_PAIR = 62;
+
   task automatic tx_reset_at(input int port, input int offset);
     pulse_tx_reset(port, 1'b1, real'(offset) * core_period_ns / 2.0, TX_RESET_NS);
   endtask
@@ -2032,13 +2084,16 @@ module cdf_top_tb;
       plan.close_timeout_window($realtime);
     end
 
-    // One lane of every port reset on quiet links. The next event is held
-    // back to the block after the first marker written behind the new block
-    // lock, and must arrive whole.
+    // One lane of every port reset on quiet links. The block that would be
+    // the 64th valid header carries a bad one, so block lock restarts there
+    // and no header error may be counted. The next event is held back to the
+    // block after the first marker written behind the new block lock, and
+    // must arrive whole.
     stop_paced(4000);
     begin
       event_entry entry;
       int         resetting;
+      longint     unlocked_pair[NUM_PORTS];
       entry = paced_event(paced_next);
       resetting = NUM_PORTS;
       for (int p = 0; p < NUM_PORTS; p++)
@@ -2051,7 +2106,9 @@ module cdf_top_tb;
             #(real'($urandom_range(6400)) / 1000.0);
             rx_pulse(lane, PULSE_ON_MARKER, 1'b0, 0.0, RX_RESET_NS);
             first_pair = rx_first_pair[lane];
-            sources[port].hold(entry.items[port], first_pair + 65);
+            unlocked_pair[port] = first_pair + LOCK_HEADER_PAIR;
+            sources[port].inject(INJECT_SYNC_AT_PAIR, lane % 2, 1, int'(unlocked_pair[port]));
+            sources[port].hold(entry.items[port], first_pair + 65 + 64);
             resetting--;
           end
         join_none
@@ -2062,7 +2119,16 @@ module cdf_top_tb;
           wait_core(4);
       plan.announce(entry.event_id);
       paced_next++;
-      wait_drain(entry.event_id, 3000);
+      fork
+        wait_drain(entry.event_id, 3000);
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          if (sources[p].injected_pair != unlocked_pair[p])
+            fail($sformatf("bench: bad header of port %0d sent in block pair %0d, not %0d", p,
+                           sources[p].injected_pair, unlocked_pair[p]));
+          reg_expect(port_register(p, RX0_HEADER_ERRORS + 1 - p % 2), 32'd0,
+                     $sformatf("RX%0d_HEADER_ERRORS of port %0d, bad header before block lock", 1 - p % 2, p));
+        end
+      join
       wait_aligned(8'hFF, 4000);
     end
 
@@ -2146,6 +2212,7 @@ module cdf_top_tb;
       reg_expect(port_register(p, LANE_STATUS), 32'h1F, $sformatf("LANE_STATUS of port %0d", p));
     report_lost();
     core_reset_full_fifos();
+    core_reset_before_marker();
   endtask
 
   // Core reset with every transmit FIFO backed up. Events of two clusters
@@ -2189,6 +2256,71 @@ module cdf_top_tb;
       if (receivers[p].data_pairs != data_pairs[p])
         fail($sformatf("port %0d sent %0d data blocks more than %0d transmit cycles into a core reset", p,
                        receivers[p].data_pairs - data_pairs[p], TX_CORE_RESET_CYCLES));
+  endtask
+
+  // Core reset on quiet links, released so that a marker pair of port 0
+  // arrives one block too early to be written. The core side leaves reset
+  // on the second core edge after the pin, and each lane sees that through
+  // two stages and holds two cycles more, so the first block written is
+  // sampled on the fifth lane edge after that core edge. A lane edge of the
+  // leading lane (whose edges come first) is placed between the first and
+  // the second core edge, and the marker on the fourth lane edge after it.
+  // Port 0 must align on the next pair, and drop the row of clusters with
+  // no event that follows the first, which would count as framing errors.
+  localparam real RELEASE_MARGIN_NS = 0.1;
+
+  task automatic core_reset_before_marker();
+    int           lead;
+    longint       marker;
+    bit           placed;
+    logic [31:0]  status;
+    stream_item_t row[$];
+    wait_ports_idle();
+    lead = rx_phase_ns[1] < rx_phase_ns[0] ? 1 : 0;
+    core_rst_n = 1'b0;
+    core_reset_effects();
+    #(CORE_RESET_NS);
+
+    placed = 0;
+    marker = -1;
+    while (!placed) begin
+      real lane_edge;
+      real next_core;
+      int  queued;
+      @(posedge rx_clk[lead]);
+      lane_edge = $realtime + real'(rx_period_fs[lead]) / 1.0e6;
+      #0.05;
+      if (!sources[0].marker_ahead(lead, 4))
+        continue;
+      queued = sources[0].lane_queue[lead].size();
+      marker = queued >= 4 ? sources[0].lane_pair[lead][3] : sources[0].pair_count + 4 - queued;
+      forever begin
+        @(posedge core_clk);
+        next_core = $realtime + core_period_ns;
+        if (next_core >= lane_edge - RELEASE_MARGIN_NS)
+          break;
+        if (next_core > lane_edge - core_period_ns + RELEASE_MARGIN_NS) begin
+          #(core_period_ns / 4.0);
+          core_rst_n = 1'b1;
+          placed = 1;
+          break;
+        end
+      end
+    end
+
+    for (int i = 0; i < 4; i++)
+      row.push_back('{ITEM_WORD, 12'hFFF, cluster_word(10'(i), 1'b0, 19'h5A5A5)});
+    sources[0].hold(row, marker + 1);
+    while (sources[0].pair_count < marker + sources[0].am_interval + 8)
+      wait_core(8);
+    wait_core(60);
+    // The row never reaches the ingress, so SOURCE_WORDS does not count it
+    sources[0].words_sent -= 4;
+    reg_expect(port_register(0, FRAMING_ERRORS), 32'd0,
+               "FRAMING_ERRORS of port 0 after a marker one block before the buffers take blocks again");
+    reg_read(port_register(0, LANE_STATUS), status);
+    if (!status[4])
+      fail($sformatf("port 0 not aligned on the marker pair after a core reset (LANE_STATUS %h)", status));
   endtask
 
   task automatic report_lost();
