@@ -467,7 +467,7 @@ proc top_ram_branches {} {
         dict for {net pins} $branches {
             lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] found x y
             insert_buffer -buffer_cell $::ram_branch_cell -load_pins $pins -buffer_name ram_branch \
-                -net_name ram_branch -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+                -net_name ram_branch_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
             incr inserted
         }
     }

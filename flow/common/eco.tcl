@@ -142,6 +142,22 @@ foreach corner $::env(CORNERS) {
 stage_report 5_3_eco_before
 
 # ------------------------------------------------------------------------------
+# Net names
+# ------------------------------------------------------------------------------
+# insert_buffer numbers its buffer and its net from one counter, so a
+# buffer and a net given the same stem share a name, which a Verilog
+# netlist cannot hold (partition run 37: 26 scan enable buffers, and the
+# sign-off command's Yosys read stopped on the first). Such a net takes a
+# suffix; its wires stay.
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] eq "NULL"} continue
+    $net rename [$net getName]_net
+    incr renamed
+}
+utl::report "ECO: $renamed nets renamed apart from a cell of the same name"
+
+# ------------------------------------------------------------------------------
 # What the router has wired, before repair
 # ------------------------------------------------------------------------------
 proc eco_net_pins {net} {
