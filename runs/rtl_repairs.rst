@@ -155,13 +155,124 @@ Mutant      Change
             lane 1
 ==========  ================================================================
 
-5. Not done
+5. Partition runs 36 and 37
+===========================
+
+Run 36 rebuilt run 35 from an empty build folder on another machine with
+``make port-views THREADS=8``. It repeated run 35's figures to the
+picosecond at the tree, the global route and the detailed route, whose
+seven passes took 1 h 14 min there (2 h 48 min for run 35). The repair
+stage of 3a6724f then swapped the scan enable net's driver to LVT and
+split the net, with the farther 47 of its 94 loads on a new buffer. Its
+detailed route did not converge::
+
+    [ERROR DRT-1231] Pin g_lane\[0\].u_buffer.g_entry\[15\].entry_q\[56\]$_DFF_P_/SE does not have access point
+    ECO: net435 loses its wires after DRT-1231 at ..., attempt 1
+    [ERROR DRT-1231] Pin u_regs.read_data_q\[4\]$_DFF_P_/SI does not have access point
+    ECO: _00518_ loses its wires after DRT-1231 at ..., attempt 2
+    [INFO DRT-0199]   Number of violations = 2613.
+
+Each attempt starts where the last one stopped, and the violations rose
+from 369 to 2,613 over three attempts, so the stage was stopped. The
+repair on the routed database went back to the threshold swap alone
+(418a25a), which left seven SE pins over the limit by up to 1.86 ps::
+
+    g_lane[0].u_buffer.head_data[44]$_DFF_P_/SE  320.00  321.86   -1.86 (VIOLATED)
+
+The global route underestimates these nets. Read with its parasitics on
+run 36's database, net432 (94 SE loads) reached 196 ps at its worst load,
+against 323.8 ps extracted, and the nets of 71 to 85 such loads passed
+once routed. Run 37 therefore splits, at the global route, every net that
+drives only SE pins, more than 64 of them, with the farther half of its
+loads on a new buffer of the same master (40a40c2). On run 36's tree it
+split 26 nets, and the global route's cell area rose by 9.5 um2. The
+detailed route took 1 h 10 min at 8 threads, and its violations fell
+8,434, 1,135, 843, 23, 8, 8 and 0 over seven passes. Its extraction found no pin over its slew
+limit, so its repair stage changed nothing.
+
+The new buffers share their names with their nets, because insert_buffer
+numbers both from one counter, and the sign-off command's netlist read
+stopped on the first of them. The repair stage now renames such nets
+(c19e897), and the top's RAM branch nets take a stem of their own.
+
+The flow's figures are listed in the following table (setup at slow, hold
+at fast, worst clock).
+
+==============  ==========  ==========  ===========  ==========================
+Run, stage      Setup (ps)  Hold (ps)   Area (um2)   Note
+==============  ==========  ==========  ===========  ==========================
+36, final       +36.7       +1.2        3,812.5      run 35 with one LVT swap
+37, global      +11.8       +11.6       3,822.0      26 scan enable splits
+route
+37, final       +28.4       +8.1        3,822.0      no slew repair needed
+==============  ==========  ==========  ===========  ==========================
+
+Run 37's views give a mean core_clk register arrival of 232.7 ps at slow.
+
+6. Partition sign-off on run 37
+===============================
+
+The whole ``signoff run signoff/cdf_port.toml --record`` on run 37 (bench
+of fe7d77a) printed::
+
+    PASS  electrical   13 of 13 items passed, 170 s
+    PASS  slack        36 of 36 items passed, 171 s
+    SIGNOFF PASS cdf_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are listed in the following table, against run 35's sign-off
+run.
+
+==============================  ============  ============
+Figure                          Run 35        Run 37
+==============================  ============  ============
+Verdict                         OPEN (slew)   PASS
+Setup, SS (ps)                  +36.6         +28.4
+Hold, FF (ps)                   +9.3          +8.5
+core_clk register arrival, SS   251.7 ps      251.4 ps
+Cell area (um2)                 3,780.3       3,789.8
+IR drop                         0.17%         0.17%
+Mutants                         26/30, 17/20  28/30, 18/20
+Coverage, branches              passed        99.4%
+==============================  ============  ============
+
+The power script (``scripts/power/power.py``) reads idle at 38.5% of full
+load (0.916 of 2.379 mW), as on run 35.
+
+The Gray bus check ran on run 37's extracted netlist and SPEF inside the
+top of run 36t at its global route, whose own parasitics come from its
+placement, at all three corners::
+
+    PASS gray_bus: 48 of 48 buses complete, 256 of 256 bits measured (worst corner), datapath up to 180.6 ps (limit 800), spread up to 61.5 ps (limit 250)
+
+Every bus lies inside a partition and each partition copy takes one clock
+root per domain from the top, so these figures stand for the chip until a
+routed top changes a partition's netlist, which no top step does.
+
+7. Top runs 36t and 37t
+=======================
+
+Run 36t took the top RTL of 8000798 from synthesis, placed on run 36's
+early views, with its tree and global route on run 36's final views, at 5
+threads; its tree took 31 minutes and its global route 38. Run 37t is run 36t's placement with the tree
+and global route on run 37's views, at 4 threads. After the tree, both
+read setup -0.1 ps and hold -18.2 ps over 11 endpoints. Run 36t's global
+route read::
+
+    Partition clock latency: 233.0 ps
+    Broadcast registers: 13 of 13 moved one buffer up their tree
+    RAM branches: 245 shared RAM input nets given a buffer of their own at each RAM
+    Input hold: 0 endpoints below the margin, 0 delay cells
+    Setup swaps: setup 2.9 ps, none needed
+
+with setup +2.1 ps and hold +9.6 ps, no overflow and 1,069,517 um of
+wire. Its RAM branch nets share their names with their buffers, which the
+top's hook no longer gives them (c19e897).
+
+8. Not done
 ===========
 
-* The top on the repaired RTL, from its floorplan on run 35's views. A start
-  on those views was stopped at its placement when the partition's repair
-  stage was run again.
-* The partition's repair for slew to its end, its final stage, views and
-  sign-off run again.
-* The Gray bus check on final layouts of both levels.
-* Better tests for the seven mutant survivors above.
+* The top's detailed route, repair, final stage and sign-off on run 37's
+  views.
+* The Gray bus check on a routed top.
+* reset_link fails at some seeds other than the default
+  (``runs/bench_mutants.rst``, section 4).

@@ -142,6 +142,14 @@ Run    Level         Commit      Stage        WNS       TNS          Hold     Ov
 35     cdf_port      53f647f     Global       +11.7     0            +10.7    0         n/a    3,813        rtl_repairs.rst
                                  route
 35     cdf_port      53f647f     Final, GDS   +36.7     0            +1.2     0         0      3,813        rtl_repairs.rst
+36     cdf_port      418a25a     Final, GDS   +36.7     0            +1.2     0         0      3,813        rtl_repairs.rst
+                                 (LVT swap)
+36t    cdf_top       fe7d77a     Clock tree   -0.1      -0.1         -18.2    n/a       n/a    n/a          rtl_repairs.rst
+36t    cdf_top       fe7d77a     Global       +2.1      0            +9.6     0         n/a    n/a          rtl_repairs.rst
+                                 route
+37     cdf_port      40a40c2     Global       +11.8     0            +11.6    0         n/a    3,822        rtl_repairs.rst
+                                 route
+37     cdf_port      40a40c2     Final, GDS   +28.4     0            +8.1     0         0      3,822        rtl_repairs.rst
 =====  ============  ==========  ===========  ========  ===========  =======  ========  =====  ===========  ====================================
 
 Run 2 used the top RTL as it stood before its first commit (08b51df). From the
@@ -261,6 +269,16 @@ views to the global route. Run 35 is the partition of 53f647f, with the
 three RTL repairs and the new Gray datapath bound, from synthesis to its
 views; its hold at the final stage is the flow's figure at tx_clk, and the
 ``signoff`` run on it read +9.3 ps.
+
+Run 36 rebuilt run 35 from an empty build folder on another machine, at
+the same 8 threads, and repeated its figures to the picosecond through the
+detailed route, which took 1 h 14 min there. Its repair on the routed
+database (418a25a) took one scan enable driver to LVT and kept every wire;
+its final row is that database. Run 36t is the top RTL of 8000798, placed
+on run 36's early views and given its tree and global route on run 36's
+final views. Run 37 is run 36's tree with the scan enable nets of more than
+64 SE loads split at the global route (40a40c2), through detailed route,
+repair, final stage and views.
 
 ``runs/signoff.csv`` holds the main figures of the partition's ``signoff``
 run of run 35 and of the top's whole run on run 32b. It is written by ``signoff run SIGNOFF.toml
