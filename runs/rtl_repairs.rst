@@ -266,7 +266,9 @@ route read::
 
 with setup +2.1 ps and hold +9.6 ps, no overflow and 1,069,517 um of
 wire. Its RAM branch nets share their names with their buffers, which the
-top's hook no longer gives them (c19e897).
+top's hook no longer gives them (c19e897). Run 37t's global route, with
+that hook, read the same lines and the same setup and hold, with
+1,069,520 um of wire. It was not routed.
 
 8. Not done
 ===========

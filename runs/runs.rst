@@ -150,6 +150,9 @@ Run    Level         Commit      Stage        WNS       TNS          Hold     Ov
 37     cdf_port      40a40c2     Global       +11.8     0            +11.6    0         n/a    3,822        rtl_repairs.rst
                                  route
 37     cdf_port      40a40c2     Final, GDS   +28.4     0            +8.1     0         0      3,822        rtl_repairs.rst
+37t    cdf_top       c19e897     Clock tree   -0.1      -0.1         -18.2    n/a       n/a    n/a          rtl_repairs.rst
+37t    cdf_top       c19e897     Global       +2.1      0            +9.6     0         n/a    n/a          rtl_repairs.rst
+                                 route
 =====  ============  ==========  ===========  ========  ===========  =======  ========  =====  ===========  ====================================
 
 Run 2 used the top RTL as it stood before its first commit (08b51df). From the
@@ -278,7 +281,8 @@ its final row is that database. Run 36t is the top RTL of 8000798, placed
 on run 36's early views and given its tree and global route on run 36's
 final views. Run 37 is run 36's tree with the scan enable nets of more than
 64 SE loads split at the global route (40a40c2), through detailed route,
-repair, final stage and views.
+repair, final stage and views. Run 37t is run 36t's placement with its
+tree and global route on run 37's final views, at 4 threads.
 
 ``runs/signoff.csv`` holds the main figures of the partition's ``signoff``
 run of run 35 and of the top's whole run on run 32b. It is written by ``signoff run SIGNOFF.toml

@@ -45,8 +45,8 @@ buses at every corner.
 
 The top `cdf_top` has not been routed on the repaired RTL. Top run 36t
 took it through its global route on partition run 36, with setup +2.1 ps,
-hold +9.6 ps and no overflow, and run 37t repeats the tree and global
-route on run 37's views. The top is now placed on the partition's views
+hold +9.6 ps and no overflow, and run 37t read the same on run 37's views
+(c19e897). The top is now placed on the partition's views
 from its global route and given its tree and routing on the final views.
 Its last routed run, 32b, on run 22b's partition, printed SIGNOFF FAIL
 with 26 checks passed, open in `size` and in hold at the broadcast inputs
@@ -122,9 +122,8 @@ signoff-selftest`, `make fourstate-selftest`).
 Open:
 - The top on the repaired RTL: not routed and not signed off. Run 36t
   reached its global route on partition run 36 (setup +2.1 ps, hold +9.6
-  ps, no overflow), and run 37t takes the tree and global route again on
-  run 37's views; its detailed route, repair, final stage and whole
-  `signoff` run follow. The Gray bus figures of a routed top, the flat
+  ps, no overflow), and run 37t read the same on run 37's views; its
+  detailed route, repair, final stage and whole `signoff` run follow. The Gray bus figures of a routed top, the flat
   timing, clock tree and scan shift checks and the top's power wait for it.
 - The partition's detailed route took 1 h 10 min at 8 threads on run 37
   on this machine (2 h 48 min for the same route of run 35 elsewhere; 52
