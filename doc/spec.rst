@@ -278,9 +278,10 @@ at most one code per edge of its own clock.
 ``EB_DEPTH`` is a parameter from 16 to 24. The lane skew that the buffers
 absorb is ``EB_DEPTH`` minus 8 blocks, the 8 blocks covering the pointer
 synchronizers, the deskew pipeline and the clock offset. A larger skew is not
-supported. The buffers then overflow (``RXL_OVERFLOWS``), and the port's
-words are undefined until the skew is back in range, because deskew can pair
-blocks of equal slot numbers from different marker intervals. The read side
+supported. The port does not align while a steady one lasts, and one that
+arises while the port is aligned can overflow the early lane's buffer
+(``RXL_OVERFLOWS``) and make the port's words undefined until the alignment
+ends. The read side
 reports the buffer nearly full while at least ``EB_DEPTH`` - 4 entries wait
 behind its head.
 

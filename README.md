@@ -64,8 +64,8 @@ df334a3, 739bffe, eb05aa0, eca8b4f, 408e59b, d351659, 1c54823, 5343cea,
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Port throughput, least port | at least 515 words / 1,000 cycles | 517.58 | bench `workload`, run 37 sign-off |
-| Tower throughput, saturated | at least 990 words / 1,000 cycles | 1000.00 | bench `tower`, 6065b6a |
-| Lane skew absorbed | `EB_DEPTH` - 8 = 16 blocks | 16 blocks, both lanes, +/-100 ppm | bench `skew`, 6065b6a |
+| Tower throughput, saturated | at least 990 words / 1,000 cycles | 1000.00 | bench `tower`, top `signoff --only function` at 8000798 |
+| Lane skew absorbed | `EB_DEPTH` - 8 = 16 blocks | 16 blocks, both lanes, +/-100 ppm | bench `skew`, run 37 sign-off |
 | Bench | at most 12 runs, under 40 s together | 12 runs at each level, 42.2 s in the partition's sign-off run: **over** the 40 s aim | run 37 sign-off |
 | Mutants | 85% of 30 and 70% of 20 at each level | partition 28/30 and 18/20 (93.3% and 90%); top 28/30 (1 more proved equivalent) and 18/20 on the RTL and bench of 8000798; survivors answered in `runs/bench_mutants.rst` | run 37 sign-off; `signoff --only function` at the top, 8000798 |
 | Coverage | 90% of lines and branches | partition 100% / 99.4%; top 100% / 99.60% (8000798) | run 37 sign-off; `signoff --only function` at the top |
