@@ -81,18 +81,21 @@ to     = ["u_core_reset_sync.meta_q", "u_core_reset_sync.sync_q"]
 reason = "core reset, released through its synchronizer"
 
 # Each tower takes its port's transmit reset as a level on core_clk, which
-# switches its egress words from the link to a discard.
+# switches its egress words from the link to a discard. The pin reaches only
+# the synchronizer's first stage, as data.
 [[crossing]]
 scheme = "reset"
 from   = ["p*_tx_rst_n"]
-to     = ["g_tower[*].u_transmit_reset_sync.meta_q", "g_tower[*].u_transmit_reset_sync.sync_q"]
+to     = ["g_tower[*].u_transmit_reset_sync.meta_q"]
 reason = "transmit reset of each port, seen by its tower through a two-stage synchronizer on core_clk"
 
-# Synthesis merges the register bridge's local copy of the core reset with a
-# source queue's, so the core side's copy goes by that register's name.
+# Synthesis merges the register bridge's local copy of the core reset with
+# the equal copies of the source queues and merge buffers, and keeps one of
+# their names, which changes between runs (g_tower[1].u_merge_buffer in run
+# 37t).
 [[crossing]]
 scheme = "reset"
-from   = ["g_port[6].u_source_queue.reset_q", "u_reg_reset_sync.sync_q"]
+from   = ["g_*.reset_q", "u_reg_reset_sync.sync_q"]
 reason = "each side's synchronized reset is synchronized again on the other side, where it holds the register port's handshake"
 
 # The partitions synchronize their own resets and take scan data only in
