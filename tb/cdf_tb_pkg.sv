@@ -1126,6 +1126,9 @@ package cdf_tb_pkg;
     bit           in_event;
     bit           discarding;
     bit           transmit_resync;
+    bit           core_resync;
+    bit           held_boundary;
+    bit           first_row_padded;
     int           rows_after_reset;
     int           remainder_words;
     longint       data_pairs;
@@ -1153,6 +1156,9 @@ package cdf_tb_pkg;
       in_event = 0;
       discarding = 0;
       transmit_resync = 0;
+      core_resync = 0;
+      held_boundary = 0;
+      first_row_padded = 0;
       rows_after_reset = 0;
       remainder_words = 0;
       data_pairs = 0;
@@ -1171,16 +1177,32 @@ package cdf_tb_pkg;
       in_event = 0;
       discarding = 1;
       transmit_resync = 0;
+      core_resync = 1;
+      held_boundary = 0;
       board.start_resync(port);
     endfunction
 
-    // After a transmit reset only the first data row may begin with words
-    // that the gather held through the reset, and a tower header follows them
+    // After a transmit reset the first data row begins with up to three
+    // words that the gather held through the reset. The tower's first word
+    // after its discard is a header, which follows them in that row, or
+    // opens the second row when the first was closed with fill words. Only
+    // at that header may the held words' event be cut, or events be missing.
     function void transmit_reset();
       resync();
+      core_resync = 0;
       transmit_resync = 1;
+      held_boundary = 1;
+      first_row_padded = 0;
       rows_after_reset = 0;
       remainder_words = 0;
+    endfunction
+
+    function bit at_held_boundary(int position);
+      if (!held_boundary)
+        return 0;
+      if (rows_after_reset == 0)
+        return position > 0;
+      return rows_after_reset == 1 && position == 0 && first_row_padded;
     endfunction
 
     function void sample(logic [65:0] block[2], bit in_reset);
@@ -1251,8 +1273,10 @@ package cdf_tb_pkg;
         row[2] = payload[1][31:0];
         row[3] = payload[1][63:32];
         check_row(row);
+        if (rows_after_reset == 0)
+          first_row_padded = row[3][31:30] == KIND_FILL;
         for (int i = 0; i < 4; i++)
-          take_word(row[i]);
+          take_word(row[i], i);
         rows_after_reset++;
       end
       if (marker_seen && since_marker > am_interval && !interval_free && !interval_changing)
@@ -1271,7 +1295,7 @@ package cdf_tb_pkg;
         fail($sformatf("port %0d transmit: data block pair of four fill words", port));
     endfunction
 
-    function void take_word(logic [31:0] word);
+    function void take_word(logic [31:0] word, int position);
       string where;
       where = $sformatf("tower %0d", port);
       if (word[31:30] == KIND_FILL) begin
@@ -1299,8 +1323,14 @@ package cdf_tb_pkg;
       end
       case (word[31:30])
         KIND_HEADER: begin
-          // An event cut by a reset of this port or of the core is dropped
-          if (in_event && !board.resync[port])
+          bit cut;
+          bit gap;
+          cut = in_event;
+          gap = board.next_valid[port] && !board.resync[port] && word[11:0] != board.next_event[port];
+          if ((cut || gap) && at_held_boundary(position)) begin
+            held_boundary = 0;
+            board.start_resync(port);
+          end else if (cut && !(core_resync && board.resync[port]))
             fail($sformatf("%s: header %h inside event %0d", where, word, event_words[0][11:0]));
           event_words.delete();
           event_words.push_back(word);
