@@ -27,10 +27,11 @@ package cdf_tb_pkg;
   // ==========================================================================
   // Event checks
   // ==========================================================================
-  // STRICT   included, every copy present, error bit only for a known flag
-  // EXCLUDED not included, error bit set
-  // LOSSY    copies may be missing (error bit then set), or not included
-  typedef enum int {CHECK_STRICT, CHECK_EXCLUDED, CHECK_LOSSY} check_t;
+  // STRICT     included, every copy present, error bit only for a known flag
+  // EXCLUDED   not included, error bit set
+  // LOSSY      copies may be missing (error bit then set), or not included
+  // AFTER_SKIP error bit set, and included with every copy or not included
+  typedef enum int {CHECK_STRICT, CHECK_EXCLUDED, CHECK_LOSSY, CHECK_AFTER_SKIP} check_t;
   typedef enum int {TIMEOUT_NO, TIMEOUT_YES, TIMEOUT_ANY} timeout_t;
 
   // Stream items of one port
@@ -796,6 +797,8 @@ package cdf_tb_pkg;
       logic [7:0]  included;
       logic [7:0]  error_mask;
       logic [7:0]  enabled;
+      logic [7:0]  model_included;
+      logic [7:0]  flagged;
       int          count;
       event_entry  entry;
       cluster_t    got[NUM_PORTS][$];
@@ -834,6 +837,8 @@ package cdf_tb_pkg;
         fail($sformatf("%s: trailer carries event %0d", where, trailer[11:0]));
       if (trailer[29])
         timeouts_seen[tower]++;
+      if (trailer[29] && (included & enabled) == enabled)
+        fail($sformatf("%s: closed by timeout with every enabled source included", where));
 
       // Order of events. After a reset of the transmit side whole events may
       // be lost; after a core reset the first announced event must come next.
@@ -908,12 +913,17 @@ package cdf_tb_pkg;
 
       // Each source against its expectation
       all_strict = 1;
+      model_included = enabled;
+      flagged = 8'h00;
       for (int s = 0; s < NUM_PORTS; s++) begin
         check_t check;
         check = entry.check[s];
         if (check == CHECK_STRICT && plan.in_lossy_window(entry, s))
           check = CHECK_LOSSY;
-        if (check != CHECK_STRICT)
+        if (check == CHECK_AFTER_SKIP) begin
+          flagged[s] = 1;
+          model_included[s] = included[s];
+        end else if (check != CHECK_STRICT)
           all_strict = 0;
         if (included[s])
           entry.included_towers[s][tower] = 1;
@@ -931,7 +941,13 @@ package cdf_tb_pkg;
             if (!included[s])
               fail($sformatf("%s: source %0d not included", where, s));
             else
-              check_exact(where, tower, entry, s, got[s], error_mask[s]);
+              check_exact(where, tower, entry, s, got[s], error_mask[s], 1'b0);
+          end
+          CHECK_AFTER_SKIP: begin
+            if (!error_mask[s])
+              fail($sformatf("%s: source %0d, after a skipped event, without its error bit", where, s));
+            if (included[s])
+              check_exact(where, tower, entry, s, got[s], error_mask[s], 1'b1);
           end
           CHECK_EXCLUDED: begin
             if (included[s])
@@ -960,7 +976,7 @@ package cdf_tb_pkg;
       // A fully strict event is also compared word for word with the model
       if (all_strict && !entry.has_alternatives) begin
         logic [31:0] expected[$];
-        model.tower_event(tower, id, entry.sources, enabled, 8'h00, trailer[29], expected);
+        model.tower_event(tower, id, entry.sources, model_included, flagged, trailer[29], expected);
         if (expected.size() != words.size())
           fail($sformatf("%s: %0d words, model gives %0d", where, words.size(), expected.size()));
         else
@@ -975,7 +991,7 @@ package cdf_tb_pkg;
     endfunction
 
     function void check_exact(string where, int tower, event_entry entry, int s, cluster_t got[$],
-                              logic error_bit);
+                              logic error_bit, bit flagged);
       cluster_t kept[$];
       bit       overflow;
       bit       expect_error;
@@ -1011,7 +1027,7 @@ package cdf_tb_pkg;
           fail($sformatf("%s: source %0d clusters out of order", where, s));
         overflow = got.size() >= REGION_CLUSTERS && candidates > got.size();
       end
-      expect_error = overflow || entry.sources[s].truncated;
+      expect_error = overflow || entry.sources[s].truncated || flagged;
       if (error_bit != expect_error)
         fail($sformatf("%s: source %0d error bit %0d, expected %0d", where, s, error_bit, expect_error));
     endfunction
@@ -1062,7 +1078,7 @@ package cdf_tb_pkg;
           continue;
         included = entry.included_towers[source] & towers;
         if (included == 8'h00) begin
-          if (entry.check[source] != CHECK_EXCLUDED) begin
+          if (entry.check[source] != CHECK_EXCLUDED && entry.check[source] != CHECK_AFTER_SKIP) begin
             skipped++;
             pending_skip = 1;
           end

@@ -2044,8 +2044,44 @@ module cdf_top_tb;
     pulse_tx_reset(port, 1'b1, real'(offset) * core_period_ns / 2.0, TX_RESET_NS);
   endtask
 
+  // A source that skips an event and sends no later one leaves the towers
+  // waiting for it until the timeout. No other source can cause a timeout
+  // in the saturated segment, whose events all arrive well within it.
+  function automatic logic [7:0] check_trailing_skips(input int first, input int last);
+    logic [7:0] left_out;
+    for (int id = first; id <= last; id++) begin
+      event_entry entry;
+      bit         trailing;
+      entry = plan.get(id);
+      if (entry.timeout_towers == 8'h00)
+        continue;
+      trailing = 0;
+      for (int s = 0; s < NUM_PORTS; s++)
+        if (model.source_enable[s]) begin
+          bit all_out;
+          all_out = 1;
+          for (int k = id; k <= last; k++)
+            if (plan.get(k).included_towers[s] != 8'h00)
+              all_out = 0;
+          if (all_out)
+            trailing = 1;
+        end
+      if (!trailing)
+        fail($sformatf("event %0d closed by the timeout at towers %b, but every source left out sent a later event",
+                       entry.event_id, entry.timeout_towers));
+    end
+    left_out = 8'h00;
+    for (int s = 0; s < NUM_PORTS; s++)
+      if (model.source_enable[s] && plan.get(last).included_towers[s] == 8'h00) begin
+        left_out[s] = 1;
+        note($sformatf("source %0d skipped event %0d", s, plan.get(last).event_id));
+      end
+    return left_out;
+  endfunction
+
   task automatic test_reset_link();
-    int intervals[NUM_PORTS];
+    int         intervals[NUM_PORTS];
+    logic [7:0] skipped_last;
     for (int p = 0; p < NUM_PORTS; p++)
       intervals[p] = 16;
     bring_up(1, intervals);
@@ -2178,7 +2214,8 @@ module cdf_top_tb;
 
     // Every tower saturated, against lanes that take fewer words than a tower
     // emits because they send a marker pair every 16 blocks, so that
-    // egr_ready holds every tower back
+    // egr_ready holds every tower back. Sources then skip events while their
+    // trailer queues are full.
     begin
       int last;
       reg_write(REG_TIMEOUT, 32'd8000);
@@ -2187,7 +2224,10 @@ module cdf_top_tb;
       start_pull(PROFILE_ALL_TOWERS, paced_next);
       wait_core(1200);
       stop_pull(last);
+      for (int id = paced_next; id <= last; id++)
+        plan.get(id).timeout = TIMEOUT_ANY;
       wait_drain(last, 20000);
+      skipped_last = check_trailing_skips(paced_next, last);
       plan.set_default_check(CHECK_STRICT);
       reg_write(REG_TIMEOUT, 32'd400);
       paced_next = last + 1;
@@ -2195,8 +2235,17 @@ module cdf_top_tb;
 
     // Each port's transmit reset alone, four times, at 32 offsets of half a
     // core period from the transmit clock edge (five transmit cycles), under
-    // traffic at line rate so that the towers are emitting when it hits
+    // traffic at line rate so that the towers are emitting when it hits.
+    // A source that skipped the last saturated event flags its next one, and
+    // may still be absent at the towers when it arrives.
     start_pull(PROFILE_WORKLOAD, paced_next);
+    begin
+      event_entry entry;
+      entry = plan.precreate(paced_next);
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (skipped_last[p])
+          entry.check[p] = CHECK_AFTER_SKIP;
+    end
     wait_core(400);
     for (int k = 0; k < 32; k++) begin
       tx_reset_at(k % 8, k);
