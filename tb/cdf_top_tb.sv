@@ -3102,7 +3102,10 @@ module cdf_top_tb;
     // clusters of K + 1 that follow must wait in its queue. Port 5 then
     // sends an old event, whose discard must wait behind the reads of K.
     // Ports 0 and 1 send 20 clusters each to every tower, so that every
-    // tower stalls before it reads a cluster of port 2.
+    // tower stalls before it reads a cluster of port 2. Port 2's part
+    // follows 200 cycles later. Sent together with the others, its queue
+    // can fill and drop a cluster, because a tower that the paced ports
+    // also load grants each of four sources only every fourth cycle.
     reg_write(REG_TIMEOUT, 32'd1000);
     hold_transmit(1);
     entry = paced_event(id);
@@ -3112,8 +3115,12 @@ module cdf_top_tb;
         plan.add_cluster(entry, p, plan.all_tower_module);
       plan.build_items(entry, p);
     end
+    held = entry.items[2];
+    entry.items[2].delete();
     release_event(entry);
-    wait_core(400);
+    wait_core(200);
+    push_items(2, held);
+    wait_core(200);
     begin
       event_entry old;
       plan.set_default_check(CHECK_EXCLUDED);
