@@ -3041,7 +3041,10 @@ module cdf_top_tb;
   endtask
 
   // Expiry sweep: the trailer leaves SWEEP_EDGES lane edges after the sweep
-  // starts and reaches the ingress about SWEEP_LINK_CYCLES later
+  // starts and reaches the ingress about SWEEP_LINK_CYCLES after the later
+  // block of its row. The trials place it from 3 cycles before the timeout
+  // to 4 after it, around the last arrival that is kept (TIMEOUT + 1 cycles
+  // after the broadcast, as seen on the monitoring bus).
   localparam int SWEEP_TRIALS      = 16;
   localparam int SWEEP_TIMEOUT     = 120;
   localparam int SWEEP_PORT        = 4;
@@ -3206,6 +3209,7 @@ module cdf_top_tb;
       int latest_in;
       int earliest_out;
       int leading_lane;
+      real partner_lag;
       int hits;
       int timeouts;
       string trace;
@@ -3214,10 +3218,23 @@ module cdf_top_tb;
       timeouts = 0;
 
       // The lane whose edge comes first in a block period builds each block
-      // pair. Its partner's block is still queued just after that edge.
+      // pair. Its partner's block is still queued just after that edge. The
+      // look is taken 1 ps after the edge, since the partner's edge may
+      // follow within a few picoseconds.
       @(posedge rx_clk[2 * SWEEP_PORT]);
-      #0.1;
+      #0.001;
       leading_lane = sources[SWEEP_PORT].lane_queue[1].size() > 0 ? 0 : 1;
+
+      // The row reaches the port only with its partner lane's block, which
+      // leaves on the first edge of that lane after the leading one. The lane
+      // phases come from the seed, so this lag of up to one block period is
+      // measured and added to the broadcast's place.
+      @(posedge rx_clk[2 * SWEEP_PORT + leading_lane]);
+      partner_lag = $realtime;
+      @(posedge rx_clk[2 * SWEEP_PORT + 1 - leading_lane]);
+      partner_lag = $realtime - partner_lag;
+      if (partner_lag >= real'(rx_period_fs[2 * SWEEP_PORT]) / 1.0e6 - 0.001)
+        partner_lag = 0.0;
       for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
         event_entry   race;
         event_entry   next;
@@ -3245,7 +3262,8 @@ module cdf_top_tb;
         // broadcast is placed against that edge
         @(posedge rx_clk[2 * SWEEP_PORT + leading_lane]);
         send_at = $realtime + real'(SWEEP_EDGES) * real'(rx_period_fs[2 * SWEEP_PORT]) / 1.0e6;
-        while ($realtime < send_at - real'(SWEEP_TIMEOUT + trial % 8 - 4 - SWEEP_LINK_CYCLES) * core_period_ns)
+        while ($realtime < send_at + partner_lag
+                           - real'(SWEEP_TIMEOUT + trial % 8 - 3 - SWEEP_LINK_CYCLES) * core_period_ns)
           wait_core(1);
         release_event(race);
         wait_announced(id);
