@@ -223,4 +223,120 @@ the next, and the new one at seeds 4 and 7 of 2 to 29 in the same way. At
 seed 8 the new one saw tower 2's link carry a tower header inside an
 event. The shift in
 timing from the longer quiet segment moves which seeds fail. The default
-seed passes on both benches.
+seed passes on both benches. Section 5 traces these failures and mends
+the bench.
+
+5. Seed sweep of the bench runs
+===============================
+
+The bench draws its lane and transmit clock phases, event sizes, modules
+and event IDs from the Verilator seed, and sign-off runs it at seed 1
+only. Every bench run of both levels (the ten they share, ``deskew_hold``
+and ``reset_rows`` of the partition, ``tower,tx_reset_towers`` and
+``decisions`` of the top) was run at seeds 1 to 40 on the bench of commit
+096ae71 and again on the mended bench. Both levels build the same bench on
+the same RTL, and their binaries differ only in the sign-off probes, so
+each sweep used one binary built as the partition's bench check builds it.
+The seeds that failed are listed in the following table. The other eleven
+runs passed at every seed on both benches.
+
+======================  =========================  ==================  ==================
+Run                     Levels                     Failing before      Failing after
+======================  =========================  ==================  ==================
+``reset_link``          partition, top             13, 14              none
+``decisions``           top                        4 to 8, 18, 19,     none
+                                                   33, 40
+======================  =========================  ==================  ==================
+
+5.1 Skipped last event of the saturated segment
+-----------------------------------------------
+
+At seed 13 every tower closed event 3637 by the timeout and then reported
+source 6 in event 3638 with its error bit set::
+
+    26829.168 ns ERROR tower 0 event 3637: closed by timeout
+    27091.568 ns ERROR tower 1 event 3638: source 6 error bit 1, expected 0
+
+In the saturated segment of ``reset_link`` the egress holds every tower
+back, the descriptor queues fill, and a source whose trailer queue is full
+skips the event whose header arrives (the source queue rules in section
+5.2 of the specification). Source 6 skipped 3637, the last event of the
+segment, and sent nothing after it, so every tower waited for it until
+the timeout, and its next event carried the skipped flag. The RTL does
+what the specification says. The bench now accepts a timeout in that
+segment only where a source left out of the event sent no later event of
+the segment, and expects every source left out of the last event to set
+its error bit in the next one, where it is either included whole or left
+out (it may still be absent at the towers). A new check in every run
+fails a tower event closed by the timeout with every enabled source
+included.
+
+5.2 Held row after a transmit reset
+-----------------------------------
+
+At seed 14 the link of tower 1 carried event 2390 after event 2388,
+shortly after a transmit reset::
+
+    22965.505 ns ERROR tower 1 event 2390: expected event 2389 next
+
+The gather holds up to three words of a partial row through a transmit
+reset, and the tower's first word after its discard, a tower header,
+joins that row (specification sections 3.7 and 6.3). The held words
+carried the whole of event 2388, a short one, and event 2389 was
+discarded at the tower. Where the held words end inside an event, the same place shows a
+tower header inside an event. The receiver now accepts one such gap or
+cut after each transmit reset, and only at a header from the second word
+of the first data row on, or at the first word of the second row when the
+first was closed with fill words. A cut anywhere else still fails.
+
+5.3 Cluster queue full in the region credit case
+------------------------------------------------
+
+At seeds 4, 7, 8 and 19 source 2 reached every tower with 31 of its 32
+clusters of one event and its error bit set. A probe in a scratch build
+showed the cluster dropped with 16 clusters queued. Ports 0, 1 and 2 sent
+20, 20 and 32 clusters to every tower together, and the paced clusters of
+ports 3 to 7 added a fourth requester at tower 5, so each source left the
+queue at most every fourth cycle against 0.52 arrivals a cycle. The
+cluster queue is sized for three sources on one tower for 30 cycles
+(specification section 10), so the drop is correct. Port 2's part now
+follows the others by 200 cycles, and the case still holds the egress
+with port 2's region full of one event.
+
+5.4 Expiry sweep off the timeout
+--------------------------------
+
+At seeds 5, 6, 18, 33 and 40 the expiry sweep left out every trial::
+
+    9613.630 ns ERROR expiry sweep did not cross the timeout: latest arrival kept -1, earliest left out 122
+
+The sweep placed the broadcast against the edge of port 4's leading lane,
+but a row reaches the port only with the block of the other lane, which
+follows by a lag of up to one block period (7.7 core cycles) that the
+seed's lane phases set. The arrivals therefore started anywhere from 116
+to 123 cycles after the broadcast, while the RTL kept every trailer up to
+121 and none from 122 at every seed. The sweep now measures the lag and
+places the broadcast against the later block, and its trials span 3
+cycles before to 4 cycles after the timeout. Over seeds 1 to 40 the
+arrivals then lay between 117 and 125, with the last kept trailer at 120
+or 121. The lane that builds each pair is now found 1 ps after an edge
+rather than 0.1 ns, since at seed 3 the other lane's edge fell within
+0.1 ns of it.
+
+5.5 Sign-off figures and what was not run
+-----------------------------------------
+
+The mends change no run's length at seed 1 except ``decisions``, which is
+2 cycles shorter (60,158 to 60,156). The partition's twelve runs take
+353,531 core cycles as before, and the top's twelve 386,932. In the
+partition's bench check on the mended bench (commit 660a44d) all twelve
+runs passed and took 45 s together, as on cf33353, with the machine busy
+with a detailed route. Its coverage check passed.
+
+The sweeps did not cover seeds above 40, ``+free_phases`` or
+``+verilator+rand+reset``. With ``+verilator+rand+reset+1`` and ``+2`` the
+``idle`` run passed at seeds 1 to 5 on the bench of 096ae71, so the
+assertion at the end of ``cdf_reg_bridge``, whose ``disable iff`` reads
+``core_reset_q`` before the first core edge has loaded it, did not fire
+there.
+

@@ -174,9 +174,10 @@ Open:
   listed with their reasons in `runs/bench_mutants.rst`. So are the
   partition's four survivors: a counter's saturation, and three changes that
   no port shows in a zero-delay simulation.
-- With seeds other than the default, `reset_link` can fail in its transmit
-  segments, on the bench before and after the partition's new checks
-  (`runs/bench_mutants.rst`, section 4).
+- The bench is signed off at seed 1 only. Every run of both levels also
+  passes at seeds 1 to 40 since the bench was mended where `reset_link` and
+  `decisions` failed at other seeds (`runs/bench_mutants.rst`, section 5);
+  seeds above 40 have not been swept.
 
 ## Using the repository
 
