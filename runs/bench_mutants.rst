@@ -328,15 +328,34 @@ rather than 0.1 ns, since at seed 3 the other lane's edge fell within
 
 The mends change no run's length at seed 1 except ``decisions``, which is
 2 cycles shorter (60,158 to 60,156). The partition's twelve runs take
-353,531 core cycles as before, and the top's twelve 386,932. In the
-partition's bench check on the mended bench (commit 660a44d) all twelve
-runs passed and took 45 s together, as on cf33353, with the machine busy
-with a detailed route. Its coverage check passed.
+353,531 core cycles as before, and the top's twelve 386,932. The
+function checks on the mended bench (commit 660a44d, ``--only
+bench,coverage,mutants``) gave the figures in the following table.
+
+=========================  ===================  ===================
+Figure                     Partition            Top
+=========================  ===================  ===================
+bench                      PASS, 12 runs        PASS, 12 runs
+run time of the bench      44.9 s               44 s
+lines, branches covered    100.0%, 99.4%        PASS (see below)
+mutants caught             28 of 30             not finished
+control mutants caught     18 of 20             not finished
+=========================  ===================  ===================
+
+The partition's survivors are numbers 2, 28, 97 and 107 of section 4, as
+before. The top's coverage check passed with two items left uncovered,
+the saturation branch of a port counter and that of ``late_count_q`` in
+the sequencer, but its run ended without a report, so its percentages
+are not known. The top's mutant check had written 93 mutant
+runs when the sign-off process ended without a verdict. The cause was not
+found (another sign-off run on the machine held 7.7 GB at the time), and
+the check has not been run again. The machine was running a detailed
+route throughout, so the run times are high for the same cycles.
 
 The sweeps did not cover seeds above 40, ``+free_phases`` or
-``+verilator+rand+reset``. With ``+verilator+rand+reset+1`` and ``+2`` the
-``idle`` run passed at seeds 1 to 5 on the bench of 096ae71, so the
-assertion at the end of ``cdf_reg_bridge``, whose ``disable iff`` reads
+``+verilator+rand+reset``. With ``+verilator+rand+reset+2`` at seeds 1 to 5
+and ``+verilator+rand+reset+1`` at seeds 2 to 5 the ``idle`` run passed on
+the bench of 096ae71, so the assertion at the end of ``cdf_reg_bridge``, whose ``disable iff`` reads
 ``core_reset_q`` before the first core edge has loaded it, did not fire
 there.
 
