@@ -2044,8 +2044,44 @@ module cdf_top_tb;
     pulse_tx_reset(port, 1'b1, real'(offset) * core_period_ns / 2.0, TX_RESET_NS);
   endtask
 
+  // A source that skips an event and sends no later one leaves the towers
+  // waiting for it until the timeout. No other source can cause a timeout
+  // in the saturated segment, whose events all arrive well within it.
+  function automatic logic [7:0] check_trailing_skips(input int first, input int last);
+    logic [7:0] left_out;
+    for (int id = first; id <= last; id++) begin
+      event_entry entry;
+      bit         trailing;
+      entry = plan.get(id);
+      if (entry.timeout_towers == 8'h00)
+        continue;
+      trailing = 0;
+      for (int s = 0; s < NUM_PORTS; s++)
+        if (model.source_enable[s]) begin
+          bit all_out;
+          all_out = 1;
+          for (int k = id; k <= last; k++)
+            if (plan.get(k).included_towers[s] != 8'h00)
+              all_out = 0;
+          if (all_out)
+            trailing = 1;
+        end
+      if (!trailing)
+        fail($sformatf("event %0d closed by the timeout at towers %b, but every source left out sent a later event",
+                       entry.event_id, entry.timeout_towers));
+    end
+    left_out = 8'h00;
+    for (int s = 0; s < NUM_PORTS; s++)
+      if (model.source_enable[s] && plan.get(last).included_towers[s] == 8'h00) begin
+        left_out[s] = 1;
+        note($sformatf("source %0d skipped event %0d", s, plan.get(last).event_id));
+      end
+    return left_out;
+  endfunction
+
   task automatic test_reset_link();
-    int intervals[NUM_PORTS];
+    int         intervals[NUM_PORTS];
+    logic [7:0] skipped_last;
     for (int p = 0; p < NUM_PORTS; p++)
       intervals[p] = 16;
     bring_up(1, intervals);
@@ -2178,7 +2214,8 @@ module cdf_top_tb;
 
     // Every tower saturated, against lanes that take fewer words than a tower
     // emits because they send a marker pair every 16 blocks, so that
-    // egr_ready holds every tower back
+    // egr_ready holds every tower back. Sources then skip events while their
+    // trailer queues are full.
     begin
       int last;
       reg_write(REG_TIMEOUT, 32'd8000);
@@ -2187,7 +2224,10 @@ module cdf_top_tb;
       start_pull(PROFILE_ALL_TOWERS, paced_next);
       wait_core(1200);
       stop_pull(last);
+      for (int id = paced_next; id <= last; id++)
+        plan.get(id).timeout = TIMEOUT_ANY;
       wait_drain(last, 20000);
+      skipped_last = check_trailing_skips(paced_next, last);
       plan.set_default_check(CHECK_STRICT);
       reg_write(REG_TIMEOUT, 32'd400);
       paced_next = last + 1;
@@ -2195,8 +2235,17 @@ module cdf_top_tb;
 
     // Each port's transmit reset alone, four times, at 32 offsets of half a
     // core period from the transmit clock edge (five transmit cycles), under
-    // traffic at line rate so that the towers are emitting when it hits
+    // traffic at line rate so that the towers are emitting when it hits.
+    // A source that skipped the last saturated event flags its next one, and
+    // may still be absent at the towers when it arrives.
     start_pull(PROFILE_WORKLOAD, paced_next);
+    begin
+      event_entry entry;
+      entry = plan.precreate(paced_next);
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (skipped_last[p])
+          entry.check[p] = CHECK_AFTER_SKIP;
+    end
     wait_core(400);
     for (int k = 0; k < 32; k++) begin
       tx_reset_at(k % 8, k);
@@ -2992,7 +3041,10 @@ module cdf_top_tb;
   endtask
 
   // Expiry sweep: the trailer leaves SWEEP_EDGES lane edges after the sweep
-  // starts and reaches the ingress about SWEEP_LINK_CYCLES later
+  // starts and reaches the ingress about SWEEP_LINK_CYCLES after the later
+  // block of its row. The trials place it from 3 cycles before the timeout
+  // to 4 after it, around the last arrival that is kept (TIMEOUT + 1 cycles
+  // after the broadcast, as seen on the monitoring bus).
   localparam int SWEEP_TRIALS      = 16;
   localparam int SWEEP_TIMEOUT     = 120;
   localparam int SWEEP_PORT        = 4;
@@ -3053,7 +3105,10 @@ module cdf_top_tb;
     // clusters of K + 1 that follow must wait in its queue. Port 5 then
     // sends an old event, whose discard must wait behind the reads of K.
     // Ports 0 and 1 send 20 clusters each to every tower, so that every
-    // tower stalls before it reads a cluster of port 2.
+    // tower stalls before it reads a cluster of port 2. Port 2's part
+    // follows 200 cycles later. Sent together with the others, its queue
+    // can fill and drop a cluster, because a tower that the paced ports
+    // also load grants each of four sources only every fourth cycle.
     reg_write(REG_TIMEOUT, 32'd1000);
     hold_transmit(1);
     entry = paced_event(id);
@@ -3063,8 +3118,12 @@ module cdf_top_tb;
         plan.add_cluster(entry, p, plan.all_tower_module);
       plan.build_items(entry, p);
     end
+    held = entry.items[2];
+    entry.items[2].delete();
     release_event(entry);
-    wait_core(400);
+    wait_core(200);
+    push_items(2, held);
+    wait_core(200);
     begin
       event_entry old;
       plan.set_default_check(CHECK_EXCLUDED);
@@ -3150,6 +3209,7 @@ module cdf_top_tb;
       int latest_in;
       int earliest_out;
       int leading_lane;
+      real partner_lag;
       int hits;
       int timeouts;
       string trace;
@@ -3158,10 +3218,23 @@ module cdf_top_tb;
       timeouts = 0;
 
       // The lane whose edge comes first in a block period builds each block
-      // pair. Its partner's block is still queued just after that edge.
+      // pair. Its partner's block is still queued just after that edge. The
+      // look is taken 1 ps after the edge, since the partner's edge may
+      // follow within a few picoseconds.
       @(posedge rx_clk[2 * SWEEP_PORT]);
-      #0.1;
+      #0.001;
       leading_lane = sources[SWEEP_PORT].lane_queue[1].size() > 0 ? 0 : 1;
+
+      // The row reaches the port only with its partner lane's block, which
+      // leaves on the first edge of that lane after the leading one. The lane
+      // phases come from the seed, so this lag of up to one block period is
+      // measured and added to the broadcast's place.
+      @(posedge rx_clk[2 * SWEEP_PORT + leading_lane]);
+      partner_lag = $realtime;
+      @(posedge rx_clk[2 * SWEEP_PORT + 1 - leading_lane]);
+      partner_lag = $realtime - partner_lag;
+      if (partner_lag >= real'(rx_period_fs[2 * SWEEP_PORT]) / 1.0e6 - 0.001)
+        partner_lag = 0.0;
       for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
         event_entry   race;
         event_entry   next;
@@ -3189,7 +3262,8 @@ module cdf_top_tb;
         // broadcast is placed against that edge
         @(posedge rx_clk[2 * SWEEP_PORT + leading_lane]);
         send_at = $realtime + real'(SWEEP_EDGES) * real'(rx_period_fs[2 * SWEEP_PORT]) / 1.0e6;
-        while ($realtime < send_at - real'(SWEEP_TIMEOUT + trial % 8 - 4 - SWEEP_LINK_CYCLES) * core_period_ns)
+        while ($realtime < send_at + partner_lag
+                           - real'(SWEEP_TIMEOUT + trial % 8 - 3 - SWEEP_LINK_CYCLES) * core_period_ns)
           wait_core(1);
         release_event(race);
         wait_announced(id);
