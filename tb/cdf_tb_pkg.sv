@@ -1127,6 +1127,7 @@ package cdf_tb_pkg;
     bit           discarding;
     bit           transmit_resync;
     int           rows_after_reset;
+    logic [31:0]  first_row[4];
     int           remainder_words;
     longint       data_pairs;
     longint       idle_pairs;
@@ -1251,6 +1252,8 @@ package cdf_tb_pkg;
         row[2] = payload[1][31:0];
         row[3] = payload[1][63:32];
         check_row(row);
+        if (rows_after_reset == 0)
+          first_row = row;
         for (int i = 0; i < 4; i++)
           take_word(row[i]);
         rows_after_reset++;

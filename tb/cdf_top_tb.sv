@@ -3871,6 +3871,7 @@ module cdf_top_tb;
     logic [31:0] skipped[NUM_PORTS];
     logic [31:0] dropped[NUM_PORTS];
     logic [31:0] words_before;
+    real         tx_edge;
     if (!chained) begin
       default_intervals(intervals);
       bring_up(1, intervals);
@@ -3938,6 +3939,234 @@ module cdf_top_tb;
     end
     reg_expect(REG_TOWER_WORDS + 16'(held), words_before, $sformatf("TOWER_WORDS[%0d] while held", held));
     plan.set_default_check(CHECK_STRICT);
+
+    // Every transmit reset again, with a word held in each gather
+    wait_tx_rise(held, tx_edge);
+    #(tx_edge + 0.8 - $realtime);
+    tx_rst_n[held] = 1'b1;
+    wait_core(200);
+    board.checked[held] = 1;
+    if (!chained)
+      load_spread_words(1'b0);
+    held_row_resets(id);
+  endtask
+
+  // ==========================================================================
+  // Transmit resets with a word held in every gather
+  // ==========================================================================
+  // With the transmit clocks stopped, an event of 34 words per tower leaves
+  // seven rows in each FIFO and the 29th word in its gather, and the transmit
+  // resets are asserted as the clocks resume. The gather can close a row only
+  // once the write side's two-cycle hold after the release has ended, and
+  // only after a cycle without an offer, so a tower header first offered in
+  // the second cycle of the hold must join the held word.
+  //
+  // Tower 0's header shows where port 0's hold lies: offered before the hold
+  // ends, it is taken in the third cycle, when egr_ready returns. A try whose
+  // header misses the second cycle is repeated with the release and the
+  // broadcast placed by what it showed.
+  localparam int  HELD_ROW_CLUSTERS = 4;
+  localparam int  HELD_ROW_TRIES    = 3;
+  localparam int  MON_EGRESS_CYCLES = 3;
+  localparam real TX_PERIOD_NS      = 3.2;
+  localparam real EDGE_CLEAR_NS     = 0.02;
+
+  // Last rising edge of each transmit clock. Tasks poll it rather than wait
+  // on an indexed clock, for the reason given at the reset processes.
+  real tx_rise_ns [NUM_PORTS];
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_tx_rise
+    always @(posedge tx_clk[port])
+      tx_rise_ns[port] = $realtime;
+  end
+
+  task automatic wait_tx_rise(input int port, output real edge_time);
+    real after;
+    after = $realtime;
+    while (tx_rise_ns[port] <= after)
+      #0.1;
+    edge_time = tx_rise_ns[port];
+  endtask
+
+  // An announced event that no port sends
+  function automatic event_entry unsent_event(input int id);
+    event_entry entry;
+    entry = plan.create_event(id);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      entry.items[p].delete();
+      entry.sources[p].clusters.delete();
+      entry.sources[p].sent = 0;
+    end
+    return entry;
+  endfunction
+
+  task automatic set_source_enable(input logic [7:0] enable);
+    reg_write(REG_SOURCE_ENABLE, 32'(enable));
+    model.source_enable = enable;
+  endtask
+
+  // One try. The third cycle of port 0's hold is expected ready_delay core
+  // cycles after its reset synchronizer output rises, and the header is
+  // aimed at the cycle before.
+  task automatic held_row_try(input int id, input longint latency, inout int ready_delay, output bit hit);
+    real         tx_edge[NUM_PORTS];
+    longint      seen_edge[NUM_PORTS];
+    real         fall_time;
+    real         rise_time;
+    real         edge_time;
+    longint      edge_index;
+    real         announce_time;
+    longint      announce_at;
+    longint      offered;
+    longint      taken;
+    bit          found;
+    int          tries;
+    logic [31:0] header;
+
+    // Every FIFO filled and every tower stalled inside one event
+    set_source_enable(8'hFF);
+    hold_transmit(1);
+    release_event(uniform_event(id, HELD_ROW_CLUSTERS));
+    wait_ports_idle();
+    wait_core(300);
+    set_source_enable(8'h00);
+
+    // Resets asserted as the clocks resume. A held clock resumes on either
+    // edge of its grid, so its rising edges are taken afresh.
+    for (int p = 0; p < NUM_PORTS; p++)
+      tx_rst_n[p] = 1'b0;
+    hold_transmit(0);
+    fall_time = $realtime;
+    for (int p = 0; p < NUM_PORTS; p++)
+      wait_tx_rise(p, tx_edge[p]);
+    @(posedge core_clk);
+    #0.01;
+    edge_index = core_cycle - 1;
+    edge_time  = $realtime - 0.01;
+
+    // Release 0.8 ns after an edge of port 0's clock. The synchronizer output
+    // of each port rises on the second transmit edge after that, and must lie
+    // clear of the core edges for the hold to start in a known cycle.
+    rise_time = tx_edge[0] + 0.8;
+    found = 0;
+    tries = 0;
+    while (!found && tries < 32) begin
+      rise_time += TX_PERIOD_NS;
+      tries++;
+      found = rise_time - fall_time >= TX_RESET_NS && rise_time > $realtime + 0.1;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        real    synced;
+        longint passed;
+        real    gap;
+        synced = tx_edge[p] + TX_PERIOD_NS * ($floor((rise_time - tx_edge[p]) / TX_PERIOD_NS) + 2.0);
+        passed = longint'($floor((synced - edge_time) / core_period_ns));
+        gap = synced - edge_time - real'(passed) * core_period_ns;
+        if (gap < EDGE_CLEAR_NS || core_period_ns - gap < EDGE_CLEAR_NS)
+          found = 0;
+        seen_edge[p] = edge_index + passed + 1;
+      end
+      announce_at = seen_edge[0] + ready_delay - 1 - latency + MON_EGRESS_CYCLES;
+      announce_time = edge_time + real'(announce_at - edge_index) * core_period_ns - core_period_ns / 2.0;
+      if (announce_time < $realtime + 0.1)
+        found = 0;
+    end
+    if (!found) begin
+      fail("bench: no release time clear of the core edges");
+      return;
+    end
+
+    void'(unsent_event(id + 1));
+    fork
+      begin
+        #(rise_time - $realtime);
+        for (int p = 0; p < NUM_PORTS; p++)
+          tx_rst_n[p] = 1'b1;
+      end
+      begin
+        #(announce_time - $realtime);
+        plan.announce(id + 1);
+      end
+    join
+    wait_drain(id + 1, 2000);
+    wait_core(8);
+    if (announce_cycle[(id + 1) & 'hFFF] != announce_at)
+      fail($sformatf("bench: event %0d broadcast in cycle %0d, planned for %0d", (id + 1) & 'hFFF,
+                     announce_cycle[(id + 1) & 'hFFF], announce_at));
+
+    // Hold of port 0 as tower 0's header shows it
+    offered = announce_at + latency - MON_EGRESS_CYCLES;
+    taken = mon_header_cycle(id + 1) - MON_EGRESS_CYCLES;
+    if (taken < offered)
+      fail($sformatf("bench: tower 0 took the header of event %0d %0d cycles before it was offered",
+                     (id + 1) & 'hFFF, offered - taken));
+    if (taken > offered && taken - seen_edge[0] < 3)
+      fail($sformatf("port 0: egr_ready returned in cycle %0d after the transmit reset was seen, inside the hold",
+                     taken - seen_edge[0]));
+    hit = taken == offered + 1;
+    note($sformatf("held rows: tower 0's header offered %0d cycles after its broadcast and taken %0d cycles later",
+                   latency - MON_EGRESS_CYCLES, taken - offered));
+
+    // The first row after each reset holds the held word, and the header
+    // too if it was offered before the hold ended. Where the header was not
+    // held back, the hold of a port whose reset was seen later is unknown.
+    header = tower_header_word(8'h00, 12'(id + 1));
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      logic [31:0] row[4];
+      longint      ready;
+      bit          joined;
+      string       expected;
+      ready = taken + seen_edge[p] - seen_edge[0];
+      if (taken == offered && seen_edge[p] > seen_edge[0])
+        continue;
+      joined = offered < ready;
+      expected = joined ? "must join it" : "must follow in a row of its own";
+      row = receivers[p].first_row;
+      if (receivers[p].rows_after_reset == 0)
+        fail($sformatf("port %0d sent no data row after its transmit reset", p));
+      else if (row[0][31:30] != KIND_CLUSTER)
+        fail($sformatf("bench: port %0d held no word of event %0d through its transmit reset (first row %h %h %h %h)",
+                       p, id & 'hFFF, row[0], row[1], row[2], row[3]));
+      else if ((row[1] == header) != joined)
+        fail($sformatf("port %0d: first row after the transmit reset is %h %h %h %h, and the header %h offered in cycle %0d of the hold %s",
+                       p, row[0], row[1], row[2], row[3], header, offered - ready + 3, expected));
+    end
+
+    // Aim of the next try
+    if (taken > offered)
+      ready_delay = int'(taken - seen_edge[0]);
+    else
+      ready_delay--;
+  endtask
+
+  task automatic held_row_resets(inout int id);
+    longint latency;
+    int     ready_delay;
+    bit     hit;
+
+    set_source_enable(8'h00);
+    mon_select(9);
+    mon_logging = 1;
+
+    // Broadcast to tower 0's header on a free egress
+    void'(unsent_event(id));
+    plan.announce(id);
+    wait_drain(id, 2000);
+    wait_core(8);
+    latency = mon_header_cycle(id) - announce_cycle[id & 'hFFF];
+    id++;
+
+    // Two cycles of synchronizer and two of hold, as a first aim
+    ready_delay = 3;
+    hit = 0;
+    for (int k = 0; k < HELD_ROW_TRIES && !hit; k++) begin
+      held_row_try(id, latency, ready_delay, hit);
+      id += 2;
+    end
+    if (!hit)
+      fail($sformatf("bench: no tower header reached the second cycle of the hold in %0d tries", HELD_ROW_TRIES));
+
+    mon_logging = 0;
+    set_source_enable(8'hFF);
   endtask
 
   // ==========================================================================
