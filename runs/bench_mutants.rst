@@ -89,8 +89,7 @@ The whole sign-off run on top run 32b caught 28 of 30 mutants and 18 of 20
 in control logic with the default seed, as on runs 30a and 31c. Its four
 survivors are listed in the following table. Numbers 5 and 104 hold a
 clock gate's enable on and change only power. Numbers 18 and 90 are in
-the transmit FIFO's write side; they have not been traced at the ports,
-and no test has been added for them yet.
+the transmit FIFO's write side, and section 5 gives their answers.
 
 =====  ============================================================  ===============================
 No.    Mutant                                                        Status
@@ -224,3 +223,131 @@ seed 8 the new one saw tower 2's link carry a tower header inside an
 event. The shift in
 timing from the longer quiet segment moves which seeds fail. The default
 seed passes on both benches.
+
+5. Survivors of the top function run
+====================================
+
+``signoff run signoff/cdf_top.toml --only function`` on the present RTL,
+with the bench of commit 8cfabd9, caught 28 of 30 mutants and 18 of 20 in
+control logic with the default seed. Its four survivors were traced at the
+ports. Number 18 is visible there and is now caught by ``tx_reset_towers``
+(commit 6452055). Number 90 is equal at the ports, and numbers 5 and 102
+hold a clock gate open and cost only power.
+
+The survivors and their answers are listed in the following table.
+
+=====  ==================================================  ===============================================
+No.    Mutant                                              Answer
+=====  ==================================================  ===============================================
+18     ``u_port1.u_tx_fifo.write_hold_q[0]`` stuck at 0:   Caught by ``tx_reset_towers``: a tower header
+       the write hold after a transmit reset lasts one     offered in the second cycle of the hold must
+       cycle instead of two                                join the word held in the gather
+90     ``write_used != 4'd8`` stuck at 1 in                Equal at the ports: ``row_room`` is read only
+       ``u_port0``'s ``row_room``                          while a partial row waits, and the FIFO then
+                                                           always has a free row
+5      ``g_port[3].u_lookup`` clock enable held open       Power only
+       (``capture_valid_q`` term stuck at 1)
+102    ``g_tower[2].u_merge_buffer`` clock enable held     Power only
+       open (``write_valid`` term stuck at 1)
+=====  ==================================================  ===============================================
+
+Number 18. The write side of ``cdf_tx_fifo`` loads ``write_hold_q`` with 2
+while it sees the transmit reset and counts it down after the release, so
+``row_room`` stays 0 in the first two cycles after the release is seen. The
+mutant turns the count of 1 into 0, and the gather may close a partial row
+in the second cycle. ``egr_ready`` is computed from ``write_hold_next`` and
+returns in the third cycle either way. A word held in the gather through
+the reset therefore leaves alone, padded with fill words, where the unmutated
+design adds the tower header that was offered in the second cycle.
+
+The new segment at the end of ``tx_reset_towers`` stops every transmit clock
+and sends an event of 34 words per tower, which leaves seven rows in each
+FIFO and the 29th word in the gather. Every transmit reset is asserted as
+the clocks resume, and released so that each port's reset synchronizer
+output rises at least 20 ps from a core edge. With ``SOURCE_ENABLE`` at 0,
+an announced event is emitted at once, so the broadcast places tower 0's
+header in a chosen cycle. The bench measures that latency beforehand on a
+free egress (7 cycles from broadcast to offer).
+
+The check depends on exact cycle timing, because only a header first
+offered in the second cycle of the hold tells the two designs apart. One
+cycle earlier the header blocks the close in both, and one cycle later both
+close the row first. The hold is therefore located from what the ports
+show. Tower 0's header, offered before the hold ends, is taken on the
+monitoring bus in the cycle in which ``egr_ready`` returns, the third of
+the hold. A try whose header was not taken exactly one cycle after its
+offer is repeated, up to three times, with the aim corrected by what it
+showed, and the run fails if none hits. Every try checks the first row of
+every port whose hold is known. The first aim assumes the two-stage
+synchronizer of ``cdf_sync`` on the core side, and an ``egr_ready`` that
+returns earlier than that allows fails the run.
+
+Number 90. ``row_room`` feeds only ``row_close`` in ``cdf_tx_gather`` (line
+53), which also needs a partial row (``count_q`` not 0). A word enters the
+gather only when ``egr_ready`` is 1, and ``egr_ready`` is registered from
+``write_used`` plus this cycle's write being at most 6 (``cdf_tx_fifo.sv``
+lines 119 to 125). At most one row is written between that cycle and the
+one in which the word joins its row, because a close needs a cycle without
+an offer. No row is written while the partial row waits, so the FIFO holds
+at most 7 rows then, and ``write_used != 4'd8`` is 1 whenever the other
+terms of ``row_room`` are. During a transmit reset ``write_used`` is
+undefined while the pointers clear, but ``write_hold`` masks it, and both
+pointers are 0 when the hold ends. A core reset clears the gather.
+
+Numbers 5 and 102. Each OR term of a clock gate enable stuck at 1 opens the
+unit's gate in every cycle. In ``cdf_lookup`` and ``cdf_merge_buffer`` every
+register with a reset either has an enable of its own or holds its value
+whenever the enable is 0, so the extra edges change only the payload
+registers, which are read only behind their valid bits (specification,
+section 2.3), and the copy of ``SOURCE_ENABLE``, which the register bridge
+changes together with ``config_write``. The RAMs see extra edges with their
+enables at 0, which write nothing. The kit's model then drives unknown read
+data, but the read data is used only in the cycle after a read
+(``ram_read_data`` behind ``lookup_valid_q`` and ``table_served_q``, the
+merge RAM's behind ``issue_cluster_q``). The proof of the sign-off command
+did not finish on the whole top, so these mutants stand as survivors.
+
+After the change, ``signoff run signoff/cdf_top.toml --only
+bench,coverage,mutants -j 2`` and ``signoff run signoff/cdf_port.toml
+--only bench,coverage -j 2`` were run on commit 6452055. Both gave SIGNOFF
+PARTIAL with every check run passed. The top's mutants check caught number
+18 in ``tower,tx_reset_towers`` and kept 5, 90 and 102 as survivors. The
+partition's mutants were not run, because its bench runs neither
+``tx_reset_towers`` nor any other changed segment. Equivalence, gate-level
+simulation and the other groups were not run.
+
+The figures before and after the change are listed in the following table.
+The top's earlier figures come from the function run above, whose bench
+lacks the three ``reset_link`` and ``skew`` checks of commits 2080ea9,
+4978194 and cf33353. Those account for 2,899 of the 4,372 added cycles, and
+the held rows for 1,473. The partition's earlier figures come from its
+sign-off of run 37 on the bench of cf33353.
+
+======================================  ==============  ==============
+Figure                                  Before          After
+======================================  ==============  ==============
+Top mutants caught                      28 of 30        29 of 30
+Top control mutants caught              18 of 20        18 of 20
+Top lines and branches covered (%)      100.0, 99.60    100.0, 99.60
+Top bench runs (s)                      41.1            40.9
+Top ``tower,tx_reset_towers`` cycles    43,557          45,030
+Top cycles over 12 runs                 384,035         388,407
+Partition lines and branches (%)        100.0, 99.38    100.0, 99.38
+Partition bench runs (s)                42.2            50.1
+Partition cycles over 12 runs           353,531         353,531
+======================================  ==============  ==============
+
+The partition's runs are the same in every cycle, so its longer time is the
+load of the machine, which was running a layout job. Both levels stay above
+the 40 s that the sign-off command asks for the runs together, as before.
+
+Weaknesses of the new check. It needs the header in one cycle out of
+three, so it rests on the measured broadcast latency staying the same
+between the measurement and each try, and on every tower offering its
+header in the cycle that tower 0 shows. The retry path was not reached in
+any run: the first try hit the second cycle at seeds 1, 2, 3, 5 and 6,
+after ``tower`` and alone, and with ``+free_phases`` at seed 5. In scratch
+runs with the mutant in a copy of ``cdf_tx_fifo.sv``, the run failed with
+one error for ``u_port1`` alone and with eight for every port. With
+``+free_phases`` a port whose reset was seen later than port 0's cannot
+be checked in a try where the header did not wait.
