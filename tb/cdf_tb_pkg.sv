@@ -1146,6 +1146,7 @@ package cdf_tb_pkg;
     bit           held_boundary;
     bit           first_row_padded;
     int           rows_after_reset;
+    logic [31:0]  first_row[4];
     int           remainder_words;
     longint       data_pairs;
     longint       idle_pairs;
@@ -1289,8 +1290,10 @@ package cdf_tb_pkg;
         row[2] = payload[1][31:0];
         row[3] = payload[1][63:32];
         check_row(row);
-        if (rows_after_reset == 0)
+        if (rows_after_reset == 0) begin
           first_row_padded = row[3][31:30] == KIND_FILL;
+          first_row = row;
+        end
         for (int i = 0; i < 4; i++)
           take_word(row[i], i);
         rows_after_reset++;
