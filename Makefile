@@ -237,10 +237,14 @@ PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_20120
                asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
 
 .PHONY: pictures
-pictures: runs/cdf_port_routed.png
+pictures: runs/cdf_port_routed.png runs/cdf_top_routed.png
 
 runs/cdf_port_routed.png: $(PORT)/6_final.odb
 	$(PYTHON_EXE) scripts/flow/layout_picture.py $(PORT)/orfs/results/asap7/cdf_port/base/6_final.def $@ $(PICTURE_LEFS)
+
+runs/cdf_top_routed.png: $(TOP)/6_final.odb
+	$(PYTHON_EXE) scripts/flow/layout_picture.py $(TOP)/orfs/results/asap7/cdf_top/base/6_final.def $@ $(PICTURE_LEFS) \
+	    $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_256x32.lef fakeregfile_128x64.lef) $(PORT_VIEW_DIR)/cdf_port.lef
 
 # ------------------------------------------------------------------------------
 # Checks
