@@ -268,13 +268,110 @@ with setup +2.1 ps and hold +9.6 ps, no overflow and 1,069,517 um of
 wire. Its RAM branch nets share their names with their buffers, which the
 top's hook no longer gives them (c19e897). Run 37t's global route, with
 that hook, read the same lines and the same setup and hold, with
-1,069,520 um of wire. It was not routed.
+1,069,520 um of wire.
 
-8. Not done
+Run 37t was then routed at 11 threads on d40244f. The detailed route took
+7 passes and 2 h 47 min, with a peak of 30.2 GB and 880,409 um of wire.
+Its violations fell 38,098, 5,002, 3,128, 123, 1, 1 and 0, against run
+32b's 38,339 to 0 in 3 h 6 min. The repair on the routed database read::
+
+    Swaps: 0 setup endpoints below 0 ps, 0 threshold swaps
+    ECO: setup 7.1 ps before the threshold swaps, 7.1 ps after
+    Swaps: 94 hold endpoints below 5 ps, 37 threshold swaps, 0 still short
+    ECO: 36 cells took a master of the same footprint and keep their wires
+
+Its figures at each stage are listed in the following table.
+
+==============  ==========  ==========  ==========================
+Stage           Setup, SS   Hold, FF    Note
+==============  ==========  ==========  ==========================
+Global route    +2.1        +9.6        no overflow
+Detailed route  +7.1        -1.2        5 endpoints below 0
+Final           +7.1        +5.3        37 threshold swaps
+==============  ==========  ==========  ==========================
+
+The flow times the functional mode only. The final core_clk latency at
+slow is 508.2 to 686.9 ps at the top's registers.
+
+8. Top sign-off on run 37t
+==========================
+
+The whole ``signoff run signoff/cdf_top.toml --record`` ran on run 37t's
+final database with partition run 37 and its sign-off run, on d87d356
+(bench of fe7d77a), at 11 threads. Its first attempt on d40244f failed
+``crossings`` on two entries of the configuration: the transmit reset pin
+reaches only the tower synchronizer's first stage, and synthesis kept the
+core reset's copy under another register's name
+(``g_tower[1].u_merge_buffer.reset_q``). With both entries mended
+(d87d356) the check passed. The run read::
+
+    OPEN  size         1 of 2 items passed, 60 s
+    PASS  crossings    12 of 12 items passed, 677 s
+    PASS  lvs          7 of 7 items passed, 2136 s
+    PASS  electrical   13 of 13 items passed, 2168 s
+    FAIL  slack        39 of 43 items passed, 2182 s
+            fail hold/shift/SS: -0.007486 ns (at least 0), scan_in[43] to u_reg_bridge.host_addr_q[0]$_DFFE_PP_/SI; 1 of 48914 endpoints miss
+            fail pending/hold/func/FF: nothing fails under the pending row cdf_top:slack:hold/func/FF: remove the row
+            fail hold/shift/TT: -0.002618 ns (at least 0), bcast_data[4] to u_reg_bridge.bcast_event[4]$_DFF_P_/D; 3 of 48914 endpoints miss
+            fail hold/shift/FF: -0.006877 ns (at least 0), bcast_data[4] to u_reg_bridge.bcast_event[4]$_DFF_P_/D; 4 of 48914 endpoints miss
+    PASS  bench        41 of 41 items passed, 2350 s
+    FAIL  gatesim      22 of 24 items passed, 4158 s
+            fail synth/test=reset_link: fails from seed2: BENCH FAIL (1 errors), after: 24268.261 ns ERROR tower 2 event 3904: expected event 3903 next
+    PASS  ir           2 of 2 items passed, 4680 s
+    PASS  drc          3 of 3 items passed, 5684 s
+    PASS  mutants      2 of 2 items passed, 5762 s
+
+The other checks that had ended passed: design, placement, structure,
+grid, equiv, parasitics, corners, power, coverage, macros, routing and
+rtl. The run ended::
+
+    SIGNOFF FAIL cdf_top (not signed off): 26 passed; failed: gatesim, slack; open: size; not applicable: frozen, antenna, rebuilt, faults, record
+
+and wrote its figures to ``runs/signoff.csv``: cell area 16,736 um2,
+880,409 um of wire and 122.78 mW at the workload.
+
+The functional mode meets setup and hold at every corner, and the
+functional hold at FF, which run 32b missed by 0.8 ps, has no pending row
+left. The shift mode misses hold at the top's own inputs into the register
+bridge. In shift the register bridge's registers take scan_clk through the
+register clock's root, whose arrival at slow (788 ps at
+``host_addr_q[0]``) lies past the port budget's reference (754 ps), and
+the paths from the pins hold one input buffer, or a hold cell and an input
+buffer, all RVT, so no threshold swap can slow them. The flow's repair
+times the functional mode only. The failing reset_link run at seed 2 of
+the gate-level simulation is the held row after a transmit reset that the
+bench now accepts (``runs/bench_mutants.rst``, section 5.2); the bench of
+the run lacked that mend.
+
+The static drop is 10.7 mV on VDD and 10.4 mV on VSS (1.5% of 0.7 V).
+The project's own checks on run 37t, with the netlists and SPEF that the
+run extracted, read::
+
+    FAIL flat_timing: setup WNS 7.1 ps, hold WNS -104.9 ps over 6 corner and mode sessions; missed: hold fast shift scan_clk -71.7 ps (TNS -796.3); hold slow shift scan_clk -104.9 ps (TNS -1333.2); hold typical shift scan_clk -71.3 ps (TNS -823.2)
+    PASS gray_bus: 48 of 48 buses complete, 256 of 256 bits measured (worst corner), datapath up to 180.6 ps (limit 800), spread up to 61.6 ps (limit 250)
+    FAIL clock_tree: core_clk insertion up to 701.4 ps, skew up to 101.9 ps; 24 link clocks insertion up to 338.9 ps, skew up to 49.2 ps; 1 misses, first: slow core_clk insertion 701.4 skew 101.9
+    PASS clock_slew: worst clock-network slew 181.9 ps, held to Liberty limits (no set_max_transition -clock_path in func, shift)
+    PASS slvt_share: SLVT 0.0% of cdf_port, 8.2% of the top's own cells, 3.1% of the chip (limit 32%)
+    PASS floorplan: every floorplan target met; cdf_port routed on M2 M3 M4 M5 M6; cdf_top routed on M2 M3 M4 M5 M6 M7
+    PASS scan_shift: cdf_port 4 chains of up to 1878 flops, cdf_top 44 chains of up to 2057 flops, every pattern out after its length with its inversion
+
+Flat timing of the functional mode read setup +7.1 ps at slow and hold
++5.3 ps at fast, so the views hid nothing there, where run 32b read setup
+-47.3 ps. The flat check's shift hold takes its port budget reference from
+every register of the chip, so it reads the same inputs 97 ps worse than
+the sign-off run.
+
+The same bench on the merged tree (08d09a0) passed ``bench`` at both
+levels: 18 of 18 items on the partition and 41 of 41 on the top.
+``signoff run signoff/cdf_top.toml --only gatesim`` on 08d09a0 with run
+37t's netlists then passed 24 of 24 items, reset_link at seed 2 included.
+
+9. Not done
 ===========
 
-* The top's detailed route, repair, final stage and sign-off on run 37's
-  views.
-* The Gray bus check on a routed top.
-* reset_link fails at some seeds other than the default
-  (``runs/bench_mutants.rst``, section 4).
+* Delay cells at the top's shift-mode hold misses (``scan_in[43]`` and
+  the broadcast inputs), with a routing pass for the changed nets, and the
+  whole top sign-off again.
+* The whole top sign-off on the bench of 08d09a0.
+* The project's power script on the routed top.
+* The four-state reset run on the netlists of runs 37 and 37t.

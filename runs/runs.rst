@@ -153,6 +153,9 @@ Run    Level         Commit      Stage        WNS       TNS          Hold     Ov
 37t    cdf_top       c19e897     Clock tree   -0.1      -0.1         -18.2    n/a       n/a    n/a          rtl_repairs.rst
 37t    cdf_top       c19e897     Global       +2.1      0            +9.6     0         n/a    n/a          rtl_repairs.rst
                                  route
+37t    cdf_top       d40244f     Detailed     n/a       n/a          n/a      0         0      n/a          rtl_repairs.rst
+                                 route
+37t    cdf_top       d40244f     Final, GDS   +7.1      0            +5.3     0         0      n/a          rtl_repairs.rst
 =====  ============  ==========  ===========  ========  ===========  =======  ========  =====  ===========  ====================================
 
 Run 2 used the top RTL as it stood before its first commit (08b51df). From the
@@ -282,8 +285,11 @@ on run 36's early views and given its tree and global route on run 36's
 final views. Run 37 is run 36's tree with the scan enable nets of more than
 64 SE loads split at the global route (40a40c2), through detailed route,
 repair, final stage and views. Run 37t is run 36t's placement with its
-tree and global route on run 37's final views, at 4 threads.
+tree and global route on run 37's final views, at 4 threads, and its
+detailed route at 11 threads, repair on the routed database by threshold
+swaps, final stage, GDS and views on d40244f, whose flow files are those of
+c19e897.
 
 ``runs/signoff.csv`` holds the main figures of the partition's ``signoff``
-run of run 35 and of the top's whole run on run 32b. It is written by ``signoff run SIGNOFF.toml
+run on run 37 and of the top's whole run on run 37t. It is written by ``signoff run SIGNOFF.toml
 --record``, and the command's ``record`` check compares later runs with it.

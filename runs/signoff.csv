@@ -25,16 +25,16 @@ cdf_top,bench_port_in_per_kcycle,517.58
 cdf_top,bench_tower_out_per_kcycle,1000
 cdf_top,bench_workload_end_ns,9726.2
 cdf_top,bench_workload_start_ns,2362
-cdf_top,cell_area_um2,16638.9
+cdf_top,cell_area_um2,16735.9
 cdf_top,core_area_um2,113779
 cdf_top,die_area_um2,114511
-cdf_top,excepted_endpoints,552
+cdf_top,excepted_endpoints,592
 cdf_top,exceptions,19
-cdf_top,hold_slack_ns,-0.018938
+cdf_top,hold_slack_ns,-0.007486
 cdf_top,max_delays_ns,0.8
 cdf_top,period_ns,0.8317
-cdf_top,power_mw,126.036
-cdf_top,setup_slack_ns,0.00256
-cdf_top,synth_cells,79791
-cdf_top,timed_endpoints,100063
-cdf_top,wire_length_um,875081
+cdf_top,power_mw,122.776
+cdf_top,setup_slack_ns,0.007097
+cdf_top,synth_cells,80759
+cdf_top,timed_endpoints,100207
+cdf_top,wire_length_um,880409
