@@ -375,3 +375,6 @@ levels: 18 of 18 items on the partition and 41 of 41 on the top.
 * The whole top sign-off on the bench of 08d09a0.
 * The project's power script on the routed top.
 * The four-state reset run on the netlists of runs 37 and 37t.
+* The top's views of run 37t: the LEF and the slow and typical Liberty
+  were written, the fast session had not ended when these records were
+  written, and the views folder held no netlist copy.

@@ -287,7 +287,7 @@ final views. Run 37 is run 36's tree with the scan enable nets of more than
 repair, final stage and views. Run 37t is run 36t's placement with its
 tree and global route on run 37's final views, at 4 threads, and its
 detailed route at 11 threads, repair on the routed database by threshold
-swaps, final stage, GDS and views on d40244f, whose flow files are those of
+swaps, final stage and GDS on d40244f, whose flow files are those of
 c19e897.
 
 ``runs/signoff.csv`` holds the main figures of the partition's ``signoff``

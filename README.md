@@ -117,8 +117,8 @@ a 150 um band, its tree, its global route without overflow and its
 detailed route without violation (run 37t on the repaired RTL, and runs
 29 to 32b before), its repair on the routed database by threshold swaps
 at both corners, which keeps every wire, its tree stage with each RAM
-clock pin on its own leaf buffer and wide gated leaves split, its GDS and
-views (run 37t); on run 37t, flat timing of the functional mode at every
+clock pin on its own leaf buffer and wide gated leaves split, and its GDS
+(run 37t); on run 37t, flat timing of the functional mode at every
 corner, the Gray bus check, the link clock trees, the clock slew, the SLVT
 share, the floorplan targets and the shift simulation through every chain;
 the
@@ -166,6 +166,9 @@ Open:
   outputs of gates on terms that the RTL keeps as mapping boundaries
   (`(* keep *)`) and that nothing reads; not counted on run 37t.
 - Four-state reset run: not run on the netlists of runs 37 and 37t.
+- Views of the top of run 37t: the LEF and the slow and typical Liberty
+  were written, the fast session had not ended when these records were
+  written, and the views folder held no netlist copy.
 - The bench does not reach counter bits above about 2^14, and power-only
   clock enables are not observable at the ports; these mutant survivors are
   listed with their reasons in `runs/bench_mutants.rst`. So are the
