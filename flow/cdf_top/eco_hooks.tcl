@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco_hooks.tcl  Tie cells, port registers and slew on the routed top
+# eco_hooks.tcl  Tie cells, port registers, slew and shift hold on the routed top
 # ==============================================================================
 # The tie step is the global route's (global_route_hooks.tcl).
 source $::env(FLOW_DIR)/cdf_top/global_route_hooks.tcl
@@ -155,6 +155,153 @@ proc eco_after_repair {} {
 }
 
 # ------------------------------------------------------------------------------
+# Shift hold on the routed database
+# ------------------------------------------------------------------------------
+# The flow's repair times the functional mode only. The global route holds
+# the shift mode's ports and chain heads on the placement's wire estimate
+# (global_route_hooks.tcl, shift_hold), and the sign-off run on top run 37t
+# still read hold misses in shift at the register bridge's inputs: -7.5 ps
+# at SS from scan_in[43] to u_reg_bridge.host_addr_q[0]/SI, and -2.6 ps at
+# TT and -6.9 ps at FF from bcast_data to u_reg_bridge.bcast_event D pins,
+# paths of RVT cells only, where no threshold swap can add delay. Here a
+# session of its own reads the routed database before the swaps with the
+# shift constraints and the stage's extracted parasitics at both corners,
+# and lists every output port short of the margin, every register data or
+# SI pin that an input port reaches short of it, and every other SI pin
+# below zero. Each such pin gets HB1xp67 cells (8.5 ps at FF and 28.5 ps at
+# SS each with the early derate, 9.5 and 31.5 ps late) at its own pin, an
+# output port at the port, as many as bring it to the margin and as the
+# pin's functional setup slack allows with 10 ps left; the stage then routes
+# the changed nets. The threshold swaps that come before only slow cells
+# where hold is short, so the list read before them errs on the safe side.
+set ::eco_shift_cell   HB1xp67_ASAP7_75t_R
+set ::eco_shift_early  {fast 8.5 slow 28.5}
+set ::eco_shift_late   {fast 9.5 slow 31.5}
+set ::eco_shift_margin 10.0
+# More cells than this at one pin, or more pins than the second figure,
+# would be a sign of a wrong reading, and stop the stage.
+set ::eco_shift_most   8
+set ::eco_shift_pins   100
+
+# The query session: DATABASE with the shift constraints and SPEF at each
+# corner; one line to LIST for each pin short of the margin (kind, name,
+# slack at fast and slow), and a last line "end"
+proc eco_shift_query {database spef list} {
+    source $::env(FLOW_DIR)/common/stage.tcl
+    stage_read_libraries
+    read_db $database
+    set ::clock_tree_built 1
+    read_sdc [file dirname $::env(SDC_FILE)]/shift.sdc
+    source $::env(SET_RC_TCL)
+    stage_wire_rc
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+    set short [dict create]
+    foreach scene {fast slow} {
+        foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $::eco_shift_margin \
+                          -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            set pin   [$path pin]
+            set name  [get_full_name $pin]
+            set slack [sta::time_sta_ui [$path slack]]
+            set start [get_property $path startpoint]
+            set from_input [expr {[get_property $start is_port] && [get_property $start direction] eq "input"}]
+            if {[get_property $pin is_port]} {
+                if {[get_property $pin direction] ne "output"} continue
+                set kind port
+            } elseif {[string match */SI $name] && ($from_input || $slack < 0.0)} {
+                set kind pin
+            } elseif {[string match */D $name] && $from_input} {
+                set kind pin
+            } else {
+                continue
+            }
+            if {![dict exists $short $name]} {
+                dict set short $name [dict create kind $kind fast $::eco_shift_margin slow $::eco_shift_margin]
+            }
+            dict set short $name $scene $slack
+        }
+    }
+    set handle [open $list w]
+    dict for {name fields} $short {
+        puts $handle [list [dict get $fields kind] $name [dict get $fields fast] [dict get $fields slow]]
+    }
+    puts $handle end
+    close $handle
+}
+
+proc eco_shift_hold {} {
+    set list $::env(STAGE_DIR)/reports/5_3_eco_shift_ends.txt
+    file delete $list
+    set ::env(ECO_SHIFT_QUERY) [list $::env(STAGE_DIR)/5_2_route.odb $::spef $list]
+    exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+        $::env(FLOW_DIR)/cdf_top/eco_hooks.tcl >@ stdout 2>@ stderr
+    unset ::env(ECO_SHIFT_QUERY)
+    if {![file exists $list]} { error "eco: the shift query wrote no $list" }
+    set handle [open $list]
+    set lines [split [string trim [read $handle]] \n]
+    close $handle
+    if {[lindex $lines end] ne "end"} { error "eco: $list is incomplete" }
+    set lines [lrange $lines 0 end-1]
+    if {[llength $lines] > $::eco_shift_pins} {
+        error "eco: [llength $lines] pins short of shift hold, more than $::eco_shift_pins"
+    }
+    set block [ord::get_db_block]
+    set inserted 0
+    foreach line $lines {
+        lassign $line kind name slack_fast slack_slow
+        set needed 0
+        foreach scene {fast slow} slack [list $slack_fast $slack_slow] {
+            set stage [dict get $::eco_shift_early $scene]
+            set needed [expr {max($needed, int(ceil(($::eco_shift_margin - $slack) / $stage)))}]
+        }
+        if {$needed > $::eco_shift_most} {
+            error [format "eco: %s needs %d cells for shift hold (%.1f ps fast, %.1f ps slow)" $name $needed $slack_fast $slack_slow]
+        }
+        if {$kind eq "port"} {
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} { error "eco: no port $name" }
+            set net   [$bterm getNet]
+            set setup ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set setup [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slack_max]
+                }
+            }
+        } else {
+            set setup [get_property [get_pins $name] slack_max]
+        }
+        if {![string is double -strict $setup] || $setup > 1e6} {
+            set allowed $needed
+            set setup_text "no functional setup path"
+        } else {
+            set allowed [expr {max(int(floor(($setup - 10.0) / [dict get $::eco_shift_late slow])), 0)}]
+            set setup_text [format "functional setup %.1f ps" $setup]
+        }
+        set count [expr {min($needed, $allowed)}]
+        utl::report [format "Shift hold: %s at %.1f ps fast, %.1f ps slow, %s: %d cells of %d needed" \
+            $name $slack_fast $slack_slow $setup_text $count $needed]
+        if {$count <= 0} continue
+        if {$kind eq "port"} {
+            set load [shift_port_cell $bterm $::eco_shift_cell eco_shift_port]
+            incr inserted
+            incr count -1
+        } else {
+            set load [get_pins $name]
+        }
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $::eco_shift_cell -load_pins $load -buffer_name eco_shift -net_name eco_shift_net
+            incr inserted
+        }
+    }
+    utl::report "Shift hold: [llength $lines] pins short of $::eco_shift_margin ps in shift, $inserted cells"
+}
+
+proc eco_edits {} {
+    eco_shift_hold
+}
+
+# ------------------------------------------------------------------------------
 # Threshold swaps
 # ------------------------------------------------------------------------------
 # Each router pass of a repair that adds cells sweeps the whole top (about
@@ -171,4 +318,11 @@ proc eco_swaps {} {
     utl::report [format "ECO: setup %.1f ps before the threshold swaps, %.1f ps after" $before $after]
     if {$after < $before} { error "eco: the setup swaps left setup at $after ps, worse than $before ps" }
     eco_vt_hold $::env(ECO_HOLD_MARGIN)
+}
+
+# Run alone, the file is the shift query's session.
+if {[info exists ::env(ECO_SHIFT_QUERY)] && ![info exists ::eco_shift_query_done]} {
+    set ::eco_shift_query_done 1
+    eco_shift_query {*}$::env(ECO_SHIFT_QUERY)
+    exit
 }

@@ -105,7 +105,9 @@ proc top_tie_fanout {} {
 # with inputs and outputs, may be left short at FF. The second session, on
 # the database with those cells, lists every chain head (an SI pin that a
 # scan_in port reaches) and every output still short of the margin, and
-# every other SI pin that misses hold, and each gets HB4xp67 cells at it.
+# every other SI pin that misses hold, and each gets HB4xp67 cells at it;
+# it also lists the registers' data pins that an input port reaches short of
+# their margin, which get smaller cells (below).
 # Links between two registers that only fall short of the margin are left
 # to the functional repair, which times them too: in run 29's first global
 # route, which took them in, 14,400 of them read 6 to 20 ps. At a port they go in ahead of it, on a net of their own, so that other
@@ -136,6 +138,29 @@ set ::shift_hold_margin  20.0
 # that its outputs asked for; the second session then puts cells at those
 # outputs that are still short.
 set ::shift_tx_pin_offset {fast 190.1 slow 380.7}
+
+# Paths from the input ports. The query reads them on the placement's wire
+# estimate, and the sign-off run on top run 37t read them worse. The chain
+# head u_reg_bridge.host_addr_q[0]/SI had been given no cell, so the query
+# read it 20 ps or more above hold at both corners, and it missed hold at
+# SS by 7.5 ps. The broadcast registers' D pins (bcast_data into
+# u_reg_bridge.bcast_event), which the query did not list, missed by 2.6 ps
+# at TT and 6.9 ps at FF: in shift the core tree reaches them up to 70 ps
+# after the mean arrival that the port budgets count from. Chain heads and
+# data pins that an input port reaches are therefore held to 40 ps here,
+# the 27.5 ps that the sign-off run read below the query at host_addr_q[0]
+# and 12.5 ps to spare. A chain head takes HB4xp67 cells as before. A data
+# pin also times a functional path, so it takes HB1xp67 cells, about 8.5 ps
+# at FF and 28.5 ps at SS each with the early derate (9.5 and 31.5 ps
+# late), as many as bring it to the margin and as its functional setup
+# slack allows with 20 ps left.
+set ::shift_input_margin    40.0
+set ::shift_data_cell       HB1xp67_ASAP7_75t_R
+set ::shift_data_early      {fast 8.5 slow 28.5}
+set ::shift_data_late       {fast 9.5 slow 31.5}
+set ::shift_data_setup_left 20.0
+# At most this many at one pin (51 ps at FF, 171 ps at SS)
+set ::shift_data_most       6
 
 # The latest (max) or earliest (min) rising arrival of any clock at PIN at
 # SCENE, in ps; "" where none arrives
@@ -181,8 +206,9 @@ proc shift_worst {scene side ports} {
 
 # The query sessions. legs: one line for each leg, its pin and the worst
 # hold slack of its outputs and of its inputs at fast and slow ("-" where it
-# has none). ends: one line for each SI pin or output short of the margin at
-# either corner, its name and its slack at fast and slow.
+# has none). ends: one line for each SI pin, output or data pin short of its
+# margin at either corner, as a list of its kind (end, or data for a data
+# pin that an input port reaches), name, slack at fast and slow, and margin.
 proc shift_hold_query {mode database list} {
     source $::env(FLOW_DIR)/common/stage.tcl
     stage_read_libraries
@@ -221,30 +247,50 @@ proc shift_hold_query {mode database list} {
             puts $handle "leg $pin $slacks $offsets"
         }
     } else {
+        # Each end keeps the margin of its kind: a chain head or a data pin
+        # that an input port reaches, or an output or a missed link.
         set short [dict create]
         foreach scene {fast slow} {
-            foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $::shift_hold_margin \
+            foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $::shift_input_margin \
                               -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
                 set pin   [$path pin]
                 set name  [get_full_name $pin]
                 set slack [sta::time_sta_ui [$path slack]]
+                set start [get_property $path startpoint]
+                set from_input [expr {[get_property $start is_port] && [get_property $start direction] eq "input"}]
                 if {[get_property $pin is_port]} {
                     if {[get_property $pin direction] ne "output"} continue
+                    set kind end
+                    set margin $::shift_hold_margin
                 } elseif {[string match */SI $name]} {
                     # A link between two registers is left to the functional
                     # repair, which times it too, unless it misses here.
-                    if {![get_property [get_property $path startpoint] is_port] && $slack >= 0.0} continue
+                    if {$from_input} {
+                        set margin $::shift_input_margin
+                    } elseif {$slack < 0.0} {
+                        set margin $::shift_hold_margin
+                    } else {
+                        continue
+                    }
+                    set kind end
+                } elseif {$from_input && [string match */D $name]} {
+                    # A register's data pin; the partitions' and the RAMs'
+                    # pins keep the budgets of their own views.
+                    set kind data
+                    set margin $::shift_input_margin
                 } else {
                     continue
                 }
+                if {$slack >= $margin} continue
                 if {![dict exists $short $name]} {
-                    dict set short $name [dict create fast $::shift_hold_margin slow $::shift_hold_margin]
+                    dict set short $name [dict create kind $kind margin $margin fast $margin slow $margin]
                 }
                 dict set short $name $scene $slack
             }
         }
-        dict for {name slacks} $short {
-            puts $handle "end $name [dict get $slacks fast] [dict get $slacks slow]"
+        dict for {name fields} $short {
+            puts $handle [list [dict get $fields kind] $name [dict get $fields fast] [dict get $fields slow] \
+                              [dict get $fields margin]]
         }
     }
     puts $handle end
@@ -266,12 +312,15 @@ proc shift_hold_lines {mode database} {
     return [lrange $lines 0 end-1]
 }
 
-# Cells that bring the hold slacks SLACKS {fast slow} up to the margin
-proc shift_cells_needed {slacks} {
+# Cells of EARLY delay {fast ps slow ps} that bring the hold slacks SLACKS
+# {fast slow} up to MARGIN
+proc shift_cells_needed {slacks {margin ""} {early ""}} {
+    if {$margin eq ""} { set margin $::shift_hold_margin }
+    if {$early eq ""} { set early $::shift_hold_early }
     set count 0
     foreach scene {fast slow} slack $slacks {
-        set stage [dict get $::shift_hold_early $scene]
-        set count [expr {max($count, int(ceil(($::shift_hold_margin - $slack) / $stage)))}]
+        set stage [dict get $early $scene]
+        set count [expr {max($count, int(ceil(($margin - $slack) / $stage)))}]
     }
     return $count
 }
@@ -319,10 +368,16 @@ proc shift_hold {} {
     set lines [shift_hold_lines ends $database]
     file delete $database
     set inserted 0
+    set data_lines 0
     foreach line $lines {
-        lassign $line kind name slack_fast slack_slow
-        set count [shift_cells_needed [list $slack_fast $slack_slow]]
-        utl::report [format "Shift hold: %s at %.1f ps fast, %.1f ps slow: %d cells" $name $slack_fast $slack_slow $count]
+        lassign $line kind name slack_fast slack_slow margin
+        if {$kind eq "data"} {
+            incr data_lines
+            continue
+        }
+        set count [shift_cells_needed [list $slack_fast $slack_slow] $margin]
+        utl::report [format "Shift hold: %s at %.1f ps fast, %.1f ps slow (margin %.0f ps): %d cells" \
+            $name $slack_fast $slack_slow $margin $count]
         if {$count <= 0} continue
         if {[string match */* $name]} {
             set load [get_pins $name]
@@ -338,19 +393,60 @@ proc shift_hold {} {
             incr inserted
         }
     }
-    utl::report "Shift hold: [llength $lines] chain links and outputs short of $::shift_hold_margin ps, $inserted cells"
+    utl::report "Shift hold: [expr {[llength $lines] - $data_lines}] chain links and outputs short of their margin, $inserted cells"
+
+    shift_data_hold $lines
 }
 
-# A delay cell that drives only the output port BTERM, at the port's pin,
-# with the port's old net on its input. Returns its input pin.
-proc shift_port_cell {bterm} {
+# Data pins that an input port reaches, from the query's LINES: small cells,
+# as many as the functional setup slack allows
+proc shift_data_hold {lines} {
+    set data_lines 0
+    foreach line $lines {
+        if {[lindex $line 0] eq "data"} { incr data_lines }
+    }
+    if {$data_lines} {
+        estimate_parasitics -placement
+    }
+    set inserted 0
+    foreach line $lines {
+        lassign $line kind name slack_fast slack_slow margin
+        if {$kind ne "data"} continue
+        set pin    [get_pins $name]
+        set setup  [get_property $pin slack_max]
+        set needed [shift_cells_needed [list $slack_fast $slack_slow] $margin $::shift_data_early]
+        if {![string is double -strict $setup] || $setup > 1e6} {
+            set allowed $needed
+            set setup_text "no functional setup path"
+        } else {
+            set allowed [expr {int(floor(($setup - $::shift_data_setup_left) / [dict get $::shift_data_late slow]))}]
+            set setup_text [format "functional setup %.1f ps" $setup]
+        }
+        set count [expr {max(min($needed, $allowed, $::shift_data_most), 0)}]
+        utl::report [format "Shift hold: data pin %s at %.1f ps fast, %.1f ps slow (margin %.0f ps), %s: %d cells of %d needed" \
+            $name $slack_fast $slack_slow $margin $setup_text $count $needed]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $::shift_data_cell -load_pins [get_pins $name] -buffer_name shift_data \
+                -net_name shift_data_net
+            incr inserted
+        }
+    }
+    utl::report "Shift hold: $data_lines data pins that an input port reaches short of $::shift_input_margin ps, $inserted cells"
+}
+
+# A delay cell (CELL, by default the shift hold cell) that drives only the
+# output port BTERM, at the port's pin, with the port's old net on its
+# input; its instance and its net are named STEM_PORT. Returns its input pin.
+proc shift_port_cell {bterm {cell ""} {stem shift_hold_port}} {
+    if {$cell eq ""} { set cell $::shift_hold_cell }
     set block  [ord::get_db_block]
     set old    [$bterm getNet]
     set name   [$bterm getName]
-    set master [[ord::get_db] findMaster $::shift_hold_cell]
+    set master [[ord::get_db] findMaster $cell]
     set tag    [string map {[ _ ] _} $name]
-    set inst   [odb::dbInst_create $block $master shift_hold_port_$tag]
-    set net    [odb::dbNet_create $block shift_hold_port_$tag]
+    set inst   [odb::dbInst_create $block $master ${stem}_$tag]
+    set net    [odb::dbNet_create $block ${stem}_$tag]
+    if {$inst eq "NULL" || $net eq "NULL"} { error "shift hold: ${stem}_$tag exists already" }
     $bterm disconnect
     $bterm connect $net
     [$inst findITerm Y] connect $net
