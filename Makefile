@@ -57,10 +57,12 @@ ORFS = FLOW_DIR=$(CURDIR)/flow STAGE_DIR=$(CURDIR)/$(FLOW_BUILD)/$(1) \
        "VERILOG_FILES=$(abspath $(if $(filter cdf_top,$(1)),$(TOP_RTL),$(PORT_RTL)))"
 
 # $(call input_hash,files,settings)
+# The new hash takes the shell's process number in its name, so that two
+# makes that check the same stage at once do not remove each other's file.
 define input_hash
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "$@ changed"; fi
 endef
 
 # $(call synthesize,level)

@@ -60,7 +60,7 @@ if {$source eq "6_final"} {
 set data_transition 200.0
 set clock_names [list]
 foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] { lappend clock_names [get_full_name $source] }
+    foreach clock_source [get_property $clock sources] { lappend clock_names [get_full_name $clock_source] }
 }
 set data_inputs [lmap port [all_inputs] {
     expr {[get_full_name $port] in $clock_names ? [continue] : $port}
