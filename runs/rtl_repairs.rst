@@ -366,8 +366,105 @@ levels: 18 of 18 items on the partition and 41 of 41 on the top.
 ``signoff run signoff/cdf_top.toml --only gatesim`` on 08d09a0 with run
 37t's netlists then passed 24 of 24 items, reset_link at seed 2 included.
 
-9. Not done
-===========
+9. Rebuild on a new machine: partition run 38, top run 38t
+==========================================================
+
+The build folder that held runs 37 and 37t was lost with its machine, and
+both levels were built again from the committed files on a new one. The
+sign-off run on top run 37t had read shift-mode hold misses at the top's
+inputs into the register bridge (section 8), so the top's flow took two
+changes first (d705611):
+
+* The global route's shift query now also lists the registers' data pins
+  that an input port reaches, and holds them and the chain heads that an
+  input port reaches to 40 ps, where the chain heads had 20 ps. The 40 ps
+  are the 27.5 ps by which the sign-off run read
+  ``u_reg_bridge.host_addr_q[0]/SI`` below the query (which had given it no
+  cell, so its estimate was 20 ps or more at both corners) and 12.5 ps to
+  spare. A data pin also times a functional path, so it takes HB1xp67
+  cells, as many as its functional setup slack allows with 20 ps left.
+* The repair stage on the routed database gains a shift hold step: a
+  session of its own reads the routed database with the shift constraints
+  and the stage's extracted parasitics, and each output, each data or SI
+  pin that an input port reaches and each other SI pin below zero that is
+  short of 10 ps gets HB1xp67 cells, bounded by functional setup; the stage
+  routes the changed nets.
+
+Both were tried on the routed partition of run 38 as a smoke test of
+their parsing and cell insertion, in sessions not kept in the repository:
+with the 10 ps margin the routed step's query listed no pin there, and with
+the margin raised to 60 ps in a copy of the hook file it listed 45 pins and
+ports and inserted 70 cells, output ports included. Neither step has been
+judged by a sign-off run yet.
+
+The partition's view sessions had overwritten their source stage with a
+loop variable since 6306467, so the views of runs 37 and 37t held no
+netlist or SPEF copy; the views now hold them (59f3f5d). Two makes that
+checked the same stage at once removed each other's new hash file, which
+stopped the early views of this rebuild once; the new file now carries the
+shell's process number.
+
+9.1 Partition run 38
+--------------------
+
+Run 38 is ``make port-views port-views-early THREADS=8`` from an empty
+build folder, on the partition flow of run 37. It repeated run 37 to the
+picosecond: setup +11.8 ps and hold +11.6 ps with 3,822.0 um2 at the
+global route, the detailed route's violations 8,434, 1,135, 843, 23, 8, 8
+and 0 over seven passes (about one hour), setup +28.4 ps and hold +8.1 ps
+at the final stage with no pin over its slew limit, and a mean core_clk
+register arrival of 232.7 ps at slow in its views (249.8 ps in its early
+views). The four-state reset run on this rebuild's synthesized netlists of
+both levels printed FOURSTATE PASS: 68,236 registers checked in five
+rounds, none unknown outside the listed payload registers, and no unknown
+in 3,639 output samples.
+
+The whole ``signoff run signoff/cdf_port.toml --record`` on run 38 (at
+4 parallel jobs, about 95 minutes) printed::
+
+    PASS  slack        36 of 36 items passed, 2665 s
+    PASS  mutants      2 of 2 items passed, 5708 s
+    SIGNOFF PASS cdf_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+with setup +28.4 ps at SS, hold +8.5 ps, a cell area of 3,789.8 um2, IR
+drop 0.17% on VSS and 0.15% on VDD, mutants 28 of 30 and 18 of 20 with
+survivors 2, 28, 97 and 107 of the table in section 4, and branch coverage
+99.4%. The figures
+that it wrote to ``runs/signoff.csv`` are run 37's, value for value.
+
+9.2 Top run 38t
+---------------
+
+Run 38t synthesized the top's RTL of run 37t again (80,783 cells, 75,107
+without buffers and ties in the synthesis report), was placed at 5 threads
+on run 38's early views,
+with its tree and global route at 11 threads on run 38's final views. Run
+37t had been placed on partition run 36's early views, so the two
+placements differ. After the tree it read setup -17.1 ps (TNS -48.0 ps,
+7 endpoints) and hold +0.8 ps. Its global route read::
+
+    Dead buffers: 452 buffers that drove nothing removed
+    Tie cells: 2 shared tie outputs given one cell a load, 38 tie cells
+    RAM branches: 250 shared RAM input nets given a buffer of their own at each RAM
+    Shift hold: 31 cells on the legs
+    Shift hold: 45 chain links and outputs short of their margin, 174 cells
+    Shift hold: 13 data pins that an input port reaches short of 40.0 ps, 11 cells
+    Input hold: 0 endpoints below the margin, 0 delay cells
+    Setup swaps: setup -9.0 ps before, 2.1 ps after
+
+with no overflow, 1,068,589 um of wire, setup +0.5 ps at slow and hold
++1.7 ps at fast (the repair stage on the routed database holds hold to
+5 ps by threshold swaps). The 13 data pins are the broadcast registers:
+their functional setup slack (17.8 to 92.5 ps at slow on the placement's
+estimate) allowed 11 of the 63 cells that 40 ps asked for, and four of
+them (``bcast_event`` bits 0, 1, 8 and 9, at +7.5 to +16.7 ps at fast)
+took none. The query put chain heads from ``scan_in`` in the towers and the
+register bridge at -77.7 to -32.3 ps at fast before their cells.
+
+TOP_ROUTE
+
+10. Not done
+============
 
 * Delay cells at the top's shift-mode hold misses (``scan_in[43]`` and
   the broadcast inputs), with a routing pass for the changed nets, and the

@@ -156,6 +156,12 @@ Run    Level         Commit      Stage        WNS       TNS          Hold     Ov
 37t    cdf_top       d40244f     Detailed     n/a       n/a          n/a      0         0      n/a          rtl_repairs.rst
                                  route
 37t    cdf_top       d40244f     Final, GDS   +7.1      0            +5.3     0         0      n/a          rtl_repairs.rst
+38     cdf_port      59f3f5d     Global       +11.8     0            +11.6    0         n/a    3,822        rtl_repairs.rst
+                                 route
+38     cdf_port      59f3f5d     Final, GDS   +28.4     0            +8.1     0         0      3,822        rtl_repairs.rst
+38t    cdf_top       59f3f5d     Clock tree   -17.1     -48.0        +0.8     n/a       n/a    n/a          rtl_repairs.rst
+38t    cdf_top       59f3f5d     Global       +0.5      0            +1.7     0         n/a    n/a          rtl_repairs.rst
+                                 route
 =====  ============  ==========  ===========  ========  ===========  =======  ========  =====  ===========  ====================================
 
 Run 2 used the top RTL as it stood before its first commit (08b51df). From the
@@ -289,6 +295,13 @@ tree and global route on run 37's final views, at 4 threads, and its
 detailed route at 11 threads, repair on the routed database by threshold
 swaps, final stage and GDS on d40244f, whose flow files are those of
 c19e897.
+
+Run 38 rebuilt run 37 from an empty build folder on a new machine, at 8
+threads, with the partition flow files of 8c9285a, which 59f3f5d keeps but
+for the views' netlist and SPEF copies; it repeated run 37's figures to the
+picosecond. Run 38t is the top synthesized again from the same RTL, placed
+at 5 threads on run 38's early views and given its tree and global route
+at 11 threads on run 38's final views, with the top flow of 59f3f5d.
 
 ``runs/signoff.csv`` holds the main figures of the partition's ``signoff``
 run on run 37 and of the top's whole run on run 37t. It is written by ``signoff run SIGNOFF.toml

@@ -92,7 +92,7 @@ not been through a local CI run.
 | Idle power over full load | at most 15% | routed partition 38.5% (0.916 of 2.379 mW, scan flip-flops 0.254 mW and clock buffers 0.249 mW in idle); run 22b 44.6%; top not measured routed: **missed** | `scripts/power/power.py` on run 37 |
 | Static IR drop | 1% partition, 2% top | partition 0.17%; top 10.7 mV on VDD and 10.4 mV on VSS (1.5%) | run 37 sign-off; whole top run on run 37t |
 | DRC and LVS | clean | partition clean (LVS by the command's trace, as asap7 has no deck); top `drc` and `lvs` passed | run 37 sign-off; whole top run on run 37t |
-| No unknown after reset (four-state) | no unknown control output | none | `make fourstate` on the netlists of run 35 (53f647f) and of the top at 2022e60 |
+| No unknown after reset (four-state) | no unknown control output | none: 68,236 registers in five rounds, 3,639 output samples | `make fourstate` on the synthesized netlists of runs 38 and 38t (RTL of runs 37 and 37t) |
 | Scan chains shift | every chain | 4 partition chains and 44 top chains shift back with every functional input random each cycle | `make scan-shift` on top run 37t and partition run 37 |
 | Electrical limits | Liberty's and the SDC's | met at both levels (the partition's scan enable nets of more than 64 SE loads are split at the global route) | run 37 sign-off; whole top run on run 37t |
 | Clock pin slew | at most 60 ps at TT | top: 47.2 ps at worst over 22,684 clock pins on run 32b; on run 37t the `clocks` check passed and the flat clock-network slew is within Liberty's limits (181.9 ps at worst) | whole top runs on runs 32b and 37t; `make clock-slew`, run 37t |
@@ -165,10 +165,10 @@ Open:
 - The top's final database of run 30a had 956 nets with one pin, mostly
   outputs of gates on terms that the RTL keeps as mapping boundaries
   (`(* keep *)`) and that nothing reads; not counted on run 37t.
-- Four-state reset run: not run on the netlists of runs 37 and 37t.
-- Views of the top of run 37t: the LEF and the slow and typical Liberty
-  were written, the fast session had not ended when these records were
-  written, and the views folder held no netlist copy.
+- Views of the top: none of a routed top are complete. Those begun on
+  run 37t had no fast Liberty and, like every view since 6306467, no
+  netlist or SPEF copy; 59f3f5d mends the copies, and the partition's
+  views of run 38 hold them.
 - The bench does not reach counter bits above about 2^14, and power-only
   clock enables are not observable at the ports; these mutant survivors are
   listed with their reasons in `runs/bench_mutants.rst`. So are the
